@@ -1,0 +1,2 @@
+include = "signoff/biela_irc.limits.toml"
+design = "designs/biela_irc.json"
