@@ -1,19 +1,19 @@
 Biela-IRC specification
 =======================
 
-Biela-IRC inverts a regularized 16x16 complex covariance A by in-place Gauss-Jordan elimination and multiplies the inverse by four channel columns H, giving 16x4 rejection weights W and one SINR for each of the four layers. The ports, stream formats and registers are in the interface page. This page gives the arithmetic, the algorithm and its orders of summation, which the reference model in ``model/`` follows bit for bit.
+Biela-IRC inverts a regularized 16x16 complex covariance A by in-place Gauss-Jordan elimination and multiplies the inverse by four channel columns H, giving 16x4 rejection weights W and one SINR for each of the four layers. It is built on ASAP7 at 850 MHz as 16 copies of one hardened tile (``irc_tile``) under a top (``biela_irc``). Each tile holds one 4x4 block of the working matrix and does the arithmetic on it. The top holds the covariance buffer, the sequencer and the reciprocal. The ports, stream formats and registers are specified in Biela-IRC interface. The reference model in ``model/`` follows the arithmetic and the orders of summation below bit for bit.
 
 Arithmetic
 ----------
 
-Every operation is one of these, applied to each part of a complex value:
+Every operation is one of the following two, applied to each part of a complex value.
 
-* the multiply-subtract cell, d = a - b*c on complex operands, with
-  Re(d) = a_r - b_r c_r + b_i c_i and Im(d) = a_i - b_r c_i - b_i c_r,
-  each part formed exactly from its three terms and then rounded once;
-* the reciprocal, r = 1/p on a real p, formed exactly and rounded once.
+* The multiply-subtract cell, d = a - b*c on complex operands, with
+  Re(d) = a_r - b_r c_r + b_i c_i and Im(d) = a_i - b_r c_i - b_i c_r.
+  Each part is formed exactly from its three terms and then rounded once.
+* The reciprocal, r = 1/p on a real p, formed exactly and rounded once.
 
-An operand whose exponent field is 0 counts as zero. Rounding an exact real x works as follows. If x is zero the result is ``0x000000``. Otherwise x = (-1)^s m 2^E with 1 <= m < 2, and m is rounded to 16 significant bits (15 fraction bits), to nearest with ties to even, with the exponent unbounded. If that makes m equal to 2, m becomes 1 and E grows by one. Then, if E + 127 > 255, the result saturates to the largest magnitude of sign s and the saturation flag is set. If E + 127 < 1, the result is flushed to ``0x000000``. Otherwise it is encoded with exponent E + 127.
+An operand whose exponent field is 0 counts as zero. An exact real x is rounded as follows. If x is zero the result is ``0x000000``. Otherwise x = (-1)^s m 2^E with 1 <= m < 2, and m is rounded to 16 significant bits (15 fraction bits), to nearest with ties to even, with the exponent unbounded. If that makes m equal to 2, m becomes 1 and E grows by one. Then, if E + 127 > 255, the result saturates to the largest magnitude of sign s and the saturation flag is set. If E + 127 < 1, the result is flushed to ``0x000000``. Otherwise it is encoded with exponent E + 127.
 
 The flush is judged after rounding. For example a = 2^-126 and b = c = 2^-72 (all real) give the exact a - b*c = 2^-126 - 2^-144, which rounds to 2^-126 and is encoded ``0x008000``, not flushed.
 
@@ -24,7 +24,7 @@ Algorithm
 
 Diagonal loading. As the covariance is written into the buffer, each diagonal element gets Re(a_ii) = round(Re(a_ii) + D), with D the DIAG_LOAD value copied at the packet's first beat. Imaginary parts and the other elements are stored as received.
 
-Elimination. Steps k = 0 to 15 run in order. Each step reads the values left by the previous step. With p = Re(a_kk) (its imaginary part is dropped) and r = 1/p rounded:
+Elimination. Steps k = 0 to 15 run in order, and each step reads the values left by the previous one. The pivot is p = Re(a_kk), whose imaginary part is dropped, and r = 1/p rounded. Then:
 
 * w_j = round(a_kj r) for each j not equal to k (each part one product, rounded once),
 * a_ij = round(a_ij - a_ik w_j) for i and j not equal to k (the cell, with the old a_ik),
@@ -32,10 +32,224 @@ Elimination. Steps k = 0 to 15 run in order. Each step reads the values left by 
 * a_kj = w_j for j not equal to k,
 * a_kk = (r, 0).
 
-After step 15 the array holds X, the computed inverse.
+After step 15 the array holds X, the computed inverse. No row is exchanged, because the loaded matrix is Hermitian positive definite, and the elimination never stops early. A pivot that is not positive only sets the pivot flag.
 
 Weight product. Row i of W, for layer c, is summed in two levels. The tile at level L (columns 4L to 4L+3) forms its local partial sum p_L starting from zero, adding X_ij h_jc for j = 4L, 4L+1, 4L+2, 4L+3 in that order, each with one rounding (p = round(p + X_ij h_jc) through the cell). Then s_3 = p_3, and s_L = round(p_L + s_(L+1)) for L = 2, 1 and 0. W_ic = s_0.
 
 SINR. For each layer c, starting from zero, acc = round(acc + Re(h_ic) Re(W_ic) + Im(h_ic) Im(W_ic)) for i = 0 to 15 in that order, each step one rounding of its three terms. SINR_c is the final acc.
 
-Flags. The pivot flag of a matrix is set if any of its 16 pivots has p <= 0. Its saturation flag is set if any rounding of that matrix saturated: the diagonal loading, the elimination, the weight product or the SINR.
+Flags. The pivot flag of a matrix is set if any of its 16 pivots has p <= 0. Its saturation flag is set if any rounding of that matrix saturated, in the diagonal loading, the elimination, the weight product or the SINR.
+
+Tile array
+----------
+
+The tiles form four stacks of four. Tile ``u_tile_s<S>_l<L>`` sits in stack S (0 to 3 from west to east) at level L (0 to 3 from south to north) and holds the block A[4S..4S+3, 4L..4L+3]. A stack therefore holds one block row of the matrix and a level one block column. Pivot k lies in the diagonal tile of stack and level k/4 (pivot 6, for example, in ``u_tile_s1_l1``).
+
+A tile contains these blocks.
+
+========================  ================================================================================================================================
+Block                     Contents
+========================  ================================================================================================================================
+Element registers         16 registers of 48 bits, each behind its own clock gate and with no reset
+Multiply-subtract cells   ``MS_CELLS`` of them (planned 2, accepted 1 to 2), each a three-stage pipeline from its operand registers to its result register
+Broadcast input register  192 data bits and a valid bit, captured from the south edge
+Operand registers         Column and row operands, and two more beat registers for the weight product
+Return port register      96 data bits and a valid bit, driven south
+Control                   Beat counter and the static schedule, computed from the header and the tile's position
+Saturation bit            Sticky, set by any rounding in the tile that saturates
+========================  ================================================================================================================================
+
+A fourth pipeline stage in the cell is allowed if the multiplier does not fit one cycle at SS. The budgets below are given for both depths.
+
+The position inputs (``pos_stack``, ``pos_level``) are tied at the top. All 16 tiles share one netlist and one layout.
+
+Buses
+~~~~~
+
+==========  =============================  ==============  ====================================================================
+Bus         Width                          Direction       Carries
+==========  =============================  ==============  ====================================================================
+Broadcast   192 data bits and a valid bit  South to north  Headers, pivot reciprocals, column and scaled-row beats, rows of H
+Return      96 data bits and a valid bit   North to south  Updated pivot segments, two complex values a cycle, and partial sums
+Saturation  1                              North to south  OR of the tiles' saturation bits
+Scan        4 chains                       North to south  Scan data
+==========  =============================  ==============  ====================================================================
+
+The broadcast bus enters a tile on its south edge, is captured in the input register and leaves on the north edge from that register, so each level adds one feedthrough register. A data beat carries four complex values. Every phase and every step opens with a header beat, whose spare bits carry the control (phase, step index and buffer set). The other beats of the phase or step follow in a fixed order that each tile counts itself.
+
+A step's header is its reciprocal beat, in which r takes 24 of the 192 bits. Then come one column beat (a_ik for the stack's four rows) and four scaled-row beats (w_j, one for each level, with the level of the next pivot first).
+
+During elimination a tile drives the return bus from its return port register in the slots that the static schedule gives it, and ORs in what arrives from the north. The return path from any level to the top's return register is therefore a single cycle. The schedule is computed identically in every tile and in the top from the header and the tile's position. The beat formats, the slots and the schedule are given in Biela-IRC tile array.
+
+Elimination step
+~~~~~~~~~~~~~~~~
+
+In each step a tile performs at most 16 cell operations, one for each of its elements outside row k. Row k is written from the scaled-row beat and needs none. At two cells the operations take 8 cycles and at one cell 16. In both cases the step time is set by the pivot-step loop.
+
+The pivot-step loop runs from step k to step k+1. For a pivot held at level 3 it takes the following cycles.
+
+==================================================================  ================  ===============
+Stage                                                               Three-stage cell  Four-stage cell
+==================================================================  ================  ===============
+Input register of the pivot's tile (scaled-row beat)                1                 1
+First update of the next pivot in a multiply-subtract cell          3                 4
+Pivot-element register                                              1                 1
+Tile return port register                                           1                 1
+Top return port register                                            1                 1
+Reciprocal of the real part                                         4                 4
+Scaling of the next pivot's row element and the broadcast register  3                 3
+Feedthrough registers at levels 0, 1 and 2                          3                 3
+Total                                                               17                18
+==================================================================  ================  ===============
+
+A pivot at level L passes only L feedthrough registers and saves 3 - L cycles, so steps take 14 to 17 cycles (15 to 18 with four-stage cells), within the 20 that the requirements allow. With four pivots at each level, the 16 steps take 4 x (14 + 15 + 16 + 17) = 248 cycles, or 264 with four-stage cells.
+
+The loop closes only because of the order in which values move. The next pivot is returned first. The column and row elements that the following pivot update needs return in the next cycle and bypass the reciprocal, and the scaled-row beat that the next pivot's tile needs leaves first. The pivot's stack returns 19 values in 10 cycles, which fits the shortest step.
+
+Weight product
+~~~~~~~~~~~~~~
+
+For the weight product the top sends the 16 rows of H up every stack, level 3's rows first. Level L keeps its four rows 4L..4L+3 (16 complex values) in the column and row operand registers and the two extra beat registers. It works element row by element row, and writes each row's four local sums in place of the four inverse elements it has finished with. It then adds the sums that arrive from level L+1 on the return bus. It captures them and does not pass them on. Each of the three hops thus has a wire segment to itself, and all three run at the same time.
+
+Each tile makes 64 cell operations for its local sums and 16 more for the additions. The final rows of W stay in the element registers at level 0 until the top drains them.
+
+Saturation flag
+~~~~~~~~~~~~~~~
+
+A saturating rounding inside a tile sets the tile's sticky saturation bit. Each tile drives the OR of its bit and the bit arriving from the north on one extra return pin, so the bit that leaves level 0 covers the whole stack. The top samples the four stack bits after the weight product and ORs them with the saturation events of the top into the matrix's saturation flag. The next load header clears the tile bits. The north and south edges of the tile therefore carry 295 pins each, one more than the 294 of the buses and chains alone.
+
+Top
+---
+
+The top places the tile array above a control strip, which holds these units.
+
+=====================  =====================================================================================================================
+Unit                   Function
+=====================  =====================================================================================================================
+Stream inputs          AXI4-Stream receivers for ``cov_`` and ``chan_`` with skid registers, beat counting and tlast checks
+Diagonal loader        Adds DIAG_LOAD to each diagonal element on its way into the buffer
+Covariance buffer      Four ``fakeregfile_128x64`` two-port SRAMs behind one wrapper, SRAM S serving stack S
+Channel path           One 192-bit path along the strip, driven by each SRAM in its slot with rows of H and read by every launch unit
+Stack launch (four)    Assembles 192-bit beats from three SRAM words, selects the broadcast source and drives the stack's broadcast register
+Return capture (four)  Return port registers and column staging
+Pivot unit             Real FP24 reciprocal, and two lanes that scale the pivot row by r, critical element first
+Sequencer              Buffer sets, load, the 16 steps, weight product and drain
+Weight output          Drains rows of W in order onto ``wgt_``, forms the SINR in two real lanes and sends the SINR beat
+Register port          ``clk_reg`` front end, four-phase request crossing, and the register file in the ``clk`` domain
+=====================  =====================================================================================================================
+
+Covariance buffer
+~~~~~~~~~~~~~~~~~
+
+The buffer holds two sets (p = 0 and 1), each a whole matrix with its channel columns. One set is filled from the streams while the array works on the other. Each SRAM row is 64 bits, and a 192-bit beat takes three consecutive rows. SRAM S holds the following for set p.
+
+==================================  ============================================================
+SRAM rows                           Contents
+==================================  ============================================================
+64p + 3(4i+L) to 64p + 3(4i+L) + 2  Matrix row 4S+i (i = 0 to 3), segment L (columns 4L to 4L+3)
+64p + 48 + 3i to 64p + 48 + 3i + 2  Channel row 4S+i
+64p + 60 to 64p + 63                Unused
+==================================  ============================================================
+
+The two sets use 120 of the 128 rows. For example, matrix row 6 is row i = 2 of block row 1, so it lives in SRAM 1. Its segment 2 holds columns 8 to 11, arrives as covariance beat 26 and is loaded into ``u_tile_s1_l2``. In set 1 it occupies SRAM 1 rows 64 + 3 x (4 x 2 + 2) = 94, 95 and 96.
+
+A covariance beat goes to a single SRAM, so the write side accepts at most one beat every three cycles. A matrix and its channel columns come to 80 beats, which at that rate take 240 cycles of the 448. Channel row i lives in SRAM i/4 only, while level L of every stack needs rows 4L..4L+3. The channel path therefore carries SRAM L's rows to level L of all four stacks.
+
+Load, drain and SINR
+~~~~~~~~~~~~~~~~~~~~
+
+During load the four stacks load in parallel, 16 beats each, level 3 first and level 0 last. Meanwhile the rows of W of the previous matrix drain from level 0, one row every three cycles, stack 0 first. While stack S drains, SRAM S interrupts its load for 12 cycles to read channel rows 4S..4S+3 of the finished set for the SINR. The load thus takes 16 x 3 + 12 = 60 cycles, and no copy of H or W is kept in the top. A set is released to the input streams only after those reads.
+
+The weight output forms the SINR in two real lanes of two layers each. Each row that drains adds one term to each layer, so a lane takes one term every three cycles for each of its layers. The SINR beat follows row 15.
+
+The drain is paced by the weights stream and not by fixed slots. A row leaves level 0 only when the weight output has room for it. Because the rows wait in the element registers of level 0, that level of a stack is loaded only after its rows have left. When ``wgt_tready`` is held low, the drain stops, the load behind it waits, and in the end the input streams stall, with no weight row lost or repeated. When no matrix follows, the last matrix drains all the same, with no load behind it.
+
+Cycle budget
+~~~~~~~~~~~~
+
+In sustained operation, at two cells, one inversion takes the following cycles.
+
+================================================================  ================  ===============
+Phase                                                             Three-stage cell  Four-stage cell
+================================================================  ================  ===============
+Load of 16 beats into each stack, with the previous SINR reads    60                60
+Pipeline fill and first reciprocal                                10                10
+16 steps                                                          248               264
+Drain of the last updates                                         6                 7
+Weight product (80 operations a tile, partial sums rippled down)  67                72
+Total, with the weight drain overlapped with the next load        391               413
+================================================================  ================  ===============
+
+That leaves 57 or 35 cycles of the 448 that the requirements allow. At one cell a step takes about 17 or 18 cycles and the weight product about 110 or 115, which gives about 458 or 472 cycles against the 480 that one cell is allowed.
+
+The sustained-workload run streams at least eight matrices back to back with ``wgt_tready`` held high. It prints the mean interval between consecutive ``wgt_tlast`` beats after the first two as ``FIGURE inversion_cycles``.
+
+Clocks and resets
+-----------------
+
+``clk`` drives the tiles and the strip. Its tree in the top is a designed trunk from the clock pin on the south edge to the centre of the array, and from there an H-tree to the 16 tile clock pins, which sit at the middle of each tile's west edge. The strip's registers are delayed to the mean arrival of the tile registers, about 540 ps. ``clk_reg`` has a small tree of its own. The split of the insertion delay is derived in Sizes and margins below.
+
+Both resets are synchronized in their own domains and are synchronous behind the synchronizers, because the ASAP7 scan flops have no asynchronous reset. A domain enters reset in the cycle in which its synchronizer output asserts. The port handshake registers are reset from that output directly. From that cycle on, the domain's ports accept nothing. The synchronized ``rst_n`` is pipelined once in the strip and once in each tile for the array. The element registers and the SRAMs have no reset, and every matrix overwrites them.
+
+A register request crosses into the ``clk`` domain as a four-phase handshake, so a reset of either side leaves it recoverable. The front end starts a request only when the synchronized acknowledge is low, and a request still raised after a compute reset is served once that reset ends. What each reset does at the ports, and its minimum length, are specified in Biela-IRC interface, section Resets.
+
+Scan
+----
+
+Every flop is a scan flop. Each tile has four chains that enter on its north edge and leave on its south edge. Top chains 0 to 15 each pass through one tile chain in all four levels of a stack, from level 3 down, and then through a segment of the strip's ``clk`` flops. Chain 16 holds the ``clk_reg`` domain, and no chain crosses clocks. The clock gates are ``ICGx1_ASAP7_75t_R`` behind a wrapper, with their test enable on ``scan_en``. The SRAMs, clock gates and synchronizers are all behind wrappers.
+
+Floorplan and power
+-------------------
+
+The tile is square, at 58% utilization, with its signals on M1 to M5. The broadcast input and the return and saturation outputs are on the south edge and their partners on the north edge, on M5 at equal offsets, together with the scan pins. They are placed between the M5 straps. Clock, reset, ``scan_en`` and the position pins are on the west edge on M4. The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
+
+The top places the 4x4 array in the north part of the die with channels of 10 um at most, above a control strip along the south edge. SRAM S stands upright in the strip under stack S, with its pin edge facing that stack's launch logic. The pivot unit and sequencer sit at the strip's centre under the middle of the array. The streams enter on the west edge of the strip and the weights leave on its east edge. The register port, clock, resets and scan ports are on the south edge. Signals route up to M7, and M8 and M9 carry the power mesh, which is joined to the tile pins on M6 and to the strip's grid. SLVT cells are at most 35% of the cells at each level.
+
+The floorplan, the power grid and the clock tree are given in full in Biela-IRC floorplan.
+
+Size
+----
+
+====================================================================  ================
+Unit                                                                  Estimate (cells)
+====================================================================  ================
+Two multiply-subtract cells                                           11,000
+Element registers, write and operand multiplexers                     6,500
+Broadcast, operand, channel-row and return registers                  2,500
+Tile control, clock gates and scan                                    2,000
+Buffers after synthesis                                               4,000
+Tile                                                                  26,000
+Pivot unit                                                            4,500
+Stream inputs, diagonal loader, buffer wrapper, channel path, launch  6,000
+Return capture and column staging                                     2,500
+Two SINR lanes                                                        4,000
+Sequencer, weight output and register port                            2,500
+Top, its own cells                                                    19,500
+====================================================================  ================
+
+The 16 tiles and the top come to about 435,500 cells and four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates.
+
+Sizes and margins
+-----------------
+
+Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The first synthesis fixes the figure.
+
+Array and die. Four tiles of 70 um with three channels of 10 um make an array about 310 um square. With the strip of about 50 um below it and about 10 um at each side, the die is about 330 um by 380 um.
+
+Tile pins. Each of the north and south edges carries these pins.
+
+=========================  =====
+Pins                       Count
+=========================  =====
+Broadcast, data and valid  193
+Return, data and valid     97
+Saturation                 1
+Scan chains                4
+Total                      295
+=========================  =====
+
+The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks). The 295 pins take 56.6 um of the 70 um edge, which leaves about 13 um for the M5 straps between them. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
+
+Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the strip's registers are placed at the mean of about 540 ps.
+
+IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run.

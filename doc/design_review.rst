@@ -1,0 +1,116 @@
+Biela-IRC design review
+=======================
+
+The plan was reviewed before any design work by reviewers who had no part in it and who were given only the requirements and the plan. They worked concrete cases through it step by step: area and pin counts against the floorplan, timing budgets across the tile boundary and the corners, the clock and power plans, and the hazards of the design. They recomputed its budgets and reported only faults that they could show, each with the case that fails. The plan was then fixed, and Biela-IRC specification holds the fixed version.
+
+The following were checked and found to close: the elimination algebra, the weight and SINR formulas, the SRAM row map, the pivot-step loop count, the return path of about 300 um in one cycle, the IR split and the height of the control strip. For the algebra, a random Hermitian positive definite 16x16 matrix was inverted with the plan's update rules and real-part pivot, to within 6e-16.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Level L of every stack needs channel rows 4L..4L+3, which are held in SRAM L alone, but each stack's launch unit could read only the SRAM below it. Level 3 of stack 0 could not get rows 12 to 15.
+     - high
+     - A channel path along the strip carries the rows of SRAM L to level L of all four stacks.
+     - test=workload and test=corners, which compare every weight bit-exactly with the model
+   * - 2
+     - The SINR needs H while every SRAM read port is busy with the next load, and the top kept no copy of H or W.
+     - high
+     - Level 0 drains one row of W every three cycles, stack by stack, while SRAM S pauses its load for 12 cycles to read its channel rows. The load takes 60 cycles, and a set is released only after those reads.
+     - test=workload, which checks the SINR bit-exactly and measures ``inversion_cycles`` against 448, and test=apart with the streams one matrix apart
+   * - 3
+     - Four complex values and a 16-bit control field make a 208-bit beat, but the broadcast bus is 192 bits wide.
+     - high
+     - The bus has 192 data bits and a valid bit. The control travels in the spare bits of a header beat (for a step, its reciprocal beat), and the other beats follow in a fixed order. An edge carries 294 pins.
+     - Tile bench with every beat order of a step, and the pin-match check on the tile abstract, which counts 193 broadcast pins an edge
+   * - 4
+     - In the weight product, 16 partial sums and 12 inverse elements were live at once in 16 element registers, and the sums from the level above had no register to land in.
+     - medium
+     - The tile keeps all four of its channel rows, works one element row at a time and writes the local sums in place. It captures the sums from above, and each return hop has its own wire segment.
+     - Tile bench of the weight product at ``MS_CELLS`` 1 and 2, bit-exact
+   * - 5
+     - A compute reset alone, with the channel stream one matrix behind, lost one covariance and paired every later covariance with the previous H. A reset under back-pressure left a weight packet without ``tlast``.
+     - high
+     - ``rst_n`` is the reset of all three stream interfaces. The sources and the equalizer reset with it, and the next two packets after it form a pair.
+     - test=reset_compute, in mid-traffic with the streams one matrix apart and back-pressure on ``wgt_``
+   * - 6
+     - A DIAG_LOAD write while a covariance packet streams in gave the first rows the old loading and the rest the new one, at a point set by the crossing.
+     - high
+     - The value is copied at the first accepted beat of each covariance packet.
+     - test=registers, which writes DIAG_LOAD in every phase of a packet and checks against the model
+   * - 7
+     - The handshake outputs held their values for three to four cycles after ``rst_n`` fell. Beats were accepted and then dropped.
+     - medium
+     - A domain enters reset when its synchronizer output asserts, and the handshake registers are reset from that output directly. Biela-IRC interface, section Resets, states the entry delay.
+     - test=reset_compute, test=reset_reg and test=reset_min, which check that no handshake completes from the stated cycle on, at each cycle of a transfer
+   * - 8
+     - A zero or negative pivot or a framing error showed only in a sticky register bit, read long after, and could not be tied to a matrix.
+     - medium
+     - The pivot, saturation and framing flags of each matrix ride in spare bits of its SINR beat. An early ``tlast`` fills the rest with zeros and a late one drops the extra beats. A packet always consumes one matrix.
+     - test=corners with a zero pivot, a negative pivot and saturation, and test=framing with an early and a late ``tlast`` on each stream
+   * - 9
+     - 310 pins at 0.22 um do not sit on the 0.048 um M5 grid. At five tracks, with the M5 straps kept clear, they need 73.7 um of a 70 um edge.
+     - medium
+     - 294 pins at 0.192 um (four tracks), placed between the straps.
+     - ``scripts/check_floorplan.py``, which checks the pin layer, side, pitch and north-south offsets
+   * - 10
+     - Four scaling lanes and a correctly rounded reciprocal put the pivot unit at 8,000 to 14,000 cells and the top at 23,000 to 30,000, against 18,000.
+     - medium
+     - Two scaling lanes, matched to the return rate. The top is estimated at 19,500 cells until the first synthesis replaces the figure.
+     - First synthesis, cells of each unit against the size table of Biela-IRC specification
+   * - 11
+     - 335 ps to a tile's clock pin and 260 ps inside the tile meet the 595 ps insertion limit with no margin.
+     - medium
+     - 300 to 320 ps to a tile pin and 200 to 260 ps inside it. Registers are then reached between 500 and 580 ps.
+     - The latency and skew script at SS, over every register of both levels
+   * - 12
+     - The multiplier stage of the cell needs 900 to 1,000 ps against about 940 ps usable at SS, too close to call.
+     - medium
+     - A four-stage cell is allowed. The loop is then 18 cycles, and the budget 413 cycles at two cells and 472 at one.
+     - Placed timing at SS after the first synthesis and placement
+
+Second review
+-------------
+
+The fixed plan was reviewed again in the same way, and four more cases were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 13
+     - With ``wgt_tready`` held low, level 0 still gave up its rows of W in fixed slots during the next load, so rows that the output had no room for were lost. A last matrix, with no load behind it, had no slots to drain in.
+     - high
+     - Rows drain only when the weight output has room for them, and level 0 of a stack is loaded only after its rows have left. A last matrix drains with no load behind it.
+     - test=backpressure
+   * - 14
+     - The top's 2% IR-drop figure counted its own cells and the SRAMs but not the current that the tiles draw through the top's grid, although the tiles hold about 95% of the cells.
+     - high
+     - The top's figure counts each tile's own power from its sustained-workload run, which the sign-off command adds for every hardened block.
+     - Static IR drop in the sign-off run of the top, after the tile's own sign-off run
+   * - 15
+     - A saturating rounding inside a tile, in the elimination or the weight product, had no path to the top, so the matrix's saturation flag missed it.
+     - medium
+     - Each tile keeps a sticky saturation bit. The bits are ORed down the stack on one extra return pin, sampled after the weight product and cleared by the next load header. The north and south edges carry 295 pins.
+     - test=corners, with saturation inside a tile, and ``scripts/check_floorplan.py`` for the pin count
+   * - 16
+     - The plan did not say whether flush to zero is judged before or after rounding. A result just below 2^-126 that rounds up to 2^-126 comes out differently in the two cases.
+     - medium
+     - Flush is judged after rounding, as Biela-IRC specification, section Arithmetic, states with an example.
+     - The arithmetic unit benches, and test=corners
+
+The last column names the test or run that must show each fix. None of them has been completed yet. The fixes above stand in the plan and are not yet verified.

@@ -1,0 +1,87 @@
+Biela-IRC integration notes
+===========================
+
+Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout with the installed tools.
+
+=========  =======  ================================================================================
+Level      View     Contents
+=========  =======  ================================================================================
+irc_tile   GDS      Layout of the tile
+irc_tile   LEF      Abstract with the pins of the north, south and west edges and the M6 supply pins
+irc_tile   Liberty  Timing model at SS (0.63 V, 100 C), TT (0.70 V) and FF (0.77 V)
+biela_irc  GDS      Layout of the block, with the tile layout merged in
+biela_irc  Netlist  Gate-level netlist of the top, with the tiles and SRAMs as instances
+biela_irc  SPEF     Extracted parasitics of the top
+biela_irc  SDC      Constraints of the ``func`` and ``shift`` modes
+=========  =======  ================================================================================
+
+The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM is therefore an estimate, and on the chip a memory of the same outline and pins takes its place.
+
+Clocks and resets
+-----------------
+
+The chip must supply these clocks and resets.
+
+=============  =========================================  =================================================
+Port           Requirement                                Note
+=============  =========================================  =================================================
+``clk``        850 MHz in ``func``, 100 MHz in ``shift``  Compute clock of the array and the strip
+``clk_reg``    200 MHz in ``func``, 100 MHz in ``shift``  Asynchronous to ``clk``, no phase relation needed
+``rst_n``      Active low, asserted at any time           Resets the ``clk`` domain and the three streams
+``rst_reg_n``  Active low, asserted at any time           Resets the register-port front end alone
+``scan_en``    Low in functional operation                High only in scan shift
+=============  =========================================  =================================================
+
+Both resets are synchronized inside the block, so they can be asserted and released at any time. Their minimum lengths and what each does at the ports are given in Biela-IRC interface, section Resets.
+
+The insertion delay of ``clk`` from the block's clock pin to every register, tile registers included, is at most 595 ps at SS. The chip's clock tree balances this against the estimator and the equalizer. The split of that delay between the top and the tiles is derived in Biela-IRC specification, section Sizes and margins.
+
+Port timing budgets
+-------------------
+
+Each budget is the delay outside the block on every port of an interface, inputs and outputs alike, counted from the mean clock arrival at the block's registers. The minimum external delay is 0. Each port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 5 fF load.
+
+=============  =====  =======  =======  =================================
+Ports          Mode   Clock    Budget   Neighbour
+=============  =====  =======  =======  =================================
+``cov_*``      func   clk      470 ps   Estimator, adjacent
+``chan_*``     func   clk      530 ps   Channel source
+``wgt_*``      func   clk      590 ps   Equalizer, farther away
+``reg_*``      func   clk_reg  2.25 ns  Register master
+``scan_in*``   shift  all      4.0 ns   Tester, at the 10 ns shift period
+``scan_out*``  shift  all      4.0 ns   Tester, at the 10 ns shift period
+=============  =====  =======  =======  =================================
+
+The constraints that apply these budgets, and every timing exception with its reason, are given in Biela-IRC constraints.
+
+Power
+-----
+
+The block's power mesh is on M8 and M9. The static IR drop inside the block is limited to 3% per rail, shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM and each tile's own power from its sustained-workload run. The drop of the chip's own grid up to the block's supply pins comes on top of these figures. The positions of the supply pins are given in Biela-IRC floorplan.
+
+The block's power has not been measured yet. It will come from the sustained-workload run on the routed block, at the typical corner.
+
+Registers
+---------
+
+The register map, the four-phase handshake on the register port and the reset values are given in Biela-IRC interface, section Registers. After ``rst_n`` the enable bit in CTRL is 0, and no covariance packet is accepted until software sets it.
+
+What the block expects of its neighbours
+----------------------------------------
+
+* The covariance source, the channel source and the equalizer are reset together with ``rst_n``. After a reset, the next covariance packet and the next channel packet form the first pair.
+* Packets pair in order. The n-th covariance packet after reset goes with the n-th channel packet, and the weights of each matrix leave in the same order.
+* Both sources follow the AXI4-Stream rules and hold a beat until it is taken. The block can hold ``cov_tready`` and ``chan_tready`` low for long stretches, because a covariance beat is written at most once every three cycles and because the inputs stall in the end when the weights stream stalls.
+* The equalizer can hold ``wgt_tready`` low for any time. No weight row is lost, and the throughput of one matrix every 448 cycles holds only while ``wgt_tready`` is high.
+* A new DIAG_LOAD value applies from the next covariance packet whose first beat is accepted after the write reaches the ``clk`` domain. Software that needs a given loading on a given matrix writes it before that matrix's first beat.
+* The register master keeps to the four-phase handshake and drops ``reg_req`` while ``rst_reg_n`` is asserted.
+
+Status
+------
+
+The design is not yet signed off. The views above have not yet been built from a run that passed sign-off at both levels, and until they are, the views handed over are preliminary. The README gives the targets against the latest measured results.
