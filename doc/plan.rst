@@ -104,7 +104,7 @@ Total                                                               17          
 
 A pivot at level L passes only L feedthrough registers and saves 3 - L cycles, so steps take 14 to 17 cycles (15 to 18 with four-stage cells), within the 20 that the requirements allow. With four pivots at each level, the 16 steps take 4 x (14 + 15 + 16 + 17) = 248 cycles, or 264 with four-stage cells.
 
-The loop closes only because of the order in which values move. The next pivot is returned first. The column and row elements that the following pivot update needs return in the next cycle and bypass the reciprocal, and the scaled-row beat that the next pivot's tile needs leaves first. The pivot's stack returns 19 values in 10 cycles, which fits the shortest step.
+The loop fits these counts only because of the order in which values move. The next pivot is returned first. The column and row elements that the following pivot update needs return in the next cycle and bypass the reciprocal, and the scaled-row beat that the next pivot's tile needs leaves first. The pivot's stack returns 19 values in 10 cycles, which fits the shortest step.
 
 Weight product
 ~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ The sustained-workload run streams at least eight matrices back to back with ``w
 Clocks and resets
 -----------------
 
-``clk`` drives the tiles and the strip. Its tree in the top is a designed trunk from the clock pin on the south edge to the centre of the array, and from there an H-tree to the 16 tile clock pins, which sit at the middle of each tile's west edge. The strip's registers are delayed to the mean arrival of the tile registers, about 540 ps. ``clk_reg`` has a small tree of its own. The split of the insertion delay is derived in Sizes and margins below.
+``clk`` drives the tiles and the strip. Its tree in the top is a designed trunk from the clock pin on the south edge to the centre of the array, and from there an H-tree to the 16 tile clock pins, which sit at the middle of each tile's west edge. The strip's registers are delayed to the mean arrival of the tile registers. ``clk_reg`` has a small tree of its own. The split of the insertion delay is derived in Sizes and margins below.
 
 Both resets are synchronized in their own domains and are synchronous behind the synchronizers, because the ASAP7 scan flops have no asynchronous reset. A domain enters reset in the cycle in which its synchronizer output asserts. The port handshake registers are reset from that output directly. From that cycle on, the domain's ports accept nothing. The synchronized ``rst_n`` is pipelined once in the strip and once in each tile for the array. The element registers and the SRAMs have no reset, and every matrix overwrites them.
 
@@ -227,7 +227,7 @@ Sequencer, weight output and register port                            2,500
 Top, its own cells                                                    19,500
 ====================================================================  ================
 
-The 16 tiles and the top come to about 435,500 cells and four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates.
+The 16 tiles and the top come to about 435,500 cells, with four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates.
 
 Sizes and margins
 -----------------
@@ -250,6 +250,6 @@ Total                      295
 
 The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks). The 295 pins take 56.6 um of the 70 um edge, which leaves about 13 um for the M5 straps between them. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
 
-Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the strip's registers are placed at the mean of about 540 ps.
+Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps.
 
 IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run.
