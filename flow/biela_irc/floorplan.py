@@ -1,0 +1,229 @@
+#!/usr/bin/env python3
+"""Geometry of the biela_irc floorplan, derived from the tile and SRAM abstracts.
+
+Writes the die and core for the flow (make syntax) and every coordinate that
+the Tcl steps use (a Tcl array named floorplan). Run with --table to print the
+figures that doc/floorplan.rst quotes.
+"""
+
+import argparse
+import math
+import re
+from pathlib import Path
+
+# ASAP7 grids (um)
+SITE_WIDTH = 0.054
+ROW_HEIGHT = 0.270
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+TRACK_OFFSET = 0.012
+
+# Tiles step in x by a multiple of both the site and the M5 pitch, and in y by
+# a multiple of the row and the M4 pitch, so that every copy sees the same
+# tracks and the north pins of one level line up with the south pins above.
+TILE_STEP_X = 0.432
+TILE_STEP_Y = 2.160
+
+CHANNEL_LIMIT = 10.0
+CORE_MARGIN = 1.080
+MACRO_HALO = 1.080
+TAP_ROW_MINIMUM = 14.0
+
+# Strip logic: cells and area from the plan until a netlist is given
+STRIP_CELLS = 19500
+STRIP_CELL_AREA = 0.13
+STRIP_DENSITY = 0.45
+
+
+def snap_down(value, step):
+    return math.floor(value / step + 1e-9) * step
+
+
+def snap_up(value, step):
+    return math.ceil(value / step - 1e-9) * step
+
+
+def read_macro(lef_path, macro):
+    text = Path(lef_path).read_text()
+    body = re.search(rf"MACRO\s+{re.escape(macro)}\b(.*?)END\s+{re.escape(macro)}\b", text, re.S)
+    if body is None:
+        raise SystemExit(f"{lef_path}: no MACRO {macro}")
+    body = body.group(1)
+    width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body).groups())
+    pins = {}
+    for name, pin in re.findall(r"PIN\s+(\S+)(.*?)END\s+\1\b", body, re.S):
+        use = re.search(r"USE\s+(\w+)", pin)
+        rects = [tuple(map(float, r)) for r in
+                 re.findall(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin)]
+        layers = re.findall(r"LAYER\s+(\w+)", pin)
+        pins[name] = {"use": use.group(1) if use else "SIGNAL", "rects": rects, "layers": layers}
+    return width, height, pins
+
+
+def clock_pin(pins):
+    clocks = [name for name, pin in pins.items() if pin["use"] == "CLOCK"]
+    if not clocks:
+        clocks = [name for name in pins if name == "clk"]
+    if len(clocks) != 1:
+        raise SystemExit(f"tile clock pin not found ({clocks})")
+    x1, y1, x2, y2 = pins[clocks[0]]["rects"][0]
+    return clocks[0], (x1 + x2) / 2, (y1 + y2) / 2
+
+
+def strip_logic_area(netlist_area):
+    if netlist_area:
+        return netlist_area
+    return STRIP_CELLS * STRIP_CELL_AREA
+
+
+def derive(args):
+    tile_w, tile_h, tile_pins = read_macro(args.tile_lef, "irc_tile")
+    sram_w, sram_h, _ = read_macro(args.sram_lef, "fakeregfile_128x64")
+    clock_name, clock_x, clock_y = clock_pin(tile_pins)
+
+    # Array: the widest channel under the limit that keeps the tile grid
+    pitch_x = snap_down(tile_w + CHANNEL_LIMIT, TILE_STEP_X)
+    pitch_y = snap_down(tile_h + CHANNEL_LIMIT, TILE_STEP_Y)
+    channel_x = pitch_x - tile_w
+    channel_y = pitch_y - tile_h
+    array_w = 3 * pitch_x + tile_w
+    array_h = 3 * pitch_y + tile_h
+
+    # Strip: the SRAM and its halo, then enough rows for the logic above it,
+    # never fewer than a tapped row segment needs. The SRAM's M4 pins land on
+    # tracks when it stands on the tile grid.
+    core_w = snap_up(array_w + 2 * channel_x, TILE_STEP_X)
+    rows_area = strip_logic_area(args.logic_area) / STRIP_DENSITY
+    sram_keepout = 4 * (sram_w + 2 * MACRO_HALO) * (sram_h + MACRO_HALO)
+    rows_height = max(TAP_ROW_MINIMUM, (rows_area + sram_keepout) / core_w - sram_h - MACRO_HALO)
+    sram_y = snap_up(CORE_MARGIN, TILE_STEP_Y)
+    strip_h = snap_up(sram_y + sram_h + MACRO_HALO + rows_height, TILE_STEP_Y) - CORE_MARGIN
+
+    # Die: strip, one channel, the array and one channel on the other sides
+    array_x = CORE_MARGIN + channel_x + (core_w - array_w - 2 * channel_x) / 2
+    array_x = snap_down(array_x, TILE_STEP_X)
+    array_y = snap_up(CORE_MARGIN + strip_h + channel_y, TILE_STEP_Y)
+    die_w = core_w + 2 * CORE_MARGIN
+    die_h = snap_up(array_y + array_h + channel_y + CORE_MARGIN, TILE_STEP_Y)
+
+    fp = {
+        "die": (0.0, 0.0, die_w, die_h),
+        "core": (CORE_MARGIN, CORE_MARGIN, die_w - CORE_MARGIN, die_h - CORE_MARGIN),
+        "tile_size": (tile_w, tile_h),
+        "tile_pitch": (pitch_x, pitch_y),
+        "channel": (channel_x, channel_y),
+        "array": (array_x, array_y, array_x + array_w, array_y + array_h),
+        "strip": (CORE_MARGIN, CORE_MARGIN, die_w - CORE_MARGIN, CORE_MARGIN + strip_h),
+        "sram_size": (sram_w, sram_h),
+        "macro_halo": MACRO_HALO,
+        "tile_clock_pin": clock_name,
+    }
+
+    for s in range(4):
+        for level in range(4):
+            fp[f"tile,{s},{level}"] = (array_x + s * pitch_x, array_y + level * pitch_y)
+
+    # SRAM S sits at the outer end of stack S's span, a halo above the core's
+    # south edge, its pin edge turned towards the middle of the stack. The two
+    # western ones are mirrored, so that the pivot unit and sequencer keep the
+    # middle of the strip.
+    for s in range(4):
+        stack_x = array_x + s * pitch_x
+        if s < 2:
+            x, orient = stack_x, "MY"
+        else:
+            x, orient = snap_down(stack_x + tile_w - sram_w, SITE_WIDTH), "R0"
+        fp[f"sram,{s}"] = (round(x, 3), sram_y, orient)
+
+    # Clock: tile pins sit on a 4x4 grid of pitch (pitch_x, pitch_y). The
+    # H-tree's nodes are the centres of that grid's halves and quarters, which
+    # all fall in the channels between levels.
+    sink_x = [array_x + s * pitch_x + clock_x for s in range(4)]
+    sink_y = [array_y + level * pitch_y + clock_y for level in range(4)]
+    root = ((sink_x[1] + sink_x[2]) / 2, (sink_y[1] + sink_y[2]) / 2)
+    fp["clock,root"] = root
+    for side, (a, b) in enumerate(((0, 1), (2, 3))):
+        half_x = (sink_x[a] + sink_x[b]) / 2
+        fp[f"clock,half,{side}"] = (half_x, root[1])
+        for row, (c, d) in enumerate(((0, 1), (2, 3))):
+            fp[f"clock,quad,{side},{row}"] = (half_x, (sink_y[c] + sink_y[d]) / 2)
+
+    # The trunk runs up the channel between stacks 1 and 2 from the pin on the
+    # south edge, with a repeater at the strip's top and at the first crossing.
+    trunk_x = array_x + pitch_x + tile_w + channel_x / 2
+    fp["clock,pin"] = (trunk_x, 0.0)
+    fp["clock,trunk,0"] = (trunk_x, CORE_MARGIN + 2.0)
+    fp["clock,trunk,1"] = (trunk_x, CORE_MARGIN + strip_h - 2.0)
+    fp["clock,trunk,2"] = (trunk_x, array_y + tile_h + channel_y / 2)
+    fp["clock,strip"] = (trunk_x, CORE_MARGIN + strip_h / 2)
+
+    # Channels that keep strip logic out (soft), and the vertical ones that
+    # hold no rows at all
+    blockages = []
+    for level in range(3):
+        y = array_y + level * pitch_y + tile_h
+        blockages.append((CORE_MARGIN, y, die_w - CORE_MARGIN, y + channel_y))
+    blockages.append((CORE_MARGIN, array_y + array_h, die_w - CORE_MARGIN, die_h - CORE_MARGIN))
+    fp["soft_blockages"] = blockages
+
+    # Pin windows along the strip's sides
+    low = CORE_MARGIN + 1.0
+    high = CORE_MARGIN + strip_h - 1.0
+    fp["pins,west"] = (low, high)
+    fp["pins,east"] = (low, high)
+    fp["pins,south"] = (CORE_MARGIN + 2.0, die_w - CORE_MARGIN - 2.0)
+    fp["logic_area"] = strip_logic_area(args.logic_area)
+    fp["strip_rows_area"] = core_w * strip_h - sram_keepout
+    return fp
+
+
+def tcl_value(value):
+    if isinstance(value, (list, tuple)):
+        return "{" + " ".join(tcl_value(v) for v in value) + "}"
+    if isinstance(value, float):
+        return f"{value:.3f}".rstrip("0").rstrip(".") if value != 0 else "0"
+    return str(value)
+
+
+def write_outputs(fp, tcl_path, make_path):
+    lines = [f"set ::floorplan({key}) {tcl_value(value)}" for key, value in fp.items()]
+    Path(tcl_path).write_text("\n".join(lines) + "\n")
+    die = " ".join(tcl_value(v) for v in fp["die"])
+    core = " ".join(tcl_value(v) for v in fp["core"])
+    Path(make_path).write_text(f"export DIE_AREA = {die}\nexport CORE_AREA = {core}\n")
+
+
+def print_table(fp):
+    die = fp["die"]
+    rows = [
+        ("Tile", "%.2f x %.2f" % fp["tile_size"]),
+        ("Tile pitch", "%.2f x %.2f" % fp["tile_pitch"]),
+        ("Channels", "%.2f x %.2f" % fp["channel"]),
+        ("Array", "%.2f x %.2f" % (fp["array"][2] - fp["array"][0], fp["array"][3] - fp["array"][1])),
+        ("Strip height", "%.2f" % (fp["strip"][3] - fp["strip"][1])),
+        ("Die", "%.2f x %.2f" % (die[2], die[3])),
+        ("Core", "%.2f x %.2f" % (fp["core"][2] - fp["core"][0], fp["core"][3] - fp["core"][1])),
+        ("Strip logic area", "%.0f um2 of %.0f" % (fp["logic_area"], fp["strip_rows_area"])),
+    ]
+    for name, value in rows:
+        print(f"{name:18s} {value}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--tile-lef", required=True)
+    parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--logic-area", type=float, default=0.0)
+    parser.add_argument("--tcl")
+    parser.add_argument("--make")
+    parser.add_argument("--table", action="store_true")
+    args = parser.parse_args()
+    fp = derive(args)
+    if args.tcl and args.make:
+        write_outputs(fp, args.tcl, args.make)
+    if args.table:
+        print_table(fp)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,40 @@
+# Power grid: M1 and M2 rails, M5 to M7 straps in the strip, an M8 and M9
+# mesh over the whole die, tiles joined on their M6 pins
+source $::env(TOP_FLOORPLAN_TCL)
+global floorplan
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.24 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
+
+# The default vias between M6 and M7, and between M8 and M9, break the cut
+# spacing rules, so we set the cut pitch
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Tiles: M7 straps across each tile join its M6 pins to the mesh
+define_pdn_grid -name tiles -macro -cells irc_tile -voltage_domains CORE -halo 0
+add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.32 -pitch 10.24 -offset 2.0
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid tiles -layers {M7 M8}
+
+# SRAMs: M5 straps over the M4 pins, up to the strip's M6
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
+  -halo $floorplan(macro_halo)
+add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.8
+add_pdn_connect -grid srams -layers {M4 M5}
+add_pdn_connect -grid srams -layers {M5 M6}
