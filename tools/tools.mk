@@ -1,0 +1,34 @@
+# Tool commands for the project's Makefile
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+THREADS := 8
+
+# Synthesis
+SYNTH := gatesyn $(TOOLS_DIR)/synth.tcl
+SYNTH_REF := gatesyn ref --threads $(THREADS)
+SYNTH_LEAK_PRICE := 0.04
+SLOW_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+
+# synth_run(top, files, sdc, netlist, stages, blackboxes, macro libs)
+define synth_run
+PLATFORM_DIR=$(ASAP7) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(abspath $(3)) SYNTH_NETLIST=$(abspath $(4)) \
+SYNTH_STAGES=$(abspath $(5)) SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" SYNTH_THREADS=$(THREADS) \
+SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH)
+endef
+
+# Place and route
+PNR_EXE := /usr/local/bin/laypnr
+PNR := $(PNR_EXE) -threads $(THREADS) -exit -no_init
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+
+# Equivalence
+# The checker refuses inputs in its own folder and paths through links, so it runs in the real
+# folder with its inputs one level below.
+EQUIV := eqcheck
+EQUIV_BUDGET_S := 3600
+
+# equiv_job(folder, top, reference, netlist, stages): the job file, from tools/equiv_job.yaml
+define equiv_job
+sed -e 's|@TOP@|$(2)|g' -e 's|@REFERENCE@|$(3)|' -e 's|@NETLIST@|$(4)|' -e 's|@STAGES@|$(5)|' \
+    -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBERTY)))'|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
+    -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_job.yaml > $(1)/job.yaml
+endef
