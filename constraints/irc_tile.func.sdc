@@ -1,0 +1,52 @@
+# irc_tile, functional mode
+source /opt/signoff/sdc.tcl
+set period 1176
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan enable
+# In this mode scan_en is 0, so we hold it there. The flow sets SCAN_ENABLE_TIMED to leave it free
+# and time the shift paths too, so that they get their hold repair at the functional clock.
+if {[info exists ::env(SCAN_ENABLE_TIMED)] && $::env(SCAN_ENABLE_TIMED)} {
+    set scan_enable_timed 1
+} else {
+    set scan_enable_timed 0
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+set outside [at_mean_arrival clk]
+
+# Broadcast bus and scan chains
+# Both cross between neighbouring tiles from register to register, so each side gets half the period.
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {bc_in_* scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {bc_in_* scan_in*}]
+set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {bc_out_* scan_out*}]
+set_output_delay {*}$outside -min -20 [get_ports {bc_out_* scan_out*}]
+
+# Return bus
+# A return from level 3 passes three tiles in the same cycle, so rt_in arrives late and each
+# tile keeps 160 ps for its own pass from rt_in to rt_out.
+set_input_delay {*}$outside -max 500 [get_ports rt_in_*]
+set_input_delay {*}$outside -min 0 [get_ports rt_in_*]
+set_output_delay {*}$outside -max 480 [get_ports rt_out_*]
+set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
+
+# Reset and position
+# rst_n comes from the pipeline register in the control strip, which can lie far below the tile.
+set_input_delay {*}$outside -max 700 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside 0 [get_ports pos_*]
+
+if {$scan_enable_timed} {
+    set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}
