@@ -1,0 +1,138 @@
+# Biela-IRC builds
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-tile place-tile eqcheck-tile early-tile synth-top early-top check-floorplan
+
+TOOLS_DIR := $(CURDIR)/tools
+PYTHON := python3
+BUILD := build
+comma := ,
+space := $(subst ,, )
+design_list = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["$(2)"]))')
+include tools/tools.mk
+
+# content_hash(stamp, files, prerequisites): the stamp changes only when the files' content does,
+# so that a stage is redone for a new input and not for a new date.
+define content_hash
+$(1): $(3) FORCE
+	@mkdir -p $$(@D)
+	@{ echo "$(2)"; cat $(2) /dev/null; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# elapsed(label, command): runs the command and prints its time
+elapsed = start=$$(date +%s); $(2); status=$$?; echo "$(1): $$(( $$(date +%s) - start )) s"; exit $$status
+
+# Tile
+TILE_FILES ?= $(call design_list,irc_tile,files)
+TILE_BUILD ?= $(BUILD)/irc_tile
+TILE_SDC := constraints/irc_tile.func.sdc
+TILE_CONFIG := flow/irc_tile/config.mk
+TILE_SCRIPTS := $(wildcard flow/irc_tile/*.tcl)
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/irc_tile.v
+TILE_FLOORPLAN := $(TILE_BUILD)/floorplan.mk
+TILE_FLOW := $(abspath $(TILE_BUILD))/flow
+TILE_RESULTS := $(TILE_FLOW)/results/asap7/irc_tile/base
+TILE_REPORTS := $(TILE_FLOW)/reports/asap7/irc_tile/base
+TILE_PLACED := $(TILE_BUILD)/placed.def
+TILE_PLACED_NETLIST := $(TILE_BUILD)/placed.v
+TILE_STAMPS := $(TILE_BUILD)/stamps
+CELL_LEF := $(foreach vt,R L SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Synthesis
+$(eval $(call content_hash,$(TILE_STAMPS)/synth.hash,$(TILE_FILES) $(TILE_SDC) tools/synth.tcl tools/tools.mk))
+$(TILE_NETLIST): $(TILE_STAMPS)/synth.hash
+	@test -n "$(TILE_FILES)" || { echo "synth-tile: designs/irc_tile.json lists no RTL files"; exit 1; }
+	@mkdir -p $(@D)
+	@$(call elapsed,synthesis of irc_tile,$(call synth_run,irc_tile,$(abspath $(TILE_FILES)),$(TILE_SDC),$@.new,$(TILE_SYNTH)/stages,,) > $(TILE_SYNTH)/synth.log 2>&1)
+	@grep -h "cells, .* registers" $(TILE_SYNTH)/synth.log
+	$(PYTHON) scripts/cell_mix.py --netlist $@.new --top irc_tile --max-slvt 35 | tee $(TILE_SYNTH)/cell_mix.txt
+	@mv $@.new $@
+
+synth-tile: $(TILE_NETLIST)
+
+# Floorplan outline
+$(eval $(call content_hash,$(TILE_STAMPS)/floorplan.hash,$(TILE_NETLIST) $(TILE_CONFIG) flow/irc_tile/floorplan.py,$(TILE_NETLIST)))
+$(TILE_FLOORPLAN): $(TILE_STAMPS)/floorplan.hash
+	$(PYTHON) flow/irc_tile/floorplan.py --config $(TILE_CONFIG) --netlist $(TILE_NETLIST) --lef $(CELL_LEF) --output $@
+
+# Placement
+# Each stage's stamp clears the flow's databases from that stage on, and the flow restarts there.
+$(eval $(call content_hash,$(TILE_STAMPS)/flow-synth.hash,$(TILE_NETLIST) $(TILE_SDC),$(TILE_NETLIST)))
+$(eval $(call content_hash,$(TILE_STAMPS)/flow-floorplan.hash,$(TILE_FLOORPLAN) $(TILE_CONFIG) $(TILE_SCRIPTS) tools/tools.mk,$(TILE_FLOORPLAN)))
+
+$(TILE_STAMPS)/flow-synth.restart: $(TILE_STAMPS)/flow-synth.hash
+	rm -rf $(TILE_RESULTS)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $(TILE_RESULTS)/1_2_yosys.v
+	cp $(TILE_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+$(TILE_STAMPS)/flow-floorplan.restart: $(TILE_STAMPS)/flow-floorplan.hash $(TILE_STAMPS)/flow-synth.restart
+	rm -f $(TILE_RESULTS)/2_* $(TILE_RESULTS)/3_*
+	touch $@
+
+$(TILE_PLACED): $(TILE_STAMPS)/flow-floorplan.restart
+	@mkdir -p $(TILE_FLOW)
+	@$(call elapsed,flow of irc_tile to global placement,$(FLOW_MAKE) -C $(TILE_FLOW) \
+	    DESIGN_CONFIG=$(abspath $(TILE_CONFIG)) WORK_HOME=$(TILE_FLOW) \
+	    TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_FLOORPLAN=$(abspath $(TILE_FLOORPLAN)) \
+	    DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+	    -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc \
+	    $(abspath $(TILE_RESULTS))/3_3_place_gp.odb > $(TILE_BUILD)/flow.log 2>&1 || { tail -30 $(TILE_BUILD)/flow.log; false; })
+	cp $(TILE_RESULTS)/3_3_place_gp.v $(TILE_PLACED_NETLIST)
+	cp $(TILE_RESULTS)/3_3_place_gp.def $@
+	@cat $(TILE_REPORTS)/3_3_place_gp_timing.txt | head -12
+
+place-tile: $(TILE_PLACED)
+
+# Floorplan and scan targets
+check-floorplan: $(TILE_PLACED)
+	$(PYTHON) scripts/check_floorplan.py --config $(TILE_CONFIG) --def $(TILE_PLACED) --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEF)
+
+# Equivalence of the placed netlist with the RTL
+# Scan outputs are not compared and scan_en is held at 0, as in functional operation.
+TILE_EQUIV := $(realpath $(BUILD))/$(patsubst $(BUILD)/%,%,$(TILE_BUILD))/equiv
+$(eval $(call content_hash,$(TILE_STAMPS)/equiv.hash,$(TILE_FILES) $(TILE_PLACED_NETLIST) tools/equiv_job.yaml tools/tools.mk,$(TILE_PLACED)))
+$(TILE_BUILD)/equiv.pass: $(TILE_STAMPS)/equiv.hash
+	rm -rf $(TILE_EQUIV)
+	mkdir -p $(TILE_EQUIV)/in
+	$(SYNTH_REF) --top irc_tile $(addprefix --lib ,$(SLOW_LIBERTY)) --remove-port scan_out \
+	    --findings $(TILE_EQUIV)/in/findings.txt -o $(TILE_EQUIV)/in/reference.v $(abspath $(TILE_FILES)) > $(TILE_EQUIV)/reference.log 2>&1
+	$(PYTHON) scripts/remove_ports.py --ports scan_out --input $(TILE_PLACED_NETLIST) --output $(TILE_EQUIV)/in/placed.v
+	cp -r $(TILE_SYNTH)/stages $(TILE_EQUIV)/in/stages
+	$(call equiv_job,$(TILE_EQUIV),irc_tile,in/reference.v,in/placed.v,in/stages)
+	@cd $(TILE_EQUIV) && $(call elapsed,equivalence of irc_tile,$(EQUIV) --config job.yaml > run.log 2>&1 || { tail -20 run.log; false; })
+	@tail -3 $(TILE_EQUIV)/run.log
+	touch $@
+
+eqcheck-tile: $(TILE_BUILD)/equiv.pass
+
+# Early sign-off on the placed tile
+early-tile: $(TILE_PLACED)
+	signoff run signoff/irc_tile.toml --early $(TILE_PLACED)
+
+# Top
+TOP_FILES ?= $(call design_list,biela_irc,files)
+TOP_BUILD ?= $(BUILD)/biela_irc
+TOP_SDC := constraints/biela_irc.func.sdc
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_NETLIST := $(TOP_SYNTH)/biela_irc.v
+TOP_MACRO_LIBS := $(ASAP7)/lib/NLDM/fakeregfile_128x64.lib
+
+# The tiles and the SRAMs are black boxes in the top's synthesis.
+$(eval $(call content_hash,$(TOP_BUILD)/stamps/synth.hash,$(TOP_FILES) $(TOP_SDC) tools/synth.tcl tools/tools.mk))
+$(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.hash
+	@test -n "$(TOP_FILES)" || { echo "synth-top: designs/biela_irc.json lists no RTL files"; exit 1; }
+	@mkdir -p $(@D)
+	@$(call elapsed,synthesis of biela_irc,$(call synth_run,biela_irc,$(abspath $(TOP_FILES)),$(TOP_SDC),$@.new,$(TOP_SYNTH)/stages,irc_tile fakeregfile_128x64,$(TOP_MACRO_LIBS)) > $(TOP_SYNTH)/synth.log 2>&1)
+	@grep -h "cells, .* registers" $(TOP_SYNTH)/synth.log
+	$(PYTHON) scripts/cell_mix.py --netlist $@.new --top biela_irc --max-slvt 35 | tee $(TOP_SYNTH)/cell_mix.txt
+	@mv $@.new $@
+
+synth-top: $(TOP_NETLIST)
+
+early-top: $(TOP_NETLIST)
+	signoff run signoff/biela_irc.toml --early $(TOP_NETLIST)

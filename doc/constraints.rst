@@ -1,0 +1,77 @@
+Biela-IRC constraints
+=====================
+
+Each level has one SDC for each mode, in ``constraints/``: ``func`` at the compute clock and ``shift`` with every clock at 10 ns. Times are in ps and loads in fF, as in the ASAP7 libraries. Every port delay counts from the mean clock arrival at the level's registers (``at_mean_arrival``), so a budget stays the same share of the cycle once the clock tree is built. Both levels set 5% derates, early and late, and a setup and hold uncertainty of 35 ps and 8 ps.
+
+Top budgets
+-----------
+
+The top's port budgets are the specification's. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
+
+==========================  ======  =========  ==================  ==================
+Ports                       Mode    Clock      Input (max / min)   Output (max / min)
+==========================  ======  =========  ==================  ==================
+``cov_*``                   func    clk        470 / 0             470 / 0
+``chan_*``                  func    clk        530 / 0             530 / 0
+``wgt_*``                   func    clk        590 / 0             590 / 0
+``reg_*``                   func    clk_reg    2250 / 0            2250 / 0
+``scan_in``, ``scan_out``   func    clk        588 / 0             588 / 0
+``scan_in``, ``scan_out``   shift   see below  4000 / 0            4000 / 0
+other ports                 shift   as func    4000 / 0            4000 / 0
+==========================  ======  =========  ==================  ==================
+
+In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``.
+
+Tile budgets
+------------
+
+The tile's budgets follow from the way the tiles of a stack are joined. We use T = 1176 ps, and T - 35 = 1141 ps is what a path between registers may take.
+
+Broadcast and scan. ``bc_in`` goes straight into the tile's input register, and ``bc_out`` leaves straight from it, so the bus runs from a register in one tile to a register in the tile above. The scan chains pass between tiles in the same way. If the launching tile takes x from its register to its pin and the receiving tile takes y from its pin to its register, the path needs x + c + y + s <= 1141 ps, where c is the channel wire and s the difference of the two tiles' mean clock arrivals. We give each side half the period:
+
+============================  =============  ==========================================
+Port                          Budget         The tile keeps
+============================  =============  ==========================================
+``bc_in_*``, ``scan_in``      588 ps input   553 ps from the pin to the register
+``bc_out_*``, ``scan_out``    588 ps output  553 ps from the register to the pin
+============================  =============  ==========================================
+
+Two tiles that each use their whole share take 1106 ps, which leaves 35 ps for c and s. A channel is at most 10 um of M5, a few ps, and the tile pins are fed by balanced branches of the top's H-tree.
+
+Return. ``rt_out`` is the OR of the tile's own return port register and ``rt_in``, and a value returned at level 3 reaches the top's return register in the same cycle through the three tiles below it. We split that cycle as follows:
+
+==========================================================  =======
+Part of the path from level 3 to the top's return register  Time
+==========================================================  =======
+Return port register through the OR to ``rt_out`` (x)       150 ps
+Three passes from ``rt_in`` to ``rt_out`` (3 f)             480 ps
+Four channels (4 c)                                         40 ps
+Top's clock difference to the tiles (s)                     20 ps
+From the level 0 pin to the top's return register (y)       451 ps
+Total                                                       1141 ps
+==========================================================  =======
+
+``rt_in`` arrives latest at level 0, after x + 2f + 3c = 500 ps, and ``rt_out`` has c + y + s = 481 ps of its cycle left outside, which we round to 480 ps. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 500 - 480 = 161 ps. The same output delay binds the path from the return port register only to 661 ps, far above its 150 ps share. That share is short by construction (a register, an OR and a wire to the south edge), and it is checked in the placed tile's timing report and in the top's flat timing.
+
+Reset and position. ``rst_n`` comes from the reset pipeline register in the control strip, which can lie up to about 330 um below a tile, so it takes 700 ps and the tile keeps 441 ps to its own reset register. ``pos_stack`` and ``pos_level`` are tied at the top and never switch. We give them a delay of 0 so that their paths stay bounded without taking any of the cycle.
+
+Hold. Inputs have a minimum delay of 0 and outputs of -20 ps, so a tile holds its outputs at least 28 ps past its mean clock arrival. Between two tiles that covers 20 ps of difference in their mean arrivals.
+
+Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus and the chains, 4252 ps on ``rt_in``, 4082 ps on ``rt_out`` and 5952 ps on ``rst_n``.
+
+Exceptions
+----------
+
+=========================  ========================================================  ============  ====================================================================================
+Level and mode             Exception                                                 Bound         Reason
+=========================  ========================================================  ============  ====================================================================================
+tile and top, func         ``set_case_analysis 0`` on ``scan_en``                    ---           ``scan_en`` is low in functional operation
+tile and top, shift        ``set_case_analysis 1`` on ``scan_en``                    ---           Shift mode holds ``scan_en`` high, so every flop loads its scan input and every clock gate is open
+top, func                  ``set_max_delay -ignore_clock_latency`` and               1176 ps,      ``rst_n`` and ``rst_reg_n`` are asynchronous at the pins and meet a two-flop synchronizer in their own domain; hold has no meaning for an asynchronous edge
+                           ``set_false_path -hold`` from ``rst_n``, ``rst_reg_n``    5000 ps
+top, func                  the same pair from every ``clk_reg`` register to every    1176 ps       These paths end on a synchronizer's first stage (request, acknowledge) or on a word (address, write data, read data) that the far side takes only after the synchronized handshake has changed, and that stays steady until it returns. The bound lands a word well before the synchronizer passes its handshake, and the handshake covers hold
+                           ``clk`` register, and back
+top, shift                 the same three pairs                                      10000 ps      As in functional mode
+=========================  ========================================================  ============  ====================================================================================
+
+The flow reads the functional SDCs with ``SCAN_ENABLE_TIMED=1``. The case analysis on ``scan_en`` is then left out and ``scan_en`` gets a clock budget of half the period, so that placement and repair also see the shift paths, and hold repair covers them at the fast corner. Sign-off reads each mode's SDC as it stands.

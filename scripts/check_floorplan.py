@@ -1,0 +1,297 @@
+#!/usr/bin/env python3
+"""Holds a placed tile (DEF) and its flow settings to the floorplan and scan targets."""
+import argparse
+import math
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+
+def read_settings(config):
+    settings = {}
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*=\s*([^$#]*?)\s*$", line)
+        if match and match.group(2):
+            settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def read_lef(files):
+    sizes, pins = {}, defaultdict(dict)
+    for lef in files:
+        macro = pin = None
+        for line in Path(lef).read_text().splitlines():
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                macro = words[1]
+            elif macro and words[0] == "SIZE":
+                sizes[macro] = (float(words[1]), float(words[3]))
+            elif macro and words[0] == "PIN":
+                pin = words[1]
+            elif macro and pin and words[0] == "DIRECTION":
+                pins[macro][pin] = words[1]
+            elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                macro = pin = None
+    return sizes, pins
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
+    return [item.strip() for item in match.group(1).split(";") if item.strip()] if match else []
+
+
+class Layout:
+    def __init__(self, path):
+        text = Path(path).read_text()
+        self.dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        x0, y0, x1, y1 = map(int, re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups())
+        self.die = (x0, y0, x1, y1)
+
+        self.rows = []
+        for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+            site, x, y, count, _, step, _ = match.groups()
+            self.rows.append((int(x), int(y), int(x) + int(count) * int(step)))
+
+        self.components = {}
+        for item in section(text, "COMPONENTS"):
+            match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+            if match:
+                name, master, status, x, y, orient = match.groups()
+                self.components[name] = (master, int(x), int(y), orient)
+            else:
+                name, master = item.split()[1:3]
+                self.components[name] = (master, None, None, None)
+
+        self.pins = {}
+        for item in section(text, "PINS"):
+            name = item.split()[1]
+            layer = re.search(r"\+\s+LAYER\s+(\S+)", item)
+            place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item)
+            use = re.search(r"\+\s+USE\s+(\S+)", item)
+            self.pins[name] = {
+                "layer": layer.group(1) if layer else None,
+                "at": (int(place.group(1)), int(place.group(2))) if place else None,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+
+        self.special = defaultdict(list)
+        for item in section(text, "SPECIALNETS"):
+            net = item.split()[1]
+            for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", item):
+                layer, width, shape, x0, y0, x1, y1 = match.groups()
+                if shape not in ("STRIPE", "FOLLOWPIN", "RING"):
+                    continue
+                x1 = x0 if x1 == "*" else x1
+                y1 = y0 if y1 == "*" else y1
+                self.special[layer].append((net, int(width), int(x0), int(y0), int(x1), int(y1)))
+
+        self.nets = {}
+        for item in section(text, "NETS"):
+            name = item.split()[1]
+            self.nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)
+
+    def um(self, value):
+        return value / self.dbu
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, what, detail=""):
+        status = "pass" if condition else "FAIL"
+        print(f"{status:4}  {what}" + (f": {detail}" if detail else ""))
+        if not condition:
+            self.failures.append(what)
+
+
+def bit_order(name):
+    match = re.fullmatch(r"(.*)\[(\d+)\]", name)
+    return (match.group(1), int(match.group(2))) if match else (name, -1)
+
+
+def check_tile(layout, settings, sizes, lef_pins, check):
+    x0, y0, x1, y1 = layout.die
+    width, height = layout.um(x1 - x0), layout.um(y1 - y0)
+    check.expect(abs(width - height) < 1e-6, "outline is square", f"{width:.3f} x {height:.3f} um")
+
+    # utilization
+    core_x0 = min(row[0] for row in layout.rows)
+    core_x1 = max(row[2] for row in layout.rows)
+    core_y0 = min(row[1] for row in layout.rows)
+    row_height = sorted({row[1] for row in layout.rows})
+    core_y1 = max(row[1] for row in layout.rows) + (row_height[1] - row_height[0])
+    core_area = layout.um(core_x1 - core_x0) * layout.um(core_y1 - core_y0)
+    missing = sorted({master for master, *_ in layout.components.values() if master not in sizes})
+    check.expect(not missing, "every cell has a LEF size", ", ".join(missing[:5]))
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values()
+                    if master in sizes and not master.startswith(("TAPCELL", "FILLER", "DECAP")))
+    utilization = 100 * cell_area / core_area
+    target = float(settings["TILE_UTILIZATION"])
+    margin = float(settings["TILE_CORE_MARGIN"])
+    strap_pair = 2 * float(settings["STRAP_WIDTH"]) + float(settings["STRAP_SPACING"])
+    clearance = float(settings["PIN_STRAP_CLEARANCE"])
+    pitch = float(settings["PIN_PITCH"])
+    strap_pitch = float(settings["STRAP_PITCH"])
+    partners = dict(pair.split(":") for pair in settings["PIN_PARTNERS"].split())
+    north = {name for name in layout.pins if name.startswith(tuple(partners))}
+    slots = math.floor((strap_pitch - strap_pair - 2 * clearance) / pitch) + 1
+    pin_side = math.ceil(len(north) / slots) * strap_pitch + 2 * margin
+    pin_bound = width <= pin_side + float(settings["TILE_SIDE_STEP"]) + 1e-6
+    check.expect(utilization <= target + 8 and (utilization >= target - 3 or pin_bound),
+                 f"utilization near {target:.0f}%",
+                 f"{utilization:.1f}% of {core_area:.0f} um2" + (", outline set by the edge pins" if pin_bound else ""))
+
+    # pins: sides and layers
+    edge_layer, side_layer = settings["PIN_LAYER_EDGE"], settings["PIN_LAYER_SIDE"]
+    south = {}
+    for name in north:
+        prefix = next(prefix for prefix in partners if name.startswith(prefix))
+        south[name] = partners[prefix] + name[len(prefix):]
+    signal_pins = {name: pin for name, pin in layout.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    west = set(signal_pins) - north - set(south.values())
+    unplaced = [name for name, pin in signal_pins.items() if pin["at"] is None]
+    check.expect(not unplaced, "every pin is placed", ", ".join(unplaced[:5]))
+    if unplaced:
+        return
+    tolerance = layout.dbu  # a pin's centre lies within 1 um of its edge
+    wrong = [name for name in north if abs(signal_pins[name]["at"][1] - y1) > tolerance or signal_pins[name]["layer"] != edge_layer]
+    check.expect(not wrong, f"{len(north)} north pins on {edge_layer} at the north edge", ", ".join(sorted(wrong)[:5]))
+    missing = [name for name in south.values() if name not in signal_pins]
+    check.expect(not missing, "every north pin has its south partner", ", ".join(missing[:5]))
+    wrong = [name for name in south.values() if name in signal_pins and
+             (abs(signal_pins[name]["at"][1] - y0) > tolerance or signal_pins[name]["layer"] != edge_layer)]
+    check.expect(not wrong, f"{len(south)} south pins on {edge_layer} at the south edge", ", ".join(sorted(wrong)[:5]))
+    wrong = [name for name in west if abs(signal_pins[name]["at"][0] - x0) > tolerance or signal_pins[name]["layer"] != side_layer]
+    check.expect(not wrong, f"{len(west)} west pins on {side_layer} at the west edge", ", ".join(sorted(wrong)[:5]))
+    clock_y = layout.um(signal_pins["clk"]["at"][1]) if "clk" in signal_pins else None
+    check.expect(clock_y is not None and abs(clock_y - height / 2) <= 0.1, "clk at the middle of the west edge",
+                 f"{clock_y} um of {height:.3f}")
+
+    # partners, pitch and straps
+    unequal = [name for name in north if south[name] in signal_pins and signal_pins[name]["at"][0] != signal_pins[south[name]]["at"][0]]
+    check.expect(not unequal, "north and south partners at equal x", ", ".join(sorted(unequal)[:5]))
+    xs = sorted(layout.um(signal_pins[name]["at"][0]) for name in north)
+    closest = min((b - a for a, b in zip(xs, xs[1:])), default=pitch)
+    check.expect(closest >= pitch - 1e-6, f"edge pins at least {pitch} um apart", f"closest {closest:.3f} um")
+    off_grid = [x for x in xs if abs(((x - xs[0]) / pitch) * 4 - round(((x - xs[0]) / pitch) * 4)) > 1e-3]
+    check.expect(not off_grid, "edge pins on the M5 track grid", f"{len(off_grid)} off it")
+    straps = [(layout.um(min(x0_, x1_) - w / 2), layout.um(max(x0_, x1_) + w / 2))
+              for _, w, x0_, _, x1_, _ in layout.special.get(edge_layer, []) if x0_ == x1_]
+    check.expect(len(straps) > 0, f"{edge_layer} straps in the grid", f"{len(straps)}")
+    crowded = [x for x in xs if any(low - clearance + 1e-6 < x < high + clearance - 1e-6 for low, high in straps)]
+    check.expect(not crowded, f"edge pins between the {edge_layer} straps, {clearance} um clear", f"{len(crowded)} too close")
+
+    # layers
+    layer_number = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
+    top_signal = settings["MAX_ROUTING_LAYER"]
+    check.expect(top_signal == "M5" and settings["MIN_ROUTING_LAYER"] in ("M1", "M2"), "signals routed on M1 to M5",
+                 f"{settings['MIN_ROUTING_LAYER']} to {top_signal}")
+    supply = [pin["layer"] for pin in layout.pins.values() if pin["use"] in ("POWER", "GROUND")]
+    check.expect(supply and set(supply) == {settings["SUPPLY_LAYER"]}, f"supply pins on {settings['SUPPLY_LAYER']}",
+                 ", ".join(sorted(set(filter(None, supply)))))
+    grid_layers = sorted(layout.special, key=layer_number)
+    check.expect(set(grid_layers) <= {"M1", "M2", settings["STRAP_LAYER"], settings["SUPPLY_LAYER"]},
+                 "grid on M1, M2, M5 and M6", ", ".join(grid_layers))
+    high = [name for name, pin in signal_pins.items() if layer_number(pin["layer"] or "M0") > layer_number(top_signal)]
+    check.expect(not high, f"no signal pin above {top_signal}", ", ".join(high[:5]))
+
+    # keep-outs: every cell inside the core
+    core = (core_x0, core_y0, core_x1, core_y1)
+    outside = []
+    for name, (master, x, y, _) in layout.components.items():
+        if x is None:
+            outside.append(name + " (unplaced)")
+            continue
+        w, h = (round(value * layout.dbu) for value in sizes.get(master, (0, 0)))
+        if x < core[0] or y < core[1] or x + w > core[2] or y + h > core[3]:
+            outside.append(name)
+    check.expect(not outside, "every cell placed inside the core", ", ".join(outside[:5]))
+
+    # scan chains
+    chains = int(settings["SCAN_CHAINS"])
+    flops = {name for name, (master, *_) in layout.components.items() if re.match(r"(SDF|DFF|ASYNC)", master)}
+    plain = sorted(name for name in flops if not layout.components[name][0].startswith("SDF"))
+    check.expect(not plain, "every flop is a scan flop", ", ".join(plain[:5]))
+    drivers, readers, port_of = {}, defaultdict(list), {}
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            if owner == "PIN":
+                port_of.setdefault(net, []).append(pin)
+            elif lef_pins.get(layout.components.get(owner, ("",))[0], {}).get(pin) == "OUTPUT":
+                drivers[net] = (owner, pin)
+            else:
+                readers[net].append((owner, pin))
+    net_of = {}
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            net_of[(owner, pin)] = net
+    port_net = {pin: net for net, pins in port_of.items() for pin in pins}
+
+    def next_stops(net):
+        """Scan inputs and ports that a net reaches through buffers and inverters."""
+        stops, nets = [], [net]
+        while nets:
+            current = nets.pop()
+            stops += [("PIN", pin) for pin in port_of.get(current, [])]
+            for owner, pin in readers.get(current, []):
+                master = layout.components.get(owner, ("",))[0]
+                if pin == "SI":
+                    stops.append((owner, pin))
+                elif re.match(r"(BUF|INV|HB)", master):
+                    output = next((net_of.get((owner, out)) for out, direction in lef_pins.get(master, {}).items()
+                                   if direction == "OUTPUT"), None)
+                    if output:
+                        nets.append(output)
+        return stops
+
+    on_chain = set()
+    for chain in range(chains):
+        name_in, name_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        stops = next_stops(port_net[name_in]) if name_in in port_net else []
+        order, complete = [], False
+        while len(order) <= len(flops):
+            flop_stops = [owner for owner, pin in stops if pin == "SI"]
+            if ("PIN", name_out) in stops and not flop_stops:
+                complete = bool(order)
+                break
+            if len(flop_stops) != 1:
+                break
+            order.append(flop_stops[0])
+            output = net_of.get((flop_stops[0], "QN"))
+            stops = next_stops(output) if output else []
+        check.expect(complete, f"chain {chain} runs from {name_in} to {name_out}", f"{len(order)} flops")
+        if complete:
+            first_y = layout.um(layout.components[order[0]][2])
+            last_y = layout.um(layout.components[order[-1]][2])
+            check.expect(first_y > height / 2 > last_y, f"chain {chain} enters in the north half and leaves in the south half",
+                         f"first flop at y {first_y:.1f}, last at {last_y:.1f} um")
+        repeated = on_chain & set(order)
+        check.expect(not repeated, f"chain {chain} shares no flop with another chain", ", ".join(sorted(repeated)[:3]))
+        on_chain |= set(order)
+    off_chain = sorted(flops - on_chain)
+    check.expect(not off_chain, f"every flop on one of the {chains} chains", f"{len(off_chain)} off them, such as {', '.join(off_chain[:3])}" if off_chain else f"{len(on_chain)} flops")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--config", required=True, help="the flow's config.mk")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF")
+    args = parser.parse_args()
+
+    settings = read_settings(args.config)
+    sizes, lef_pins = read_lef(args.lef)
+    layout = Layout(args.def_file)
+    check = Check()
+    check_tile(layout, settings, sizes, lef_pins, check)
+    if check.failures:
+        sys.exit(f"check_floorplan: {len(check.failures)} failed: " + "; ".join(check.failures))
+    print("check_floorplan: every target met")
+
+
+if __name__ == "__main__":
+    main()
