@@ -1,0 +1,44 @@
+// Real part of the multiply-subtract cell, d = a - Re(b)Re(c) + Im(b)Im(c), rounded once.
+module irc_msub_real #(
+  parameter int STAGES = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        in_valid,
+  input  logic [23:0] a,
+  input  logic [47:0] b,
+  input  logic [47:0] c,
+  output logic        out_valid,
+  output logic [23:0] d,
+  output logic        out_sat
+);
+
+  irc_fp24_msub_part #(
+    .STAGES(STAGES)
+  ) u_real (
+    .clk(clk),
+    .a(a),
+    .x1(b[47:24]),
+    .y1(c[47:24]),
+    .negate1(1'b1),
+    .x2(b[23:0]),
+    .y2(c[23:0]),
+    .negate2(1'b0),
+    .d(d),
+    .sat(out_sat)
+  );
+
+  // Valid pipeline
+  logic [STAGES-1:0] valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      valid <= {valid[STAGES-2:0], in_valid};
+    end
+  end
+
+  assign out_valid = valid[STAGES-1];
+
+endmodule

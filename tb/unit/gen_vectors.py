@@ -1,0 +1,289 @@
+#!/usr/bin/env python3
+"""Writes test vectors for the arithmetic unit benches from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
+
+import fp24  # noqa: E402
+
+
+def pack(sign, exponent, fraction):
+    return ((sign & 1) << 23) | ((exponent & 0xFF) << 15) | (fraction & 0x7FFF)
+
+
+def random_fp24(rng, low=0, high=255):
+    return pack(rng.getrandbits(1), rng.randint(low, high), rng.getrandbits(15))
+
+
+def near(rng, x24, spread):
+    """A value with a nearby exponent and a random fraction."""
+    exponent = min(255, max(1, fp24.exponent(x24) + rng.randint(-spread, spread)))
+    return pack(rng.getrandbits(1), exponent, rng.getrandbits(15))
+
+
+def bump(rng, x24, ulps):
+    """Move x24 by a few units in the last place, staying inside its binade."""
+    if fp24.is_zero(x24):
+        return x24
+    fraction = fp24.fraction_field(x24) + rng.randint(-ulps, ulps)
+    fraction = min(0x7FFF, max(0, fraction))
+    return (x24 & ~0x7FFF) | fraction
+
+
+def short_fraction(rng, exponent_low=1, exponent_high=255):
+    """A value whose significand has only a few significant bits."""
+    bits = rng.randint(0, 7)
+    fraction = (rng.getrandbits(bits) << (15 - bits)) if bits else 0
+    return pack(rng.getrandbits(1), rng.randint(exponent_low, exponent_high), fraction)
+
+
+def odd_zero(rng):
+    """A zero operand, with a nonzero fraction half of the time."""
+    fraction = rng.getrandbits(15) if rng.getrandbits(1) else 0
+    return pack(rng.getrandbits(1), 0, fraction)
+
+
+def part_case(rng, kind):
+    """Operands (a, b, c, e, f) of one part, a - b*c + e*f."""
+    if kind == "random":
+        return random_fp24(rng), random_fp24(rng), random_fp24(rng), random_fp24(rng), random_fp24(rng)
+    if kind == "band":
+        center = rng.randint(1, 255)
+        spread = rng.choice([0, 1, 2, 4, 16, 40])
+        b = pack(rng.getrandbits(1), center, rng.getrandbits(15))
+        c = near(rng, pack(0, 127, 0), spread)
+        e = near(rng, b, spread)
+        f = near(rng, c, spread)
+        a = near(rng, pack(0, min(255, max(1, center + fp24.exponent(c) - 127)), 0), spread)
+        return a, b, c, e, f
+    if kind == "cancel":
+        # a close to b*c - e*f, so the three terms nearly cancel
+        b, c, e, f = (random_fp24(rng, 60, 190) for _ in range(4))
+        if rng.getrandbits(1):
+            e = near(rng, b, 1)
+            f = near(rng, c, 1)
+        exact = fp24.decode(b) * fp24.decode(c) - fp24.decode(e) * fp24.decode(f)
+        a, _ = fp24.round_fp24(exact)
+        return bump(rng, a, rng.choice([0, 0, 1, 3])), b, c, e, f
+    if kind == "exact":
+        # two terms cancel exactly and the third, anywhere below, is the result
+        b = short_fraction(rng, 40, 215)
+        c = short_fraction(rng, 40, 215)
+        product, _ = fp24.round_fp24(fp24.decode(b) * fp24.decode(c))
+        e = random_fp24(rng, 1, 255)
+        f = random_fp24(rng, 1, 255)
+        choice = rng.randint(0, 2)
+        if choice == 0:
+            return product, b, c, e, f
+        if choice == 1:
+            if rng.getrandbits(1):
+                return random_fp24(rng), b, c, b, c
+            return random_fp24(rng), b, c, fp24.negate(b), fp24.negate(c)
+        return fp24.negate(product), e, f, b, c
+    if kind == "tie":
+        # a product with a midpoint pattern, against small terms
+        base = rng.randint(1, 7)
+        b = pack(rng.getrandbits(1), rng.randint(100, 150), (1 << (15 - base)) | rng.getrandbits(2))
+        c = pack(rng.getrandbits(1), rng.randint(100, 150), (1 << (15 - base)))
+        small = rng.randint(0, 60)
+        a = short_fraction(rng, max(1, fp24.exponent(b) + fp24.exponent(c) - 127 - 16 - small),
+                           max(1, fp24.exponent(b) + fp24.exponent(c) - 127 - 16))
+        e = short_fraction(rng, 1, 255)
+        f = short_fraction(rng, 1, 255)
+        if rng.getrandbits(1):
+            e = odd_zero(rng)
+        return a, b, c, e, f
+    if kind == "edge":
+        values = [random_fp24(rng) for _ in range(5)]
+        for i in range(5):
+            roll = rng.random()
+            if roll < 0.2:
+                values[i] = odd_zero(rng)
+            elif roll < 0.35:
+                values[i] = pack(rng.getrandbits(1), rng.choice([1, 2, 254, 255]), rng.getrandbits(15))
+            elif roll < 0.5:
+                values[i] = short_fraction(rng)
+        return tuple(values)
+    if kind == "tiny":
+        # results near the flush boundary
+        a = pack(rng.getrandbits(1), rng.randint(1, 4), rng.getrandbits(15))
+        b = pack(rng.getrandbits(1), rng.randint(1, 80), rng.getrandbits(15))
+        c = pack(rng.getrandbits(1), rng.randint(1, 80), rng.getrandbits(15))
+        e = pack(rng.getrandbits(1), rng.randint(1, 80), rng.getrandbits(15))
+        f = pack(rng.getrandbits(1), rng.randint(1, 80), rng.getrandbits(15))
+        if rng.getrandbits(1):
+            exact = fp24.decode(b) * fp24.decode(c) - fp24.decode(e) * fp24.decode(f)
+            b = pack(rng.getrandbits(1), rng.randint(40, 80), rng.getrandbits(15))
+            c = pack(rng.getrandbits(1), rng.randint(40, 80), rng.getrandbits(15))
+            exact = fp24.decode(b) * fp24.decode(c) - fp24.decode(e) * fp24.decode(f)
+            a, _ = fp24.round_fp24(exact)
+            a = bump(rng, a, 2)
+        return a, b, c, e, f
+    if kind == "huge":
+        a = pack(rng.getrandbits(1), rng.randint(240, 255), rng.getrandbits(15))
+        b = pack(rng.getrandbits(1), rng.randint(180, 255), rng.getrandbits(15))
+        c = pack(rng.getrandbits(1), rng.randint(120, 255), rng.getrandbits(15))
+        e = pack(rng.getrandbits(1), rng.randint(120, 255), rng.getrandbits(15))
+        f = pack(rng.getrandbits(1), rng.randint(120, 255), rng.getrandbits(15))
+        return a, b, c, e, f
+    raise ValueError(kind)
+
+
+KINDS = ["random", "band", "band", "cancel", "cancel", "exact", "tie", "edge", "tiny", "huge"]
+
+DIRECTED_REAL = [
+    # flush boundary: 2^-126 - 2^-144 rounds to 2^-126
+    (0x008000, 0x1C0000_000000, 0x1C0000_000000),
+    # plain subtraction and a plain product
+    (0x3F8000, 0x3F8000_000000, fp24.COMPLEX_ONE),
+    (0x000000, 0x40C000_3F8000, 0x404000_BF8000),
+    # every operand zero, with and without fractions
+    (0x000000, 0x000000_000000, 0x000000_000000),
+    (0x807FFF, 0x007FFF_807FFF, 0x000001_800001),
+    # saturation both ways
+    (0x7F8000, 0xFF8000_000000, 0x7F8000_000000),
+    (0xFFFFFF, 0x7FFFFF_000000, 0x7FFFFF_000000),
+]
+
+
+def part_to_complex(rng, re_case, im_case):
+    """Spread two part cases over complex operands: the real part takes re_case exactly."""
+    a_re, b_re, c_re, e, f = re_case
+    a = fp24.join(a_re, im_case[0])
+    b = fp24.join(b_re, e)
+    c = fp24.join(c_re, f)
+    return a, b, c
+
+
+def part_terms(a, x1, y1, negate1, x2, y2, negate2):
+    first = fp24._product(x1, y1)
+    second = fp24._product(x2, y2)
+    if negate1:
+        first = fp24._negated(first)
+    if negate2:
+        second = fp24._negated(second)
+    return [fp24._scaled(a), first, second]
+
+
+def classify(terms, tally):
+    """Count the cases that a part's operands reach."""
+    n, _ = fp24._sum_of_terms(terms)
+    values = [fp24.Fraction(m) * fp24.Fraction(2) ** e for m, e in terms]
+    nonzero = [v for v in values if v != 0]
+    exact = sum(values)
+    bits, saturated = fp24.round_fp24(exact)
+    keys = []
+    if len(nonzero) < 3:
+        keys.append("zero term")
+    if saturated:
+        keys.append("saturated")
+    if exact != 0 and bits == 0:
+        keys.append("flushed")
+    if exact == 0:
+        keys.append("exact zero")
+    if exact != 0 and nonzero:
+        largest = max(abs(v) for v in nonzero)
+        if abs(exact) < largest / 2 ** 24:
+            keys.append("cancellation below 2^-24 of the largest term")
+        pairs = [(values[i], values[j], values[3 - i - j]) for i, j in ((0, 1), (0, 2), (1, 2))]
+        if any(p + q == 0 and p != 0 and r != 0 for p, q, r in pairs):
+            keys.append("two terms cancel exactly")
+        if any(p + q == 0 and p != 0 and r != 0 and abs(r) < abs(p) / 2 ** 50 for p, q, r in pairs):
+            keys.append("two terms cancel exactly, the third below 2^-50 of them")
+    if n != 0:
+        magnitude = abs(n)
+        shift = magnitude.bit_length() - 16
+        if shift > 0 and magnitude & ((1 << shift) - 1) == 1 << (shift - 1):
+            keys.append("tie")
+    for key in keys:
+        tally[key] = tally.get(key, 0) + 1
+
+
+def report(name, tally):
+    print(f"{name}: " + ", ".join(f"{key} {tally[key]}" for key in sorted(tally)))
+
+
+def msub_vectors(rng, count):
+    rows = []
+    for a, b, c in DIRECTED_REAL:
+        rows.append((fp24.join(a, a), fp24.join(fp24.real_part(b), fp24.real_part(b)),
+                     fp24.join(fp24.real_part(c), 0)))
+        rows.append((fp24.join(a, a), b, c))
+    while len(rows) < count:
+        kind = rng.choice(KINDS)
+        re_case = part_case(rng, kind)
+        im_case = part_case(rng, rng.choice(KINDS))
+        a, b, c = part_to_complex(rng, re_case, im_case)
+        if rng.random() < 0.25:
+            # make the imaginary part the hard one instead: Im(d) = a_i - b_r c_i - b_i c_r
+            a_i, b_r, c_i, e, f = part_case(rng, kind)
+            a = fp24.join(fp24.real_part(a), a_i)
+            b = fp24.join(b_r, e)
+            c = fp24.join(fp24.negate(f), c_i)
+        rows.append((a, b, c))
+    lines = []
+    tally = {}
+    for a, b, c in rows[:count]:
+        d, saturated = fp24.msub(a, b, c)
+        lines.append(f"{a:012x}{b:012x}{c:012x}{d:012x}{int(saturated):x}")
+        br, bi, cr, ci = fp24.real_part(b), fp24.imag_part(b), fp24.real_part(c), fp24.imag_part(c)
+        classify(part_terms(fp24.real_part(a), br, cr, True, bi, ci, False), tally)
+        classify(part_terms(fp24.imag_part(a), br, ci, True, bi, cr, True), tally)
+    report("msub parts", tally)
+    return lines
+
+
+def msub_real_vectors(rng, count):
+    rows = list(DIRECTED_REAL)
+    while len(rows) < count:
+        a, b_r, c_r, e, f = part_case(rng, rng.choice(KINDS))
+        rows.append((a, fp24.join(b_r, e), fp24.join(c_r, f)))
+        if rng.random() < 0.3:
+            b = random_fp24(rng) << 24 | random_fp24(rng)
+            rows[-1] = (a, b, rows[-1][2])
+    lines = []
+    tally = {}
+    for a, b, c in rows[:count]:
+        d, saturated = fp24.msub_real(a, b, c)
+        lines.append(f"{a:06x}{b:012x}{c:012x}{d:06x}{int(saturated):x}")
+        br, bi, cr, ci = fp24.real_part(b), fp24.imag_part(b), fp24.real_part(c), fp24.imag_part(c)
+        classify(part_terms(a, br, cr, True, bi, ci, False), tally)
+    report("msub_real", tally)
+    return lines
+
+
+def recip_vectors(rng, count):
+    values = []
+    for exponent in (1, 2, 3, 126, 127, 128, 200, 252, 253, 254, 255):
+        sign = 1 if exponent in (3, 252) else 0
+        values.extend(pack(sign, exponent, fraction) for fraction in range(1 << 15))
+    values.extend(pack(s, 0, f) for s in (0, 1) for f in (0, 1, 0x4000, 0x7FFF))
+    values.extend(random_fp24(rng) for _ in range(count))
+    lines = []
+    for p in values:
+        r, pivot = fp24.recip(p)
+        lines.append(f"{p:06x}{r:06x}{int(pivot):x}")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default="build/arith")
+    parser.add_argument("--count", type=int, default=250000)
+    parser.add_argument("--seed", type=int, default=1)
+    args = parser.parse_args()
+    rng = random.Random(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+    for name, make in (("msub", msub_vectors), ("msub_real", msub_real_vectors), ("recip", recip_vectors)):
+        lines = make(rng, args.count)
+        with open(os.path.join(args.out, f"{name}.hex"), "w") as handle:
+            handle.write("\n".join(lines) + "\n")
+        print(f"{name}: {len(lines)} vectors")
+
+
+if __name__ == "__main__":
+    main()
