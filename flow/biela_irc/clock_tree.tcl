@@ -99,6 +99,7 @@ foreach name $hand_built {
   [$block findInst $name] setPlacementStatus FIRM
 }
 set_dont_touch [get_cells $hand_built]
+set_dont_touch [get_nets clock_*_net -filter "name != [$strip_tap getName]"]
 
 # The tree builder works on the strip's tap and on every net behind a clock
 # gate or the register clock's port, and leaves the trunk and H-tree alone.

@@ -12,7 +12,7 @@ proc place_instance { inst x y orient } {
   $inst setLocation \
     [expr { 2 * round($x * $dbu) - [$box xMin] }] \
     [expr { 2 * round($y * $dbu) - [$box yMin] }]
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
 }
 
 # Tiles by stack and level

@@ -146,9 +146,11 @@ proc balance { prefix cell load_inst measure target } {
 # Tile pins first, by stages at the trunk's foot, then the strip's registers
 # by the delay line in front of their tap
 unset_dont_touch [get_cells clock_*]
+unset_dont_touch [get_nets clock_*_net -filter "name != clock_strip_tap_net"]
 balance clock_trunk_delay_ $::env(TOP_TRUNK_DELAY_CELL) clock_trunk_1 { mean [tile_arrivals] } $::env(TOP_TILE_ARRIVAL)
 balance clock_strip_delay_ $::env(TOP_DELAY_CELL) clock_strip_tap [list mean_clock_arrival $clock slow] $::env(TOP_STRIP_ARRIVAL)
 set_dont_touch [get_cells clock_*]
+set_dont_touch [get_nets clock_*_net -filter "name != clock_strip_tap_net"]
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -160,3 +162,6 @@ puts "Strip registers: mean arrival [format %.1f [mean_clock_arrival $clock slow
 # Repair with the tree in place
 repair_timing_helper
 detailed_placement
+
+source $::env(FLOW_DIR)/report.tcl
+report_stage 4_1_cts
