@@ -136,3 +136,67 @@ synth-top: $(TOP_NETLIST)
 
 early-top: $(TOP_NETLIST)
 	signoff run signoff/biela_irc.toml --early $(TOP_NETLIST)
+
+# Top layout
+.PHONY: place-top cts-top
+# The tile enters as its abstract: LEF, and Liberty at each corner.
+TILE_VIEWS ?= $(BUILD)/top/tile
+TOP_VIEWS := $(addprefix $(TILE_VIEWS)/,irc_tile.lef irc_tile_slow.lib irc_tile_fast.lib)
+TOP_LAYOUT := $(BUILD)/biela_irc
+TOP_CONFIG := flow/biela_irc/config.mk
+TOP_SCRIPTS := $(wildcard flow/biela_irc/*.tcl)
+TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
+TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
+TOP_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/base
+TOP_LOGS := $(TOP_FLOW)/logs/asap7/biela_irc/base
+TOP_STAMPS := $(TOP_LAYOUT)/stamps
+TOP_PLACED := $(TOP_LAYOUT)/placed.def
+TOP_CLOCKED := $(TOP_LAYOUT)/clocked.def
+TOP_THREADS := 4
+TOP_FLOW_MAKE = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
+    DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_FLOW) \
+    TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN)) \
+    TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# Floorplan figures from the tile's abstract
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef flow/biela_irc/floorplan.py))
+$(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/floorplan.hash
+	@mkdir -p $(@D)
+	$(PYTHON) flow/biela_irc/floorplan.py --tile-lef $(TILE_VIEWS)/irc_tile.lef \
+	    --sram-lef $(ASAP7)/lef/fakeregfile_128x64.lef --tcl $(TOP_FLOORPLAN)/floorplan.tcl --make $@ --table
+
+# Placement
+# As for the tile, each stamp clears the flow's databases from its stage on.
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-synth.hash,$(TOP_NETLIST) $(TOP_SDC),$(TOP_NETLIST)))
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-floorplan.hash,$(TOP_FLOORPLAN)/floorplan.mk $(TOP_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS) tools/tools.mk,$(TOP_FLOORPLAN)/floorplan.mk))
+
+$(TOP_STAMPS)/flow-synth.restart: $(TOP_STAMPS)/flow-synth.hash
+	rm -rf $(TOP_RESULTS)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	touch $@
+
+$(TOP_STAMPS)/flow-floorplan.restart: $(TOP_STAMPS)/flow-floorplan.hash $(TOP_STAMPS)/flow-synth.restart
+	rm -f $(TOP_RESULTS)/2_* $(TOP_RESULTS)/3_* $(TOP_RESULTS)/4_*
+	touch $@
+
+$(TOP_PLACED): $(TOP_STAMPS)/flow-floorplan.restart
+	@mkdir -p $(TOP_FLOW)
+	@$(call elapsed,flow of biela_irc to placement,$(TOP_FLOW_MAKE) $(TOP_RESULTS)/3_place.odb \
+	    > $(TOP_LAYOUT)/flow.log 2>&1 || { tail -30 $(TOP_LAYOUT)/flow.log; false; })
+	cp $(TOP_RESULTS)/3_3_place_gp.def $@
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/3_3_place_gp.log
+
+place-top: $(TOP_PLACED)
+
+# Clock tree
+$(TOP_CLOCKED): $(TOP_PLACED)
+	@$(call elapsed,clock tree of biela_irc,$(TOP_FLOW_MAKE) $(TOP_RESULTS)/4_cts.odb \
+	    > $(TOP_LAYOUT)/cts.log 2>&1 || { tail -30 $(TOP_LAYOUT)/cts.log; false; })
+	cp $(TOP_RESULTS)/4_1_cts.def $@
+	@grep -h "Tile clock pins\|Strip registers\|SRAM clock" $(TOP_LOGS)/4_1_cts.log
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/4_1_cts.log
+
+cts-top: $(TOP_CLOCKED)
