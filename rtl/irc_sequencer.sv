@@ -1,0 +1,200 @@
+// Sequencer of the array. For each matrix it loads a full buffer set into the tiles, runs the
+// 16 elimination steps and the weight product, and hands the weights at level 0 to the weight
+// output. Every step follows a fixed timetable counted from two cycles before its header,
+// so the sequencer only counts cycles and the step index.
+module irc_sequencer
+  import irc_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic [1:0]          set_full,
+  input  logic [1:0][3:0]     set_flags,
+  input  logic [3:0]          launch_done,
+  input  logic                output_ready,
+  input  logic [23:0]         reciprocal,
+  input  logic                scaled_valid,
+  input  logic [191:0]        scaled_beat,
+  input  logic [191:0]        channel_beat,
+  input  logic                array_sat,
+  input  logic                pivot_flag,
+  input  logic                pivot_sat,
+
+  output logic                array_valid,
+  output logic [191:0]        array_data,
+  output logic                array_column,
+
+  output logic                load_go,
+  output logic                load_set,
+  output logic                elim_start,
+
+  output logic                lane_load,
+  output logic [3:0]          lane_step,
+  output logic [1:0]          lane_rank,
+  output logic                lane_second,
+  output logic                header_sample,
+  output logic                flags_clear,
+
+  output logic                product_on,
+  output logic [7:0]          product_time,
+
+  output logic                handoff,
+  output logic [3:0]          handoff_flags,
+  output logic                handoff_set,
+  output logic                busy
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LOAD,
+    ELIM,
+    PRODUCT,
+    HANDOFF
+  } state_t;
+
+  localparam int PRODUCT_LEAD = 8;
+  localparam int PRODUCT_END = PRODUCT_LEAD + PRODUCT_DONE + 2;
+
+  state_t     state;
+  logic [3:0] step;
+  logic [5:0] lambda;
+  logic [7:0] omega;
+  logic [3:0] set_flags_held;
+  logic       array_sat_held;
+  logic       last_of_step;
+  logic       product_begin;
+
+  assign last_of_step = (lambda == 6'(step_cycles(step) - 1));
+  assign product_begin = (step == 4'd15) && (lambda == 6'(PRODUCT_GAP + 1 - PRODUCT_LEAD));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      step <= '0;
+      lambda <= '0;
+      omega <= '0;
+      load_set <= 1'b0;
+      set_flags_held <= '0;
+      array_sat_held <= 1'b0;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (set_full[load_set]) begin
+            state <= LOAD;
+            set_flags_held <= set_flags[load_set];
+          end
+        end
+        LOAD: begin
+          if (&launch_done) begin
+            state <= ELIM;
+            step <= '0;
+            lambda <= '0;
+          end
+        end
+        ELIM: begin
+          lambda <= lambda + 6'd1;
+          if (step != 4'd15 && last_of_step) begin
+            step <= step + 4'd1;
+            lambda <= '0;
+          end
+          if (product_begin) begin
+            state <= PRODUCT;
+            omega <= '0;
+          end
+        end
+        PRODUCT: begin
+          omega <= omega + 8'd1;
+          if (omega == 8'(PRODUCT_END)) begin
+            state <= HANDOFF;
+            array_sat_held <= array_sat;
+          end
+        end
+        HANDOFF: begin
+          if (output_ready) begin
+            state <= IDLE;
+            load_set <= !load_set;
+          end
+        end
+        default: state <= IDLE;
+      endcase
+    end
+  end
+
+  assign load_go = (state == IDLE) && set_full[load_set];
+  assign flags_clear = load_go;
+  assign elim_start = (state == ELIM) && (step == 4'd0) && (lambda == 6'd1);
+  assign header_sample = (state == ELIM) && (lambda == 6'd1);
+  assign busy = (state != IDLE);
+
+  // Scaling lanes, two loads for each rank of the scaled-row beats
+  always_comb begin
+    lane_load = 1'b0;
+    lane_rank = '0;
+    lane_second = 1'b0;
+    lane_step = step;
+    if (state == ELIM) begin
+      for (int q = 0; q < 4; q++) begin
+        for (int e = 0; e < 2; e++) begin
+          if (lambda == 6'(w_offset(q) - MSUB_STAGES + e)) begin
+            lane_load = 1'b1;
+            lane_rank = 2'(q);
+            lane_second = 1'(e);
+          end
+        end
+      end
+    end
+  end
+
+  // Beats for every stack: headers, the column beat, scaled-row halves and channel rows
+  logic [191:0] header_beat;
+
+  always_comb begin
+    header_beat = '0;
+    if (state == ELIM) begin
+      header_beat[47:24] = reciprocal;
+      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_STEP;
+      header_beat[HEADER_STEP_LSB +: 4] = step;
+    end else if (state == PRODUCT) begin
+      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_PRODUCT;
+    end else begin
+      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_LOAD;
+    end
+  end
+
+  always_comb begin
+    array_valid = 1'b0;
+    array_column = 1'b0;
+    array_data = header_beat;
+    if (load_go) begin
+      array_valid = 1'b1;
+    end
+    if (state == ELIM && lambda == 6'd1) begin
+      array_valid = 1'b1;
+    end
+    if (state == ELIM && lambda == 6'd2) begin
+      array_valid = 1'b1;
+      array_column = 1'b1;
+    end
+    if (scaled_valid) begin
+      array_valid = 1'b1;
+      array_data = scaled_beat;
+    end
+    if (state == PRODUCT && omega == 8'(PRODUCT_LEAD - 1)) begin
+      array_valid = 1'b1;
+    end
+    if (state == PRODUCT && omega >= 8'(PRODUCT_LEAD) && omega < 8'(PRODUCT_LEAD + 16)) begin
+      array_valid = 1'b1;
+      array_data = channel_beat;
+    end
+  end
+
+  assign product_on = (state == PRODUCT);
+  assign product_time = omega;
+
+  // Hand-off of the weights at level 0
+  assign handoff = (state == HANDOFF) && output_ready;
+  assign handoff_flags = {set_flags_held[3], set_flags_held[2],
+                          set_flags_held[1] | pivot_sat | array_sat_held, pivot_flag};
+  assign handoff_set = load_set;
+
+endmodule

@@ -1,0 +1,528 @@
+// One tile of the array: a 4x4 block of the working matrix with its multiply-subtract cells.
+// The broadcast bus passes north through the input register, and every beat is also seen by
+// the tile, which counts the beats of each phase itself. It loads its block, performs the
+// elimination steps and the weight product on a static schedule fixed by the header of each
+// phase and the tile's position, and returns values south on the return bus in fixed slots.
+module irc_tile
+  import irc_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  // Scan chains are stitched in layout
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   scan_out,
+  input  logic [1:0]   pos_stack,
+  input  logic [1:0]   pos_level,
+
+  input  logic [191:0] bc_in_data,
+  input  logic         bc_in_valid,
+  input  logic         bc_in_drain,
+  output logic [191:0] bc_out_data,
+  output logic         bc_out_valid,
+  output logic         bc_out_drain,
+
+  input  logic [95:0]  rt_in_data,
+  input  logic         rt_in_valid,
+  input  logic         rt_in_sat,
+  output logic [95:0]  rt_out_data,
+  output logic         rt_out_valid,
+  output logic         rt_out_sat
+);
+
+  localparam int S = MSUB_STAGES;
+  localparam int ADD_FIRST = PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP;
+
+  assign scan_out = '0;
+
+  // Reset, pipelined once inside the tile
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= rst_n;
+  end
+
+  // Broadcast input register, one copy for the feedthrough and one for the tile
+  logic [191:0] feed_data;
+  logic         feed_valid;
+  logic         feed_drain;
+  logic [191:0] beat;
+  logic         beat_valid;
+  logic         beat_drain;
+
+  always_ff @(posedge clk) begin
+    feed_data <= bc_in_data;
+    beat <= bc_in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      feed_valid <= 1'b0;
+      feed_drain <= 1'b0;
+      beat_valid <= 1'b0;
+      beat_drain <= 1'b0;
+    end else begin
+      feed_valid <= bc_in_valid;
+      feed_drain <= bc_in_drain;
+      beat_valid <= bc_in_valid;
+      beat_drain <= bc_in_drain;
+    end
+  end
+
+  assign bc_out_data = feed_data;
+  assign bc_out_valid = feed_valid;
+  assign bc_out_drain = feed_drain;
+
+  // Phases: the first valid beat after a phase's last one is the next header
+  logic [4:0] beats_left;
+  logic [1:0] phase;
+  logic       header;
+  logic [1:0] header_phase;
+  logic [3:0] header_step;
+  logic [3:0] phase_count;
+
+  assign header = beat_valid && (beats_left == 5'd0);
+  assign header_phase = beat[HEADER_PHASE_LSB +: 2];
+  assign header_step = beat[HEADER_STEP_LSB +: 4];
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      beats_left <= '0;
+      phase <= PHASE_LOAD;
+      phase_count <= '0;
+    end else if (header) begin
+      beats_left <= (header_phase == PHASE_STEP) ? 5'd9 : 5'd16;
+      phase <= header_phase;
+      phase_count <= '0;
+    end else if (beat_valid) begin
+      beats_left <= beats_left - 5'd1;
+      phase_count <= phase_count + 4'd1;
+    end
+  end
+
+  // Load: beat n goes to level 3 - n/4, row n mod 4
+  logic [3:0] load_row;
+  logic       load_beat;
+
+  assign load_beat = beat_valid && !header && (phase == PHASE_LOAD)
+                     && (2'd3 - phase_count[3:2] == pos_level);
+
+  always_comb begin
+    load_row = '0;
+    load_row[phase_count[1:0]] = load_beat;
+  end
+
+  // Weight-product timer, counting from its header
+  logic [7:0] product_time;
+  logic [7:0] product_rel;
+  logic       product_active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      product_active <= 1'b0;
+      product_time <= '0;
+    end else if (header) begin
+      product_active <= (header_phase == PHASE_PRODUCT);
+      product_time <= 8'd1;
+    end else if (product_active && product_time != 8'hFF) begin
+      product_time <= product_time + 8'd1;
+    end
+  end
+
+  // Operand loads for the product issue 6 cycles after the header at the top, in every level
+  assign product_rel = product_time + 8'(pos_level) - 8'd5;
+
+  // Step contexts, one for even and one for odd steps
+  logic [1:0]        step_start;
+  logic [1:0][3:0]   ctx_step;
+  logic [1:0][23:0]  ctx_reciprocal;
+  logic [1:0][1:0]   ctx_next_row;
+  logic [1:0]        ctx_first_half;
+  logic [1:0]        ctx_column_capture;
+  logic [1:0]        ctx_scaled_first;
+  logic [1:0]        ctx_scaled_second;
+  logic [1:0]        ctx_window;
+  logic [1:0][3:0]   ctx_window_cycle;
+  logic [1:0]        ctx_window_return;
+  logic [1:0]        ctx_read;
+  logic [1:0][3:0]   ctx_read_low;
+  logic [1:0][3:0]   ctx_read_high;
+
+  for (genvar p = 0; p < 2; p++) begin : g_context
+    assign step_start[p] = header && (header_phase == PHASE_STEP) && (header_step[0] == 1'(p));
+
+    irc_tile_step u_step (
+      .clk                   (clk),
+      .rst_n                 (rst_q),
+      .pos_stack             (pos_stack),
+      .pos_level             (pos_level),
+      .start                 (step_start[p]),
+      .start_step            (header_step),
+      .start_reciprocal      (beat[47:24]),
+      .step                  (ctx_step[p]),
+      .reciprocal            (ctx_reciprocal[p]),
+      .next_row              (ctx_next_row[p]),
+      .first_half            (ctx_first_half[p]),
+      .column_capture        (ctx_column_capture[p]),
+      .scaled_capture_first  (ctx_scaled_first[p]),
+      .scaled_capture_second (ctx_scaled_second[p]),
+      .window                (ctx_window[p]),
+      .window_cycle          (ctx_window_cycle[p]),
+      .window_return         (ctx_window_return[p]),
+      .read                  (ctx_read[p]),
+      .read_index_low        (ctx_read_low[p]),
+      .read_index_high       (ctx_read_high[p])
+    );
+  end
+
+  // Beat registers: column and scaled row of even steps in 0 and 1, of odd steps in 2 and 3,
+  // and the four channel rows during the weight product
+  logic [3:0][191:0] held;
+  logic              product_capture;
+
+  assign product_capture = beat_valid && !header && (phase == PHASE_PRODUCT)
+                           && (2'd3 - phase_count[1:0] == pos_level);
+
+  for (genvar p = 0; p < 2; p++) begin : g_held_step
+    always_ff @(posedge clk) begin
+      if (ctx_column_capture[p] || (product_capture && phase_count[3:2] == 2'(2 * p))) begin
+        held[2 * p] <= beat;
+      end
+    end
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic capture_half;
+
+      assign capture_half = (ctx_scaled_first[p] && ctx_first_half[p] == 1'(h))
+                            || (ctx_scaled_second[p] && ctx_first_half[p] != 1'(h))
+                            || (product_capture && phase_count[3:2] == 2'(2 * p + 1));
+
+      always_ff @(posedge clk) begin
+        if (capture_half) begin
+          held[2 * p + 1][96 * h +: 96] <= beat[96 * h +: 96];
+        end
+      end
+    end
+  end
+
+  // Elements
+  logic [15:0][47:0]           element;
+  logic [MS_CELLS-1:0]         result_write;
+  logic [MS_CELLS-1:0][3:0]    result_index;
+  logic [MS_CELLS-1:0][47:0]   result;
+  logic [MS_CELLS-1:0]         result_valid;
+  logic [MS_CELLS-1:0]         result_sat;
+  logic [MS_CELLS-1:0]         result_return;
+
+  irc_tile_elements u_elements (
+    .clk        (clk),
+    .scan_en    (scan_en),
+    .load_row   (load_row),
+    .load_data  (beat),
+    .cell_write (result_write),
+    .cell_index (result_index),
+    .cell_data  (result),
+    .element    (element)
+  );
+
+  // Sums from the level above, taken during the weight product
+  logic [95:0] captured_pair;
+
+  always_ff @(posedge clk) begin
+    captured_pair <= rt_in_data;
+  end
+
+  // Window context
+  logic        window_ctx;
+  logic        window_on;
+  logic [3:0]  window_cycle;
+  logic [3:0]  window_step;
+  logic [1:0]  window_next_row;
+  logic        window_first_half;
+  logic [47:0] window_reciprocal;
+
+  assign window_ctx = ctx_window[1];
+  assign window_on = |ctx_window;
+  assign window_cycle = ctx_window_cycle[window_ctx];
+  assign window_step = ctx_step[window_ctx];
+  assign window_next_row = ctx_next_row[window_ctx];
+  assign window_first_half = ctx_first_half[window_ctx];
+  assign window_reciprocal = {ctx_reciprocal[window_ctx], 24'h000000};
+
+  // Cells
+  for (genvar m = 0; m < MS_CELLS; m++) begin : g_cell
+    logic [3:0]  order;
+    logic [1:0]  row;
+    logic [1:0]  column;
+    logic        pivot_row;
+    logic        pivot_column;
+    logic        forward;
+    logic [47:0] scaled;
+    logic [47:0] column_value;
+    logic [47:0] element_value;
+    logic [3:0]  element_sel;
+    logic [7:0]  local_time;
+    logic [1:0]  product_row;
+    logic [1:0]  product_pass;
+    logic [2:0]  product_layer;
+    logic [7:0]  add_index;
+    logic [1:0]  add_row;
+    logic [1:0]  add_layer;
+    logic        local_on;
+    logic        add_on;
+    logic [47:0] channel_value;
+    logic [47:0] captured;
+
+    logic        next_valid;
+    logic        next_write;
+    logic        next_return;
+    logic [3:0]  next_index;
+    logic [47:0] next_a;
+    logic [47:0] next_b;
+    logic [47:0] next_c;
+
+    logic        op_valid;
+    logic        op_write;
+    logic        op_return;
+    logic [3:0]  op_index;
+    logic [47:0] op_a;
+    logic [47:0] op_b;
+    logic [47:0] op_c;
+
+    // Elimination operand selection
+    assign order = window_order(4'(int'(window_cycle) * MS_CELLS + m));
+    assign row = order[3:2] ^ window_next_row;
+    assign column = order[1:0] ^ window_next_row;
+    assign pivot_row = (pos_stack == window_step[3:2]) && (row == window_step[1:0]);
+    assign pivot_column = (pos_level == window_step[3:2]) && (column == window_step[1:0]);
+
+    // The scaled-row half arriving this cycle is taken from the input register
+    assign forward = ((window_cycle == 4'd0) && (column[1] == window_first_half))
+                     || ((window_cycle == 4'd1) && (column[1] != window_first_half));
+    assign scaled = forward ? beat[48 * column +: 48] : held[{window_ctx, 1'b1}][48 * column +: 48];
+    assign column_value = held[{window_ctx, 1'b0}][48 * row +: 48];
+
+    // Weight-product operand selection
+    assign local_time = product_rel;
+    assign local_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
+                      && (local_time < 8'(PRODUCT_LOCAL_CYCLES))
+                      && (product_layer < 3'd4);
+    assign product_pass = 2'((local_time % 8'(4 * PASS_CYCLES)) / 8'(PASS_CYCLES));
+    assign product_layer = 3'(local_time % 8'(PASS_CYCLES));
+    if (MS_CELLS == 2) begin : g_rows_two
+      assign product_row = {1'(local_time / 8'(4 * PASS_CYCLES)), 1'(m)};
+    end else begin : g_rows_one
+      assign product_row = 2'(local_time / 8'(4 * PASS_CYCLES));
+    end
+
+    assign add_index = product_rel - 8'(ADD_FIRST) + 8'(pos_level) * 8'(PRODUCT_HOP);
+    assign add_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
+                    && (add_index < 8'(PRODUCT_ADD_CYCLES));
+    if (MS_CELLS == 2) begin : g_add_two
+      assign add_row = {add_index[2], 1'(m)};
+      assign add_layer = add_index[1:0];
+    end else begin : g_add_one
+      assign add_row = add_index[3:2];
+      assign add_layer = add_index[1:0];
+    end
+
+    assign channel_value = held[product_pass][48 * product_layer[1:0] +: 48];
+    assign captured = captured_pair[48 * m +: 48];
+
+    // One element read per cell
+    always_comb begin
+      if (add_on) begin
+        element_sel = {add_row, add_layer};
+      end else if (local_on) begin
+        element_sel = {product_row, product_pass};
+      end else begin
+        element_sel = {row, column};
+      end
+    end
+
+    assign element_value = element[element_sel];
+
+    always_comb begin
+      next_valid = 1'b0;
+      next_write = 1'b0;
+      next_return = 1'b0;
+      next_index = {row, column};
+      next_a = element_value;
+      next_b = column_value;
+      next_c = scaled;
+      if (window_on) begin
+        next_valid = 1'b1;
+        next_write = 1'b1;
+        next_return = ctx_window_return[window_ctx];
+        if (pivot_row && pivot_column) begin
+          next_a = window_reciprocal;
+          next_b = '0;
+          next_c = '0;
+        end else if (pivot_row) begin
+          next_a = scaled;
+          next_b = '0;
+          next_c = '0;
+        end else if (pivot_column) begin
+          next_a = '0;
+          next_c = window_reciprocal;
+        end
+      end else if (local_on) begin
+        next_valid = 1'b1;
+        next_write = (product_pass == 2'd3);
+        next_index = {product_row, product_layer[1:0]};
+        next_a = (product_pass == 2'd0) ? 48'h0 : result[m];
+        next_b = element_value;
+        next_c = {~channel_value[47], channel_value[46:24], ~channel_value[23], channel_value[22:0]};
+      end else if (add_on) begin
+        next_valid = 1'b1;
+        next_write = 1'b1;
+        next_return = 1'b1;
+        next_index = {add_row, add_layer};
+        next_a = element_value;
+        next_b = captured;
+        next_c = COMPLEX_MINUS_ONE;
+      end
+    end
+
+    // Operand registers
+    always_ff @(posedge clk) begin
+      op_a <= next_a;
+      op_b <= next_b;
+      op_c <= next_c;
+      op_index <= next_index;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        op_valid <= 1'b0;
+        op_write <= 1'b0;
+        op_return <= 1'b0;
+      end else begin
+        op_valid <= next_valid;
+        op_write <= next_write;
+        op_return <= next_return;
+      end
+    end
+
+    irc_msub #(
+      .STAGES (S)
+    ) u_msub (
+      .clk       (clk),
+      .rst_n     (rst_q),
+      .in_valid  (op_valid),
+      .a         (op_a),
+      .b         (op_b),
+      .c         (op_c),
+      .out_valid (result_valid[m]),
+      .d         (result[m]),
+      .out_sat   (result_sat[m])
+    );
+
+    // Destination of each result, alongside the cell
+    logic [S-1:0]      pipe_write;
+    logic [S-1:0]      pipe_return;
+    logic [S-1:0][3:0] pipe_index;
+
+    always_ff @(posedge clk) begin
+      if (!rst_q) begin
+        pipe_write <= '0;
+        pipe_return <= '0;
+      end else begin
+        pipe_write <= {pipe_write[S-2:0], op_valid && op_write};
+        pipe_return <= {pipe_return[S-2:0], op_valid && op_return};
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      pipe_index <= {pipe_index[S-2:0], op_index};
+    end
+
+    assign result_write[m] = pipe_write[S-1];
+    assign result_return[m] = pipe_return[S-1];
+    assign result_index[m] = pipe_index[S-1];
+  end
+
+  // Return port
+  logic        drain_second;
+  logic [1:0]  drain_row;
+  logic        read_on;
+  logic [3:0]  read_low;
+  logic [3:0]  read_high;
+  logic [95:0] port_data;
+  logic        port_valid;
+  logic        pass_through;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      drain_second <= 1'b0;
+    end else begin
+      drain_second <= beat_drain && (pos_level == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_drain) begin
+      drain_row <= beat[1:0];
+    end
+  end
+
+  always_comb begin
+    read_on = 1'b0;
+    read_low = ctx_read_low[ctx_read[1]];
+    read_high = ctx_read_high[ctx_read[1]];
+    if (|ctx_read) begin
+      read_on = 1'b1;
+    end
+    if (beat_drain && (pos_level == 2'd0)) begin
+      read_on = 1'b1;
+      read_low = {beat[1:0], 2'd0};
+      read_high = {beat[1:0], 2'd1};
+    end
+    if (drain_second) begin
+      read_on = 1'b1;
+      read_low = {drain_row, 2'd2};
+      read_high = {drain_row, 2'd3};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|result_return) begin
+      port_data <= {(MS_CELLS == 2) ? result[MS_CELLS-1] : 48'h0, result[0]};
+    end else if (read_on) begin
+      port_data <= {element[read_high], element[read_low]};
+    end else begin
+      port_data <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      port_valid <= 1'b0;
+      pass_through <= 1'b1;
+    end else begin
+      port_valid <= (|result_return) || read_on;
+      pass_through <= (phase != PHASE_PRODUCT);
+    end
+  end
+
+  assign rt_out_data = port_data | (pass_through ? rt_in_data : 96'h0);
+  assign rt_out_valid = port_valid | (pass_through & rt_in_valid);
+
+  // Sticky saturation, cleared by a load header
+  logic sat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      sat <= 1'b0;
+    end else if (header && header_phase == PHASE_LOAD) begin
+      sat <= 1'b0;
+    end else if (|(result_valid & result_sat)) begin
+      sat <= 1'b1;
+    end
+  end
+
+  assign rt_out_sat = sat | rt_in_sat;
+
+endmodule
