@@ -1,6 +1,35 @@
 {
   "top": "biela_irc",
-  "files": [],
+  "files": [
+    "rtl/irc_pkg.sv",
+    "rtl/irc_reset_sync.sv",
+    "rtl/irc_sync.sv",
+    "rtl/irc_clock_gate.sv",
+    "rtl/irc_axis_skid.sv",
+    "rtl/irc_stream_receiver.sv",
+    "rtl/irc_stream_writer.sv",
+    "rtl/irc_loader.sv",
+    "rtl/irc_sram_128x64.sv",
+    "rtl/irc_cov_buffer.sv",
+    "rtl/irc_reg_frontend.sv",
+    "rtl/irc_reg_crossing.sv",
+    "rtl/irc_reg_file.sv",
+    "rtl/irc_regs.sv",
+    "rtl/irc_fp24_msub_part.sv",
+    "rtl/irc_msub.sv",
+    "rtl/irc_msub_real.sv",
+    "rtl/irc_recip.sv",
+    "rtl/irc_tile_elements.sv",
+    "rtl/irc_tile_step.sv",
+    "rtl/irc_tile.sv",
+    "rtl/irc_return.sv",
+    "rtl/irc_pivot.sv",
+    "rtl/irc_channel.sv",
+    "rtl/irc_launch.sv",
+    "rtl/irc_sequencer.sv",
+    "rtl/irc_weight_out.sv",
+    "rtl/biela_irc.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},

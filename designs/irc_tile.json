@@ -1,6 +1,14 @@
 {
   "top": "irc_tile",
-  "files": [],
+  "files": [
+    "rtl/irc_pkg.sv",
+    "rtl/irc_clock_gate.sv",
+    "rtl/irc_fp24_msub_part.sv",
+    "rtl/irc_msub.sv",
+    "rtl/irc_tile_elements.sv",
+    "rtl/irc_tile_step.sv",
+    "rtl/irc_tile.sv"
+  ],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
