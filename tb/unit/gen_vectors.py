@@ -136,7 +136,8 @@ def part_case(rng, kind):
 KINDS = ["random", "band", "band", "cancel", "cancel", "exact", "tie", "edge", "tiny", "huge"]
 
 DIRECTED_REAL = [
-    # flush boundary: 2^-126 - 2^-144 rounds to 2^-126
+    # flush boundary: 2^-126 - 2^-144 rounds to 2^-126, and 2^-126 - 2^-142 is flushed
+    (0x008000, 0x1B8000_000000, 0x1B8000_000000),
     (0x008000, 0x1C0000_000000, 0x1C0000_000000),
     # plain subtraction and a plain product
     (0x3F8000, 0x3F8000_000000, fp24.COMPLEX_ONE),
@@ -238,6 +239,8 @@ def msub_vectors(rng, count):
 
 
 def msub_real_vectors(rng, count):
+    if fp24.msub_real(*DIRECTED_REAL[0]) != (0x008000, False):
+        raise SystemExit("the model does not round 2^-126 - 2^-144 to 0x008000")
     rows = list(DIRECTED_REAL)
     while len(rows) < count:
         a, b_r, c_r, e, f = part_case(rng, rng.choice(KINDS))
