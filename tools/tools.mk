@@ -18,7 +18,8 @@ endef
 # Place and route
 PNR_EXE := /usr/local/bin/laypnr
 PNR := $(PNR_EXE) -threads $(THREADS) -exit -no_init
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS)
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+    PLACED_TOOL_TCL=$(TOOLS_DIR)/placed_paths.tcl
 
 # Equivalence
 # The checker refuses inputs in its own folder and paths through links, so it runs in the real
