@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-tile place-tile eqcheck-tile early-tile synth-top early-top check-floorplan
+.PHONY: FORCE synth-tile place-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
 
 TOOLS_DIR := $(CURDIR)/tools
 PYTHON := python3
@@ -116,7 +116,7 @@ early-tile: $(TILE_PLACED)
 
 # Top
 TOP_FILES ?= $(call design_list,biela_irc,files)
-TOP_BUILD ?= $(BUILD)/biela_irc
+TOP_BUILD ?= $(BUILD)/top
 TOP_SDC := constraints/biela_irc.func.sdc
 TOP_SYNTH := $(TOP_BUILD)/synth
 TOP_NETLIST := $(TOP_SYNTH)/biela_irc.v
@@ -200,3 +200,8 @@ $(TOP_CLOCKED): $(TOP_PLACED)
 	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/4_1_cts.log
 
 cts-top: $(TOP_CLOCKED)
+
+# Floorplan targets of the top, on its placed DEF
+check-floorplan-top: $(TOP_PLACED)
+	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) --def $(TOP_PLACED) \
+	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(ASAP7)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/irc_tile.lef

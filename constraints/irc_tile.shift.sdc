@@ -35,4 +35,5 @@ set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
 # Reset and position
 set_input_delay {*}$outside -max [expr {round(700.0 / 1176 * $period)}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside 0 [get_ports pos_*]
+set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports pos_*]
+set_input_delay {*}$outside -min 0 [get_ports pos_*]

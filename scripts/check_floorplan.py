@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a placed tile (DEF) and its flow settings to the floorplan and scan targets."""
+"""Holds a placed level (DEF) and its flow settings to the floorplan and scan targets."""
 import argparse
 import math
 import re
@@ -276,18 +276,86 @@ def check_tile(layout, settings, sizes, lef_pins, check):
     check.expect(not off_chain, f"every flop on one of the {chains} chains", f"{len(off_chain)} off them, such as {', '.join(off_chain[:3])}" if off_chain else f"{len(on_chain)} flops")
 
 
+def check_top(layout, settings, sizes, check, max_channel):
+    dbu = layout.dbu
+
+    def box(name):
+        master, x, y, orient = layout.components[name]
+        w, h = (round(value * dbu) for value in sizes[master])
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        return x, y, x + w, y + h
+
+    # tiles: one orientation, a 4x4 array, narrow channels
+    tiles = {}
+    for name, (master, x, y, orient) in layout.components.items():
+        match = re.search(r"u_tile_s(\d+)_l(\d+)", name)
+        if master == "irc_tile" and match:
+            tiles[tuple(map(int, match.groups()))] = name
+    check.expect(len(tiles) == 16, "16 tiles by stack and level", f"{len(tiles)}")
+    if len(tiles) != 16 or "irc_tile" not in sizes:
+        check.expect("irc_tile" in sizes, "the tile abstract is among the LEF files")
+        return
+    orients = {layout.components[name][3] for name in tiles.values()}
+    check.expect(orients == {"N"}, "every tile unrotated, so that partner pins line up", ", ".join(sorted(orients)))
+    misplaced, channels = [], []
+    for (stack, level), name in tiles.items():
+        x0, y0, x1, y1 = box(name)
+        if (stack + 1, level) in tiles:
+            east = box(tiles[stack + 1, level])
+            channels.append((east[0] - x1) / dbu)
+            if abs(east[1] - y0) > 0:
+                misplaced.append(f"{name} and its east neighbour differ in y")
+        if (stack, level + 1) in tiles:
+            north = box(tiles[stack, level + 1])
+            channels.append((north[1] - y1) / dbu)
+            if north[0] != x0:
+                misplaced.append(f"{name} and the tile above differ in x")
+    check.expect(not misplaced, "tiles in straight rows and columns", "; ".join(misplaced[:3]))
+    check.expect(all(0 <= gap <= max_channel for gap in channels), f"channels between tiles of 0 to {max_channel} um",
+                 f"{min(channels):.2f} to {max(channels):.2f} um")
+
+    # SRAMs: upright, under their stacks, below the array
+    srams = sorted(name for name, (master, *_) in layout.components.items() if master.startswith("fakeregfile"))
+    check.expect(len(srams) == 4, "4 SRAMs", f"{len(srams)}")
+    array_bottom = min(box(name)[1] for name in tiles.values())
+    for sram in srams:
+        x0, y0, x1, y1 = box(sram)
+        under = [stack for stack in range(4) if box(tiles[stack, 0])[0] <= (x0 + x1) / 2 <= box(tiles[stack, 0])[2]]
+        check.expect(y1 - y0 > x1 - x0 and y1 <= array_bottom and len(under) == 1,
+                     f"SRAM {sram} upright under one stack, below the array",
+                     f"{layout.components[sram][3]}, stack {under[0] if under else 'none'}")
+
+    # keep-outs: no cell overlaps a macro
+    macros = [box(name) for name in list(tiles.values()) + srams]
+    overlapping = []
+    for name, (master, x, y, orient) in layout.components.items():
+        if x is None or master == "irc_tile" or master.startswith("fakeregfile") or master not in sizes:
+            continue
+        w, h = (round(value * dbu) for value in sizes[master])
+        if any(x < mx1 and x + w > mx0 and y < my1 and y + h > my0 for mx0, my0, mx1, my1 in macros):
+            overlapping.append(name)
+    check.expect(not overlapping, "no cell overlaps a macro", ", ".join(overlapping[:5]))
+    check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "signals routed up to M7", settings.get("MAX_ROUTING_LAYER", "unset"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="the flow's config.mk")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True, help="technology and cell LEF")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--level", choices=("tile", "top"), default="tile")
+    parser.add_argument("--max-channel", type=float, default=10.0, help="widest channel between tiles, um")
     args = parser.parse_args()
 
     settings = read_settings(args.config)
     sizes, lef_pins = read_lef(args.lef)
     layout = Layout(args.def_file)
     check = Check()
-    check_tile(layout, settings, sizes, lef_pins, check)
+    if args.level == "tile":
+        check_tile(layout, settings, sizes, lef_pins, check)
+    else:
+        check_top(layout, settings, sizes, check, args.max_channel)
     if check.failures:
         sys.exit(f"check_floorplan: {len(check.failures)} failed: " + "; ".join(check.failures))
     print("check_floorplan: every target met")

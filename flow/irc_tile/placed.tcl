@@ -8,3 +8,4 @@ report_checks -path_delay max -scenes slow -group_path_count 3 -fields {fanout c
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
 write_verilog $::env(RESULTS_DIR)/3_3_place_gp.v
+source_env_var_if_exists PLACED_TOOL_TCL
