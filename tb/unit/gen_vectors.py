@@ -84,6 +84,30 @@ def part_case(rng, kind):
                 return random_fp24(rng), b, c, b, c
             return random_fp24(rng), b, c, fp24.negate(b), fp24.negate(c)
         return fp24.negate(product), e, f, b, c
+    if kind == "square":
+        # b*c - e*f = -(k ulp)^2 from b = c = u and e, f = u +- k ulp, the deepest product cancellation
+        u = pack(0, rng.randint(60, 191), rng.randint(64, 0x7FBF))
+        k = rng.randint(1, 63)
+        b = c = u
+        e = u + k
+        f = u - k
+        if rng.getrandbits(1):
+            b, c, e, f = (fp24.negate(x) for x in (b, c, e, f))
+        low = 2 * fp24.exponent(u) - 157 + 2 * (k.bit_length() - 1)
+        a = pack(rng.getrandbits(1), min(255, max(1, low + rng.randint(-80, 40))), rng.getrandbits(15))
+        return a, b, c, e, f
+    if kind == "boundary":
+        # a cancels b*c exactly and e*f lies near the distance where the window moves it
+        b = short_fraction(rng, 90, 165)
+        c = short_fraction(rng, 90, 165)
+        a = fp24.negate(fp24.round_fp24(fp24.decode(b) * fp24.decode(c))[0])
+        distance = rng.randint(44, 72)
+        e_exponent = rng.randint(40, 215)
+        f_exponent = fp24.exponent(b) + fp24.exponent(c) - distance - e_exponent
+        f_exponent = min(255, max(1, f_exponent))
+        e = pack(rng.getrandbits(1), e_exponent, rng.getrandbits(15))
+        f = pack(rng.getrandbits(1), f_exponent, rng.getrandbits(15))
+        return fp24.negate(a), b, c, e, f
     if kind == "tie":
         # a product with a midpoint pattern, against small terms
         base = rng.randint(1, 7)
@@ -133,7 +157,7 @@ def part_case(rng, kind):
     raise ValueError(kind)
 
 
-KINDS = ["random", "band", "band", "cancel", "cancel", "exact", "tie", "edge", "tiny", "huge"]
+KINDS = ["random", "band", "band", "cancel", "cancel", "exact", "square", "boundary", "tie", "edge", "tiny", "huge"]
 
 DIRECTED_REAL = [
     # flush boundary: 2^-126 - 2^-144 rounds to 2^-126, and 2^-126 - 2^-142 is flushed
