@@ -62,7 +62,7 @@ The constraints that apply these budgets, and every timing exception with its re
 Power
 -----
 
-The block's power mesh is on M8 and M9. The static IR drop inside the block is limited to 3% per rail, and Biela-IRC specification, section Sizes and margins, shows how it is shared between the top and the tiles. The drop of the chip's grid up to the block's supply pins comes on top of it. The positions of the supply pins are given in Biela-IRC floorplan.
+The block's power mesh is on M8 and M9, and its supply pins are the M9 straps. The static IR drop inside the block is limited to 3% per rail, and Biela-IRC specification, section Sizes and margins, shows how it is shared between the top and the tiles. The drop of the chip's grid up to the block's supply pins comes on top of it. The straps' widths and pitches are given in Biela-IRC floorplan, section Power grid.
 
 The block's power has not been measured yet. It will come from the sustained-workload run on the routed block, at the typical corner.
 
