@@ -55,14 +55,19 @@ module irc_weight_out
   logic [1:0] read_word;
   logic       reading;
   logic [2:0] allocated;
-  logic [1:0] h_pending;
-  logic [1:0] h_count;
+  logic [2:0] h_pending;
+  logic [2:0] h_count;
   logic       request_next;
   logic       entry_free;
   logic [3:0] drain_target;
+  logic [3:0] read_row;
+  logic       drain_done;
 
-  assign request_next = active && !request_row[4] && !draining && !reading
-                        && (allocated < 3'(ENTRIES)) && (h_count + h_pending < 2'd2);
+  // The next row starts with the last read of the previous one
+  assign drain_done = |(drain_sent & drain_request);
+  assign request_next = active && !request_row[4]
+                        && (!reading || read_word == 2'd2) && (!draining || drain_done)
+                        && (allocated < 3'(ENTRIES)) && (h_count + h_pending < 3'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,6 +79,7 @@ module irc_weight_out
       reading <= 1'b0;
       read_word <= '0;
       drain_target <= '0;
+      read_row <= '0;
     end else begin
       if (handoff) begin
         active <= 1'b1;
@@ -88,15 +94,16 @@ module irc_weight_out
         reading <= 1'b1;
         read_word <= '0;
         drain_target <= request_row[3:0];
+        read_row <= request_row[3:0];
+        request_row <= request_row + 5'd1;
       end else begin
-        if (|(drain_sent & drain_request)) begin
+        if (drain_done) begin
           draining <= 1'b0;
         end
         if (reading) begin
           read_word <= read_word + 2'd1;
           if (read_word == 2'd2) begin
             reading <= 1'b0;
-            request_row <= request_row + 5'd1;
           end
         end
       end
@@ -111,10 +118,10 @@ module irc_weight_out
     drain_request = '0;
     sinr_read = '0;
     drain_request[drain_target[3:2]] = draining;
-    sinr_read[request_row[3:2]] = reading;
+    sinr_read[read_row[3:2]] = reading;
   end
 
-  assign sinr_address = {set, 6'd48} + 7'(3 * int'(request_row[1:0])) + 7'(read_word);
+  assign sinr_address = {set, 6'd48} + 7'(3 * int'(read_row[1:0])) + 7'(read_word);
 
   // The set is free once the last channel row has been read
   always_ff @(posedge clk) begin
@@ -122,7 +129,7 @@ module irc_weight_out
       set_release <= '0;
     end else begin
       set_release <= '0;
-      if (reading && read_word == 2'd2 && request_row == 5'd15) begin
+      if (reading && read_word == 2'd2 && read_row == 4'd15) begin
         set_release[set] <= 1'b1;
       end
     end
@@ -133,9 +140,9 @@ module irc_weight_out
   logic              word_valid;
   logic [1:0]        word_count;
   logic [127:0]      h_low;
-  logic [1:0][191:0] h_row;
-  logic              h_write_ptr;
-  logic              h_read_ptr;
+  logic [ENTRIES-1:0][191:0] h_row;
+  logic [1:0]        h_write_ptr;
+  logic [1:0]        h_read_ptr;
   logic              h_pop;
 
   always_comb begin
@@ -161,8 +168,8 @@ module irc_weight_out
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word_count <= '0;
-      h_write_ptr <= 1'b0;
-      h_read_ptr <= 1'b0;
+      h_write_ptr <= '0;
+      h_read_ptr <= '0;
       h_count <= '0;
       h_pending <= '0;
     end else begin
@@ -170,13 +177,13 @@ module irc_weight_out
         word_count <= (word_count == 2'd2) ? 2'd0 : word_count + 2'd1;
       end
       if (word_valid && word_count == 2'd2) begin
-        h_write_ptr <= !h_write_ptr;
+        h_write_ptr <= h_write_ptr + 2'd1;
       end
       if (h_pop) begin
-        h_read_ptr <= !h_read_ptr;
+        h_read_ptr <= h_read_ptr + 2'd1;
       end
-      h_count <= h_count + 2'(word_valid && word_count == 2'd2) - 2'(h_pop);
-      h_pending <= h_pending + 2'(request_next) - 2'(word_valid && word_count == 2'd2);
+      h_count <= h_count + 3'(word_valid && word_count == 2'd2) - 3'(h_pop);
+      h_pending <= h_pending + 3'(request_next) - 3'(word_valid && word_count == 2'd2);
     end
   end
 
@@ -260,7 +267,7 @@ module irc_weight_out
   logic lane_done_all;
 
   assign lane_start = active && !lane_phase && entry_full[lane_ptr] && !entry_done[lane_ptr]
-                      && !entry_last[lane_ptr] && (h_count != 2'd0)
+                      && !entry_last[lane_ptr] && (h_count != 3'd0)
                       && (lane_row == 4'd0 || since >= 6'(S - 1)) && !(lane_row == 4'd0 && lane_done_all);
   assign h_pop = lane_phase;
 
