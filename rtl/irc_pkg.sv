@@ -30,21 +30,19 @@ package irc_pkg;
     return offset + 2'd1;
   endfunction
 
-  // Offset from the header of the first half of the scaled-row beat of rank q
+  // Offset from the header of the first half of the scaled-row beat of rank q. With two cells
+  // the later ranks wait one more cycle, which keeps their row returns clear of the pivot tile's.
   function automatic int w_offset(input int q);
-    return MSUB_STAGES + 2 * q + ((q != 0) ? 1 : 0);
+    return MSUB_STAGES + 2 * q + ((MS_CELLS == 2 && q != 0) ? 1 : 0);
   endfunction
 
   // Element order of a window, in coordinates relative to the next pivot:
   // its row and its column first, then the rest row by row.
   function automatic logic [3:0] window_order(input logic [3:0] n);
-    logic [15:0][3:0] order_two;
-    logic [15:0][3:0] order_one;
-    order_two = {4'hF, 4'hE, 4'hD, 4'hB, 4'hA, 4'h9, 4'h7, 4'h6,
-                 4'h5, 4'hC, 4'h8, 4'h4, 4'h3, 4'h2, 4'h1, 4'h0};
-    order_one = {4'hF, 4'hE, 4'hD, 4'hB, 4'hA, 4'h9, 4'h7, 4'h6,
-                 4'h5, 4'hC, 4'h3, 4'h2, 4'h8, 4'h4, 4'h1, 4'h0};
-    return (MS_CELLS == 2) ? order_two[n] : order_one[n];
+    logic [15:0][3:0] order;
+    order = {4'hF, 4'hE, 4'hD, 4'hB, 4'hA, 4'h9, 4'h7, 4'h6,
+             4'h5, 4'hC, 4'h8, 4'h4, 4'h3, 4'h2, 4'h1, 4'h0};
+    return order[n];
   endfunction
 
   // Return slots, in cycles from the header to the top's return register
@@ -59,8 +57,8 @@ package irc_pkg;
     logic [3:0][3:0][4:0] base_one;
     base_two = {{5'd15, 5'd13, 5'd11, 5'd0}, {5'd15, 5'd13, 5'd11, 5'd0},
                 {5'd15, 5'd13, 5'd10, 5'd0}, {5'd15, 5'd12, 5'd9, 5'd0}};
-    base_one = {{5'd18, 5'd16, 5'd14, 5'd0}, {5'd19, 5'd17, 5'd15, 5'd0},
-                {5'd19, 5'd17, 5'd14, 5'd0}, {5'd19, 5'd16, 5'd13, 5'd0}};
+    base_one = {{5'd18, 5'd16, 5'd14, 5'd0}, {5'd17, 5'd15, 5'd13, 5'd0},
+                {5'd16, 5'd14, 5'd12, 5'd0}, {5'd16, 5'd13, 5'd11, 5'd0}};
     return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[level][rank]) : int'(base_one[level][rank]));
   endfunction
 
@@ -74,8 +72,8 @@ package irc_pkg;
     logic [15:0][4:0] base_one;
     base_two = {5'd12, 5'd12, 5'd12, 5'd12, 5'd12, 5'd15, 5'd11, 5'd12,
                 5'd11, 5'd14, 5'd11, 5'd12, 5'd11, 5'd14, 5'd11, 5'd12};
-    base_one = {5'd15, 5'd15, 5'd15, 5'd15, 5'd15, 5'd19, 5'd15, 5'd16,
-                5'd15, 5'd18, 5'd15, 5'd16, 5'd15, 5'd18, 5'd15, 5'd16};
+    base_one = {5'd16, 5'd16, 5'd15, 5'd16, 5'd15, 5'd17, 5'd14, 5'd15,
+                5'd14, 5'd16, 5'd13, 5'd14, 5'd13, 5'd16, 5'd13, 5'd14};
     return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[step]) : int'(base_one[step]));
   endfunction
 
