@@ -53,25 +53,12 @@ module irc_fp24_msub_part #(
   assign x2_nonzero = |x2[22:15];
   assign y2_nonzero = |y2[22:15];
 
-  // Significands, cleared for zero operands whatever their fraction
-  logic [15:0] significand_a;
-  logic [15:0] significand_x1;
-  logic [15:0] significand_y1;
-  logic [15:0] significand_x2;
-  logic [15:0] significand_y2;
-
-  assign significand_a = a_nonzero ? {1'b1, a[14:0]} : 16'd0;
-  assign significand_x1 = x1_nonzero ? {1'b1, x1[14:0]} : 16'd0;
-  assign significand_y1 = y1_nonzero ? {1'b1, y1[14:0]} : 16'd0;
-  assign significand_x2 = x2_nonzero ? {1'b1, x2[14:0]} : 16'd0;
-  assign significand_y2 = y2_nonzero ? {1'b1, y2[14:0]} : 16'd0;
-
-  // Products
+  // Products, formed with the leading one even for a zero operand, whose term the ranking clears
   logic [31:0] product1;
   logic [31:0] product2;
 
-  assign product1 = significand_x1 * significand_y1;
-  assign product2 = significand_x2 * significand_y2;
+  assign product1 = {1'b1, x1[14:0]} * {1'b1, y1[14:0]};
+  assign product2 = {1'b1, x2[14:0]} * {1'b1, y2[14:0]};
 
   // Term tops, biased so that a zero term has top 0
   logic [8:0] top_a;
@@ -112,6 +99,17 @@ module irc_fp24_msub_part #(
   assign select_z[2] = a_over_2 && one_over_2;
 
   assign select_y = ~(select_x | select_z);
+
+  // Selections that let a zero term through as zero
+  logic [2:0] term_nonzero;
+  logic [2:0] enable_x;
+  logic [2:0] enable_y;
+  logic [2:0] enable_z;
+
+  assign term_nonzero = {x2_nonzero && y2_nonzero, x1_nonzero && y1_nonzero, a_nonzero};
+  assign enable_x = select_x & term_nonzero;
+  assign enable_y = select_y & term_nonzero;
+  assign enable_z = select_z & term_nonzero;
 
   logic [8:0] top_x;
   logic [8:0] top_z;
@@ -188,7 +186,7 @@ module irc_fp24_msub_part #(
   assign base_z = $signed({2'b00, top_z}) - 11'sd74;
 
   // Stage 1 registers
-  logic [15:0] s1_significand_a;
+  logic [14:0] s1_fraction_a;
   logic [31:0] s1_product1;
   logic [31:0] s1_product2;
   logic [2:0] s1_select_x;
@@ -204,12 +202,12 @@ module irc_fp24_msub_part #(
   logic signed [10:0] s1_base_z;
 
   always_ff @(posedge clk) begin
-    s1_significand_a <= significand_a;
+    s1_fraction_a <= a[14:0];
     s1_product1 <= product1;
     s1_product2 <= product2;
-    s1_select_x <= select_x;
-    s1_select_y <= select_y;
-    s1_select_z <= select_z;
+    s1_select_x <= enable_x;
+    s1_select_y <= enable_y;
+    s1_select_z <= enable_z;
     s1_shift_y <= shift_y;
     s1_shift_z <= shift_z;
     s1_negate_y <= sign_y ^ sign_x;
@@ -226,7 +224,7 @@ module irc_fp24_msub_part #(
   logic [31:0] magnitude_y;
   logic [31:0] magnitude_z;
 
-  assign term_a = {1'b0, s1_significand_a, 15'd0};
+  assign term_a = {2'b01, s1_fraction_a, 15'd0};
 
   always_comb begin
     magnitude_x = ({32{s1_select_x[0]}} & term_a) | ({32{s1_select_x[1]}} & s1_product1) | ({32{s1_select_x[2]}} & s1_product2);
