@@ -159,12 +159,13 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
     TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
-# Floorplan figures from the tile's abstract
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef flow/biela_irc/floorplan.py))
+# Floorplan figures from the tile's abstract and the netlist's cell area
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TOP_NETLIST)))
 $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/floorplan.hash
 	@mkdir -p $(@D)
 	$(PYTHON) flow/biela_irc/floorplan.py --tile-lef $(TILE_VIEWS)/irc_tile.lef \
-	    --sram-lef $(ASAP7)/lef/fakeregfile_128x64.lef --tcl $(TOP_FLOORPLAN)/floorplan.tcl --make $@ --table
+	    --sram-lef $(ASAP7)/lef/fakeregfile_128x64.lef --netlist $(TOP_NETLIST) --cell-lef $(CELL_LEF) \
+	    --tcl $(TOP_FLOORPLAN)/floorplan.tcl --make $@ --table
 
 # Placement
 # As for the tile, each stamp clears the flow's databases from its stage on.
