@@ -29,7 +29,8 @@ CORE_MARGIN = 1.080
 MACRO_HALO = 1.080
 TAP_ROW_MINIMUM = 14.0
 
-# Strip logic: cells and area from the plan until a netlist is given
+# Strip logic: cells and area from the plan until a netlist is given, and
+# the density that leaves room for the tree, repair and hold buffers
 STRIP_CELLS = 19500
 STRIP_CELL_AREA = 0.13
 STRIP_DENSITY = 0.45
@@ -70,9 +71,28 @@ def clock_pin(pins):
     return clocks[0], (x1 + x2) / 2, (y1 + y2) / 2
 
 
-def strip_logic_area(netlist_area):
-    if netlist_area:
-        return netlist_area
+def cell_areas(lef_paths):
+    areas = {}
+    for lef in lef_paths:
+        text = Path(lef).read_text()
+        for name, width, height in re.findall(
+                r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S):
+            areas[name] = float(width) * float(height)
+    return areas
+
+
+def netlist_area(netlist, top, lef_paths):
+    areas = cell_areas(lef_paths)
+    text = Path(netlist).read_text()
+    body = text[text.index(f"module {top}"):]
+    body = body[:body.index("endmodule")]
+    masters = re.findall(r"^\s*(\w+)\s+\S+\s*\(", body, re.M)
+    return sum(areas.get(master, 0.0) for master in masters)
+
+
+def strip_logic_area(args):
+    if args.netlist:
+        return netlist_area(args.netlist, "biela_irc", args.cell_lef)
     return STRIP_CELLS * STRIP_CELL_AREA
 
 
@@ -93,7 +113,8 @@ def derive(args):
     # never fewer than a tapped row segment needs. The SRAM's M4 pins land on
     # tracks when it stands on the tile grid.
     core_w = snap_up(array_w + 2 * channel_x, TILE_STEP_X)
-    rows_area = strip_logic_area(args.logic_area) / STRIP_DENSITY
+    logic_area = strip_logic_area(args)
+    rows_area = logic_area / STRIP_DENSITY
     sram_keepout = 4 * (sram_w + 2 * MACRO_HALO) * (sram_h + MACRO_HALO)
     rows_height = max(TAP_ROW_MINIMUM, (rows_area + sram_keepout) / core_w - sram_h - MACRO_HALO)
     sram_y = snap_up(CORE_MARGIN, TILE_STEP_Y)
@@ -172,7 +193,7 @@ def derive(args):
     fp["pins,west"] = (low, high)
     fp["pins,east"] = (low, high)
     fp["pins,south"] = (CORE_MARGIN + 2.0, die_w - CORE_MARGIN - 2.0)
-    fp["logic_area"] = strip_logic_area(args.logic_area)
+    fp["logic_area"] = logic_area
     fp["strip_rows_area"] = core_w * strip_h - sram_keepout
     return fp
 
@@ -216,7 +237,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
-    parser.add_argument("--logic-area", type=float, default=0.0)
+    parser.add_argument("--netlist")
+    parser.add_argument("--cell-lef", nargs="*", default=[])
     parser.add_argument("--tcl")
     parser.add_argument("--make")
     parser.add_argument("--table", action="store_true")
