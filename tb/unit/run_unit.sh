@@ -18,7 +18,7 @@ run_bench() {
   local lines
   lines=$(wc -l < "$out/$vectors")
   verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
-    --top-module "tb_$name" -DIRC_STAGES="$stages" -Mdir "$dir" -o "tb_$name" \
+    --top-module "tb_$name" -GSTAGES="$stages" -Mdir "$dir" -o "tb_$name" \
     "$root"/rtl/irc_fp24_*.sv "$root/rtl/$dut.sv" "$root/tb/unit/tb_$name.sv" > "$dir.build.log" 2>&1 \
     || { echo "FAIL $name STAGES=$stages: build failed, see $dir.build.log"; status=1; return; }
   "$dir/tb_$name" +vectors="$out/$vectors" +count="$lines" +verilator+seed+"$seed" \

@@ -1,7 +1,8 @@
 // Unit bench of the real-part multiply-subtract cell against model vectors.
-module tb_irc_msub_real;
+module tb_irc_msub_real #(
+  parameter int STAGES = 3
+);
 
-  localparam int STAGES = `IRC_STAGES;
   localparam int DEPTH = 1 << 20;
 
   logic clk = 1'b0;
@@ -71,6 +72,9 @@ module tb_irc_msub_real;
     end
     if (!$value$plusargs("count=%d", count)) begin
       $fatal(1, "FAIL: no +count= given");
+    end
+    if (count <= 0) begin
+      $fatal(1, "FAIL: no vectors to run");
     end
     $readmemh(path, vectors, 0, count - 1);
 

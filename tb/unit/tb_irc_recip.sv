@@ -1,7 +1,8 @@
 // Unit bench of the reciprocal against model vectors.
-module tb_irc_recip;
+module tb_irc_recip #(
+  parameter int STAGES = 4
+);
 
-  localparam int STAGES = 4;
   localparam int DEPTH = 1 << 20;
 
   logic clk = 1'b0;
@@ -66,6 +67,9 @@ module tb_irc_recip;
     end
     if (!$value$plusargs("count=%d", count)) begin
       $fatal(1, "FAIL: no +count= given");
+    end
+    if (count <= 0) begin
+      $fatal(1, "FAIL: no vectors to run");
     end
     $readmemh(path, vectors, 0, count - 1);
 
