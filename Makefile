@@ -187,8 +187,8 @@ $(TOP_PLACED): $(TOP_STAMPS)/flow-floorplan.restart
 	@mkdir -p $(TOP_FLOW)
 	@$(call elapsed,flow of biela_irc to placement,$(TOP_FLOW_MAKE) $(TOP_RESULTS)/3_place.odb \
 	    > $(TOP_LAYOUT)/flow.log 2>&1 || { tail -30 $(TOP_LAYOUT)/flow.log; false; })
-	cp $(TOP_RESULTS)/3_3_place_gp.def $@
-	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/3_3_place_gp.log
+	cp $(TOP_RESULTS)/3_5_place_dp.def $@
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/3_5_place_dp.log
 
 place-top: $(TOP_PLACED)
 

@@ -47,7 +47,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_placed.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl

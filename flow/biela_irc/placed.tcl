@@ -1,3 +1,3 @@
-# Global placement figures
+# Placement figures
 source $::env(FLOW_DIR)/report.tcl
-report_stage 3_3_place_gp
+report_stage 3_5_place_dp
