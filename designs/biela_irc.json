@@ -37,7 +37,28 @@
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
-  "bench": null,
+  "bench": {
+    "top": "biela_irc_tb",
+    "files": ["tb/models/fakeregfile_128x64.sv", "tb/biela_irc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure +seed=1",
+      "+test=framing +seed=1",
+      "+test=corners +seed=1",
+      "+test=registers +seed=1",
+      "+test=apart +seed=1",
+      "+test=reset_compute +seed=1",
+      "+test=reset_compute +seed=2 +reg_period_ns=7.3",
+      "+test=reset_reg +seed=1",
+      "+test=reset_reg +seed=2 +reg_period_ns=3.7",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2 +reg_period_ns=6.3"
+    ]
+  },
   "spec": "doc/plan.rst",
   "model": "model/irc_model.py",
   "macros": ["fakeregfile_128x64", "irc_tile"],

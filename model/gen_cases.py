@@ -74,11 +74,11 @@ class Job:
     note: str = ""
 
     def cov_sent(self, rng):
-        beats = irc_model.covariance_beats(self.a)
+        beats = irc_model.covariance_beats(self.a)[:self.cov_count]
         return beats + extra_beats(rng, self.cov_count - COV_BEATS)
 
     def chan_sent(self, rng):
-        beats = irc_model.channel_beats(self.h)
+        beats = irc_model.channel_beats(self.h)[:self.chan_count]
         return beats + extra_beats(rng, self.chan_count - CHAN_BEATS)
 
 
