@@ -41,11 +41,16 @@ foreach module $::env(SYNTH_BLACKBOXES) {
 read_rtl -top $top -ignore_assertions {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Late derate
+# We build for 5% more than the constraints' late derate, which leaves room for what placement,
+# the scan flops and repair take.
+set_timing_derate -late [expr {1.05 + $::env(SYNTH_EXTRA_DERATE)}]
+
 # Clock gates
 # An instantiated gate whose enable is constant would go; we keep them all for scan and the tree.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize -stages $::env(SYNTH_STAGES)
+synthesize -effort high -stages $::env(SYNTH_STAGES)
 report_results
 report_cell_usage -flat
 report_checks -path_count 5

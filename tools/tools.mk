@@ -6,13 +6,14 @@ THREADS := 8
 SYNTH := gatesyn $(TOOLS_DIR)/synth.tcl
 SYNTH_REF := gatesyn ref --threads $(THREADS)
 SYNTH_LEAK_PRICE := 0.04
+SYNTH_EXTRA_DERATE := 0.05
 SLOW_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
 
 # synth_run(top, files, sdc, netlist, stages, blackboxes, macro libs)
 define synth_run
 PLATFORM_DIR=$(ASAP7) SYNTH_TOP=$(1) SYNTH_FILES="$(2)" SYNTH_SDC=$(abspath $(3)) SYNTH_NETLIST=$(abspath $(4)) \
 SYNTH_STAGES=$(abspath $(5)) SYNTH_BLACKBOXES="$(6)" SYNTH_MACRO_LIBS="$(7)" SYNTH_THREADS=$(THREADS) \
-SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH)
+SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_EXTRA_DERATE=$(SYNTH_EXTRA_DERATE) $(SYNTH)
 endef
 
 # Place and route
