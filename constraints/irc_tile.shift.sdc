@@ -35,5 +35,7 @@ set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
 # Reset and position
 set_input_delay {*}$outside -max [expr {round(700.0 / 1176 * $period)}] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
-set_input_delay {*}$outside -max [expr {0.5 * $period}] [get_ports pos_*]
-set_input_delay {*}$outside -min 0 [get_ports pos_*]
+# pos_stack and pos_level are tied to constants at the top, a different pair for each tile, so
+# no path from them ever switches. We bound them to one period only to keep them timed, and drop hold.
+set_max_delay $period -ignore_clock_latency -from [get_ports pos_*]
+set_false_path -hold -from [get_ports pos_*]

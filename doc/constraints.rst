@@ -53,11 +53,11 @@ Total                                                       1141 ps
 
 ``rt_in`` arrives latest at level 0, after x + 2f + 3c = 500 ps, and ``rt_out`` has c + y + s = 481 ps of its cycle left outside, which we round to 480 ps. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 500 - 480 = 161 ps. The same output delay binds the path from the return port register only to 661 ps, far above its 150 ps share. That share is short by construction (a register, an OR and a wire to the south edge), and it is checked in the placed tile's timing report and in the top's flat timing.
 
-Reset and position. ``rst_n`` comes from the reset pipeline register in the control strip, which can lie up to about 330 um below a tile, so it takes 700 ps and the tile keeps 441 ps to its own reset register. ``pos_stack`` and ``pos_level`` are tied at the top and never switch. We give them half the period, as the broadcast bus, only so that their paths stay bounded.
+Reset and position. ``rst_n`` comes from the reset pipeline register in the control strip, which can lie up to about 330 um below a tile, so it takes 700 ps and the tile keeps 441 ps to its own reset register. ``pos_stack`` and ``pos_level`` are tied to constants at the top, a different pair for each tile, and never switch. We bound paths from them to one period with ``set_max_delay`` and drop hold, and the sign-off configuration lists them as a static crossing.
 
 Hold. Inputs have a minimum delay of 0 and outputs of -20 ps, so a tile holds its outputs at least 28 ps past its mean clock arrival. Between two tiles that covers 20 ps of difference in their mean arrivals.
 
-Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus, the chains and the position inputs, 4252 ps on ``rt_in``, 4082 ps on ``rt_out`` and 5952 ps on ``rst_n``.
+Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus and the chains, 4252 ps on ``rt_in``, 4082 ps on ``rt_out`` and 5952 ps on ``rst_n``.
 
 Exceptions
 ----------
@@ -67,6 +67,8 @@ Level and mode             Exception                                            
 =========================  ========================================================  ============  ====================================================================================
 tile and top, func         ``set_case_analysis 0`` on ``scan_en``                    ---           ``scan_en`` is low in functional operation
 tile and top, shift        ``set_case_analysis 1`` on ``scan_en``                    ---           Shift mode holds ``scan_en`` high, so every flop loads its scan input and every clock gate is open
+tile, both modes           ``set_max_delay -ignore_clock_latency`` and               one period    Tied to constants at the top, so no path from them switches; the bound only keeps them timed
+                           ``set_false_path -hold`` from ``pos_*``
 top, func                  ``set_max_delay -ignore_clock_latency`` and               1176 ps,      ``rst_n`` and ``rst_reg_n`` are asynchronous at the pins and meet a two-flop synchronizer in their own domain; hold has no meaning for an asynchronous edge
                            ``set_false_path -hold`` from ``rst_n``, ``rst_reg_n``    5000 ps
 top, func                  the same pair from every ``clk_reg`` register to every    1176 ps       These paths end on a synchronizer's first stage (request, acknowledge) or on a word (address, write data, read data) that the far side takes only after the synchronized handshake has changed, and that stays steady until it returns. The bound lands a word well before the synchronizer passes its handshake, and the handshake covers hold

@@ -53,13 +53,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "pos_*"
-modes = ["func"]
-input_ns = [0, 0.588]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
 name = "bc_in_*"
 modes = ["shift"]
 input_ns = [0, 5.0]
@@ -109,13 +102,6 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name = "pos_*"
-modes = ["shift"]
-input_ns = [0, 5.0]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
-[[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -132,6 +118,11 @@ sdc = ["constraints/irc_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/irc_tile.shift.sdc"]
+
+[[crossing]]
+scheme = "static"
+from = ["pos_stack", "pos_level"]
+reason = "tied to constants at the top, a different pair for each tile"
 
 [[inserted]]
 hold = { scan_en = 0 }
