@@ -907,6 +907,7 @@ module biela_irc_tb;
     while (!(cov_complete[jobs - 1] && chan_complete[jobs - 1])) @(posedge clk);
     wait_cycles(600);
     if (out_count != jobs - 1) fail("a weight beat was taken while wgt_tready was low");
+    if (wgt_tvalid !== 1'b1) fail("wgt_tvalid still low with a finished matrix and wgt_tready low");
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.busy with the last matrix waiting on wgt_tready");
     wgt_force_low = 1'b0;
     wait_cycles(3);
@@ -1278,7 +1279,7 @@ module biela_irc_tb;
         background_registers();
       join_none
       wait_cycles(random_range(200, 2000));
-      if (chance(30)) begin
+      if (chance(60)) begin
         wgt_force_low = 1'b1;
         wait_cycles(random_range(1, 30));
       end
