@@ -112,6 +112,7 @@ module irc_fp24_msub_part #(
   assign enable_z = select_z & term_nonzero;
 
   logic [8:0] top_x;
+  logic [8:0] top_y;
   logic [8:0] top_z;
   logic sign_x;
   logic sign_y;
@@ -119,42 +120,21 @@ module irc_fp24_msub_part #(
 
   always_comb begin
     top_x = ({9{select_x[0]}} & top_a) | ({9{select_x[1]}} & top_1) | ({9{select_x[2]}} & top_2);
+    top_y = ({9{select_y[0]}} & top_a) | ({9{select_y[1]}} & top_1) | ({9{select_y[2]}} & top_2);
     top_z = ({9{select_z[0]}} & top_a) | ({9{select_z[1]}} & top_1) | ({9{select_z[2]}} & top_2);
     sign_x = (select_x[0] & sign_a) | (select_x[1] & sign_1) | (select_x[2] & sign_2);
     sign_y = (select_y[0] & sign_a) | (select_y[1] & sign_1) | (select_y[2] & sign_2);
     sign_z = (select_z[0] & sign_a) | (select_z[1] & sign_1) | (select_z[2] & sign_2);
   end
 
-  // Distances between tops, each pair in both directions so that no subtraction follows the ranking
-  logic [8:0] distance_a1;
-  logic [8:0] distance_1a;
-  logic [8:0] distance_a2;
-  logic [8:0] distance_2a;
-  logic [8:0] distance_12;
-  logic [8:0] distance_21;
-
-  assign distance_a1 = top_a - top_1;
-  assign distance_1a = top_1 - top_a;
-  assign distance_a2 = top_a - top_2;
-  assign distance_2a = top_2 - top_a;
-  assign distance_12 = top_1 - top_2;
-  assign distance_21 = top_2 - top_1;
-
+  // Gaps between ranked tops
   logic [8:0] gap_xy;
   logic [8:0] gap_xz;
   logic [8:0] gap_yz;
 
-  always_comb begin
-    gap_xy = ({9{select_x[0] & select_y[1]}} & distance_a1) | ({9{select_x[0] & select_y[2]}} & distance_a2)
-           | ({9{select_x[1] & select_y[0]}} & distance_1a) | ({9{select_x[1] & select_y[2]}} & distance_12)
-           | ({9{select_x[2] & select_y[0]}} & distance_2a) | ({9{select_x[2] & select_y[1]}} & distance_21);
-    gap_xz = ({9{select_x[0] & select_z[1]}} & distance_a1) | ({9{select_x[0] & select_z[2]}} & distance_a2)
-           | ({9{select_x[1] & select_z[0]}} & distance_1a) | ({9{select_x[1] & select_z[2]}} & distance_12)
-           | ({9{select_x[2] & select_z[0]}} & distance_2a) | ({9{select_x[2] & select_z[1]}} & distance_21);
-    gap_yz = ({9{select_y[0] & select_z[1]}} & distance_a1) | ({9{select_y[0] & select_z[2]}} & distance_a2)
-           | ({9{select_y[1] & select_z[0]}} & distance_1a) | ({9{select_y[1] & select_z[2]}} & distance_12)
-           | ({9{select_y[2] & select_z[0]}} & distance_2a) | ({9{select_y[2] & select_z[1]}} & distance_21);
-  end
+  assign gap_xy = top_x - top_y;
+  assign gap_xz = top_x - top_z;
+  assign gap_yz = top_y - top_z;
 
   // Alignment amounts
   logic y_far;
