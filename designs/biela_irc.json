@@ -42,7 +42,7 @@
     "files": ["tb/models/fakeregfile_128x64.sv", "tb/biela_irc_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -88,10 +88,7 @@ module biela_irc_tb;
 
   // Failure and random numbers
 
-  int failures = 0;
-
   task automatic fail(string message);
-    failures++;
     $display("BENCH FAIL %s at %0t ps, cycle %0d: %s", test_name, $time, cycle, message);
     $display("  streams: cov %0b/%0b job %0d beat %0d, chan %0b/%0b job %0d beat %0d, wgt %0b/%0b beat %0d",
              cov_tvalid, cov_tready, cov_job, cov_beats_sent, chan_tvalid, chan_tready, chan_next, chan_beats_sent,
@@ -905,7 +902,7 @@ module biela_irc_tb;
     wgt_force_low = 1'b1;
     send_jobs(jobs);
     while (!(cov_complete[jobs - 1] && chan_complete[jobs - 1])) @(posedge clk);
-    wait_cycles(600);
+    wait_cycles(900);
     if (out_count != jobs - 1) fail("a weight beat was taken while wgt_tready was low");
     if (wgt_tvalid !== 1'b1) fail("wgt_tvalid still low with a finished matrix and wgt_tready low");
     reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.busy with the last matrix waiting on wgt_tready");
