@@ -156,7 +156,9 @@ module biela_irc
   logic             lane_second;
   logic             header_sample;
   logic             flags_clear;
+  logic             drained;
   logic             product_on;
+  logic             product_set;
   logic [7:0]       product_time;
   logic             handoff;
   logic [3:0]       handoff_flags;
@@ -189,7 +191,9 @@ module biela_irc
     .lane_second   (lane_second),
     .header_sample (header_sample),
     .flags_clear   (flags_clear),
+    .drained       (drained),
     .product_on    (product_on),
+    .product_set   (product_set),
     .product_time  (product_time),
     .handoff       (handoff),
     .handoff_flags (handoff_flags),
@@ -236,7 +240,6 @@ module biela_irc
       .load_go       (load_go),
       .load_set      (load_set),
       .load_done     (launch_done[s]),
-      .hold_start    (handoff),
       .drain_request (drain_request[s]),
       .drain_row     (drain_row),
       .drain_sent    (drain_sent[s]),
@@ -245,7 +248,7 @@ module biela_irc
       .sinr_valid    (sinr_valid[s]),
       .product_on    (product_on),
       .product_time  (product_time),
-      .product_set   (load_set),
+      .product_set   (product_set),
       .rd_en         (rd_en[s]),
       .rd_addr       (rd_addr[s]),
       .rd_data       (rd_data[s]),
@@ -686,6 +689,7 @@ module biela_irc
     .handoff_flags (handoff_flags),
     .handoff_set   (handoff_set),
     .ready         (output_ready),
+    .drained       (drained),
     .return_data   (return_data),
     .return_valid  (return_valid),
     .drain_request (drain_request),

@@ -17,7 +17,6 @@ module irc_launch
   input  logic         load_set,
   output logic         load_done,
 
-  input  logic         hold_start,
   input  logic         drain_request,
   input  logic [1:0]   drain_row,
   output logic         drain_sent,
@@ -48,27 +47,6 @@ module irc_launch
   localparam logic [1:0] KIND_CHANNEL = 2'd1;
   localparam logic [1:0] KIND_SINR = 2'd2;
 
-  // Level 0 keeps the weights of the previous matrix until each row has been drained
-  logic       holding;
-  logic [3:0] drained;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      holding <= 1'b0;
-      drained <= '0;
-    end else if (hold_start) begin
-      holding <= 1'b1;
-      drained <= '0;
-    end else begin
-      if (drain_sent) begin
-        drained[drain_row] <= 1'b1;
-      end
-      if (&drained) begin
-        holding <= 1'b0;
-      end
-    end
-  end
-
   // Channel rows for the weight product, each SRAM in its own slots
   logic [7:0] channel_slot;
   logic       channel_read;
@@ -86,15 +64,13 @@ module irc_launch
   logic [1:0] read_word;
   logic       read_set;
   logic       load_read;
-  logic       gate_open;
   logic [1:0] read_level;
   logic [1:0] read_row;
   logic [6:0] load_address;
 
   assign read_level = 2'd3 - read_beat[3:2];
   assign read_row = read_beat[1:0];
-  assign gate_open = (read_word != 2'd0) || (read_level != 2'd0) || !holding || drained[read_row];
-  assign load_read = loading && !read_beat[4] && !sinr_read && !channel_read && gate_open;
+  assign load_read = loading && !read_beat[4] && !sinr_read && !channel_read;
   assign load_address = {read_set, 6'd0} + 7'(3 * (4 * int'(read_row) + int'(read_level)))
                         + 7'(read_word);
 

@@ -77,8 +77,12 @@ package irc_pkg;
     return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[step]) : int'(base_one[step]));
   endfunction
 
-  // Cycles from the header of step 15 to the weight-product header
-  localparam int PRODUCT_GAP = 2 * MSUB_STAGES + 5 + WINDOW_CYCLES;
+  // Cycles from the header of step 15 to the weight-product header: the last window of step 15
+  // must have left the cells, and every element the product reads must hold its step-15 value
+  localparam int PRODUCT_GAP_CELLS = MSUB_STAGES + 3 + w_offset(3) - w_offset(0) - 6 + WINDOW_CYCLES;
+  localparam int PRODUCT_GAP_VALUES = (MS_CELLS == 2) ? 2 * MSUB_STAGES + 8 : MSUB_STAGES + 12;
+  localparam int PRODUCT_GAP = (PRODUCT_GAP_CELLS > PRODUCT_GAP_VALUES) ? PRODUCT_GAP_CELLS
+                                                                        : PRODUCT_GAP_VALUES;
 
   // Weight product, in cycles from its header
   localparam int PRODUCT_FIRST_ISSUE = 7;
@@ -87,5 +91,13 @@ package irc_pkg;
   localparam int PRODUCT_ADD_CYCLES = WINDOW_CYCLES;
   localparam int PRODUCT_DONE = PRODUCT_FIRST_ISSUE + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP
                                 + PRODUCT_ADD_CYCLES + MSUB_STAGES + 2;
+
+  // End of the product in a tile, in cycles from its header there, after level 0's last sum
+  localparam int PRODUCT_TILE_END = 5 + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP + PRODUCT_ADD_CYCLES
+                                    + MSUB_STAGES + 1;
+
+  // First cycle, from the product header, at which the next load may start: its first beat
+  // reaches level 3 after that level has written its last sum
+  localparam int PRODUCT_LOAD_START = PRODUCT_LOCAL_CYCLES + PRODUCT_ADD_CYCLES + MSUB_STAGES - 3;
 
 endpackage

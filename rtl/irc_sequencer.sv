@@ -12,6 +12,7 @@ module irc_sequencer
   input  logic [1:0][3:0]     set_flags,
   input  logic [3:0]          launch_done,
   input  logic                output_ready,
+  input  logic                drained,
   input  logic [23:0]         reciprocal,
   input  logic                scaled_valid,
   input  logic [191:0]        scaled_beat,
@@ -36,6 +37,7 @@ module irc_sequencer
   output logic                flags_clear,
 
   output logic                product_on,
+  output logic                product_set,
   output logic [7:0]          product_time,
 
   output logic                handoff,
@@ -44,9 +46,8 @@ module irc_sequencer
   output logic                busy
 );
 
-  typedef enum logic [2:0] {
+  typedef enum logic [1:0] {
     IDLE,
-    LOAD,
     ELIM,
     PRODUCT,
     HANDOFF
@@ -54,18 +55,61 @@ module irc_sequencer
 
   localparam int PRODUCT_LEAD = 8;
   localparam int PRODUCT_END = PRODUCT_LEAD + PRODUCT_DONE + 2;
+  localparam int LOAD_START = PRODUCT_LEAD + PRODUCT_LOAD_START;
 
   state_t     state;
   logic [3:0] step;
   logic [5:0] lambda;
   logic [7:0] omega;
-  logic [3:0] set_flags_held;
-  logic       array_sat_held;
   logic       last_of_step;
   logic       product_begin;
+  logic       array_start;
 
+  // Load of the next matrix, which may start during the weight product of the current one
+  logic       loading;
+  logic       loaded;
+  logic       next_set;
+  logic       loaded_set;
+  logic [3:0] loaded_flags;
+  logic       array_set;
+  logic [3:0] array_flags;
+  logic       array_sat_seen;
+  logic       load_allowed;
+
+  assign load_allowed = (state == IDLE) || (state == HANDOFF)
+                        || (state == PRODUCT && omega >= 8'(LOAD_START));
+  assign load_go = !loading && !loaded && set_full[next_set] && load_allowed;
+  assign load_set = next_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loading <= 1'b0;
+      loaded <= 1'b0;
+      next_set <= 1'b0;
+      loaded_set <= 1'b0;
+      loaded_flags <= '0;
+    end else begin
+      if (load_go) begin
+        loading <= 1'b1;
+        next_set <= !next_set;
+        loaded_set <= next_set;
+        loaded_flags <= set_flags[next_set];
+      end else if (loading && (&launch_done)) begin
+        loading <= 1'b0;
+        loaded <= 1'b1;
+      end
+      if (array_start) begin
+        loaded <= 1'b0;
+      end
+    end
+  end
+
+  // Matrix in the array
   assign last_of_step = (lambda == 6'(step_cycles(step) - 1));
   assign product_begin = (step == 4'd15) && (lambda == 6'(PRODUCT_GAP + 1 - PRODUCT_LEAD));
+  // Level 0 keeps the previous W in its beat registers, which the first steps overwrite, and the
+  // drain uses the return buses, so the next matrix starts once the drain is over
+  assign array_start = (state == IDLE) && loaded && drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,22 +117,19 @@ module irc_sequencer
       step <= '0;
       lambda <= '0;
       omega <= '0;
-      load_set <= 1'b0;
-      set_flags_held <= '0;
-      array_sat_held <= 1'b0;
+      array_set <= 1'b0;
+      array_flags <= '0;
+      array_sat_seen <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
-          if (set_full[load_set]) begin
-            state <= LOAD;
-            set_flags_held <= set_flags[load_set];
-          end
-        end
-        LOAD: begin
-          if (&launch_done) begin
+          if (array_start) begin
             state <= ELIM;
             step <= '0;
             lambda <= '0;
+            array_set <= loaded_set;
+            array_flags <= loaded_flags;
+            array_sat_seen <= 1'b0;
           end
         end
         ELIM: begin
@@ -101,18 +142,21 @@ module irc_sequencer
             state <= PRODUCT;
             omega <= '0;
           end
+          array_sat_seen <= array_sat_seen | array_sat;
         end
         PRODUCT: begin
           omega <= omega + 8'd1;
+          if (lambda != 6'h3F) begin
+            lambda <= lambda + 6'd1;
+          end
           if (omega == 8'(PRODUCT_END)) begin
             state <= HANDOFF;
-            array_sat_held <= array_sat;
           end
+          array_sat_seen <= array_sat_seen | array_sat;
         end
         HANDOFF: begin
           if (output_ready) begin
             state <= IDLE;
-            load_set <= !load_set;
           end
         end
         default: state <= IDLE;
@@ -120,11 +164,10 @@ module irc_sequencer
     end
   end
 
-  assign load_go = (state == IDLE) && set_full[load_set];
-  assign flags_clear = load_go;
+  assign flags_clear = array_start;
   assign elim_start = (state == ELIM) && (step == 4'd0) && (lambda == 6'd1);
   assign header_sample = (state == ELIM) && (lambda == 6'd1);
-  assign busy = (state != IDLE);
+  assign busy = (state != IDLE) || loading || loaded;
 
   // Scaling lanes, two loads for each rank of the scaled-row beats
   always_comb begin
@@ -132,7 +175,8 @@ module irc_sequencer
     lane_rank = '0;
     lane_second = 1'b0;
     lane_step = step;
-    if (state == ELIM) begin
+    // The last step's lanes may still run after the product has started
+    if (state == ELIM || state == PRODUCT) begin
       for (int q = 0; q < 4; q++) begin
         for (int e = 0; e < 2; e++) begin
           if (lambda == 6'(w_offset(q) - MSUB_STAGES + e)) begin
@@ -148,17 +192,19 @@ module irc_sequencer
   // Beats for every stack: headers, the column beat, scaled-row halves and channel rows
   logic [191:0] header_beat;
 
+  logic [191:0] load_header;
+
   always_comb begin
     header_beat = '0;
     if (state == ELIM) begin
       header_beat[47:24] = reciprocal;
       header_beat[HEADER_PHASE_LSB +: 2] = PHASE_STEP;
       header_beat[HEADER_STEP_LSB +: 4] = step;
-    end else if (state == PRODUCT) begin
-      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_PRODUCT;
     end else begin
-      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_LOAD;
+      header_beat[HEADER_PHASE_LSB +: 2] = PHASE_PRODUCT;
     end
+    load_header = '0;
+    load_header[HEADER_PHASE_LSB +: 2] = PHASE_LOAD;
   end
 
   always_comb begin
@@ -167,6 +213,7 @@ module irc_sequencer
     array_data = header_beat;
     if (load_go) begin
       array_valid = 1'b1;
+      array_data = load_header;
     end
     if (state == ELIM && lambda == 6'd1) begin
       array_valid = 1'b1;
@@ -193,8 +240,9 @@ module irc_sequencer
 
   // Hand-off of the weights at level 0
   assign handoff = (state == HANDOFF) && output_ready;
-  assign handoff_flags = {set_flags_held[3], set_flags_held[2],
-                          set_flags_held[1] | pivot_sat | array_sat_held, pivot_flag};
-  assign handoff_set = load_set;
+  assign handoff_flags = {array_flags[3], array_flags[2],
+                          array_flags[1] | pivot_sat | array_sat_seen, pivot_flag};
+  assign handoff_set = array_set;
+  assign product_set = array_set;
 
 endmodule

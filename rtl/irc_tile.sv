@@ -114,19 +114,25 @@ module irc_tile
     load_row[phase_count[1:0]] = load_beat;
   end
 
-  // Weight-product timer, counting from its header
+  // Weight-product timer, counting from its header. It runs to the end of the product even when
+  // the next load header arrives, because the load of the next matrix overlaps the product.
   logic [7:0] product_time;
   logic [7:0] product_rel;
   logic       product_active;
+  logic       product_end;
+
+  assign product_end = product_active && (product_time == 8'(PRODUCT_TILE_END));
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       product_active <= 1'b0;
       product_time <= '0;
-    end else if (header) begin
-      product_active <= (header_phase == PHASE_PRODUCT);
+    end else if (header && header_phase == PHASE_PRODUCT) begin
+      product_active <= 1'b1;
       product_time <= 8'd1;
-    end else if (product_active && product_time != 8'hFF) begin
+    end else if (product_end) begin
+      product_active <= 1'b0;
+    end else if (product_active) begin
       product_time <= product_time + 8'd1;
     end
   end
@@ -178,30 +184,48 @@ module irc_tile
   end
 
   // Beat registers: column and scaled row of even steps in 0 and 1, of odd steps in 2 and 3,
-  // and the four channel rows during the weight product
-  logic [3:0][191:0] held;
-  logic              product_capture;
+  // and the four channel rows during the weight product. At level 0 the weight product leaves
+  // row i of W in register i, so that the element registers are free for the next load while
+  // the rows are drained.
+  logic [3:0][3:0][47:0]     held;
+  logic                      product_capture;
+  logic [MS_CELLS-1:0]       result_held;
 
   assign product_capture = beat_valid && !header && (phase == PHASE_PRODUCT)
                            && (2'd3 - phase_count[1:0] == pos_level);
 
-  for (genvar p = 0; p < 2; p++) begin : g_held_step
-    always_ff @(posedge clk) begin
-      if (ctx_column_capture[p] || (product_capture && phase_count[3:2] == 2'(2 * p))) begin
-        held[2 * p] <= beat;
+  for (genvar b = 0; b < 4; b++) begin : g_held
+    for (genvar e = 0; e < 4; e++) begin : g_value
+      localparam int P = b / 2;
+      logic                capture;
+      logic [MS_CELLS-1:0] hit;
+      logic [47:0]         result_value;
+
+      always_comb begin
+        capture = product_capture && (phase_count[3:2] == 2'(b));
+        if (b % 2 == 0) begin
+          capture = capture || ctx_column_capture[P];
+        end else begin
+          capture = capture || (ctx_scaled_first[P] && ctx_first_half[P] == 1'(e / 2))
+                            || (ctx_scaled_second[P] && ctx_first_half[P] != 1'(e / 2));
+        end
       end
-    end
 
-    for (genvar h = 0; h < 2; h++) begin : g_half
-      logic capture_half;
-
-      assign capture_half = (ctx_scaled_first[p] && ctx_first_half[p] == 1'(h))
-                            || (ctx_scaled_second[p] && ctx_first_half[p] != 1'(h))
-                            || (product_capture && phase_count[3:2] == 2'(2 * p + 1));
+      always_comb begin
+        result_value = result[0];
+        for (int m = 0; m < MS_CELLS; m++) begin
+          hit[m] = result_held[m] && (result_index[m] == 4'(4 * b + e));
+          if (hit[m]) begin
+            result_value = result[m];
+          end
+        end
+      end
 
       always_ff @(posedge clk) begin
-        if (capture_half) begin
-          held[2 * p + 1][96 * h +: 96] <= beat[96 * h +: 96];
+        if (capture) begin
+          held[b][e] <= beat[48 * e +: 48];
+        end else if (|hit) begin
+          held[b][e] <= result_value;
         end
       end
     end
@@ -278,6 +302,7 @@ module irc_tile
     logic        next_valid;
     logic        next_write;
     logic        next_return;
+    logic        next_held;
     logic [3:0]  next_index;
     logic [47:0] next_a;
     logic [47:0] next_b;
@@ -286,6 +311,7 @@ module irc_tile
     logic        op_valid;
     logic        op_write;
     logic        op_return;
+    logic        op_held;
     logic [3:0]  op_index;
     logic [47:0] op_a;
     logic [47:0] op_b;
@@ -301,8 +327,8 @@ module irc_tile
     // The scaled-row half arriving this cycle is taken from the input register
     assign forward = ((window_cycle == 4'd0) && (column[1] == window_first_half))
                      || ((window_cycle == 4'd1) && (column[1] != window_first_half));
-    assign scaled = forward ? beat[48 * column +: 48] : held[{window_ctx, 1'b1}][48 * column +: 48];
-    assign column_value = held[{window_ctx, 1'b0}][48 * row +: 48];
+    assign scaled = forward ? beat[48 * column +: 48] : held[{window_ctx, 1'b1}][column];
+    assign column_value = held[{window_ctx, 1'b0}][row];
 
     // Weight-product operand selection
     assign local_time = product_rel;
@@ -328,7 +354,7 @@ module irc_tile
       assign add_layer = add_index[1:0];
     end
 
-    assign channel_value = held[product_pass][48 * product_layer[1:0] +: 48];
+    assign channel_value = held[product_pass][product_layer[1:0]];
     assign captured = captured_pair[48 * m +: 48];
 
     // One element read per cell
@@ -348,6 +374,7 @@ module irc_tile
       next_valid = 1'b0;
       next_write = 1'b0;
       next_return = 1'b0;
+      next_held = 1'b0;
       next_index = {row, column};
       next_a = element_value;
       next_b = column_value;
@@ -379,6 +406,7 @@ module irc_tile
         next_valid = 1'b1;
         next_write = 1'b1;
         next_return = 1'b1;
+        next_held = (pos_level == 2'd0);
         next_index = {add_row, add_layer};
         next_a = element_value;
         next_b = captured;
@@ -399,10 +427,12 @@ module irc_tile
         op_valid <= 1'b0;
         op_write <= 1'b0;
         op_return <= 1'b0;
+        op_held <= 1'b0;
       end else begin
         op_valid <= next_valid;
         op_write <= next_write;
         op_return <= next_return;
+        op_held <= next_held;
       end
     end
 
@@ -423,15 +453,18 @@ module irc_tile
     // Destination of each result, alongside the cell
     logic [S-1:0]      pipe_write;
     logic [S-1:0]      pipe_return;
+    logic [S-1:0]      pipe_held;
     logic [S-1:0][3:0] pipe_index;
 
     always_ff @(posedge clk) begin
       if (!rst_q) begin
         pipe_write <= '0;
         pipe_return <= '0;
+        pipe_held <= '0;
       end else begin
         pipe_write <= {pipe_write[S-2:0], op_valid && op_write};
         pipe_return <= {pipe_return[S-2:0], op_valid && op_return};
+        pipe_held <= {pipe_held[S-2:0], op_valid && op_held};
       end
     end
 
@@ -441,10 +474,12 @@ module irc_tile
 
     assign result_write[m] = pipe_write[S-1];
     assign result_return[m] = pipe_return[S-1];
+    assign result_held[m] = pipe_held[S-1];
     assign result_index[m] = pipe_index[S-1];
   end
 
-  // Return port
+  // Return port. Level 0 also answers a drain request with row i of W in two beats.
+  logic        drain_first;
   logic        drain_second;
   logic [1:0]  drain_row;
   logic        read_on;
@@ -452,13 +487,14 @@ module irc_tile
   logic [3:0]  read_high;
   logic [95:0] port_data;
   logic        port_valid;
-  logic        pass_through;
+
+  assign drain_first = beat_drain && (pos_level == 2'd0);
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       drain_second <= 1'b0;
     end else begin
-      drain_second <= beat_drain && (pos_level == 2'd0);
+      drain_second <= drain_first;
     end
   end
 
@@ -469,22 +505,9 @@ module irc_tile
   end
 
   always_comb begin
-    read_on = 1'b0;
+    read_on = |ctx_read;
     read_low = ctx_read_low[ctx_read[1]];
     read_high = ctx_read_high[ctx_read[1]];
-    if (|ctx_read) begin
-      read_on = 1'b1;
-    end
-    if (beat_drain && (pos_level == 2'd0)) begin
-      read_on = 1'b1;
-      read_low = {beat[1:0], 2'd0};
-      read_high = {beat[1:0], 2'd1};
-    end
-    if (drain_second) begin
-      read_on = 1'b1;
-      read_low = {drain_row, 2'd2};
-      read_high = {drain_row, 2'd3};
-    end
   end
 
   always_ff @(posedge clk) begin
@@ -492,6 +515,10 @@ module irc_tile
       port_data <= {(MS_CELLS == 2) ? result[MS_CELLS-1] : 48'h0, result[0]};
     end else if (read_on) begin
       port_data <= {element[read_high], element[read_low]};
+    end else if (drain_first) begin
+      port_data <= {held[beat[1:0]][1], held[beat[1:0]][0]};
+    end else if (drain_second) begin
+      port_data <= {held[drain_row][3], held[drain_row][2]};
     end else begin
       port_data <= '0;
     end
@@ -500,23 +527,23 @@ module irc_tile
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       port_valid <= 1'b0;
-      pass_through <= 1'b1;
     end else begin
-      port_valid <= (|result_return) || read_on;
-      pass_through <= (phase != PHASE_PRODUCT);
+      port_valid <= (|result_return) || read_on || drain_first || drain_second;
     end
   end
 
-  assign rt_out_data = port_data | (pass_through ? rt_in_data : 96'h0);
-  assign rt_out_valid = port_valid | (pass_through & rt_in_valid);
+  // The sums from above stop here during the weight product
+  assign rt_out_data = port_data | (product_active ? 96'h0 : rt_in_data);
+  assign rt_out_valid = port_valid | (!product_active & rt_in_valid);
 
-  // Sticky saturation, cleared by a load header
+  // Sticky saturation of the matrix in the tile, cleared when its weight product ends. The top
+  // collects the stack's bit every cycle until then.
   logic sat;
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       sat <= 1'b0;
-    end else if (header && header_phase == PHASE_LOAD) begin
+    end else if (product_end) begin
       sat <= 1'b0;
     end else if (|(result_valid & result_sat)) begin
       sat <= 1'b1;
