@@ -163,6 +163,7 @@ module biela_irc
   logic             handoff;
   logic [3:0]       handoff_flags;
   logic             handoff_set;
+  logic             late_sat;
   logic             sequencer_busy;
 
   irc_sequencer u_sequencer (
@@ -198,6 +199,7 @@ module biela_irc
     .handoff       (handoff),
     .handoff_flags (handoff_flags),
     .handoff_set   (handoff_set),
+    .late_sat      (late_sat),
     .busy          (sequencer_busy)
   );
 
@@ -688,6 +690,7 @@ module biela_irc
     .handoff       (handoff),
     .handoff_flags (handoff_flags),
     .handoff_set   (handoff_set),
+    .late_sat      (late_sat),
     .ready         (output_ready),
     .drained       (drained),
     .return_data   (return_data),

@@ -92,6 +92,11 @@ package irc_pkg;
   localparam int PRODUCT_DONE = PRODUCT_FIRST_ISSUE + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP
                                 + PRODUCT_ADD_CYCLES + MSUB_STAGES + 2;
 
+  // First cycle, from the product header, at which the drain of W may start: each row drained
+  // reaches level 0 after its last sum has been written there
+  localparam int PRODUCT_DRAIN_START = PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP + MSUB_STAGES
+                                       + ((MS_CELLS == 2) ? 7 : 10);
+
   // End of the product in a tile, in cycles from its header there, after level 0's last sum
   localparam int PRODUCT_TILE_END = 5 + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP + PRODUCT_ADD_CYCLES
                                     + MSUB_STAGES + 1;

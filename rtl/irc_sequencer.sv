@@ -43,6 +43,7 @@ module irc_sequencer
   output logic                handoff,
   output logic [3:0]          handoff_flags,
   output logic                handoff_set,
+  output logic                late_sat,
   output logic                busy
 );
 
@@ -55,6 +56,7 @@ module irc_sequencer
 
   localparam int PRODUCT_LEAD = 8;
   localparam int PRODUCT_END = PRODUCT_LEAD + PRODUCT_DONE + 2;
+  localparam int HANDOFF_START = PRODUCT_LEAD + PRODUCT_DRAIN_START;
   localparam int LOAD_START = PRODUCT_LEAD + PRODUCT_LOAD_START;
 
   state_t     state;
@@ -74,6 +76,7 @@ module irc_sequencer
   logic       array_set;
   logic [3:0] array_flags;
   logic       array_sat_seen;
+  logic       handed;
   logic       load_allowed;
 
   assign load_allowed = (state == IDLE) || (state == HANDOFF)
@@ -120,7 +123,11 @@ module irc_sequencer
       array_set <= 1'b0;
       array_flags <= '0;
       array_sat_seen <= 1'b0;
+      handed <= 1'b0;
     end else begin
+      if (handoff) begin
+        handed <= 1'b1;
+      end
       case (state)
         IDLE: begin
           if (array_start) begin
@@ -130,6 +137,7 @@ module irc_sequencer
             array_set <= loaded_set;
             array_flags <= loaded_flags;
             array_sat_seen <= 1'b0;
+            handed <= 1'b0;
           end
         end
         ELIM: begin
@@ -150,7 +158,7 @@ module irc_sequencer
             lambda <= lambda + 6'd1;
           end
           if (omega == 8'(PRODUCT_END)) begin
-            state <= HANDOFF;
+            state <= (handed || handoff) ? IDLE : HANDOFF;
           end
           array_sat_seen <= array_sat_seen | array_sat;
         end
@@ -239,9 +247,13 @@ module irc_sequencer
   assign product_time = omega;
 
   // Hand-off of the weights at level 0
-  assign handoff = (state == HANDOFF) && output_ready;
+  // The rows of W leave level 0 while the last sums of the product are still being formed, so a
+  // saturation seen after the hand-off follows it separately
+  assign handoff = !handed && output_ready
+                   && ((state == PRODUCT && omega >= 8'(HANDOFF_START)) || state == HANDOFF);
   assign handoff_flags = {array_flags[3], array_flags[2],
-                          array_flags[1] | pivot_sat | array_sat_seen, pivot_flag};
+                          array_flags[1] | pivot_sat | array_sat_seen | array_sat, pivot_flag};
+  assign late_sat = handed && (state == PRODUCT) && (array_sat_seen || array_sat);
   assign handoff_set = array_set;
   assign product_set = array_set;
 

@@ -405,7 +405,7 @@ module irc_tile
       end else if (add_on) begin
         next_valid = 1'b1;
         next_write = 1'b1;
-        next_return = 1'b1;
+        next_return = (pos_level != 2'd0);
         next_held = (pos_level == 2'd0);
         next_index = {add_row, add_layer};
         next_a = element_value;

@@ -13,6 +13,7 @@ module irc_weight_out
   input  logic                  handoff,
   input  logic [3:0]            handoff_flags,
   input  logic                  handoff_set,
+  input  logic                  late_sat,
   output logic                  ready,
   output logic                  drained,
 
@@ -90,6 +91,9 @@ module irc_weight_out
       end else if (sinr_pushed) begin
         active <= 1'b0;
       end
+      if (!handoff && late_sat) begin
+        flags[1] <= 1'b1;
+      end
       if (request_next) begin
         draining <= 1'b1;
         reading <= 1'b1;
@@ -116,7 +120,7 @@ module irc_weight_out
   // Every row of the handed-off W has left level 0 and its return beats have passed the
   // return registers, so the array may start the next matrix
   logic [4:0] rows_drained;
-  logic [3:0] drained_delay;
+  logic [1:0] drained_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,7 +132,7 @@ module irc_weight_out
       end else if (drain_done) begin
         rows_drained <= rows_drained + 5'd1;
       end
-      drained_delay <= {drained_delay[2:0], rows_drained == 5'd16 && !handoff};
+      drained_delay <= {drained_delay[0], rows_drained == 5'd16 && !handoff};
     end
   end
 
