@@ -9,6 +9,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# SRAM derate
+# The SRAM model has a typical view only, so its cells take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
 # Scan enable
 # In this mode scan_en is 0, so we hold it there. The flow sets SCAN_ENABLE_TIMED to leave it free
 # and time the shift paths too, so that they get their hold repair at the functional clock.

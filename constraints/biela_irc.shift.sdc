@@ -10,6 +10,11 @@ set_clock_uncertainty -hold 8 [get_clocks {clk clk_reg}]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# SRAM derate
+# The SRAM model has a typical view only, so its cells take 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
 # Scan enable
 # Shift mode holds scan_en at 1, so every flop loads its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
@@ -23,8 +28,14 @@ set register [at_mean_arrival clk_reg]
 
 # Scan chains
 # Chains 0 to 15 run on clk, chain 16 on clk_reg.
-set compute_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-5])\]}]
-set compute_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-5])\]}]
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend compute_scan_in "scan_in\[$chain\]"
+    lappend compute_scan_out "scan_out\[$chain\]"
+}
+set compute_scan_in [get_ports $compute_scan_in]
+set compute_scan_out [get_ports $compute_scan_out]
 set_input_delay {*}$compute -max 4000 $compute_scan_in
 set_input_delay {*}$compute -min 0 $compute_scan_in
 set_output_delay {*}$compute -max 4000 $compute_scan_out

@@ -1,6 +1,60 @@
 include = "signoff/biela_irc.limits.toml"
 design = "designs/biela_irc.json"
 
+# Port budgets beside the specification's: the scan ports in functional mode, and the
+# stream and register ports in shift mode, derived in Biela-IRC constraints
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0, 0.588]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cov_*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "chan_*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "wgt_*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0, 4.0]
+output_ns = [0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [files]
 synth = "build/top/synth/biela_irc.v"
 def = "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.def"
@@ -14,8 +68,40 @@ sdc = ["constraints/biela_irc.func.sdc"]
 name = "shift"
 sdc = ["constraints/biela_irc.shift.sdc"]
 
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_reg_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each caught by a two-flop synchronizer in its own domain (u_reset_sync, u_reset_sync_reg)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_frontend.cross_req"]
+reason = "register request from clk_reg to clk, into u_regs.u_crossing.u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_crossing.cross_ack"]
+reason = "register acknowledge from clk to clk_reg, into u_regs.u_frontend.u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_frontend.cross_write", "u_regs.u_frontend.cross_addr", "u_regs.u_frontend.cross_wdata"]
+reason = "held by the front end from the request to the acknowledge; the clk side reads them only in the cycle in which the synchronized request is first seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_crossing.cross_rdata"]
+reason = "registered before the acknowledge rises and steady until the request falls; the front end takes it when it sees the synchronized acknowledge"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first placement, through the tiles of each stack"
+
+[[macro]]
+name = "fakeregfile_128x64"
+
+[[macro]]
+name = "irc_tile"
