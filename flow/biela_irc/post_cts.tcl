@@ -55,6 +55,16 @@ foreach pin $top_sram_clock_pins {
   puts "SRAM clock $inst_name/$pin_name on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
 }
 
+# The trunk and H-tree run long, so their nets get double width and
+# spacing, which halves their resistance. The tree builder drops rules on
+# the nets it doesn't build, so they are given here.
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+foreach net [$block getNets] {
+  if { [string match clock_*_net [$net getName]] && [$net getName] ne "clock_strip_tap_net" } {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # Port budgets follow the tree, so the constraints are read again
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
