@@ -20,7 +20,7 @@ Ports                       Mode    Clock      Input (max / min)   Output (max /
 other ports                 shift   as func    4000 / 0            4000 / 0
 ==========================  ======  =========  ==================  ==================
 
-In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``.
+In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``. The scan ports in functional mode and the stream and register ports in shift mode carry no data, and their budgets only keep the paths at the ports bounded.
 
 Tile budgets
 ------------
@@ -74,6 +74,8 @@ top, func                  ``set_max_delay -ignore_clock_latency`` and          
 top, func                  the same pair from every ``clk_reg`` register to every    1176 ps       These paths end on a synchronizer's first stage (request, acknowledge) or on a word (address, write data, read data) that the far side takes only after the synchronized handshake has changed, and that stays steady until it returns. The bound lands a word well before the synchronizer passes its handshake, and the handshake covers hold
                            ``clk`` register, and back
 top, shift                 the same three pairs                                      10000 ps      As in functional mode
+top, both modes            ``set_timing_derate`` of 0.90 and 1.10 on the cells of    ---           The SRAM model has a typical view only, so it takes 10% each way in place of 5%
+                           ``fakeregfile_128x64``
 =========================  ========================================================  ============  ====================================================================================
 
 The flow reads the functional SDCs with ``SCAN_ENABLE_TIMED=1``. The case analysis on ``scan_en`` is then left out and ``scan_en`` gets a clock budget of half the period, so that placement and repair also see the shift paths, and hold repair covers them at the fast corner. Sign-off reads each mode's SDC as it stands.

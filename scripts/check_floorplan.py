@@ -141,7 +141,7 @@ def check_tile(layout, settings, sizes, lef_pins, check):
     slots = math.floor((strap_pitch - strap_pair - 2 * clearance) / pitch) + 1
     pin_side = math.ceil(len(north) / slots) * strap_pitch + 2 * margin
     pin_bound = width <= pin_side + float(settings["TILE_SIDE_STEP"]) + 1e-6
-    check.expect(utilization <= target + 8 and (utilization >= target - 3 or pin_bound),
+    check.expect(utilization <= target + 5 and (utilization >= target - 3 or pin_bound),
                  f"utilization near {target:.0f}%",
                  f"{utilization:.1f}% of {core_area:.0f} um2" + (", outline set by the edge pins" if pin_bound else ""))
 
