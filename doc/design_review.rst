@@ -95,8 +95,8 @@ The fixed plan was reviewed again in the same way, and four more cases were foun
    * - 13
      - With ``wgt_tready`` held low, level 0 still gave up its rows of W in fixed slots during the next load, so rows that the output had no room for were lost. A last matrix, with no load behind it, had no slots to drain in.
      - high
-     - Rows drain only when the weight output has room for them, and level 0 of a stack is loaded only after its rows have left. A last matrix drains with no load behind it.
-     - test=backpressure
+     - Rows drain only when the weight output has room for them, and level 0 keeps every row until it has left. A last matrix drains with no load behind it.
+     - test=backpressure, with long stalls in mid-packet and on the SINR beat, and a last matrix stalled with nothing behind it
    * - 14
      - The top's 2% IR-drop figure counted its own cells and the SRAMs but not the current that the tiles draw through the top's grid, although the tiles hold about 95% of the cells.
      - high

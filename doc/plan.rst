@@ -111,7 +111,7 @@ Weight product
 
 For the weight product the top sends the 16 rows of H up every stack, level 3's rows first. Level L keeps its four rows 4L..4L+3 (16 complex values) in the column and row operand registers and the two extra beat registers. It works element row by element row, and writes each row's four local sums in place of the four inverse elements it has finished with. It then adds the sums that arrive from level L+1 on the return bus. It captures them and does not pass them on. Each of the three hops thus has a wire segment to itself, and all three run at the same time.
 
-Each tile makes 64 cell operations for its local sums and 16 more for the additions. The final rows of W stay in the element registers at level 0 until the top drains them.
+Each tile makes 64 cell operations for its local sums and 16 more for the additions. The final rows of W stay at level 0 until the top drains them.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
@@ -162,7 +162,7 @@ During load the four stacks load in parallel, 16 beats each, level 3 first and l
 
 The weight output forms the SINR in two real lanes of two layers each. Each row that drains adds one term to each layer, so a lane takes one term every three cycles for each of its layers. The SINR beat follows row 15.
 
-The drain is paced by the weights stream and not by fixed slots. A row leaves level 0 only when the weight output has room for it. Because the rows wait in the element registers of level 0, that level of a stack is loaded only after its rows have left. When ``wgt_tready`` is held low, the drain stops, the load behind it waits, and in the end the input streams stall, with no weight row lost or repeated. When no matrix follows, the last matrix drains all the same, with no load behind it.
+The drain is paced by the weights stream and not by fixed slots. A row leaves level 0 only when the weight output has room for it, and level 0 keeps every row of W until it has left, with the load behind it waiting as long as needed. When ``wgt_tready`` is held low, the drain stops, the load behind it waits, and in the end the input streams stall, with no weight row lost or repeated. When no matrix follows, the last matrix drains all the same, with no load behind it.
 
 Cycle budget
 ~~~~~~~~~~~~
