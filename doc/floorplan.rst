@@ -1,7 +1,7 @@
 Biela-IRC floorplan
 ===================
 
-The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in the strip, one under each stack, and the strip's logic fills the rows around them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the current tile abstract, 70.2 um square. It is a preliminary abstract, so these figures are estimates until the tile's own hand-off views replace it.
+The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in the strip, one under each stack, and the strip's logic fills the rows around them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the tile as first placed, 82.08 um square, and for the first synthesis of the top. The tile's views used here were written from its placed database, with a clock tree built only to time it, so every figure on this page is an estimate until the tile's own hand-off views replace them.
 
 Die and array
 -------------
@@ -11,34 +11,34 @@ The tiles stand on a grid that repeats the tile's own tracks. A step in x is a m
 ===============================  ==================  =====================================================
 Figure                           Value (um)          Derivation
 ===============================  ==================  =====================================================
-Tile                             70.20 x 70.20       tile LEF
-Array pitch                      79.92 x 79.92       largest grid step up to tile + 10 um
-Channels                         9.72                pitch - tile
-Array                            309.96 x 309.96     3 pitches + 1 tile
-Margins beside and above array   9.72 and 10.80      one channel, rounded to the grid above the array
+Tile                             82.08 x 82.08       tile LEF
+Array pitch                      92.016 x 90.72      largest grid step up to tile + 10 um
+Channels                         9.936 x 8.64        pitch - tile
+Array                            358.13 x 354.24     3 pitches + 1 tile
+Margins beside and above array   9.72 to 10.15       about one channel, for the H-tree's outer branches
 Core margin                      1.08                four rows
-Strip height                     50.76               SRAM, halo and 14 um of rows above it (below)
-Gap from strip to array          10.80               one channel, rounded up to the y grid
-Die                              331.78 x 384.48
-Core                             329.62 x 382.32
+Strip height                     50.76               SRAM, halo and rows above it (below)
+Gap from strip to array          8.64                one channel
+Die                              380.16 x 425.52
+Core                             378.00 x 423.36
 ===============================  ==================  =====================================================
 
-The array starts at (10.80, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (10.80 + 79.92 S, 62.64 + 79.92 L), in R0.
+The array starts at (10.80, 60.48). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (10.80 + 92.016 S, 60.48 + 90.72 L), in R0.
 
 Control strip
 -------------
 
-The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep at least 14 um of full-width rows, which is the shortest row piece that gets a tap near both of its ends. The top's logic needs far less. At 19,500 cells of 0.13 um2 on average it takes about 2,540 um2, against about 15,300 um2 of rows in the strip. The rows above the SRAMs and between them therefore stay at a low density, which leaves room for the buffers and hold cells that the stack buses and the SRAM inputs need.
+The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The first synthesis gives 52,448 cells with 7,495 um2 of cell area. Together with the SRAMs and their halos that needs 14.1 um of rows above the SRAMs, so the strip is 50.76 um high on the y grid and holds 17,730 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,790 um2, about half of the rows.
 
 SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2.
 
 =====  ==================  ===========  ================
 SRAM   Lower left (um)     Orientation  Pin edge faces
 =====  ==================  ===========  ================
-0      (10.80, 2.16)       MY           east
-1      (90.72, 2.16)       MY           east
-2      (232.47, 2.16)      R0           west
-3      (312.39, 2.16)      R0           west
+0      (10.800, 2.16)      MY           east
+1      (102.816, 2.16)     MY           east
+2      (268.542, 2.16)     R0           west
+3      (360.558, 2.16)     R0           west
 =====  ==================  ===========  ================
 
 The SRAMs are found by their cell and taken in the order of their instance names, which carry the bank index. The tiles are found by their cell, and their stack and level are read from the instance name.
@@ -59,7 +59,7 @@ Ports                              Edge        Layers    Position (um)
 ``cov_*`` (195)                    west        M4, M6    y 2.1 to 26.3
 ``chan_*`` (195)                   west        M4, M6    y 26.7 to 50.8
 ``wgt_*`` (195)                    east        M4, M6    y 2.1 to 50.8
-``clk``                            south       M5        x 165.78, the trunk's foot
+``clk``                            south       M5        x 189.86, the trunk's foot
 ``rst_n``, ``scan_en``             south       M5        3.0 to 1.5 west of ``clk``
 ``clk_reg``, ``rst_reg_n``         south       M5        1.5 to 3.0 east of ``clk``
 ``reg_*`` (75)                     south       M5, M7    6 to 42 east of ``clk``
@@ -88,31 +88,33 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives the four tile pins around it over 80 um of wire each.
+``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives the four tile pins around it over about 90 um of wire each. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and took the tile pins from 331 to 301 ps.
 
-===================  ===================  =================================  ================
-Buffer               Cell                 Place (um)                         Arrival (ps)
-===================  ===================  =================================  ================
-``clock_trunk_0``    BUFx16f LVT          (165.78, 3.08), above the pin      31
-delay stages         BUFx12f LVT          beside ``clock_trunk_0``           49 (one stage)
-``clock_trunk_1``    BUFx16f LVT          (165.78, 49.84), top of the strip  99
-``clock_trunk_2``    BUFx16f LVT          (165.78, 137.70), first crossing   139
-``clock_root``       BUFx16f LVT          (130.83, 217.61), array centre     193
-``clock_half_*``     BUFx16f LVT          x 50.91 and 210.75                 241
-``clock_quad_*``     BUFx12f LVT          x 50.91 and 210.75, y 137.7, 297.5  286
-tile clock pins                                                              314 to 315
-===================  ===================  =================================  ================
+===================  ============  ==================================  ==========  ==========
+Buffer               Cell          Place (um)                          SS (ps)     FF (ps)
+===================  ============  ==================================  ==========  ==========
+``clock_trunk_0``    BUFx16f LVT   (189.86, 3.08), above the pin       31          17
+one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52          30
+``clock_trunk_1``    BUFx16f LVT   (189.86, 49.84), top of the strip   81          47
+``clock_trunk_2``    BUFx16f LVT   (189.86, 146.88), first crossing    118         71
+``clock_root``       BUFx16f LVT   (148.92, 237.61), array centre      168         104
+``clock_half_*``     BUFx16f LVT   x 56.90 and 240.94                  214         132
+``clock_quad_*``     BUFx12f LVT   x 56.90 and 240.94, y 146.9, 328.3  266         159
+tile clock pins                                                        300 to 301  193 to 194
+===================  ============  ==================================  ==========  ==========
 
-Arrivals are the late arrivals at SS with 5% derates, after the tree is built and with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top.
+Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 301 ps and a second would give 323 ps.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set, stage by stage, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers. A stage is worth about 31 ps.
+The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 536 ps. At FF the strip's registers are reached at 289 ps.
 
 The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each is then joined to the leaf of the strip's tree whose driver is nearest, taking only leaves that no clock gate and no odd number of inverters lie behind. ``clk_reg`` has a small tree of its own from the tree builder.
 
 ==========================================  ==================  ==================
 Clock budget at SS                          Specification (ps)  Placed, est. (ps)
 ==========================================  ==================  ==================
-Block pin to tile pin                       300 to 320          314 to 315
+Block pin to tile pin                       300 to 320          300 to 301
 Inside the tile                             200 to 260          from the tile
-Strip registers, mean arrival               about 540           542
+Strip registers, mean arrival               about 540           536
 ==========================================  ==================  ==================
+
+The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 352 ps at SS, so routing and extraction have to settle the figure.
