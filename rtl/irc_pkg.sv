@@ -79,7 +79,18 @@ package irc_pkg;
 
   // Cycles from the header of step 15 to the weight-product header: the last window of step 15
   // must have left the cells, and every element the product reads must hold its step-15 value
-  localparam int PRODUCT_GAP_CELLS = MSUB_STAGES + 3 + w_offset(3) - w_offset(0) - 6 + WINDOW_CYCLES;
+  function automatic int last_window_start();
+    int latest;
+    latest = 0;
+    for (int level = 0; level < 4; level++) begin
+      int start;
+      start = w_offset((level + 1) % 4) + level;
+      latest = (start > latest) ? start : latest;
+    end
+    return latest;
+  endfunction
+
+  localparam int PRODUCT_GAP_CELLS = last_window_start() + WINDOW_CYCLES - 5;
   localparam int PRODUCT_GAP_VALUES = (MS_CELLS == 2) ? 2 * MSUB_STAGES + 8 : MSUB_STAGES + 12;
   localparam int PRODUCT_GAP = (PRODUCT_GAP_CELLS > PRODUCT_GAP_VALUES) ? PRODUCT_GAP_CELLS
                                                                         : PRODUCT_GAP_VALUES;

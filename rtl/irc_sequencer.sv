@@ -173,7 +173,8 @@ module irc_sequencer
   end
 
   assign flags_clear = array_start;
-  assign elim_start = (state == ELIM) && (step == 4'd0) && (lambda == 6'd1);
+  // The return registers start counting after the drain's last beats have passed them
+  assign elim_start = (state == ELIM) && (step == 4'd0) && (lambda == 6'd4);
   assign header_sample = (state == ELIM) && (lambda == 6'd1);
   assign busy = (state != IDLE) || loading || loaded;
 

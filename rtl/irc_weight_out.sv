@@ -117,26 +117,23 @@ module irc_weight_out
 
   assign ready = !active;
 
-  // Every row of the handed-off W has left level 0 and its return beats have passed the
-  // return registers, so the array may start the next matrix
+  // Every row of the handed-off W has been requested from level 0, so the array may start the
+  // next matrix
   logic [4:0] rows_drained;
-  logic [1:0] drained_delay;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rows_drained <= 5'd16;
-      drained_delay <= '1;
     end else begin
       if (handoff) begin
         rows_drained <= '0;
       end else if (drain_done) begin
         rows_drained <= rows_drained + 5'd1;
       end
-      drained_delay <= {drained_delay[0], rows_drained == 5'd16 && !handoff};
     end
   end
 
-  assign drained = &drained_delay;
+  assign drained = (rows_drained == 5'd16);
   assign busy = active || wgt_tvalid;
   assign drain_row = drain_target[1:0];
 
