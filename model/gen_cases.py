@@ -69,6 +69,8 @@ class Job:
     cov_count: int = COV_BEATS
     chan_count: int = CHAN_BEATS
     alt_load: int = None
+    # DIAG_LOAD write of write_value during this packet: 1 as its first beat is presented,
+    # 2 after beat 19 is taken, 3 as its last beat is presented, 4 after its last beat
     write_phase: int = 0
     write_value: int = 0
     note: str = ""
@@ -100,6 +102,8 @@ def expected_beats(job, cov_sent, chan_sent, diag_load):
 
 
 def descriptor(index, job):
+    """Bits 7:0 covariance beats sent, 15:8 channel beats, 39:16 loading, 63:40 and 64 the
+    alternative loading and its presence, 67:65 write phase, 91:68 value written, 111:96 index."""
     word = job.cov_count & 0xFF
     word |= (job.chan_count & 0xFF) << 8
     word |= job.diag_load << 16

@@ -144,6 +144,8 @@ module biela_irc_tb;
     return cases[job_base[j]][64];
   endfunction
 
+  // DIAG_LOAD write during the packet: 1 as its first beat is presented, 2 after beat 19 is
+  // taken, 3 as its last beat is presented, 4 after its last beat is taken
   function automatic int write_phase(int j);
     return int'(cases[job_base[j]][67:65]);
   endfunction
