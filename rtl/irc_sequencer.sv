@@ -112,7 +112,7 @@ module irc_sequencer
   assign product_begin = (step == 4'd15) && (lambda == 6'(PRODUCT_GAP + 1 - PRODUCT_LEAD));
   // Level 0 keeps the previous W in its beat registers, which the first steps overwrite, and the
   // drain uses the return buses, so the next matrix starts once the drain is over
-  assign array_start = (state == IDLE) && loaded && drained;
+  assign array_start = (state == IDLE) && (loaded || (loading && (&launch_done))) && drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
