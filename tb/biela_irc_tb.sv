@@ -308,6 +308,9 @@ module biela_irc_tb;
   bit cov_complete [MAX_JOBS];
   bit chan_complete [MAX_JOBS];
   bit restart_pending = 1'b0;
+  int cov_pause_job = -1;
+  int cov_pause_beat = 0;
+  bit cov_paused = 1'b0;
   longint cov_accepted = 0;
   longint chan_accepted = 0;
   longint cov_first_beat_cycle [MAX_JOBS];
@@ -437,6 +440,11 @@ module biela_irc_tb;
       count = cov_count(j);
       aborted = 1'b0;
       for (int b = 0; b < count; b++) begin
+        if (j == cov_pause_job && b == cov_pause_beat) begin
+          cov_tvalid = 1'b0;
+          cov_paused = 1'b1;
+          while (cov_paused) @(drive_tick);
+        end
         if (cov_gap_percent > 0 && chance(cov_gap_percent)) begin
           cov_tvalid = 1'b0;
           repeat (random_range(1, 6)) @(drive_tick);
@@ -1006,6 +1014,15 @@ module biela_irc_tb;
     reg_write_word(ADDR_CTRL, 32'h1);
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL read back");
     wait_outputs(1, 2000, "job 0 after enable");
+
+    // a packet part way in counts as busy (job 1 paused at beat 30)
+    cov_pause_job = 1;
+    cov_pause_beat = 30;
+    send_jobs(2);
+    while (!cov_paused) @(posedge clk);
+    wait_cycles(100);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.busy with a covariance packet part way in");
+    cov_paused = 1'b0;
 
     // loading written in each phase of a packet (jobs 1 to 5)
     send_jobs(6);
