@@ -33,7 +33,10 @@ module biela_irc
   output logic [31:0]  reg_rdata,
 
   input  logic         scan_en,
+  // Chain 16 holds the clk_reg domain and is stitched in layout
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [16:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [16:0]  scan_out
 );
 
@@ -273,7 +276,7 @@ module biela_irc
       .elim_start   (elim_start),
       .snoop_valid  (snoop_valid[s]),
       .snoop_index  (snoop_index[s]),
-      .snoop_data   (assembly[s]),
+      .snoop_value  (assembly[s][47:0]),
       .data         (return_data[s]),
       .valid        (return_valid[s]),
       .sat          (return_sat[s]),

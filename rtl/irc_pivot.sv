@@ -103,15 +103,13 @@ module irc_pivot
 
   // Scaling lanes: w_j = 0 - a_kj * (-r), two elements of one half beat a cycle
   logic [1:0]  level;
-  logic [1:0]  offset;
   logic        half;
   logic [3:0]  first_index;
   logic [47:0] minus_r;
   logic [1:0]  lane_skip;
 
   assign level = next_level(lane_step) + lane_rank;
-  assign offset = next_offset(lane_step[1:0]);
-  assign half = offset[1] ^ lane_second;
+  assign half = next_half(lane_step[1:0]) ^ lane_second;
   assign first_index = {level, half, 1'b0};
   assign minus_r = {~reciprocal[23], reciprocal[22:0], 24'h000000};
 

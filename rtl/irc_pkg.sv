@@ -25,6 +25,11 @@ package irc_pkg;
     return (step == 4'd15) ? 2'd3 : 2'((step + 4'd1) >> 2);
   endfunction
 
+  // Half of a beat that holds the next pivot's column
+  function automatic logic next_half(input logic [1:0] offset);
+    return (offset == 2'd1) || (offset == 2'd2);
+  endfunction
+
   // Row and column of the next pivot inside its block
   function automatic logic [1:0] next_offset(input logic [1:0] offset);
     return offset + 2'd1;

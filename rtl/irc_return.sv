@@ -17,7 +17,7 @@ module irc_return
   input  logic         elim_start,
   input  logic         snoop_valid,
   input  logic [3:0]   snoop_index,
-  input  logic [191:0] snoop_data,
+  input  logic [47:0]  snoop_value,
 
   output logic [95:0]  data,
   output logic         valid,
@@ -91,13 +91,18 @@ module irc_return
   assign pivot_value = bus_data[47:24];
 
   // Decode of the beat in the return register
-  logic [1:0] first_half;
-  logic [1:0] half;
+  logic       first_half;
+  logic       half;
+  logic [MS_CELLS-1:0][3:0] order;
   logic [3:0] rank_beat;
   logic [1:0] rank;
   logic [1:0] level;
 
-  assign first_half = {1'b0, offset[1]};
+  assign first_half = offset[1];
+
+  for (genvar m = 0; m < MS_CELLS; m++) begin : g_order
+    assign order[m] = window_order(4'(int'(count) * MS_CELLS + m));
+  end
   assign rank_beat = count - 4'(PIVOT_CYCLES);
   assign rank = 2'(rank_beat[3:1]) + 2'd1;
   assign level = level_next + rank;
@@ -114,28 +119,26 @@ module irc_return
     if (tracking && valid && pivot_stack && count < 4'(PIVOT_CYCLES)) begin
       // Bypass beats of the pivot tile, in window order relative to the next pivot
       for (int m = 0; m < MS_CELLS; m++) begin
-        logic [3:0] order;
-        order = window_order(4'(int'(count) * MS_CELLS + m));
-        if (order[3:2] == 2'd0) begin
+        if (order[m][3:2] == 2'd0) begin
           row_write[m] = 1'b1;
-          row_index[m] = {level_next, order[1:0] ^ offset};
+          row_index[m] = {level_next, order[m][1:0] ^ offset};
         end
-        if (order[1:0] == 2'd0) begin
+        if (order[m][1:0] == 2'd0) begin
           column_write[m] = 1'b1;
-          column_index[m] = order[3:2] ^ offset;
+          column_index[m] = order[m][3:2] ^ offset;
         end
       end
     end else if (tracking && valid && pivot_stack) begin
       // Row beats of the other levels, first half then second
-      half = {1'b0, first_half[0] ^ rank_beat[0]};
+      half = first_half ^ rank_beat[0];
       row_write = 2'b11;
-      row_index[0] = {level, half[0], 1'b0};
-      row_index[1] = {level, half[0], 1'b1};
+      row_index[0] = {level, half, 1'b0};
+      row_index[1] = {level, half, 1'b1};
     end else if (tracking && valid) begin
-      half = {1'b0, first_half[0] ^ count[0]};
+      half = first_half ^ count[0];
       column_write = 2'b11;
-      column_index[0] = {half[0], 1'b0};
-      column_index[1] = {half[0], 1'b1};
+      column_index[0] = {half, 1'b0};
+      column_index[1] = {half, 1'b1};
     end
   end
 
@@ -146,7 +149,7 @@ module irc_return
   for (genvar i = 0; i < 4; i++) begin : g_column
     always_ff @(posedge clk) begin
       if (snoop_valid && snoop_index == 4'(12 + i)) begin
-        column[48 * i +: 48] <= snoop_data[47:0];
+        column[48 * i +: 48] <= snoop_value;
       end else if (column_write[0] && column_index[0] == 2'(i)) begin
         column[48 * i +: 48] <= data[47:0];
       end else if (column_write[1] && column_index[1] == 2'(i)) begin

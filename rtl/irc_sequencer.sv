@@ -72,9 +72,9 @@ module irc_sequencer
   logic       loaded;
   logic       next_set;
   logic       loaded_set;
-  logic [3:0] loaded_flags;
+  logic [3:1] loaded_flags;
   logic       array_set;
-  logic [3:0] array_flags;
+  logic [3:1] array_flags;
   logic       array_sat_seen;
   logic       handed;
   logic       load_allowed;
@@ -96,7 +96,7 @@ module irc_sequencer
         loading <= 1'b1;
         next_set <= !next_set;
         loaded_set <= next_set;
-        loaded_flags <= set_flags[next_set];
+        loaded_flags <= set_flags[next_set][3:1];
       end else if (loading && (&launch_done)) begin
         loading <= 1'b0;
         loaded <= 1'b1;
