@@ -46,7 +46,7 @@ $(eval $(call content_hash,$(TILE_STAMPS)/synth.hash,$(TILE_FILES) $(TILE_SDC) t
 $(TILE_NETLIST): $(TILE_STAMPS)/synth.hash
 	@test -n "$(TILE_FILES)" || { echo "synth-tile: designs/irc_tile.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@$(call elapsed,synthesis of irc_tile,$(call synth_run,irc_tile,$(abspath $(TILE_FILES)),$(TILE_SDC),$@.new,$(TILE_SYNTH)/stages,,) > $(TILE_SYNTH)/synth.log 2>&1)
+	@$(call elapsed,synthesis of irc_tile,$(call synth_run,irc_tile,$(abspath $(TILE_FILES)),$(TILE_SDC),$@.new,$(TILE_SYNTH)/stages,,) > $(TILE_SYNTH)/synth.log 2>&1 || { tail -20 $(TILE_SYNTH)/synth.log; false; })
 	@grep -h "cells, .* registers" $(TILE_SYNTH)/synth.log
 	$(PYTHON) scripts/cell_mix.py --netlist $@.new --top irc_tile --max-slvt 35 | tee $(TILE_SYNTH)/cell_mix.txt
 	@mv $@.new $@
@@ -127,7 +127,7 @@ $(eval $(call content_hash,$(TOP_BUILD)/stamps/synth.hash,$(TOP_FILES) $(TOP_SDC
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.hash
 	@test -n "$(TOP_FILES)" || { echo "synth-top: designs/biela_irc.json lists no RTL files"; exit 1; }
 	@mkdir -p $(@D)
-	@$(call elapsed,synthesis of biela_irc,$(call synth_run,biela_irc,$(abspath $(TOP_FILES)),$(TOP_SDC),$@.new,$(TOP_SYNTH)/stages,irc_tile fakeregfile_128x64,$(TOP_MACRO_LIBS)) > $(TOP_SYNTH)/synth.log 2>&1)
+	@$(call elapsed,synthesis of biela_irc,$(call synth_run,biela_irc,$(abspath $(TOP_FILES)),$(TOP_SDC),$@.new,$(TOP_SYNTH)/stages,irc_tile fakeregfile_128x64,$(TOP_MACRO_LIBS)) > $(TOP_SYNTH)/synth.log 2>&1 || { tail -20 $(TOP_SYNTH)/synth.log; false; })
 	@grep -h "cells, .* registers" $(TOP_SYNTH)/synth.log
 	$(PYTHON) scripts/cell_mix.py --netlist $@.new --top biela_irc --max-slvt 35 | tee $(TOP_SYNTH)/cell_mix.txt
 	@mv $@.new $@
