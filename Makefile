@@ -138,12 +138,24 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/biela_irc.toml --early $(TOP_NETLIST)
 
 # Top layout
-.PHONY: place-top cts-top
-# The tile enters as its abstract: LEF, and Liberty at each corner.
-TILE_VIEWS ?= $(BUILD)/top/tile
-TOP_VIEWS := $(addprefix $(TILE_VIEWS)/,irc_tile.lef irc_tile_slow.lib irc_tile_fast.lib)
+.PHONY: place-top cts-top tile-views
 TOP_LAYOUT := $(BUILD)/biela_irc
 TOP_CONFIG := flow/biela_irc/config.mk
+
+# The tile enters as its abstract: LEF, and Liberty at each corner. Until the
+# tile's own views exist we write preliminary ones from its placed database.
+TILE_VIEWS ?= $(TOP_LAYOUT)/tile_views
+TOP_VIEWS := $(addprefix $(TILE_VIEWS)/,irc_tile.lef irc_tile_slow.lib irc_tile_fast.lib)
+$(eval $(call content_hash,$(TOP_LAYOUT)/stamps/tile-views.hash,$(TILE_PLACED) flow/biela_irc/tile_views.tcl,$(TILE_PLACED)))
+$(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash
+	@mkdir -p $(@D)
+	for corner in slow fast; do \
+	    PLATFORM_DIR=$(ASAP7) TILE_CORNER=$$corner TILE_ODB=$(TILE_RESULTS)/3_3_place_gp.odb TILE_VIEWS=$(abspath $(@D)) \
+	    $(PNR) flow/biela_irc/tile_views.tcl > $(@D)/$$corner.log 2>&1 || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+
+tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
+
 TOP_SCRIPTS := $(wildcard flow/biela_irc/*.tcl)
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
@@ -160,7 +172,7 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan figures from the tile's abstract and the netlist's cell area
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TOP_NETLIST)))
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST)))
 $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/floorplan.hash
 	@mkdir -p $(@D)
 	$(PYTHON) flow/biela_irc/floorplan.py --tile-lef $(TILE_VIEWS)/irc_tile.lef \
