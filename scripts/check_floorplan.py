@@ -231,17 +231,22 @@ def check_tile(layout, settings, sizes, lef_pins, check):
             net_of[(owner, pin)] = net
     port_net = {pin: net for net, pins in port_of.items() for pin in pins}
 
+    flop_masters = {layout.components[name][0] for name in flops}
+
     def next_stops(net):
-        """Scan inputs and ports that a net reaches through buffers and inverters."""
-        stops, nets = [], [net]
+        """Scan inputs and ports that a net reaches through buffers and inverters (cells of one input)."""
+        stops, nets, visited = [], [net], set()
         while nets:
             current = nets.pop()
+            if current in visited:
+                continue
+            visited.add(current)
             stops += [("PIN", pin) for pin in port_of.get(current, [])]
             for owner, pin in readers.get(current, []):
                 master = layout.components.get(owner, ("",))[0]
                 if pin == "SI":
                     stops.append((owner, pin))
-                elif re.match(r"(BUF|INV|HB)", master):
+                elif sorted(lef_pins.get(master, {}).values()).count("INPUT") == 1 and master not in flop_masters:
                     output = next((net_of.get((owner, out)) for out, direction in lef_pins.get(master, {}).items()
                                    if direction == "OUTPUT"), None)
                     if output:
