@@ -464,17 +464,22 @@ module irc_weight_out
   end
 
   // Output register
-  assign out_load = entry_full[out_ptr] && entry_done[out_ptr] && (!wgt_tvalid || wgt_tready);
+  assign out_load = entry_full[out_ptr] && entry_done[out_ptr] && (!out_valid || wgt_tready);
+
+  // The port's valid drops in the cycle the reset synchronizer asserts
+  logic out_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
-      wgt_tvalid <= 1'b0;
+      out_valid <= 1'b0;
     end else if (out_load) begin
-      wgt_tvalid <= 1'b1;
+      out_valid <= 1'b1;
     end else if (wgt_tready) begin
-      wgt_tvalid <= 1'b0;
+      out_valid <= 1'b0;
     end
   end
+
+  assign wgt_tvalid = out_valid & rst_port_n;
 
   always_ff @(posedge clk) begin
     if (out_load) begin
