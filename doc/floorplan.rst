@@ -83,7 +83,7 @@ M8       1.600       20.0        whole die
 M9       1.600       20.0        whole die, block supply pins
 =======  ==========  ==========  ==========================================
 
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). It has not yet been analysed.
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
 
 Clock tree
 ----------
