@@ -430,4 +430,12 @@ module tb_irc_loader;
     $finish;
   end
 
+  // Watchdog
+  initial begin
+    #(64'd2_000_000_000);
+    fail("timeout");
+    $display("FAIL tb_irc_loader: %0d errors", errors);
+    $finish;
+  end
+
 endmodule
