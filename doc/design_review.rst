@@ -113,4 +113,4 @@ The fixed plan was reviewed again in the same way, and four more cases were foun
      - Flush is judged after rounding, as Biela-IRC specification, section Arithmetic, states with an example.
      - The arithmetic unit benches, and test=corners
 
-The last column names the test or run that must show each fix. None of them has been completed yet. The fixes above stand in the plan and are not yet verified.
+The last column names the test or run that must show each fix. Their results are recorded with the runs and in the sign-off report, not on this page, and a fix counts as verified only once its test or run has passed there.

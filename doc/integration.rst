@@ -6,7 +6,7 @@ Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, w
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout with the installed tools.
+The block is handed over as these views.
 
 =========  =======  ================================================================================
 Level      View     Contents
@@ -84,4 +84,4 @@ What the block expects of its neighbours
 Status
 ------
 
-The design is not yet signed off. The views above have not yet been built from a run that passed sign-off at both levels, and until they are, the views handed over are preliminary. The README gives the targets against the latest measured results.
+The design is not yet signed off. Neither level has been routed, and the hand-off views above have not been built. The tile's LEF and Liberty views that the top uses so far are preliminary ones, written from the placed tile. The README gives the targets against the latest measured results.

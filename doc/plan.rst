@@ -182,6 +182,8 @@ Total, with the weight drain overlapped with the next load        391           
 
 That leaves 57 or 35 cycles of the 448 that the requirements allow. At one cell a step takes about 17 or 18 cycles and the weight product about 110 or 115, which gives about 458 or 472 cycles against the 480 that one cell is allowed.
 
+These are the plan's figures, which the design review checked before the RTL was written. The timetable as built, its pivot-step loop and the cycle budget measured in the simulator are given in Biela-IRC tile array.
+
 The sustained-workload run streams at least eight matrices back to back with ``wgt_tready`` held high. It prints the mean interval between consecutive ``wgt_tlast`` beats after the first two as ``FIGURE inversion_cycles``.
 
 Clocks and resets
@@ -232,7 +234,7 @@ The 16 tiles and the top come to about 435,500 cells, with four SRAM macros, aga
 Sizes and margins
 -----------------
 
-Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The first synthesis fixes the figure.
+Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The first synthesis and placement of the tile gave 24,750 cells and an outline of 83.16 um (run record irc_tile through global placement). The cell count is close to the estimate, but the outline means an average of about 0.15 um2 a cell.
 
 Array and die. Four tiles of 70 um with three channels of 10 um make an array about 310 um square. With the strip of about 50 um below it and about 10 um at each side, the die is about 330 um by 380 um.
 
@@ -248,7 +250,7 @@ Scan chains                4
 Total                      295
 =========================  =====
 
-The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks). The 295 pins take 56.6 um of the 70 um edge, which leaves about 13 um for the M5 straps between them. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
+The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks), between the M5 straps of the tile grid. The straps repeat every 6.912 um and leave room for 33 pins between two of them, so the 295 pins need nine strap pitches, 62.2 um of the edge. That fits the 70 um of the plan and leaves the outline to the utilization. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
 
 Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps.
 
