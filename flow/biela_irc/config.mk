@@ -6,7 +6,7 @@ export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 
 # Views of the tile and the SRAM
-TILE_VIEWS ?= $(PROJECT_DIR)/build/top/tile
+TILE_VIEWS ?= $(PROJECT_DIR)/build/biela_irc/tile_views
 export TILE_LEF = $(TILE_VIEWS)/irc_tile.lef
 export TILE_SLOW_LIB = $(TILE_VIEWS)/irc_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/irc_tile_fast.lib
@@ -64,6 +64,12 @@ export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_L
 export TOP_QUAD_CELL = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export TOP_DELAY_CELL = BUFx4_ASAP7_75t_R
-export TOP_TILE_ARRIVAL = 310
 export TOP_STRIP_DELAY_STAGES = 8
+
+# Clock targets at SS (ps): the middle of the top's share to the tile pins,
+# and the tile registers' mean arrival
+export TOP_TILE_ARRIVAL = 310
 export TOP_STRIP_ARRIVAL = 540
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mesh_rc.tcl
