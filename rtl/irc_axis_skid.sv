@@ -1,8 +1,8 @@
 // AXI4-Stream skid register with a registered ready.
 // We keep two entries, the head that the consumer sees and one spare, so the
-// ready that the source sees can come straight from a flop: it is decided a
-// cycle ahead from whether the spare will be free. The owner can also hold
-// ready low for the next cycle (hold_next), for example at a packet boundary.
+// ready that the source sees can come straight from a flop, decided a cycle
+// ahead from whether the spare will be free. The owner can also hold ready low
+// for the next cycle (hold_next), for example at a packet boundary.
 
 module irc_axis_skid #(
   parameter int WIDTH = 8

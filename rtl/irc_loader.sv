@@ -1,10 +1,10 @@
 // Loader from the covariance and channel streams into the covariance buffer.
 // Each stream has its own receiver and writer, and packet n of either stream
-// fills buffer set n mod 2. When a covariance beat and a channel beat are ready
-// to start on the same SRAM in the same cycle, the channel beat goes first and
-// the covariance beat starts after the channel beat's three words; a beat that
-// has started is never interrupted. A set is full once both of its packets are
-// written, and stays full until the sequencer releases it.
+// fills buffer set n mod 2, which is full once both packets are written and
+// until the sequencer releases it. When a covariance beat and a channel beat
+// are ready to start on the same SRAM in the same cycle, the channel beat is
+// written first and the covariance beat starts after its three words. A beat
+// that has started is never interrupted.
 
 module irc_loader (
   input  logic             clk,

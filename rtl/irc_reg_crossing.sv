@@ -1,8 +1,8 @@
 // Clk side of the register request crossing.
-// The request is synchronized by two flops; the held address, data and write
-// bit are used only in the cycle the synchronized request is first seen. The
-// read data is registered then, and the acknowledge follows a cycle later, so
-// the data is stable before the acknowledge can be seen in clk_reg.
+// The request is synchronized by two flops, and the held address, data and
+// write bit are used only in the cycle the synchronized request is first seen.
+// The read data is registered then and the acknowledge follows a cycle later,
+// so the data is stable before the acknowledge can be seen in clk_reg.
 
 module irc_reg_crossing (
   input  logic        clk,

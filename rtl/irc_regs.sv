@@ -1,6 +1,6 @@
-// Register port: clk_reg front end, request crossing and register file.
+// Register port with its clk_reg front end, request crossing and register file.
 // A request crosses as a four-phase handshake on one synchronized bit each
-// way; address, data and the write bit are held by the front end and used in
+// way. Address, data and the write bit are held by the front end and used in
 // the clk domain only in the cycle the synchronized request is first seen.
 
 module irc_regs (

@@ -2,7 +2,8 @@
 // It counts the beats of each packet, tags every kept beat with its index,
 // buffer set and early end, and sends it through a skid register to the
 // writer. A packet claims its buffer set at its first beat and holds it until
-// the sequencer releases the set; a late tlast drops the extra beats here.
+// the sequencer releases the set. The extra beats after a late tlast are
+// accepted and dropped here.
 
 module irc_stream_receiver #(
   parameter int BEATS = 64,

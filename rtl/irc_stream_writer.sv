@@ -175,7 +175,13 @@ module irc_stream_writer #(
   assign sram_busy = (word != 2'd0);
   assign word_valid = (start_request && start_grant) || (word != 2'd0);
   assign word_addr = {beat_set, row_offset} + {5'd0, word};
-  assign word_data = beat_loaded[64 * word +: 64];
+  always_comb begin
+    case (word)
+      2'd1: word_data = beat_loaded[127:64];
+      2'd2: word_data = beat_loaded[191:128];
+      default: word_data = beat_loaded[63:0];
+    endcase
+  end
 
   assign done = finish && (beat_index == LAST_INDEX);
   assign done_set = beat_set;
