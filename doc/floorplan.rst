@@ -1,7 +1,7 @@
 Biela-IRC floorplan
 ===================
 
-The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in the strip, one under each stack, and the strip's logic fills the rows around them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the tile as first placed, 82.08 um square, and for the first synthesis of the top. The tile's views used here were written from its placed database, with a clock tree built only to time it, so every figure on this page is an estimate until the tile's own hand-off views replace them.
+The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in the strip, one under each stack, and the strip's logic fills the rows around them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the tile as placed at the time of writing, 83.16 um square, and for the top's synthesis at that time. The tile's views used here were written from its placed database, with a clock tree built only to time it, so every figure on this page is an estimate until the tile's own hand-off views replace them.
 
 Die and array
 -------------
@@ -11,34 +11,34 @@ The tiles stand on a grid that repeats the tile's own tracks. A step in x is a m
 ===============================  ==================  =====================================================
 Figure                           Value (um)          Derivation
 ===============================  ==================  =====================================================
-Tile                             82.08 x 82.08       tile LEF
-Array pitch                      92.016 x 90.72      largest grid step up to tile + 10 um
-Channels                         9.936 x 8.64        pitch - tile
-Array                            358.13 x 354.24     3 pitches + 1 tile
-Margins beside and above array   9.72 to 10.15       about one channel, for the H-tree's outer branches
+Tile                             83.16 x 83.16       tile LEF
+Array pitch                      92.88 x 92.88       largest grid step up to tile + 10 um
+Channels                         9.72 x 9.72         pitch - tile
+Array                            361.80 x 361.80     3 pitches + 1 tile
+Margins beside and above array   9.72 to 10.80       about one channel, for the H-tree's outer branches
 Core margin                      1.08                four rows
 Strip height                     50.76               SRAM, halo and rows above it (below)
-Gap from strip to array          8.64                one channel
-Die                              380.16 x 425.52
-Core                             378.00 x 423.36
+Gap from strip to array          10.80               one channel, rounded up to the y grid
+Die                              383.62 x 436.32
+Core                             381.46 x 434.16
 ===============================  ==================  =====================================================
 
-The array starts at (10.80, 60.48). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (10.80 + 92.016 S, 60.48 + 90.72 L), in R0.
+The array starts at (10.80, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (10.80 + 92.88 S, 62.64 + 92.88 L), in R0.
 
 Control strip
 -------------
 
-The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The first synthesis gives 52,448 cells with 7,495 um2 of cell area. Together with the SRAMs and their halos that needs 14.1 um of rows above the SRAMs, so the strip is 50.76 um high on the y grid and holds 17,730 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,790 um2, about half of the rows.
+The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 49,931 cells with 7,481 um2 of cell area. Together with the SRAMs and their halos that needs 13.5 um of rows above the SRAMs, so the 14 um minimum decides, and the strip is 50.76 um high on the y grid with 17,900 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,710 um2, about half of the rows.
 
 SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2.
 
 =====  ==================  ===========  ================
 SRAM   Lower left (um)     Orientation  Pin edge faces
 =====  ==================  ===========  ================
-0      (10.800, 2.16)      MY           east
-1      (102.816, 2.16)     MY           east
-2      (268.542, 2.16)     R0           west
-3      (360.558, 2.16)     R0           west
+0      (10.80, 2.16)       MY           east
+1      (103.68, 2.16)      MY           east
+2      (271.35, 2.16)      R0           west
+3      (364.23, 2.16)      R0           west
 =====  ==================  ===========  ================
 
 The SRAMs are found by their cell and taken in the order of their instance names, which carry the bank index. The tiles are found by their cell, and their stack and level are read from the instance name.
@@ -59,7 +59,7 @@ Ports                              Edge        Layers    Position (um)
 ``cov_*`` (195)                    west        M4, M6    y 2.1 to 26.3
 ``chan_*`` (195)                   west        M4, M6    y 26.7 to 50.8
 ``wgt_*`` (195)                    east        M4, M6    y 2.1 to 50.8
-``clk``                            south       M5        x 189.86, the trunk's foot
+``clk``                            south       M5        x 191.70, the trunk's foot
 ``rst_n``, ``scan_en``             south       M5        3.0 to 1.5 west of ``clk``
 ``clk_reg``, ``rst_reg_n``         south       M5        1.5 to 3.0 east of ``clk``
 ``reg_*`` (75)                     south       M5, M7    6 to 42 east of ``clk``
@@ -83,38 +83,38 @@ M8       1.600       20.0        whole die
 M9       1.600       20.0        whole die, block supply pins
 =======  ==========  ==========  ==========================================
 
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, on the layout with the 82.08 um tile, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
 
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives the four tile pins around it over about 90 um of wire each. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and took the tile pins from 331 to 301 ps.
+``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives the four tile pins around it over about 93 um of wire each. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and takes about 30 ps off the tile pins' arrival.
 
 ===================  ============  ==================================  ==========  ==========
 Buffer               Cell          Place (um)                          SS (ps)     FF (ps)
 ===================  ============  ==================================  ==========  ==========
-``clock_trunk_0``    BUFx16f LVT   (189.86, 3.08), above the pin       31          17
+``clock_trunk_0``    BUFx16f LVT   (191.70, 3.08), above the pin       31          17
 one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52          30
-``clock_trunk_1``    BUFx16f LVT   (189.86, 49.84), top of the strip   81          47
-``clock_trunk_2``    BUFx16f LVT   (189.86, 146.88), first crossing    118         71
-``clock_root``       BUFx16f LVT   (148.92, 237.61), array centre      168         104
-``clock_half_*``     BUFx16f LVT   x 56.90 and 240.94                  214         132
-``clock_quad_*``     BUFx12f LVT   x 56.90 and 240.94, y 146.9, 328.3  266         159
-tile clock pins                                                        300 to 301  193 to 194
+``clock_trunk_1``    BUFx16f LVT   (191.70, 49.84), top of the strip   81          47
+``clock_trunk_2``    BUFx16f LVT   (191.70, 150.66), first crossing    119         72
+``clock_root``       BUFx16f LVT   (150.22, 243.54), array centre      169         105
+``clock_half_*``     BUFx16f LVT   x 57.34 and 243.10                  216         133
+``clock_quad_*``     BUFx12f LVT   x 57.34 and 243.10, y 150.7, 336.4  268         161
+tile clock pins                                                        305 to 306  194 to 195
 ===================  ============  ==================================  ==========  ==========
 
-Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 301 ps and a second would give 323 ps.
+Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 306 ps and a second would give 328 ps.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 536 ps. At FF the strip's registers are reached at 289 ps.
+The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 544 ps. At FF the strip's registers are reached at 297 ps.
 
 The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each is then joined to the leaf of the strip's tree whose driver is nearest, taking only leaves that no clock gate and no odd number of inverters lie behind. ``clk_reg`` has a small tree of its own from the tree builder.
 
 ==========================================  ==================  ==================
 Clock budget at SS                          Specification (ps)  Placed, est. (ps)
 ==========================================  ==================  ==================
-Block pin to tile pin                       300 to 320          300 to 301
+Block pin to tile pin                       300 to 320          305 to 308
 Inside the tile                             200 to 260          from the tile
-Strip registers, mean arrival               about 540           536
+Strip registers, mean arrival               about 540           544
 ==========================================  ==================  ==================
 
-The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 352 ps at SS, so routing and extraction have to settle the figure.
+The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 50 ps later at SS, so routing and extraction have to settle the figure.
