@@ -22,6 +22,10 @@ sources[tb_irc_loader]="rtl/irc_loader.sv rtl/irc_stream_receiver.sv rtl/irc_str
 sources[tb_irc_regs]="rtl/irc_regs.sv rtl/irc_reg_frontend.sv rtl/irc_reg_crossing.sv rtl/irc_reg_file.sv
                       rtl/irc_sync.sv rtl/irc_reset_sync.sv"
 
+# The register port also runs at the specified clocks and minimum reset lengths
+declare -A variants
+variants[tb_irc_regs]="plain nominal"
+
 benches=${PERIPH_BENCHES:-"tb_irc_reset_sync tb_irc_sync tb_irc_clock_gate tb_irc_cov_buffer tb_irc_loader tb_irc_regs"}
 failed=0
 
@@ -52,16 +56,22 @@ for bench in $benches; do
     continue
   fi
 
-  for seed in $seeds; do
-    log=$build/$bench.seed$seed.log
-    "$build/$bench/V$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 > "$log" 2>&1
-    status=$?
-    if [ $status -eq 0 ] && grep -q "^PASS $bench" "$log" && ! grep -q "^FAIL" "$log"; then
-      echo "PASS $bench seed $seed"
-    else
-      echo "FAIL $bench seed $seed (exit $status), see $log"
-      failed=1
-    fi
+  for variant in ${variants[$bench]:-plain}; do
+    for seed in $seeds; do
+      log=$build/$bench.$variant.seed$seed.log
+      extra=()
+      if [ "$variant" != plain ]; then
+        extra=(+"$variant")
+      fi
+      "$build/$bench/V$bench" +verilator+seed+"$seed" +verilator+rand+reset+2 "${extra[@]}" > "$log" 2>&1
+      status=$?
+      if [ $status -eq 0 ] && grep -q "^PASS $bench" "$log" && ! grep -q "^FAIL" "$log"; then
+        echo "PASS $bench $variant seed $seed"
+      else
+        echo "FAIL $bench $variant seed $seed (exit $status), see $log"
+        failed=1
+      fi
+    done
   done
 done
 

@@ -43,6 +43,14 @@ module tb_irc_regs;
     register_reset_cycles = 4 * ((clk_period + clk_reg_period - 1) / clk_reg_period);
     compute_reset_cycles = 3 * clk_reg_period / clk_period + 4;
     if (compute_reset_cycles < 16) compute_reset_cycles = 16;
+
+    // The specified clocks and minimum reset lengths, on request
+    if ($test$plusargs("nominal")) begin
+      clk_period = 1176;
+      clk_reg_period = 5000;
+      compute_reset_cycles = 16;
+      register_reset_cycles = 4;
+    end
     $display("tb_irc_regs: clk %0d ps, clk_reg %0d ps, resets %0d and %0d cycles", clk_period, clk_reg_period, compute_reset_cycles, register_reset_cycles);
     #($urandom_range(0, 5000));
     forever #(clk_period / 2) clk = ~clk;
