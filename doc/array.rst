@@ -159,3 +159,5 @@ Total per inversion                                              398        480
 ===============================================================  =========  ========
 
 With one cell the next load, which can start only when level 3 has finished its longer product, ends after the drain and sets the interval.
+
+With four-stage cells the same run gives 441 cycles with two cells and 539 with one. The weight output then keeps eight rows instead of four, because its lanes take a row every four cycles while the rows are requested every three.

@@ -64,7 +64,8 @@ package irc_pkg;
                 {5'd15, 5'd13, 5'd10, 5'd0}, {5'd15, 5'd12, 5'd9, 5'd0}};
     base_one = {{5'd18, 5'd16, 5'd14, 5'd0}, {5'd17, 5'd15, 5'd13, 5'd0},
                 {5'd16, 5'd14, 5'd12, 5'd0}, {5'd16, 5'd13, 5'd11, 5'd0}};
-    return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[level][rank]) : int'(base_one[level][rank]));
+    return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[level][rank])
+                                              : int'(base_one[level][rank]));
   endfunction
 
   function automatic int column_slot(input logic [1:0] level);

@@ -107,12 +107,12 @@ module irc_sequencer
     end
   end
 
-  // Matrix in the array
+  // Matrix in the array. Level 0 keeps the previous W in its beat registers, which the first
+  // steps overwrite, and the drain uses the return buses, so the next matrix starts once every
+  // row has been requested.
+  assign array_start = (state == IDLE) && (loaded || (loading && (&launch_done))) && drained;
   assign last_of_step = (lambda == 6'(step_cycles(step) - 1));
   assign product_begin = (step == 4'd15) && (lambda == 6'(PRODUCT_GAP + 1 - PRODUCT_LEAD));
-  // Level 0 keeps the previous W in its beat registers, which the first steps overwrite, and the
-  // drain uses the return buses, so the next matrix starts once the drain is over
-  assign array_start = (state == IDLE) && (loaded || (loading && (&launch_done))) && drained;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -200,7 +200,6 @@ module irc_sequencer
 
   // Beats for every stack: headers, the column beat, scaled-row halves and channel rows
   logic [191:0] header_beat;
-
   logic [191:0] load_header;
 
   always_comb begin
@@ -247,9 +246,8 @@ module irc_sequencer
   assign product_on = (state == PRODUCT);
   assign product_time = omega;
 
-  // Hand-off of the weights at level 0
-  // The rows of W leave level 0 while the last sums of the product are still being formed, so a
-  // saturation seen after the hand-off follows it separately
+  // Hand-off of the weights at level 0. The rows of W leave level 0 while the last sums of the
+  // product are still being formed, so a saturation seen after the hand-off follows separately.
   assign handoff = !handed && output_ready
                    && ((state == PRODUCT && omega >= 8'(HANDOFF_START)) || state == HANDOFF);
   assign handoff_flags = {array_flags[3], array_flags[2],

@@ -137,7 +137,8 @@ module irc_tile
     end
   end
 
-  // Operand loads for the product issue 6 cycles after the header at the top, in every level
+  // Operands of the product are loaded from 6 cycles after its header leaves the top, at every
+  // level in the same cycle
   assign product_rel = product_time + 8'(pos_level) - 8'd5;
 
   // Step contexts, one for even and one for odd steps
@@ -401,7 +402,8 @@ module irc_tile
         next_index = {product_row, product_layer[1:0]};
         next_a = (product_pass == 2'd0) ? 48'h0 : result[m];
         next_b = element_value;
-        next_c = {~channel_value[47], channel_value[46:24], ~channel_value[23], channel_value[22:0]};
+        next_c = {~channel_value[47], channel_value[46:24],
+                  ~channel_value[23], channel_value[22:0]};
       end else if (add_on) begin
         next_valid = 1'b1;
         next_write = 1'b1;

@@ -42,7 +42,11 @@ module irc_weight_out
 );
 
   localparam int S = MSUB_STAGES;
-  localparam int ENTRIES = 4;
+  // Rows are requested every three cycles and the lanes take one every S cycles, so four-stage
+  // cells need a deeper buffer to finish the requests as early
+  localparam int ENTRIES = (MSUB_STAGES > 3) ? 8 : 4;
+  localparam int PTR = $clog2(ENTRIES);
+  localparam int COUNT = PTR + 1;
 
   // Matrix being drained
   logic       active;
@@ -56,9 +60,9 @@ module irc_weight_out
   logic       draining;
   logic [1:0] read_word;
   logic       reading;
-  logic [2:0] allocated;
-  logic [2:0] h_pending;
-  logic [2:0] h_count;
+  logic [COUNT-1:0] allocated;
+  logic [COUNT-1:0] h_pending;
+  logic [COUNT-1:0] h_count;
   logic       request_next;
   logic       entry_free;
   logic [3:0] drain_target;
@@ -69,7 +73,7 @@ module irc_weight_out
   assign drain_done = |(drain_sent & drain_request);
   assign request_next = active && !request_row[4]
                         && (!reading || read_word == 2'd2) && (!draining || drain_done)
-                        && (allocated < 3'(ENTRIES)) && (h_count + h_pending < 3'(ENTRIES));
+                        && (allocated < COUNT'(ENTRIES)) && (h_count + h_pending < COUNT'(ENTRIES));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -164,8 +168,8 @@ module irc_weight_out
   logic [1:0]        word_count;
   logic [127:0]      h_low;
   logic [ENTRIES-1:0][191:0] h_row;
-  logic [1:0]        h_write_ptr;
-  logic [1:0]        h_read_ptr;
+  logic [PTR-1:0]    h_write_ptr;
+  logic [PTR-1:0]    h_read_ptr;
   logic              h_pop;
 
   always_comb begin
@@ -200,13 +204,13 @@ module irc_weight_out
         word_count <= (word_count == 2'd2) ? 2'd0 : word_count + 2'd1;
       end
       if (word_valid && word_count == 2'd2) begin
-        h_write_ptr <= h_write_ptr + 2'd1;
+        h_write_ptr <= h_write_ptr + PTR'(1);
       end
       if (h_pop) begin
-        h_read_ptr <= h_read_ptr + 2'd1;
+        h_read_ptr <= h_read_ptr + PTR'(1);
       end
-      h_count <= h_count + 3'(word_valid && word_count == 2'd2) - 3'(h_pop);
-      h_pending <= h_pending + 3'(request_next) - 3'(word_valid && word_count == 2'd2);
+      h_count <= h_count + COUNT'(word_valid && word_count == 2'd2) - COUNT'(h_pop);
+      h_pending <= h_pending + COUNT'(request_next) - COUNT'(word_valid && word_count == 2'd2);
     end
   end
 
@@ -219,9 +223,9 @@ module irc_weight_out
   logic [ENTRIES-1:0]    entry_full;
   logic [ENTRIES-1:0]    entry_done;
   logic [ENTRIES-1:0]    entry_last;
-  logic [1:0]            write_ptr;
-  logic [1:0]            lane_ptr;
-  logic [1:0]            out_ptr;
+  logic [PTR-1:0]        write_ptr;
+  logic [PTR-1:0]        lane_ptr;
+  logic [PTR-1:0]        out_ptr;
   logic [2:0]            halves_due;
   logic                  row_write;
   logic                  sinr_write;
@@ -260,9 +264,9 @@ module irc_weight_out
 
   for (genvar n = 0; n < ENTRIES; n++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (row_write && write_ptr == 2'(n)) begin
+      if (row_write && write_ptr == PTR'(n)) begin
         entry[n] <= {half_data, w_low};
-      end else if (sinr_write && write_ptr == 2'(n)) begin
+      end else if (sinr_write && write_ptr == PTR'(n)) begin
         entry[n] <= sinr_beat;
       end
     end
@@ -290,8 +294,9 @@ module irc_weight_out
   logic lane_done_all;
 
   assign lane_start = active && !lane_phase && entry_full[lane_ptr] && !entry_done[lane_ptr]
-                      && !entry_last[lane_ptr] && (h_count != 3'd0)
-                      && (lane_row == 4'd0 || since >= 6'(S - 1)) && !(lane_row == 4'd0 && lane_done_all);
+                      && !entry_last[lane_ptr] && (h_count != '0)
+                      && (lane_row == 4'd0 || since >= 6'(S - 1))
+                      && !(lane_row == 4'd0 && lane_done_all);
   assign h_pop = lane_phase;
 
   always_ff @(posedge clk) begin
@@ -310,14 +315,14 @@ module irc_weight_out
         since <= since + 6'd1;
       end
       if (sinr_write) begin
-        lane_ptr <= lane_ptr + 2'd1;
+        lane_ptr <= lane_ptr + PTR'(1);
       end
       if (lane_start) begin
         lane_phase <= 1'b1;
         since <= '0;
       end else if (lane_phase) begin
         lane_phase <= 1'b0;
-        lane_ptr <= lane_ptr + 2'd1;
+        lane_ptr <= lane_ptr + PTR'(1);
         lane_row <= lane_row + 4'd1;
         if (lane_row == 4'd15) begin
           lane_done_all <= 1'b1;
@@ -450,16 +455,16 @@ module irc_weight_out
         entry_full[write_ptr] <= 1'b1;
         entry_done[write_ptr] <= sinr_write;
         entry_last[write_ptr] <= sinr_write;
-        write_ptr <= write_ptr + 2'd1;
+        write_ptr <= write_ptr + PTR'(1);
       end
       if (lane_phase) begin
         entry_done[lane_ptr] <= 1'b1;
       end
       if (out_load) begin
         entry_full[out_ptr] <= 1'b0;
-        out_ptr <= out_ptr + 2'd1;
+        out_ptr <= out_ptr + PTR'(1);
       end
-      allocated <= allocated + 3'(request_next) - 3'(out_load && !entry_last[out_ptr]);
+      allocated <= allocated + COUNT'(request_next) - COUNT'(out_load && !entry_last[out_ptr]);
     end
   end
 
