@@ -99,20 +99,20 @@ one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52       
 ``clock_trunk_2``    BUFx16f LVT   (191.70, 150.66), first crossing    119         72
 ``clock_root``       BUFx16f LVT   (150.22, 243.54), array centre      169         105
 ``clock_half_*``     BUFx16f LVT   x 57.34 and 243.10                  216         133
-``clock_quad_*``     BUFx12f LVT   x 57.34 and 243.10, y 150.7, 336.4  268         161
-tile clock pins                                                        305 to 306  194 to 195
+``clock_quad_*``     BUFx24 LVT    x 57.34 and 243.10, y 150.7, 336.4  267         165
+tile clock pins                                                        302 to 303  196 to 198
 ===================  ============  ==================================  ==========  ==========
 
-Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 306 ps and a second would give 328 ps.
+Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 303 ps and a second would give 325 ps. The quarter nodes use BUFx24, whose sharper edge, 120 ps at the tile pins against 143 ps with BUFx12f, also shortens the tile's own tree, whose delay grows with the slew at its pin.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 544 ps. At FF the strip's registers are reached at 297 ps.
+The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 544 ps. At FF the strip's registers are reached at 294 ps.
 
 The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each is then joined to the leaf of the strip's tree whose driver is nearest, taking only leaves that no clock gate and no odd number of inverters lie behind. ``clk_reg`` has a small tree of its own from the tree builder.
 
 ==========================================  ==================  ==================
 Clock budget at SS                          Specification (ps)  Placed, est. (ps)
 ==========================================  ==================  ==================
-Block pin to tile pin                       300 to 320          305 to 308
+Block pin to tile pin                       300 to 320          302 to 305
 Inside the tile                             200 to 260          from the tile
 Strip registers, mean arrival               about 540           544
 ==========================================  ==================  ==================
