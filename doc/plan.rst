@@ -229,12 +229,12 @@ Sequencer, weight output and register port                            2,500
 Top, its own cells                                                    19,500
 ====================================================================  ================
 
-The 16 tiles and the top come to about 435,500 cells, with four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates. The tile came to 24,750 cells, as given in Sizes and margins below, and the top to 49,931 cells of its own (Biela-IRC floorplan, section Control strip), far above its estimate. Together they make about 446,000 cells.
+The 16 tiles and the top come to about 435,500 cells, with four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates. The tile came to 24,750 cells in its latest synthesis and placement (run record irc_tile through global placement), and the top to 49,931 cells of its own (Biela-IRC floorplan, section Control strip), far above its estimate. Together they make about 446,000 cells.
 
 Sizes and margins
 -----------------
 
-Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The latest synthesis and placement of the tile gave 24,750 cells and an outline of 83.16 um (run record irc_tile through global placement). The cell count is close to the estimate, but the outline means an average of about 0.15 um2 a cell.
+Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The latest placement of the tile, named under Size, has an outline of 83.16 um. Its cell count is close to the estimate, so the larger outline means an average of about 0.15 um2 a cell.
 
 Array and die. Four tiles of 70 um with three channels of 10 um make an array about 310 um square. With the strip of about 50 um below it and about 10 um at each side, the die is about 330 um by 380 um. Biela-IRC floorplan, section Die and array, derives the die again from the tile as placed.
 
