@@ -118,8 +118,8 @@ package irc_pkg;
   localparam int PRODUCT_TILE_END = 5 + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP + PRODUCT_ADD_CYCLES
                                     + MSUB_STAGES + 1;
 
-  // First cycle, from the product header, at which the next load may start: its first beat
-  // reaches level 3 after that level has written its last sum
-  localparam int PRODUCT_LOAD_START = PRODUCT_LOCAL_CYCLES + PRODUCT_ADD_CYCLES + MSUB_STAGES - 3;
+  // First cycle, from the product header, at which the next load may start: its beats reach
+  // each level after that level has read its local sums for the last time
+  localparam int PRODUCT_LOAD_START = PRODUCT_LOCAL_CYCLES + 3;
 
 endpackage

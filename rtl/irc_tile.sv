@@ -405,8 +405,10 @@ module irc_tile
         next_c = {~channel_value[47], channel_value[46:24],
                   ~channel_value[23], channel_value[22:0]};
       end else if (add_on) begin
+        // The sums go down the return bus, or into the beat registers at level 0, and never
+        // back to the elements, which the next load may already be filling
         next_valid = 1'b1;
-        next_write = 1'b1;
+        next_write = 1'b0;
         next_return = (pos_level != 2'd0);
         next_held = (pos_level == 2'd0);
         next_index = {add_row, add_layer};
