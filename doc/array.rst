@@ -153,11 +153,10 @@ Start of the elimination to the header of step 0                 3          3
 Steps 0 to 14                                                    272        311
 Step 15 to the product header                                    15         22
 Product header to the start of the drain                         60         95
-Drain of 16 rows, with the next load running alongside           48         ---
-Next load complete, after the product header                     ---        144
-Total per inversion                                              398        480
+Drain of 16 rows, with the next load running alongside           48         48
+Total per inversion                                              398        479
 ===============================================================  =========  ========
 
-With one cell the next load, which can start only when level 3 has finished its longer product, ends after the drain and sets the interval.
+The next load ends before the drain in both cases, 131 cycles after the product header with one cell, so the drain sets the interval. The top-level testbench's workload run reports 397.9 and 478.9 cycles.
 
 With four-stage cells the same run gives 441 cycles with two cells and 539 with one. The weight output then keeps eight rows instead of four, because its lanes take a row every four cycles while the rows are requested every three.
