@@ -21,6 +21,13 @@ proc clock_buffer { name cell location input } {
   return $net
 }
 
+# The tile pins' lead from the floorplan goes, since the tree times them now
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "irc_tile" } {
+    unset_clock_latency [get_pins [$inst getName]/$::env(TOP_CLOCK_PORT)]
+  }
+}
+
 # Sinks on the clock net
 set tile_pins {}
 set top_sram_clock_pins {}

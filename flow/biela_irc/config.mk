@@ -37,6 +37,7 @@ export TOP_FLOORPLAN_MK = $(TOP_FLOORPLAN)/floorplan.mk
 include $(TOP_FLOORPLAN_MK)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ideal_clock.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
