@@ -1,0 +1,37 @@
+biela_irc through placement and the clock tree
+==============================================
+
+The top was synthesized with the tiles and SRAMs as black boxes, floorplanned from the tile's abstract, placed, and given its clock tree, at 1176 ps with 5% derates and 35 ps of setup uncertainty. Slack is the worst over the slow and fast corners on placement wires, which is the slow corner for setup. Before the tree the clocks are ideal, after it they are propagated. The tile entered as views written from its placed database, with a clock tree built only to time them, so every figure here is an estimate. The tile and the top's RTL were not held fixed between the runs.
+
+=========================================  =========  ===========  ==========  ==========  ===========  ============
+Run                                        Tile (um)  Placed WNS   Tree WNS    Tree hold   Tile pins    Strip mean
+=========================================  =========  ===========  ==========  ==========  ===========  ============
+``scan_en`` timed at the functional clock  82.08      -326.7 ps    -237.8 ps   +10.1 ps    331-333 ps   555 ps
+``scan_en`` held at 0                      82.08      ---          +20.7 ps    +10.2 ps    331-333 ps   550 ps
+Double-width trunk and H-tree              82.08      -1.7 ps      +11.2 ps    +10.0 ps    302-303 ps   536 ps
+Tile pins led, repair after placement      83.16      -66.8 ps     +4.3 ps     +10.3 ps    305-306 ps   536 ps
+=========================================  =========  ===========  ==========  ==========  ===========  ============
+
+In the first run with the tile's own views the worst path ran from the ``scan_en`` port to the scan enable of the tile at the top of stack 0, with the constraints' 588 ps input budget and the tile's own share behind the pin:
+
+.. code-block:: text
+
+   [INFO LPN-0116] The worst path runs from scan_en to u_tile_s0_l3/scan_en, with slack -237.830.
+   [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the first steps over 10 % of the period would stay missed.
+
+That miss stopped setup repair early for every other path. ``scan_en`` crosses the whole die to the far tiles, so the top's flow now holds it at 0, as in functional operation, and the shift mode times it at its own clock. The worst path after the tree then met with 20.7 ps.
+
+The tile pins arrived at 331 to 333 ps, over the 300 to 320 ps that the top has. The quarter nodes drove about 90 um of wire to each tile pin, with a slew of up to 184 ps at the pin. Double width and spacing on M4 to M7 for those nets took the pins to 302 ps. The rule has to be given after the tree is built, because the tree builder drops it from the nets that it leaves alone. BUFx24 quarter nodes then sharpened the edge at the tile pins from 143 to 120 ps, which shortens the tile's own tree.
+
+Before the tree every clock pin was ideal at 0, while the tile's views count the tile's own tree from its pin, so placement saw paths out of the tiles some 200 ps worse and paths into them as much better than they are. The tile pins now lead the strip by the difference of the two clock targets, 310 - 540 = -230 ps, until the tree is built. That brought out the scan inputs' routes to the tops of the stacks, about 400 um unbuffered, at -186.6 ps, so setup is now repaired after placement as well. The worst paths after placement are inside the pivot unit:
+
+=============================================================  ===========
+Endpoint                                                       Placed slack
+=============================================================  ===========
+``u_pivot.g_lane[0].u_lane.u_real.s2_sum[71]``                 -66.8 ps
+next endpoints                                                 -59.6 to -47.0 ps
+=============================================================  ===========
+
+After the tree and its repair setup met by 4.3 ps, the worst path running from ``cov_tvalid`` into the covariance receiver's skid register (``u_loader.u_cov_receiver.u_skid.spare_data[52]``). Hold met with the 10 ps margin after 2,894 hold buffers, most of them in chains in front of strip registers and tile broadcast inputs. The placement passed the floorplan target check and the early sign-off run (lock, placement taps, constrained, exceptions, sdc), which could not yet judge paths through the tile for want of its Liberty there.
+
+Not yet run: routing, extraction, and timing of the tree on routed wires. The timing tool's estimate reads the wide-wire rule only in the session that gives it, and a fresh session on the saved database reads the tile pins about 50 ps later. The strip is balanced to 540 ps, the specification's figure, while the preliminary tile views give a tile tree of about 185 ps, so the tile registers sit near 490 ps at SS. The top's scan flops are not yet swapped or stitched.
