@@ -184,6 +184,14 @@ module irc_tile
     );
   end
 
+  // Cell results, with their element and destination
+  logic [MS_CELLS-1:0]         result_write;
+  logic [MS_CELLS-1:0][3:0]    result_index;
+  logic [MS_CELLS-1:0][47:0]   result;
+  logic [MS_CELLS-1:0]         result_valid;
+  logic [MS_CELLS-1:0]         result_sat;
+  logic [MS_CELLS-1:0]         result_return;
+
   // Beat registers: column and scaled row of even steps in 0 and 1, of odd steps in 2 and 3,
   // and the four channel rows during the weight product. At level 0 the weight product leaves
   // row i of W in register i, so that the element registers are free for the next load while
@@ -234,12 +242,6 @@ module irc_tile
 
   // Elements
   logic [15:0][47:0]           element;
-  logic [MS_CELLS-1:0]         result_write;
-  logic [MS_CELLS-1:0][3:0]    result_index;
-  logic [MS_CELLS-1:0][47:0]   result;
-  logic [MS_CELLS-1:0]         result_valid;
-  logic [MS_CELLS-1:0]         result_sat;
-  logic [MS_CELLS-1:0]         result_return;
 
   irc_tile_elements u_elements (
     .clk        (clk),

@@ -468,11 +468,10 @@ module irc_weight_out
     end
   end
 
-  // Output register
-  assign out_load = entry_full[out_ptr] && entry_done[out_ptr] && (!out_valid || wgt_tready);
-
-  // The port's valid drops in the cycle the reset synchronizer asserts
+  // Output register. The port's valid drops in the cycle the reset synchronizer asserts.
   logic out_valid;
+
+  assign out_load = entry_full[out_ptr] && entry_done[out_ptr] && (!out_valid || wgt_tready);
 
   always_ff @(posedge clk) begin
     if (!rst_port_n) begin
@@ -489,6 +488,13 @@ module irc_weight_out
   always_ff @(posedge clk) begin
     if (out_load) begin
       wgt_tdata <= entry[out_ptr];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_port_n) begin
+      wgt_tlast <= 1'b0;
+    end else if (out_load) begin
       wgt_tlast <= entry_last[out_ptr];
     end
   end
