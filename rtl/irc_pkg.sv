@@ -50,12 +50,9 @@ package irc_pkg;
     return order[n];
   endfunction
 
-  // Return slots, in cycles from the header to the top's return register
+  // Return slots, in cycles from the header to the top's return register. The pivot tile sends
+  // the cell results of its first window cycles, the pivot first, at 2S + 4 + lc and on.
   localparam int PIVOT_CYCLES = (MS_CELLS == 2) ? 4 : 7;
-
-  function automatic int pivot_slot(input logic [1:0] level);
-    return 2 * MSUB_STAGES + 4 + int'(level);
-  endfunction
 
   function automatic int row_slot(input logic [1:0] level, input logic [1:0] rank);
     logic [3:0][3:0][4:0] base_two;
