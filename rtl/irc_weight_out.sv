@@ -1,8 +1,8 @@
 // Weight output. It drains the rows of W from level 0 in order, reads the matching channel
 // rows from the buffer, forms the SINR of the four layers in two real lanes (two layers each)
-// and sends the 16 weight rows and the SINR beat on the weights stream. Rows wait in a
-// four-entry buffer until their SINR term has been issued and the stream takes them, and a
-// row is requested only when the buffer has room for it, so back-pressure never loses a row.
+// and sends the 16 weight rows and the SINR beat on the weights stream. Rows wait in a small
+// buffer until their SINR term has been issued and the stream takes them, and a row is
+// requested only when the buffer has room for it, so back-pressure never loses a row.
 module irc_weight_out
   import irc_pkg::*;
 (
