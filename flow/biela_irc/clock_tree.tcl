@@ -58,7 +58,7 @@ set net [clock_buffer clock_trunk_2 $trunk_cell $floorplan(clock,trunk,2) $net]
 set root [clock_buffer clock_root $trunk_cell $floorplan(clock,root) $net]
 
 # H-tree: root to the two halves, each half to two quads, each quad to the
-# four tile pins around it
+# leaf buffers of the four tile pins around it
 for { set side 0 } { $side < 2 } { incr side } {
   set half [clock_buffer clock_half_$side $trunk_cell $floorplan(clock,half,$side) $root]
   for { set row 0 } { $row < 2 } { incr row } {
@@ -66,9 +66,11 @@ for { set side 0 } { $side < 2 } { incr side } {
       $floorplan(clock,quad,$side,$row) $half]
     foreach stack [list [expr { 2 * $side }] [expr { 2 * $side + 1 }]] {
       foreach level [list [expr { 2 * $row }] [expr { 2 * $row + 1 }]] {
+        set leaf [clock_buffer clock_leaf_${stack}_$level $::env(TOP_LEAF_CELL) \
+          $floorplan(clock,leaf,$stack,$level) $quad]
         set iterm [dict get $tile_pins $stack,$level]
         $iterm disconnect
-        $iterm connect $quad
+        $iterm connect $leaf
       }
     }
   }

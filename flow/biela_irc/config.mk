@@ -62,9 +62,11 @@ export HOLD_SLACK_MARGIN = 10
 export TOP_CLOCK_PORT = clk
 export TOP_REGISTER_CLOCK_PORT = clk_reg
 export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_L
-export TOP_QUAD_CELL = BUFx24_ASAP7_75t_L
+export TOP_QUAD_CELL = BUFx16f_ASAP7_75t_L
+export TOP_LEAF_CELL = BUFx12f_ASAP7_75t_L
 export TOP_TRUNK_DELAY_CELL = BUFx12f_ASAP7_75t_L
 export TOP_DELAY_CELL = BUFx4_ASAP7_75t_R
+export TOP_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 export TOP_STRIP_DELAY_STAGES = 8
 
 # Clock targets at SS (ps): the middle of the top's share to the tile pins,

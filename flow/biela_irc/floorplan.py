@@ -158,7 +158,9 @@ def derive(args):
 
     # Clock: tile pins sit on a 4x4 grid of pitch (pitch_x, pitch_y). The
     # H-tree's nodes are the centres of that grid's halves and quarters, which
-    # all fall in the channels between levels.
+    # all fall in the channels between levels. Each tile pin then has a leaf
+    # buffer where the channel west of its stack crosses that of its quarter,
+    # half a tile below or above the pin.
     sink_x = [array_x + s * pitch_x + clock_x for s in range(4)]
     sink_y = [array_y + level * pitch_y + clock_y for level in range(4)]
     root = ((sink_x[1] + sink_x[2]) / 2, (sink_y[1] + sink_y[2]) / 2)
@@ -167,7 +169,12 @@ def derive(args):
         half_x = (sink_x[a] + sink_x[b]) / 2
         fp[f"clock,half,{side}"] = (half_x, root[1])
         for row, (c, d) in enumerate(((0, 1), (2, 3))):
-            fp[f"clock,quad,{side},{row}"] = (half_x, (sink_y[c] + sink_y[d]) / 2)
+            quad_y = (sink_y[c] + sink_y[d]) / 2
+            fp[f"clock,quad,{side},{row}"] = (half_x, quad_y)
+            for stack in (a, b):
+                for level in (c, d):
+                    leaf_x = array_x + stack * pitch_x - channel_x / 2
+                    fp[f"clock,leaf,{stack},{level}"] = (leaf_x, quad_y)
 
     # The trunk runs up the channel between stacks 1 and 2 from the pin on the
     # south edge, with a repeater at the strip's top and at the first crossing.

@@ -37,11 +37,16 @@ while { [llength $queue] } {
   }
 }
 
-# Each SRAM clock pin joins the leaf whose driver is nearest
-foreach pin $top_sram_clock_pins {
-  lassign $pin inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+# Each SRAM gets a leaf buffer of its own beside its clock pins, driven from
+# the net that feeds the nearest leaf. Its two clock pins load a leaf with
+# 50 fF, which on a shared leaf would slow the edge at every register there.
+set bank 0
+foreach inst_name [lsort -unique [lmap pin $top_sram_clock_pins { lindex $pin 0 }]] {
+  set sram [$block findInst $inst_name]
+  set pins [lmap pin $top_sram_clock_pins {
+    expr { [lindex $pin 0] eq $inst_name ? [$sram findITerm [lindex $pin 1]] : [continue] }
+  }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
   set best ""
   foreach net $leaves {
     lassign [[driver_of $net] getAvgXY] found driver_x driver_y
@@ -51,8 +56,20 @@ foreach pin $top_sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "SRAM clock $inst_name/$pin_name on [$best getName], [ord::dbu_to_microns $best_distance] um from its driver"
+  set parent [[[[driver_of $best] getInst] findITerm A] getNet]
+  set name clock_sram_$bank
+  set leaf [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_SRAM_CLOCK_CELL)] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$leaf findITerm A] connect $parent
+  [$leaf findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  puts "SRAM clock $inst_name on $name, fed from [$parent getName]"
+  incr bank
 }
 
 # The trunk and H-tree run long, so their nets get double width and
