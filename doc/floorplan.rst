@@ -88,7 +88,7 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives the four tile pins around it over about 93 um of wire each. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and takes about 30 ps off the tile pins' arrival.
+``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives four leaf buffers, one for each tile pin around it, which stand where the channel west of the tile's stack crosses the quarter's channel. A leaf drives its pin over half a tile, about 46 um, so the edge at the tile pins is 41 ps at SS, against 120 to 184 ps when a quarter node drove its four pins itself. A sharp edge also shortens the tile's own tree, whose delay grows with the slew at its pin. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and takes about 30 ps off the tile pins' arrival.
 
 ===================  ============  ==================================  ==========  ==========
 Buffer               Cell          Place (um)                          SS (ps)     FF (ps)
@@ -99,22 +99,23 @@ one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52       
 ``clock_trunk_2``    BUFx16f LVT   (191.70, 150.66), first crossing    119         72
 ``clock_root``       BUFx16f LVT   (150.22, 243.54), array centre      169         105
 ``clock_half_*``     BUFx16f LVT   x 57.34 and 243.10                  216         133
-``clock_quad_*``     BUFx24 LVT    x 57.34 and 243.10, y 150.7, 336.4  267         165
-tile clock pins                                                        302 to 303  196 to 198
+``clock_quad_*``     BUFx16f LVT   x 57.34 and 243.10, y 150.7, 336.4  259         161
+``clock_leaf_*``     BUFx12f LVT   x 5.94 + 92.88 S, y 150.7, 336.4    291         181
+tile clock pins                                                        301 to 302  188 to 189
 ===================  ============  ==================================  ==========  ==========
 
-Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 303 ps and a second would give 325 ps. The quarter nodes use BUFx24, whose sharper edge, 120 ps at the tile pins against 143 ps with BUFx12f, also shortens the tile's own tree, whose delay grows with the slew at its pin.
+Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 302 ps and a second would give 324 ps.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 544 ps. At FF the strip's registers are reached at 294 ps.
+The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 536 ps. At FF the strip's registers are reached at 289 ps.
 
-The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each is then joined to the leaf of the strip's tree whose driver is nearest, taking only leaves that no clock gate and no odd number of inverters lie behind. ``clk_reg`` has a small tree of its own from the tree builder.
+The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each SRAM then gets a BUFx12f leaf of its own beside its clock pins, fed from the net that feeds the nearest leaf of the strip's tree, taking only leaves that no clock gate and no odd number of inverters lie behind. On a shared leaf its two clock pins, 50 fF together, slowed the edge at every register of that leaf to 164 ps. The SRAM pins are now reached at 570 to 571 ps with an edge of 46 ps at SS. ``clk_reg`` has a small tree of its own from the tree builder.
 
 ==========================================  ==================  ==================
 Clock budget at SS                          Specification (ps)  Placed, est. (ps)
 ==========================================  ==================  ==================
-Block pin to tile pin                       300 to 320          302 to 305
+Block pin to tile pin                       300 to 320          301 to 304
 Inside the tile                             200 to 260          from the tile
-Strip registers, mean arrival               about 540           544
+Strip registers, mean arrival               about 540           536
 ==========================================  ==================  ==================
 
 The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 50 ps later at SS, so routing and extraction have to settle the figure.
