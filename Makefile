@@ -156,7 +156,8 @@ $(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash
 
 tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
 
-TOP_SCRIPTS := $(wildcard flow/biela_irc/*.tcl)
+TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl)
+TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/base
@@ -205,7 +206,13 @@ $(TOP_PLACED): $(TOP_STAMPS)/flow-floorplan.restart
 place-top: $(TOP_PLACED)
 
 # Clock tree
-$(TOP_CLOCKED): $(TOP_PLACED)
+# A change to the tree's scripts alone restarts the flow at the tree.
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-cts.hash,$(TOP_CTS_SCRIPTS),$(TOP_PLACED)))
+$(TOP_STAMPS)/flow-cts.restart: $(TOP_STAMPS)/flow-cts.hash $(TOP_PLACED)
+	rm -f $(TOP_RESULTS)/4_*
+	touch $@
+
+$(TOP_CLOCKED): $(TOP_STAMPS)/flow-cts.restart
 	@$(call elapsed,clock tree of biela_irc,$(TOP_FLOW_MAKE) $(TOP_RESULTS)/4_cts.odb \
 	    > $(TOP_LAYOUT)/cts.log 2>&1 || { tail -30 $(TOP_LAYOUT)/cts.log; false; })
 	cp $(TOP_RESULTS)/4_1_cts.def $@
