@@ -53,19 +53,19 @@ Pins
 
 Each interface enters the strip on the side nearest the units that serve it. The streams and the weights sit on the strip's part of the west and east edges, alternating between M4 and M6 and spread over the strip's height. The south edge carries the clock at the foot of the trunk, with the resets and scan enable next to it, the register port east of them and the scan ports under the stacks that their chains pass through.
 
-=================================  ==========  ========  ===============================================
-Ports                              Edge        Layers    Position (um)
-=================================  ==========  ========  ===============================================
-``cov_*`` (195)                    west        M4, M6    y 2.1 to 26.3
-``chan_*`` (195)                   west        M4, M6    y 26.7 to 50.8
-``wgt_*`` (195)                    east        M4, M6    y 2.1 to 50.8
-``clk``                            south       M5        x 191.70, the trunk's foot
-``rst_n``, ``scan_en``             south       M5        3.0 to 1.5 west of ``clk``
-``clk_reg``, ``rst_reg_n``         south       M5        1.5 to 3.0 east of ``clk``
-``reg_*`` (75)                     south       M5, M7    6 to 42 east of ``clk``
-``scan_in``, ``scan_out`` 4S..4S+3  south       M5        12 to 19 east of stack S's west edge
-``scan_in[16]``, ``scan_out[16]``  south       M5        44 and 45 east of ``clk``
-=================================  ==========  ========  ===============================================
+======================================  ==========  ========  ===============================================
+Ports                                   Edge        Layers    Position (um)
+======================================  ==========  ========  ===============================================
+``cov_*`` (195)                         west        M4, M6    y 2.1 to 26.3
+``chan_*`` (195)                        west        M4, M6    y 26.7 to 50.8
+``wgt_*`` (195)                         east        M4, M6    y 2.1 to 50.8
+``clk``                                 south       M5        x 191.70, the trunk's foot
+``rst_n``, ``scan_en``                  south       M5        3.0 to 1.5 west of ``clk``
+``clk_reg``, ``rst_reg_n``              south       M5        1.5 to 3.0 east of ``clk``
+``reg_*`` (75)                          south       M5, M7    6 to 42 east of ``clk``
+``scan_in``, ``scan_out`` 4S..4S+3      south       M5        12 to 19 east of stack S's west edge
+``scan_in[16]``, ``scan_out[16]``       south       M5        44 and 45 east of ``clk``
+======================================  ==========  ========  ===============================================
 
 Power grid
 ----------
