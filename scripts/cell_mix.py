@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cells of a netlist by threshold voltage and kind."""
+"""Cells of a netlist by threshold voltage and kind, and a layout's utilization."""
 import argparse
 import re
 import sys
@@ -14,10 +14,15 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--max-slvt", type=float, required=True, help="largest SLVT share, in percent")
+    parser.add_argument("--def", dest="def_file", help="placed or routed layout, for its utilization")
+    parser.add_argument("--lef", nargs="+", default=[], help="technology and cell LEF")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
-    body = text[text.index(f"module {args.top}("):]
+    header = re.search(rf"^module {re.escape(args.top)}\s*\(", text, re.M)
+    if not header:
+        sys.exit(f"cell_mix: no module {args.top} in {args.netlist}")
+    body = text[header.start():]
     body = body[:body.index("endmodule")]
     cells = re.findall(r"^\s*(\w+?_ASAP7_75t_(R|L|SL))\s", body, re.M)
     if not cells:
@@ -39,6 +44,28 @@ def main():
     slvt = 100 * by_threshold["SLVT"] / total
     if slvt > args.max_slvt:
         sys.exit(f"cell_mix: SLVT is {slvt:.1f}% of the cells, over {args.max_slvt}%")
+    if args.def_file:
+        utilization(args)
+
+
+# Cells and taps over the core rows, without fill
+def utilization(args):
+    sys.path.insert(0, str(Path(__file__).parent))
+    from check_floorplan import Layout, read_lef
+
+    layout = Layout(args.def_file)
+    sizes, _ = read_lef(args.lef)
+    missing = sorted({master for master, *_ in layout.components.values() if master not in sizes})
+    if missing:
+        sys.exit(f"cell_mix: no LEF size for {', '.join(missing[:5])}")
+    rows_y = sorted({y for _, y, _ in layout.rows})
+    row_height = layout.um(rows_y[1] - rows_y[0])
+    core_area = sum(layout.um(x1 - x0) * row_height for x0, _, x1 in layout.rows)
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values()
+                    if not master.startswith(("FILLER", "DECAP")))
+    placed = sum(1 for master, *_ in layout.components.values() if not master.startswith(("FILLER", "DECAP")))
+    percent = 100 * cell_area / core_area
+    print(f"{placed} cells and taps, {cell_area:.1f} um2 over {core_area:.1f} um2 of rows: {percent:.1f}% utilization")
 
 
 if __name__ == "__main__":
