@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-tile place-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
+.PHONY: FORCE synth-tile place-tile route-tile gds-tile views-tile check-tile image-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
 
 TOOLS_DIR := $(CURDIR)/tools
 PYTHON := python3
@@ -29,7 +29,11 @@ TILE_FILES ?= $(call design_list,irc_tile,files)
 TILE_BUILD ?= $(BUILD)/irc_tile
 TILE_SDC := constraints/irc_tile.func.sdc
 TILE_CONFIG := flow/irc_tile/config.mk
-TILE_SCRIPTS := $(wildcard flow/irc_tile/*.tcl)
+TILE_CTS_CONFIG := flow/irc_tile/cts.mk
+TILE_ROUTE_CONFIG := flow/irc_tile/route.mk
+TILE_CTS_SCRIPTS := $(addprefix flow/irc_tile/,clock_tree.tcl post_cts.tcl stage_report.tcl)
+TILE_ROUTE_SCRIPTS := $(addprefix flow/irc_tile/,global_route.tcl hold_ends.tcl final.tcl)
+TILE_SCRIPTS := $(filter-out $(TILE_CTS_SCRIPTS) $(TILE_ROUTE_SCRIPTS) flow/irc_tile/views.tcl,$(wildcard flow/irc_tile/*.tcl))
 TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_NETLIST := $(TILE_SYNTH)/irc_tile.v
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan.mk
@@ -87,6 +91,77 @@ $(TILE_PLACED): $(TILE_STAMPS)/flow-floorplan.restart
 	@cat $(TILE_REPORTS)/3_3_place_gp_timing.txt | head -12
 
 place-tile: $(TILE_PLACED)
+
+# Clock tree and routing
+# These stages read route.mk, which takes in cts.mk and the placement settings. As above, each
+# stamp clears the flow's databases from its own stage on.
+TILE_ROUTED := $(TILE_RESULTS)/5_route.odb
+TILE_GDS := $(TILE_RESULTS)/6_final.gds
+TILE_FINAL_DEF := $(TILE_RESULTS)/6_final.def
+TILE_BACKEND_MAKE = $(FLOW_MAKE) -C $(TILE_FLOW) \
+    DESIGN_CONFIG=$(abspath $(TILE_ROUTE_CONFIG)) WORK_HOME=$(TILE_FLOW) \
+    TILE_NETLIST=$(abspath $(TILE_NETLIST)) TILE_FLOORPLAN=$(abspath $(TILE_FLOORPLAN)) \
+    DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+    -o $(abspath $(TILE_RESULTS))/1_2_yosys.v -o $(abspath $(TILE_RESULTS))/1_2_yosys.sdc
+
+$(eval $(call content_hash,$(TILE_STAMPS)/flow-cts.hash,$(TILE_CTS_CONFIG) $(TILE_CTS_SCRIPTS),$(TILE_PLACED)))
+$(eval $(call content_hash,$(TILE_STAMPS)/flow-route.hash,$(TILE_ROUTE_CONFIG) $(TILE_ROUTE_SCRIPTS),$(TILE_PLACED)))
+
+$(TILE_STAMPS)/flow-cts.restart: $(TILE_STAMPS)/flow-cts.hash
+	rm -f $(TILE_RESULTS)/4_* $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	touch $@
+
+$(TILE_STAMPS)/flow-route.restart: $(TILE_STAMPS)/flow-route.hash $(TILE_STAMPS)/flow-cts.restart
+	rm -f $(TILE_RESULTS)/5_* $(TILE_RESULTS)/6_*
+	touch $@
+
+$(TILE_ROUTED): $(TILE_PLACED) $(TILE_STAMPS)/flow-route.restart
+	@$(call elapsed,flow of irc_tile to detailed route,$(TILE_BACKEND_MAKE) $(abspath $@) \
+	    > $(TILE_BUILD)/route.log 2>&1 || { tail -30 $(TILE_BUILD)/route.log; false; })
+	@head -2 -q $(TILE_REPORTS)/4_1_cts_slack.txt $(TILE_REPORTS)/5_1_grt_slack.txt
+	@grep -h "Number of violations" $(TILE_FLOW)/logs/asap7/irc_tile/base/5_2_route.log | tail -1
+
+route-tile: $(TILE_ROUTED)
+
+$(TILE_GDS): $(TILE_ROUTED)
+	@$(call elapsed,flow of irc_tile to GDS,$(TILE_BACKEND_MAKE) $(abspath $@) \
+	    > $(TILE_BUILD)/gds.log 2>&1 || { tail -30 $(TILE_BUILD)/gds.log; false; })
+	@head -2 $(TILE_REPORTS)/6_final_slack.txt
+
+gds-tile: $(TILE_GDS)
+
+# Hand-off views
+# Each Liberty view is written in a session of its own corner, since with several loaded every
+# view takes the slow clock-to-output. A driving cell on the clock port would be counted into
+# every arc of the model, so the views' SDC leaves out set_driving_cell.
+TILE_VIEWS_DIR := $(TILE_BUILD)/views
+TILE_CORNERS := slow typical fast
+$(TILE_VIEWS_DIR)/irc_tile.lef: $(TILE_GDS) $(TILE_SDC) flow/irc_tile/views.tcl
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $(TILE_SDC) > $(@D)/irc_tile.sdc
+	for corner in $(TILE_CORNERS); do \
+	    PLATFORM_DIR=$(ASAP7) TILE_CORNER=$$corner TILE_RESULTS=$(abspath $(TILE_RESULTS)) \
+	    TILE_VIEWS=$(abspath $(@D)) $(PNR) flow/irc_tile/views.tcl > $(@D)/$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/pin_match.py --lef $@ --rtl rtl/irc_tile.sv --top irc_tile --def $(TILE_FINAL_DEF) --config $(TILE_CONFIG)
+
+views-tile: $(TILE_VIEWS_DIR)/irc_tile.lef
+
+# Targets that sign-off does not measure: clock latency and skew, SLVT share and utilization
+check-tile: $(TILE_GDS)
+	@mkdir -p $(TILE_BUILD)/check
+	for corner in $(TILE_CORNERS); do \
+	    PLATFORM_DIR=$(ASAP7) LEVEL_CORNER=$$corner LEVEL_ODB=$(abspath $(TILE_RESULTS))/6_final.odb LEVEL_WORK=$(abspath $(TILE_BUILD))/check \
+	    LEVEL_SDC=$(abspath $(TILE_SDC)) LEVEL_CLOCK=clk LATENCY_MIN=200 LATENCY_MAX=260 SKEW_MAX=80 \
+	    $(PNR) scripts/clock_latency.tcl 2>&1 | grep "^clock_latency" || exit 1; \
+	done
+	$(PYTHON) scripts/cell_mix.py --netlist $(TILE_RESULTS)/6_final.v --top irc_tile --max-slvt 35 \
+	    --def $(TILE_FINAL_DEF) --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEF)
+
+# Layout picture
+image-tile: $(TILE_GDS)
+	scripts/layout_image.sh $(TILE_FINAL_DEF) doc/images/irc_tile.png
 
 # Floorplan and scan targets
 check-floorplan: $(TILE_PLACED)
