@@ -36,7 +36,10 @@ set_output_delay {*}$outside -min -20 [get_ports {bc_out_* scan_out*}]
 # A return from level 3 passes three tiles in the same cycle, so rt_in arrives late and each
 # tile keeps 160 ps for its own pass from rt_in to rt_out.
 set_input_delay {*}$outside -max 500 [get_ports rt_in_*]
-set_input_delay {*}$outside -min 0 [get_ports rt_in_*]
+# rt_in comes from the rt_out of the tile above, which holds it at least 28 ps past that tile's
+# mean arrival. With up to 20 ps between the two tiles' means, it changes 8 ps after ours at the
+# earliest, and we count on those 8 ps, which the pass from rt_in to rt_out can't spare.
+set_input_delay {*}$outside -min 8 [get_ports rt_in_*]
 set_output_delay {*}$outside -max 480 [get_ports rt_out_*]
 set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
 

@@ -57,6 +57,8 @@ Reset and position. ``rst_n`` comes from the reset pipeline register in the cont
 
 Hold. Inputs have a minimum delay of 0 and outputs of -20 ps, so a tile holds its outputs at least 28 ps past its mean clock arrival. Between two tiles that covers 20 ps of difference in their mean arrivals.
 
+``rt_in`` is the exception, with a minimum delay of 8 ps. It comes from the ``rt_out`` of the tile above, which changes at least 28 ps after that tile's mean arrival, so with 20 ps between the two means it changes at least 8 ps after ours. The pass from ``rt_in`` to ``rt_out`` needs this. With a minimum of 0 its hold check asks for 28 ps at FF and its setup check allows 161 ps at SS, and the 5% derates on the reference register's clock add about 19 ps to the first and take about 36 ps from the second, which leaves too narrow a window for 96 wires. The first routed tile missed hold at FF on ``rt_out`` by up to 8 ps, with 11 ps of setup slack at SS on the same pass.
+
 Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus and the chains, 4252 ps on ``rt_in``, 4082 ps on ``rt_out`` and 5952 ps on ``rst_n``.
 
 Exceptions

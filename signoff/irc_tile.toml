@@ -34,7 +34,7 @@ load_ff = 5
 [[timing.port]]
 name = "rt_in_*"
 modes = ["func"]
-input_ns = [0, 0.5]
+input_ns = [0.008, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -83,7 +83,7 @@ load_ff = 5
 [[timing.port]]
 name = "rt_in_*"
 modes = ["shift"]
-input_ns = [0, 4.252]
+input_ns = [0.008, 4.252]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
