@@ -147,9 +147,13 @@ module irc_launch
 
   assign arrive = tag_valid[1] && (tag_kind[1] != KIND_SINR);
 
+  // Each word has its own constant part-select, because a part-select written at a
+  // variable position was read differently by two of our tools.
   always_ff @(posedge clk) begin
-    if (arrive) begin
-      assembly[64 * tag_word[1] +: 64] <= rd_data;
+    for (int word = 0; word < 3; word++) begin
+      if (arrive && (tag_word[1] == 2'(word))) begin
+        assembly[64 * word +: 64] <= rd_data;
+      end
     end
   end
 

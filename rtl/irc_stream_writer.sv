@@ -104,10 +104,14 @@ module irc_stream_writer #(
     assign sum_saturated = 1'b0;
   end
 
+  // The loaded element is placed by a constant part-select for each element, because
+  // a part-select write at a variable position was read differently by two of our tools.
   always_comb begin
     beat_loaded = beat_data;
-    if (diagonal) begin
-      beat_loaded[48 * diagonal_element + 24 +: 24] = sum;
+    for (int element = 0; element < 4; element++) begin
+      if (diagonal && (diagonal_element == 2'(element))) begin
+        beat_loaded[48 * element + 24 +: 24] = sum;
+      end
     end
   end
 

@@ -157,7 +157,7 @@ module irc_weight_out
     end else begin
       set_release <= '0;
       if (reading && read_word == 2'd2 && read_row == 4'd15) begin
-        set_release[set] <= 1'b1;
+        set_release <= {set, !set};
       end
     end
   end
@@ -184,11 +184,16 @@ module irc_weight_out
   assign word_valid = |sinr_valid;
 
   always_ff @(posedge clk) begin
-    if (word_valid && word_count != 2'd2) begin
-      h_low[64 * word_count[0] +: 64] <= word;
+    if (word_valid && word_count == 2'd0) begin
+      h_low[63:0] <= word;
     end
-    if (word_valid && word_count == 2'd2) begin
-      h_row[h_write_ptr] <= {word, h_low};
+    if (word_valid && word_count == 2'd1) begin
+      h_low[127:64] <= word;
+    end
+    for (int n = 0; n < ENTRIES; n++) begin
+      if (word_valid && word_count == 2'd2 && h_write_ptr == PTR'(n)) begin
+        h_row[n] <= {word, h_low};
+      end
     end
   end
 
@@ -396,9 +401,13 @@ module irc_weight_out
   end
 
   always_ff @(posedge clk) begin
-    if (pipe_valid[S-1]) begin
-      acc[int'(pipe_phase[S-1])] <= lane_d[0];
-      acc[2 + int'(pipe_phase[S-1])] <= lane_d[1];
+    if (pipe_valid[S-1] && !pipe_phase[S-1]) begin
+      acc[0] <= lane_d[0];
+      acc[2] <= lane_d[1];
+    end
+    if (pipe_valid[S-1] && pipe_phase[S-1]) begin
+      acc[1] <= lane_d[0];
+      acc[3] <= lane_d[1];
     end
   end
 
@@ -451,17 +460,23 @@ module irc_weight_out
       out_ptr <= '0;
       allocated <= '0;
     end else begin
+      for (int n = 0; n < ENTRIES; n++) begin
+        if ((row_write || sinr_write) && write_ptr == PTR'(n)) begin
+          entry_full[n] <= 1'b1;
+          entry_done[n] <= sinr_write;
+          entry_last[n] <= sinr_write;
+        end
+        if (lane_phase && lane_ptr == PTR'(n)) begin
+          entry_done[n] <= 1'b1;
+        end
+        if (out_load && out_ptr == PTR'(n)) begin
+          entry_full[n] <= 1'b0;
+        end
+      end
       if (row_write || sinr_write) begin
-        entry_full[write_ptr] <= 1'b1;
-        entry_done[write_ptr] <= sinr_write;
-        entry_last[write_ptr] <= sinr_write;
         write_ptr <= write_ptr + PTR'(1);
       end
-      if (lane_phase) begin
-        entry_done[lane_ptr] <= 1'b1;
-      end
       if (out_load) begin
-        entry_full[out_ptr] <= 1'b0;
         out_ptr <= out_ptr + PTR'(1);
       end
       allocated <= allocated + COUNT'(request_next) - COUNT'(out_load && !entry_last[out_ptr]);

@@ -102,6 +102,7 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 
 [[macro]]
 name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "irc_tile"
