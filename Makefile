@@ -248,11 +248,12 @@ TOP_FLOW_MAKE = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # Floorplan figures from the tile's abstract and the netlist's cell area
-$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST)))
+$(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TILE_CONFIG) $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST)))
 $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/floorplan.hash
 	@mkdir -p $(@D)
 	$(PYTHON) flow/biela_irc/floorplan.py --tile-lef $(TILE_VIEWS)/irc_tile.lef \
-	    --sram-lef $(ASAP7)/lef/fakeregfile_128x64.lef --netlist $(TOP_NETLIST) --cell-lef $(CELL_LEF) \
+	    --sram-lef $(ASAP7)/lef/fakeregfile_128x64.lef --tile-config $(TILE_CONFIG) \
+	    --netlist $(TOP_NETLIST) --cell-lef $(CELL_LEF) \
 	    --tcl $(TOP_FLOORPLAN)/floorplan.tcl --make $@ --table
 
 # Placement

@@ -96,13 +96,33 @@ def strip_logic_area(args):
     return STRIP_CELLS * STRIP_CELL_AREA
 
 
+def tile_straps(config):
+    settings = {}
+    for line in Path(config).read_text().splitlines():
+        match = re.match(r"\s*export\s+(\w+)\s*=\s*([-\d.]+)\s*$", line)
+        if match:
+            settings[match.group(1)] = float(match.group(2))
+    keys = ("TILE_CORE_MARGIN", "STRAP_PITCH", "STRAP_OFFSET", "STRAP_WIDTH", "STRAP_SPACING")
+    missing = [key for key in keys if key not in settings]
+    if missing:
+        raise SystemExit(f"{config}: no {', '.join(missing)}")
+    return [settings[key] for key in keys]
+
+
 def derive(args):
     tile_w, tile_h, tile_pins = read_macro(args.tile_lef, "irc_tile")
     sram_w, sram_h, _ = read_macro(args.sram_lef, "fakeregfile_128x64")
     clock_name, clock_x, clock_y = clock_pin(tile_pins)
+    tile_margin, strap_pitch, strap_offset, strap_width, strap_spacing = tile_straps(args.tile_config)
 
-    # Array: the widest channel under the limit that keeps the tile grid
-    pitch_x = snap_down(tile_w + CHANNEL_LIMIT, TILE_STEP_X)
+    # Array: the widest channel under the limit that keeps the tile grid. In
+    # x the step is also a whole number of the tile's M5 strap pitches, so
+    # that the top's M5 straps in the channels between levels continue the
+    # tiles' own and leave every bus track between two tiles free.
+    step_x = TILE_STEP_X * round(strap_pitch / TILE_STEP_X)
+    if abs(step_x - strap_pitch) > 1e-6:
+        raise SystemExit(f"tile strap pitch {strap_pitch} is off the {TILE_STEP_X} grid")
+    pitch_x = snap_down(tile_w + CHANNEL_LIMIT, step_x)
     pitch_y = snap_down(tile_h + CHANNEL_LIMIT, TILE_STEP_Y)
     channel_x = pitch_x - tile_w
     channel_y = pitch_y - tile_h
@@ -127,6 +147,10 @@ def derive(args):
     die_w = core_w + 2 * CORE_MARGIN
     die_h = snap_up(array_y + array_h + channel_y + CORE_MARGIN, TILE_STEP_Y)
 
+    # M5 straps of the strip and channels, in phase with the tiles'
+    first_strap = array_x + tile_margin + strap_offset
+    m5_offset = (first_strap - CORE_MARGIN) % strap_pitch
+
     fp = {
         "die": (0.0, 0.0, die_w, die_h),
         "core": (CORE_MARGIN, CORE_MARGIN, die_w - CORE_MARGIN, die_h - CORE_MARGIN),
@@ -137,6 +161,7 @@ def derive(args):
         "strip": (CORE_MARGIN, CORE_MARGIN, die_w - CORE_MARGIN, CORE_MARGIN + strip_h),
         "sram_size": (sram_w, sram_h),
         "macro_halo": MACRO_HALO,
+        "m5_straps": (strap_width, strap_spacing, strap_pitch, round(m5_offset, 3)),
         "tile_clock_pin": clock_name,
     }
 
@@ -244,6 +269,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--tile-lef", required=True)
     parser.add_argument("--sram-lef", required=True)
+    parser.add_argument("--tile-config", required=True)
     parser.add_argument("--netlist")
     parser.add_argument("--cell-lef", nargs="*", default=[])
     parser.add_argument("--tcl")

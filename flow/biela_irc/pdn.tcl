@@ -8,10 +8,13 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
+# The M5 straps continue those of the tiles, so that the buses cross the
+# channels between levels on free tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
+lassign $floorplan(m5_straps) width spacing pitch offset
+add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.24 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
