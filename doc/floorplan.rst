@@ -6,39 +6,39 @@ The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip t
 Die and array
 -------------
 
-The tiles stand on a grid that repeats the tile's own tracks. A step in x is a multiple of 0.432 um (eight sites and nine M5 tracks) and a step in y a multiple of 2.16 um (eight rows and 45 M4 tracks). With that, every copy sees the same tracks, and the north pins of one level meet the south pins of the level above on the same M5 track. The pitch of the array is the largest such step that keeps the channel at 10 um or less.
+The tiles stand on a grid that repeats the tile's own tracks and straps. A step in y is a multiple of 2.16 um (eight rows and 45 M4 tracks). A step in x is a whole number of the tile's M5 strap pitch, 6.912 um (128 sites and 144 M5 tracks), read from the tile's flow settings. With that, every copy sees the same tracks, the north pins of one level meet the south pins of the level above on the same M5 track, and the top's M5 straps in the channels between levels continue the tiles' own, so that no strap stands on a bus track. The pitch of the array is the largest such step that keeps the channel at 10 um or less, which leaves 6.70 um between stacks.
 
 ===============================  ==================  =====================================================
 Figure                           Value (um)          Derivation
 ===============================  ==================  =====================================================
 Tile                             83.16 x 83.16       tile LEF
-Array pitch                      92.88 x 92.88       largest grid step up to tile + 10 um
-Channels                         9.72 x 9.72         pitch - tile
-Array                            361.80 x 361.80     3 pitches + 1 tile
-Margins beside and above array   9.72 to 10.80       about one channel, for the H-tree's outer branches
+Array pitch                      89.856 x 92.88      largest grid step up to tile + 10 um
+Channels                         6.696 x 9.72        pitch - tile
+Array                            352.73 x 361.80     3 pitches + 1 tile
+Margins beside and above array   6.70 to 10.80       about one channel, for the H-tree's outer branches
 Core margin                      1.08                four rows
 Strip height                     50.76               SRAM, halo and rows above it (below)
 Gap from strip to array          10.80               one channel, rounded up to the y grid
-Die                              383.62 x 436.32
-Core                             381.46 x 434.16
+Die                              368.50 x 436.32
+Core                             366.34 x 434.16
 ===============================  ==================  =====================================================
 
-The array starts at (10.80, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (10.80 + 92.88 S, 62.64 + 92.88 L), in R0.
+The array starts at (7.776, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (7.776 + 89.856 S, 62.64 + 92.88 L), in R0.
 
 Control strip
 -------------
 
-The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 49,931 cells with 7,481 um2 of cell area. Together with the SRAMs and their halos that needs 13.5 um of rows above the SRAMs, so the 14 um minimum decides, and the strip is 50.76 um high on the y grid with 17,900 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,710 um2, about half of the rows.
+The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 51,081 cells with 7,509 um2 of cell area. Together with the SRAMs and their halos that needs 14.9 um of rows above the SRAMs, so the strip is 50.76 um high on the y grid with 17,140 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,280 um2, about half of the rows.
 
 SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2.
 
 =====  ==================  ===========  ================
 SRAM   Lower left (um)     Orientation  Pin edge faces
 =====  ==================  ===========  ================
-0      (10.80, 2.16)       MY           east
-1      (103.68, 2.16)      MY           east
-2      (271.35, 2.16)      R0           west
-3      (364.23, 2.16)      R0           west
+0      (7.78, 2.16)        MY           east
+1      (97.63, 2.16)       MY           east
+2      (262.28, 2.16)      R0           west
+3      (352.13, 2.16)      R0           west
 =====  ==================  ===========  ================
 
 The SRAMs are found by their cell and taken in the order of their instance names, which carry the bank index. The tiles are found by their cell, and their stack and level are read from the instance name.
@@ -59,7 +59,7 @@ Ports                                   Edge        Layers    Position (um)
 ``cov_*`` (195)                         west        M4, M6    y 2.1 to 26.3
 ``chan_*`` (195)                        west        M4, M6    y 26.7 to 50.8
 ``wgt_*`` (195)                         east        M4, M6    y 2.1 to 50.8
-``clk``                                 south       M5        x 191.70, the trunk's foot
+``clk``                                 south       M5        x 184.14, the trunk's foot
 ``rst_n``, ``scan_en``                  south       M5        3.0 to 1.5 west of ``clk``
 ``clk_reg``, ``rst_reg_n``              south       M5        1.5 to 3.0 east of ``clk``
 ``reg_*`` (75)                          south       M5, M7    6 to 42 east of ``clk``
@@ -76,7 +76,8 @@ The strip and the channels have the standard-cell grid of the tiles, with M1 and
 Layer    Width (um)  Pitch (um)  Where
 =======  ==========  ==========  ==========================================
 M1, M2   0.018       0.54        every row (rails)
-M5       0.120       2.16        strip and channels, and over each SRAM
+M5       0.120       6.912       strip and channels, in phase with the tiles' M5 straps
+M5       0.120       2.16        over each SRAM
 M6       0.288       4.32        strip and channels
 M7       0.544       10.24       whole die, joins the tiles' M6 pins
 M8       1.600       20.0        whole die
@@ -88,34 +89,34 @@ The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives four leaf buffers, one for each tile pin around it, which stand where the channel west of the tile's stack crosses the quarter's channel. A leaf drives its pin over half a tile, about 46 um, so the edge at the tile pins is 41 ps at SS, against 120 to 184 ps when a quarter node drove its four pins itself. A sharp edge also shortens the tile's own tree, whose delay grows with the slew at its pin. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and takes about 30 ps off the tile pins' arrival.
+``clk`` enters at the middle of the south edge. A trunk of placed buffers runs up the channel between stacks 1 and 2 to the middle of the array, and an H-tree of placed buffers fans out from there to the 16 tile clock pins, which sit at the middle of each tile's west edge. The tile pins form a 4x4 grid with the array's pitch, so the nodes of the H-tree, the centres of that grid's halves and quarters, all fall in the channels between levels. Each quarter node drives four leaf buffers, one for each tile pin around it, which stand where the channel west of the tile's stack crosses the quarter's channel. A leaf drives its pin over half a tile, about 46 um, so the edge at the tile pins is 40 ps at SS, against 120 to 184 ps when a quarter node drove its four pins itself. A sharp edge also shortens the tile's own tree, whose delay grows with the slew at its pin. The nets of the trunk and the H-tree are given double width and spacing on M4 to M7, which halves their resistance and takes about 30 ps off the tile pins' arrival.
 
 ===================  ============  ==================================  ==========  ==========
 Buffer               Cell          Place (um)                          SS (ps)     FF (ps)
 ===================  ============  ==================================  ==========  ==========
-``clock_trunk_0``    BUFx16f LVT   (191.70, 3.08), above the pin       31          17
-one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52          30
-``clock_trunk_1``    BUFx16f LVT   (191.70, 49.84), top of the strip   81          47
-``clock_trunk_2``    BUFx16f LVT   (191.70, 150.66), first crossing    119         72
-``clock_root``       BUFx16f LVT   (150.22, 243.54), array centre      169         105
-``clock_half_*``     BUFx16f LVT   x 57.34 and 243.10                  216         133
-``clock_quad_*``     BUFx16f LVT   x 57.34 and 243.10, y 150.7, 336.4  259         161
-``clock_leaf_*``     BUFx12f LVT   x 5.94 + 92.88 S, y 150.7, 336.4    291         181
-tile clock pins                                                        301 to 302  188 to 189
+``clock_trunk_0``    BUFx16f LVT   (184.14, 3.08), above the pin       31          17
+one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52          29
+``clock_trunk_1``    BUFx16f LVT   (184.14, 49.84), top of the strip   81          47
+``clock_trunk_2``    BUFx16f LVT   (184.14, 150.66), first crossing    119         72
+``clock_root``       BUFx16f LVT   (142.66, 243.54), array centre      169         105
+``clock_half_*``     BUFx16f LVT   x 52.80 and 232.51                  215         133
+``clock_quad_*``     BUFx16f LVT   x 52.80 and 232.51, y 150.7, 336.4  258         160
+``clock_leaf_*``     BUFx12f LVT   x 4.43 + 89.856 S, y 150.7, 336.4   290         180
+tile clock pins                                                        300 to 302  187 to 188
 ===================  ============  ==================================  ==========  ==========
 
 Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 302 ps and a second would give 324 ps.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 536 ps. At FF the strip's registers are reached at 289 ps.
+The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 540 ps. At FF the strip's registers are reached at 293 ps.
 
-The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each SRAM then gets a BUFx12f leaf of its own beside its clock pins, fed from the net that feeds the nearest leaf of the strip's tree, taking only leaves that no clock gate and no odd number of inverters lie behind. On a shared leaf its two clock pins, 50 fF together, slowed the edge at every register of that leaf to 164 ps. The SRAM pins are now reached at 570 to 571 ps with an edge of 46 ps at SS. ``clk_reg`` has a small tree of its own from the tree builder.
+The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each SRAM then gets a BUFx12f leaf of its own beside its clock pins, fed from the net that feeds the nearest leaf of the strip's tree, taking only leaves that no clock gate and no odd number of inverters lie behind. On a shared leaf its two clock pins, 50 fF together, slowed the edge at every register of that leaf to 164 ps. The SRAM pins are now reached at 584 to 589 ps with an edge of 46 ps at SS, some 45 ps after the strip's registers, which is hold margin on the SRAM inputs at the price of setup on the short path from the SRAM to its read register. ``clk_reg`` has a small tree of its own from the tree builder.
 
 ==========================================  ==================  ==================
 Clock budget at SS                          Specification (ps)  Placed, est. (ps)
 ==========================================  ==================  ==================
-Block pin to tile pin                       300 to 320          301 to 304
+Block pin to tile pin                       300 to 320          300 to 302
 Inside the tile                             200 to 260          from the tile
-Strip registers, mean arrival               about 540           536
+Strip registers, mean arrival               about 540           540
 ==========================================  ==================  ==================
 
 The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 50 ps later at SS, so routing and extraction have to settle the figure.
