@@ -36,6 +36,6 @@ next endpoints                                                 -59.6 to -47.0 ps
 
 The SRAM clock pins had first been joined to the nearest leaf of the strip's tree. Their 50 fF slowed the edge at that leaf's registers to 164 ps at SS and made them about 100 ps late, so each SRAM now has a leaf buffer of its own, which gives its pins an edge of 46 ps. The tile clock pins, which a quarter node drove over about 90 um each, got leaf buffers at the nearest channel crossings, which took their edge from 120 to 41 ps. In the last run the worst path after placement was again inside the pivot unit (``u_pivot.g_lane[1].u_lane.u_imag.s2_sum[2]`` to ``d[14]``, -31.9 ps). After the tree and its repair setup met by 9.3 ps, the worst path running from ``cov_tvalid`` into the covariance receiver's skid register (``u_loader.u_cov_receiver.u_skid.spare_data[180]``). Hold met with the 10 ps margin after 2,440 hold buffers, most of them in chains in front of strip registers and tile broadcast inputs. The placement passed the floorplan target check and the early sign-off run (lock, placement taps, constrained, exceptions, sdc), which could not yet judge paths through the tile for want of its Liberty there.
 
-The top's M5 straps first stood at a 2.16 um pitch across the channels between levels, where the stack buses run straight up on M5 at the pins' 0.192 um pitch, so about one bus track in five met a strap. The array now steps in x by whole tile strap pitches (89.856 um, which narrows the channels between stacks to 6.70 um) and the top's M5 straps are phased with the tiles'. In the placed DEF all 24 straps that cross the channel over stack 1 stand on the tile's own strap positions. The top's RTL changed under this run (51,081 cells against 49,931), and the worst path after placement was again in the pivot unit.
+The top's M5 straps first stood at a 2.16 um pitch across the channels between levels, where the stack buses run straight up on M5 at the pins' 0.192 um pitch, so about one bus track in five met a strap. The array now steps in x by whole tile strap pitches (89.856 um, which narrows the channels between stacks to 6.70 um) and the top's M5 straps are phased with the tiles'. In the placed DEF all 24 straps that cross the channel over stack 1 stand on the tile's own strap positions. The top's RTL changed under this run (51,081 cells against 49,931). The worst path after placement was in a SINR lane of the weight output (``u_weight_out.op_c[74]`` to ``g_lane[1].u_lane.u_real.s1_product1[30]``, -48.3 ps), and after the tree a scan input's route to the top of stack 1 (``scan_in[4]`` to ``u_tile_s1_l3``, +7.0 ps).
 
 Not yet run: routing, extraction, and timing of the tree on routed wires. The timing tool's estimate reads the wide-wire rule only in the session that gives it, and a fresh session on the saved database reads the tile pins about 50 ps later. The strip is balanced to 540 ps, the specification's figure, while the preliminary tile views give a tile tree of about 185 ps, so the tile registers sit near 490 ps at SS. The top's scan flops are not yet swapped or stitched.
