@@ -31,12 +31,12 @@ First review
      - Four complex values and a 16-bit control field make a 208-bit beat, but the broadcast bus is 192 bits wide.
      - high
      - The bus has 192 data bits and a valid bit. The control travels in the spare bits of a header beat (for a step, its reciprocal beat), and the other beats follow in a fixed order. An edge carries 294 pins.
-     - Tile bench with every beat order of a step, and the pin-match check on the tile abstract, which counts 193 broadcast pins an edge
+     - test=workload, which checks every tile where it stands and whose 16 steps a matrix send the scaled-row beats in every order that a step can have, and ``scripts/pin_match.py``, which checks the abstract's pins against the RTL and the layout
    * - 4
      - In the weight product, 16 partial sums and 12 inverse elements were live at once in 16 element registers, and the sums from the level above had no register to land in.
      - medium
      - The tile keeps all four of its channel rows, works one element row at a time and writes the local sums in place. It captures the sums from above, and each return hop has its own wire segment.
-     - Tile bench of the weight product at ``MS_CELLS`` 1 and 2, bit-exact
+     - test=workload at ``MS_CELLS`` 1 and 2, with every weight bit-exact
    * - 5
      - A compute reset alone, with the channel stream one matrix behind, lost one covariance and paired every later covariance with the previous H. A reset under back-pressure left a weight packet without ``tlast``.
      - high
@@ -71,7 +71,7 @@ First review
      - 335 ps to a tile's clock pin and 260 ps inside the tile meet the 595 ps insertion limit with no margin.
      - medium
      - 300 to 320 ps to a tile pin and 200 to 260 ps inside it. Registers are then reached between 500 and 580 ps.
-     - The latency and skew script at SS, over every register of both levels
+     - ``scripts/clock_latency.tcl``, the latency and skew script, at SS over every register of both levels
    * - 12
      - The multiplier stage of the cell needs 900 to 1,000 ps against about 940 ps usable at SS, too close to call.
      - medium
@@ -106,7 +106,7 @@ The fixed plan was reviewed again in the same way, and four more cases were foun
      - A saturating rounding inside a tile, in the elimination or the weight product, had no path to the top, so the matrix's saturation flag missed it.
      - medium
      - Each tile keeps a sticky saturation bit. The bits are ORed down the stack on one extra return pin, sampled after the weight product and cleared by the next load header. The north and south edges carry 295 pins.
-     - test=corners, with saturation inside a tile, and ``scripts/check_floorplan.py`` for the pin count
+     - test=corners, with saturation inside a tile, and ``scripts/pin_match.py`` for the pins
    * - 16
      - The plan did not say whether flush to zero is judged before or after rounding. A result just below 2^-126 that rounds up to 2^-126 comes out differently in the two cases.
      - medium
