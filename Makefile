@@ -217,9 +217,10 @@ early-top: $(TOP_NETLIST)
 TOP_LAYOUT := $(BUILD)/biela_irc
 TOP_CONFIG := flow/biela_irc/config.mk
 
-# The tile enters as its abstract: LEF, and Liberty at each corner. Until the
-# tile's own views exist we write preliminary ones from its placed database.
-TILE_VIEWS ?= $(TOP_LAYOUT)/tile_views
+# The tile enters as its abstract: LEF, and Liberty at each corner, from the
+# tile's hand-off views. For an early run, TILE_VIEWS=$(TOP_LAYOUT)/tile_views
+# takes preliminary ones written from the tile's placed database.
+TILE_VIEWS ?= $(TILE_VIEWS_DIR)
 TOP_VIEWS := $(addprefix $(TILE_VIEWS)/,irc_tile.lef irc_tile_slow.lib irc_tile_fast.lib)
 $(eval $(call content_hash,$(TOP_LAYOUT)/stamps/tile-views.hash,$(TILE_PLACED) flow/biela_irc/tile_views.tcl,$(TILE_PLACED)))
 $(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash

@@ -6,7 +6,7 @@ export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
 
 # Views of the tile and the SRAM
-TILE_VIEWS ?= $(PROJECT_DIR)/build/biela_irc/tile_views
+TILE_VIEWS ?= $(PROJECT_DIR)/build/irc_tile/views
 export TILE_LEF = $(TILE_VIEWS)/irc_tile.lef
 export TILE_SLOW_LIB = $(TILE_VIEWS)/irc_tile_slow.lib
 export TILE_FAST_LIB = $(TILE_VIEWS)/irc_tile_fast.lib
