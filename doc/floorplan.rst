@@ -119,4 +119,6 @@ Inside the tile                             200 to 260          from the tile
 Strip registers, mean arrival               about 540           540
 ==========================================  ==================  ==================
 
+With the tile's hand-off views, written from its routed layout, the tile pins were reached at 310 to 311 ps and the strip's registers at 554 ps.
+
 The timing tool's estimate reads the wide-wire rule only in the session that gives it. Timed again from the saved database, the tile pins read about 50 ps later at SS, so routing and extraction have to settle the figure.

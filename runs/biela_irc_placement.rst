@@ -12,6 +12,7 @@ Double-width trunk and H-tree              82.08      -1.7 ps      +11.2 ps    +
 Tile pins led, repair after placement      83.16      -66.8 ps     +4.3 ps     +10.3 ps    305-306 ps   536 ps
 Leaf buffers at tile and SRAM clock pins   83.16      -31.9 ps     +9.3 ps     +10.1 ps    301-304 ps   536 ps
 M5 straps in phase with the tiles'         83.16      -48.3 ps     +7.0 ps     +10.0 ps    301-303 ps   540 ps
+The tile's hand-off views                  83.16      -157.9 ps    -75.6 ps    +10.1 ps    310-311 ps   554 ps
 =========================================  =========  ===========  ==========  ==========  ===========  ============
 
 In the first run with the tile's own views the worst path ran from the ``scan_en`` port to the scan enable of the tile at the top of stack 0, with the constraints' 588 ps input budget and the tile's own share behind the pin:
@@ -37,5 +38,18 @@ next endpoints                                                 -59.6 to -47.0 ps
 The SRAM clock pins had first been joined to the nearest leaf of the strip's tree. Their 50 fF slowed the edge at that leaf's registers to 164 ps at SS and made them about 100 ps late, so each SRAM now has a leaf buffer of its own, which gives its pins an edge of 46 ps. The tile clock pins, which a quarter node drove over about 90 um each, got leaf buffers at the nearest channel crossings, which took their edge from 120 to 41 ps. In the last run the worst path after placement was again inside the pivot unit (``u_pivot.g_lane[1].u_lane.u_imag.s2_sum[2]`` to ``d[14]``, -31.9 ps). After the tree and its repair setup met by 9.3 ps, the worst path running from ``cov_tvalid`` into the covariance receiver's skid register (``u_loader.u_cov_receiver.u_skid.spare_data[180]``). Hold met with the 10 ps margin after 2,440 hold buffers, most of them in chains in front of strip registers and tile broadcast inputs. The placement passed the floorplan target check and the early sign-off run (lock, placement taps, constrained, exceptions, sdc), which could not yet judge paths through the tile for want of its Liberty there.
 
 The top's M5 straps first stood at a 2.16 um pitch across the channels between levels, where the stack buses run straight up on M5 at the pins' 0.192 um pitch, so about one bus track in five met a strap. The array now steps in x by whole tile strap pitches (89.856 um, which narrows the channels between stacks to 6.70 um) and the top's M5 straps are phased with the tiles'. In the placed DEF all 24 straps that cross the channel over stack 1 stand on the tile's own strap positions. The top's RTL changed under this run (51,081 cells against 49,931). The worst path after placement was in a SINR lane of the weight output (``u_weight_out.op_c[74]`` to ``g_lane[1].u_lane.u_real.s1_product1[30]``, -48.3 ps), and after the tree a scan input's route to the top of stack 1 (``scan_in[4]`` to ``u_tile_s1_l3``, +7.0 ps).
+
+The last run took the tile's hand-off views, written from its routed layout, in place of the preliminary ones. The top now misses by 75.6 ps after the tree, with 222 endpoints failing, all inside the strip's arithmetic:
+
+=======================================================================  ========
+Endpoint                                                                 Slack
+=======================================================================  ========
+``u_weight_out.g_lane[1].u_lane.u_real.s2_sum[70]``                      -75.6 ps
+``u_pivot.u_recip.s3_above_two``, ``s3_above_one``                       -71.8 ps
+``u_weight_out.g_lane[1].u_lane.u_real.d[14]``                           -68.6 ps
+``u_pivot.g_lane[1].u_lane.u_imag.s2_sum[70]``                           -67.1 ps
+=======================================================================  ========
+
+The worst of these paths holds about 1,100 ps of logic from register to register, in cells of 1 to 3 fF of load, so it is the depth of one pipeline stage of the SINR lanes and of the reciprocal that misses, not the wires. On its way the repair worked longest on the scan inputs' routes to the tops of the stacks (``scan_in[3]`` to ``u_tile_s0_l3/scan_in[3]``, -121 ps), whose 588 ps budget in functional mode and the tile's own 553 ps leave no time for the 400 um between the south edge and the tile's north edge. Those paths closed, the lanes' did not.
 
 Not yet run: routing, extraction, and timing of the tree on routed wires. The timing tool's estimate reads the wide-wire rule only in the session that gives it, and a fresh session on the saved database reads the tile pins about 50 ps later. The strip is balanced to 540 ps, the specification's figure, while the preliminary tile views give a tile tree of about 185 ps, so the tile registers sit near 490 ps at SS. The top's scan flops are not yet swapped or stitched.
