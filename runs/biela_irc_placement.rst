@@ -45,7 +45,8 @@ The last run took the tile's hand-off views, written from its routed layout, in 
 Endpoint                                                                 Slack
 =======================================================================  ========
 ``u_weight_out.g_lane[1].u_lane.u_real.s2_sum[70]``                      -75.6 ps
-``u_pivot.u_recip.s3_above_two``, ``s3_above_one``                       -71.8 ps
+``u_pivot.u_recip.s3_above_two``                                         -71.8 ps
+``u_pivot.u_recip.s3_above_one``                                         -71.2 ps
 ``u_weight_out.g_lane[1].u_lane.u_real.d[14]``                           -68.6 ps
 ``u_pivot.g_lane[1].u_lane.u_imag.s2_sum[70]``                           -67.1 ps
 =======================================================================  ========
