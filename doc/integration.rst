@@ -86,4 +86,4 @@ Status
 
 The design is not yet signed off, and no level has been through a full sign-off run.
 
-The tile has been routed, and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout, which the top now uses. The top has been placed and given its clock tree but not routed, and on the tile's views it still misses setup after the tree by 75.6 ps inside the strip's arithmetic (run record biela_irc through placement and the clock tree). The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
+The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed, and on the tile's views it still misses setup after the tree by 75.6 ps inside the strip's arithmetic (run record biela_irc through placement and the clock tree). The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
