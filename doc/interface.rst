@@ -95,7 +95,7 @@ STATUS:
 ====  ======  ==========================================================
 Bit   Access  Meaning
 ====  ======  ==========================================================
-0     RO      busy: a matrix is anywhere between the input streams and the SINR beat
+0     RO      busy: a packet is part way in (the dropping of extra beats after a late ``tlast`` included), or a matrix is anywhere between the buffer and its SINR beat
 2:1   RO      buffer sets holding a matrix (0 to 2)
 4     W1C     pivot, sticky
 5     W1C     saturation, sticky
