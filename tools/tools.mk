@@ -34,3 +34,9 @@ sed -e 's|@TOP@|$(2)|g' -e 's|@REFERENCE@|$(3)|' -e 's|@NETLIST@|$(4)|' -e 's|@S
     -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBERTY)))'|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
     -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_job.yaml > $(1)/job.yaml
 endef
+
+# pnr_threads(n): the place-and-route tool on n threads
+pnr_threads = $(PNR_EXE) -threads $(1) -exit -no_init
+
+# Scan shift simulation: scan_sim.sh FILES.f LOG THREADS
+SCAN_SIM := $(TOOLS_DIR)/scan_sim.sh
