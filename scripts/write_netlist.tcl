@@ -1,0 +1,3 @@
+# Gate netlist of a placed or routed database
+read_db $::env(NETLIST_DB)
+write_verilog $::env(NETLIST_VERILOG)
