@@ -302,3 +302,27 @@ cts-top: $(TOP_CLOCKED)
 check-floorplan-top: $(TOP_PLACED)
 	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) --def $(TOP_PLACED) \
 	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(ASAP7)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/irc_tile.lef
+
+# Scan shift simulation
+# The top's bench takes each tile from the tile's own netlist, the routed one once it exists.
+.PHONY: scan-sim-tile scan-sim-top
+SCAN_BUILD := $(BUILD)/scan
+CHECK_THREADS := 4
+TILE_ROUTED_NETLIST := $(TILE_RESULTS)/6_final.v
+TILE_MODEL_NETLIST = $(firstword $(wildcard $(TILE_ROUTED_NETLIST)) $(TILE_PLACED_NETLIST))
+scan_shift = $(PYTHON) scripts/scan_shift.py --cells $(ASAP7)/verilog/stdcell --simulator $(SCAN_SIM) --threads $(CHECK_THREADS)
+
+scan-sim-tile: $(TILE_PLACED)
+	$(scan_shift) --netlist $(TILE_PLACED_NETLIST) --top irc_tile --chains 4 --work $(SCAN_BUILD)/irc_tile/placed
+	$(if $(wildcard $(TILE_ROUTED_NETLIST)),$(scan_shift) --netlist $(TILE_ROUTED_NETLIST) --top irc_tile --chains 4 \
+	    --work $(SCAN_BUILD)/irc_tile/routed,@echo "scan-sim-tile: no routed netlist of the tile yet")
+
+SCAN_TOP_NETLIST := $(SCAN_BUILD)/biela_irc/placed.v
+$(SCAN_TOP_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_DB=$(TOP_RESULTS)/3_place.odb NETLIST_VERILOG=$(abspath $@) $(call pnr_threads,$(CHECK_THREADS)) \
+	    scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(TILE_PLACED)
+	$(scan_shift) --netlist $(SCAN_TOP_NETLIST) --top biela_irc --chains 17 --model $(TILE_MODEL_NETLIST) \
+	    --behaviour tb/models/fakeregfile_128x64.sv --work $(SCAN_BUILD)/biela_irc/placed
