@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth-tile place-tile route-tile gds-tile views-tile check-tile image-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
+.PHONY: FORCE ci check-placed-tile synth-tile place-tile route-tile gds-tile views-tile check-tile image-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
 
 TOOLS_DIR := $(CURDIR)/tools
 PYTHON := python3
@@ -326,3 +326,50 @@ $(SCAN_TOP_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
 scan-sim-top: $(SCAN_TOP_NETLIST) $(TILE_PLACED)
 	$(scan_shift) --netlist $(SCAN_TOP_NETLIST) --top biela_irc --chains 17 --model $(TILE_MODEL_NETLIST) \
 	    --behaviour tb/models/fakeregfile_128x64.sv --work $(SCAN_BUILD)/biela_irc/placed
+
+# Placed-design checks: constraints that match nothing, unconstrained endpoints, illegal macros
+# and unconnected supplies
+SLOW_CELL_LIBS := $(wildcard $(foreach vt,RVT LVT SLVT,$(ASAP7)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+TECH_LEF := $(ASAP7)/lef/asap7_tech_1x_201209.lef
+
+check-placed-tile: $(TILE_PLACED)
+	$(PYTHON) scripts/check_placed.py --pnr "$(PNR)" --def $(TILE_PLACED) --sdc $(TILE_SDC) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) --lib $(SLOW_CELL_LIBS) --log $(TILE_BUILD)/check_placed.log
+
+# Continuous integration
+# Each step runs whatever the others gave, and the last line counts them.
+CI := $(BUILD)/ci
+CI_STEPS := model units bench-top bench-tile place-tile check-placed-tile check-floorplan eqcheck-tile early-tile early-top reset-xprop
+
+ci-model:
+	$(PYTHON) model/test_model.py
+ci-units:
+	bash tb/unit/run_unit.sh 20000 1
+	bash tb/unit/run_periph.sh
+ci-bench-top:
+	signoff run signoff/biela_irc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
+ci-bench-tile:
+	signoff run signoff/irc_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
+ci-place-tile: place-tile
+ci-check-placed-tile: check-placed-tile
+ci-check-floorplan: check-floorplan
+ci-eqcheck-tile: eqcheck-tile
+ci-early-tile: early-tile
+ci-early-top: early-top
+ci-reset-xprop:
+	bash scripts/reset_xprop.sh
+
+ci:
+	@mkdir -p $(CI)
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI)/$$step.log; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "ci: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
