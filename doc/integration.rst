@@ -84,6 +84,6 @@ What the block expects of its neighbours
 Status
 ------
 
-The design is not yet signed off, and no level has been through a full sign-off run.
+The design is not yet signed off. The sign-off run of an earlier route of the tile passed every check but the one that compares its figures with the run table, which had no row for the tile yet (run record irc_tile from placement to GDS). The top has not been through sign-off.
 
 The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed, and on the tile's views it still misses setup after the tree by 75.6 ps inside the strip's arithmetic (run record biela_irc through placement and the clock tree). The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
