@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+"""Compares the slack at every tile pin, flat against the tile's Liberty view, corner by corner."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FIGURES = ("setup rise", "setup fall", "hold rise", "hold fall")
+PIN = re.compile(r"^pin (\S+) (\S+) (input|output|inout)" + r" (-?\d+(?:\.\d+)?|none)" * 4 + r"$")
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_report(path):
+    path = Path(path)
+    if not path.exists():
+        raise ReportError(f"no report {path}")
+    header = {}
+    pins = {}
+    ended = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if ended is not None:
+            raise ReportError(f"{path}:{number}: text after the end line")
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "pin":
+            match = PIN.match(line)
+            if not match:
+                raise ReportError(f"{path}:{number}: can't read '{line}'")
+            key = (match.group(1), match.group(2))
+            if key in pins:
+                raise ReportError(f"{path}:{number}: {key[0]}/{key[1]} twice")
+            pins[key] = [None if value == "none" else float(value) for value in match.groups()[3:]]
+        elif words[0] == "end" and len(words) == 2 and words[1].isdigit():
+            ended = int(words[1])
+        elif words[0] in ("view", "corner", "top", "tile", "worst_setup", "worst_hold") and len(words) >= 2:
+            header[words[0]] = words[1:]
+        else:
+            raise ReportError(f"{path}:{number}: can't read '{line}'")
+    if ended is None:
+        raise ReportError(f"{path} has no end line, so the run did not finish")
+    if ended != len(pins) or not pins:
+        raise ReportError(f"{path} ends on {ended} pins and holds {len(pins)}")
+    for key in ("view", "corner", "top", "tile"):
+        if key not in header:
+            raise ReportError(f"{path} has no {key} line")
+    return header, pins
+
+
+def compare(flat_path, model_path, corner, limit):
+    flat_header, flat = read_report(flat_path)
+    model_header, model = read_report(model_path)
+    for path, header, view in ((flat_path, flat_header, "flat"), (model_path, model_header, "model")):
+        if header["view"] != [view] or header["corner"] != [corner]:
+            raise ReportError(f"{path} is the {' '.join(header['view'])} view at {' '.join(header['corner'])}, "
+                              f"not the {view} view at {corner}")
+    if flat_header["top"] != model_header["top"]:
+        raise ReportError(f"the two views at {corner} time different tops")
+    if set(flat) != set(model):
+        missing = sorted(set(flat) ^ set(model))[:3]
+        raise ReportError(f"the two views at {corner} list different tile pins, such as "
+                          + ", ".join("/".join(key) for key in missing))
+
+    differences = []
+    one_sided = []
+    compared = 0
+    for key in sorted(flat):
+        for figure, flat_slack, model_slack in zip(FIGURES, flat[key], model[key]):
+            if flat_slack is None and model_slack is None:
+                continue
+            if flat_slack is None or model_slack is None:
+                one_sided.append((key, figure, flat_slack, model_slack))
+                continue
+            compared += 1
+            differences.append((abs(flat_slack - model_slack), key, figure, flat_slack, model_slack))
+    differences.sort(reverse=True)
+    over = [item for item in differences if item[0] > limit]
+
+    # Largest difference for each port and check, across every tile
+    groups = {}
+    for difference, key, figure, flat_slack, model_slack in differences:
+        group = (key[1].split("[")[0], figure.split()[0])
+        count, above, largest = groups.get(group, (0, 0, 0.0))
+        signed = flat_slack - model_slack
+        groups[group] = (count + 1, above + (difference > limit), largest if abs(largest) >= difference else signed)
+
+    lines = [f"{corner}: {len(flat)} tile pins, {compared} slacks compared, "
+             f"top {' '.join(flat_header['top'][:1])}, worst setup flat {flat_header['worst_setup'][0]} "
+             f"model {model_header['worst_setup'][0]}, worst hold flat {flat_header['worst_hold'][0]} "
+             f"model {model_header['worst_hold'][0]} (ps)"]
+    if differences:
+        lines.append(f"  largest difference {differences[0][0]:.2f} ps, {len(over)} over {limit:g} ps")
+    for (port, check), (count, above, largest) in sorted(groups.items()):
+        lines.append(f"  {port:14s} {check:5s} {count:6d} slacks  largest difference {largest:+8.2f}  {above:5d} over")
+    for difference, key, figure, flat_slack, model_slack in differences[:8]:
+        lines.append(f"  {key[0]}/{key[1]:18s} {figure:10s} flat {flat_slack:9.2f}  model {model_slack:9.2f}  "
+                     f"difference {flat_slack - model_slack:+8.2f}")
+    for key, figure, flat_slack, model_slack in one_sided[:8]:
+        lines.append(f"  {key[0]}/{key[1]:18s} {figure:10s} flat {flat_slack}  model {model_slack}  timed in one view only")
+    failed = bool(over or one_sided or not compared)
+    if not compared:
+        lines.append("  no slack was compared")
+    return failed, lines, flat_header, model_header
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--reports", required=True, help="folder of CORNER.flat.txt and CORNER.model.txt")
+    parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
+    parser.add_argument("--limit-ps", type=float, default=10.0)
+    parser.add_argument("--output", help="summary file")
+    args = parser.parse_args()
+
+    lines = []
+    failures = []
+    bases = set()
+    for corner in args.corners:
+        folder = Path(args.reports)
+        try:
+            failed, corner_lines, flat_header, model_header = compare(
+                folder / f"{corner}.flat.txt", folder / f"{corner}.model.txt", corner, args.limit_ps)
+        except ReportError as error:
+            lines.append(f"{corner}: {error}")
+            failures.append(f"{corner}: {error}")
+            continue
+        lines += corner_lines
+        bases.add(("top", flat_header["top"][0]))
+        bases.add(("tile", flat_header["tile"][0]))
+        if failed:
+            failures.append(f"{corner}: tile pins whose slack differs by more than {args.limit_ps:g} ps "
+                            "or is timed in one view only")
+
+    # Figures on a level that is not routed are estimates, which can't close the comparison.
+    for level, basis in sorted(bases):
+        if basis != "routed":
+            lines.append(f"{level}: not routed, its parasitics are estimated ({basis})")
+            failures.append(f"{level}: no routed database, so the figures above are estimates")
+
+    summary = "\n".join(lines) + "\n"
+    if args.output:
+        Path(args.output).write_text(summary)
+    print(summary, end="")
+    if failures:
+        for failure in failures:
+            print(f"flat_compare: FAIL: {failure}")
+        sys.exit(1)
+    print(f"flat_compare: PASS: every crossing slack within {args.limit_ps:g} ps at {', '.join(args.corners)}")
+
+
+if __name__ == "__main__":
+    main()
