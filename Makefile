@@ -373,3 +373,50 @@ ci:
 	echo "ci: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Flat timing across the tiles
+# Each corner is timed twice, flat with the tile's routed netlist and parasitics in every
+# instance and on the tile's Liberty view, and the slack at every tile pin is compared. Until the
+# top is routed its parasitics are estimated from its latest database with a clock tree, and the
+# comparison fails on that.
+.PHONY: flat-timing
+FLAT_BUILD := $(BUILD)/flat
+FLAT_CORNERS := slow typical fast
+TOP_ROUTED_NETLIST := $(TOP_RESULTS)/6_final.v
+ifneq ($(wildcard $(TOP_ROUTED_NETLIST)),)
+FLAT_TOP_NETLIST := $(TOP_ROUTED_NETLIST)
+FLAT_TOP_SPEF := $(TOP_RESULTS)/6_final.spef
+FLAT_TOP_BASIS := routed
+else
+FLAT_TOP_DB := $(firstword $(wildcard $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_cts.odb))
+FLAT_TOP_ESTIMATE := $(if $(findstring 5_1_grt,$(FLAT_TOP_DB)),global_routing,placement)
+FLAT_TOP_NETLIST := $(FLAT_BUILD)/top/biela_irc.v
+FLAT_TOP_SPEF := $(FLAT_BUILD)/top/biela_irc.spef
+FLAT_TOP_BASIS := $(FLAT_TOP_ESTIMATE)-estimate
+
+$(FLAT_TOP_SPEF): $(FLAT_TOP_DB) scripts/write_netlist.tcl
+	@test -n "$(FLAT_TOP_DB)" || { echo "flat-timing: the top has no database with a clock tree in $(TOP_RESULTS)"; exit 1; }
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(ASAP7) NETLIST_DB=$(FLAT_TOP_DB) NETLIST_VERILOG=$(abspath $(FLAT_TOP_NETLIST)) \
+	    NETLIST_SPEF=$(abspath $@) NETLIST_ESTIMATE=$(FLAT_TOP_ESTIMATE) $(call pnr_threads,$(CHECK_THREADS)) \
+	    scripts/write_netlist.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
+endif
+
+# flat_run(view, corner)
+define flat_run
+PLATFORM_DIR=$(ASAP7) FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_TOP=biela_irc FLAT_SDC=$(TOP_SDC) \
+FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_TOP_BASIS=$(FLAT_TOP_BASIS) \
+FLAT_TILE_NETLIST=$(abspath $(TILE_ROUTED_NETLIST)) FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+FLAT_TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) FLAT_REPORT=$(abspath $(FLAT_BUILD))/$(2).$(1).txt \
+$(call pnr_threads,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).$(1).log 2>&1
+endef
+
+# A session that fails leaves no report, which the comparison then names.
+flat-timing: $(FLAT_TOP_SPEF)
+	@mkdir -p $(FLAT_BUILD)
+	@for corner in $(FLAT_CORNERS); do for view in model flat; do \
+	    rm -f $(FLAT_BUILD)/$$corner.$$view.txt; \
+	    $(call flat_run,$$view,$$corner) && grep -h "^flat_timing" $(FLAT_BUILD)/$$corner.$$view.log \
+	    || tail -5 $(FLAT_BUILD)/$$corner.$$view.log; \
+	done; done
+	$(PYTHON) scripts/flat_compare.py --reports $(FLAT_BUILD) --corners $(FLAT_CORNERS) --output $(FLAT_BUILD)/summary.txt
