@@ -162,8 +162,9 @@ def _negated(term):
 
 # Cells
 
-def msub(a48, b48, c48):
-    """Complex d = a - b*c, each part rounded once from its three terms."""
+def msub_parts(a48, b48, c48):
+    """Complex d = a - b*c, each part rounded once from its three terms; returns
+    (d48, real saturated, imaginary saturated)."""
     ar, ai = real_part(a48), imag_part(a48)
     br, bi = real_part(b48), imag_part(b48)
     cr, ci = real_part(c48), imag_part(c48)
@@ -171,7 +172,13 @@ def msub(a48, b48, c48):
         [_scaled(ar), _negated(_product(br, cr)), _product(bi, ci)]))
     im, im_sat = _round_scaled(*_sum_of_terms(
         [_scaled(ai), _negated(_product(br, ci)), _negated(_product(bi, cr))]))
-    return join(re, im), re_sat or im_sat
+    return join(re, im), re_sat, im_sat
+
+
+def msub(a48, b48, c48):
+    """Complex d = a - b*c; returns (d48, saturated)."""
+    d, re_sat, im_sat = msub_parts(a48, b48, c48)
+    return d, re_sat or im_sat
 
 
 def msub_real(a24, b48, c48):

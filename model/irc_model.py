@@ -9,7 +9,7 @@ summation orders of the specification, so each output beat is predicted bit for 
 
 from dataclasses import dataclass, field
 
-from fp24 import (COMPLEX_ONE, MINUS_ONE, join, msub, msub_real, negate, negate_complex,
+from fp24 import (COMPLEX_ONE, MINUS_ONE, join, msub_parts, msub_real, negate, negate_complex,
                   real_part, imag_part, recip)
 
 N = 16
@@ -95,6 +95,26 @@ class PacketSplitter:
         return self.dropping
 
 
+# Saturation record
+
+class Saturations(list):
+    """Every rounding that saturated, as (stage, indices, part), in the order of the model."""
+
+    def cell(self, stage, where, a, b, c):
+        d, re_sat, im_sat = msub_parts(a, b, c)
+        if re_sat:
+            self.append((stage, where, "real"))
+        if im_sat:
+            self.append((stage, where, "imaginary"))
+        return d, re_sat or im_sat
+
+    def real_cell(self, stage, where, a, b, c):
+        d, sat = msub_real(a, b, c)
+        if sat:
+            self.append((stage, where, "real"))
+        return d, sat
+
+
 # Matrix load
 
 def unpack_covariance(beats):
@@ -109,12 +129,14 @@ def unpack_channel(beats):
     return [beat_elements(beat) for beat in beats]
 
 
-def load_diagonal(a, diag_load):
+def load_diagonal(a, diag_load, saturations=None):
     """Re(a_ii) = round(Re(a_ii) + D) through the real cell with c = -1.0."""
+    record = Saturations() if saturations is None else saturations
     a = [row[:] for row in a]
     saturated = False
     for i in range(N):
-        re, sat = msub_real(real_part(a[i][i]), join(diag_load, 0), COMPLEX_MINUS_ONE)
+        re, sat = record.real_cell("loading", (i,), real_part(a[i][i]), join(diag_load, 0),
+                                   COMPLEX_MINUS_ONE)
         a[i][i] = join(re, imag_part(a[i][i]))
         saturated |= sat
     return a, saturated
@@ -122,8 +144,9 @@ def load_diagonal(a, diag_load):
 
 # Elimination
 
-def eliminate(a, trace=None):
+def eliminate(a, trace=None, saturations=None):
     """In-place Gauss-Jordan on the real part of each pivot; returns (X, pivot, saturated)."""
+    record = Saturations() if saturations is None else saturations
     a = [row[:] for row in a]
     pivot_flag = False
     saturated = False
@@ -136,7 +159,7 @@ def eliminate(a, trace=None):
         w = [0] * N
         for j in range(N):
             if j != k:
-                w[j], sat = msub(0, a[k][j], minus_r)
+                w[j], sat = record.cell("scaling", (k, j), 0, a[k][j], minus_r)
                 saturated |= sat
 
         for i in range(N):
@@ -144,9 +167,9 @@ def eliminate(a, trace=None):
                 continue
             for j in range(N):
                 if j != k:
-                    a[i][j], sat = msub(a[i][j], a[i][k], w[j])
+                    a[i][j], sat = record.cell("update", (k, i, j), a[i][j], a[i][k], w[j])
                     saturated |= sat
-            a[i][k], sat = msub(0, a[i][k], plus_r)
+            a[i][k], sat = record.cell("column", (k, i), 0, a[i][k], plus_r)
             saturated |= sat
 
         for j in range(N):
@@ -155,7 +178,7 @@ def eliminate(a, trace=None):
         a[k][k] = plus_r
         if trace is not None:
             trace.append({"step": k, "pivot": real_part(a[k][k]), "reciprocal": r,
-                          "matrix": [row[:] for row in a]})
+                          "matrix": [row[:] for row in a], "saturations": len(record)})
     return a, pivot_flag, saturated
 
 
@@ -169,8 +192,9 @@ class WeightProduct:
     saturated: bool = False
 
 
-def weight_product(x, h):
+def weight_product(x, h, saturations=None):
     """W = X H; local[L][i][c] is level L's sum, summed[L][i][c] is s_L."""
+    record = Saturations() if saturations is None else saturations
     saturated = False
     local = [[[0] * LAYERS for _ in range(N)] for _ in range(4)]
     summed = [[[0] * LAYERS for _ in range(N)] for _ in range(4)]
@@ -179,13 +203,13 @@ def weight_product(x, h):
             for level in range(4):
                 p = 0
                 for j in range(4 * level, 4 * level + 4):
-                    p, sat = msub(p, x[i][j], negate_complex(h[j][c]))
+                    p, sat = record.cell("product", (i, c, j), p, x[i][j], negate_complex(h[j][c]))
                     saturated |= sat
                 local[level][i][c] = p
             s = local[3][i][c]
             summed[3][i][c] = s
             for level in (2, 1, 0):
-                s, sat = msub(local[level][i][c], s, COMPLEX_MINUS_ONE)
+                s, sat = record.cell("sum", (i, c, level), local[level][i][c], s, COMPLEX_MINUS_ONE)
                 saturated |= sat
                 summed[level][i][c] = s
     weights = [[summed[0][i][c] for c in range(LAYERS)] for i in range(N)]
@@ -194,15 +218,16 @@ def weight_product(x, h):
 
 # SINR
 
-def sinr(h, w):
+def sinr(h, w, saturations=None):
     """acc = round(acc + Re(h)Re(w) + Im(h)Im(w)) over rows in order, per layer."""
+    record = Saturations() if saturations is None else saturations
     saturated = False
     result = []
     for c in range(LAYERS):
         acc = 0
         for i in range(N):
             conj_minus = join(negate(real_part(w[i][c])), imag_part(w[i][c]))
-            acc, sat = msub_real(acc, h[i][c], conj_minus)
+            acc, sat = record.real_cell("sinr", (c, i), acc, h[i][c], conj_minus)
             saturated |= sat
         result.append(acc)
     return result, saturated
@@ -218,15 +243,17 @@ class MatrixResult:
     sinr: list
     flags: int
     beats: list
+    saturations: list
 
 
 def solve(cov_beats, chan_beats, diag_load, cov_framing=False, chan_framing=False):
     """One matrix from its packet contents to its 17 output beats."""
-    a, load_sat = load_diagonal(unpack_covariance(cov_beats), diag_load)
+    saturations = Saturations()
+    a, load_sat = load_diagonal(unpack_covariance(cov_beats), diag_load, saturations)
     h = unpack_channel(chan_beats)
-    x, pivot_flag, elim_sat = eliminate(a)
-    product = weight_product(x, h)
-    sinr_values, sinr_sat = sinr(h, product.weights)
+    x, pivot_flag, elim_sat = eliminate(a, saturations=saturations)
+    product = weight_product(x, h, saturations)
+    sinr_values, sinr_sat = sinr(h, product.weights, saturations)
 
     flags = 0
     if pivot_flag:
@@ -241,7 +268,7 @@ def solve(cov_beats, chan_beats, diag_load, cov_framing=False, chan_framing=Fals
     beats = [make_beat(product.weights[i]) for i in range(N)]
     last = [join(sinr_values[0], flags)] + [join(s, 0) for s in sinr_values[1:]]
     beats.append(make_beat(last))
-    return MatrixResult(a, x, product, sinr_values, flags, beats)
+    return MatrixResult(a, x, product, sinr_values, flags, beats, saturations)
 
 
 class Block:

@@ -192,6 +192,23 @@ class FloatCrossCheck(unittest.TestCase):
         result = irc_model.solve(irc_model.covariance_beats(a), irc_model.channel_beats(h), 0)
         self.assertEqual(result.product.weights, h)
         self.assertEqual(result.flags, 0)
+        self.assertEqual(result.saturations, [])
+
+    def test_saturations_are_counted_per_part(self):
+        one = fp24.COMPLEX_ONE
+        part = fp24.encode(2.0 ** 100)
+        big = fp24.join(part, 0)
+        a = [[one if i == j else 0 for j in range(16)] for i in range(16)]
+        a[5][0] = big
+        a[0][9] = big
+        h = [[0] * 4 for _ in range(16)]
+        result = irc_model.solve(irc_model.covariance_beats(a), irc_model.channel_beats(h), 0)
+        self.assertEqual(result.saturations, [("update", (0, 5, 9), "real")])
+        self.assertEqual(result.flags, irc_model.FLAG_SATURATION)
+        a[0][9] = fp24.join(part, part)
+        result = irc_model.solve(irc_model.covariance_beats(a), irc_model.channel_beats(h), 0)
+        self.assertEqual(result.saturations, [("update", (0, 5, 9), "real"),
+                                              ("update", (0, 5, 9), "imaginary")])
 
 
 if __name__ == "__main__":
