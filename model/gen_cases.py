@@ -74,6 +74,8 @@ class Job:
     write_phase: int = 0
     write_value: int = 0
     note: str = ""
+    # the one rounding that must saturate, as the model names it, for a directed case
+    saturation: tuple = None
 
     def cov_sent(self, rng):
         beats = irc_model.covariance_beats(self.a)[:self.cov_count]
@@ -127,6 +129,8 @@ def write_case_file(name, jobs, seed):
         cov_sent = job.cov_sent(rng)
         chan_sent = job.chan_sent(rng)
         result = expected_beats(job, cov_sent, chan_sent, job.diag_load)
+        if job.saturation is not None and result.saturations != [job.saturation]:
+            raise ValueError(f"{name} job {index} ({job.note}): saturates in {result.saturations}")
         lines.append(f"// job {index}: {job.note} flags {result.flags:x}")
         lines.append(f"{descriptor(index, job):048x}")
         lines.extend(f"{beat:048x}" for beat in cov_sent)
@@ -343,6 +347,60 @@ def corner_jobs():
 
     # negative loading on a small covariance, pivots go negative
     jobs.append(Job(base(1e-3), channel(), fp24.encode(-1.0), note="negative loading"))
+    return jobs + saturation_jobs()
+
+
+# Single saturations. Each matrix saturates in exactly one rounding, so that the flag of every
+# tile's two cells and of both scaling lanes is seen alone. The channel row of the saturated
+# column is zero, which keeps the saturated element out of the weights and the SINR.
+
+def identity():
+    return [[fp24.COMPLEX_ONE if i == j else 0 for j in range(N)] for i in range(N)]
+
+
+def one_part(exponent, part):
+    value = power_of_two(exponent)
+    return fp24.join(value, 0) if part == "real" else fp24.join(0, value)
+
+
+def update_saturation_job(rng, i, j, part):
+    """a_00 = 1, so step 0 forms a_ij - a_i0 a_0j = -2^200 in one part."""
+    a = identity()
+    a[i][0] = one_part(100, "real")
+    a[0][j] = one_part(100, part)
+    h = quantize_channel(random_channel(rng))
+    h[j] = [0] * 4
+    return Job(a, h, 0, saturation=("update", (0, i, j), part),
+               note=f"update of a_{i},{j} at step 0 saturates, {part} part")
+
+
+def scaling_saturation_job(rng, j, part):
+    """a_00 = 2^-100, so step 0 scales a_0j = 2^30 to 2^130 in one part."""
+    a = identity()
+    a[0][0] = one_part(-100, "real")
+    a[0][j] = one_part(30, part)
+    h = quantize_channel(random_channel(rng))
+    h[j] = [0] * 4
+    return Job(a, h, 0, saturation=("scaling", (0, j), part),
+               note=f"scaled row w_{j} at step 0 saturates, {part} part")
+
+
+def saturation_jobs():
+    rng = np.random.default_rng(110)
+    jobs = []
+
+    # every tile, both cells: at step 0 the window order gives block elements (1,2) and (2,3)
+    # to different cells
+    for stack in range(4):
+        for level in range(4):
+            for row, column in ((1, 2), (2, 3)):
+                for part in ("real", "imaginary"):
+                    jobs.append(update_saturation_job(rng, 4 * stack + row, 4 * level + column, part))
+
+    # lane 0 scales the even columns, lane 1 the odd ones
+    for j in (6, 11):
+        for part in ("real", "imaginary"):
+            jobs.append(scaling_saturation_job(rng, j, part))
     return jobs
 
 
@@ -384,6 +442,12 @@ def register_jobs():
     jobs[10].note = "framing flag"
     jobs[11].note = "held with wgt_tready low"
     jobs[12].note = "held with wgt_tready low"
+
+    # the extra beats of a late tlast still arrive after the matrix has left
+    late = random_jobs(rng, 1, loads[5], (-1, 1))[0]
+    late.cov_count = 160
+    late.note = "covariance 96 beats late, paused in the dropped beats"
+    jobs.append(late)
     return jobs
 
 

@@ -7,7 +7,7 @@
 module biela_irc_tb;
 
   localparam int CASE_WORDS = 12288;
-  localparam int MAX_JOBS = 64;
+  localparam int MAX_JOBS = 96;
   localparam int WGT_BEATS = 17;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
@@ -944,6 +944,7 @@ module biela_irc_tb;
     check_idle_status("STATUS after clearing the framing bit");
   endtask
 
+  // One matrix at a time, so that the sticky bits of STATUS are checked and cleared after each
   task automatic run_corners();
     int jobs = job_count;
     reg_write_word(ADDR_CTRL, 32'h1);
@@ -952,6 +953,13 @@ module biela_irc_tb;
     for (int j = 0; j < jobs; j++) begin
       send_jobs(j + 1);
       wait_outputs(j + 1, 4000, "corners");
+      wait_cycles(20);
+      check_idle_status($sformatf("STATUS after corner job %0d", j));
+      if (sticky_model != '0) begin
+        reg_write_word(ADDR_STATUS, {25'h0, sticky_model, 4'h0});
+        sticky_model = '0;
+        check_idle_status($sformatf("STATUS cleared after corner job %0d", j));
+      end
     end
     wait_cycles(20);
     check_counters("after the corner cases");
@@ -977,7 +985,7 @@ module biela_irc_tb;
     logic [31:0] got;
     longint accepted;
     int jobs = job_count;
-    if (jobs < 13) fail("the registers run needs thirteen jobs");
+    if (jobs < 14) fail("the registers run needs fourteen jobs");
 
     // reset values and the unmapped space
     reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
@@ -1096,6 +1104,22 @@ module biela_irc_tb;
     reg_expect(ADDR_DONE_COUNT, 32'hFFFF_FFFF, 32'(out_since_reset), "DONE_COUNT while held");
     wgt_force_low = 1'b0;
     wait_outputs(13, 4000, "held matrices");
+    wait_cycles(20);
+    check_counters("after the held matrices");
+    check_idle_status("STATUS after the held matrices");
+
+    // job 13 ends late and pauses in its dropped beats until its weights have left
+    cov_pause_job = 13;
+    cov_pause_beat = 100;
+    send_jobs(14);
+    wait_outputs(14, 4000, "matrix of a packet still dropping beats");
+    wait_cycles(20);
+    if (!cov_paused) fail("job 13's source is not paused in its dropped beats");
+    reg_read_word(ADDR_STATUS, got);
+    if (got[0] !== 1'b1) fail($sformatf("STATUS %08h: busy not set while extra beats are dropped", got));
+    if (got[2:1] !== 2'd0) fail($sformatf("STATUS %08h: sets not 0 after the only matrix has left", got));
+    cov_paused = 1'b0;
+    while (cov_next < 14) @(posedge clk);
     wait_cycles(20);
     check_counters("at the end");
     check_idle_status("STATUS at the end");
