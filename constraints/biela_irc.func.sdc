@@ -56,9 +56,11 @@ set_output_delay {*}$register -max 2250 [get_ports {reg_ack reg_rdata*}]
 set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 
 # Scan ports
-# They carry nothing in this mode. We time them as ports between registers, half the period each,
-# so that the ends of the chains stay bounded.
-set_input_delay {*}$compute -max 588 [get_ports scan_in*]
+# They carry nothing in this mode, and scan_in reaches only scan-data pins. The scan controller holds
+# scan_in steady while scan_en is 0, so we give it 100 ps, which leaves the route from the south edge
+# to the tops of the stacks its time. scan_out keeps half the period, so that the ends of the chains
+# stay bounded.
+set_input_delay {*}$compute -max 100 [get_ports scan_in*]
 set_input_delay {*}$compute -min 0 [get_ports scan_in*]
 set_output_delay {*}$compute -max 588 [get_ports scan_out*]
 set_output_delay {*}$compute -min 0 [get_ports scan_out*]

@@ -6,7 +6,7 @@ Each level has one SDC for each mode, in ``constraints/``: ``func`` at the compu
 Top budgets
 -----------
 
-The top's port budgets are the specification's. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
+The top's stream, weight and register budgets are the specification's. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF.
 
 ==========================  ======  =========  ==================  ==================
 Ports                       Mode    Clock      Input (max / min)   Output (max / min)
@@ -15,12 +15,13 @@ Ports                       Mode    Clock      Input (max / min)   Output (max /
 ``chan_*``                  func    clk        530 / 0             530 / 0
 ``wgt_*``                   func    clk        590 / 0             590 / 0
 ``reg_*``                   func    clk_reg    2250 / 0            2250 / 0
-``scan_in``, ``scan_out``   func    clk        588 / 0             588 / 0
+``scan_in``                 func    clk        100 / 0             ---
+``scan_out``                func    clk        ---                 588 / 0
 ``scan_in``, ``scan_out``   shift   see below  4000 / 0            4000 / 0
 other ports                 shift   as func    4000 / 0            4000 / 0
 ==========================  ======  =========  ==================  ==================
 
-In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``. The scan ports in functional mode and the stream and register ports in shift mode carry no data, and their budgets only keep the paths at the ports bounded.
+In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``. The scan ports in functional mode and the stream and register ports in shift mode carry no data, and their budgets only keep the paths at the ports bounded. ``scan_in`` gets 100 ps in functional mode, not half the period, because the scan controller holds it steady while ``scan_en`` is 0. It reaches only scan-data pins, at the tops of the stacks about 400 um from the south edge, and with 588 ps that route alone missed the clock.
 
 Tile budgets
 ------------

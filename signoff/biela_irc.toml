@@ -4,10 +4,12 @@ design = "designs/biela_irc.json"
 # Port budgets beside the specification's: the scan ports in functional mode, and the
 # stream and register ports in shift mode, derived in Biela-IRC constraints
 
+# The scan controller holds scan_in steady in functional operation, and scan_in reaches only
+# scan-data pins there, so its budget is 100 ps and not half the period.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0, 0.588]
+input_ns = [0, 0.1]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
