@@ -53,8 +53,8 @@ if { [dict size $tile_pins] != 16 } {
 # Trunk from the pin up the channel between stacks 1 and 2
 set trunk_cell $::env(TOP_TRUNK_CELL)
 set trunk_foot [clock_buffer clock_trunk_0 $trunk_cell $floorplan(clock,trunk,0) $clock_net]
-set net [clock_buffer clock_trunk_1 $trunk_cell $floorplan(clock,trunk,1) $trunk_foot]
-set net [clock_buffer clock_trunk_2 $trunk_cell $floorplan(clock,trunk,2) $net]
+set trunk_strip [clock_buffer clock_trunk_1 $trunk_cell $floorplan(clock,trunk,1) $trunk_foot]
+set net [clock_buffer clock_trunk_2 $trunk_cell $floorplan(clock,trunk,2) $trunk_strip]
 set root [clock_buffer clock_root $trunk_cell $floorplan(clock,root) $net]
 
 # H-tree: root to the two halves, each half to two quads, each quad to the
@@ -76,9 +76,11 @@ for { set side 0 } { $side < 2 } { incr side } {
   }
 }
 
-# Strip tap: a delay line off the trunk's foot, so that the strip's
-# registers reach the tiles' mean arrival once the tree below it is built
-set net $trunk_foot
+# Strip tap: a delay line off the trunk where it leaves the strip, so
+# that the strip's registers reach the tiles' mean arrival once the tree
+# below it is built. Paths between the strip and the tiles share the trunk
+# up to that point, so its derate is taken back on them.
+set net $trunk_strip
 for { set stage 0 } { $stage < $::env(TOP_STRIP_DELAY_STAGES) } { incr stage } {
   set net [clock_buffer clock_strip_delay_$stage $::env(TOP_DELAY_CELL) $floorplan(clock,strip) $net]
 }
@@ -120,5 +122,7 @@ foreach inst [$block getInsts] {
 }
 set register_port [$block findBTerm $::env(TOP_REGISTER_CLOCK_PORT)]
 lappend tree_nets [[$register_port getNet] getName]
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 20 -repair_clock_nets]
+# The strip's tree is bounded to 25 ps of skew, a quarter of the specification's limit across
+# the block, so that repair after the tree can't spend skew on the strip's own paths.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 20 -max_skew 25 -repair_clock_nets]
 puts "Clock tree: [llength $hand_built] placed buffers, [llength $tree_nets] nets for the tree builder"
