@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Compares the slack at every tile pin, flat against the tile's Liberty view, corner by corner."""
+"""Compares the slack at every tile pin, flat against the tile's Liberty view, by mode and corner."""
 import argparse
 import re
 import sys
@@ -36,7 +36,7 @@ def read_report(path):
             pins[key] = [None if value == "none" else float(value) for value in match.groups()[3:]]
         elif words[0] == "end" and len(words) == 2 and words[1].isdigit():
             ended = int(words[1])
-        elif words[0] in ("view", "corner", "top", "tile", "worst_setup", "worst_hold") and len(words) >= 2:
+        elif words[0] in ("view", "mode", "corner", "top", "tile", "worst_setup", "worst_hold") and len(words) >= 2:
             header[words[0]] = words[1:]
         else:
             raise ReportError(f"{path}:{number}: can't read '{line}'")
@@ -44,24 +44,24 @@ def read_report(path):
         raise ReportError(f"{path} has no end line, so the run did not finish")
     if ended != len(pins) or not pins:
         raise ReportError(f"{path} ends on {ended} pins and holds {len(pins)}")
-    for key in ("view", "corner", "top", "tile"):
+    for key in ("view", "mode", "corner", "top", "tile"):
         if key not in header:
             raise ReportError(f"{path} has no {key} line")
     return header, pins
 
 
-def compare(flat_path, model_path, corner, limit):
+def compare(flat_path, model_path, mode, corner, limit):
     flat_header, flat = read_report(flat_path)
     model_header, model = read_report(model_path)
     for path, header, view in ((flat_path, flat_header, "flat"), (model_path, model_header, "model")):
-        if header["view"] != [view] or header["corner"] != [corner]:
-            raise ReportError(f"{path} is the {' '.join(header['view'])} view at {' '.join(header['corner'])}, "
-                              f"not the {view} view at {corner}")
+        if header["view"] != [view] or header["mode"] != [mode] or header["corner"] != [corner]:
+            raise ReportError(f"{path} is the {' '.join(header['view'])} view in {' '.join(header['mode'])} "
+                              f"at {' '.join(header['corner'])}, not the {view} view in {mode} at {corner}")
     if flat_header["top"] != model_header["top"]:
-        raise ReportError(f"the two views at {corner} time different tops")
+        raise ReportError(f"the two views in {mode} at {corner} time different tops")
     if set(flat) != set(model):
         missing = sorted(set(flat) ^ set(model))[:3]
-        raise ReportError(f"the two views at {corner} list different tile pins, such as "
+        raise ReportError(f"the two views in {mode} at {corner} list different tile pins, such as "
                           + ", ".join("/".join(key) for key in missing))
 
     differences = []
@@ -87,7 +87,7 @@ def compare(flat_path, model_path, corner, limit):
         signed = flat_slack - model_slack
         groups[group] = (count + 1, above + (difference > limit), largest if abs(largest) >= difference else signed)
 
-    lines = [f"{corner}: {len(flat)} tile pins, {compared} slacks compared, "
+    lines = [f"{mode} {corner}: {len(flat)} tile pins, {compared} slacks compared, "
              f"top {' '.join(flat_header['top'][:1])}, worst setup flat {flat_header['worst_setup'][0]} "
              f"model {model_header['worst_setup'][0]}, worst hold flat {flat_header['worst_hold'][0]} "
              f"model {model_header['worst_hold'][0]} (ps)"]
@@ -108,7 +108,8 @@ def compare(flat_path, model_path, corner, limit):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--reports", required=True, help="folder of CORNER.flat.txt and CORNER.model.txt")
+    parser.add_argument("--reports", required=True, help="folder of MODE.CORNER.flat.txt and MODE.CORNER.model.txt")
+    parser.add_argument("--modes", nargs="+", default=["func"])
     parser.add_argument("--corners", nargs="+", default=["slow", "typical", "fast"])
     parser.add_argument("--limit-ps", type=float, default=10.0)
     parser.add_argument("--output", help="summary file")
@@ -117,21 +118,24 @@ def main():
     lines = []
     failures = []
     bases = set()
-    for corner in args.corners:
-        folder = Path(args.reports)
-        try:
-            failed, corner_lines, flat_header, model_header = compare(
-                folder / f"{corner}.flat.txt", folder / f"{corner}.model.txt", corner, args.limit_ps)
-        except ReportError as error:
-            lines.append(f"{corner}: {error}")
-            failures.append(f"{corner}: {error}")
-            continue
-        lines += corner_lines
-        bases.add(("top", flat_header["top"][0]))
-        bases.add(("tile", flat_header["tile"][0]))
-        if failed:
-            failures.append(f"{corner}: tile pins whose slack differs by more than {args.limit_ps:g} ps "
-                            "or is timed in one view only")
+    for mode in args.modes:
+        for corner in args.corners:
+            run = f"{mode} {corner}"
+            folder = Path(args.reports)
+            try:
+                failed, run_lines, flat_header, model_header = compare(
+                    folder / f"{mode}.{corner}.flat.txt", folder / f"{mode}.{corner}.model.txt", mode, corner,
+                    args.limit_ps)
+            except ReportError as error:
+                lines.append(f"{run}: {error}")
+                failures.append(f"{run}: {error}")
+                continue
+            lines += run_lines
+            bases.add(("top", flat_header["top"][0]))
+            bases.add(("tile", flat_header["tile"][0]))
+            if failed:
+                failures.append(f"{run}: tile pins whose slack differs by more than {args.limit_ps:g} ps "
+                                "or is timed in one view only")
 
     # Figures on a level that is not routed are estimates, which can't close the comparison.
     for level, basis in sorted(bases):
@@ -147,7 +151,8 @@ def main():
         for failure in failures:
             print(f"flat_compare: FAIL: {failure}")
         sys.exit(1)
-    print(f"flat_compare: PASS: every crossing slack within {args.limit_ps:g} ps at {', '.join(args.corners)}")
+    print(f"flat_compare: PASS: every crossing slack within {args.limit_ps:g} ps in {', '.join(args.modes)} "
+          f"at {', '.join(args.corners)}")
 
 
 if __name__ == "__main__":

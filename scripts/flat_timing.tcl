@@ -1,5 +1,6 @@
-# Slack at every tile pin, flat or on the tile's Liberty view, one corner a session
+# Slack at every tile pin, flat or on the tile's Liberty view, one mode and corner a session
 set view $::env(FLAT_VIEW)
+set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set tile_cell irc_tile
@@ -87,6 +88,7 @@ proc worst {objects property} {
 # Report
 set report [open $::env(FLAT_REPORT).new w]
 puts $report "view $view"
+puts $report "mode $mode"
 puts $report "corner $corner"
 puts $report "top $::env(FLAT_TOP_BASIS) $::env(FLAT_TOP_NETLIST)"
 puts $report "tile routed $tile_netlist"
@@ -106,4 +108,4 @@ foreach tile $tiles {
 puts $report "end $count"
 close $report
 file rename -force $::env(FLAT_REPORT).new $::env(FLAT_REPORT)
-puts "flat_timing: $view at $corner, $count tile pins, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]], worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
+puts "flat_timing: $view in $mode at $corner, $count tile pins, worst setup [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]], worst hold [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]"
