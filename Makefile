@@ -213,7 +213,7 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/biela_irc.toml --early $(TOP_NETLIST)
 
 # Top layout
-.PHONY: place-top cts-top tile-views
+.PHONY: place-top cts-top route-top tile-views
 TOP_LAYOUT := $(BUILD)/biela_irc
 TOP_CONFIG := flow/biela_irc/config.mk
 
@@ -233,7 +233,9 @@ $(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash
 tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
 
 TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl)
-TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
+TOP_ROUTE_CONFIG := flow/biela_irc/route.mk
+TOP_ROUTE_SCRIPTS := flow/biela_irc/global_route.tcl
+TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/base
@@ -242,11 +244,12 @@ TOP_STAMPS := $(TOP_LAYOUT)/stamps
 TOP_PLACED := $(TOP_LAYOUT)/placed.def
 TOP_CLOCKED := $(TOP_LAYOUT)/clocked.def
 TOP_THREADS := 4
-TOP_FLOW_MAKE = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
-    DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(TOP_FLOW) \
+top_flow_make = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
+    DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(TOP_FLOW) \
     TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN)) \
     TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+TOP_FLOW_MAKE = $(call top_flow_make,$(TOP_CONFIG))
 
 # Floorplan figures from the tile's abstract and the netlist's cell area
 $(eval $(call content_hash,$(TOP_STAMPS)/floorplan.hash,$(TILE_VIEWS)/irc_tile.lef $(TILE_CONFIG) $(TOP_NETLIST) flow/biela_irc/floorplan.py,$(TILE_VIEWS)/irc_tile.lef $(TOP_NETLIST)))
@@ -297,6 +300,24 @@ $(TOP_CLOCKED): $(TOP_STAMPS)/flow-cts.restart
 	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/4_1_cts.log
 
 cts-top: $(TOP_CLOCKED)
+
+# Routing
+# These stages read route.mk, which takes in config.mk. A change to the routing settings alone
+# restarts the flow at global route.
+TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
+TOP_ROUTE_MAKE = $(call top_flow_make,$(TOP_ROUTE_CONFIG))
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-route.hash,$(TOP_ROUTE_CONFIG) $(TOP_ROUTE_SCRIPTS),$(TOP_CLOCKED)))
+$(TOP_STAMPS)/flow-route.restart: $(TOP_STAMPS)/flow-route.hash $(TOP_CLOCKED)
+	rm -f $(TOP_RESULTS)/5_*
+	touch $@
+
+$(TOP_ROUTED): $(TOP_STAMPS)/flow-route.restart
+	@$(call elapsed,routing of biela_irc,$(TOP_ROUTE_MAKE) $(abspath $@) \
+	    > $(TOP_LAYOUT)/route.log 2>&1 || { tail -30 $(TOP_LAYOUT)/route.log; false; })
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/5_1_grt.log
+	@grep -h "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
+
+route-top: $(TOP_ROUTED)
 
 # Floorplan targets of the top, on its placed DEF
 check-floorplan-top: $(TOP_PLACED)
@@ -375,13 +396,14 @@ ci:
 	test $$failed -eq 0
 
 # Flat timing across the tiles
-# Each corner is timed twice, flat with the tile's routed netlist and parasitics in every
+# Each mode and corner is timed twice, flat with the tile's routed netlist and parasitics in every
 # instance and on the tile's Liberty view, and the slack at every tile pin is compared. Until the
-# top is routed its parasitics are estimated from its latest database with a clock tree, and the
-# comparison fails on that.
+# top is routed its parasitics are estimated afresh on each run from its latest database with a
+# clock tree, and the comparison fails on that.
 .PHONY: flat-timing
 FLAT_BUILD := $(BUILD)/flat
 FLAT_CORNERS := slow typical fast
+FLAT_MODES := func shift
 TOP_ROUTED_NETLIST := $(TOP_RESULTS)/6_final.v
 ifneq ($(wildcard $(TOP_ROUTED_NETLIST)),)
 FLAT_TOP_NETLIST := $(TOP_ROUTED_NETLIST)
@@ -392,9 +414,9 @@ FLAT_TOP_DB := $(firstword $(wildcard $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/
 FLAT_TOP_ESTIMATE := $(if $(findstring 5_1_grt,$(FLAT_TOP_DB)),global_routing,placement)
 FLAT_TOP_NETLIST := $(FLAT_BUILD)/top/biela_irc.v
 FLAT_TOP_SPEF := $(FLAT_BUILD)/top/biela_irc.spef
-FLAT_TOP_BASIS := $(FLAT_TOP_ESTIMATE)-estimate
+FLAT_TOP_BASIS := $(FLAT_TOP_ESTIMATE)-estimate-of-$(notdir $(FLAT_TOP_DB))
 
-$(FLAT_TOP_SPEF): $(FLAT_TOP_DB) scripts/write_netlist.tcl
+$(FLAT_TOP_SPEF): FORCE
 	@test -n "$(FLAT_TOP_DB)" || { echo "flat-timing: the top has no database with a clock tree in $(TOP_RESULTS)"; exit 1; }
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(ASAP7) NETLIST_DB=$(FLAT_TOP_DB) NETLIST_VERILOG=$(abspath $(FLAT_TOP_NETLIST)) \
@@ -402,21 +424,23 @@ $(FLAT_TOP_SPEF): $(FLAT_TOP_DB) scripts/write_netlist.tcl
 	    scripts/write_netlist.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
 endif
 
-# flat_run(view, corner)
+# flat_run(view, mode, corner)
 define flat_run
-PLATFORM_DIR=$(ASAP7) FLAT_VIEW=$(1) FLAT_CORNER=$(2) FLAT_TOP=biela_irc FLAT_SDC=$(TOP_SDC) \
+PLATFORM_DIR=$(ASAP7) FLAT_VIEW=$(1) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_TOP=biela_irc \
+FLAT_SDC=$(abspath constraints/biela_irc.$(2).sdc) \
 FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_TOP_BASIS=$(FLAT_TOP_BASIS) \
 FLAT_TILE_NETLIST=$(abspath $(TILE_ROUTED_NETLIST)) FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
-FLAT_TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) FLAT_REPORT=$(abspath $(FLAT_BUILD))/$(2).$(1).txt \
-$(call pnr_threads,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).$(1).log 2>&1
+FLAT_TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) FLAT_REPORT=$(abspath $(FLAT_BUILD))/$(2).$(3).$(1).txt \
+$(call pnr_threads,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).$(3).$(1).log 2>&1
 endef
 
 # A session that fails leaves no report, which the comparison then names.
 flat-timing: $(FLAT_TOP_SPEF)
 	@mkdir -p $(FLAT_BUILD)
-	@for corner in $(FLAT_CORNERS); do for view in model flat; do \
-	    rm -f $(FLAT_BUILD)/$$corner.$$view.txt; \
-	    $(call flat_run,$$view,$$corner) && grep -h "^flat_timing" $(FLAT_BUILD)/$$corner.$$view.log \
-	    || tail -5 $(FLAT_BUILD)/$$corner.$$view.log; \
-	done; done
-	$(PYTHON) scripts/flat_compare.py --reports $(FLAT_BUILD) --corners $(FLAT_CORNERS) --output $(FLAT_BUILD)/summary.txt
+	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for view in model flat; do \
+	    rm -f $(FLAT_BUILD)/$$mode.$$corner.$$view.txt; \
+	    $(call flat_run,$$view,$$mode,$$corner) && grep -h "^flat_timing" $(FLAT_BUILD)/$$mode.$$corner.$$view.log \
+	    || tail -5 $(FLAT_BUILD)/$$mode.$$corner.$$view.log; \
+	done; done; done
+	$(PYTHON) scripts/flat_compare.py --reports $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	    --output $(FLAT_BUILD)/summary.txt
