@@ -64,7 +64,7 @@ Power
 
 The block's power mesh is on M8 and M9, and its supply pins are the M9 straps. The static IR drop inside the block is limited to 3% per rail, and Biela-IRC specification, section Sizes and margins, shows how it is shared between the top and the tiles. The drop of the chip's grid up to the block's supply pins comes on top of it. The straps' widths and pitches are given in Biela-IRC floorplan, section Power grid.
 
-The block's power has not been measured yet. It will come from the sustained-workload run on the routed block, at the typical corner.
+The tile's latest sign-off run measured 10.1 mW for one tile over the sustained workload, at the typical corner, so the 16 tiles draw about 162 mW. The power of the top's own cells and SRAMs has not been measured yet. It will come from the same workload on the routed top.
 
 Registers
 ---------
@@ -84,6 +84,6 @@ What the block expects of its neighbours
 Status
 ------
 
-The design is not yet signed off. The sign-off run of an earlier route of the tile passed every check but the one that compares its figures with the run table, which had no row for the tile yet (run record irc_tile from placement to GDS). The top has not been through sign-off.
+The design is not yet signed off. The latest sign-off run of the tile failed on the gate-level simulation of test=corners alone, and passed 25 checks (its report is kept with the runs). The top has not been through sign-off.
 
-The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed, and on the tile's views it still misses setup after the tree by 75.6 ps inside the strip's arithmetic (run record biela_irc through placement and the clock tree). The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
+The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed. Its timing after the tree is given in the run record biela_irc through placement and the clock tree. The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
