@@ -64,7 +64,7 @@ Power
 
 The block's power mesh is on M8 and M9, and its supply pins are the M9 straps. The static IR drop inside the block is limited to 3% per rail, and Biela-IRC specification, section Sizes and margins, shows how it is shared between the top and the tiles. The drop of the chip's grid up to the block's supply pins comes on top of it. The straps' widths and pitches are given in Biela-IRC floorplan, section Power grid.
 
-The tile's latest sign-off run measured 10.1 mW for one tile over the sustained workload, at the typical corner, so the 16 tiles draw about 162 mW. The power of the top's own cells and SRAMs has not been measured yet. It will come from the same workload on the routed top.
+The tile's latest sign-off run measured 10.1 mW for one tile over the sustained workload, at the typical corner (the copy at stack 0, level 0). Sixteen copies at that figure would draw about 162 mW. The power of the top's own cells and SRAMs has not been measured yet. It will come from the same workload on the routed top.
 
 Registers
 ---------
