@@ -327,20 +327,27 @@ class Design:
 
 def trace_chains(design):
     top = design.modules[design.top]
-    inputs = top.bits("scan_in") if "scan_in" in top.ranges or "scan_in" in top.ports else []
-    outputs = top.bits("scan_out") if "scan_out" in top.ranges or "scan_out" in top.ports else []
-    if not inputs or len(inputs) != len(outputs):
-        raise NetlistError(f"{design.top} has {len(inputs)} scan inputs and {len(outputs)} scan outputs")
+    widths = {}
+    for port in ("scan_in", "scan_out"):
+        if port not in top.ports:
+            raise NetlistError(f"{design.top} has no port {port}")
+        msb, lsb = top.ranges.get(port, (0, 0))
+        if lsb != 0 or msb < 0:
+            raise NetlistError(f"{design.top}: {port} is not a vector [N-1:0]")
+        widths[port] = msb + 1
+    if widths["scan_in"] != widths["scan_out"]:
+        raise NetlistError(f"{design.top} has {widths['scan_in']} scan inputs and {widths['scan_out']} scan outputs")
+    scalar = "scan_out" not in top.ranges
     chains = []
-    for output in sorted(outputs, key=lambda bit: int(bit.split("[")[1][:-1]) if "[" in bit else 0):
-        index = output.split("[")[1][:-1] if "[" in output else "0"
-        expected = f"scan_in[{index}]" if "[" in output else "scan_in"
+    for index in range(widths["scan_out"]):
+        output = "scan_out" if scalar else f"scan_out[{index}]"
+        expected = "scan_in" if scalar else f"scan_in[{index}]"
         start, flops, inversions = design.trace(design.top, output)
         if start != expected:
             raise NetlistError(f"{output} is fed from {start}, not {expected}")
         if not flops:
             raise NetlistError(f"{output} is fed from {start} without a scan flop")
-        chains.append({"index": int(index), "input": start, "output": output, "length": len(flops),
+        chains.append({"index": index, "input": start, "output": output, "length": len(flops),
                        "inversions": inversions, "first": flops[-1], "last": flops[0]})
     return chains
 
