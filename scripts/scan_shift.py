@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--pattern", type=int, default=512)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--timeout-s", type=int, default=1800, help="wall time the simulation may take")
     args = parser.parse_args()
 
     work = Path(args.work)
@@ -51,7 +52,11 @@ def main():
 
     # Simulation
     log = work / "run.log"
-    run = subprocess.run(shlex.split(args.simulator) + [str(work / "files.f"), str(log), str(args.threads)])
+    try:
+        run = subprocess.run(shlex.split(args.simulator) + [str(work / "files.f"), str(log), str(args.threads)],
+                             timeout=args.timeout_s)
+    except subprocess.TimeoutExpired:
+        fail(f"the run did not finish within {args.timeout_s} s, log in {log}")
     text = log.read_text() if log.exists() else ""
     if run.returncode != 0:
         print("\n".join(line for line in text.splitlines() if not line.startswith("SCAN cycle"))[-2000:])
