@@ -2,8 +2,10 @@
 """Shifts a random pattern through every scan chain of a netlist and checks it at the far end."""
 import argparse
 import json
+import os
 import re
 import shlex
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -52,10 +54,14 @@ def main():
 
     # Simulation
     log = work / "run.log"
+    # The simulator runs in a session of its own, so that a run that hangs is ended whole.
+    run = subprocess.Popen(shlex.split(args.simulator) + [str(work / "files.f"), str(log), str(args.threads)],
+                           start_new_session=True)
     try:
-        run = subprocess.run(shlex.split(args.simulator) + [str(work / "files.f"), str(log), str(args.threads)],
-                             timeout=args.timeout_s)
+        run.wait(timeout=args.timeout_s)
     except subprocess.TimeoutExpired:
+        os.killpg(run.pid, signal.SIGTERM)
+        run.wait()
         fail(f"the run did not finish within {args.timeout_s} s, log in {log}")
     text = log.read_text() if log.exists() else ""
     if run.returncode != 0:
