@@ -84,6 +84,6 @@ What the block expects of its neighbours
 Status
 ------
 
-The design is not yet signed off. The latest sign-off run of the tile failed on the gate-level simulation of test=corners alone, and passed 25 checks (its report is kept with the runs). The top has not been through sign-off.
+The design is not yet signed off. The latest full sign-off run of the tile passed 25 checks and failed on the gate-level simulation of test=corners alone, which passed when it was run again by itself. Both reports are kept with the runs. One clean full run of the tile is still needed, and the top has not been through sign-off.
 
 The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed. Its timing after the tree is given in the run record biela_irc through placement and the clock tree. The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
