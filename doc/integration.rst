@@ -20,7 +20,7 @@ biela_irc  SPEF     Extracted parasitics of the top
 biela_irc  SDC      Constraints of the ``func`` and ``shift`` modes
 =========  =======  ================================================================================
 
-The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM is therefore an estimate, and on the chip a memory of the same outline and pins takes its place.
+The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 
 Clocks and resets
 -----------------
@@ -86,4 +86,4 @@ Status
 
 The design is not yet signed off. The latest full sign-off run of the tile passed 25 checks and failed on the gate-level simulation of test=corners alone, which passed when it was run again by itself. Both reports are kept with the runs. One clean full run of the tile is still needed, and the top has not been through sign-off.
 
-The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed. Its timing after the tree is given in the run record biela_irc through placement and the clock tree. The top's GDS, netlist, SPEF and SDC views have not yet been built. The README gives the targets against the latest measured results.
+The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed. Its timing after the tree is given in the run record biela_irc through placement and the clock tree. The top's GDS, netlist, SPEF and SDC views have not yet been built.
