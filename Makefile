@@ -232,7 +232,8 @@ $(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash
 
 tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
 
-TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl)
+TOP_TREE_TOOL_TCL := $(TOOLS_DIR)/top_tree.tcl
+TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl) tools/top_tree.tcl
 TOP_ROUTE_CONFIG := flow/biela_irc/route.mk
 TOP_ROUTE_SCRIPTS := flow/biela_irc/global_route.tcl
 TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
@@ -247,7 +248,7 @@ TOP_THREADS := 4
 top_flow_make = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
     DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(TOP_FLOW) \
     TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN)) \
-    TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+    TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' TOP_TREE_TOOL_TCL=$(TOP_TREE_TOOL_TCL) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_MAKE = $(call top_flow_make,$(TOP_CONFIG))
 

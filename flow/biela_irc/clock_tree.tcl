@@ -122,7 +122,6 @@ foreach inst [$block getInsts] {
 }
 set register_port [$block findBTerm $::env(TOP_REGISTER_CLOCK_PORT)]
 lappend tree_nets [[$register_port getNet] getName]
-# The strip's tree is bounded to 25 ps of skew, a quarter of the specification's limit across
-# the block, so that repair after the tree can't spend skew on the strip's own paths.
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 20 -max_skew 25 -repair_clock_nets]
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_size 20 -repair_clock_nets]
+source $::env(TOP_TREE_TOOL_TCL)
 puts "Clock tree: [llength $hand_built] placed buffers, [llength $tree_nets] nets for the tree builder"
