@@ -264,7 +264,7 @@ $(TOP_FLOORPLAN)/floorplan.mk: $(TOP_STAMPS)/floorplan.hash
 # Placement
 # As for the tile, each stamp clears the flow's databases from its stage on.
 $(eval $(call content_hash,$(TOP_STAMPS)/flow-synth.hash,$(TOP_NETLIST) $(TOP_SDC),$(TOP_NETLIST)))
-$(eval $(call content_hash,$(TOP_STAMPS)/flow-floorplan.hash,$(TOP_FLOORPLAN)/floorplan.mk $(TOP_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS) tools/tools.mk,$(TOP_FLOORPLAN)/floorplan.mk))
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-floorplan.hash,$(TOP_FLOORPLAN)/floorplan.mk $(TOP_FLOORPLAN)/floorplan.tcl $(TOP_VIEWS) $(TOP_CONFIG) $(TOP_SCRIPTS) tools/tools.mk,$(TOP_FLOORPLAN)/floorplan.mk))
 
 $(TOP_STAMPS)/flow-synth.restart: $(TOP_STAMPS)/flow-synth.hash
 	rm -rf $(TOP_RESULTS)

@@ -36,6 +36,11 @@ STRIP_CELL_AREA = 0.13
 STRIP_DENSITY = 0.45
 
 
+def clear_of_tracks(left, width):
+    track = TRACK_OFFSET + math.ceil((left - TRACK_OFFSET) / M5_PITCH - 1e-9) * M5_PITCH
+    return track > left + width + 1e-6
+
+
 def snap_down(value, step):
     return math.floor(value / step + 1e-9) * step
 
@@ -111,7 +116,9 @@ def tile_straps(config):
 
 def derive(args):
     tile_w, tile_h, tile_pins = read_macro(args.tile_lef, "irc_tile")
-    sram_w, sram_h, _ = read_macro(args.sram_lef, "fakeregfile_128x64")
+    sram_w, sram_h, sram_pins = read_macro(args.sram_lef, "fakeregfile_128x64")
+    sram_pin_w = max(r[2] - r[0] for pin in sram_pins.values()
+                     if pin["use"] == "SIGNAL" and "M4" in pin["layers"] for r in pin["rects"])
     clock_name, clock_x, clock_y = clock_pin(tile_pins)
     tile_margin, strap_pitch, strap_offset, strap_width, strap_spacing = tile_straps(args.tile_config)
 
@@ -173,12 +180,21 @@ def derive(args):
     # south edge, its pin edge turned towards the middle of the stack. The two
     # western ones are mirrored, so that the pivot unit and sequencer keep the
     # middle of the strip.
+    # The M4 pins stand 0.144 um apart at the edge. Where an M5 track crosses
+    # them the router drops vias onto every pin, which it can't space, so each
+    # pin edge is kept between two M5 tracks.
     for s in range(4):
         stack_x = array_x + s * pitch_x
         if s < 2:
             x, orient = stack_x, "MY"
+            pin_left = x + sram_w - sram_pin_w
         else:
             x, orient = snap_down(stack_x + tile_w - sram_w, SITE_WIDTH), "R0"
+            while not clear_of_tracks(x, sram_pin_w):
+                x -= SITE_WIDTH
+            pin_left = x
+        if not clear_of_tracks(pin_left, sram_pin_w):
+            raise SystemExit(f"SRAM {s}: an M5 track crosses the pin edge at {pin_left:.3f}")
         fp[f"sram,{s}"] = (round(x, 3), sram_y, orient)
 
     # Clock: tile pins sit on a 4x4 grid of pitch (pitch_x, pitch_y). The
