@@ -235,7 +235,7 @@ tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
 TOP_TREE_TOOL_TCL := $(TOOLS_DIR)/top_tree.tcl
 TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl) tools/top_tree.tcl
 TOP_ROUTE_CONFIG := flow/biela_irc/route.mk
-TOP_ROUTE_SCRIPTS := flow/biela_irc/global_route.tcl
+TOP_ROUTE_SCRIPTS := $(addprefix flow/biela_irc/,route_layers.tcl global_route.tcl)
 TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow

@@ -1,6 +1,6 @@
 # Slack and a DEF of the stage
-proc report_stage { stage } {
-  estimate_parasitics -placement
+proc report_stage { stage { wires placement } } {
+  estimate_parasitics -$wires
   puts "$stage setup (worst corner):"
   report_worst_slack -max -digits 1
   report_tns -max -digits 1

@@ -1,0 +1,3 @@
+# Slack on the global routes
+source $::env(FLOW_DIR)/report.tcl
+report_stage 5_1_grt global_routing
