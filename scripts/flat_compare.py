@@ -139,7 +139,7 @@ def main():
 
     # Figures on a level that is not routed are estimates, which can't close the comparison.
     for level, basis in sorted(bases):
-        if basis != "routed":
+        if basis.split("-")[0] != "routed":
             lines.append(f"{level}: not routed, its parasitics are estimated ({basis})")
             failures.append(f"{level}: no routed database, so the figures above are estimates")
 
