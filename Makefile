@@ -398,31 +398,32 @@ ci:
 
 # Flat timing across the tiles
 # Each mode and corner is timed twice, flat with the tile's routed netlist and parasitics in every
-# instance and on the tile's Liberty view, and the slack at every tile pin is compared. Until the
-# top is routed its parasitics are estimated afresh on each run from its latest database with a
-# clock tree, and the comparison fails on that.
+# instance and on the tile's Liberty view, and the slack at every tile pin is compared. The top's
+# netlist and parasitics come from its final results, else are extracted afresh from its routed
+# database. Until the top is routed they are estimated from its latest database with a clock tree,
+# and the comparison fails on that.
 .PHONY: flat-timing
 FLAT_BUILD := $(BUILD)/flat
 FLAT_CORNERS := slow typical fast
 FLAT_MODES := func shift
-TOP_ROUTED_NETLIST := $(TOP_RESULTS)/6_final.v
-ifneq ($(wildcard $(TOP_ROUTED_NETLIST)),)
-FLAT_TOP_NETLIST := $(TOP_ROUTED_NETLIST)
+TOP_FINAL_NETLIST := $(TOP_RESULTS)/6_final.v
+ifneq ($(wildcard $(TOP_FINAL_NETLIST)),)
+FLAT_TOP_NETLIST := $(TOP_FINAL_NETLIST)
 FLAT_TOP_SPEF := $(TOP_RESULTS)/6_final.spef
 FLAT_TOP_BASIS := routed
 else
-FLAT_TOP_DB := $(firstword $(wildcard $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_cts.odb))
-FLAT_TOP_ESTIMATE := $(if $(findstring 5_1_grt,$(FLAT_TOP_DB)),global_routing,placement)
+FLAT_TOP_DB := $(firstword $(wildcard $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/4_cts.odb))
+FLAT_TOP_PARASITICS := $(if $(findstring 5_route,$(FLAT_TOP_DB)),extracted,$(if $(findstring 5_1_grt,$(FLAT_TOP_DB)),global_routing,placement))
 FLAT_TOP_NETLIST := $(FLAT_BUILD)/top/biela_irc.v
 FLAT_TOP_SPEF := $(FLAT_BUILD)/top/biela_irc.spef
-FLAT_TOP_BASIS := $(FLAT_TOP_ESTIMATE)-estimate-of-$(notdir $(FLAT_TOP_DB))
+FLAT_TOP_BASIS := $(if $(findstring extracted,$(FLAT_TOP_PARASITICS)),routed,$(FLAT_TOP_PARASITICS)-estimate)-of-$(notdir $(FLAT_TOP_DB))
 
 $(FLAT_TOP_SPEF): FORCE
 	@test -n "$(FLAT_TOP_DB)" || { echo "flat-timing: the top has no database with a clock tree in $(TOP_RESULTS)"; exit 1; }
 	@mkdir -p $(@D)
 	PLATFORM_DIR=$(ASAP7) NETLIST_DB=$(FLAT_TOP_DB) NETLIST_VERILOG=$(abspath $(FLAT_TOP_NETLIST)) \
-	    NETLIST_SPEF=$(abspath $@) NETLIST_ESTIMATE=$(FLAT_TOP_ESTIMATE) $(call pnr_threads,$(CHECK_THREADS)) \
-	    scripts/write_netlist.tcl > $(@D)/estimate.log 2>&1 || { tail -20 $(@D)/estimate.log; exit 1; }
+	    NETLIST_SPEF=$(abspath $@) NETLIST_PARASITICS=$(FLAT_TOP_PARASITICS) $(call pnr_threads,$(CHECK_THREADS)) \
+	    scripts/write_netlist.tcl > $(@D)/parasitics.log 2>&1 || { tail -20 $(@D)/parasitics.log; exit 1; }
 endif
 
 # flat_run(view, mode, corner)
