@@ -30,15 +30,15 @@ Control strip
 
 The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 51,081 cells with 7,509 um2 of cell area. Together with the SRAMs and their halos that needs 14.9 um of rows above the SRAMs, so the strip is 50.76 um high on the y grid with 17,140 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,280 um2, about half of the rows.
 
-SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2.
+SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2. The SRAM's M4 pins stand 0.144 um apart on its edge, and where an M5 track crosses them the router drops a via on every pin and can't space them. Each pin edge is therefore kept between two M5 tracks, which moves SRAMs 2 and 3 four sites, 0.216 um, west of their place flush with the stack's east edge.
 
 =====  ==================  ===========  ================
 SRAM   Lower left (um)     Orientation  Pin edge faces
 =====  ==================  ===========  ================
 0      (7.78, 2.16)        MY           east
 1      (97.63, 2.16)       MY           east
-2      (262.28, 2.16)      R0           west
-3      (352.13, 2.16)      R0           west
+2      (262.06, 2.16)      R0           west
+3      (351.92, 2.16)      R0           west
 =====  ==================  ===========  ================
 
 The SRAMs are found by their cell and taken in the order of their instance names, which carry the bank index. The tiles are found by their cell, and their stack and level are read from the instance name.
@@ -107,7 +107,7 @@ tile clock pins                                                        300 to 30
 
 Arrivals are late arrivals with 5% derates, after the tree is built, with placement wires. The stages at the trunk's foot are counted after the tree is built: one stage is put in to learn its delay, and then as many as bring the mean at the tile pins nearest to 310 ps, the middle of the 300 to 320 ps that the specification gives the top. A stage is worth about 22 ps here, so one stage gives 302 ps and a second would give 324 ps.
 
-The strip's registers hang on a tap that branches off the trunk's foot through a line of BUFx4 delay stages. The tree builder builds the tree below that tap, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and nine stages give 540 ps. At FF the strip's registers are reached at 293 ps.
+The strip's registers hang on a tap that branches off the trunk at ``clock_trunk_1``, where the trunk leaves the strip, through a line of BUFx4 delay stages. Paths between the strip and the tiles then share the trunk up to that buffer, and its derate is credited back on them. The tree builder builds the tree below that tap, with its skew bounded to 25 ps, and below every clock gate, and leaves the trunk and the H-tree as they are. The line is then set in the same way, so that the mean arrival at the strip's registers comes nearest to 540 ps, the mean arrival of the tile registers in the specification. A stage is worth about 31 ps, and six stages give 538 ps. After routing the strip's registers are reached at 559 to 574 ps at SS, late-derated.
 
 The SRAM clock pins stay off the tree while it is built, because the tree builder would clock them well before the registers next to them. Each SRAM then gets a BUFx12f leaf of its own beside its clock pins, fed from the net that feeds the nearest leaf of the strip's tree, taking only leaves that no clock gate and no odd number of inverters lie behind. On a shared leaf its two clock pins, 50 fF together, slowed the edge at every register of that leaf to 164 ps. The SRAM pins are now reached at 584 to 589 ps with an edge of 46 ps at SS, some 45 ps after the strip's registers, which is hold margin on the SRAM inputs at the price of setup on the short path from the SRAM to its read register. ``clk_reg`` has a small tree of its own from the tree builder.
 

@@ -54,3 +54,5 @@ Endpoint                                                                 Slack
 The worst of these paths holds about 1,100 ps of logic from register to register, in cells of 1 to 3 fF of load, so it is the depth of one pipeline stage of the SINR lanes and of the reciprocal that misses, not the wires. On its way the repair worked longest on the scan inputs' routes to the tops of the stacks (``scan_in[3]`` to ``u_tile_s0_l3/scan_in[3]``, -121 ps), whose 588 ps budget in functional mode and the tile's own 553 ps leave no time for the 400 um between the south edge and the tile's north edge. Those paths closed, the lanes' did not. A rerun after the tile's flow settings changed gave -165.0 ps after placement and -71.2 ps after the tree, with the same endpoints.
 
 Not yet run: routing, extraction, and timing of the tree on routed wires. The timing tool's estimate reads the wide-wire rule only in the session that gives it, and a fresh session on the saved database reads the tile pins about 50 ps later. The strip is balanced to 540 ps, the specification's figure, while the preliminary tile views give a tile tree of about 185 ps, so the tile registers sit near 490 ps at SS. The top's scan flops are not yet swapped or stitched.
+
+The runs that followed, from the tile's hand-off views through the clock tree to the first detailed route, are recorded in biela_irc through the clock tree and the first route.
