@@ -6,49 +6,38 @@ Flat timing against the tile's views
 What the figures rest on
 ------------------------
 
-The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. The top is not routed. We ran the comparison twice on the top's runs as they stood: first on the clock-tree database of 06:04 with wire parasitics estimated from placement, then on the global routes of 06:06 with parasitics estimated from those routes. Every figure below is therefore an estimate. The comparison fails on that alone, and the flat and model sessions share the same estimated wires of the top, so their differences are those of the tile's view. Each session took 10 to 20 s on 4 threads.
+The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. The top is the detailed route of 06:16 (no router violations), which has no final results yet, so the target wrote its netlist and extracted its parasitics afresh from the routed database with the platform's extraction rules. The top's own sign-off has not been run on that database. Each session took 10 to 20 s on 4 threads.
+
+Before the top was routed we ran the same comparison on estimates: on the clock-tree database of 06:04 with parasitics estimated from placement, and on the global routes of 06:06 with parasitics estimated from those routes. Both failed on the same two groups as below, and on the unrouted top.
 
 Results
 -------
 
-Each run compares 33,216 slacks at 9568 tile pins. The worst slacks are those of the whole design in each view, and the last three columns give the largest difference of a slack in each group of tile pins, all in ps. On the clock-tree database with placement estimates:
+Each run compares 33,216 slacks at 9568 tile pins. The worst slacks are those of the whole design in each view, and the last three columns give the largest difference of a slack in each group of tile pins, all in ps.
 
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
-Run          Setup flat  Setup model  Hold flat  Hold model  Return bus, largest (ps)   ``scan_in`` (ps)    Other pins (ps)
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
-func SS      16.8        8.0          21.2       21.2        267.4                      9.0                 9.6
-func TT      205.5       218.6        17.8       17.8        185.5                      13.2                8.6
-func FF      267.3       292.0        -1.5       10.0        139.8                      24.7                6.9
-shift SS     5124.3      5115.3       21.2       21.2        267.4                      9.0                 9.6
-shift TT     5360.9      5374.1       17.8       17.8        185.4                      13.2                8.6
-shift FF     5496.7      5521.4       -1.5       10.0        139.8                      24.7                6.9
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
+===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
+Run          Setup flat  Setup model  Hold flat  Hold model  Return bus  ``scan_in``  Other pins
+===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
+func SS      11.7        11.7         19.0       32.5        267.7       27.7         8.9
+func TT      221.0       216.0        18.7       18.7        185.9       10.2         7.4
+func FF      283.9       290.2        10.1       10.1        139.9       6.3          5.3
+shift SS     5261.3      5233.6       19.0       32.5        267.7       27.7         8.9
+shift TT     5481.5      5476.3       18.7       18.7        185.9       10.2         7.4
+shift FF     5605.2      5611.2       10.1       10.1        139.9       6.3          5.3
+===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
 
-On the global routes with their estimates:
+The broadcast bus, ``rst_n``, ``scan_out`` and the hold side of the return bus stay within 10 ps at every corner, and ``scan_in`` at FF. Two groups do not, and the comparison fails.
 
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
-Run          Setup flat  Setup model  Hold flat  Hold model  Return bus, largest (ps)   ``scan_in`` (ps)    Other pins (ps)
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
-func SS      19.8        28.3         2.1        25.9        267.7                      45.2                8.8
-func TT      219.2       200.5        8.9        18.5        185.8                      21.9                7.5
-func FF      290.0       285.2        9.9        9.9         140.0                      6.5                 5.4
-shift SS     5189.4      5144.9       2.1        25.9        267.7                      45.2                8.8
-shift TT     5435.6      5416.8       8.9        18.5        185.8                      21.9                7.5
-shift FF     5571.8      5567.0       9.9        9.9         140.0                      6.5                 5.4
-===========  ==========  ===========  =========  ==========  =========================  ==================  =================
+Return bus. At SS, 5376 setup slacks on ``rt_in`` and ``rt_out`` are 77 to 268 ps better flat than on the view. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant reaches the return OR (``_26068_``, pin A1) and blocks the path from ``product_active`` through it to ``rt_out``, so ``report_checks -from u_tile_s2_l3/product_active*`` through that OR finds no path, while the same path at level 2 had 409 ps of slack on the clock-tree estimate. The view can't see the tie (the timer warns of tied pins on a model), and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register. The view's arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. Through ``u_tile_s2_l1/rt_out_data[52]`` on the clock-tree estimate, the view's worst path started at level 3 and reached the pin at 1214 ps, the flat one started at ``product_active`` of level 2 and reached it at 1109 ps. The view is pessimistic there and no slack is lost, but it misses the 10 ps requirement. We left the views as they are.
 
-The broadcast bus, ``rst_n``, ``scan_out`` and the hold side of the return bus stay within 10 ps at every corner. Two groups do not.
-
-Return bus. In the first run at SS, 5376 setup slacks on ``rt_in`` and ``rt_out`` are 77 to 267 ps better flat than on the view. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant reaches the return OR (``_26068_``, pin A1) and blocks the path from ``product_active`` through it to ``rt_out``, so ``report_checks -from u_tile_s2_l3/product_active*`` through that OR finds no path, while the same path at level 2 has 409 ps of slack. The view can't see the tie (the timer warns of tied pins on a model), and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register. The view's arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. Through ``u_tile_s2_l1/rt_out_data[52]`` the view's worst path starts at level 3 and reaches the pin at 1214 ps, the flat one starts at ``product_active`` of level 2 and reaches it at 1109 ps. The view is pessimistic there and no slack is lost, but it misses the 10 ps requirement. We left the views as they are.
-
-``scan_in``. 32 slacks from the top's ``scan_in`` ports into the level-3 tiles differ by up to 24.7 ps at FF in the first run and 45.2 ps at SS in the second. These are port paths, and the SDC counts each port's delay from the mean clock arrival of the registers. The model session takes that mean over the top's own registers and the flat session over the tiles' too. On the top's clock-tree database of 05:37 the two means were 553.7 and 535.7 ps at SS, so the two views constrain the same port differently. The same effect moves the top's worst hold at FF in the first run from 10.0 ps on the view to -1.5 ps flat, on ``wgt_tdata[86]``, whose output delay flat counts from a tile register. No tile pin is involved in that path.
+``scan_in`` and the other ports. At SS, 32 slacks from the top's ``scan_in`` ports into the level-3 tiles differ by up to 27.7 ps. These are port paths, and the SDC counts each port's delay from the mean clock arrival of the registers. The model session takes that mean over the top's own registers and the flat session over the tiles' too, so the two views constrain the same port differently. On the routed top at SS, the input delay of ``wgt_tready`` lands at 491.7 ps on the view and at 465.0 ps flat, which takes the hold slack from ``wgt_tready`` to ``u_weight_out.wgt_tdata[1]`` from 45.6 ps on the view to 19.0 ps flat, the worst of the flat design. No tile pin is on that path. Sign-off times the top on the views, so its port budgets are those of the model session.
 
 Checks on bad inputs
 --------------------
 
-Each of these made ``scripts/flat_compare.py`` or ``scripts/flat_timing.tcl`` fail, on copies of the reports in ``build/flat/broken/``: a missing report (``no report``), a report cut after 4000 lines (``has no end line, so the run did not finish``), a model report made into a flat one with one slack moved by 11 ps (``differs by more than 10 ps``), and a flat session pointed at a tile netlist that does not exist (``no routed tile netlist``). The same copy with the slack moved by 9 ps failed only on the estimated top.
+Each of these made ``scripts/flat_compare.py`` or ``scripts/flat_timing.tcl`` fail, on copies of the reports in ``build/flat/broken/``: a missing report (``no report``), a report cut after 4000 lines (``has no end line, so the run did not finish``), a model report made into a flat one with one slack moved by 11 ps (``differs by more than 10 ps``), and a flat session pointed at a tile netlist that does not exist (``no routed tile netlist``). The same copy with the slack moved by 9 ps failed only on the estimated top, and a copy marked as routed with no slack moved passed.
 
 Not done
 --------
 
-The top has no routed database, so no figure here is final. Each pin is compared on the worst path through it, not path by path.
+Each pin is compared on the worst path through it, not path by path. The top's chains are not stitched yet, so shift mode at the top covers only the chains inside the stacks.
