@@ -29,6 +29,8 @@ The top's flow does not yet swap its flops for scan flops or stitch its chains, 
    scan_shift: FAIL: chains of build/scan/biela_irc/placed.v can't be traced: scan_bench: biela_irc:
    scan_out[0] leads back to _099024_ (TIELOx1_ASAP7_75t_L, pin L), which is neither a scan flop, a buffer nor an inverter
 
+The netlist of the top's detailed route of 06:16 stops at the same place, on a tie cell at ``scan_out[0]``.
+
 To try the bench through the hierarchy we ran it once on an edited copy of that netlist in ``build/``, with the tie cells replaced by buffers from each stack's level-0 ``scan_out`` and one scan flop on chain 16. The 16 chains through the tiles came out at 3556 flops each, all passed on 512 bits, and the run of 420,000 cells and 4068 cycles took 10 s. That copy is no result of the design.
 
 Bad inputs
