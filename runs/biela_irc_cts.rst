@@ -53,4 +53,4 @@ SRAM pin edges between M5 tracks            -2.4 ps     +5.0 ps     0          +
 
 Tree hold is the flow's figure after the tree, which keeps a 10 ps margin. The fresh column is the fast corner's hold in a new timing session on the saved database, which reads the trunk's wide-wire rule differently, and the strip spread is the late arrival of the strip's registers at SS in that session. The placed slack of the last two runs is a ``scan_in`` route to the top of stack 0, which the tree's run closes. On the global routes of the last run setup met by 41.9 ps and hold by 10.2 ps. Extracted after detailed routing, it met setup by 46.2 ps at SS (``u_pivot.g_lane[0].u_lane.u_imag.s2_sum[71]`` to ``d[0]``), and hold by 11.0 ps at FF and 32.1 ps at SS. The tile clock pins were reached at 301.9 to 304.3 ps and the strip's registers at 558.9 to 574.0 ps at SS.
 
-Not yet run or still open: the fill and final stages, GDS, the sign-off run of slack, DRC, LVS and IR drop, and flat timing on the routed top. The repair on the global routes added about 20,150 buffers on 19,000 nets, 1,850 um2 or 22% of the strip's own cell area, most of them on nets into or over the tiles for sharper edges than any limit asks for, and 5 tracks of overflow remain. The top's scan flops are still not swapped or stitched.
+Not yet run or still open: the fill and final stages, GDS, the sign-off run of slack, DRC, LVS and IR drop, and flat timing on the routed top. The repair on the global routes added about 20,150 buffers on 19,000 nets, 1,850 um2 or 22% of the strip's own cell area, most of them in chains on long nets of the strip and the channels, which sharpen edges against coupling from neighbouring wires. The tile's pins allow 320 ps of slew, so these buffers follow no slew limit of the views, and whether sign-off needs them is not yet checked. 5 tracks of overflow remain. The top's scan flops are still not swapped or stitched.
