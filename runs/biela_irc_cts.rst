@@ -38,7 +38,7 @@ The skew between registers of the strip was small already, so the tree was left 
 
 The delay line now leaves the trunk at ``clock_trunk_1``, where the trunk leaves the strip, so that paths between the strip and the tiles share the trunk's foot, its delay stage and ``clock_trunk_1``. The credit on those paths rose to 8.8 ps at FF and 13.1 ps at SS, the line came down from 9 stages to 6, and that hold went to +4.7 ps. The line keeps its BUFx4 stages. Under a flat 5% derate the derate grows with the line's delay, not with its count of stages, and larger buffers are faster, so fewer stages of them would not have lowered it. The strip's tree is also bounded to 25 ps of skew. On the same placement, the tree with the bound met setup by 5.2 ps and fast-corner hold by 10.2 ps in a fresh session, and without it by 3.6 ps and 7.8 ps. We did not build the leaves unit by unit. The tree builder groups registers by place, and those of one lane stand together, so the worst path between strip registers after routing has 4.7 ps of skew left.
 
-The first route left 724 violations, all at the pin edges of SRAMs 2 and 3, the two that are not mirrored, and two opens. In R0 an M5 track crosses their M4 pins at the macro's edge (x = 262.284 um), and the router dropped vias on pins that stand 0.144 um apart. In the mirrored SRAMs the pin edge falls between two tracks. The floorplan now moves SRAMs 2 and 3 by up to four sites west until their pin edge lies between two M5 tracks, and the detailed route finished without a violation or open. The global routes then stayed 78 tracks over the adjusted capacity on 78 horizontal edges in the strip, all with free tracks. The top now holds back 15% on M2, M4 and M6, as the tile does on M4, which leaves 5 tracks over on 5 edges, and the detailed route is still clean. The early sign-off run and the floorplan target check passed on this placement as well.
+The first route left 724 violations, all at the pin edges of SRAMs 2 and 3, the two that are not mirrored, and two opens. In R0 an M5 track crosses their M4 pins at the macro's edge (x = 262.284 um), and the router dropped vias on pins that stand 0.144 um apart. In the mirrored SRAMs the pin edge falls between two tracks. The floorplan now moves SRAMs 2 and 3 by up to four sites west until their pin edge lies between two M5 tracks, and the detailed route finished without a violation or open. The global routes then stayed 78 tracks over the adjusted capacity on 78 horizontal edges in the strip, all with free tracks. The top now holds back 15% on M2, M4 and M6, as the tile does on M4, which leaves 5 tracks over on 5 edges, and the detailed route is still clean. Holding back 10% left one track over at (219.5, 29.6) um in the middle of the strip, but the longer routes cost 20 ps of setup on the global routes (+21.7 ps), so we kept 15%. The early sign-off run and the floorplan target check passed on this placement as well.
 
 ==========================================  ==========  ==========  =========  =========  ==========  ============  ===========  ======
 Run                                         Placed WNS  Tree WNS    Tree TNS   Tree hold  FF hold,    Strip spread  GRT overflow  DRC
