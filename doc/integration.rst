@@ -86,4 +86,4 @@ Status
 
 The design is not yet signed off. The latest full sign-off run of the tile passed 25 checks and failed on the gate-level simulation of test=corners alone, which passed when it was run again by itself. Both reports are kept with the runs. One clean full run of the tile is still needed, and the top has not been through sign-off.
 
-The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been placed and given its clock tree but not routed. Its timing after the tree is given in the run record biela_irc through placement and the clock tree. The top's GDS, netlist, SPEF and SDC views have not yet been built.
+The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been routed once, with no violation, and on extracted wires it met setup by 46.2 ps at SS and hold by 11.0 ps at FF (run record biela_irc through the clock tree and the first route). Its fill, GDS and sign-off have not been run, and its scan flops are not yet stitched. The top's GDS, netlist, SPEF and SDC views have not yet been built.
