@@ -1,0 +1,23 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,commit
+irc_tile_route_first,irc_tile,final,0.0116,0.0,-0.0076,49,0,,uncommitted
+irc_tile_route_rvt_hold_cells,irc_tile,final,0.0111,0.0,-0.0058,,0,,uncommitted
+irc_tile_route_slvt_hold_cells,irc_tile,final,-0.0054,-0.0078,-0.0001,,0,,uncommitted
+irc_tile_route_rt_in_min,irc_tile,final,0.0028,0.0,0.0053,37,0,4168,2a5559d
+irc_tile_signoff_rt_in_min,irc_tile,signoff,0.0275,0.0,0.0072,37,0,4137.1,2a5559d
+irc_tile_route_m4_reserve,irc_tile,final,0.0054,0.0,0.0058,17,0,4167,b91d5b0
+irc_tile_signoff_m4_reserve,irc_tile,signoff,0.0289,0.0,0.0084,17,0,4136.3,b91d5b0
+biela_irc_handoff_views,biela_irc,place,-0.1650,-8.4348,,,,7983.5,1da49b2
+biela_irc_handoff_views,biela_irc,cts,-0.0712,-4.5579,0.0101,,,8244.4,1da49b2
+biela_irc_scan_in_100,biela_irc,place,0.0399,0.0,,,,8290.7,b3d3151
+biela_irc_scan_in_100,biela_irc,cts,0.0024,0.0,0.0100,,,8608.9,b3d3151
+biela_irc_strip_tap_trunk_1,biela_irc,cts,0.0084,0.0,0.0101,,,8687.0,e35f453
+biela_irc_route_first,biela_irc,grt,0.0307,0.0,0.0100,91,,,uncommitted
+biela_irc_route_first,biela_irc,route,,,,91,726,,uncommitted
+biela_irc_sram_pin_edges,biela_irc,place,-0.0024,-0.0024,,,,8152.6,600b428
+biela_irc_sram_pin_edges,biela_irc,cts,0.0050,0.0,0.0101,,,8325.8,600b428
+biela_irc_sram_pin_edges,biela_irc,grt,0.0417,0.0,0.0101,78,,,600b428
+biela_irc_sram_pin_edges,biela_irc,route,,,,78,0,,600b428
+biela_irc_horizontal_reserve,biela_irc,grt,0.0419,0.0,0.0102,5,,10178.9,37ae2fc
+biela_irc_horizontal_reserve,biela_irc,route,0.0462,0.0,0.0110,5,0,10178.9,37ae2fc
+biela_irc_horizontal_reserve_10,biela_irc,grt,0.0217,0.0,0.0102,1,0,,uncommitted
+irc_tile_signoff_final,irc_tile,signoff,0.0289,0.0,0.0084,17,0,4136.3,08931b4
