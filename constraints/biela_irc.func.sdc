@@ -59,14 +59,27 @@ set_output_delay {*}$register -min 0 [get_ports {reg_ack reg_rdata*}]
 # They carry nothing in this mode, and scan_in reaches only scan-data pins. The scan controller holds
 # scan_in steady while scan_en is 0, so we give it 100 ps, which leaves the route from the south edge
 # to the tops of the stacks its time. scan_out keeps half the period, so that the ends of the chains
-# stay bounded.
-set_input_delay {*}$compute -max 100 [get_ports scan_in*]
-set_input_delay {*}$compute -min 0 [get_ports scan_in*]
-set_output_delay {*}$compute -max 588 [get_ports scan_out*]
-set_output_delay {*}$compute -min 0 [get_ports scan_out*]
+# stay bounded. Chains 0 to 15 run on clk and chain 16 on clk_reg, as in shift mode.
+set compute_scan_in {}
+set compute_scan_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend compute_scan_in "scan_in\[$chain\]"
+    lappend compute_scan_out "scan_out\[$chain\]"
+}
+set_input_delay {*}$compute -max 100 [get_ports $compute_scan_in]
+set_input_delay {*}$compute -min 0 [get_ports $compute_scan_in]
+set_output_delay {*}$compute -max 588 [get_ports $compute_scan_out]
+set_output_delay {*}$compute -min 0 [get_ports $compute_scan_out]
+set_input_delay {*}$register -max 100 [get_ports {scan_in[16]}]
+set_input_delay {*}$register -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$register -max 588 [get_ports {scan_out[16]}]
+set_output_delay {*}$register -min 0 [get_ports {scan_out[16]}]
+# Timed, scan_en is bounded to one clk period from the pin and has no clock of its own, because it
+# reaches the flops of both clocks. The flow times it only so that its net gets a buffer tree to
+# every scan flop and the shift paths get hold repair. Sign-off holds it at 0 here and at 1 in shift
+# mode, so the bound is no budget of the port.
 if {$scan_enable_timed} {
-    set_input_delay {*}$compute -max 588 [get_ports scan_en]
-    set_input_delay {*}$compute -min 0 [get_ports scan_en]
+    set_max_delay 1176 -ignore_clock_latency -from [get_ports scan_en]
 }
 
 # Resets

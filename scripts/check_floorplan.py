@@ -344,6 +344,106 @@ def check_top(layout, settings, sizes, check, max_channel):
     check.expect(settings.get("MAX_ROUTING_LAYER") == "M7", "signals routed up to M7", settings.get("MAX_ROUTING_LAYER", "unset"))
 
 
+def check_top_chains(layout, lef_pins, check, stacks=4, tile_chains=4):
+    flops = {name for name, (master, *_) in layout.components.items() if re.match(r"(SDF|DFF|ASYNC)", master)}
+    plain = sorted(name for name in flops if not layout.components[name][0].startswith("SDF"))
+    check.expect(not plain, "every flop of the top is a scan flop", ", ".join(plain[:5]))
+    drivers, readers, port_of, net_of = {}, defaultdict(list), defaultdict(list), {}
+    for net, connections in layout.nets.items():
+        for owner, pin in connections:
+            net_of[(owner, pin)] = net
+            if owner == "PIN":
+                port_of[net].append(pin)
+            elif lef_pins.get(layout.components.get(owner, ("",))[0], {}).get(pin) == "OUTPUT":
+                drivers[net] = (owner, pin)
+            else:
+                readers[net].append((owner, pin))
+    flop_masters = {layout.components[name][0] for name in flops}
+
+    def single_input(master):
+        directions = lef_pins.get(master, {})
+        return master not in flop_masters and list(directions.values()).count("INPUT") == 1
+
+    def output_net(owner):
+        master = layout.components[owner][0]
+        return next((net_of.get((owner, pin)) for pin, direction in lef_pins.get(master, {}).items()
+                     if direction == "OUTPUT"), None)
+
+    def next_stops(net):
+        """Scan inputs of flops and tiles, and scan outputs, that a net reaches through buffers and inverters."""
+        stops, nets, visited = [], [net], set()
+        while nets:
+            current = nets.pop()
+            if current is None or current in visited:
+                continue
+            visited.add(current)
+            stops += [("PIN", pin) for pin in port_of.get(current, []) if pin.startswith("scan_out[")]
+            for owner, pin in readers.get(current, []):
+                master = layout.components.get(owner, ("",))[0]
+                if pin == "SI" or (master == "irc_tile" and pin.startswith("scan_in[")):
+                    stops.append((owner, pin))
+                elif single_input(master):
+                    nets.append(output_net(owner))
+        return stops
+
+    def clock_of(flop):
+        """The clock port behind a flop, through the buffers and inverters of its tree."""
+        net, visited = net_of.get((flop, "CLK")), set()
+        while net and net not in visited:
+            visited.add(net)
+            if port_of.get(net):
+                return port_of[net][0]
+            owner, _ = drivers.get(net, (None, None))
+            if owner is None or not single_input(layout.components[owner][0]):
+                return None
+            master = layout.components[owner][0]
+            net = next((net_of.get((owner, pin)) for pin, direction in lef_pins[master].items() if direction == "INPUT"), None)
+        return None
+
+    on_chain, segments = set(), []
+    for chain in range(stacks * tile_chains + 1):
+        name_in, name_out = f"scan_in[{chain}]", f"scan_out[{chain}]"
+        net = next((net for net, pins in port_of.items() if name_in in pins), None)
+        tiles, order, complete = [], [], False
+        while len(order) <= len(flops):
+            stops = next_stops(net)
+            if stops == [("PIN", name_out)]:
+                complete = bool(order)
+                break
+            if len(stops) != 1 or stops[0][0] == "PIN":
+                break
+            owner, pin = stops[0]
+            if pin == "SI":
+                order.append(owner)
+                net = net_of.get((owner, "QN"))
+            else:
+                tiles.append((owner, pin))
+                net = net_of.get((owner, "scan_out" + pin[len("scan_in"):]))
+        check.expect(complete, f"chain {chain} runs from {name_in} to {name_out}", f"{len(tiles)} tiles, {len(order)} flops")
+        if chain < stacks * tile_chains:
+            stack, tile_chain = divmod(chain, tile_chains)
+            expected = [(f"u_tile_s{stack}_l{level}", f"scan_in[{tile_chain}]") for level in (3, 2, 1, 0)]
+            check.expect(tiles == expected, f"chain {chain} passes tile chain {tile_chain} of stack {stack} from level 3 down",
+                         " ".join(f"{owner}/{pin}" for owner, pin in tiles))
+            segments.append(len(order))
+        else:
+            check.expect(not tiles, f"chain {chain} stays in the strip", f"{len(tiles)} tiles")
+        domain = "clk_reg" if chain == stacks * tile_chains else "clk"
+        clocks = sorted({str(clock_of(flop)) for flop in order})
+        check.expect(clocks == [domain], f"chain {chain} holds {domain} flops alone", ", ".join(clocks))
+        last = order[-1] if order else ""
+        check.expect(not ("sync" in last and "stage_first" in last), f"chain {chain} ends on no synchronizer's first stage", last)
+        repeated = on_chain & set(order)
+        check.expect(not repeated, f"chain {chain} shares no flop with another chain", ", ".join(sorted(repeated)[:3]))
+        on_chain |= set(order)
+    off_chain = sorted(flops - on_chain)
+    check.expect(not off_chain, "every flop of the top on one of the chains",
+                 f"{len(off_chain)} off them, such as {', '.join(off_chain[:3])}" if off_chain else f"{len(on_chain)} flops")
+    if segments:
+        check.expect(max(segments) - min(segments) <= 1 + 0.01 * max(segments), "strip segments of chains 0 to 15 balanced",
+                     f"{min(segments)} to {max(segments)} flops")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--config", required=True, help="the flow's config.mk")
@@ -361,6 +461,7 @@ def main():
         check_tile(layout, settings, sizes, lef_pins, check)
     else:
         check_top(layout, settings, sizes, check, args.max_channel)
+        check_top_chains(layout, lef_pins, check)
     if check.failures:
         sys.exit(f"check_floorplan: {len(check.failures)} failed: " + "; ".join(check.failures))
     print("check_floorplan: every target met")

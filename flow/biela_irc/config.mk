@@ -13,16 +13,20 @@ export TILE_FAST_LIB = $(TILE_VIEWS)/irc_tile_fast.lib
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+
+# GDS of the tile from its own build; the SRAMs have none
+TILE_GDS ?= $(PROJECT_DIR)/build/irc_tile/flow/results/asap7/irc_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)
 export GDS_ALLOW_EMPTY = fakeregfile.*
 
 # Synthesis
 export VERILOG_FILES = $(TOP_NETLIST)
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(PROJECT_DIR)/constraints/biela_irc.func.sdc
-# scan_en reaches the far tiles across the whole die and can't meet its
-# functional budget there, which would stop setup repair early, so we leave
-# it at 0 as in functional operation.
-export SCAN_ENABLE_TIMED = 0
+# scan_en is timed, with the bound that the constraints give it in the flow,
+# so that repair buffers its net to every scan flop and the shift paths get
+# hold repair. Held at 0 by case analysis, its net would keep all its loads.
+export SCAN_ENABLE_TIMED = 1
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast
@@ -37,7 +41,7 @@ export TOP_FLOORPLAN_MK = $(TOP_FLOORPLAN)/floorplan.mk
 include $(TOP_FLOORPLAN_MK)
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(FLOW_DIR)/ideal_clock.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
@@ -45,6 +49,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 # Power grid
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Scan
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.55
