@@ -254,4 +254,4 @@ The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks), betwe
 
 Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps. The routed tile reaches its registers 220.4 to 243.7 ps after its pin at SS (run record irc_tile from placement to GDS), and the top's tree, after its first route, reaches the tile pins at 301.9 to 304.3 ps (run record biela_irc through the clock tree and the first route). Together they put the tile registers at about 522 to 548 ps. That sum adds figures of two separate runs, so it is an estimate until the block is timed flat.
 
-IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run.
+IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run, and the routed tile dropped 0.42% (run record irc_tile from placement to GDS).
