@@ -213,7 +213,7 @@ early-top: $(TOP_NETLIST)
 	signoff run signoff/biela_irc.toml --early $(TOP_NETLIST)
 
 # Top layout
-.PHONY: place-top cts-top route-top tile-views
+.PHONY: place-top cts-top route-top gds-top image-top tile-views
 TOP_LAYOUT := $(BUILD)/biela_irc
 TOP_CONFIG := flow/biela_irc/config.mk
 
@@ -233,10 +233,12 @@ $(TOP_LAYOUT)/tile_views/irc_tile.lef: $(TOP_LAYOUT)/stamps/tile-views.hash
 tile-views: $(TOP_LAYOUT)/tile_views/irc_tile.lef
 
 TOP_TREE_TOOL_TCL := $(TOOLS_DIR)/top_tree.tcl
+TOP_ROUTE_TOOL_TCL := $(TOOLS_DIR)/top_route.tcl
 TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl) tools/top_tree.tcl
 TOP_ROUTE_CONFIG := flow/biela_irc/route.mk
-TOP_ROUTE_SCRIPTS := $(addprefix flow/biela_irc/,route_layers.tcl global_route.tcl)
-TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
+TOP_ROUTE_SCRIPTS := $(addprefix flow/biela_irc/,route_layers.tcl global_route.tcl) tools/top_route.tcl
+TOP_FINAL_SCRIPTS := flow/biela_irc/final.tcl
+TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_FINAL_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/base
@@ -248,7 +250,8 @@ TOP_THREADS := 4
 top_flow_make = $(FLOW_MAKE) -C $(TOP_FLOW) NUM_CORES=$(TOP_THREADS) \
     DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(TOP_FLOW) \
     TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_FLOORPLAN=$(abspath $(TOP_FLOORPLAN)) \
-    TILE_VIEWS=$(abspath $(TILE_VIEWS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' TOP_TREE_TOOL_TCL=$(TOP_TREE_TOOL_TCL) \
+    TILE_VIEWS=$(abspath $(TILE_VIEWS)) TILE_GDS=$(abspath $(TILE_GDS)) DONT_USE_CELLS='$$(FLOW_DONT_USE)' \
+    TOP_TREE_TOOL_TCL=$(TOP_TREE_TOOL_TCL) TOP_ROUTE_TOOL_TCL=$(TOP_ROUTE_TOOL_TCL) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 TOP_FLOW_MAKE = $(call top_flow_make,$(TOP_CONFIG))
 
@@ -309,7 +312,7 @@ TOP_ROUTED := $(TOP_RESULTS)/5_route.odb
 TOP_ROUTE_MAKE = $(call top_flow_make,$(TOP_ROUTE_CONFIG))
 $(eval $(call content_hash,$(TOP_STAMPS)/flow-route.hash,$(TOP_ROUTE_CONFIG) $(TOP_ROUTE_SCRIPTS),$(TOP_CLOCKED)))
 $(TOP_STAMPS)/flow-route.restart: $(TOP_STAMPS)/flow-route.hash $(TOP_CLOCKED)
-	rm -f $(TOP_RESULTS)/5_*
+	rm -f $(TOP_RESULTS)/5_* $(TOP_RESULTS)/6_*
 	touch $@
 
 $(TOP_ROUTED): $(TOP_STAMPS)/flow-route.restart
@@ -319,6 +322,27 @@ $(TOP_ROUTED): $(TOP_STAMPS)/flow-route.restart
 	@grep -h "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1
 
 route-top: $(TOP_ROUTED)
+
+# Fill, final report and GDS
+# The tile's GDS comes from its own build, which this target never starts, and the SRAMs have
+# none. A change to the final report's script alone restarts the flow there.
+TOP_GDS := $(TOP_RESULTS)/6_final.gds
+TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
+$(eval $(call content_hash,$(TOP_STAMPS)/flow-final.hash,$(TOP_FINAL_SCRIPTS),$(TOP_ROUTED)))
+$(TOP_STAMPS)/flow-final.restart: $(TOP_STAMPS)/flow-final.hash $(TOP_ROUTED)
+	rm -f $(TOP_RESULTS)/6_*
+	touch $@
+
+$(TOP_GDS): $(TOP_STAMPS)/flow-final.restart
+	@test -s $(TILE_GDS) || { echo "gds-top: the tile has no GDS at $(TILE_GDS)"; exit 1; }
+	@$(call elapsed,final stages of biela_irc,$(TOP_ROUTE_MAKE) $(abspath $@) \
+	    > $(TOP_LAYOUT)/gds.log 2>&1 || { tail -30 $(TOP_LAYOUT)/gds.log; false; })
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_LOGS)/6_report.log
+
+gds-top: $(TOP_GDS)
+
+image-top: $(TOP_GDS)
+	scripts/layout_image.sh $(TOP_FINAL_DEF) doc/images/biela_irc.png $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 
 # Floorplan targets of the top, on its placed DEF
 check-floorplan-top: $(TOP_PLACED)
@@ -339,15 +363,10 @@ scan-sim-tile: $(TILE_PLACED)
 	$(if $(wildcard $(TILE_ROUTED_NETLIST)),$(scan_shift) --netlist $(TILE_ROUTED_NETLIST) --top irc_tile --chains 4 \
 	    --work $(SCAN_BUILD)/irc_tile/routed,@echo "scan-sim-tile: no routed netlist of the tile yet")
 
-SCAN_TOP_NETLIST := $(SCAN_BUILD)/biela_irc/placed.v
-$(SCAN_TOP_NETLIST): $(TOP_PLACED) scripts/write_netlist.tcl
-	@mkdir -p $(@D)
-	NETLIST_DB=$(TOP_RESULTS)/3_place.odb NETLIST_VERILOG=$(abspath $@) $(call pnr_threads,$(CHECK_THREADS)) \
-	    scripts/write_netlist.tcl > $(@D)/netlist.log 2>&1 || { tail -20 $(@D)/netlist.log; exit 1; }
-
-scan-sim-top: $(SCAN_TOP_NETLIST) $(TILE_PLACED)
-	$(scan_shift) --netlist $(SCAN_TOP_NETLIST) --top biela_irc --chains 17 --model $(TILE_MODEL_NETLIST) \
-	    --behaviour tb/models/fakeregfile_128x64.sv --work $(SCAN_BUILD)/biela_irc/placed
+# The top runs on its final netlist, with each tile's own netlist inside.
+scan-sim-top: $(TOP_GDS)
+	$(scan_shift) --netlist $(TOP_FINAL_NETLIST) --top biela_irc --chains 17 --model $(TILE_MODEL_NETLIST) \
+	    --behaviour tb/models/fakeregfile_128x64.sv --work $(SCAN_BUILD)/biela_irc/routed
 
 # Placed-design checks: constraints that match nothing, unconstrained endpoints, illegal macros
 # and unconnected supplies
