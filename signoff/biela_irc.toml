@@ -1,6 +1,9 @@
 include = "signoff/biela_irc.limits.toml"
 design = "designs/biela_irc.json"
 
+# The top reads 16 tiles and four SRAMs flat, so each tool gets more time.
+patience = 4
+
 # Port budgets beside the specification's: the scan ports in functional mode, and the
 # stream and register ports in shift mode, derived in Biela-IRC constraints
 
@@ -108,3 +111,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "irc_tile"
+lef = "build/irc_tile/views/irc_tile.lef"
+gds = "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.gds"
+report = "build/signoff_tile_final/report.json"
+lib = { slow = "build/irc_tile/views/irc_tile_slow.lib", typical = "build/irc_tile/views/irc_tile_typical.lib", fast = "build/irc_tile/views/irc_tile_fast.lib" }
