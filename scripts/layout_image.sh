@@ -13,12 +13,15 @@ trap 'rm -f "$script"' EXIT
     for vt in R L SL; do echo "read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef"; done
     for lef in "$@"; do echo "read_lef $(realpath "$lef")"; done
     echo "read_def $def"
-    # Fill and the supply straps would hide the cells and signal wires.
-    echo "gui::set_display_controls {Instances/Physical/*} visible false"
-    echo "gui::set_display_controls {Layers/M6} visible false"
-    echo "gui::set_display_controls {Nets/Power} visible false"
-    echo "gui::set_display_controls {Nets/Ground} visible false"
-    echo "save_image -width 400 $image"
+    # Fill and the supply straps would hide the cells and signal wires. At the top the mesh
+    # on M7 to M9 covers the whole die, and the pin markers of the tiles and ports crowd it.
+    # Without a window the display controls take effect only as options of save_image.
+    options=""
+    for control in "Instances/Physical/Fill cell" Layers/M6 Layers/M7 Layers/M8 Layers/M9 Nets/Power Nets/Ground \
+        "Shape Types/Pins" "Shape Types/Pin Names" "Misc/Instances/Names"; do
+        options+=" -display_option {{$control} false}"
+    done
+    echo "save_image -width 400$options $image"
 } > "$script"
 
 QT_QPA_PLATFORM=offscreen openroad -no_init -exit "$script" > /dev/null
