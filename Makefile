@@ -465,3 +465,38 @@ flat-timing: $(FLAT_TOP_SPEF)
 	done; done; done
 	$(PYTHON) scripts/flat_compare.py --reports $(FLAT_BUILD) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	    --output $(FLAT_BUILD)/summary.txt
+
+# Clock insertion delay and skew over the whole block
+# The top is linked flat with every tile's routed netlist and parasitics, as for flat timing, and
+# each corner is timed in a session of its own. The limits are the specification's.
+.PHONY: block-latency
+LATENCY_BUILD := $(BUILD)/latency
+LATENCY_CORNERS := slow typical fast
+BLOCK_INSERTION_MAX ?= 595
+BLOCK_SKEW_MAX ?= 100
+TILE_SKEW_MAX ?= 80
+
+# latency_run(corner)
+define latency_run
+PLATFORM_DIR=$(ASAP7) FLAT_CORNER=$(1) FLAT_TOP=biela_irc FLAT_SDC=$(abspath $(TOP_SDC)) \
+FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_TOP_BASIS=$(FLAT_TOP_BASIS) \
+FLAT_TILE_NETLIST=$(abspath $(TILE_ROUTED_NETLIST)) FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+LATENCY_CLOCK=clk LATENCY_INSERTION_MAX=$(BLOCK_INSERTION_MAX) LATENCY_BLOCK_SKEW_MAX=$(BLOCK_SKEW_MAX) \
+LATENCY_TILE_SKEW_MAX=$(TILE_SKEW_MAX) LATENCY_REPORT=$(abspath $(LATENCY_BUILD))/$(1).txt \
+$(call pnr_threads,$(CHECK_THREADS)) scripts/block_latency.tcl > $(LATENCY_BUILD)/$(1).log 2>&1
+endef
+
+# A corner whose session ends without its verdict line counts as failed.
+block-latency: $(FLAT_TOP_SPEF)
+	@mkdir -p $(LATENCY_BUILD)
+	@failed=""; \
+	for corner in $(LATENCY_CORNERS); do \
+	    rm -f $(LATENCY_BUILD)/$$corner.txt; \
+	    $(call latency_run,$$corner); status=$$?; \
+	    grep -h "^block_latency" $(LATENCY_BUILD)/$$corner.log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^block_latency $$corner: .*: pass$$" $(LATENCY_BUILD)/$$corner.log; then \
+	        grep -h "^Error" $(LATENCY_BUILD)/$$corner.log; failed="$$failed $$corner"; \
+	    fi; \
+	done; \
+	test -z "$$failed" || { echo "block-latency: FAIL at$$failed, logs in $(LATENCY_BUILD)"; exit 1; }
+	@echo "block-latency: pass at $(LATENCY_CORNERS)"

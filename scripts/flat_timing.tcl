@@ -2,58 +2,17 @@
 set view $::env(FLAT_VIEW)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
-set tag [dict get {slow SS typical TT fast FF} $corner]
-set tile_cell irc_tile
-if {$view ni {flat model}} { error "flat_timing: FLAT_VIEW is flat or model, not $view" }
 
-# Inputs
-# Flat timing needs the tile as routed: without its netlist and parasitics there is nothing to time.
+# The tile's view
+# The comparison needs the view of the same route as the netlist, in either session.
+set tile_lib $::env(FLAT_TILE_VIEWS)/irc_tile_$corner.lib
+if {![file exists $tile_lib]} { error "flat_timing: no tile Liberty view ($tile_lib)" }
 set tile_netlist $::env(FLAT_TILE_NETLIST)
-set tile_spef $::env(FLAT_TILE_SPEF)
-set tile_lib $::env(FLAT_TILE_VIEWS)/${tile_cell}_$corner.lib
-foreach {what file} [list "routed tile netlist" $tile_netlist "routed tile parasitics" $tile_spef \
-                         "tile Liberty view" $tile_lib "top netlist" $::env(FLAT_TOP_NETLIST) \
-                         "top parasitics" $::env(FLAT_TOP_SPEF)] {
-  if {![file exists $file]} { error "flat_timing: no $what ($file)" }
-}
-if {[file mtime $tile_lib] < [file mtime $tile_netlist]} {
+if {[file exists $tile_netlist] && [file mtime $tile_lib] < [file mtime $tile_netlist]} {
   error "flat_timing: the tile's Liberty view is older than its routed netlist"
 }
 
-# Libraries of the corner
-foreach vt {RVT LVT SLVT} {
-  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_${tag}_nldm_2*.lib*] {
-    read_liberty $library
-  }
-}
-read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-if {$view eq "model"} {
-  read_liberty $tile_lib
-}
-
-# Netlists
-read_verilog $::env(FLAT_TOP_NETLIST)
-if {$view eq "flat"} {
-  read_verilog $tile_netlist
-}
-link_design $::env(FLAT_TOP)
-set tiles [get_cells * -filter "ref_name == $tile_cell"]
-if {![llength $tiles]} { error "flat_timing: no instance of $tile_cell in $::env(FLAT_TOP)" }
-
-# Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-if {$view eq "flat"} {
-  foreach tile $tiles {
-    read_spef -path [get_full_name $tile] $tile_spef
-  }
-}
-
-# Constraints
-# The SDC sets port loads, which are timed wrongly until the parasitics are read again.
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
-read_spef $::env(FLAT_TOP_SPEF)
+source [file join [file dirname [info script]] flat_design.tcl]
 
 # Loads that a path through a tile pin reaches on the far side of the pin
 proc far_loads {pin} {
