@@ -500,3 +500,11 @@ block-latency: $(FLAT_TOP_SPEF)
 	done; \
 	test -z "$$failed" || { echo "block-latency: FAIL at$$failed, logs in $(LATENCY_BUILD)"; exit 1; }
 	@echo "block-latency: pass at $(LATENCY_CORNERS)"
+
+# Targets of the top that sign-off does not measure: SLVT share and utilization
+# The utilization counts the top's own cells over its rows, and leaves out the tiles and SRAMs.
+.PHONY: check-top
+check-top: $(TOP_GDS)
+	$(PYTHON) scripts/cell_mix.py --netlist $(TOP_FINAL_NETLIST) --top biela_irc --max-slvt 35 \
+	    --def $(TOP_FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) \
+	    --macro-lef $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--max-slvt", type=float, required=True, help="largest SLVT share, in percent")
     parser.add_argument("--def", dest="def_file", help="placed or routed layout, for its utilization")
     parser.add_argument("--lef", nargs="+", default=[], help="technology and cell LEF")
+    parser.add_argument("--macro-lef", nargs="+", default=[], help="LEF of macros, left out of the utilization")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
@@ -55,17 +56,21 @@ def utilization(args):
 
     layout = Layout(args.def_file)
     sizes, _ = read_lef(args.lef)
-    missing = sorted({master for master, *_ in layout.components.values() if master not in sizes})
+    macros, _ = read_lef(args.macro_lef)
+    missing = sorted({master for master, *_ in layout.components.values() if master not in sizes and master not in macros})
     if missing:
         sys.exit(f"cell_mix: no LEF size for {', '.join(missing[:5])}")
     rows_y = sorted({y for _, y, _ in layout.rows})
     row_height = layout.um(rows_y[1] - rows_y[0])
     core_area = sum(layout.um(x1 - x0) * row_height for x0, _, x1 in layout.rows)
-    cell_area = sum(sizes[master][0] * sizes[master][1] for master, *_ in layout.components.values()
-                    if not master.startswith(("FILLER", "DECAP")))
-    placed = sum(1 for master, *_ in layout.components.values() if not master.startswith(("FILLER", "DECAP")))
+    cells = [master for master, *_ in layout.components.values()
+             if master not in macros and not master.startswith(("FILLER", "DECAP"))]
+    cell_area = sum(sizes[master][0] * sizes[master][1] for master in cells)
     percent = 100 * cell_area / core_area
-    print(f"{placed} cells and taps, {cell_area:.1f} um2 over {core_area:.1f} um2 of rows: {percent:.1f}% utilization")
+    print(f"{len(cells)} cells and taps, {cell_area:.1f} um2 over {core_area:.1f} um2 of rows: {percent:.1f}% utilization")
+    placed_macros = Counter(master for master, *_ in layout.components.values() if master in macros)
+    if placed_macros:
+        print("  macros left out: " + ", ".join(f"{count} {master}" for master, count in sorted(placed_macros.items())))
 
 
 if __name__ == "__main__":
