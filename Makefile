@@ -508,3 +508,54 @@ check-top: $(TOP_GDS)
 	$(PYTHON) scripts/cell_mix.py --netlist $(TOP_FINAL_NETLIST) --top biela_irc --max-slvt 35 \
 	    --def $(TOP_FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) \
 	    --macro-lef $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+
+# Sign-off of every level
+# The levels are built to GDS, and the sign-off command and the project's own checks run on them.
+# Each step runs whatever the others gave, except a step that needs the product of one that
+# failed: that step is not run and counts as failed. The last line counts them. Each entry is
+# step:needed,steps.
+.PHONY: signoff
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
+SIGNOFF_STEPS := gds-tile views-tile:gds-tile run-tile:gds-tile check-tile:gds-tile scan-sim-tile:gds-tile \
+    gds-top:gds-tile,views-tile run-top:gds-top check-top:gds-top check-floorplan-top:gds-top \
+    scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
+.PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
+
+signoff-gds-tile: gds-tile
+signoff-views-tile: views-tile
+signoff-run-tile:
+	signoff run signoff/irc_tile.toml -j 8 --out $(BUILD)/signoff_tile_final
+signoff-check-tile: check-tile
+signoff-scan-sim-tile: scan-sim-tile
+signoff-gds-top: gds-top
+signoff-run-top:
+	signoff run signoff/biela_irc.toml -j 8 --out $(BUILD)/signoff_top
+signoff-check-top: check-top
+signoff-check-floorplan-top: check-floorplan-top
+signoff-scan-sim-top: scan-sim-top
+signoff-block-latency: block-latency
+signoff-flat-timing: flat-timing
+signoff-reset-xprop:
+	bash scripts/reset_xprop.sh
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@passed=0; failed=0; failures=""; \
+	for entry in $(SIGNOFF_STEPS); do \
+	    step=$${entry%%:*}; \
+	    unmet=""; \
+	    for need in $$(echo "$${entry#$$step}" | tr ':,' '  '); do \
+	        case " $$failures " in *" $$need "*) unmet="$$unmet $$need";; esac; \
+	    done; \
+	    echo "=== $$step"; \
+	    if [ -n "$$unmet" ]; then \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED, not run: needs$$unmet"; \
+	    elif $(MAKE) --no-print-directory signoff-$$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then \
+	        passed=$$((passed + 1)); echo "=== $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "signoff: failed steps:$${failures:- none}"; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
