@@ -512,8 +512,8 @@ check-top: $(TOP_GDS)
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.
 # Each step runs whatever the others gave, except a step that needs the product of one that
-# failed: that step is not run and counts as failed. The last line counts them. Each entry is
-# step:needed,steps.
+# failed: that step is not run and counts as failed. The last line counts them. An entry names a
+# step and, after a colon, the steps whose products it needs.
 .PHONY: signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS := gds-tile views-tile:gds-tile run-tile:gds-tile check-tile:gds-tile scan-sim-tile:gds-tile \

@@ -8,7 +8,7 @@ The target fails when the latest register at SS is over 595 ps, when the skew ov
 What the figures rest on
 ------------------------
 
-The top is its final netlist and SPEF of 06:39 on 23 December, and the tile is its final netlist and SPEF of 05:45, the route that the tile's sign-off passed on. The top's own sign-off run on that database had not finished when these figures were taken. The SRAM clock pins load the tree through the SRAM's typical-only model, so their arrivals are estimates.
+The top is its final netlist and SPEF of 06:39 on 23 December, and the tile is its final netlist and SPEF of 05:45, the route that the tile's sign-off passed on. The top's own sign-off run on that database had not finished by 06:52, after these figures were taken. The SRAM clock pins load the tree through the SRAM's typical-only model, so their arrivals are estimates.
 
 Results
 -------
