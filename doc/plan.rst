@@ -252,6 +252,6 @@ Total                      295
 
 The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks), between the M5 straps of the tile grid. The straps repeat every 6.912 um and leave room for 33 pins between two of them, so the 295 pins need nine strap pitches, 62.2 um of the edge. That fits the 70 um of the plan and leaves the outline to the utilization. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
 
-Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps. The routed tile reaches its registers 220.4 to 243.7 ps after its pin at SS (run record irc_tile from placement to GDS), and the top's tree, after its first route, reaches the tile pins at 301.9 to 304.3 ps (run record biela_irc through the clock tree and the first route). Together they put the tile registers at about 522 to 548 ps. That sum adds figures of two separate runs, so it is an estimate until the block is timed flat.
+Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps. Timed flat over the routed top and its tiles at SS, the tile registers are reached at 521.3 to 547.6 ps and the top's own at 561.2 to 587.6 ps, so every register of ``clk`` lies within 595 ps with a skew of 66.3 ps (run record Clock insertion delay and skew over the whole block). The SRAM clock pins in that run rest on the SRAM's typical-only model.
 
 IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run, and the routed tile dropped 0.42% (run record irc_tile from placement to GDS).
