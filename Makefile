@@ -559,3 +559,8 @@ signoff:
 	echo "signoff: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# The top-level bench with one multiply-subtract cell per tile, on a copy of the RTL
+.PHONY: bench-one-cell
+bench-one-cell:
+	bash scripts/bench_one_cell.sh $(BUILD)/one_cell
