@@ -86,6 +86,6 @@ Status
 
 The design is not yet signed off. The tile passed sign-off on its routed layout, with all 27 checks that apply to it (run record irc_tile from placement to GDS), but the top has not been through sign-off.
 
-The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top has been routed once, with no violation, and on extracted wires it met setup by 46.2 ps at SS and hold by 11.0 ps at FF (run record biela_irc through the clock tree and the first route). Its fill, GDS and sign-off had not been run, and its scan flops were not yet stitched in that route. The top's GDS, netlist, SPEF and SDC views have not yet been built.
+The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top was first routed with no violation, and on extracted wires it met setup by 46.2 ps at SS and hold by 11.0 ps at FF (run record biela_irc through the clock tree and the first route). Since then its flops have been swapped for scan flops and stitched into the 17 chains, and ``make gds-top`` takes it through fill to a GDS with the tile's GDS merged in. The top's sign-off run had not finished when this page was last revised, so its GDS, netlist, SPEF and SDC are not yet hand-off views.
 
 Timed flat on that route, the top agrees with its timing on the tile's views to within 10 ps at every tile pin but two groups (run record Flat timing against the tile's views). On the return bus the tile's Liberty view is up to 268 ps pessimistic at SS, because it cannot see that the return inputs of level 3 are tied to 0. The ``scan_in`` port paths differ by up to 27.7 ps, because the two sessions count the port budgets from different mean clock arrivals. The requirement that timing on the tile's views lie within 10 ps of flat timing is therefore not yet met.
