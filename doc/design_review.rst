@@ -30,7 +30,7 @@ First review
    * - 3
      - Four complex values and a 16-bit control field make a 208-bit beat, but the broadcast bus is 192 bits wide.
      - high
-     - The bus has 192 data bits and a valid bit. The control travels in the spare bits of a header beat (for a step, its reciprocal beat), and the other beats follow in a fixed order. An edge carries 294 pins.
+     - The bus has 192 data bits, a valid bit and, beside it, a drain-request bit. The control travels in the spare bits of a header beat (for a step, its reciprocal beat), and the other beats follow in a fixed order. An edge carries 296 pins.
      - test=workload, which checks every tile where it stands and whose 16 steps a matrix send the scaled-row beats in every order that a step can have, and ``scripts/pin_match.py``, which checks the abstract's pins against the RTL and the layout
    * - 4
      - In the weight product, 16 partial sums and 12 inverse elements were live at once in 16 element registers, and the sums from the level above had no register to land in.
@@ -60,7 +60,7 @@ First review
    * - 9
      - 310 pins at 0.22 um do not sit on the 0.048 um M5 grid. At five tracks, with the M5 straps kept clear, they need 73.7 um of a 70 um edge.
      - medium
-     - 294 pins at 0.192 um (four tracks), placed between the straps.
+     - 296 pins at 0.192 um (four tracks), placed between the straps.
      - ``scripts/check_floorplan.py``, which checks the pin layer, side, pitch and north-south offsets
    * - 10
      - Four scaling lanes and a correctly rounded reciprocal put the pivot unit at 8,000 to 14,000 cells and the top at 23,000 to 30,000, against 18,000.
@@ -70,12 +70,12 @@ First review
    * - 11
      - 335 ps to a tile's clock pin and 260 ps inside the tile meet the 595 ps insertion limit with no margin.
      - medium
-     - 300 to 320 ps to a tile pin and 200 to 260 ps inside it. Registers are then reached between 500 and 580 ps.
+     - 300 to 320 ps to a tile pin and 200 to 260 ps inside it. Tile registers are then reached between 500 and 580 ps.
      - ``scripts/clock_latency.tcl``, the latency and skew script, at SS over every register of both levels
    * - 12
      - The multiplier stage of the cell needs 900 to 1,000 ps against about 940 ps usable at SS, too close to call.
      - medium
-     - A four-stage cell is allowed. The loop is then 18 cycles, and the budget 413 cycles at two cells and 472 at one.
+     - A four-stage cell is allowed at two cells. The loop is then 20 cycles, and copies of the RTL with four-stage cells take 441 cycles an inversion at two cells and 539 at one, so at one cell they would miss the 480 allowed.
      - Placed timing at SS after the first synthesis and placement
 
 Second review
@@ -105,7 +105,7 @@ The fixed plan was reviewed again in the same way, and four more cases were foun
    * - 15
      - A saturating rounding inside a tile, in the elimination or the weight product, had no path to the top, so the matrix's saturation flag missed it.
      - medium
-     - Each tile keeps a sticky saturation bit. The bits are ORed down the stack on one extra return pin, sampled after the weight product and cleared by the next load header. The north and south edges carry 295 pins.
+     - Each tile keeps a sticky saturation bit, which it clears at the end of its weight product. The bits are ORed down the stack on one extra return pin, and the top collects the stack's OR in every cycle. A saturation seen after the weights are handed to the weight output reaches the weight output separately. The north and south edges carry 296 pins.
      - test=corners, with saturation inside a tile, and ``scripts/pin_match.py`` for the pins
    * - 16
      - The plan did not say whether flush to zero is judged before or after rounding. A result just below 2^-126 that rounds up to 2^-126 comes out differently in the two cases.

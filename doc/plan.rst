@@ -43,7 +43,7 @@ Flags. The pivot flag of a matrix is set if any of its 16 pivots has p <= 0. Its
 Tile array
 ----------
 
-The tiles form four stacks of four. Tile ``u_tile_s<S>_l<L>`` sits in stack S (0 to 3 from west to east) at level L (0 to 3 from south to north) and holds the block A[4S..4S+3, 4L..4L+3]. A stack therefore holds one block row of the matrix and a level one block column. Pivot k lies in the diagonal tile of stack and level k/4 (pivot 6, for example, in ``u_tile_s1_l1``).
+The tiles form four stacks of four. Tile ``u_tile_s<S>_l<L>`` sits in stack S (0 to 3 from west to east) at level L (0 to 3 from south to north) and holds the block A[4S..4S+3, 4L..4L+3]. A stack therefore holds one block row of the matrix and a level one block column. Pivot k lies in the diagonal tile of stack and level k/4 (pivot 6, for example, in ``u_tile_s1_l1``). The protocol, the timetable and the schedule of the array as built are given in Biela-IRC tile array. This section gives their outline.
 
 A tile contains these blocks.
 
@@ -51,72 +51,73 @@ A tile contains these blocks.
 Block                     Contents
 ========================  ================================================================================================================================
 Element registers         16 registers of 48 bits, each behind its own clock gate and with no reset
-Multiply-subtract cells   ``MS_CELLS`` of them (planned 2, accepted 1 to 2), each a three-stage pipeline from its operand registers to its result register
-Broadcast input register  192 data bits and a valid bit, captured from the south edge
-Operand registers         Column and row operands, and two more beat registers for the weight product
+Multiply-subtract cells   ``MS_CELLS`` of them (1 or 2 accepted, 2 as built), each a three-stage pipeline from its operand registers to its result register
+Broadcast input register  192 data bits, a valid bit and a drain bit, captured from the south edge, one copy for the feedthrough and one for the tile
+Beat registers            Four registers of four complex values, which hold the column and scaled-row beats of even and odd steps, the four rows of H in the weight product and, at level 0, the rows of W
 Return port register      96 data bits and a valid bit, driven south
 Control                   Beat counter and the static schedule, computed from the header and the tile's position
-Saturation bit            Sticky, set by any rounding in the tile that saturates
+Saturation bit            Sticky, set by any rounding in the tile's cells that saturates, and cleared at the end of the tile's weight product
 ========================  ================================================================================================================================
 
-A fourth pipeline stage in the cell is allowed if the multiplier does not fit one cycle at SS. The budgets below are given for both depths.
+A fourth pipeline stage in the cell is allowed if the multiplier does not fit one cycle at SS, but only with two cells, as Cycle budget below shows. The cells as built have three stages.
 
 The position inputs (``pos_stack``, ``pos_level``) are tied at the top. All 16 tiles share one netlist and one layout.
 
 Buses
 ~~~~~
 
-==========  =============================  ==============  ====================================================================
-Bus         Width                          Direction       Carries
-==========  =============================  ==============  ====================================================================
-Broadcast   192 data bits and a valid bit  South to north  Headers, pivot reciprocals, column and scaled-row beats, rows of H
-Return      96 data bits and a valid bit   North to south  Updated pivot segments, two complex values a cycle, and partial sums
-Saturation  1                              North to south  OR of the tiles' saturation bits
-Scan        4 chains                       North to south  Scan data
-==========  =============================  ==============  ====================================================================
+==========  ========================================  ==============  ==========================================================================================
+Bus         Width                                     Direction       Carries
+==========  ========================================  ==============  ==========================================================================================
+Broadcast   192 data bits, a valid bit, a drain bit   South to north  Headers, pivot reciprocals, column and scaled-row beats, rows of H, and drain requests
+Return      96 data bits and a valid bit              North to south  Pivot row and column values, two complex values a cycle, partial sums and the rows of W
+Saturation  1                                         North to south  OR of the tiles' saturation bits
+Scan        4 chains                                  North to south  Scan data
+==========  ========================================  ==============  ==========================================================================================
 
-The broadcast bus enters a tile on its south edge, is captured in the input register and leaves on the north edge from that register, so each level adds one feedthrough register. A data beat carries four complex values. Every phase and every step opens with a header beat, whose spare bits carry the control (phase, step index and buffer set). The other beats of the phase or step follow in a fixed order that each tile counts itself.
+The broadcast bus enters a tile on its south edge, is captured in the input register and leaves on the north edge from that register, so each level adds one feedthrough register. A data beat carries four complex values. Every phase and every step opens with a header beat, whose spare bits carry the control (phase and step index). The other valid beats of the phase or step follow in a fixed order that each tile counts itself. A drain request is marked by the drain bit, not by the valid bit, and is not counted. It asks level 0 for one row of W, which the other levels pass on unused.
 
-A step's header is its reciprocal beat, in which r takes 24 of the 192 bits. Then come one column beat (a_ik for the stack's four rows) and four scaled-row beats (w_j, one for each level, with the level of the next pivot first).
+A step's header is its reciprocal beat, in which r takes 24 of the 192 bits. Then come one column beat (a_ik for the stack's four rows) and the four scaled-row beats (w_j, one for each level), the level of the next pivot first. The pivot unit's lanes scale two values a cycle, so each scaled-row beat is sent as two halves on consecutive cycles.
 
-During elimination a tile drives the return bus from its return port register in the slots that the static schedule gives it, and ORs in what arrives from the north. The return path from any level to the top's return register is therefore a single cycle. The schedule is computed identically in every tile and in the top from the header and the tile's position. The beat formats, the slots and the schedule are given in Biela-IRC tile array.
+During elimination a tile drives the return bus from its return port register in the slots that the static schedule gives it, and ORs in what arrives from the north. The return path from any level to the top's return register is therefore a single cycle. The schedule is computed identically in every tile and in the top from the header and the tile's position.
 
 Elimination step
 ~~~~~~~~~~~~~~~~
 
-In each step a tile performs at most 16 cell operations, one for each of its elements outside row k. Row k is written from the scaled-row beat and needs none. At two cells the operations take 8 cycles and at one cell 16. In both cases the step time is set by the pivot-step loop.
+In each step every one of a tile's 16 elements goes through a cell, row k and column k included, so the tile's window of cell operations has a fixed length and a fixed order. At two cells the window takes 8 cycles and at one cell 16. The operands of each element and the order of the window are given in Biela-IRC tile array, section Elimination step.
 
 The pivot-step loop runs from step k to step k+1. For a pivot held at level 3 it takes the following cycles.
 
-==================================================================  ================  ===============
-Stage                                                               Three-stage cell  Four-stage cell
-==================================================================  ================  ===============
-Input register of the pivot's tile (scaled-row beat)                1                 1
-First update of the next pivot in a multiply-subtract cell          3                 4
-Pivot-element register                                              1                 1
-Tile return port register                                           1                 1
-Top return port register                                            1                 1
-Reciprocal of the real part                                         4                 4
-Scaling of the next pivot's row element and the broadcast register  3                 3
-Feedthrough registers at levels 0, 1 and 2                          3                 3
-Total                                                               17                18
-==================================================================  ================  ===============
+====================================================  ================  ===============
+Stage                                                 Three-stage cell  Four-stage cell
+====================================================  ================  ===============
+Input register of the pivot's tile (first half)       1                 1
+Operand registers of the cell                         1                 1
+Multiply-subtract cell                                3                 4
+Tile return port register                             1                 1
+Top return register and pivot register                1                 1
+Reciprocal                                            4                 4
+Scaling lane                                          3                 4
+Top broadcast register                                1                 1
+Feedthrough registers at levels 0, 1 and 2            3                 3
+Total                                                 18                20
+====================================================  ================  ===============
 
-A pivot at level L passes only L feedthrough registers and saves 3 - L cycles, so steps take 14 to 17 cycles (15 to 18 with four-stage cells), within the 20 that the requirements allow. With four pivots at each level, the 16 steps take 4 x (14 + 15 + 16 + 17) = 248 cycles, or 264 with four-stage cells.
+A pivot at level L passes only L feedthrough registers and saves 3 - L cycles, so the loop takes 15 to 18 cycles (17 to 20 with four-stage cells), within the 20 that the requirements allow.
 
-The loop fits these counts only because of the order in which values move. The next pivot is returned first. The column and row elements that the following pivot update needs return in the next cycle and bypass the reciprocal, and the scaled-row beat that the next pivot's tile needs leaves first. The pivot's stack returns 19 values in 10 cycles, which fits the shortest step.
+The loop holds only because of the order in which values move. The pivot tile sends the results of its first window cycles straight from its cells to its return port register, so the next pivot is the first return of the step and does not wait for its element register. The scaled-row beat of the next pivot's level leaves first, with the half that holds the next pivot's column first. The step lengths are also set by the return slots of the other tiles, and are given with those slots in Biela-IRC tile array, section Elimination step.
 
 Weight product
 ~~~~~~~~~~~~~~
 
-For the weight product the top sends the 16 rows of H up every stack, level 3's rows first. Level L keeps its four rows 4L..4L+3 (16 complex values) in the column and row operand registers and the two extra beat registers. It works element row by element row, and writes each row's four local sums in place of the four inverse elements it has finished with. It then adds the sums that arrive from level L+1 on the return bus. It captures them and does not pass them on. Each of the three hops thus has a wire segment to itself, and all three run at the same time.
+For the weight product the top sends the 16 rows of H up every stack, so that row j reaches every level in the same cycle. Level L keeps its four rows 4L..4L+3 (16 complex values) in its four beat registers. Each cell works element row by element row and writes each row's four local sums in place of that row. Each level then adds the sums that arrive from level L+1 on the return bus, and levels 1 to 3 send their sums down. A level captures what arrives from the north and does not pass it on, so each of the three hops has a wire segment to itself. These sums are not written back to the element registers, which the next load may already be filling.
 
-Each tile makes 64 cell operations for its local sums and 16 more for the additions. The final rows of W stay at level 0 until the top drains them.
+Each tile makes 64 cell operations for its local sums and 16 more for the additions. Level 0 writes the rows of W into its four beat registers, and they stay there until the top drains them.
 
 Saturation flag
 ~~~~~~~~~~~~~~~
 
-A saturating rounding inside a tile sets the tile's sticky saturation bit. Each tile drives the OR of its bit and the bit arriving from the north on one extra return pin, so the bit that leaves level 0 covers the whole stack. The top samples the four stack bits after the weight product and ORs them with the saturation events of the top into the matrix's saturation flag. The next load header clears the tile bits. The north and south edges of the tile therefore carry 295 pins each, one more than the 294 of the buses and chains alone.
+A saturating rounding in a tile's cells sets the tile's sticky saturation bit. The bit is cleared at the end of that tile's weight product. Each tile drives the OR of its bit and the bit arriving from the north on one extra return pin, so the bit that leaves level 0 covers the whole stack. The top ORs the four stack bits into the matrix's saturation flag in every cycle of the elimination and the weight product, together with the saturation events of the top. The weights are handed to the weight output while level 0 still forms its last sums, so a saturation seen after that hand-off reaches the weight output separately and is set in the flags of the matrix's SINR beat. The north and south edges of the tile therefore carry 296 pins each, one more than the 295 of the buses and chains alone.
 
 Top
 ---
@@ -130,11 +131,11 @@ Stream inputs          AXI4-Stream receivers for ``cov_`` and ``chan_`` with ski
 Diagonal loader        Adds DIAG_LOAD to each diagonal element on its way into the buffer
 Covariance buffer      Four ``fakeregfile_128x64`` two-port SRAMs behind one wrapper, SRAM S serving stack S
 Channel path           One 192-bit path along the strip, driven by each SRAM in its slot with rows of H and read by every launch unit
-Stack launch (four)    Assembles 192-bit beats from three SRAM words, selects the broadcast source and drives the stack's broadcast register
+Stack launch (four)    Assembles 192-bit beats from three SRAM words and drives the stack's broadcast register with headers, beats and drain requests
 Return capture (four)  Return port registers and column staging
 Pivot unit             Real FP24 reciprocal, and two lanes that scale the pivot row by r, critical element first
-Sequencer              Buffer sets, load, the 16 steps, weight product and drain
-Weight output          Drains rows of W in order onto ``wgt_``, forms the SINR in two real lanes and sends the SINR beat
+Sequencer              Buffer sets, load, the 16 steps, weight product and the hand-off of W
+Weight output          Requests the rows of W in order and sends them onto ``wgt_``, forms the SINR in two real lanes and sends the SINR beat
 Register port          ``clk_reg`` front end, four-phase request crossing, and the register file in the ``clk`` domain
 =====================  =====================================================================================================================
 
@@ -158,38 +159,40 @@ A covariance beat goes to a single SRAM, so the write side accepts at most one b
 Load, drain and SINR
 ~~~~~~~~~~~~~~~~~~~~
 
-During load the four stacks load in parallel, 16 beats each, level 3 first and level 0 last. Meanwhile the rows of W of the previous matrix drain from level 0, one row every three cycles, stack 0 first. While stack S drains, SRAM S interrupts its load for 12 cycles to read channel rows 4S..4S+3 of the finished set for the SINR. The load thus takes 16 x 3 + 12 = 60 cycles, and no copy of H or W is kept in the top. A set is released to the input streams only after those reads.
+The load of the next matrix starts during the weight product, and its beats pass levels that are still adding. The four stacks load in parallel, 16 beats each, one every three cycles, level 3 first and level 0 last. Because the rows of W wait in level 0's beat registers, the load does not wait for the drain.
+
+The weight output asks for one row of W every three cycles, in order, with a drain request on the broadcast bus of the stack that holds the row, and level 0 of that stack sends the row on the return bus. For each row it reads the matching channel row from the finished set for the SINR, and that read has priority on the SRAM's read port. No copy of H or W is kept in the top. A set is released to the input streams only after those reads. The next elimination starts once its load is complete and every row of W has been requested, because its first steps overwrite the beat registers and the drain uses the return bus.
 
 The weight output forms the SINR in two real lanes of two layers each. Each row that drains adds one term to each layer, so a lane takes one term every three cycles for each of its layers. The SINR beat follows row 15.
 
-The drain is paced by the weights stream and not by fixed slots. A row leaves level 0 only when the weight output has room for it, and level 0 keeps every row of W until it has left, with the load behind it waiting as long as needed. When ``wgt_tready`` is held low, the drain stops, the load behind it waits, and in the end the input streams stall, with no weight row lost or repeated. When no matrix follows, the last matrix drains all the same, with no load behind it.
+The drain is paced by the weights stream and not by fixed slots. A row leaves level 0 only when the weight output has room for it, and level 0 keeps every row of W until it has left, with the next elimination waiting as long as needed. When ``wgt_tready`` is held low, the drain stops, the next elimination waits, and in the end the input streams stall, with no weight row lost or repeated. When no matrix follows, the last matrix drains all the same.
 
 Cycle budget
 ~~~~~~~~~~~~
 
-In sustained operation, at two cells, one inversion takes the following cycles.
+In sustained operation, with three-stage cells, one inversion takes the following cycles, as measured in the simulator.
 
-================================================================  ================  ===============
-Phase                                                             Three-stage cell  Four-stage cell
-================================================================  ================  ===============
-Load of 16 beats into each stack, with the previous SINR reads    60                60
-Pipeline fill and first reciprocal                                10                10
-16 steps                                                          248               264
-Drain of the last updates                                         6                 7
-Weight product (80 operations a tile, partial sums rippled down)  67                72
-Total, with the weight drain overlapped with the next load        391               413
-================================================================  ================  ===============
+===============================================================  =========  ========
+Phase                                                            Two cells  One cell
+===============================================================  =========  ========
+Start of the elimination to the header of step 0                 3          3
+Steps 0 to 14                                                    272        311
+Step 15 to the product header                                    15         22
+Product header to the start of the drain                         60         95
+Drain of 16 rows, with the next load running alongside           48         48
+Total per inversion                                              398        479
+===============================================================  =========  ========
 
-That leaves 57 or 35 cycles of the 448 that the requirements allow. At one cell a step takes about 17 or 18 cycles and the weight product about 110 or 115, which gives about 458 or 472 cycles against the 480 that one cell is allowed.
+The sustained-workload run at two cells, in the tile's sign-off run, reported 397.9 cycles, which leaves 50 of the 448 that the requirements allow. The same run at one cell (``make bench-one-cell``, on a copy of the RTL with one cell) reported 478.9 cycles against the 480 that one cell is allowed.
 
-These are the plan's figures, which the design review checked before the RTL was written. The timetable as built, its pivot-step loop and the cycle budget measured in the simulator are given in Biela-IRC tile array.
+Copies of the RTL with four-stage cells were measured in the same run at 441 cycles with two cells and 539 with one (Biela-IRC tile array, section Cycle budget). Four-stage cells therefore fit the 448 at two cells, but at one cell they would miss the 480 allowed.
 
 The sustained-workload run streams at least eight matrices back to back with ``wgt_tready`` held high. It prints the mean interval between consecutive ``wgt_tlast`` beats after the first two as ``FIGURE inversion_cycles``.
 
 Clocks and resets
 -----------------
 
-``clk`` drives the tiles and the strip. Its tree in the top is a designed trunk from the clock pin on the south edge to the centre of the array, and from there an H-tree to the 16 tile clock pins, which sit at the middle of each tile's west edge. The strip's registers are delayed to the mean arrival of the tile registers. ``clk_reg`` has a small tree of its own. The split of the insertion delay is derived in Sizes and margins below.
+``clk`` drives the tiles and the strip. Its tree in the top is a designed trunk from the clock pin on the south edge to the centre of the array, and from there an H-tree to the 16 tile clock pins, which sit at the middle of each tile's west edge. The strip's registers hang on a line of delay stages that was set towards the mean arrival of the tile registers. ``clk_reg`` has a small tree of its own. The split of the insertion delay and the arrivals as built are given in Sizes and margins below.
 
 Both resets are synchronized in their own domains and are synchronous behind the synchronizers, because the ASAP7 scan flops have no asynchronous reset. A domain enters reset in the cycle in which its synchronizer output asserts. The port handshake registers are reset from that output directly. From that cycle on, the domain's ports accept nothing. The synchronized ``rst_n`` is pipelined once in the strip and once in each tile for the array. The element registers and the SRAMs have no reset, and every matrix overwrites them.
 
@@ -203,7 +206,7 @@ Every flop is a scan flop. Each tile has four chains that enter on its north edg
 Floorplan and power
 -------------------
 
-The tile is square, at 58% utilization, with its signals on M1 to M5. The broadcast input and the return and saturation outputs are on the south edge and their partners on the north edge, on M5 at equal offsets, together with the scan pins. They are placed between the M5 straps. Clock, reset, ``scan_en`` and the position pins are on the west edge on M4. The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
+The tile is square, sized for 58% utilization, with its signals on M1 to M5. The broadcast input and the return and saturation outputs are on the south edge and their partners on the north edge, on M5 at equal offsets, together with the scan pins. They are placed between the M5 straps. Clock, reset, ``scan_en`` and the position pins are on the west edge on M4. The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
 
 The top places the 4x4 array in the north part of the die with channels of 10 um at most, above a control strip along the south edge. SRAM S stands upright in the strip under stack S, with its pin edge facing that stack's launch logic. The pivot unit and sequencer sit at the strip's centre under the middle of the array. The streams enter on the west edge of the strip and the weights leave on its east edge. The register port, clock, resets and scan ports are on the south edge. Signals route up to M7, and M8 and M9 carry the power mesh, which is joined to the tile pins on M6 and to the strip's grid. SLVT cells are at most 35% of the cells at each level.
 
@@ -212,46 +215,65 @@ The floorplan, the power grid and the clock tree are given in full in Biela-IRC 
 Size
 ----
 
-====================================================================  ================
-Unit                                                                  Estimate (cells)
-====================================================================  ================
-Two multiply-subtract cells                                           11,000
-Element registers, write and operand multiplexers                     6,500
-Broadcast, operand, channel-row and return registers                  2,500
-Tile control, clock gates and scan                                    2,000
-Buffers after synthesis                                               4,000
-Tile                                                                  26,000
-Pivot unit                                                            4,500
-Stream inputs, diagonal loader, buffer wrapper, channel path, launch  6,000
-Return capture and column staging                                     2,500
-Two SINR lanes                                                        4,000
-Sequencer, weight output and register port                            2,500
-Top, its own cells                                                    19,500
-====================================================================  ================
+The plan's estimates stand against the synthesized counts in the table below. The runs report the tile and the top as wholes, so the units within them have no synthesized count of their own.
 
-The 16 tiles and the top come to about 435,500 cells, with four SRAM macros, against the requirements' estimate of 434,000. The top is 1,500 cells above the requirements' 18,000 because the SINR needs two lanes to keep pace with the drain. The first synthesis replaces these estimates. The tile came to 24,750 cells in its latest synthesis and placement (run record irc_tile through global placement) and to 28,264 once routed (run record irc_tile from placement to GDS), and the top to 49,931 cells of its own (Biela-IRC floorplan, section Control strip), far above its estimate. Together they make about 446,000 cells.
+====================================================================  ========  ===========  ==============================================================
+Unit                                                                  Estimate  Synthesized  Run
+====================================================================  ========  ===========  ==============================================================
+Two multiply-subtract cells                                           11,000    ---          ---
+Element registers, write and operand multiplexers                     6,500     ---          ---
+Broadcast, operand, channel-row and return registers                  2,500     ---          ---
+Tile control, clock gates and scan                                    2,000     ---          ---
+Buffers after synthesis                                               4,000     ---          ---
+Tile, ``MS_CELLS`` = 2                                                26,000    24,719       The tile's sign-off run
+Tile, routed                                                          ---       28,264       Run record irc_tile from placement to GDS
+Pivot unit                                                            4,500     ---          ---
+Stream inputs, diagonal loader, buffer wrapper, channel path, launch  6,000     ---          ---
+Return capture and column staging                                     2,500     ---          ---
+Two SINR lanes                                                        4,000     ---          ---
+Sequencer, weight output and register port                            2,500     ---          ---
+Top, its own cells                                                    19,500    51,081       Run record biela_irc through placement and the clock tree
+====================================================================  ========  ===========  ==============================================================
+
+``MS_CELLS`` = 2 was chosen because its tile comes nearest to the 26,000 cells of the plan. The 16 synthesized tiles and the top come to about 446,600 cells, with four SRAM macros, against the requirements' estimate of 434,000. The tile is close to its estimate, while the top is more than twice its estimate.
 
 Sizes and margins
 -----------------
 
-Tile side. At 26,000 cells and an average of 0.11 um2 a cell, the tile has 2,860 um2 of cells. At 58% utilization that needs 4,930 um2, a square of about 70 um on a side. The latest placement of the tile, named under Size, has an outline of 83.16 um. Its cell count is close to the estimate, so the larger outline means an average of about 0.15 um2 a cell.
+Tile side. The tile is 83.16 um square. Its outline was sized for 58% utilization from the synthesized cells, which average about 0.15 um2 a cell, where the plan's 0.11 um2 a cell gave a side of about 70 um. Routed, its 28,264 cells fill 63.5% of its rows (run record irc_tile from placement to GDS).
 
-Array and die. Four tiles of 70 um with three channels of 10 um make an array about 310 um square. With the strip of about 50 um below it and about 10 um at each side, the die is about 330 um by 380 um. Biela-IRC floorplan, section Die and array, derives the die again from the tile as placed.
+Array and die. The tiles stand at a pitch of 89.856 um from stack to stack and 92.88 um from level to level, which leaves channels of 6.70 um and 9.72 um, and the array is 352.73 um by 361.80 um. With the strip of 50.76 um below it, a gap of 10.80 um between the two, margins of 6.70 to 10.80 um at the sides and top and a core margin of 1.08 um, the die is 368.50 um by 436.32 um. Biela-IRC floorplan, section Die and array, derives these figures.
 
 Tile pins. Each of the north and south edges carries these pins.
 
-=========================  =====
-Pins                       Count
-=========================  =====
-Broadcast, data and valid  193
-Return, data and valid     97
-Saturation                 1
-Scan chains                4
-Total                      295
-=========================  =====
+=================================  =====
+Pins                               Count
+=================================  =====
+Broadcast data, valid and drain    194
+Return data and valid              97
+Saturation                         1
+Scan chains                        4
+Total                              296
+=================================  =====
 
-The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks), between the M5 straps of the tile grid. The straps repeat every 6.912 um and leave room for 33 pins between two of them, so the 295 pins need nine strap pitches, 62.2 um of the edge. That fits the 70 um of the plan and leaves the outline to the utilization. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
+The pins sit on the 0.048 um M5 grid at a pitch of 0.192 um (four tracks), between the M5 straps of the tile grid. The straps repeat every 6.912 um and leave room for 33 pins between two of them, so the 296 pins need nine strap pitches, 62.2 um of the 83.16 um edge. The pin-match check counts 296 pairs of north and south pins. The west edge carries ``clk``, ``rst_n``, ``scan_en`` and the two 2-bit position inputs on M4.
 
-Clock insertion delay. The 595 ps limit at SS, from the block's clock pin to every register, is split into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile. A tile register is then reached between 500 and 580 ps, with 15 ps in hand. The arrivals span 80 ps, within the 100 ps allowed across the block, and the mean arrival, to which the strip's registers are delayed, is about 540 ps. Timed flat over the routed top and its tiles at SS, the tile registers are reached at 521.3 to 547.6 ps and the top's own at 561.2 to 587.6 ps, so every register of ``clk`` lies within 595 ps with a skew of 66.3 ps (run record Clock insertion delay and skew over the whole block). The SRAM clock pins in that run rest on the SRAM's typical-only model.
+Clock insertion delay. The specification limits the insertion delay of ``clk`` at SS, from the block's clock pin to every register, to 595 ps, and its skew across the block to 100 ps. The plan splits the delay into 300 to 320 ps from the block pin to a tile pin and 200 to 260 ps inside the tile, so that a tile register is reached between 500 and 580 ps with 15 ps in hand. The strip's delay line was set on the placed top to a mean arrival of 540 ps, the middle of that window. Timed flat over the routed top and its tiles at SS, the arrivals are the following (run record Clock insertion delay and skew over the whole block).
+
+===========================  ===============  =========
+At SS                        Arrival (ps)     Mean (ps)
+===========================  ===============  =========
+Tile clock pins              302.1 to 304.4   ---
+Tile registers               521.3 to 547.6   533.2
+Strip registers (the top's)  561.2 to 587.6   575.1
+Every register of ``clk``    521.3 to 587.6   539.4
+===========================  ===============  =========
+
+The strip's registers are thus reached about 42 ps after the tile registers on the mean, and every register of ``clk`` lies within 595 ps, with a skew of 66.3 ps. The SRAM clock pins in that run rest on the SRAM's typical-only model.
 
 IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run, and the routed tile dropped 0.42% (run record irc_tile from placement to GDS).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0378f33, the last commit that changed it. From then on the RTL changes only for a reason that comes from a run report, a review or a failing test, and each such commit names its reason.
