@@ -135,11 +135,11 @@ Then each level adds the sums that arrive from the level above: s_L = round(p_L 
 Load, drain and SINR
 --------------------
 
-The next matrix's load starts during the product, once level 3 has written its last sum, and its beats pass levels that are still adding. Each stack loads 16 beats, one every three cycles, level 3 first. The drain of W starts while level 0 finishes its last sums, as soon as every row drained will have its value when the request reaches level 0. The weight output asks for one row every three cycles, in order, and reads the matching channel row from the finished set for the SINR, which has priority on the SRAM's read port. A saturation seen after the hand-off of W is passed to the weight output separately.
+The next matrix's load starts during the product, once level 3 has written its last sum, and its beats pass levels that are still adding. Each stack loads 16 beats, one every three cycles, level 3 first. The drain of W starts while level 0 finishes its last sums, as soon as every row drained will have its value when the request reaches level 0. The weight output asks for the rows in order, at most one every three cycles, and only while its buffer has room for the row, counting the rows already asked for and not yet arrived. It reads the matching channel row from the finished set for the SINR, which has priority on the SRAM's read port. A saturation seen after the hand-off of W is passed to the weight output separately. The weight output takes the next hand-off only after the previous matrix's SINR beat has entered its output buffer, and a matrix's flags are fixed in its SINR beat at that moment, so a late saturation always belongs to the matrix handed off last.
 
 Because W waits in level 0's beat registers, the load does not wait for the drain. The next elimination starts once its load is complete and every row of W has been requested, since the first steps overwrite the beat registers and the drain uses the return bus. The return registers start counting the step's returns four cycles after its first header, after the drain's last beats have passed.
 
-Each tile's saturation bit is sticky from the first step to the end of that tile's weight product, when it clears. The top ORs the stacks' bits every cycle of the elimination and the product, together with the lanes', and adds them to the matrix's flags.
+Each tile's saturation bit is sticky from the first step to the end of that tile's weight product, when it clears, after the tile's last result. The saturation wire is an OR chain from level 3 to the top in every phase and is never split into hops like the return data during the product. The top ORs the stacks' bits every cycle of the elimination and the product, together with the lanes', and adds them to the matrix's flags.
 
 Cycle budget
 ------------
