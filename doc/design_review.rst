@@ -114,3 +114,43 @@ The fixed plan was reviewed again in the same way, and four more cases were foun
      - The arithmetic unit benches, and test=corners
 
 The last column names the test or run that must show each fix. Their results are recorded with the runs and in the sign-off report, not on this page, and a fix counts as verified only once its test or run has passed there.
+
+Review of the design as built
+-----------------------------
+
+The changes that the design made to the plan (the drain-request bit, the saturation bit's clearing, the 18-cycle loop, every element through a cell, the weights held in level 0's beat registers during the next load, and the return bus's input budget) were reviewed in the same way, by a reviewer who had no part in them and was given only the requirements and the specification pages. Five faults were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 17
+     - The loop meets 20 cycles, but the timetable sets the step. At two three-stage cells step 10 takes 21 cycles (its loop is 17), and at four-stage cells steps 2, 6 and 10 take 22 to 23. The extra cycles go to the order of the row returns and the scaling lanes.
+     - medium
+     - None yet. Shortening those timetable entries is a change to the tile's RTL, which is frozen and signed off, so it waits for the next tile run. The throughput holds at 398 cycles. The item is open.
+     - test=workload, with every weight bit-exact, after the change
+   * - 18
+     - Four-stage cells with one cell a tile take 539 cycles per inversion, against the 480 that one cell allows.
+     - medium
+     - Four-stage cells are allowed with two cells only, as Biela-IRC specification, section Tile array, now states. The design uses three-stage cells and two cells.
+     - ``make bench-one-cell`` (478.9 cycles at three stages)
+   * - 19
+     - The return bus's split adds up to 1141 ps with ``rt_out`` at 480 ps, so each tile's pass gets 161 ps and three passing tiles leave -3 ps at the top. The 150 ps share from the return port register to ``rt_out`` is bounded only loosely by the tile's constraints.
+     - low
+     - None yet. An output delay of 481 ps and a bound on the register's share go with the next tile run. The routed tile holds 11 ps of setup slack on the pass, and flat timing of the top times the whole return path.
+     - The top's flat timing and its sign-off slack
+   * - 20
+     - The specification's pages contradicted each other on the edge pins, the saturation bit, the loop and the budget. Read by the older page, a saturation late in level 0's product was lost, and a row could be asked for with no room for it.
+     - medium
+     - The specification now describes the design as built. The tile array page states that a row is asked for only when the output has room, that the saturation wire is an OR chain in every phase, and when a matrix's flags are fixed.
+     - test=backpressure, test=corners with its single-saturation matrices, and ``scripts/pin_match.py``
+   * - 21
+     - The flags of two matrices could meet in the weight output, one SINR beat held by back-pressure while the next matrix saturates late, with no rule for which beat a late bit joins.
+     - medium
+     - The weight output takes the next hand-off only after the previous SINR beat has entered its output buffer, with the flags fixed then. This was already so in the RTL and is now stated in the tile array page.
+     - Read from the RTL of the weight output. No directed test makes this case yet, and the item is open.
