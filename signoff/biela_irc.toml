@@ -99,6 +99,13 @@ scheme = "qualified"
 from = ["u_regs.u_crossing.cross_rdata"]
 reason = "registered before the acknowledge rises and steady until the request falls; the front end takes it when it sees the synchronized acknowledge"
 
+# No register holds more than 24 bits (DIAG_LOAD is FP24), so writes ignore bits 31:24, as
+# Biela-IRC interface, section Registers, states.
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register holds more than 24 bits, so a write ignores bits 31:24 of the data"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
