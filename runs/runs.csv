@@ -21,3 +21,13 @@ biela_irc_horizontal_reserve,biela_irc,grt,0.0419,0.0,0.0102,5,,10178.9,37ae2fc
 biela_irc_horizontal_reserve,biela_irc,route,0.0462,0.0,0.0110,5,0,10178.9,37ae2fc
 biela_irc_horizontal_reserve_10,biela_irc,grt,0.0217,0.0,0.0102,1,0,,uncommitted
 irc_tile_signoff_final,irc_tile,signoff,0.0289,0.0,0.0084,17,0,4136.3,08931b4
+biela_irc_scan_chains,biela_irc,place,0.0423,0.0,,,,8959.4,cd39f5f
+biela_irc_scan_chains,biela_irc,cts,0.0265,0.0,0.0101,,,9194.7,cd39f5f
+biela_irc_noise_cures_off,biela_irc,grt,0.0452,0.0,0.0100,9,,9302.9,uncommitted
+biela_irc_noise_cures_off,biela_irc,route,,,,9,0,9302.9,uncommitted
+biela_irc_noise_cures_off,biela_irc,final,0.0495,0.0,0.0093,9,0,9302.9,uncommitted
+biela_irc_m6_reserve_5,biela_irc,grt,0.0286,0.0,0.0101,1,,9286.8,uncommitted
+biela_irc_reserve_10_no_cures,biela_irc,grt,0.0286,0.0,0.0101,1,,9286.8,113e1c2
+biela_irc_reserve_10_no_cures,biela_irc,route,,,,1,0,9286.8,113e1c2
+biela_irc_reserve_10_no_cures,biela_irc,final,0.0345,0.0,0.0104,1,0,9286.8,113e1c2
+biela_irc_signoff,biela_irc,signoff,0.0417,0.0,0.0101,1,0,9295.2,797f872

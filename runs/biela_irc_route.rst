@@ -1,0 +1,84 @@
+biela_irc with scan, from the clock tree to GDS
+================================================
+
+These runs take the top from the state that biela_irc through the clock tree and the first route leaves it in (strip flops without scan, scan outputs tied low, 20,150 buffers against crosstalk on the global routes, 5 tracks of global-route overflow) to a routed top with 17 scan chains, its fill, final report and GDS. ``make gds-top`` runs synthesis, the flow to placement, the tree, routing and the final stages, about four minutes in all on 4 threads (placement 70 s, the tree about a minute, routing 40 s, the final stages and GDS 30 s). The tile enters as its hand-off views, and the SRAM as its typical-only model, so the flow's figures below are estimates in that sense. The sign-off figures come from ``signoff run signoff/biela_irc.toml``, which times the top flat with each tile by its Liberty.
+
+Scan
+----
+
+The floorplan hook now swaps each of the strip's 9,927 flops for the scan flop of the same drive and threshold, with its enable on ``scan_en``. After a first global placement the chains are stitched by place. The strip's ``clk`` flops are split by x into four equal groups, one under each stack, and each group into four equal columns, one for each tile chain of that stack. Each column runs row by row from the tiles down to the south edge, after the level-0 tile's ``scan_out``. Chain 16 takes the 74 ``clk_reg`` flops in order of distance from ``scan_in[16]``. No chain ends on a synchronizer's first stage.
+
+The first placement with scan missed by 676 ps. Two faults of the constraints showed. ``scan_out[16]``, which chain 16 drives from a ``clk_reg`` flop, was timed against ``clk``, and the register port's crossing exceptions had lost their flops:
+
+.. code-block:: text
+
+   Startpoint: u_regs.u_frontend.cross_wdata[6]$_DFFE_PP_ (clocked by clk_reg)
+   Endpoint: scan_out[16] (output port clocked by clk)
+   -676.1   slack (VIOLATED)
+   Startpoint: u_regs.u_frontend.cross_addr[7]$_DFFE_PP_ (clocked by clk_reg)
+   Endpoint: u_regs.u_file.sticky_saturation$_DFF_P_ (clocked by clk)
+
+The swap makes new instances, and the constraints' lists of registers (``all_registers -clock``), read before it, then held only the tiles and SRAMs. Chain 16's ports now count from ``clk_reg``, as in shift mode, and the flow reads the constraints again after the swap. The next placement missed by 228 ps from ``scan_en``, which the flow times so that its net gets a buffer tree and the shift paths their hold repair, into the ``SE`` pins of ``clk_reg`` flops. ``scan_en`` reaches flops of both clocks, so the flow now bounds it to one ``clk`` period with no clock of its own. Sign-off still holds it at 0 in functional mode and at 1 in shift mode. The placement then met by 42.3 ps and the tree by 26.5 ps, with hold met by 10.1 ps after the tree.
+
+``make check-floorplan-top`` now traces every chain in the DEF, through buffers, inverters and the tiles, and passed on the placed and on the final DEF: 17 chains from their ``scan_in`` to their ``scan_out``, chain c through tile chain c mod 4 of stack c/4 from level 3 down, every flop on exactly one chain, each chain on one clock, and strip segments of 615 or 616 flops. ``make scan-sim-top`` passed on the final netlist, with each tile's routed netlist inside:
+
+.. code-block:: text
+
+   scan shift of biela_irc (.../base/6_final.v), 4684 cycles
+   chain  0    4171 flops    4331 inversions  inverted  513 bits  0 mismatches  pass
+   chain  1    4172 flops    4308 inversions  true      512 bits  0 mismatches  pass
+   chain 16      74 flops      74 inversions  true      4610 bits  0 mismatches  pass
+   scan_shift: PASS: 17 chains
+
+Crosstalk buffers on the global routes
+--------------------------------------
+
+The repair on the global routes had put in 20,150 buffers on 19,003 nets, about a fifth of the strip's cell area, against coupling on every net into or over a tile. No limit of the specification or of sign-off's timing asks for them, and the tile's pins allow 320 ps of slew. The routing hook now turns that cure off in the router's settings (tools/). The same step then put in 2 buffers, and setup and hold still met on the global routes and after extraction.
+
+Global-route overflow
+---------------------
+
+Without those buffers, 15% held back on M2, M4 and M6 left 9 horizontal edges one track over, all with free tracks, along the strip's north edge. 10% left one, on M6 at (177.8, 57.0) um, at the strip's north edge under the east end of stack 1, with 26 routes for 25 tracks. The extra routes cost 17 ps of setup on the global routes (the worst path after extraction then ran from the return bus of ``u_tile_s3_l3`` into ``u_pivot.pivot[11]``). Holding back 5% on M6 alone changed that layer's capacity over the die by under 0.1% and left the same edge at 25 tracks, with the same slack and the same 1,180 hold buffers, so we kept 10%. The detailed route finished without a violation in every run.
+
+=====================================  ==========  ===========  =============  ==========  ===========  ============  ======  ==============
+Run                                    Placed WNS  Tree WNS     Buffers at     GRT WNS     GRT hold     GRT overflow  DRC     Final WNS,
+                                                                global route                                                  hold
+=====================================  ==========  ===========  =============  ==========  ===========  ============  ======  ==============
+No scan, crosstalk buffers, 15%        -2.4 ps     +5.0 ps      20,150         +41.9 ps    +10.2 ps     5 edges       0       ---
+Scan, crosstalk buffers off, 15%       +42.3 ps    +26.5 ps     2              +45.2 ps    +10.0 ps     9 edges       0       +49.5, +9.3 ps
+Scan, crosstalk buffers off, 10%       +42.3 ps    +26.5 ps     2              +28.6 ps    +10.1 ps     1 edge        0       +34.5, +10.4 ps
+Scan, off, 10% with M6 at 5%           +42.3 ps    +26.5 ps     2              +28.6 ps    +10.1 ps     1 edge        0       ---
+=====================================  ==========  ===========  =============  ==========  ===========  ============  ======  ==============
+
+Every overflow was one track an edge. The strip's cell area after the repair on the global routes went from 10,179 um2 to 9,287 um2, with 1,180 hold buffers in place of 1,468. Final WNS and hold are the flow's final report, on extracted wires with the SPEF read again for each corner.
+
+Sign-off
+--------
+
+``signoff run signoff/biela_irc.toml -j 8 --out build/signoff_top`` ran on the final DEF and GDS of the last run above, with the tile's views, GDS and last whole sign-off run (``build/signoff_tile_final``, PASS on the same GDS and RTL) named under ``[[macro]]``. It took 52 minutes, and its largest process held 14.3 GB. 28 checks passed, among them slack, electrical, clocks, routing, lvs, ir, drc and levels, and two failed:
+
+.. code-block:: text
+
+   FAIL  structure    5 of 6 items passed, 44 s
+           fail unread_input: 8 unread inputs not listed under [[allow]] what = "unread_input": reg_wdata[24], ...
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for biela_irc: run once with --record, and commit it
+   SIGNOFF FAIL biela_irc (not signed off): 28 passed; failed: structure, record; not applicable: frozen, antenna, rebuilt, faults
+
+No register holds more than 24 bits, so bits 31:24 of ``reg_wdata`` are read by nothing, as the interface specification states. The configuration now lists them, and ``--only structure --out build/signoff_top_structure`` passed. The checks that give the main figures then ran again with ``--record`` (bench, size, placement, routing, power, slack, constrained and exceptions, 17 minutes, ``build/signoff_top_record``), all passed with the same figures, and their 14 figures are now the top's rows in runs/signoff.csv. Sign-off's figures on this layout:
+
+============================================  ==========
+Figure                                        Value
+============================================  ==========
+Setup slack, functional, SS                   +41.7 ps
+Hold slack, functional, FF                    +10.1 ps
+Setup slack, shift, SS                        +5.24 ns
+Hold slack, shift, FF                         +10.1 ps
+Clock latency, skew (strip registers only)    538 ps, 21.9 ps
+Static IR drop                                1.42%
+DRC markers beyond stock blocks' rules        0 (326 of 1628 windows)
+Router violations, opens, shorts              0
+Strip cell area, cells                        9,295 um2, 64,898
+============================================  ==========
+
+Not run or still open: a whole sign-off run after the two fixes, so the top is not signed off. The deck ran on a sample of 326 windows, and the SRAM has only its typical view and no layout, so the power and IR drop, which count each tile at its own run's 10.1 mW, are estimates. Flat timing across the tiles was not rerun by us on this layout.
