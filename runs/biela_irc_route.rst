@@ -6,7 +6,7 @@ These runs take the top from the state that biela_irc through the clock tree and
 Scan
 ----
 
-The floorplan hook now swaps each of the strip's 9,927 flops for the scan flop of the same drive and threshold, with its enable on ``scan_en``. After a first global placement the chains are stitched by place. The strip's ``clk`` flops are split by x into four equal groups, one under each stack, and each group into four equal columns, one for each tile chain of that stack. Each column runs row by row from the tiles down to the south edge, after the level-0 tile's ``scan_out``. Chain 16 takes the 74 ``clk_reg`` flops in order of distance from ``scan_in[16]``. No chain ends on a synchronizer's first stage.
+The floorplan hook now swaps each of the strip's 9,927 flops for the scan flop of the same drive and threshold, with its enable on ``scan_en``. After a first global placement the chains are stitched by place. The strip's ``clk`` flops are split by x into four equal groups, one under each stack, and each group into four equal columns, one for each tile chain of that stack. Each column runs row by row from the tiles down to the south edge, after the level-0 tile's ``scan_out``. Chain 16 takes the 74 ``clk_reg`` flops from ``scan_in[16]`` on, each next flop the nearest to the one before. No chain ends on a synchronizer's first stage.
 
 The first placement with scan missed by 676 ps. Two faults of the constraints showed. ``scan_out[16]``, which chain 16 drives from a ``clk_reg`` flop, was timed against ``clk``, and the register port's crossing exceptions had lost their flops:
 
