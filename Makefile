@@ -324,8 +324,8 @@ $(TOP_ROUTED): $(TOP_STAMPS)/flow-route.restart
 route-top: $(TOP_ROUTED)
 
 # Fill, final report and GDS
-# The tile's GDS comes from its own build, which this target never starts, and the SRAMs have
-# none. A change to the final report's script alone restarts the flow there.
+# The tile's GDS is merged in as its own build left it, and the SRAMs have none. A change to the
+# final report's script alone restarts the flow there.
 TOP_GDS := $(TOP_RESULTS)/6_final.gds
 TOP_FINAL_DEF := $(TOP_RESULTS)/6_final.def
 $(eval $(call content_hash,$(TOP_STAMPS)/flow-final.hash,$(TOP_FINAL_SCRIPTS),$(TOP_ROUTED)))
