@@ -2,7 +2,7 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE ci check-placed-tile synth-tile place-tile route-tile gds-tile views-tile check-tile image-tile eqcheck-tile early-tile synth-top early-top check-floorplan check-floorplan-top
+.PHONY: FORCE ci check-placed-tile synth-tile place-tile route-tile gds-tile views-tile check-tile image-tile equiv-tile early-tile synth-top early-top check-floorplan check-floorplan-top
 
 TOOLS_DIR := $(CURDIR)/tools
 PYTHON := python3
@@ -183,7 +183,7 @@ $(TILE_BUILD)/equiv.pass: $(TILE_STAMPS)/equiv.hash
 	@tail -3 $(TILE_EQUIV)/run.log
 	touch $@
 
-eqcheck-tile: $(TILE_BUILD)/equiv.pass
+equiv-tile: $(TILE_BUILD)/equiv.pass
 
 # Early sign-off on the placed tile
 early-tile: $(TILE_PLACED)
@@ -380,7 +380,7 @@ check-placed-tile: $(TILE_PLACED)
 # Continuous integration
 # Each step runs whatever the others gave, and the last line counts them.
 CI := $(BUILD)/ci
-CI_STEPS := model units bench-top bench-tile place-tile check-placed-tile check-floorplan eqcheck-tile early-tile early-top reset-xprop
+CI_STEPS := model units bench-top bench-tile place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top reset-xprop
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -394,7 +394,7 @@ ci-bench-tile:
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
 ci-check-floorplan: check-floorplan
-ci-eqcheck-tile: eqcheck-tile
+ci-equiv-tile: equiv-tile
 ci-early-tile: early-tile
 ci-early-top: early-top
 ci-reset-xprop:

@@ -22,16 +22,22 @@ Every chain has an odd number of flops and an even number of inverters between t
 Top
 ---
 
-The top's flow does not yet swap its flops for scan flops or stitch its chains, and every ``scan_out`` is tied low. ``make scan-sim-top`` on the netlist written from the placed database therefore stops at the trace, as it should:
+The top's flow now swaps every strip flop for a scan flop and stitches 17 chains. ``make scan-sim-top`` on the routed top's final netlist, with each tile taken from the tile's routed netlist, passes on every chain in a run of 4684 cycles:
 
-.. code-block:: text
+==============  ======  ============  ==========
+Chains          Flops   Inversions    scan_out
+==============  ======  ============  ==========
+0, 4, 8         4171    4331          inverted
+12              4172    4332          true
+1, 5, 9, 13     4172    4308          true
+2, 6, 10, 14    4172    4244 or 4248  true
+3, 7, 11, 15    4172    4236 or 4238  true
+16              74      74            true
+==============  ======  ============  ==========
 
-   scan_shift: FAIL: chains of build/scan/biela_irc/placed.v can't be traced: scan_bench: biela_irc:
-   scan_out[0] leads back to _099024_ (TIELOx1_ASAP7_75t_L, pin L), which is neither a scan flop, a buffer nor an inverter
+Chains 0 to 15 each pass through one tile chain in all four levels of a stack (4 x 889 flops) and then 615 or 616 strip flops under that stack. Chain 16 holds the 74 ``clk_reg`` flops. ``build/scan/biela_irc/routed/result.txt`` gives each chain's line.
 
-The netlist of the top's detailed route of 06:16 stops at the same place, on a tie cell at ``scan_out[0]``.
-
-To try the bench through the hierarchy we ran it once on an edited copy of that netlist in ``build/``, with the tie cells replaced by buffers from each stack's level-0 ``scan_out`` and one scan flop on chain 16. The 16 chains through the tiles came out at 3556 flops each, all passed on 512 bits, and the run of 420,000 cells and 4068 cycles took 10 s. That copy is no result of the design.
+An earlier run, before the top had scan, stopped at the trace as it should, on the tie cell that held ``scan_out[0]`` low.
 
 Bad inputs
 ----------

@@ -3,27 +3,29 @@ Biela-IRC
 
 Biela-IRC is a 16x16 complex Gauss-Jordan weight solver for massive-MIMO uplink interference rejection. It takes a beam-space covariance and four channel columns on two AXI4-Stream inputs, adds diagonal loading, inverts the matrix in place and returns 16x4 rejection weights with one SINR per layer, one matrix every 398 cycles at 850 MHz. Numbers are FP24 (sign, 8-bit exponent, 15-bit fraction), bit-exact against the reference model in `model/`. It is hardened on ASAP7 as 16 copies of one logic-only tile (`irc_tile`, one 4x4 block of the matrix and two complex multiply-subtract cells) under a top (`biela_irc`) that holds the sequencer, the reciprocal, the SINR lanes and a ping-pong covariance buffer of four 128x64 two-port SRAMs.
 
-![The routed irc_tile, 83.16 um square](doc/images/irc_tile.png)
+![The routed biela_irc: 16 tiles over the control strip, 368.5 x 436.3 um](doc/images/biela_irc.png)
 
 The specification starts at [doc/index.rst](doc/index.rst): the interface, the specification with its arithmetic and floorplan, the tile array's protocol, the constraints, the floorplan, the design review and the integration notes.
 
 Status
 ------
 
-The RTL is frozen at commit 0378f33. The figures below come from the sign-off runs recorded in `runs/` at commit bf0fc50 on that RTL, unless a row names another run.
+The RTL is frozen at commit 0378f33. The figures below come from the sign-off runs recorded in `runs/` (the tile's at commit 08931b4, the top's at commit bf0fc50, both on that RTL and the same tile GDS), unless a row names another run.
 
 Done:
 - Specification, reference model, RTL of both levels and the self-checking top-level bench (12 runs, bit-exact), with mutants (28 of 30, and 20 of 20 in control logic) and coverage (99.0% of lines, 99.2% of branches) at both levels.
 - Synthesis with `MS_CELLS = 2` (the count nearest the planned 26,000 cells a tile), both levels placed and routed at 850 MHz, GDS of both levels, and the tile's LEF and Liberty views at SS, TT and FF.
 - `irc_tile`: SIGNOFF PASS, 27 checks (runs/irc_tile_signoff.txt).
-- `biela_irc`: every check of its whole sign-off run passes but `structure` (reg_wdata bits 31:24, which no register reads, were not yet listed as unread inputs; listed since) and `record` (no row of the top in runs/signoff.csv yet). See runs/biela_irc_signoff.txt and signoff/pending.
+- `biela_irc`: its whole sign-off run passed 28 checks, `levels` among them, and failed `structure` (reg_wdata bits 31:24, which no register reads, were not yet listed as unread inputs) and `record` (the top had no row in runs/signoff.csv). Both pass since, each rerun on its own (runs/biela_irc_signoff.txt). @TOPFINAL@
 - Our own scripts: scan shift simulation through every chain of both levels, four-state reset simulation, clock insertion and skew over the whole block, SLVT share and utilization, channels, pin match of the tile abstract, placed-design checks.
 
 Open:
 - Flat timing across the hierarchy misses the 10 ps agreement: the tile's Liberty view is up to 268 ps pessimistic on the return bus, because the top ties level 3's `rt_in` low, which the view cannot see, and port budgets counted from the mean clock arrival move scan_in's paths by up to 28 ps (runs/flat_timing.rst). Listed in signoff/pending.
 - Step 10 of the elimination takes 21 cycles, over the 20 of the pivot-step loop, from the order of the row returns (Biela-IRC design review, finding 17). The throughput of 398 cycles holds.
 - The tile's return-bus budget adds up to 1 ps more than the cycle (finding 19).
-- The design is not signed off until one clean run gives SIGNOFF PASS at both levels.
+- The top's global routes end one track over capacity on one M6 edge (runs/biela_irc_route.rst); the detailed route is clean.
+- The top's DRC covered 326 of its 1,628 windows, the sign-off command's sample for a die of this size. Power and IR drop rest on the SRAM's typical-only view and are estimates in that respect.
+- The design is not signed off until one clean `make signoff` run gives SIGNOFF PASS at both levels. That run has not been made.
 
 Targets and results
 -------------------
@@ -45,7 +47,7 @@ Targets and results
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met, port skew 11.3 ps | top sign-off |
 | Top-level timing on the tile's views within 10 ps of flat | missed: up to 268 ps on the return bus, 28 ps on scan_in | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `scripts/pin_match.py` |
-| Scan shift through every chain | 4 tile chains of 889 flops, 17 top chains | `make scan-sim-tile`, `make scan-sim-top` |
+| Scan shift through every chain | tile: 4 chains of 889 flops; top: 16 chains of 4171 or 4172 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
 | Power (sustained workload, TT) | tile 10.1 mW, block 211.6 mW | tile and top sign-off |
 
 Building and testing
@@ -66,7 +68,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `check-tile`, `check-floorplan`, `check-floorplan-top`, `check-placed-tile` | Latency, skew, SLVT share and utilization, floorplan and scan targets, placed-design checks |
 | `scan-sim-tile`, `scan-sim-top` | Scan shift simulation through every chain |
 | `flat-timing` | The top timed flat with the routed tiles against the top on the tile's views |
-| `eqcheck-tile` | Equivalence of the placed tile netlist with the RTL |
+| `equiv-tile` | Equivalence of the placed tile netlist with the RTL |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
