@@ -16,7 +16,7 @@ Done:
 - Specification, reference model, RTL of both levels and the self-checking top-level bench (12 runs, bit-exact), with mutants (28 of 30, and 20 of 20 in control logic) and coverage (99.0% of lines, 99.2% of branches) at both levels.
 - Synthesis with `MS_CELLS = 2` (the count nearest the planned 26,000 cells a tile), both levels placed and routed at 850 MHz, GDS of both levels, and the tile's LEF and Liberty views at SS, TT and FF.
 - `irc_tile`: SIGNOFF PASS, 27 checks (runs/irc_tile_signoff.txt).
-- `biela_irc`: its whole sign-off run passed 28 checks, `levels` among them, and failed `structure` (reg_wdata bits 31:24, which no register reads, were not yet listed as unread inputs) and `record` (the top had no row in runs/signoff.csv). Both pass since, each rerun on its own (runs/biela_irc_signoff.txt). @TOPFINAL@
+- `biela_irc`: its whole sign-off run passed 28 checks, `levels` among them, and failed `structure` (reg_wdata bits 31:24, which no register reads, were not yet listed as unread inputs) and `record` (the top had no row in runs/signoff.csv). Both pass since, each rerun on its own (runs/biela_irc_signoff.txt). A second whole run of the top, on the same layout with both fixes, was under way when these figures were written.
 - Our own scripts: scan shift simulation through every chain of both levels, four-state reset simulation, clock insertion and skew over the whole block, SLVT share and utilization, channels, pin match of the tile abstract, placed-design checks.
 
 Open:
