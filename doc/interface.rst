@@ -104,6 +104,13 @@ Bit   Access  Meaning
 
 DIAG_LOAD is copied when a covariance packet's first beat is accepted, and that copy is added to every diagonal element of that matrix. A write to DIAG_LOAD therefore takes effect from the next packet whose first beat is accepted at least one cycle after the write reaches the ``clk`` domain. Clearing CTRL.enable during a packet lets that packet finish. A sticky bit that is set in the same cycle as a write of 1 clears it stays set.
 
+Shared resources
+----------------
+
+A covariance beat and a channel beat that would start writing the same SRAM in the same cycle are ordered with the channel beat first, and the covariance beat starts after the channel beat's three words. A beat that has started is never interrupted. At most two channel packets can go ahead of a covariance beat in this way, so a covariance beat waits at most about 24 cycles. The order shows at the ports only in the timing of ``cov_tready`` and ``chan_tready``, and never in the results.
+
+A DIAG_LOAD write that meets a covariance packet applies as stated under Registers. A register request that meets a reset of either domain is served as stated under Resets.
+
 Resets
 ------
 

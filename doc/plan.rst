@@ -161,7 +161,7 @@ Load, drain and SINR
 
 The load of the next matrix starts during the weight product, and its beats pass levels that are still adding. The four stacks load in parallel, 16 beats each, one every three cycles, level 3 first and level 0 last. Because the rows of W wait in level 0's beat registers, the load does not wait for the drain.
 
-The weight output asks for one row of W every three cycles, in order, with a drain request on the broadcast bus of the stack that holds the row, and level 0 of that stack sends the row on the return bus. For each row it reads the matching channel row from the finished set for the SINR, and that read has priority on the SRAM's read port. No copy of H or W is kept in the top. A set is released to the input streams only after those reads. The next elimination starts once its load is complete and every row of W has been requested, because its first steps overwrite the beat registers and the drain uses the return bus.
+The weight output asks for the rows of W in order, at most one every three cycles and only while its buffer has room for the row, with a drain request on the broadcast bus of the stack that holds the row, and level 0 of that stack sends the row on the return bus. For each row it reads the matching channel row from the finished set for the SINR, and that read has priority on the SRAM's read port. No copy of H or W is kept in the top. A set is released to the input streams only after those reads. The next elimination starts once its load is complete and every row of W has been requested, because its first steps overwrite the beat registers and the drain uses the return bus.
 
 The weight output forms the SINR in two real lanes of two layers each. Each row that drains adds one term to each layer, so a lane takes one term every three cycles for each of its layers. The SINR beat follows row 15.
 
