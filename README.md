@@ -23,6 +23,7 @@ Open:
 - Flat timing across the hierarchy misses the 10 ps agreement: the tile's Liberty view is up to 268 ps pessimistic on the return bus, because the top ties level 3's `rt_in` low, which the view cannot see, and port budgets counted from the mean clock arrival move scan_in's paths by up to 28 ps (runs/flat_timing.rst). Listed in signoff/pending.
 - Step 10 of the elimination takes 21 cycles, over the 20 of the pivot-step loop, from the order of the row returns (Biela-IRC design review, finding 17). The throughput of 398 cycles holds.
 - The tile's return-bus budget adds up to 1 ps more than the cycle (finding 19).
+- The top's VDD drop reaches 2.20% at the SRAMs' supply pins when the supply is fed at a 40 um bump array, against its 2% (runs/biela_irc_ir.rst). The SRAMs' own grid needs widening in the next top run. Listed in signoff/pending.
 - The top's global routes end one track over capacity on one M6 edge (runs/biela_irc_route.rst); the detailed route is clean.
 - The top's DRC covered 326 of its 1,628 windows, the sign-off command's sample for a die of this size. Power and IR drop rest on the SRAM's typical-only view and are estimates in that respect.
 - The design is not signed off until one clean `make signoff` run gives SIGNOFF PASS at both levels. That run has not been made.
@@ -42,7 +43,7 @@ Targets and results
 | Skew across the block at most 100 ps | 66.3 ps (SS) | `make block-latency` |
 | Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 57.9% at the floorplan, 63.5% routed | floorplan and tile sign-off |
 | Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 and 9.72 um | `make check-floorplan-top` |
-| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.42%, top 1.42% with the tiles' own power | tile and top sign-off |
+| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.42%; top 1.42% fed along its M9 straps, and 2.20% (VDD, missed) and 1.98% (VSS) fed at a 40 um bump array, with the tiles' own power | tile and top sign-off; runs/biela_irc_ir.rst |
 | SLVT at most 35% of cells | tile 12.2%, top 9.2% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met, port skew 11.3 ps | top sign-off |
 | Top-level timing on the tile's views within 10 ps of flat | missed: up to 268 ps on the return bus, 28 ps on scan_in | `make flat-timing` |
