@@ -84,8 +84,10 @@ What the block expects of its neighbours
 Status
 ------
 
-The design is not yet signed off. The tile passed sign-off on its routed layout, with all 27 checks that apply to it (run record irc_tile from placement to GDS), but the top has not been through sign-off.
+The design is not yet signed off. The RTL is frozen at commit 0378f33.
 
-The tile has been routed and taken to GDS (``make gds-tile``), and ``make views-tile`` writes its LEF and its Liberty views at the three corners from that layout. The top now uses these views. The top was first routed with no violation, and on extracted wires it met setup by 46.2 ps at SS and hold by 11.0 ps at FF (run record biela_irc through the clock tree and the first route). Since then its flops have been swapped for scan flops and stitched into the 17 chains, and ``make gds-top`` takes it through fill to a GDS with the tile's GDS merged in. The top's sign-off run had not finished when this page was last revised, so its GDS, netlist, SPEF and SDC are not yet hand-off views.
+The tile passed sign-off on its routed layout, with all 27 checks that apply to it (run record irc_tile from placement to GDS), and ``make views-tile`` writes its LEF and its Liberty views at SS, TT and FF from that layout. The top has scan in its strip, is routed with no violation and has a GDS with the tile's GDS merged in. Its first whole sign-off run passed every check but ``structure`` and ``record``, which pass since, and every check on the tile's views, ``levels`` included (run record biela_irc with scan through GDS). Its setup slack is 41.7 ps at SS and its hold slack 10.1 ps at FF.
 
-Timed flat on that route, the top agrees with its timing on the tile's views to within 10 ps at every tile pin but two groups (run record Flat timing against the tile's views). On the return bus the tile's Liberty view is up to 268 ps pessimistic at SS, because it cannot see that the return inputs of level 3 are tied to 0. The ``scan_in`` port paths differ by up to 27.7 ps, because the two sessions count the port budgets from different mean clock arrivals. The requirement that timing on the tile's views lie within 10 ps of flat timing is therefore not yet met.
+Three items are open. Fed at a 40 um micro-bump array, the top's VDD drops 2.20% at the SRAMs' supply pins, over its 2% (run record biela_irc static IR drop at bump feed points). Timed flat with the routed tiles, the top does not agree with its timing on the tile's views to within 10 ps. On the return bus the tile's Liberty view is up to 268 ps pessimistic at SS, because it cannot see that the return inputs of level 3 are tied to 0, and the ``scan_in`` port paths differ by up to 27.7 ps, because the two sessions count the port budgets from different mean clock arrivals (run record Flat timing against the tile's views). Step 10 of the elimination takes 21 cycles against the 20 of the pivot-step loop (Biela-IRC design review, finding 17).
+
+The hand-off views are built by ``make gds-tile views-tile`` and ``make gds-top``. They are not released until the design is signed off.
