@@ -86,7 +86,7 @@ Status
 
 The design is not yet signed off. The RTL is frozen at commit 0378f33.
 
-The tile passed sign-off on its routed layout, with all 27 checks that apply to it (run record irc_tile from placement to GDS), and ``make views-tile`` writes its LEF and its Liberty views at SS, TT and FF from that layout. The top has scan in its strip, is routed with no violation and has a GDS with the tile's GDS merged in. Its first whole sign-off run passed every check but ``structure`` and ``record``, which pass since, and every check on the tile's views, ``levels`` included (run record biela_irc with scan, from the clock tree to GDS). Its setup slack is 41.7 ps at SS and its hold slack 10.1 ps at FF.
+The tile passed sign-off on its routed layout, with all 27 checks that apply to it (run record irc_tile from placement to GDS), and ``make views-tile`` writes its LEF and its Liberty views at SS, TT and FF from that layout. The top has scan in its strip, is routed with no violation and has a GDS with the tile's GDS merged in. Its second whole sign-off run gave SIGNOFF PASS with 30 checks, ``levels`` included, with its supplies fed along the M9 straps (run record biela_irc with scan, from the clock tree to GDS, and runs/biela_irc_signoff_final.txt). Its setup slack is 41.7 ps at SS and its hold slack 10.1 ps at FF.
 
 Three items are open. Fed at a 40 um micro-bump array, the top's VDD drops 2.20% at the SRAMs' supply pins, over its 2% (run record biela_irc static IR drop at bump feed points). Timed flat with the routed tiles, the top does not agree with its timing on the tile's views to within 10 ps. On the return bus the tile's Liberty view is up to 268 ps pessimistic at SS, because it cannot see that the return inputs of level 3 are tied to 0, and the ``scan_in`` port paths differ by up to 27.7 ps, because the two sessions count the port budgets from different mean clock arrivals (run record Flat timing against the tile's views). Step 10 of the elimination takes 21 cycles against the 20 of the pivot-step loop (Biela-IRC design review, finding 17).
 

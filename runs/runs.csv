@@ -31,3 +31,4 @@ biela_irc_reserve_10_no_cures,biela_irc,grt,0.0286,0.0,0.0101,1,,9286.8,113e1c2
 biela_irc_reserve_10_no_cures,biela_irc,route,,,,1,0,9286.8,113e1c2
 biela_irc_reserve_10_no_cures,biela_irc,final,0.0345,0.0,0.0104,1,0,9286.8,113e1c2
 biela_irc_signoff,biela_irc,signoff,0.0417,0.0,0.0101,1,0,9295.2,797f872
+biela_irc_signoff_final,biela_irc,signoff,0.0417,0.0,0.0101,1,0,9295.2,1a495d1

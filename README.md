@@ -10,13 +10,13 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-The RTL is frozen at commit 0378f33. The figures below come from the sign-off runs recorded in `runs/` (the tile's at commit 08931b4, the top's at commit bf0fc50, both on that RTL and the same tile GDS), unless a row names another run.
+The RTL is frozen at commit 0378f33. The figures below come from the sign-off runs recorded in `runs/` (the tile's at commit 08931b4, the top's at commit 1a495d1, both on that RTL and the same tile GDS), unless a row names another run.
 
 Done:
 - Specification, reference model, RTL of both levels and the self-checking top-level bench (12 runs, bit-exact), with mutants (28 of 30, and 20 of 20 in control logic) and coverage (99.0% of lines, 99.2% of branches) at both levels.
 - Synthesis with `MS_CELLS = 2` (the count nearest the planned 26,000 cells a tile), both levels placed and routed at 850 MHz, GDS of both levels, and the tile's LEF and Liberty views at SS, TT and FF.
 - `irc_tile`: SIGNOFF PASS, 27 checks (runs/irc_tile_signoff.txt).
-- `biela_irc`: its whole sign-off run passed 28 checks, `levels` among them, and failed `structure` (reg_wdata bits 31:24, which no register reads, were not yet listed as unread inputs) and `record` (the top had no row in runs/signoff.csv). Both pass since, each rerun on its own (runs/biela_irc_signoff.txt). A second whole run of the top, on the same layout with both fixes, was under way when these figures were written.
+- `biela_irc`: SIGNOFF PASS, 30 checks, in its second whole run (runs/biela_irc_signoff_final.txt), on the configuration of commit 1a495d1, which fed the supplies along the M9 straps. The first whole run had failed only `structure` (reg_wdata bits 31:24, which no register reads, not yet listed) and `record` (runs/biela_irc_signoff.txt). The configuration has since fed the supplies at a 40 um bump array, where the VDD drop misses (below), so a run on the current configuration gives SIGNOFF OPEN.
 - Our own scripts: scan shift simulation through every chain of both levels, four-state reset simulation, clock insertion and skew over the whole block, SLVT share and utilization, channels, pin match of the tile abstract, placed-design checks.
 
 Open:
@@ -26,7 +26,7 @@ Open:
 - The top's VDD drop reaches 2.20% at the SRAMs' supply pins when the supply is fed at a 40 um bump array, against its 2% (runs/biela_irc_ir.rst). The SRAMs' own grid needs widening in the next top run. Listed in signoff/pending.
 - The top's global routes end one track over capacity on one M6 edge (runs/biela_irc_route.rst); the detailed route is clean.
 - The top's DRC covered 326 of its 1,628 windows, the sign-off command's sample for a die of this size. Power and IR drop rest on the SRAM's typical-only view and are estimates in that respect.
-- The design is not signed off until one clean `make signoff` run gives SIGNOFF PASS at both levels. That run has not been made.
+- The design is not signed off: both levels passed in runs of their own, but not in one clean `make signoff` run, which has not been made, and the bump-fed IR drop and flat timing are open.
 
 Targets and results
 -------------------
