@@ -538,9 +538,37 @@ module irc_tile
     end
   end
 
-  // The sums from above stop here during the weight product
-  assign rt_out_data = port_data | (product_active ? 96'h0 : rt_in_data);
-  assign rt_out_valid = port_valid | (!product_active & rt_in_valid);
+  // The sums from above stop here during the weight product. The pass enable is a copy of
+  // !product_active, replicated for each byte of the return bus, so that the only arcs from clk to
+  // rt_out leave a register beside the pins. A path from product_active itself would reach rt_out
+  // later than the return port register, and the tile's timing view would keep it at level 3,
+  // whose rt_in is tied low.
+  localparam int PASS_GROUPS = 12;
+
+  logic                   product_active_next;
+  logic [PASS_GROUPS:0]   pass_enable;
+
+  always_comb begin
+    if (!rst_q) begin
+      product_active_next = 1'b0;
+    end else if (header && header_phase == PHASE_PRODUCT) begin
+      product_active_next = 1'b1;
+    end else if (product_end) begin
+      product_active_next = 1'b0;
+    end else begin
+      product_active_next = product_active;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pass_enable <= {(PASS_GROUPS + 1){!product_active_next}};
+  end
+
+  for (genvar g = 0; g < PASS_GROUPS; g++) begin : g_pass
+    assign rt_out_data[8*g +: 8] = port_data[8*g +: 8] | (rt_in_data[8*g +: 8] & {8{pass_enable[g]}});
+  end
+
+  assign rt_out_valid = port_valid | (rt_in_valid & pass_enable[PASS_GROUPS]);
 
   // Sticky saturation of the matrix in the tile, cleared when its weight product ends. The top
   // collects the stack's bit every cycle until then.

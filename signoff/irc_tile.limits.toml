@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: a square tile at 58% utilization, 83.16 um on a side
+[[goal]]
+figure = "die_area_um2"
+max = 6916
