@@ -33,15 +33,28 @@ set_output_delay {*}$outside -max [expr {0.5 * $period}] [get_ports {bc_out_* sc
 set_output_delay {*}$outside -min -20 [get_ports {bc_out_* scan_out*}]
 
 # Return bus
-# A return from level 3 passes three tiles in the same cycle, so rt_in arrives late and each
-# tile keeps 160 ps for its own pass from rt_in to rt_out.
-set_input_delay {*}$outside -max 500 [get_ports rt_in_*]
+# A return from level 3 passes three tiles in the same cycle. rt_in arrives after the level-3
+# register's share and two passes, and rt_out leaves the channel, the top's capture, the clock
+# difference and the margin, so that each tile keeps 165 ps for its pass from rt_in to rt_out.
+set return_in 600
+set return_out 376
+set_input_delay {*}$outside -max $return_in [get_ports rt_in_*]
 # rt_in comes from the rt_out of the tile above, which holds it at least 28 ps past that tile's
 # mean arrival. With up to 20 ps between the two tiles' means, it changes 8 ps after ours at the
 # earliest, and we count on those 8 ps, which the pass from rt_in to rt_out can't spare.
 set_input_delay {*}$outside -min 8 [get_ports rt_in_*]
-set_output_delay {*}$outside -max 480 [get_ports rt_out_*]
+set_output_delay {*}$outside -max $return_out [get_ports rt_out_*]
 set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
+# The output delay alone would let the return port register, the pass enables and the saturation
+# bit take 765 ps to rt_out. We bound them to their 240 ps share, counted from their clock pins.
+# The bound tightens the check and removes none.
+# Synthesis reads this file before the registers have their mapped names, and skips the bound.
+set return_registers [get_cells -quiet {port_data[*]$_DFF_P_ port_valid$_DFF_P_ pass_enable[*]$_DFF_P_ sat$_DFFE_PP_}]
+if {[llength $return_registers] == 111} {
+    set_max_delay [expr {240 + $return_out}] -ignore_clock_latency -from $return_registers -to [get_ports rt_out_*]
+} elseif {[llength [get_cells -quiet {*$_DFF_P_}]]} {
+    error "irc_tile.func.sdc: [llength $return_registers] of the 111 return registers found"
+}
 
 # Reset and position
 # rst_n comes from the pipeline register in the control strip, which can lie far below the tile.

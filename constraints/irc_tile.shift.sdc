@@ -27,10 +27,10 @@ set_output_delay {*}$outside -min -20 [get_ports {scan_out* bc_out_*}]
 
 # Return bus
 # The same shares of the period as in functional mode.
-set_input_delay {*}$outside -max [expr {round(500.0 / 1176 * $period)}] [get_ports rt_in_*]
+set_input_delay {*}$outside -max [expr {round(600.0 / 1176 * $period)}] [get_ports rt_in_*]
 # rt_in changes 8 ps after our mean arrival at the earliest, as in functional mode.
 set_input_delay {*}$outside -min 8 [get_ports rt_in_*]
-set_output_delay {*}$outside -max [expr {round(480.0 / 1176 * $period)}] [get_ports rt_out_*]
+set_output_delay {*}$outside -max [expr {round(376.0 / 1176 * $period)}] [get_ports rt_out_*]
 set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
 
 # Reset and position

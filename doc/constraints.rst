@@ -39,20 +39,23 @@ Port                          Budget         The tile keeps
 
 Two tiles that each use their whole share take 1106 ps, which leaves 35 ps for c and s. A channel is at most 10 um of M5, a few ps, and the tile pins are fed by balanced branches of the top's H-tree.
 
-Return. ``rt_out`` is the OR of the tile's own return port register and ``rt_in``, and a value returned at level 3 reaches the top's return register in the same cycle through the three tiles below it. We split that cycle as follows:
+Return. ``rt_out`` is the OR of the tile's own return port register and ``rt_in``, gated by a registered pass enable, and a value returned at level 3 reaches the top's return register in the same cycle through the three tiles below it. We split that cycle as follows, at SS:
 
-==========================================================  =======
-Part of the path from level 3 to the top's return register  Time
-==========================================================  =======
-Return port register through the OR to ``rt_out`` (x)       150 ps
-Three passes from ``rt_in`` to ``rt_out`` (3 f)             480 ps
-Four channels (4 c)                                         40 ps
-Top's clock difference to the tiles (s)                     20 ps
-From the level 0 pin to the top's return register (y)       451 ps
-Total                                                       1141 ps
-==========================================================  =======
+============================================================  =======  ====================================================
+Part of the path from level 3 to the top's return register    Budget   Measured before the split (routed tile and top)
+============================================================  =======  ====================================================
+Return register's clock pin to ``rt_out`` (x)                 240 ps   294 ps
+Three passes from ``rt_in`` to ``rt_out`` (3 f)               495 ps   3 x 155 ps in the tile's own timing, 3 x 118 in the top
+Four channels (4 c)                                           40 ps    a few ps each
+Top's clock difference to the tiles' registers (s)            45 ps    41 ps
+From the level 0 pin to the top's return register (y)         290 ps   281 ps, setup included
+Margin (m)                                                    31 ps
+Total                                                         1141 ps
+============================================================  =======  ====================================================
 
-``rt_in`` arrives latest at level 0, after x + 2f + 3c = 500 ps, and ``rt_out`` has c + y + s = 481 ps of its cycle left outside, which we round to 480 ps. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 500 - 480 = 161 ps. The same output delay binds the path from the return port register only to 661 ps, far above its 150 ps share. That share is short by construction (a register, an OR and a wire to the south edge), and it is checked in the placed tile's timing report and in the top's flat timing.
+The measured column comes from the routed tile and top of the previous tile run, in which the return port register was a weak scan flop (160 ps from clock to output at SS) followed by an inverter, the OR, a hold buffer and the output buffer. The earlier split gave that share 150 ps, which no flop at SS meets with those stages, and left it bounded only by the output delay.
+
+``rt_in`` arrives latest at level 0, after x + 2f + 3c = 600 ps, and ``rt_out`` has c + y + s + m = 376 ps of its cycle left outside. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 600 - 376 = 165 ps, which is f, so three tiles that each meet their budgets, channels within 10 ps and a top that meets y and s close the cycle with 31 ps to spare. The output delay alone would bound the path from the return registers to ``rt_out`` only to 765 ps, so the tile's constraints bound it to x with ``set_max_delay`` (616 ps with ``-ignore_clock_latency``, which counts from the register's clock pin and still subtracts the 376 ps output delay). The bound covers the return port register, the pass enables, the valid bit and the saturation bit. It only tightens the check. The tile's sign-off shows x and f as the slack of these two checks, and the top's sign-off times the whole path on the tile's views, so its slack on the return bus shows y, s and the margin together.
 
 Reset and position. ``rst_n`` comes from the reset pipeline register in the control strip, which can lie up to about 330 um below a tile, so it takes 700 ps and the tile keeps 441 ps to its own reset register. ``pos_stack`` and ``pos_level`` are tied to constants at the top, a different pair for each tile, and never switch. We bound paths from them to one period with ``set_max_delay`` and drop hold, and the sign-off configuration lists them as a static crossing.
 
@@ -60,7 +63,7 @@ Hold. Inputs have a minimum delay of 0 and outputs of -20 ps, so a tile holds it
 
 ``rt_in`` is the exception, with a minimum delay of 8 ps. It comes from the ``rt_out`` of the tile above, which changes at least 28 ps after that tile's mean arrival, so with 20 ps between the two means it changes at least 8 ps after ours. The pass from ``rt_in`` to ``rt_out`` needs this. With a minimum of 0 its hold check asks for 28 ps at FF and its setup check allows 161 ps at SS, and the 5% derates on the reference register's clock add about 19 ps to the first and take about 36 ps from the second, which leaves too narrow a window for 96 wires. The first routed tile missed hold at FF on ``rt_out`` by up to 8 ps, with 11 ps of setup slack at SS on the same pass.
 
-Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus and the chains, 4252 ps on ``rt_in``, 4082 ps on ``rt_out`` and 5952 ps on ``rst_n``.
+Shift mode keeps the same shares of its 10 ns period: 5000 ps each way on the broadcast bus and the chains, 5102 ps on ``rt_in``, 3197 ps on ``rt_out`` and 5952 ps on ``rst_n``. The bound on the return registers is left out there, because the return bus carries nothing while the chains shift.
 
 Exceptions
 ----------
@@ -72,6 +75,8 @@ tile and top, func         ``set_case_analysis 0`` on ``scan_en``               
 tile and top, shift        ``set_case_analysis 1`` on ``scan_en``                    ---           Shift mode holds ``scan_en`` high, so every flop loads its scan input and every clock gate is open
 tile, both modes           ``set_max_delay -ignore_clock_latency`` and               one period    Tied to constants at the top, so no path from them switches; the bound only keeps them timed
                            ``set_false_path -hold`` from ``pos_*``
+tile, func                 ``set_max_delay -ignore_clock_latency`` from the return   616 ps        Bounds the return registers' share of the return cycle to 240 ps after the 376 ps output delay, which alone would allow 765 ps. It tightens the check
+                           registers to ``rt_out``
 top, func                  ``set_max_delay -ignore_clock_latency`` and               1176 ps,      ``rst_n`` and ``rst_reg_n`` are asynchronous at the pins and meet a two-flop synchronizer in their own domain; hold has no meaning for an asynchronous edge
                            ``set_false_path -hold`` from ``rst_n``, ``rst_reg_n``    5000 ps
 top, func                  the same pair from every ``clk_reg`` register to every    1176 ps       These paths end on a synchronizer's first stage (request, acknowledge) or on a word (address, write data, read data) that the far side takes only after the synchronized handshake has changed, and that stays steady until it returns. The bound lands a word well before the synchronizer passes its handshake, and the handshake covers hold
