@@ -378,9 +378,15 @@ check-placed-tile: $(TILE_PLACED)
 	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) --lib $(SLOW_CELL_LIBS) --log $(TILE_BUILD)/check_placed.log
 
 # Continuous integration
-# Each step runs whatever the others gave, and the last line counts them.
+# The steps run in three lanes side by side, at pinned thread counts that add up to the machine's
+# 15 cores: the top's bench and mutants, the tile's bench and the fast checks, and the tile's
+# placement with the checks that read it. Each step's log is printed whole once every lane is done,
+# and the last line counts them.
 CI := $(BUILD)/ci
-CI_STEPS := model units bench-top bench-tile place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top reset-xprop
+CI_LANE_TOP := bench-top
+CI_LANE_TILE := bench-tile model units reset-xprop
+CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top
+CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -390,7 +396,7 @@ ci-units:
 ci-bench-top:
 	signoff run signoff/biela_irc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
 ci-bench-tile:
-	signoff run signoff/irc_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
+	signoff run signoff/irc_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
 ci-check-floorplan: check-floorplan
@@ -400,17 +406,36 @@ ci-early-top: early-top
 ci-reset-xprop:
 	bash scripts/reset_xprop.sh
 
+# ci_lane(steps, threads): runs the steps in order and leaves each one's log and status
+define ci_lane
+for step in $(1); do \
+    if $(MAKE) --no-print-directory THREADS=$(2) ci-$$step > $(CI)/$$step.log 2>&1; then \
+        echo passed > $(CI)/$$step.status; \
+    else \
+        echo failed > $(CI)/$$step.status; \
+    fi; \
+done
+endef
+
 ci:
+	@rm -rf $(CI)
 	@mkdir -p $(CI)
-	@passed=0; failed=0; failures=""; \
+	@start=$$(date +%s); \
+	( $(call ci_lane,$(CI_LANE_TOP),8) ) & \
+	( $(call ci_lane,$(CI_LANE_TILE),3) ) & \
+	( $(call ci_lane,$(CI_LANE_LAYOUT),4) ) & \
+	wait; \
+	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory ci-$$step 2>&1 | tee $(CI)/$$step.log; then \
+	    cat $(CI)/$$step.log 2>/dev/null; \
+	    if [ "$$(cat $(CI)/$$step.status 2>/dev/null)" = passed ]; then \
 	        passed=$$((passed + 1)); echo "=== $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; \
 	    fi; \
 	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s"; \
 	echo "ci: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
