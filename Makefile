@@ -536,14 +536,22 @@ check-top: $(TOP_GDS)
 
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.
-# Each step runs whatever the others gave, except a step that needs the product of one that
-# failed: that step is not run and counts as failed. The last line counts them. An entry names a
-# step and, after a colon, the steps whose products it needs.
+# The steps run in phases, each with two lanes side by side: the sign-off command on 8 threads, and
+# the builds and own checks on 4. A step that needs the product of one that failed is not run and
+# counts as failed. An entry names a step and, after a colon, the steps whose products it needs,
+# all in earlier phases or earlier in its lane. The top's sign-off reads the tile's sign-off report
+# for its power, so it waits for it. Each step's log is printed whole at the end, and the last
+# line counts them.
 .PHONY: signoff
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_STEPS := gds-tile views-tile:gds-tile run-tile:gds-tile check-tile:gds-tile scan-sim-tile:gds-tile \
-    gds-top:gds-tile,views-tile run-top:gds-top check-top:gds-top check-floorplan-top:gds-top \
-    scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
+SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile
+SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
+SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile gds-top:gds-tile,views-tile \
+    check-top:gds-top check-floorplan-top:gds-top
+SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile
+SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
+SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) \
+    $(SIGNOFF_PHASE_2_RUN) $(SIGNOFF_PHASE_2_CHECK)
 .PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
 
 signoff-gds-tile: gds-tile
@@ -563,24 +571,49 @@ signoff-flat-timing: flat-timing
 signoff-reset-xprop:
 	bash scripts/reset_xprop.sh
 
+# signoff_lane(entries, threads): runs the steps in order, each only if the steps it needs passed
+define signoff_lane
+for entry in $(1); do \
+    step=$${entry%%:*}; \
+    unmet=""; \
+    for need in $$(echo "$${entry#$$step}" | tr ':,' '  '); do \
+        [ "$$(cat $(SIGNOFF_LOGS)/$$need.status 2>/dev/null)" = passed ] || unmet="$$unmet $$need"; \
+    done; \
+    begin=$$(date +%s); \
+    if [ -n "$$unmet" ]; then \
+        echo "not run: needs$$unmet" > $(SIGNOFF_LOGS)/$$step.log; echo failed > $(SIGNOFF_LOGS)/$$step.status; \
+    elif $(MAKE) --no-print-directory THREADS=$(2) signoff-$$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then \
+        echo passed > $(SIGNOFF_LOGS)/$$step.status; \
+    else \
+        echo failed > $(SIGNOFF_LOGS)/$$step.status; \
+    fi; \
+    echo "signoff: $$step $$(cat $(SIGNOFF_LOGS)/$$step.status) after $$(( $$(date +%s) - begin )) s"; \
+done
+endef
+
 signoff:
+	@rm -rf $(SIGNOFF_LOGS)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@passed=0; failed=0; failures=""; \
+	@start=$$(date +%s); \
+	$(call signoff_lane,$(SIGNOFF_PHASE_0),8); \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_1_RUN),8) ) & \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_1_CHECK),4) ) & \
+	wait; \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_2_RUN),8) ) & \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_2_CHECK),4) ) & \
+	wait; \
+	passed=0; failed=0; failures=""; \
 	for entry in $(SIGNOFF_STEPS); do \
 	    step=$${entry%%:*}; \
-	    unmet=""; \
-	    for need in $$(echo "$${entry#$$step}" | tr ':,' '  '); do \
-	        case " $$failures " in *" $$need "*) unmet="$$unmet $$need";; esac; \
-	    done; \
 	    echo "=== $$step"; \
-	    if [ -n "$$unmet" ]; then \
-	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED, not run: needs$$unmet"; \
-	    elif $(MAKE) --no-print-directory signoff-$$step 2>&1 | tee $(SIGNOFF_LOGS)/$$step.log; then \
+	    cat $(SIGNOFF_LOGS)/$$step.log 2>/dev/null; \
+	    if [ "$$(cat $(SIGNOFF_LOGS)/$$step.status 2>/dev/null)" = passed ]; then \
 	        passed=$$((passed + 1)); echo "=== $$step passed"; \
 	    else \
 	        failed=$$((failed + 1)); failures="$$failures $$step"; echo "=== $$step FAILED"; \
 	    fi; \
 	done; \
+	echo "signoff: $$(( $$(date +%s) - start )) s"; \
 	echo "signoff: failed steps:$${failures:- none}"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
