@@ -142,8 +142,8 @@ The changes that the design made to the plan (the drain-request bit, the saturat
    * - 19
      - The return bus's split adds up to 1141 ps with ``rt_out`` at 480 ps, so each tile's pass gets 161 ps and three passing tiles leave -3 ps at the top. The 150 ps share from the return port register to ``rt_out`` is bounded only loosely by the tile's constraints.
      - low
-     - None yet. An output delay of 481 ps and a bound on the register's share go with the next tile run. The routed tile holds 11 ps of setup slack on the pass, and flat timing of the top times the whole return path.
-     - The top's flat timing and its sign-off slack
+     - Fixed. Biela-IRC constraints, section Tile budgets, derives the split again from the routed tile and top: 240 ps from the return registers' clock pins, 165 ps a pass, 40 ps of channels, 45 ps of clock difference and 290 ps for the top's capture, which leaves 31 ps at SS. The tile's output delay is 376 ps, and a ``set_max_delay`` bounds the return registers' share, which the old 150 ps could not have met (294 ps measured).
+     - The tile's sign-off slack on the pass and on the bound, the top's sign-off slack on the return bus, and its flat timing
    * - 20
      - The specification's pages contradicted each other on the edge pins, the saturation bit, the loop and the budget. Read by the older page, a saturation late in level 0's product was lost, and a row could be asked for with no room for it.
      - medium
