@@ -21,6 +21,9 @@ export FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* DFFASR
 export TILE_UTILIZATION = 58
 export TILE_CORE_MARGIN = 1.08
 export TILE_SIDE_STEP = 0.27
+# The outline stays at its size of the RTL freeze, 58% of the netlist of then, so that the top's
+# floorplan and the hand-off outline hold.
+export TILE_SIDE = 83.16
 include $(TILE_FLOORPLAN)
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5

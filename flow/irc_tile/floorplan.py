@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Square outline of the tile from the synthesized netlist."""
+"""Square outline of the tile, fixed or from the synthesized netlist."""
 import argparse
 import math
 import re
@@ -83,6 +83,11 @@ def main():
     pin_side = math.ceil(edge_pins / slots_per_period) * strap_pitch + 2 * margin
 
     side = math.ceil(max(area_side, pin_side) / step) * step
+    if "TILE_SIDE" in settings:
+        fixed = float(settings["TILE_SIDE"])
+        if fixed < pin_side:
+            sys.exit(f"floorplan: the fixed outline of {fixed:.2f} um is narrower than the {pin_side:.2f} um that the edge pins need")
+        side = fixed
     core = side - 2 * margin
     print(f"floorplan: {len(cells)} cells, {area:.1f} um2 with scan flops; "
           f"side {area_side:.2f} um by area at {utilization:.0%}, {pin_side:.2f} um by {edge_pins} pins an edge; "
