@@ -109,7 +109,7 @@ module irc_pivot
   logic [1:0]  lane_skip;
 
   assign level = next_level(lane_step) + lane_rank;
-  assign half = next_half(lane_step[1:0]) ^ lane_second;
+  assign half = leading_half(lane_step[1:0], lane_rank) ^ lane_second;
   assign first_index = {level, half, 1'b0};
   assign minus_r = {~reciprocal[23], reciprocal[22:0], 24'h000000};
 

@@ -30,6 +30,13 @@ package irc_pkg;
     return (offset == 2'd1) || (offset == 2'd2);
   endfunction
 
+  // Half that a scaled-row beat of the given rank sends first. Ranks 1 to 3 lead with columns
+  // 0 and 1 in every step, so the row tiles return the next pivot row in the order in which
+  // the lanes of the following step read it, whichever level becomes its rank 0.
+  function automatic logic leading_half(input logic [1:0] offset, input logic [1:0] rank);
+    return (rank == 2'd0) ? next_half(offset) : 1'b0;
+  endfunction
+
   // Row and column of the next pivot inside its block
   function automatic logic [1:0] next_offset(input logic [1:0] offset);
     return offset + 2'd1;
@@ -73,8 +80,8 @@ package irc_pkg;
   function automatic int step_cycles(input logic [3:0] step);
     logic [15:0][4:0] base_two;
     logic [15:0][4:0] base_one;
-    base_two = {5'd12, 5'd12, 5'd12, 5'd12, 5'd12, 5'd15, 5'd11, 5'd12,
-                5'd11, 5'd14, 5'd11, 5'd12, 5'd11, 5'd14, 5'd11, 5'd12};
+    base_two = {5'd12, 5'd12, 5'd12, 5'd12, 5'd12, 5'd14, 5'd11, 5'd11,
+                5'd11, 5'd13, 5'd11, 5'd11, 5'd11, 5'd13, 5'd11, 5'd11};
     base_one = {5'd16, 5'd16, 5'd15, 5'd16, 5'd15, 5'd17, 5'd14, 5'd15,
                 5'd14, 5'd16, 5'd13, 5'd14, 5'd13, 5'd16, 5'd13, 5'd14};
     return 2 * MSUB_STAGES + ((MS_CELLS == 2) ? int'(base_two[step]) : int'(base_one[step]));

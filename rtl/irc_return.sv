@@ -92,6 +92,7 @@ module irc_return
 
   // Decode of the beat in the return register
   logic       first_half;
+  logic       row_first_half;
   logic       half;
   logic [MS_CELLS-1:0][3:0] order;
   logic [3:0] rank_beat;
@@ -99,6 +100,7 @@ module irc_return
   logic [1:0] level;
 
   assign first_half = offset[1];
+  assign row_first_half = leading_half(step[1:0], 2'd1);
 
   for (genvar m = 0; m < MS_CELLS; m++) begin : g_order
     assign order[m] = window_order(4'(int'(count) * MS_CELLS + m));
@@ -129,8 +131,8 @@ module irc_return
         end
       end
     end else if (tracking && valid && pivot_stack) begin
-      // Row beats of the other levels, first half then second
-      half = first_half ^ rank_beat[0];
+      // Row beats of the other levels, in the order of the following step's lanes
+      half = row_first_half ^ rank_beat[0];
       row_write = 2'b11;
       row_index[0] = {level, half, 1'b0};
       row_index[1] = {level, half, 1'b1};

@@ -146,6 +146,7 @@ module irc_tile
   logic [1:0][3:0]   ctx_step;
   logic [1:0][23:0]  ctx_reciprocal;
   logic [1:0][1:0]   ctx_next_row;
+  logic [1:0][1:0]   ctx_next_column;
   logic [1:0]        ctx_first_half;
   logic [1:0]        ctx_column_capture;
   logic [1:0]        ctx_scaled_first;
@@ -171,6 +172,7 @@ module irc_tile
       .step                  (ctx_step[p]),
       .reciprocal            (ctx_reciprocal[p]),
       .next_row              (ctx_next_row[p]),
+      .next_column           (ctx_next_column[p]),
       .first_half            (ctx_first_half[p]),
       .column_capture        (ctx_column_capture[p]),
       .scaled_capture_first  (ctx_scaled_first[p]),
@@ -267,6 +269,7 @@ module irc_tile
   logic [3:0]  window_cycle;
   logic [3:0]  window_step;
   logic [1:0]  window_next_row;
+  logic [1:0]  window_next_column;
   logic        window_first_half;
   logic [47:0] window_reciprocal;
 
@@ -275,6 +278,7 @@ module irc_tile
   assign window_cycle = ctx_window_cycle[window_ctx];
   assign window_step = ctx_step[window_ctx];
   assign window_next_row = ctx_next_row[window_ctx];
+  assign window_next_column = ctx_next_column[window_ctx];
   assign window_first_half = ctx_first_half[window_ctx];
   assign window_reciprocal = {ctx_reciprocal[window_ctx], 24'h000000};
 
@@ -323,7 +327,7 @@ module irc_tile
     // Elimination operand selection
     assign order = window_order(4'(int'(window_cycle) * MS_CELLS + m));
     assign row = order[3:2] ^ window_next_row;
-    assign column = order[1:0] ^ window_next_row;
+    assign column = order[1:0] ^ window_next_column;
     assign pivot_row = (pos_stack == window_step[3:2]) && (row == window_step[1:0]);
     assign pivot_column = (pos_level == window_step[3:2]) && (column == window_step[1:0]);
 

@@ -18,6 +18,7 @@ module irc_tile_step
   output logic [3:0]  step,
   output logic [23:0] reciprocal,
   output logic [1:0]  next_row,
+  output logic [1:0]  next_column,
   output logic        first_half,
 
   output logic        column_capture,
@@ -73,12 +74,15 @@ module irc_tile_step
   // Roles of this tile in the step
   assign level_next = next_level(step);
   assign next_row = next_offset(step[1:0]);
-  assign first_half = next_row[1];
   assign rank = pos_level - level_next;
+  assign first_half = leading_half(step[1:0], rank);
   assign last_step = (step == 4'd15);
   assign pivot_tile = !last_step && (pos_stack == level_next) && (pos_level == level_next);
   assign row_tile = !last_step && (pos_stack == level_next) && (pos_level != level_next);
   assign column_tile = !last_step && (pos_stack != level_next) && (pos_level == level_next);
+
+  // The window starts on the columns of the half that arrives first
+  assign next_column = {first_half, next_row[0]};
 
   always_comb begin
     case (rank)
