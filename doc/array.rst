@@ -37,7 +37,7 @@ Product       16           Beat n carries row 4L + n/4 of H, for the level L = 3
 Elimination step
 ----------------
 
-Step k uses the next pivot k+1 to order its work. Its level ``lc`` is (k+1)/4 (3 for step 15), and its offset ``ip`` inside the block is (k+1) mod 4. The scaled-row beats go out in rank order: rank q carries the four w_j of level (lc + q) mod 4, so the level of the next pivot is served first. The lanes scale two values a cycle, so each scaled-row beat is sent as two halves on consecutive cycles, the half that holds column ``ip`` first.
+Step k uses the next pivot k+1 to order its work. Its level ``lc`` is (k+1)/4 (3 for step 15), and its offset ``ip`` inside the block is (k+1) mod 4. The scaled-row beats go out in rank order: rank q carries the four w_j of level (lc + q) mod 4, so the level of the next pivot is served first. The lanes scale two values a cycle, so each scaled-row beat is sent as two halves on consecutive cycles. Rank 0 sends the half that holds column ``ip`` first, because the next pivot waits for it. Ranks 1 to 3 always send the half with columns 0 and 1 first, for the reason given in section Step length.
 
 ===============================  =====================================================
 Beat at the top's register       Cycle after the header
@@ -50,7 +50,7 @@ Second half of rank q            S + 2q + d(q) + 1
 
 Here d(0) = 0, and d(q) = 1 for the later ranks with two cells, which keeps their row returns clear of the pivot tile's, and 0 with one cell. A tile at level L sees each beat L + 1 cycles later. It keeps the column beat and the scaled-row beat in two beat registers, one pair for even steps and one for odd steps, because a step's window can still run when the next header arrives.
 
-A tile's window of cell operations starts in the cycle after the first half of its own scaled-row beat arrives, and lasts 16 / ``MS_CELLS`` cycles. Every one of the 16 elements goes through a cell, so the window has a fixed length and a fixed order. In coordinates relative to the next pivot (row and column index XOR ``ip``) the order is the pivot's row, then its column, then the rest row by row: (0,0) (0,1) (0,2) (0,3) (1,0) (2,0) (3,0) (1,1) (1,2) (1,3) (2,1) (2,2) (2,3) (3,1) (3,2) (3,3). The operands are the following.
+A tile's window of cell operations starts in the cycle after the first half of its own scaled-row beat arrives, and lasts 16 / ``MS_CELLS`` cycles. Every one of the 16 elements goes through a cell, so the window has a fixed length and a fixed order. In coordinates relative to the next pivot the order is the pivot's row, then its column, then the rest row by row: (0,0) (0,1) (0,2) (0,3) (1,0) (2,0) (3,0) (1,1) (1,2) (1,3) (2,1) (2,2) (2,3) (3,1) (3,2) (3,3). The relative row is the row index XOR ``ip``. The relative column is the column index XOR ``ip`` at rank 0 and XOR (``ip`` mod 2) at ranks 1 to 3, so every window starts on the half of its scaled-row beat that arrives first. The operands are the following.
 
 =============================  ==========  ============  ============
 Element                        a           b             c
@@ -70,7 +70,7 @@ A step returns the next pivot row and, from every stack, its part of the next pi
 Tile                                Slots                      Beats
 ==================================  =========================  ==============================================
 Pivot tile                          2S + 4 + lc, and on        Cell results of the first 4 (two cells) or 7 (one cell) window cycles
-Row tile at rank q (stack ``lc``)   row slot, row slot + 1     Its row ``ip``, the half with column ``ip`` first
+Row tile at rank q (stack ``lc``)   row slot, row slot + 1     Its row ``ip``, the half with columns 0 and 1 first
 Column tile (level ``lc``)          2S + c + lc, and + 1       Its column ``ip``, the half with row ``ip`` first
 ==================================  =========================  ==============================================
 
@@ -95,11 +95,13 @@ The header of step k+1 follows that of step k by 2S plus the entry below. The en
 ==========  ====================================================
 Cells       Steps 0 to 14
 ==========  ====================================================
-Two         12 11 14 11 12 11 14 11 12 11 15 12 12 12 12
+Two         11 11 13 11 11 11 13 11 11 11 14 12 12 12 12
 One         14 13 16 13 14 13 16 14 15 14 17 15 16 15 16
 ==========  ====================================================
 
-With S = 3 the elimination from the header of step 0 to that of step 15 takes 272 cycles with two cells and 311 with one.
+With S = 3 the elimination from the header of step 0 to that of step 15 takes 266 cycles with two cells and 311 with one. Every step at two cells takes at most 20 cycles, the length of the pivot-step loop.
+
+The longest entries are those of the steps after which ``lc`` moves up a level (steps 2, 6 and 10). In step 10, for example, the next pivot is 11 (``lc`` = 2, ``ip`` = 3) and the row tile at rank 1 sits at level 3. Its half with columns 0 and 1 is computed in its first window cycle and reaches the top's return register in its row slot, 2S + 11 = 17 cycles after the header. In step 11 that level becomes rank 0, and the lanes load its columns 0 and 1 (``ip`` = 0) from the pivot unit's staging two cycles before the header of step 11. The staging takes them one cycle after the return register, so step 10 takes 17 + 1 + 2 = 20 cycles. We used to send every rank's beat with the half of column ``ip`` first (columns 2 and 3 in step 10). The row tile then computed and returned columns 0 and 1 one cycle later, and step 10 took 21 cycles. Steps 2 and 6 and steps 0, 4 and 8 lost a cycle for the same reason. Sending ranks 1 to 3 with columns 0 and 1 first in every step means that a row always returns in the order in which the next step reads it.
 
 Pivot-step loop
 ~~~~~~~~~~~~~~~
@@ -150,13 +152,13 @@ Measured in the simulator at S = 3 with ``wgt_tready`` held high, as the interva
 Phase                                                            Two cells  One cell
 ===============================================================  =========  ========
 Start of the elimination to the header of step 0                 3          3
-Steps 0 to 14                                                    272        311
+Steps 0 to 14                                                    266        311
 Step 15 to the product header                                    15         22
 Product header to the start of the drain                         60         95
 Drain of 16 rows, with the next load running alongside           48         48
-Total per inversion                                              398        479
+Total per inversion                                              392        479
 ===============================================================  =========  ========
 
-The next load ends before the drain in both cases, 131 cycles after the product header with one cell, so the drain sets the interval. The top-level testbench's workload run reports 397.9 and 478.9 cycles.
+The next load ends before the drain in both cases, 131 cycles after the product header with one cell, so the drain sets the interval. The top-level testbench's workload run reports 391.9 and 478.9 cycles.
 
 With four-stage cells the same run gives 441 cycles with two cells and 539 with one. The weight output then keeps eight rows instead of four, because its lanes take a row every four cycles while the rows are requested every three.

@@ -132,8 +132,8 @@ The changes that the design made to the plan (the drain-request bit, the saturat
    * - 17
      - The loop meets 20 cycles, but the timetable sets the step. At two three-stage cells step 10 takes 21 cycles (its loop is 17), and at four-stage cells steps 2, 6 and 10 take 22 to 23. The extra cycles go to the order of the row returns and the scaling lanes.
      - medium
-     - None yet. Shortening those timetable entries is a change to the tile's RTL, which is frozen and signed off, so it waits for the next tile run. The throughput holds at 398 cycles. The item is open.
-     - test=workload, with every weight bit-exact, after the change
+     - The cause was the order of the scaled-row halves. Every rank sent the half with column ``ip`` first, so in step 10 the row tile at level 3 computed and returned columns 0 and 1 of row 11 second, at 2S + 12, while step 11 scales that level first, starting with column 12. Ranks 1 to 3 now send columns 0 and 1 first in every step, and a row returns in the order in which the next step reads it. At two three-stage cells the steps take 17 to 20 cycles (step 10 takes 20, and 19 fails the bench) and an inversion 391.9 cycles. At one cell the steps are unchanged at 19 to 23 cycles and 478.9. Four-stage cells were not run again. The change is to the tile's RTL and needs the next tile run.
+     - The testbench's check of every step's length, and test=workload with every weight bit-exact
    * - 18
      - Four-stage cells with one cell a tile take 539 cycles per inversion, against the 480 that one cell allows.
      - medium

@@ -105,7 +105,7 @@ Total                                                 18                20
 
 A pivot at level L passes only L feedthrough registers and saves 3 - L cycles, so the loop takes 15 to 18 cycles (17 to 20 with four-stage cells), within the 20 that the requirements allow.
 
-The loop holds only because of the order in which values move. The pivot tile sends the results of its first window cycles straight from its cells to its return port register, so the next pivot is the first return of the step and does not wait for its element register. The scaled-row beat of the next pivot's level leaves first, with the half that holds the next pivot's column first. The step lengths are also set by the return slots of the other tiles, and are given with those slots in Biela-IRC tile array, section Elimination step.
+The loop holds only because of the order in which values move. The pivot tile sends the results of its first window cycles straight from its cells to its return port register, so the next pivot is the first return of the step and does not wait for its element register. The scaled-row beat of the next pivot's level leaves first, with the half that holds the next pivot's column first. The beats of the other levels lead with columns 0 and 1, so a row tile returns its part of the next pivot row in the order in which the next step's lanes read it. Every step then takes at most 20 cycles with two cells. The step lengths are also set by the return slots of the other tiles, and are given with those slots in Biela-IRC tile array, section Elimination step.
 
 Weight product
 ~~~~~~~~~~~~~~
@@ -176,14 +176,14 @@ In sustained operation, with three-stage cells, one inversion takes the followin
 Phase                                                            Two cells  One cell
 ===============================================================  =========  ========
 Start of the elimination to the header of step 0                 3          3
-Steps 0 to 14                                                    272        311
+Steps 0 to 14                                                    266        311
 Step 15 to the product header                                    15         22
 Product header to the start of the drain                         60         95
 Drain of 16 rows, with the next load running alongside           48         48
-Total per inversion                                              398        479
+Total per inversion                                              392        479
 ===============================================================  =========  ========
 
-The sustained-workload run at two cells, in the tile's sign-off run, reported 397.9 cycles, which leaves 50 of the 448 that the requirements allow. The same run at one cell (``make bench-one-cell``, on a copy of the RTL with one cell) reported 478.9 cycles against the 480 that one cell is allowed.
+The sustained-workload run at two cells reported 391.9 cycles, which leaves 56 of the 448 that the requirements allow. The tile's sign-off run, made before the order of the scaled-row halves was changed, reported 397.9. The same run at one cell (``make bench-one-cell``, on a copy of the RTL with one cell) reported 478.9 cycles against the 480 that one cell is allowed.
 
 Copies of the RTL with four-stage cells were measured in the same run at 441 cycles with two cells and 539 with one (Biela-IRC tile array, section Cycle budget). Four-stage cells therefore fit the 448 at two cells, but at one cell they would miss the 480 allowed.
 

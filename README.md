@@ -21,7 +21,7 @@ Done:
 
 Open:
 - Flat timing across the hierarchy misses the 10 ps agreement: the tile's Liberty view is up to 268 ps pessimistic on the return bus, because the top ties level 3's `rt_in` low, which the view cannot see, and port budgets counted from the mean clock arrival move scan_in's paths by up to 28 ps (runs/flat_timing.rst). Listed in signoff/pending.
-- Step 10 of the elimination takes 21 cycles, over the 20 of the pivot-step loop, from the order of the row returns (Biela-IRC design review, finding 17). The throughput of 398 cycles holds.
+- The RTL now takes at most 20 cycles a step and 391.9 cycles an inversion, after a change to the order of the scaled-row halves (Biela-IRC design review, finding 17). The signed-off tile predates that change, in which step 10 takes 21 cycles and an inversion 397.9, so the tile needs another run.
 - The tile's return-bus budget adds up to 1 ps more than the cycle (finding 19).
 - The top's VDD drop reaches 2.20% at the SRAMs' supply pins when the supply is fed at a 40 um bump array, against its 2% (runs/biela_irc_ir.rst). The SRAMs' own grid needs widening in the next top run. Listed in signoff/pending.
 - The top's global routes end one track over capacity on one M6 edge (runs/biela_irc_route.rst); the detailed route is clean.
