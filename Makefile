@@ -622,3 +622,4 @@ signoff:
 .PHONY: bench-one-cell
 bench-one-cell:
 	bash scripts/bench_one_cell.sh $(BUILD)/one_cell
+include mk/size.mk
