@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Cell counts by unit from a synthesized netlist whose module hierarchy was kept."""
+"""Cell counts by unit of a synthesized netlist, with its module hierarchy kept or flat."""
 
 import argparse
 import collections
@@ -23,8 +23,7 @@ UNITS = {
         ("Beat registers", [r"^held\["]),
         ("Return port, capture and pass", [r"^captured_pair", r"^port_", r"^pass_enable", r"^rt_out"]),
         ("Control and schedule", [r"^g_context\[\d\]\.u_step\.", r"^g_cell\[\d\]\.(op|pipe)_",
-                                  r"^(phase|phase_count|beats_left|product_|drain_|rst_q|sat)\b",
-                                  r"^(phase|phase_count|beats_left|product_|drain_)"]),
+                                  r"^(phase|beats_left|product_|drain_|rst_q|sat)"]),
         ("Scan outputs, tied until stitching", [r"^scan_out"]),
     ],
     "biela_irc": [

@@ -70,6 +70,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `scan-sim-tile`, `scan-sim-top` | Scan shift simulation through every chain |
 | `flat-timing` | The top timed flat with the routed tiles against the top on the tile's views |
 | `equiv-tile` | Equivalence of the placed tile netlist with the RTL |
+| `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
