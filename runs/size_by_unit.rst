@@ -22,13 +22,7 @@ Flat (the flow's synthesis)       24,752         51,061         9,927           
 Flat, registers free              24,342         43,276         9,313                 met
 ================================  =============  =============  ====================  ============================
 
-For the tile the hierarchical run has exactly the flat run's total. The top's is 1,553 cells larger. Its SINR lanes and the pivot's multiply-subtract parts occur in two places with the same inputs, and synthesis builds each such module once for both, with a guessed share of the period at its borders. The log says so on the latest path, which crosses such a border:
-
-.. code-block:: text
-
-   [FLOW-046] the latest path runs from u_weight_out/op_c[50]$_DFF_P_/QN to u_weight_out/g_lane[1].u_lane/u_real/s1_product2[31]$_DFF_P_/D over borders (1) of modules that are built once for all their places
-
-So the unit counts of the specification take the flat run where the two differ, and the hierarchical run checks that no cell is lost between the units.
+For the tile the hierarchical run has exactly the flat run's total. The top's is 1,553 cells larger. Its SINR lanes and the pivot's multiply-subtract parts occur in two places with the same inputs, and synthesis builds each such module once for both, with a guessed share of the period at its borders. The synthesis log names such a border on the latest path, from ``u_weight_out/op_c[50]`` into the second SINR lane, and the run misses the clock by 25 ps by its layout estimate where the flat run meets it. So the unit counts of the specification take the flat run where the two differ, and the hierarchical run checks that no cell is lost between the units.
 
 The free run shows what the register policy costs. The flow keeps every register of the RTL with its polarity, so that the equivalence checks can pair them one to one. In the top that keeps 614 registers that synthesis would otherwise drop or join, and 7,785 cells in all. Nearly all of them sit in two units, whose RTL feeds a multiply-subtract cell with operands that never change:
 
