@@ -452,6 +452,7 @@ FLAT_SDC=$(abspath constraints/biela_irc.$(2).sdc) \
 FLAT_TOP_NETLIST=$(abspath $(FLAT_TOP_NETLIST)) FLAT_TOP_SPEF=$(abspath $(FLAT_TOP_SPEF)) FLAT_TOP_BASIS=$(FLAT_TOP_BASIS) \
 FLAT_TILE_NETLIST=$(abspath $(TILE_ROUTED_NETLIST)) FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
 FLAT_TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) FLAT_REPORT=$(abspath $(FLAT_BUILD))/$(2).$(3).$(1).txt \
+FLAT_REFERENCE=$(abspath $(FLAT_BUILD))/$(2).$(3).model.txt \
 $(call pnr_threads,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).$(3).$(1).log 2>&1
 endef
 

@@ -1,6 +1,7 @@
 # The top with its tiles, flat or on the tile's Liberty view, at one corner
-# The caller sets view (flat or model) and corner. FLAT_TOP, FLAT_SDC and the FLAT_TOP_ and
-# FLAT_TILE_ variables name the design, its constraints and the levels' netlists and parasitics.
+# The caller sets view (flat or model) and corner, and can set sdc to read a file other than FLAT_SDC.
+# FLAT_TOP, FLAT_SDC and the FLAT_TOP_ and FLAT_TILE_ variables name the design, its constraints and
+# the levels' netlists and parasitics.
 set tag [dict get {slow SS typical TT fast FF} $corner]
 set tile_cell irc_tile
 if {$view ni {flat model}} { error "flat_design: the view is flat or model, not $view" }
@@ -50,6 +51,7 @@ if {$view eq "flat"} {
 # Constraints
 # The SDC sets port loads, which are timed wrongly until the parasitics are read again.
 set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
+if {![info exists sdc]} { set sdc $::env(FLAT_SDC) }
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 read_spef $::env(FLAT_TOP_SPEF)
