@@ -23,6 +23,35 @@ other ports                 shift   as func    4000 / 0            4000 / 0
 
 In shift mode, chains 0 to 15 are timed on ``clk`` and chain 16 on ``clk_reg``. The scan ports in functional mode and the stream and register ports in shift mode carry no data, and their budgets only keep the paths at the ports bounded. ``scan_in`` gets 100 ps in functional mode, not half the period, because the scan controller holds it steady while ``scan_en`` is 0. It reaches only scan-data pins, at the tops of the stacks about 400 um from the south edge, and with 588 ps that route alone missed the clock.
 
+Port reference
+--------------
+
+``at_mean_arrival`` returns the clock pin of one register, the one whose clock arrival lies nearest the mean arrival of the level's registers on that clock, and every port delay of the top counts from that pin. Sign-off times the top with the tile's Liberty views, in which a tile is a cell with timing arcs and holds no register. There the mean is taken over the top's own registers, and that is the reference of the top's budgets. It is the reference that any other timing of the top must use as well.
+
+A flat session of the top also sees the registers of the 16 tiles, which are most of the design and are clocked earlier than the top's own at SS. Left to itself, ``at_mean_arrival`` would pick a tile register there (``u_tile_s1_l1/u_elements.g_element[10].value[25]$_DFF_P_`` at SS), and every port path would move by the difference of the two means:
+
+======  =================================  =================================
+Corner  Mean ``clk`` arrival, top's own    Mean ``clk`` arrival, with tiles
+======  =================================  =================================
+SS      537.4 ps                           501.7 ps
+TT      382.5 ps                           372.3 ps
+FF      295.1 ps                           299.7 ps
+======  =================================  =================================
+
+The tiles hold no ``clk_reg`` register, so that clock's reference is the same either way. At SS the shift moved the hold slack of ``wgt_tready`` from 45.6 ps on the views to 19.0 ps flat, and the paths from ``scan_in`` into level 3 by up to 27.7 ps (run record Flat timing against the tile's views).
+
+The committed SDCs keep calling ``at_mean_arrival``, so sign-off and the model session of the flat timing read them as they stand. The model session then asks ``at_mean_arrival`` again for each clock that the SDC names, and writes the pin into its report. The flat session of the same mode and corner reads a copy of the SDC in which each ``[at_mean_arrival CLOCK]`` is replaced by ``[list -clock CLOCK -reference_pin [get_pins PIN]]`` with that pin. It fails if the model report gives no pin for a clock, if a pin matches nothing in the flat design, or if a call is left unreplaced or a replacement finds no call. The comparison fails where the two reports name different pins. The pins picked on the routed top are the following, the same in both modes:
+
+======  ==============================================  ==============================================
+Corner  ``clk``                                         ``clk_reg``
+======  ==============================================  ==============================================
+SS      ``u_weight_out.h_low[127]$_DFFE_PP_``           ``u_regs.u_frontend.reg_rdata[22]$_DFFE_PP_``
+TT      ``g_stack[3].u_launch.assembly[96]$_DFFE_PP_``  ``u_regs.u_frontend.cross_wdata[7]$_DFFE_PP_``
+FF      ``u_weight_out.entry[369]$_DFFE_PP_``           ``u_regs.u_frontend.cross_addr[1]$_DFFE_PP_``
+======  ==============================================  ==============================================
+
+The tile is timed alone, so its own reference is the mean of its own registers and needs no such step.
+
 Tile budgets
 ------------
 
