@@ -1,43 +1,88 @@
 Flat timing against the tile's views
 ====================================
 
-``make flat-timing`` times the top in each mode (func, shift) and at each corner (SS, TT, FF), one session each, in two ways. The flat session reads the top's netlist and the tile's routed netlist, links the top, reads the top's parasitics and the tile's routed SPEF once for each of the 16 instances (``read_spef -path``). The model session reads the top's netlist with the tile's Liberty view of that corner. Both read the top's SDC of the mode, with the clock tree built and propagated. For every tile pin but the clock, ``scripts/flat_timing.tcl`` writes the worst setup and hold slack of the paths through it, rising and falling. Flat, that is the worst over the loads on the far side of the pin: the tile's own loads for an input, and the loads outside the tile, inside the next tile where the net leads there, for an output. ``scripts/flat_compare.py`` then fails on any slack that differs by more than 10 ps, on a pin that is timed in one view only, on a report that is missing, cut short or unreadable, and on any level that is not routed.
+``make flat-timing`` times the top in each mode (func, shift) and at each corner (SS, TT, FF), one session each, in two ways. The model session reads the top's netlist with the tile's Liberty view of that corner, as sign-off does. The flat session reads the top's netlist and the tile's routed netlist, links the top, and reads the top's parasitics and the tile's routed SPEF once for each of the 16 instances (``read_spef -path``). Both read the top's SDC of the mode with the clock tree built and propagated, and both count the port budgets from the same register (constraints page, section Port reference). ``scripts/flat_timing.tcl`` writes a report for each session, and ``scripts/flat_compare.py`` compares the two reports of each mode and corner against the specification's 10 ps.
+
+What the comparison covers
+--------------------------
+
+Every path that crosses a tile pin is compared twice, once at the pin and once at its endpoint. The clock pins of the tiles are left out, because the top's clock tree is timed by the latency check (run record Clock insertion delay and skew over the whole block).
+
+==========================  ======================================================================  =============================
+Figure                      What is compared                                                        Checks
+==========================  ======================================================================  =============================
+Worst slack at a tile pin   The worst slack of every path through the pin, each edge apart          setup and hold, rise and fall
+Worst slack at an endpoint  For each tile pin, the worst slack at each endpoint reached through it  setup and hold
+Whole design                The worst setup and hold slack of each view, printed only               ---
+==========================  ======================================================================  =============================
+
+On the view a tile input is itself the endpoint of every path into the tile, since its setup and hold arcs stand for all the registers behind it. Flat, a path that ends inside a tile is therefore filed under the tile input at which it last entered, and the flat figure for that endpoint is the worst over the tile's registers behind that input. Both views then list the same 14,272 pairs of tile pin and endpoint in every run. An endpoint outside the tiles (a register, an SRAM pin or an output port of the top) keeps its own name. The comparison fails on a slack that differs by more than 10 ps, on a pin or endpoint that is timed in one view only, on reports that name different reference registers, on a report that is missing, cut short or unreadable, and on a level that is not routed.
+
+The per-pin figure does not bound the per-endpoint ones. Where one pin leads to several endpoints, only the worst of them shows at the pin, and the others can differ more. At SS the hold slacks at the pins of the return bus agree within 3.6 ps, while at the top's pivot and return registers behind the same pins (``u_pivot.pivot[5]``, ``g_stack[1].u_return.data[29]``) they differ by up to 8.5 ps.
+
+The comparison does not cover:
+
+- paths that cross no tile pin, such as the top's own paths and its port paths into the control strip, which sign-off times on the views,
+- the slack of each register inside a tile beyond the worst one behind its input, because the view holds one check for each input and the tile's own sign-off times the rest,
+- the two edges of an endpoint apart (the per-pin figure keeps them apart),
+- the 5% OCV as sign-off applies it with its own extraction. Both sessions read the flow's parasitics and the derates of the SDC.
 
 What the figures rest on
 ------------------------
 
-The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. The top is the detailed route of 06:16 (no router violations), which has no final results yet, so the target wrote its netlist and extracted its parasitics afresh from the routed database with the platform's extraction rules. The top's own sign-off has not been run on that database. Each session took 10 to 20 s on 4 threads.
-
-Before the top was routed we ran the same comparison on estimates: on the clock-tree database of 06:04 with parasitics estimated from placement, and on the global routes of 06:06 with parasitics estimated from those routes. Both failed on the same two groups as below, and on the unrouted top.
+The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. This is the tile before the return pass was gated by a registered enable, so the return bus still shows the pessimism described below. The check must be rerun on the new tile. The top is the final database of 06:39 (``6_final.v`` and ``6_final.spef``). A session took about 15 s on 4 threads, 4 s of which went to the endpoints in the flat session and under 1 s in the model session. The 12 sessions and the comparison took 2 min 55 s.
 
 Results
 -------
 
-Each run compares 33,216 slacks at 9568 tile pins. The worst slacks are those of the whole design in each view, and the last three columns give the largest difference of a slack in each group of tile pins, all in ps.
+Each run compares 33,280 slacks at 9568 tile pins and 28,544 slacks at 14,272 pairs of tile pin and endpoint. The columns give the worst slack of the whole design in each view and the largest difference in each group, all in ps. Before is the same database timed, in functional mode only, with the scripts that counted the flat port budgets from the mean over every register.
 
-===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
-Run          Setup flat  Setup model  Hold flat  Hold model  Return bus  ``scan_in``  Other pins
-===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
-func SS      11.7        11.7         19.0       32.5        267.7       27.7         8.9
-func TT      221.0       216.0        18.7       18.7        185.9       10.2         7.4
-func FF      283.9       290.2        10.1       10.1        139.9       6.3          5.3
-shift SS     5261.3      5233.6       19.0       32.5        267.7       27.7         8.9
-shift TT     5481.5      5476.3       18.7       18.7        185.9       10.2         7.4
-shift FF     5605.2      5611.2       10.1       10.1        139.9       6.3          5.3
-===========  ==========  ===========  =========  ==========  ==========  ===========  ===========
+===========  ==========  ===========  =========  ==========  ============  ================  ===============  ===============
+Run          Setup flat  Setup model  Hold flat  Hold model  Return setup  ``scan_in``       Other pins       Other endpoints
+                                                             (pin, endp.)  (before / after)
+===========  ==========  ===========  =========  ==========  ============  ================  ===============  ===============
+func SS      -63.4       -63.4        27.6       27.6        267.6, 267.6  37.5 / 0.7        9.5              9.1
+func TT      218.9       218.9        17.5       17.5        185.8, 185.8  11.3 / 0.3        8.4              7.6
+func FF      293.1       293.1        10.4       10.4        139.9, 139.1  6.2 / 0.2         7.0              6.3
+shift SS     5232.3      5232.1       27.6       27.6        267.6, 267.6  --- / 0.7         9.5              9.1
+shift TT     5472.5      5472.3       17.5       17.5        185.8, 185.8  --- / 0.3         8.4              7.6
+shift FF     5605.3      5605.3       10.4       10.4        139.9, 139.1  --- / 0.2         7.0              6.3
+===========  ==========  ===========  =========  ==========  ============  ================  ===============  ===============
 
-The broadcast bus, ``rst_n``, ``scan_out`` and the hold side of the return bus stay within 10 ps at every corner, and ``scan_in`` at FF. Two groups do not, and the comparison fails.
+Before the fix the worst setup slack at TT was 214.2 ps flat against 218.9 ps on the views, and at FF 286.9 against 293.1. Both now agree to 0.2 ps. Every slack over 10 ps is a setup slack on the return bus, 5376 at the pins and 8592 at the endpoints in each run. The comparison fails on them.
 
-Return bus. At SS, 5376 setup slacks on ``rt_in`` and ``rt_out`` are 77 to 268 ps better flat than on the view. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant reaches the return OR (``_26068_``, pin A1) and blocks the path from ``product_active`` through it to ``rt_out``, so ``report_checks -from u_tile_s2_l3/product_active*`` through that OR finds no path, while the same path at level 2 had 409 ps of slack on the clock-tree estimate. The view can't see the tie (the timer warns of tied pins on a model), and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register. The view's arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. Through ``u_tile_s2_l1/rt_out_data[52]`` on the clock-tree estimate, the view's worst path started at level 3 and reached the pin at 1214 ps, the flat one started at ``product_active`` of level 2 and reached it at 1109 ps. The view is pessimistic there and no slack is lost, but it misses the 10 ps requirement. We left the views as they are.
+The worst setup slack of both views at SS, -63.4 ps, is a path inside the top's reciprocal unit (``u_pivot.g_lane[0].u_lane.u_real.s2_sum[71]`` to ``d[4]``) that crosses no tile pin. Sign-off, with its own extraction, gave the top +41.7 ps, and we have not looked into the gap here.
 
-``scan_in`` and the other ports. At SS, 32 slacks from the top's ``scan_in`` ports into the level-3 tiles differ by up to 27.7 ps. These are port paths, and the SDC counts each port's delay from the mean clock arrival of the registers. The model session takes that mean over the top's own registers and the flat session over the tiles' too, so the two views constrain the same port differently. On the routed top at SS, the input delay of ``wgt_tready`` lands at 491.7 ps on the view and at 465.0 ps flat, which takes the hold slack from ``wgt_tready`` to ``u_weight_out.wgt_tdata[1]`` from 45.6 ps on the view to 19.0 ps flat, the worst of the flat design. No tile pin is on that path. Sign-off times the top on the views, so its port budgets are those of the model session.
+Port reference. The flat session took the mean clock arrival over every register, the tiles' included, while the views see only the top's own. At SS that mean is 501.7 ps flat against 537.4 ps on the views, and the flat session picked a tile register as the reference. The port paths from ``scan_in`` into level 3 moved by up to 37.5 ps. The flat session now reads a copy of the SDC with the register that the model session picked, and the reports show the same pin in both views::
+
+    flat_timing: model in func at slow, 9568 tile pins, 14272 endpoints through them, worst setup -63.4, worst hold 27.6, mean clock arrival clk 537.4, clk_reg 78.1 ps
+    flat_timing: port reference {clk u_weight_out.h_low[127]$_DFFE_PP_/CLK}, {clk_reg u_regs.u_frontend.reg_rdata[22]$_DFFE_PP_/CLK}
+    flat_timing: flat in func at slow, 9568 tile pins, 14272 endpoints through them, worst setup -63.4, worst hold 27.6, mean clock arrival clk 501.7, clk_reg 78.1 ps
+    flat_timing: port reference {clk u_weight_out.h_low[127]$_DFFE_PP_/CLK}, {clk_reg u_regs.u_frontend.reg_rdata[22]$_DFFE_PP_/CLK}
+
+The hold slack from ``wgt_tready``, which was 45.6 ps on the views and 19.0 ps flat on the earlier extraction of the top, is 70.3 ps in both views on this database.
+
+Return bus. At SS, the setup slacks through ``rt_in`` and ``rt_out`` are up to 268 ps better flat than on the view, at the pins and at the top's return registers alike. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant blocks the path from ``product_active`` through the return OR (``_26068_``) to ``rt_out``. The view can't see the tie and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register, and its arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. The view is pessimistic and no slack is lost. The tile on main gates the return pass with a registered enable, so that every arc from ``clk`` to ``rt_out`` starts at a register as fast as the return port register. These figures are of the old tile and will change when the check is rerun on the new one.
 
 Checks on bad inputs
 --------------------
 
-Each of these made ``scripts/flat_compare.py`` or ``scripts/flat_timing.tcl`` fail, on copies of the reports in ``build/flat/broken/``: a missing report (``no report``), a report cut after 4000 lines (``has no end line, so the run did not finish``), a model report made into a flat one with one slack moved by 11 ps (``differs by more than 10 ps``), and a flat session pointed at a tile netlist that does not exist (``no routed tile netlist``). The same copy with the slack moved by 9 ps failed only on the estimated top, and a copy marked as routed with no slack moved passed.
+Each of these failed on copies in ``build/flat/broken/``:
+
+==============================================================  ===============================================================================
+Bad input                                                       Result
+==============================================================  ===============================================================================
+Model report whose reference for ``clk`` names no register      The flat session stopped in ``read_sdc``: ``-reference_pin names nothing``
+(``u_weight_out.no_such_register/CLK``)
+Model report that gives its ``clk`` pin under another clock     ``gives no reference pin for clk``
+SDC copy with ``[at_mean_arrival  clk_reg]`` (two spaces)       ``has no '[at_mean_arrival clk_reg]' to replace``
+Reports that name different ``clk`` registers                   ``the two views in func at fast time the ports from different registers``
+Flat report copied as the model one, one endpoint slack         ``1 over 10 ps`` and FAIL. Moved by 9 ps, and unchanged, the same copy passed
+moved by 11 ps
+The same copy with that endpoint's line removed                 ``2 timed in one view only`` and FAIL
+==============================================================  ===============================================================================
 
 Not done
 --------
 
-Each pin is compared on the worst path through it, not path by path. The top's chains are not stitched yet, so shift mode at the top covers only the chains inside the stacks.
+The check has not been run on the tile with the gated return pass, so it still fails on the return bus. The earlier bad-input checks were rerun on this database's reports (a missing report, a report cut after 4000 lines, a pin slack moved by 11 ps, a flat session pointed at a tile netlist that does not exist) and failed as before.
