@@ -417,10 +417,10 @@ ci:
 
 # Flat timing across the tiles
 # Each mode and corner is timed twice, flat with the tile's routed netlist and parasitics in every
-# instance and on the tile's Liberty view, and the slack at every tile pin is compared. The top's
-# netlist and parasitics come from its final results, else are extracted afresh from its routed
-# database. Until the top is routed they are estimated from its latest database with a clock tree,
-# and the comparison fails on that.
+# instance and on the tile's Liberty view, and the slack at every tile pin and at every endpoint
+# reached through one is compared. The top's netlist and parasitics come from its final results,
+# else are extracted afresh from its routed database. Until the top is routed they are estimated
+# from its latest database with a clock tree, and the comparison fails on that.
 .PHONY: flat-timing
 FLAT_BUILD := $(BUILD)/flat
 FLAT_CORNERS := slow typical fast
@@ -456,7 +456,8 @@ FLAT_REFERENCE=$(abspath $(FLAT_BUILD))/$(2).$(3).model.txt \
 $(call pnr_threads,$(CHECK_THREADS)) scripts/flat_timing.tcl > $(FLAT_BUILD)/$(2).$(3).$(1).log 2>&1
 endef
 
-# A session that fails leaves no report, which the comparison then names.
+# A session that fails leaves no report, which the comparison then names. The flat session takes
+# its port reference from the model report of its mode and corner, so the model session runs first.
 flat-timing: $(FLAT_TOP_SPEF)
 	@mkdir -p $(FLAT_BUILD)
 	@for mode in $(FLAT_MODES); do for corner in $(FLAT_CORNERS); do for view in model flat; do \

@@ -30,7 +30,7 @@ The comparison does not cover:
 What the figures rest on
 ------------------------
 
-The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. This is the tile before the return pass was gated by a registered enable, so the return bus still shows the pessimism described below. The check must be rerun on the new tile. The top is the final database of 06:39 (``6_final.v`` and ``6_final.spef``). A session took about 15 s on 4 threads, 4 s of which went to the endpoints in the flat session and under 1 s in the model session. The 12 sessions and the comparison took 2 min 55 s.
+The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. This is the tile before the return pass was gated by a registered enable, so the return bus still shows the pessimism described below. The check must be rerun on the new tile. The top is the final database of 06:39 (``6_final.v`` and ``6_final.spef``). A session took about 15 s on 4 threads, 4 s of which went to the endpoints in the flat session and under 1 s in the model session. The 12 sessions and the comparison took 2 min 11 s and 2 min 55 s in two runs.
 
 Results
 -------

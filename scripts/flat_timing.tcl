@@ -57,8 +57,8 @@ if {$view eq "flat"} {
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# The model session asks at_mean_arrival again, in the state in which the SDC asked it. The flat
-# session checks that the pins it was given exist.
+# The model session asks at_mean_arrival again. Nothing that the SDC sets after its own call moves a
+# clock arrival, so the answer is the pin the SDC got. The flat session checks that its pins exist.
 foreach clock $reference_clocks {
   if {$view eq "model"} {
     set words [at_mean_arrival $clock]
