@@ -34,14 +34,14 @@ load_ff = 5
 [[timing.port]]
 name = "rt_in_*"
 modes = ["func"]
-input_ns = [0.008, 0.5]
+input_ns = [0.008, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rt_out_*"
 modes = ["func"]
-output_ns = [-0.02, 0.48]
+output_ns = [-0.02, 0.376]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -83,14 +83,14 @@ load_ff = 5
 [[timing.port]]
 name = "rt_in_*"
 modes = ["shift"]
-input_ns = [0.008, 4.252]
+input_ns = [0.008, 5.102]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "rt_out_*"
 modes = ["shift"]
-output_ns = [-0.02, 4.082]
+output_ns = [-0.02, 3.197]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
