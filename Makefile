@@ -380,7 +380,7 @@ check-placed-tile: $(TILE_PLACED)
 # Continuous integration
 # Each step runs whatever the others gave, and the last line counts them.
 CI := $(BUILD)/ci
-CI_STEPS := model units bench-top bench-tile place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top reset-xprop
+CI_STEPS := model units bench-top bench-tile step-time place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top reset-xprop
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -391,6 +391,7 @@ ci-bench-top:
 	signoff run signoff/biela_irc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
 ci-bench-tile:
 	signoff run signoff/irc_tile.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
+ci-step-time: bench-step-time
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
 ci-check-floorplan: check-floorplan
@@ -564,3 +565,8 @@ signoff:
 .PHONY: bench-one-cell
 bench-one-cell:
 	bash scripts/bench_one_cell.sh $(BUILD)/one_cell
+
+# The top-level bench with the step-time monitor, which fails a step over 20 cycles
+.PHONY: bench-step-time
+bench-step-time:
+	bash scripts/bench_cells.sh 2 $(BUILD)/step_time
