@@ -404,6 +404,22 @@ def saturation_jobs():
     return jobs
 
 
+# Late saturations next to a held SINR beat. Jobs 1, 3 and 4 saturate only in the weight
+# product or the SINR, after the previous matrix's rows have left the array, and the bench holds
+# the previous SINR beat while they do.
+def flags_overlap_jobs():
+    rng = np.random.default_rng(110)
+    late = []
+    for exponent, h_scale, note in ((-100, 2.0 ** 31, "weight product saturates"),
+                                    (-62, 2.0 ** 32, "SINR saturates"),
+                                    (-100, 2.0 ** 31, "weight product saturates")):
+        a = [[fp24.join(power_of_two(exponent), 0) if i == j else 0 for j in range(N)]
+             for i in range(N)]
+        late.append(Job(a, quantize_channel(random_channel(rng, h_scale)), 0, note=note))
+    plain = random_jobs(rng, 4, fp24.encode(0.05))
+    return [plain[0], late[0], plain[1], late[1], late[2], plain[2], plain[3]]
+
+
 def register_jobs():
     """Jobs in the order that the registers run sends them; the bench relies on this order."""
     rng = np.random.default_rng(106)
@@ -481,6 +497,7 @@ RUNS = {
     "apart": (apart_jobs, 3),
     "framing": (framing_jobs, 4),
     "corners": (corner_jobs, 5),
+    "flags_overlap": (flags_overlap_jobs, 10),
     "registers": (register_jobs, 6),
     "reset_compute": (reset_compute_jobs, 7),
     "reset_reg": (reset_reg_jobs, 8),

@@ -47,7 +47,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   --top-module biela_irc_tb -Mdir "$out/obj" -o bench "$out/clock_gate_cell.sv" -f "$out/files.f" \
   > "$out/build.log" 2>&1 || { echo "$me: FAIL: build, see $out/build.log"; exit 1; }
 
-# Every run of the bench
+# Every run of the bench, and the runs beyond the sign-off bench's twelve
+extra_runs="+test=flags_overlap +seed=1"
 status=0
 passed=0
 failed=0
@@ -67,7 +68,7 @@ while IFS= read -r run; do
   if [ "$run" = "+test=workload" ]; then
     grep -h "^STEP" "$out/$name.log" | sed "s/^/$me: $run: /"
   fi
-done < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/designs/biela_irc.json")
+done < <(python3 -c 'import json,sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$root/designs/biela_irc.json"; echo "$extra_runs")
 
 echo "$me: $passed passed, $failed failed"
 exit $status

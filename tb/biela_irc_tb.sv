@@ -966,6 +966,48 @@ module biela_irc_tb;
     check_idle_status("STATUS after the corner cases");
   endtask
 
+  // Hold the SINR beat of job j from beat first_beat on, long enough for the next matrix,
+  // already loaded, to finish its product and its late saturation.
+  task automatic hold_sinr_beat(int j, int first_beat);
+    while (out_count < j || out_beat < first_beat || wgt_tvalid !== 1'b1) @(posedge clk);
+    wgt_force_low = 1'b1;
+    wait_cycles(900);
+    if (out_count != j) fail($sformatf("the SINR beat of job %0d was taken while wgt_tready was low", j));
+    wgt_force_low = 1'b0;
+  endtask
+
+  // Jobs 1, 3 and 4 saturate late and the others do not, so a flag that joins the wrong SINR
+  // beat shows as a mismatch of that beat.
+  task automatic run_flags_overlap();
+    int jobs = job_count;
+    if (jobs != 7) fail("the flags_overlap run needs seven jobs");
+    reg_write_word(ADDR_CTRL, 32'h1);
+    wgt_mode = 0;
+
+    // SINR beat of job 0 at the port, job 1 saturates in its product
+    send_jobs(2);
+    hold_sinr_beat(0, WGT_BEATS - 1);
+    wait_outputs(2, 3000, "flags_overlap jobs 0 and 1");
+
+    // job 2 held four beats early, so that its SINR beat waits outside the output buffer
+    send_jobs(4);
+    hold_sinr_beat(2, WGT_BEATS - 5);
+    wait_outputs(3, 3000, "flags_overlap job 2");
+
+    // job 3 saturates in its SINR and job 4 in its product, behind job 3's held SINR beat
+    hold_sinr_beat(3, WGT_BEATS - 1);
+    wait_outputs(4, 3000, "flags_overlap job 3");
+
+    // job 4's own late flag must not reach job 5
+    send_jobs(6);
+    hold_sinr_beat(4, WGT_BEATS - 1);
+    send_jobs(jobs);
+    wait_outputs(jobs, 6000, "flags_overlap");
+    wait_cycles(20);
+    check_counters("after the flags overlap");
+    check_idle_status("STATUS after the flags overlap");
+  endtask
+
   task automatic run_apart();
     int jobs = job_count;
     reg_write_word(ADDR_CTRL, 32'h1);
@@ -1419,6 +1461,7 @@ module biela_irc_tb;
       "backpressure": run_backpressure();
       "framing": run_framing();
       "corners": run_corners();
+      "flags_overlap": run_flags_overlap();
       "apart": run_apart();
       "registers": run_registers();
       "reset_compute": run_reset_compute();
