@@ -133,7 +133,7 @@ The changes that the design made to the plan (the drain-request bit, the saturat
      - The loop meets 20 cycles, but the timetable sets the step. At two three-stage cells step 10 takes 21 cycles (its loop is 17), and at four-stage cells steps 2, 6 and 10 take 22 to 23. The extra cycles go to the order of the row returns and the scaling lanes.
      - medium
      - None yet. Shortening those timetable entries is a change to the tile's RTL, which is frozen and signed off, so it waits for the next tile run. The throughput holds at 398 cycles. The item is open.
-     - test=workload, with every weight bit-exact, after the change
+     - test=workload, with every weight bit-exact, after the change. The step-time monitor of ``make bench-step-time`` fails every run at step 10 (21 cycles) until then.
    * - 18
      - Four-stage cells with one cell a tile take 539 cycles per inversion, against the 480 that one cell allows.
      - medium
@@ -153,4 +153,4 @@ The changes that the design made to the plan (the drain-request bit, the saturat
      - The flags of two matrices could meet in the weight output, one SINR beat held by back-pressure while the next matrix saturates late, with no rule for which beat a late bit joins.
      - medium
      - The weight output takes the next hand-off only after the previous SINR beat has entered its output buffer, with the flags fixed then. This was already so in the RTL and is now stated in the tile array page.
-     - Read from the RTL of the weight output. No directed test makes this case yet, and the item is open.
+     - test=flags_overlap. The flags held in every case it made, but a hold four beats before the SINR beat loses a row of W, and the item is open.

@@ -10,5 +10,6 @@ The documentation has these pages:
 * Biela-IRC tile array gives the array's internal protocol and schedule.
 * Biela-IRC constraints gives the timing budgets and exceptions.
 * Biela-IRC floorplan gives the floorplan, power grid and clock tree.
+* Biela-IRC verification gives the testbench runs, what each checks and the mutants that survive.
 * Biela-IRC design review gives the faults found in the plan, their fixes and the tests that cover them.
 * Biela-IRC integration notes gives the hand-off views, clocks, budgets and what the chip must provide.

@@ -1,0 +1,67 @@
+Biela-IRC verification
+======================
+
+The top-level testbench drives Biela-IRC only at its ports. Each run reads a case file that the reference model writes into ``tests/cases``, sends the covariance and channel packets, and compares every weight beat, the SINR beat and its flags included, bit for bit with the model's. The register master and the stream sources follow the rules of Biela-IRC interface, and the bench checks the stream and register-port rules and the reset windows in every cycle. The tile's sign-off uses the same bench with ``dut.u_tile_s0_l0`` as the tile.
+
+Runs
+----
+
+The sign-off bench has the twelve runs of the design description. Two more checks need the project's own script, ``scripts/bench_cells.sh``, because the sign-off bench allows twelve runs and may not look inside the design.
+
+==================================  ===============================================================================
+Run                                 What it checks
+==================================  ===============================================================================
+``test=workload``                   Twelve matrices with ``wgt_tready`` high, the cycles per inversion, the counters
+``test=backpressure``               Random and long stalls of ``wgt_tready``, a stalled SINR beat, a matrix stalled from its first beat
+``test=framing``                    Early and late ``tlast`` on both streams, the framing flags and the sticky bit
+``test=corners``                    Zero and negative pivots, saturation in the loading, the elimination, the product and the SINR, flush boundaries, every tile cell and scaling lane saturating alone
+``test=registers``                  Reset values, unmapped addresses, CTRL.enable, DIAG_LOAD timing against the first beat, W1C bits
+``test=apart``                      Covariance and channel packets one matrix apart in both directions
+``test=reset_compute`` (two seeds)  ``rst_n`` alone in mid-traffic, with the register port busy, and an access right after it
+``test=reset_reg`` (two seeds)      ``rst_reg_n`` alone with requests in flight, and an access right after it
+``test=reset_min`` (two seeds)      Both resets at their minimum lengths, alone and together, in each cycle of a register transfer
+``test=flags_overlap``              SINR beats held while the next, loaded matrix saturates in its product or SINR (script only)
+Step-time monitor                   Every step's cycles from header to header at the broadcast input of level 0, stack 0 (script only)
+==================================  ===============================================================================
+
+``make bench-step-time`` runs the twelve runs and ``test=flags_overlap`` with two cells and the step-time monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
+
+The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. On the current RTL every run fails at step 10, which takes 21 cycles (run record Step time of the elimination). The timetable's fix is made separately.
+
+The ``flags_overlap`` run pairs a plain matrix with one that saturates only in its weight product or its SINR, and holds ``wgt_tready`` low for 900 cycles while the second matrix completes. The model's flags are those of each matrix alone, so a late saturation that joins the previous SINR beat shows as a mismatch. On the current RTL the run fails at its second hold, which starts at beat 12 of matrix 2, before that matrix's SINR beat can enter the output buffer. Beat 13 of matrix 2 then comes out as row 0 of matrix 3's W. With that hold moved to the SINR beat, all seven matrices match, flags included, so the rule for the flags holds and the fault is the lost row. This is an open miss of the RTL.
+
+Mutant survivors
+----------------
+
+The sign-off mutant check left four survivors in its last runs. We reasoned about each from Biela-IRC interface and Biela-IRC tile array, and found no legal stimulus that shows any of them, so none has a new test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Level
+     - Survivor
+     - Outcome
+   * - Top
+     - ``rst_n`` stuck at 1 in the reset of ``u_regs.u_crossing.u_req_sync.stage_first``
+     - Stays. The request is served one cycle earlier after ``rst_n``, which the interface allows.
+   * - Top
+     - ``rst_q`` stuck at 1 in the reset of ``g_cell[1].pipe_write`` (tile ``u_tile_s0_l2``)
+     - Stays. The pipeline empties during any legal ``rst_n``, and the load overwrites what it wrote.
+   * - Tile
+     - Clock inverted at the ``CLK`` pin of ``u_elements.g_element[9].u_gate.u_icg``
+     - Stays. The register changes half a cycle early, and no read falls in the cycle of a write.
+   * - Tile
+     - ``rst_q`` stuck at 1 in the reset of ``g_cell[1].pipe_return``
+     - Stays. The pipeline empties while the return port register is held in reset.
+
+Without its reset, the synchronizer's first stage keeps sampling the request during ``rst_n``. A request that is pending across the reset is then seen one ``clk`` cycle earlier when the reset ends, and it is still served once and only after the reset has ended. The interface gives no earliest cycle for the access or the acknowledge, and the one cycle is inside the uncertainty of the asynchronous crossing, so no legal stimulus can tell the two apart at the ports. A DIAG_LOAD write pending across the reset is no exception, because the rule for the first packet it applies to counts from the moment the write reaches the ``clk`` domain, which the ports do not show.
+
+The destination pipelines beside a cell (``pipe_write`` and ``pipe_return``) are S = 3 flops deep and are fed only while ``op_valid`` is set, which the tile's reset clears. Without their own reset they empty within three cycles of the reset's start. ``rst_n`` is at least 16 cycles long, so the stale bits leave while the tile is still in reset. A stale write lands in an element register, and the load that must follow a reset writes all 16 elements before the next elimination reads any. A stale return reaches the return port register while that register is held in reset. Only a reset shorter than four cycles could show either mutant, and such a reset is not legal.
+
+With its clock inverted, element 9's register captures on the falling edge of ``clk``, with the enable of the same cycle. It takes the value it would take on the next rising edge and shows it half a cycle early. In a simulation without delays this changes a result only if the element is read on the rising edge at which it is written. The elimination and the product run on a timetable that does not depend on the data, so every run exercises the same read and write cycles, and the only alignment that the stimulus can move is that of the next load against the product. The load starts no earlier than in ``test=workload``, where the covariance is always ready, and a later start moves level 0's writes away from its last reads. We injected this change into a copy of the RTL (element 9 of every tile) and ran the twelve runs and ``test=flags_overlap``. The twelve runs passed, and ``test=flags_overlap`` failed on the lost row described above, at the same beat as without the change. The change would show in timing analysis of the layout as a half-cycle path.
+
+What was run
+------------
+
+``scripts/bench_cells.sh`` with two cells (all thirteen runs fail at step 10 of the first elimination) and with one cell (all runs pass, 478.9 cycles per inversion). ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The sign-off ``lock,design,bench`` checks of the top (pass) and a sign-off mutant run of the top, whose result is in the run records. The tile's sign-off mutant check was not run again.
