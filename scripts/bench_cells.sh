@@ -49,12 +49,14 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 
 # Every run of the bench, and the runs beyond the sign-off bench's twelve
 extra_runs="+test=flags_overlap +seed=1"
+budget=398
+[ "$cells" = 1 ] && budget=479
 status=0
 passed=0
 failed=0
 while IFS= read -r run; do
   name=$(echo "$run" | tr -c 'a-zA-Z0-9\n' '_' | sed 's/^_*//')
-  (cd "$root" && timeout 300 "$out/obj/bench" $run +period_ns=1.176) > "$out/$name.log" 2>&1
+  (cd "$root" && timeout 300 "$out/obj/bench" $run +inversion_budget=$budget +period_ns=1.176) > "$out/$name.log" 2>&1
   # The simulator's own report follows the bench's last line
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$out/$name.log" | tail -n 1)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$out/$name.log"; then

@@ -29,6 +29,7 @@ module biela_irc_tb;
   int unsigned seed = 1;
   int unsigned rng_state = 32'h1234_5678;
   real watchdog_us = 100.0;
+  int inversion_budget = 398;
 
   // Ports
 
@@ -192,6 +193,7 @@ module biela_irc_tb;
     if ($value$plusargs("reg_period_ns=%f", reg_period_ns)) begin end
     if ($value$plusargs("period_ns=%f", clk_period_ns)) begin end
     if ($value$plusargs("watchdog_us=%f", watchdog_us)) begin end
+    if ($value$plusargs("inversion_budget=%d", inversion_budget)) begin end
     rng_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 32'h5A5A);
     if (rng_state == 0) rng_state = 1;
     forever #(clk_period_ns / 2.0) clk = ~clk;
@@ -877,6 +879,11 @@ module biela_irc_tb;
     wait_outputs(jobs, 700 * jobs + 2000, "workload");
     span = tlast_cycles[jobs - 1] - tlast_cycles[2];
     $display("FIGURE inversion_cycles %0.1f", real'(span) / real'(jobs - 3));
+
+    // The load of the next matrix overlaps the product, which the 448 of the interface does not
+    // show, so the run is held to the tile array's own cycle budget.
+    if (real'(span) / real'(jobs - 3) > real'(inversion_budget))
+      fail($sformatf("%0.1f cycles per inversion, over the budget of %0d", real'(span) / real'(jobs - 3), inversion_budget));
     for (int k = 1; k < jobs; k++)
       $display("interval %0d: %0d cycles", k, tlast_cycles[k] - tlast_cycles[k - 1]);
     wait_cycles(20);
