@@ -11,7 +11,7 @@ The sign-off bench has the twelve runs of the design description. Two more check
 ==================================  ===============================================================================
 Run                                 What it checks
 ==================================  ===============================================================================
-``test=workload``                   Twelve matrices with ``wgt_tready`` high, the cycles per inversion, the counters
+``test=workload``                   Twelve matrices with ``wgt_tready`` high, the cycles per inversion against the tile array's budget (398, or 479 with one cell), the counters
 ``test=backpressure``               Random and long stalls of ``wgt_tready``, a stalled SINR beat, a matrix stalled from its first beat
 ``test=framing``                    Early and late ``tlast`` on both streams, the framing flags and the sticky bit
 ``test=corners``                    Zero and negative pivots, saturation in the loading, the elimination, the product and the SINR, flush boundaries, every tile cell and scaling lane saturating alone
@@ -33,7 +33,7 @@ The ``flags_overlap`` run pairs a plain matrix with one that saturates only in i
 Mutant survivors
 ----------------
 
-The sign-off mutant check left four survivors in its last runs. We reasoned about each from Biela-IRC interface and Biela-IRC tile array, and found no legal stimulus that shows any of them, so none has a new test.
+The sign-off mutant check left four survivors in its earlier runs, and a fifth in our run of the top. We reasoned about each from Biela-IRC interface and Biela-IRC tile array. The fifth now fails the workload run. For the other four we found no legal stimulus that shows them, so they have no new test.
 
 .. list-table::
    :header-rows: 1
@@ -54,14 +54,38 @@ The sign-off mutant check left four survivors in its last runs. We reasoned abou
    * - Tile
      - ``rst_q`` stuck at 1 in the reset of ``g_cell[1].pipe_return``
      - Stays. The pipeline empties while the return port register is held in reset.
+   * - Top
+     - ``state == PRODUCT`` stuck at 0 in ``u_sequencer.load_allowed``
+     - Caught by ``test=workload``. The next load waits for the product to end, and a matrix takes 427 cycles against the budget of 398.
 
 Without its reset, the synchronizer's first stage keeps sampling the request during ``rst_n``. A request that is pending across the reset is then seen one ``clk`` cycle earlier when the reset ends, and it is still served once and only after the reset has ended. The interface gives no earliest cycle for the access or the acknowledge, and the one cycle is inside the uncertainty of the asynchronous crossing, so no legal stimulus can tell the two apart at the ports. A DIAG_LOAD write pending across the reset is no exception, because the rule for the first packet it applies to counts from the moment the write reaches the ``clk`` domain, which the ports do not show.
 
 The destination pipelines beside a cell (``pipe_write`` and ``pipe_return``) are S = 3 flops deep and are fed only while ``op_valid`` is set, which the tile's reset clears. Without their own reset they empty within three cycles of the reset's start. ``rst_n`` is at least 16 cycles long, so the stale bits leave while the tile is still in reset. A stale write lands in an element register, and the load that must follow a reset writes all 16 elements before the next elimination reads any. A stale return reaches the return port register while that register is held in reset. Only a reset shorter than four cycles could show either mutant, and such a reset is not legal.
+
+The load of the next matrix may start during the weight product, as the tile array page states under Load, drain and SINR. Without that, the sequencer starts the load only after the hand-off, and every result stays the same, but the workload run measures 427.0 cycles per inversion instead of 397.9. That is still inside the 448 of the interface, so the workload run now also holds the measured figure to the budget of the tile array page (398 cycles with two cells, 479 with one), and fails above it.
 
 With its clock inverted, element 9's register captures on the falling edge of ``clk``, with the enable of the same cycle. It takes the value it would take on the next rising edge and shows it half a cycle early. In a simulation without delays this changes a result only if the element is read on the rising edge at which it is written. The elimination and the product run on a timetable that does not depend on the data, so every run exercises the same read and write cycles, and the only alignment that the stimulus can move is that of the next load against the product. The load starts no earlier than in ``test=workload``, where the covariance is always ready, and a later start moves level 0's writes away from its last reads. We injected this change into a copy of the RTL (element 9 of every tile) and ran the twelve runs and ``test=flags_overlap``. The twelve runs passed, and ``test=flags_overlap`` failed on the lost row described above, at the same beat as without the change. The change would show in timing analysis of the layout as a half-cycle path.
 
 What was run
 ------------
 
-``scripts/bench_cells.sh`` with two cells (all thirteen runs fail at step 10 of the first elimination) and with one cell (all runs pass, 478.9 cycles per inversion). ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The sign-off ``lock,design,bench`` checks of the top (pass) and a sign-off mutant run of the top, whose result is in the run records. The tile's sign-off mutant check was not run again.
+``scripts/bench_cells.sh`` with two cells, where every run fails at step 10 of its first elimination, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
+
+The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at both levels before the budget check was added. Both passed their bars. The top left survivors the synchronizer and ``pipe_write`` survivors and the sequencer's ``load_allowed``, and the tile left the clock gate and ``pipe_return`` survivors. Not run: the tile's mutant check after the budget check, ``test=flags_overlap`` and the budget check with one cell, and ``scripts/bench_cells.sh`` after the budget check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Sign-off run
+     - Result
+     - Survivors
+   * - Top, ``lock,design,bench,mutants``
+     - PASS, mutants in 966 s
+     - ``stage_first`` reset, ``pipe_write`` reset, ``load_allowed``
+   * - Tile, ``lock,design,bench,mutants``
+     - PASS, mutants in 202 s
+     - Element 9's clock, ``pipe_return`` reset
+   * - Top, ``lock,design,bench``, with the budget check
+     - PASS, 397.9 cycles
+     - Not run

@@ -58,7 +58,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation, and ends with a line `N passed, M failed`. It takes about 25 minutes on 15 cores.
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time monitor and the flags_overlap run (`make bench-step-time`, which fails at step 10 on the current RTL), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation, and ends with a line `N passed, M failed`. It takes about 25 minutes on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command and our own scripts at each level. It takes over an hour and is not part of CI.
 
