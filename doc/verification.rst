@@ -69,7 +69,7 @@ With its clock inverted, element 9's register captures on the falling edge of ``
 What was run
 ------------
 
-``scripts/bench_cells.sh`` with two cells, where every run fails at step 10 of its first elimination, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
+``scripts/bench_cells.sh`` with two cells, where the twelve runs fail at step 10 of their first elimination, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
 
 The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at both levels before the budget check was added. Both passed their bars. The top left survivors the synchronizer and ``pipe_write`` survivors and the sequencer's ``load_allowed``, and the tile left the clock gate and ``pipe_return`` survivors. Not run: the tile's mutant check after the budget check, ``test=flags_overlap`` and the budget check with one cell, and ``scripts/bench_cells.sh`` after the budget check.
 
