@@ -86,6 +86,6 @@ The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at 
    * - Tile, ``lock,design,bench,mutants``
      - PASS, mutants in 202 s
      - Element 9's clock, ``pipe_return`` reset
-   * - Top, ``lock,design,bench``, with the budget check
-     - PASS, 397.9 cycles
-     - Not run
+   * - Top, ``lock,design,bench,mutants``, with the budget check
+     - PASS, mutants in 856 s
+     - ``stage_first`` reset, ``pipe_write`` reset (``load_allowed`` caught)
