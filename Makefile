@@ -384,7 +384,7 @@ check-placed-tile: $(TILE_PLACED)
 # and the last line counts them.
 CI := $(BUILD)/ci
 CI_LANE_TOP := bench-top
-CI_LANE_TILE := bench-tile model units reset-xprop
+CI_LANE_TILE := bench-tile model units reset-xprop step-time
 CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top
 CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 
@@ -397,6 +397,7 @@ ci-bench-top:
 	signoff run signoff/biela_irc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
 ci-bench-tile:
 	signoff run signoff/irc_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
+ci-step-time: bench-step-time
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
 ci-check-floorplan: check-floorplan
@@ -624,4 +625,9 @@ signoff:
 .PHONY: bench-one-cell
 bench-one-cell:
 	bash scripts/bench_one_cell.sh $(BUILD)/one_cell
+
+# The top-level bench with the step-time monitor, which fails a step over 20 cycles
+.PHONY: bench-step-time
+bench-step-time:
+	bash scripts/bench_cells.sh 2 $(BUILD)/step_time
 include mk/size.mk
