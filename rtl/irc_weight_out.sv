@@ -448,7 +448,8 @@ module irc_weight_out
   assign sinr_beat = {acc[3], 24'h0, acc[2], 24'h0, acc[1], 24'h0,
                       acc[0], 20'h0, flags[3:2], flags[1] | sinr_sat, flags[0]};
 
-  // Entry bookkeeping
+  // Entry bookkeeping. The SINR beat holds an entry too, until the stream takes it, so that the
+  // next matrix's first rows are asked for only when the buffer has room for them.
   logic out_load;
 
   always_ff @(posedge clk) begin
@@ -479,7 +480,7 @@ module irc_weight_out
       if (out_load) begin
         out_ptr <= out_ptr + PTR'(1);
       end
-      allocated <= allocated + COUNT'(request_next) - COUNT'(out_load && !entry_last[out_ptr]);
+      allocated <= allocated + COUNT'(request_next) + COUNT'(sinr_write) - COUNT'(out_load);
     end
   end
 
