@@ -153,4 +153,4 @@ The changes that the design made to the plan (the drain-request bit, the saturat
      - The flags of two matrices could meet in the weight output, one SINR beat held by back-pressure while the next matrix saturates late, with no rule for which beat a late bit joins.
      - medium
      - The weight output takes the next hand-off only after the previous SINR beat has entered its output buffer, with the flags fixed then. This was already so in the RTL and is now stated in the tile array page.
-     - test=flags_overlap. The flags held in every case it made, but a hold four beats before the SINR beat loses a row of W, and the item is open.
+     - test=flags_overlap. The flags held in every case it made. A hold four beats before the SINR beat lost a row of W, because the weight output's allocation did not count the SINR beat's entry. The allocation now counts it, and the run passes.

@@ -26,9 +26,9 @@ Step-time monitor                   Every step's cycles from header to header at
 
 ``make bench-step-time`` runs the twelve runs and ``test=flags_overlap`` with two cells and the step-time monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
 
-The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. On the current RTL every run fails at step 10, which takes 21 cycles (run record Step time of the elimination). The timetable's fix is made separately.
+The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. Before the timetable's fix every run failed at step 10, which took 21 cycles (run record Step time of the elimination). Since the fix every step takes 17 to 20 cycles and the 13 runs pass.
 
-The ``flags_overlap`` run pairs a plain matrix with one that saturates only in its weight product or its SINR, and holds ``wgt_tready`` low for 900 cycles while the second matrix completes. The model's flags are those of each matrix alone, so a late saturation that joins the previous SINR beat shows as a mismatch. On the current RTL the run fails at its second hold, which starts at beat 12 of matrix 2, before that matrix's SINR beat can enter the output buffer. Beat 13 of matrix 2 then comes out as row 0 of matrix 3's W. With that hold moved to the SINR beat, all seven matrices match, flags included, so the rule for the flags holds and the fault is the lost row. This is an open miss of the RTL.
+The ``flags_overlap`` run pairs a plain matrix with one that saturates only in its weight product or its SINR, and holds ``wgt_tready`` low for 900 cycles while the second matrix completes. The model's flags are those of each matrix alone, so a late saturation that joins the previous SINR beat shows as a mismatch. On the RTL before its fix the run failed at its second hold, which starts at beat 12 of matrix 2, before that matrix's SINR beat can enter the output buffer. Beat 13 of matrix 2 then came out as row 0 of matrix 3's W, because the weight output's allocation did not count the SINR beat's entry and asked for the next matrix's first row into a full buffer. With that hold moved to the SINR beat, all seven matrices matched, flags included, so the rule for the flags held and the fault was the lost row. The allocation now counts the SINR beat, and the run passes.
 
 Mutant survivors
 ----------------
@@ -69,7 +69,7 @@ With its clock inverted, element 9's register captures on the falling edge of ``
 What was run
 ------------
 
-``scripts/bench_cells.sh`` with two cells, where the twelve runs fail at step 10 of their first elimination, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` alone on the current RTL (fails) and with its second hold moved to the SINR beat (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
+``scripts/bench_cells.sh`` with two cells, where the twelve runs failed at step 10 of their first elimination before the timetable's fix and the 13 runs pass after it, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` on the RTL before the allocation fix (fails), with its second hold moved to the SINR beat (passes), and after the fix (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
 
 The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at both levels before the budget check was added. Both passed their bars. The top left survivors the synchronizer and ``pipe_write`` survivors and the sequencer's ``load_allowed``, and the tile left the clock gate and ``pipe_return`` survivors. Not run: the tile's mutant check after the budget check, ``test=flags_overlap`` and the budget check with one cell, and ``scripts/bench_cells.sh`` after the budget check.
 

@@ -5,7 +5,7 @@ The step time is the number of ``clk`` cycles from one step's header to the next
 
 The sign-off bench may not look inside the design, and its design check rejects the bind (``bench/inside``), so the monitor is not in the sign-off bench. ``scripts/bench_cells.sh`` builds the top-level bench with the monitor and runs all 12 runs. ``make bench-step-time`` runs it with two cells and is a CI step, and ``make bench-one-cell`` runs it with one.
 
-Result on the current RTL
+Result on the RTL before the timetable's fix
 -------------------------
 
 With two cells every run fails at step 10, 21 cycles after the header of step 10. The workload run printed:
@@ -21,7 +21,7 @@ With two cells every run fails at step 10, 21 cycles after the header of step 10
    BENCH FAIL step 10 took 21 cycles from header to header, over 20, at cycle 656
    bench_cells: 0 passed, 12 failed
 
-The measured steps are 2S = 6 plus the entries of the timetable (12 11 14 11 12 11 14 11 12 11 15), so the monitor agrees with the specification's table and the failure is the timetable's step 10 entry. The fix shortens that entry in the package and is made separately. The check stays on, so ``make bench-step-time`` fails until it is in.
+The measured steps are 2S = 6 plus the entries of the timetable (12 11 14 11 12 11 14 11 12 11 15), so the monitor agrees with the specification's table and the failure is the timetable's step 10 entry. The fix sends the scaled-row halves of ranks 1 to 3 with columns 0 and 1 first, so that every row returns in the order the next step reads it, and shortens that entry.
 
 With one cell all 12 runs pass, and the workload run reports 478.9 cycles per inversion.
 
@@ -34,3 +34,15 @@ One      20 19 22 19 20 19 22 20 21 20 23 21 22     printed only, 12 runs pass, 
 =======  =========================================  ==========================================
 
 Not checked: the other three stacks, which run the same timetable, and four-stage cells.
+
+After the fix
+-------------
+
+============  =====================================================  ==========  ================
+RTL           Steps 0 to 14 (cycles)                                 Longest     Inversion
+============  =====================================================  ==========  ================
+Before        18 17 20 17 18 17 20 17 18 17 21 18 18 18 18           21, fails   397.9 cycles
+After         17 17 19 17 17 17 19 17 17 17 20 18 18 18 18           20          391.9 cycles
+============  =====================================================  ==========  ================
+
+``make bench-step-time`` passes its 13 runs after the fix, each with a longest step of 20 cycles. With one cell the steps take 19 to 23 cycles and the workload 478.9 cycles per inversion, as before.
