@@ -4,9 +4,8 @@
 # on 78 edges of M2, M4 and M6, every one with free tracks, and the detailed router finished them
 # without a violation. Without the crosstalk buffers below, 15% held back on those three layers
 # still left 9 horizontal edges one track over, all with free tracks, at the strip's north edge,
-# so we hold back 10%. That leaves one edge on M6, at the strip's north edge under the east end of
-# stack 1, with 26 routes for 25 tracks. Holding back 5% on M6 changed that layer's capacity over
-# the die by under 0.1% and left that edge at 25 tracks, with the same slack and hold buffers.
+# so we hold back 10%. The edges at the strip's north edge went once the gap above it lost its rows
+# (tapcell hook). One edge at SRAM 1 stays one track over, with 5% as with 10%.
 set_global_routing_layer_adjustment M2 0.10
 set_global_routing_layer_adjustment M3 0.25
 set_global_routing_layer_adjustment M4 0.10
