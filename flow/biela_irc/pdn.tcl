@@ -35,9 +35,17 @@ add_pdn_stripe -grid tiles -layer M7 -width 0.544 -spacing 0.32 -pitch 10.24 -of
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid tiles -layers {M7 M8}
 
-# SRAMs: M5 straps over the M4 pins, up to the strip's M6
-define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE \
-  -halo $floorplan(macro_halo)
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.8
+# SRAMs
+# Each SRAM draws about 10 mA on its 8.36 x 33.6 um. Its M4 pins meet wide
+# M5 straps, and M7 straps over the SRAM carry the current from the strip's
+# M6 straps straight up to the M8 straps that cross it.
+# The grid takes no halo, so that the core's M5 straps beside an SRAM stay.
+# With the placement halo here, pdngen dropped the VDD strap 0.02 um outside
+# it, and the SRAM's own clock buffer at the row end hung on 7 um of rail.
+define_pdn_grid -name srams -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo 0
+add_pdn_stripe -grid srams -layer M5 -width 0.216 -spacing 0.168 -pitch 1.536 -offset 0.96
+add_pdn_stripe -grid srams -layer M7 -width 0.544 -spacing 0.32 -pitch 2.88 -offset 0.6
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}
+add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid srams -layers {M7 M8}
