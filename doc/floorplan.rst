@@ -46,7 +46,7 @@ The SRAMs are found by their cell and taken in the order of their instance names
 Keep-outs
 ---------
 
-Rows are cut around every macro with a halo of 1.08 um, and a row piece narrower than 14 um is dropped. That removes every row from the channels between stacks and from the margins beside the array, which carry wires only. The channels between levels and the margin above the array keep their rows, for the H-tree's buffers and for repeaters on the reset and scan-enable nets, but soft placement blockages cover them. Global placement then keeps the strip's logic in the strip, while the legalizer may still put a buffer there.
+Rows are cut around every macro with a halo of 1.08 um, and a row piece narrower than 14 um is dropped. That removes every row from the channels between stacks and from the margins beside the array, which carry wires only. The gap between the strip and the array holds no rows either. With rows it took strip logic, and the via stacks from the rails up to the M5 straps took the M4 tracks that the wires to the tiles' south pins need there (Biela-IRC top route record, section Overflow in the gap below the array). The channels between levels and the margin above the array keep their rows, for the H-tree's buffers and for repeaters on the reset and scan-enable nets, but soft placement blockages cover them. Global placement then keeps the strip's logic in the strip, while the legalizer may still put a buffer there.
 
 Pins
 ----
@@ -70,21 +70,22 @@ Ports                                   Edge        Layers    Position (um)
 Power grid
 ----------
 
-The strip and the channels have the standard-cell grid of the tiles, with M1 and M2 rails under M5 and M6 straps. Over it, M7 straps run across the whole die, tiles included, and an M8 and M9 mesh covers the die. The M9 straps are the block's supply pins. Over each tile the M7 straps land on the tile's M6 supply pins, and over each SRAM extra M5 straps land on its M4 pins.
+The strip and the channels have the standard-cell grid of the tiles, with M1 and M2 rails under M5 and M6 straps. Over it, M7 straps run across the whole die, tiles included, and an M8 and M9 mesh covers the die. The M9 straps are the block's supply pins. Over each tile the M7 straps land on the tile's M6 supply pins. Each SRAM has a grid of its own, because it draws about 10 mA on 281 um2: wide M5 straps cross its M4 pins, and M7 straps over it take the current from the strip's M6 straps straight up to the M8 straps that cross it. That grid has no halo, so the core's M5 straps beside an SRAM stay.
 
 =======  ==========  ==========  ==========================================
 Layer    Width (um)  Pitch (um)  Where
 =======  ==========  ==========  ==========================================
 M1, M2   0.018       0.54        every row (rails)
 M5       0.120       6.912       strip and channels, in phase with the tiles' M5 straps
-M5       0.120       2.16        over each SRAM
+M5       0.216       1.536       over each SRAM
 M6       0.288       4.32        strip and channels
 M7       0.544       10.24       whole die, joins the tiles' M6 pins
+M7       0.544       2.88        over each SRAM
 M8       1.600       20.0        whole die
 M9       1.600       20.0        whole die, block supply pins
 =======  ==========  ==========  ==========================================
 
-The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, on the layout with the 82.08 um tile, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
+The vias from M6 to M7, over the SRAMs too, use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, on the layout with the 82.08 um tile, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
 
 Clock tree
 ----------

@@ -82,3 +82,49 @@ Strip cell area, cells                        9,295 um2, 64,898
 ============================================  ==========
 
 Not run or still open: a whole sign-off run after the two fixes, so the top is not signed off. The deck ran on a sample of 326 windows, and the SRAM has only its typical view and no layout, so the power and IR drop, which count each tile at its own run's 10.1 mW, are estimates. Flat timing across the tiles was not rerun by us on this layout.
+
+Overflow in the gap below the array
+-----------------------------------
+
+The tile's latest build (83.43 um) moved the layout, and ``make gds-top`` on that tree ended its first global route with 3 edges one track over and its last incremental route, after repair, with 7. Six of the seven lay in the 10.8 um gap between the strip's north edge (y = 51.84 um) and the array (y = 62.64 um), and every one of those stood on a column of the core's M5 straps (x = 170.8, 177.7 and 219.2 um, in phase with the tiles' straps):
+
+.. code-block:: text
+
+   comment: capacity:25 usage:26 congestion:1
+   bbox = (218.8800, 56.4300) - (219.4500, 57.0000) on Layer -
+   comment: capacity:20 usage:21 congestion:1
+   bbox = (218.8800, 59.2800) - (219.4500, 59.8500) on Layer -
+   comment: capacity:23 usage:24 congestion:1
+   bbox = (177.2700, 60.9900) - (177.8400, 61.5600) on Layer -
+
+The edge in the earlier record, (177.8, 57.0), is of the same kind. The gap had kept its rows, 35 of them across the die, and nothing kept the placer out, so it held 6,796 of the strip's cells. Each row brings its M1 and M2 rails, and the core grid drops a via stack from M2 to M5 at every rail under every M5 strap. The M3 and M4 landing pads of those stacks take the M4 tracks at each strap column, just where the wires between the strip and the tiles' south pins run east and west to reach their pins. The floorplan sizes the strip without the gap, which is meant to be a channel. The tapcell hook now deletes the rows between the strip's top and the array before it places taps, so the gap is a pure routing channel like the channels between stacks. Its M5 and M6 straps stay.
+
+With the gap clear, no edge in it overflowed in any later run. One edge is still one track over after repair, with free tracks, and it moves with the placement, but always lies at SRAM 1 (x = 97.2 to 105.6 um):
+
+.. code-block:: text
+
+   comment: capacity:23 usage:24 congestion:1
+   bbox = (101.4600, 47.3100) - (102.0300, 47.8800) on Layer -
+
+M2 to M4 are blocked over an SRAM, so the strip's east to west traffic crosses an SRAM's column on M6 over it, under it in the 1.08 um below it, or in the 15 um of rows above it. The global routes cross SRAM 1's column with 1,056 nets and SRAM 2's with 765. The west half carries the stream inputs from the west edge and SRAM 0's read data towards the middle. Three attempts at this edge did not clear it, and none was kept:
+
+- Holding back 5% in place of 10% on M2, M4 and M6 left one edge, under SRAM 1.
+- Raising the SRAMs to y = 4.32 um, which triples the channel under them and makes the die 2.16 um taller, left six edges, three of them at SRAM 1.
+- Taking the reserve off M6 over the SRAMs left seven, five at SRAM 1.
+
+Halving the core's M6 straps over the SRAMs, with M6 straps of the SRAM grid at an 8.64 um pitch, also left two edges over SRAM 1, and it costs the SRAMs' supply path, so it was not kept either. An M8 pitch of 10 um, tried for the IR drop, also put edges with no free track over the tiles (at (238.3, 178.4) and (258.8, 64.4) um, each beside a new M8 strap), so the grid keeps its 20 um M8 pitch. The fix for SRAM 1 needs a floorplan or placement change for the west half's traffic, such as a channel beside SRAM 1 or the stream registers kept west of it, and is left open. The detailed route of the kept run finished without a violation.
+
+=========================================  =========  ===============  ==================  ===  ====================
+Run                                        GRT edges  After repair     GRT WNS, hold (ps)  DRC  Final WNS, hold (ps)
+=========================================  =========  ===============  ==================  ===  ====================
+Main as built, tile at 83.43 um            3          7 (6 in gap)     +32.6, +10.1        0    +43.7, +9.4
+No gap rows, first SRAM grid, M8 at 10 um  2          2 (1 on a tile)  +42.6, +10.0        0    +43.5, +9.5
+No gap rows, first SRAM grid               1          1 (SRAM 1)       +26.2, +10.0        2    +33.4, +9.4
+Same, 5% reserve on M2, M4 and M6          1          1 (SRAM 1)       +23.6, +10.3        2    +28.7, +10.1
+First grid, M8 at 10 um, SRAMs at 4.32 um  6          6 (3 at SRAM 1)  +14.5, +10.1        0    +26.5, +9.5
+No gap rows, SRAM grid with M6 at 8.64 um  6          2 (SRAM 1)       +25.5, +10.2        0    +40.8, +9.8
+No gap rows, final SRAM grid (kept)        4          1 (SRAM 1)       +27.4, +10.0        0    +34.3, +9.4
+Same, no M6 reserve over the SRAMs         3          7 (5 at SRAM 1)  +29.0, +10.3        0    +27.9, +9.8
+=========================================  =========  ===============  ==================  ===  ====================
+
+The WNS and hold figures are the flow's, at SS and FF on the global routes and after extraction. Setup met in every run, but the kept run's final WNS is 9.4 ps below the main build's on the same tile. The worst path moved with the strip's cells, which now sit in the strip's own rows. Sign-off timing of the kept run was not rerun here.

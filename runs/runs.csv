@@ -32,3 +32,14 @@ biela_irc_reserve_10_no_cures,biela_irc,route,,,,1,0,9286.8,113e1c2
 biela_irc_reserve_10_no_cures,biela_irc,final,0.0345,0.0,0.0104,1,0,9286.8,113e1c2
 biela_irc_signoff,biela_irc,signoff,0.0417,0.0,0.0101,1,0,9295.2,797f872
 biela_irc_signoff_final,biela_irc,signoff,0.0417,0.0,0.0101,1,0,9295.2,1a495d1
+biela_irc_tile_8343,biela_irc,grt,0.0326,0.0,0.0101,7,,9154.1,e734eb4
+biela_irc_tile_8343,biela_irc,final,0.0437,0.0,0.0094,7,0,9154.1,e734eb4
+biela_irc_gap_rows_m8_10,biela_irc,final,0.0435,0.0,0.0095,2,0,,uncommitted
+biela_irc_gap_rows_first_grid,biela_irc,final,0.0334,0.0,0.0094,1,2,,uncommitted
+biela_irc_reserve_5,biela_irc,final,0.0287,0.0,0.0101,1,2,,uncommitted
+biela_irc_srams_raised,biela_irc,final,0.0265,0.0,0.0095,6,0,,uncommitted
+biela_irc_sram_m6_8p64,biela_irc,final,0.0408,0.0,0.0098,2,0,,uncommitted
+biela_irc_sram_grid,biela_irc,grt,0.0274,0.0,0.0100,1,,9237.4,c982185
+biela_irc_sram_grid,biela_irc,final,0.0343,0.0,0.0094,1,0,9237.4,c982185
+biela_irc_no_m6_reserve_srams,biela_irc,final,0.0279,0.0,0.0098,7,0,,uncommitted
+biela_irc_m8_2um,biela_irc,final,0.0320,0.0,0.0096,3,0,,uncommitted
