@@ -35,7 +35,7 @@ New SRAM grid without halo (kept)               1.87%        1.85%        10.1 m
 
 In the kept run VDD drops 13.1 mV at SRAM 3 and VSS 12.9 mV at SRAM 0. Both are under the top's 2%, with less margin than the 1.8% we aimed for. The current map now puts most of the SRAM's drop in the mesh above it. The M8 strap from the M9 strap at x = 347.68 um to SRAM 3's first M7 strap carries 5.1 mA over 4.8 um (6.2 mV), and the M9 strap from the bump point at y = 26 um to the M8 crossing carries 8.2 mA (2.2 mV). An M8 pitch of 10 um doubles the M8 straps that cross each SRAM and gave 1.45% and 1.05%, but it put global-route edges with no free track over the tiles beside the new straps (Biela-IRC top route record, section Overflow in the gap below the array), so we kept the 20 um pitch. M8 straps of 2.0 um, the layer's largest width, were laid out once and left three overflow edges at SRAM 1 in place of one. Their drop was not measured.
 
-The picture shows the strip and the array's lowest row, the old bump run above and the kept run below, VDD left and VSS right. The scale runs from 0 (dark blue) to 2.5% (red), with 2% at the yellow end of green. Tiles are filled with the drop at their supply pins.
+The picture shows the strip and the array's lowest row, the old bump run above and the kept run below, VDD left and VSS right. The scale runs from 0 (dark blue) to 2.5% (red), and 2% is yellow. Tiles are filled with the drop at their supply pins.
 
 .. image:: ../doc/images/biela_irc_ir_strip.png
 
