@@ -64,6 +64,24 @@ The hold slack from ``wgt_tready``, which was 45.6 ps on the views and 19.0 ps f
 
 Return bus. At SS, the setup slacks through ``rt_in`` and ``rt_out`` are up to 268 ps better flat than on the view, at the pins and at the top's return registers alike. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant blocks the path from ``product_active`` through the return OR (``_26068_``) to ``rt_out``. The view can't see the tie and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register, and its arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. The view is pessimistic and no slack is lost. The tile on main gates the return pass with a registered enable, so that every arc from ``clk`` to ``rt_out`` starts at a register as fast as the return port register. These figures are of the old tile and will change when the check is rerun on the new one.
 
+The gated return pass
+---------------------
+
+We tried three designs of the pass, each taken through the tile's flow, its views, the top's flow and this check. The figures are the largest differences at SS on the return bus, in ps, from the flow's own databases of each attempt.
+
+===================================================================  ===========  ==========  ===========
+Pass enable                                                          Setup        Hold        Tile flops
+===================================================================  ===========  ==========  ===========
+``product_active`` gates the pass (before)                           267.6        3.6         3569 - 13
+One registered enable a byte and one for the valid bit (kept)        40.0         52.2        3569
+One registered enable a bit, repaired freely                         87.1         68.7        3652
+One a bit, on the port register's master and held against resizing  42.0         43.9        3652
+===================================================================  ===========  ==========  ===========
+
+The registered enable took out the slow arc through ``product_active``. What is left is the difference between two register arcs. At level 3 the tied ``rt_in`` blocks the arc from the enable, so flat timing sees only the arc from the return port register, while the view takes the worse of the two, the later one for setup and the earlier one for hold. Repair gives the two registers different masters (at FF the enable was an SLVT flop 12 ps faster than the RVT port register), the enable drives eight gates where the port register drives one, the OR's two inputs have different arcs, and the two flops sit on different clock leaves of the tile's tree. An enable a bit, repaired freely, made it worse, because repair then chose even more freely. Holding both on one master brought it to 44 ps, since the clock leaves and the gate's input arcs still differ. We kept the byte enables, which add 13 flops and need no hold on the layout.
+
+The check therefore still fails on the return bus, by up to 52 ps where the specification asks for 10, and the item stays on the pending list. The difference is pessimism of the view at level 3 in both directions, and sign-off times the top on the views. A pass that needs no enable, with an idle tile driving zeros during the weight product, would remove the arc, but it changes the product's protocol between the levels and was not tried.
+
 Checks on bad inputs
 --------------------
 
