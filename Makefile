@@ -518,7 +518,7 @@ check-top: $(TOP_GDS)
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_STEPS := gds-tile views-tile:gds-tile run-tile:gds-tile check-tile:gds-tile scan-sim-tile:gds-tile \
     gds-top:gds-tile,views-tile run-top:gds-top check-top:gds-top check-floorplan-top:gds-top \
-    scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
+    scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top views:gds-top,views-tile reset-xprop
 .PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
 
 signoff-gds-tile: gds-tile
@@ -564,3 +564,5 @@ signoff:
 .PHONY: bench-one-cell
 bench-one-cell:
 	bash scripts/bench_one_cell.sh $(BUILD)/one_cell
+
+include mk/views.mk
