@@ -131,3 +131,30 @@ lib = { slow = "build/irc_tile/views/irc_tile_slow.lib", typical = "build/irc_ti
 [power]
 sources.VDD = [["M9", 7.68, 14], ["M9", 7.68, 20], ["M9", 7.68, 26], ["M9", 7.68, 54], ["M9", 7.68, 60], ["M9", 7.68, 66], ["M9", 7.68, 94], ["M9", 7.68, 100], ["M9", 7.68, 106], ["M9", 7.68, 134], ["M9", 7.68, 140], ["M9", 7.68, 146], ["M9", 7.68, 174], ["M9", 7.68, 180], ["M9", 7.68, 186], ["M9", 7.68, 214], ["M9", 7.68, 220], ["M9", 7.68, 226], ["M9", 7.68, 254], ["M9", 7.68, 260], ["M9", 7.68, 266], ["M9", 7.68, 294], ["M9", 7.68, 300], ["M9", 7.68, 306], ["M9", 7.68, 334], ["M9", 7.68, 340], ["M9", 7.68, 346], ["M9", 7.68, 374], ["M9", 7.68, 380], ["M9", 7.68, 386], ["M9", 7.68, 414], ["M9", 7.68, 420], ["M9", 7.68, 426], ["M9", 47.68, 14], ["M9", 47.68, 20], ["M9", 47.68, 26], ["M9", 47.68, 54], ["M9", 47.68, 60], ["M9", 47.68, 66], ["M9", 47.68, 94], ["M9", 47.68, 100], ["M9", 47.68, 106], ["M9", 47.68, 134], ["M9", 47.68, 140], ["M9", 47.68, 146], ["M9", 47.68, 174], ["M9", 47.68, 180], ["M9", 47.68, 186], ["M9", 47.68, 214], ["M9", 47.68, 220], ["M9", 47.68, 226], ["M9", 47.68, 254], ["M9", 47.68, 260], ["M9", 47.68, 266], ["M9", 47.68, 294], ["M9", 47.68, 300], ["M9", 47.68, 306], ["M9", 47.68, 334], ["M9", 47.68, 340], ["M9", 47.68, 346], ["M9", 47.68, 374], ["M9", 47.68, 380], ["M9", 47.68, 386], ["M9", 47.68, 414], ["M9", 47.68, 420], ["M9", 47.68, 426], ["M9", 87.68, 14], ["M9", 87.68, 20], ["M9", 87.68, 26], ["M9", 87.68, 54], ["M9", 87.68, 60], ["M9", 87.68, 66], ["M9", 87.68, 94], ["M9", 87.68, 100], ["M9", 87.68, 106], ["M9", 87.68, 134], ["M9", 87.68, 140], ["M9", 87.68, 146], ["M9", 87.68, 174], ["M9", 87.68, 180], ["M9", 87.68, 186], ["M9", 87.68, 214], ["M9", 87.68, 220], ["M9", 87.68, 226], ["M9", 87.68, 254], ["M9", 87.68, 260], ["M9", 87.68, 266], ["M9", 87.68, 294], ["M9", 87.68, 300], ["M9", 87.68, 306], ["M9", 87.68, 334], ["M9", 87.68, 340], ["M9", 87.68, 346], ["M9", 87.68, 374], ["M9", 87.68, 380], ["M9", 87.68, 386], ["M9", 87.68, 414], ["M9", 87.68, 420], ["M9", 87.68, 426], ["M9", 127.68, 14], ["M9", 127.68, 20], ["M9", 127.68, 26], ["M9", 127.68, 54], ["M9", 127.68, 60], ["M9", 127.68, 66], ["M9", 127.68, 94], ["M9", 127.68, 100], ["M9", 127.68, 106], ["M9", 127.68, 134], ["M9", 127.68, 140], ["M9", 127.68, 146], ["M9", 127.68, 174], ["M9", 127.68, 180], ["M9", 127.68, 186], ["M9", 127.68, 214], ["M9", 127.68, 220], ["M9", 127.68, 226], ["M9", 127.68, 254], ["M9", 127.68, 260], ["M9", 127.68, 266], ["M9", 127.68, 294], ["M9", 127.68, 300], ["M9", 127.68, 306], ["M9", 127.68, 334], ["M9", 127.68, 340], ["M9", 127.68, 346], ["M9", 127.68, 374], ["M9", 127.68, 380], ["M9", 127.68, 386], ["M9", 127.68, 414], ["M9", 127.68, 420], ["M9", 127.68, 426], ["M9", 167.68, 14], ["M9", 167.68, 20], ["M9", 167.68, 26], ["M9", 167.68, 54], ["M9", 167.68, 60], ["M9", 167.68, 66], ["M9", 167.68, 94], ["M9", 167.68, 100], ["M9", 167.68, 106], ["M9", 167.68, 134], ["M9", 167.68, 140], ["M9", 167.68, 146], ["M9", 167.68, 174], ["M9", 167.68, 180], ["M9", 167.68, 186], ["M9", 167.68, 214], ["M9", 167.68, 220], ["M9", 167.68, 226], ["M9", 167.68, 254], ["M9", 167.68, 260], ["M9", 167.68, 266], ["M9", 167.68, 294], ["M9", 167.68, 300], ["M9", 167.68, 306], ["M9", 167.68, 334], ["M9", 167.68, 340], ["M9", 167.68, 346], ["M9", 167.68, 374], ["M9", 167.68, 380], ["M9", 167.68, 386], ["M9", 167.68, 414], ["M9", 167.68, 420], ["M9", 167.68, 426], ["M9", 207.68, 14], ["M9", 207.68, 20], ["M9", 207.68, 26], ["M9", 207.68, 54], ["M9", 207.68, 60], ["M9", 207.68, 66], ["M9", 207.68, 94], ["M9", 207.68, 100], ["M9", 207.68, 106], ["M9", 207.68, 134], ["M9", 207.68, 140], ["M9", 207.68, 146], ["M9", 207.68, 174], ["M9", 207.68, 180], ["M9", 207.68, 186], ["M9", 207.68, 214], ["M9", 207.68, 220], ["M9", 207.68, 226], ["M9", 207.68, 254], ["M9", 207.68, 260], ["M9", 207.68, 266], ["M9", 207.68, 294], ["M9", 207.68, 300], ["M9", 207.68, 306], ["M9", 207.68, 334], ["M9", 207.68, 340], ["M9", 207.68, 346], ["M9", 207.68, 374], ["M9", 207.68, 380], ["M9", 207.68, 386], ["M9", 207.68, 414], ["M9", 207.68, 420], ["M9", 207.68, 426], ["M9", 247.68, 14], ["M9", 247.68, 20], ["M9", 247.68, 26], ["M9", 247.68, 54], ["M9", 247.68, 60], ["M9", 247.68, 66], ["M9", 247.68, 94], ["M9", 247.68, 100], ["M9", 247.68, 106], ["M9", 247.68, 134], ["M9", 247.68, 140], ["M9", 247.68, 146], ["M9", 247.68, 174], ["M9", 247.68, 180], ["M9", 247.68, 186], ["M9", 247.68, 214], ["M9", 247.68, 220], ["M9", 247.68, 226], ["M9", 247.68, 254], ["M9", 247.68, 260], ["M9", 247.68, 266], ["M9", 247.68, 294], ["M9", 247.68, 300], ["M9", 247.68, 306], ["M9", 247.68, 334], ["M9", 247.68, 340], ["M9", 247.68, 346], ["M9", 247.68, 374], ["M9", 247.68, 380], ["M9", 247.68, 386], ["M9", 247.68, 414], ["M9", 247.68, 420], ["M9", 247.68, 426], ["M9", 287.68, 14], ["M9", 287.68, 20], ["M9", 287.68, 26], ["M9", 287.68, 54], ["M9", 287.68, 60], ["M9", 287.68, 66], ["M9", 287.68, 94], ["M9", 287.68, 100], ["M9", 287.68, 106], ["M9", 287.68, 134], ["M9", 287.68, 140], ["M9", 287.68, 146], ["M9", 287.68, 174], ["M9", 287.68, 180], ["M9", 287.68, 186], ["M9", 287.68, 214], ["M9", 287.68, 220], ["M9", 287.68, 226], ["M9", 287.68, 254], ["M9", 287.68, 260], ["M9", 287.68, 266], ["M9", 287.68, 294], ["M9", 287.68, 300], ["M9", 287.68, 306], ["M9", 287.68, 334], ["M9", 287.68, 340], ["M9", 287.68, 346], ["M9", 287.68, 374], ["M9", 287.68, 380], ["M9", 287.68, 386], ["M9", 287.68, 414], ["M9", 287.68, 420], ["M9", 287.68, 426], ["M9", 327.68, 14], ["M9", 327.68, 20], ["M9", 327.68, 26], ["M9", 327.68, 54], ["M9", 327.68, 60], ["M9", 327.68, 66], ["M9", 327.68, 94], ["M9", 327.68, 100], ["M9", 327.68, 106], ["M9", 327.68, 134], ["M9", 327.68, 140], ["M9", 327.68, 146], ["M9", 327.68, 174], ["M9", 327.68, 180], ["M9", 327.68, 186], ["M9", 327.68, 214], ["M9", 327.68, 220], ["M9", 327.68, 226], ["M9", 327.68, 254], ["M9", 327.68, 260], ["M9", 327.68, 266], ["M9", 327.68, 294], ["M9", 327.68, 300], ["M9", 327.68, 306], ["M9", 327.68, 334], ["M9", 327.68, 340], ["M9", 327.68, 346], ["M9", 327.68, 374], ["M9", 327.68, 380], ["M9", 327.68, 386], ["M9", 327.68, 414], ["M9", 327.68, 420], ["M9", 327.68, 426], ["M9", 347.68, 14], ["M9", 347.68, 20], ["M9", 347.68, 26], ["M9", 347.68, 54], ["M9", 347.68, 60], ["M9", 347.68, 66], ["M9", 347.68, 94], ["M9", 347.68, 100], ["M9", 347.68, 106], ["M9", 347.68, 134], ["M9", 347.68, 140], ["M9", 347.68, 146], ["M9", 347.68, 174], ["M9", 347.68, 180], ["M9", 347.68, 186], ["M9", 347.68, 214], ["M9", 347.68, 220], ["M9", 347.68, 226], ["M9", 347.68, 254], ["M9", 347.68, 260], ["M9", 347.68, 266], ["M9", 347.68, 294], ["M9", 347.68, 300], ["M9", 347.68, 306], ["M9", 347.68, 334], ["M9", 347.68, 340], ["M9", 347.68, 346], ["M9", 347.68, 374], ["M9", 347.68, 380], ["M9", 347.68, 386], ["M9", 347.68, 414], ["M9", 347.68, 420], ["M9", 347.68, 426]]
 sources.VSS = [["M9", 25.08, 14], ["M9", 25.08, 20], ["M9", 25.08, 26], ["M9", 25.08, 54], ["M9", 25.08, 60], ["M9", 25.08, 66], ["M9", 25.08, 94], ["M9", 25.08, 100], ["M9", 25.08, 106], ["M9", 25.08, 134], ["M9", 25.08, 140], ["M9", 25.08, 146], ["M9", 25.08, 174], ["M9", 25.08, 180], ["M9", 25.08, 186], ["M9", 25.08, 214], ["M9", 25.08, 220], ["M9", 25.08, 226], ["M9", 25.08, 254], ["M9", 25.08, 260], ["M9", 25.08, 266], ["M9", 25.08, 294], ["M9", 25.08, 300], ["M9", 25.08, 306], ["M9", 25.08, 334], ["M9", 25.08, 340], ["M9", 25.08, 346], ["M9", 25.08, 374], ["M9", 25.08, 380], ["M9", 25.08, 386], ["M9", 25.08, 414], ["M9", 25.08, 420], ["M9", 25.08, 426], ["M9", 65.08, 14], ["M9", 65.08, 20], ["M9", 65.08, 26], ["M9", 65.08, 54], ["M9", 65.08, 60], ["M9", 65.08, 66], ["M9", 65.08, 94], ["M9", 65.08, 100], ["M9", 65.08, 106], ["M9", 65.08, 134], ["M9", 65.08, 140], ["M9", 65.08, 146], ["M9", 65.08, 174], ["M9", 65.08, 180], ["M9", 65.08, 186], ["M9", 65.08, 214], ["M9", 65.08, 220], ["M9", 65.08, 226], ["M9", 65.08, 254], ["M9", 65.08, 260], ["M9", 65.08, 266], ["M9", 65.08, 294], ["M9", 65.08, 300], ["M9", 65.08, 306], ["M9", 65.08, 334], ["M9", 65.08, 340], ["M9", 65.08, 346], ["M9", 65.08, 374], ["M9", 65.08, 380], ["M9", 65.08, 386], ["M9", 65.08, 414], ["M9", 65.08, 420], ["M9", 65.08, 426], ["M9", 105.08, 14], ["M9", 105.08, 20], ["M9", 105.08, 26], ["M9", 105.08, 54], ["M9", 105.08, 60], ["M9", 105.08, 66], ["M9", 105.08, 94], ["M9", 105.08, 100], ["M9", 105.08, 106], ["M9", 105.08, 134], ["M9", 105.08, 140], ["M9", 105.08, 146], ["M9", 105.08, 174], ["M9", 105.08, 180], ["M9", 105.08, 186], ["M9", 105.08, 214], ["M9", 105.08, 220], ["M9", 105.08, 226], ["M9", 105.08, 254], ["M9", 105.08, 260], ["M9", 105.08, 266], ["M9", 105.08, 294], ["M9", 105.08, 300], ["M9", 105.08, 306], ["M9", 105.08, 334], ["M9", 105.08, 340], ["M9", 105.08, 346], ["M9", 105.08, 374], ["M9", 105.08, 380], ["M9", 105.08, 386], ["M9", 105.08, 414], ["M9", 105.08, 420], ["M9", 105.08, 426], ["M9", 145.08, 14], ["M9", 145.08, 20], ["M9", 145.08, 26], ["M9", 145.08, 54], ["M9", 145.08, 60], ["M9", 145.08, 66], ["M9", 145.08, 94], ["M9", 145.08, 100], ["M9", 145.08, 106], ["M9", 145.08, 134], ["M9", 145.08, 140], ["M9", 145.08, 146], ["M9", 145.08, 174], ["M9", 145.08, 180], ["M9", 145.08, 186], ["M9", 145.08, 214], ["M9", 145.08, 220], ["M9", 145.08, 226], ["M9", 145.08, 254], ["M9", 145.08, 260], ["M9", 145.08, 266], ["M9", 145.08, 294], ["M9", 145.08, 300], ["M9", 145.08, 306], ["M9", 145.08, 334], ["M9", 145.08, 340], ["M9", 145.08, 346], ["M9", 145.08, 374], ["M9", 145.08, 380], ["M9", 145.08, 386], ["M9", 145.08, 414], ["M9", 145.08, 420], ["M9", 145.08, 426], ["M9", 185.08, 14], ["M9", 185.08, 20], ["M9", 185.08, 26], ["M9", 185.08, 54], ["M9", 185.08, 60], ["M9", 185.08, 66], ["M9", 185.08, 94], ["M9", 185.08, 100], ["M9", 185.08, 106], ["M9", 185.08, 134], ["M9", 185.08, 140], ["M9", 185.08, 146], ["M9", 185.08, 174], ["M9", 185.08, 180], ["M9", 185.08, 186], ["M9", 185.08, 214], ["M9", 185.08, 220], ["M9", 185.08, 226], ["M9", 185.08, 254], ["M9", 185.08, 260], ["M9", 185.08, 266], ["M9", 185.08, 294], ["M9", 185.08, 300], ["M9", 185.08, 306], ["M9", 185.08, 334], ["M9", 185.08, 340], ["M9", 185.08, 346], ["M9", 185.08, 374], ["M9", 185.08, 380], ["M9", 185.08, 386], ["M9", 185.08, 414], ["M9", 185.08, 420], ["M9", 185.08, 426], ["M9", 225.08, 14], ["M9", 225.08, 20], ["M9", 225.08, 26], ["M9", 225.08, 54], ["M9", 225.08, 60], ["M9", 225.08, 66], ["M9", 225.08, 94], ["M9", 225.08, 100], ["M9", 225.08, 106], ["M9", 225.08, 134], ["M9", 225.08, 140], ["M9", 225.08, 146], ["M9", 225.08, 174], ["M9", 225.08, 180], ["M9", 225.08, 186], ["M9", 225.08, 214], ["M9", 225.08, 220], ["M9", 225.08, 226], ["M9", 225.08, 254], ["M9", 225.08, 260], ["M9", 225.08, 266], ["M9", 225.08, 294], ["M9", 225.08, 300], ["M9", 225.08, 306], ["M9", 225.08, 334], ["M9", 225.08, 340], ["M9", 225.08, 346], ["M9", 225.08, 374], ["M9", 225.08, 380], ["M9", 225.08, 386], ["M9", 225.08, 414], ["M9", 225.08, 420], ["M9", 225.08, 426], ["M9", 265.08, 14], ["M9", 265.08, 20], ["M9", 265.08, 26], ["M9", 265.08, 54], ["M9", 265.08, 60], ["M9", 265.08, 66], ["M9", 265.08, 94], ["M9", 265.08, 100], ["M9", 265.08, 106], ["M9", 265.08, 134], ["M9", 265.08, 140], ["M9", 265.08, 146], ["M9", 265.08, 174], ["M9", 265.08, 180], ["M9", 265.08, 186], ["M9", 265.08, 214], ["M9", 265.08, 220], ["M9", 265.08, 226], ["M9", 265.08, 254], ["M9", 265.08, 260], ["M9", 265.08, 266], ["M9", 265.08, 294], ["M9", 265.08, 300], ["M9", 265.08, 306], ["M9", 265.08, 334], ["M9", 265.08, 340], ["M9", 265.08, 346], ["M9", 265.08, 374], ["M9", 265.08, 380], ["M9", 265.08, 386], ["M9", 265.08, 414], ["M9", 265.08, 420], ["M9", 265.08, 426], ["M9", 305.08, 14], ["M9", 305.08, 20], ["M9", 305.08, 26], ["M9", 305.08, 54], ["M9", 305.08, 60], ["M9", 305.08, 66], ["M9", 305.08, 94], ["M9", 305.08, 100], ["M9", 305.08, 106], ["M9", 305.08, 134], ["M9", 305.08, 140], ["M9", 305.08, 146], ["M9", 305.08, 174], ["M9", 305.08, 180], ["M9", 305.08, 186], ["M9", 305.08, 214], ["M9", 305.08, 220], ["M9", 305.08, 226], ["M9", 305.08, 254], ["M9", 305.08, 260], ["M9", 305.08, 266], ["M9", 305.08, 294], ["M9", 305.08, 300], ["M9", 305.08, 306], ["M9", 305.08, 334], ["M9", 305.08, 340], ["M9", 305.08, 346], ["M9", 305.08, 374], ["M9", 305.08, 380], ["M9", 305.08, 386], ["M9", 305.08, 414], ["M9", 305.08, 420], ["M9", 305.08, 426], ["M9", 345.08, 14], ["M9", 345.08, 20], ["M9", 345.08, 26], ["M9", 345.08, 54], ["M9", 345.08, 60], ["M9", 345.08, 66], ["M9", 345.08, 94], ["M9", 345.08, 100], ["M9", 345.08, 106], ["M9", 345.08, 134], ["M9", 345.08, 140], ["M9", 345.08, 146], ["M9", 345.08, 174], ["M9", 345.08, 180], ["M9", 345.08, 186], ["M9", 345.08, 214], ["M9", 345.08, 220], ["M9", 345.08, 226], ["M9", 345.08, 254], ["M9", 345.08, 260], ["M9", 345.08, 266], ["M9", 345.08, 294], ["M9", 345.08, 300], ["M9", 345.08, 306], ["M9", 345.08, 334], ["M9", 345.08, 340], ["M9", 345.08, 346], ["M9", 345.08, 374], ["M9", 345.08, 380], ["M9", 345.08, 386], ["M9", 345.08, 414], ["M9", 345.08, 420], ["M9", 345.08, 426], ["M9", 365.08, 14], ["M9", 365.08, 20], ["M9", 365.08, 26], ["M9", 365.08, 54], ["M9", 365.08, 60], ["M9", 365.08, 66], ["M9", 365.08, 94], ["M9", 365.08, 100], ["M9", 365.08, 106], ["M9", 365.08, 134], ["M9", 365.08, 140], ["M9", 365.08, 146], ["M9", 365.08, 174], ["M9", 365.08, 180], ["M9", 365.08, 186], ["M9", 365.08, 214], ["M9", 365.08, 220], ["M9", 365.08, 226], ["M9", 365.08, 254], ["M9", 365.08, 260], ["M9", 365.08, 266], ["M9", 365.08, 294], ["M9", 365.08, 300], ["M9", 365.08, 306], ["M9", 365.08, 334], ["M9", 365.08, 340], ["M9", 365.08, 346], ["M9", 365.08, 374], ["M9", 365.08, 380], ["M9", 365.08, 386], ["M9", 365.08, 414], ["M9", 365.08, 420], ["M9", 365.08, 426]]
+
+# Faults of our own checks
+# Each patches the copy or damages one built file in it, and the check that reads it must fail
+# with its message. The hand-off set is checked in the functional mode at SS alone, to keep the
+# run short.
+
+[[fault]]
+name = "reset_weight_valid"
+patch = "tests/faults/weight_valid_no_reset.patch"
+command = "bash scripts/reset_xprop.sh"
+says = "RESET XPROP FAIL"
+
+[[fault]]
+name = "views_unannotated_net"
+build = "python3 tests/faults/drop_spef_net.py"
+command = "make views VIEWS_MODES=func VIEWS_CORNERS=slow"
+says = "loaded nets unannotated"
+needs = ["build/irc_tile/flow/results/asap7/irc_tile/base/6_final.gds", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.odb", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.v", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.spef", "build/irc_tile/views/irc_tile.lef", "build/irc_tile/views/irc_tile_slow.lib", "build/irc_tile/views/irc_tile_typical.lib", "build/irc_tile/views/irc_tile_fast.lib", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.gds", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.odb", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.def", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.v", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.spef"]
+release = true
+
+[[fault]]
+name = "latency_tile_netlist"
+build = "rm build/irc_tile/flow/results/asap7/irc_tile/base/6_final.v"
+command = "make block-latency"
+says = "no routed tile netlist"
+needs = ["build/irc_tile/flow/results/asap7/irc_tile/base/6_final.v", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.spef", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.v", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.spef"]
+release = true

@@ -129,3 +129,37 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and the chains stitched after the first placement"
+
+# Faults of our own checks
+# Each damages one built file in the copy, and the check that reads it must fail with its message.
+
+[[fault]]
+name = "slvt_share"
+build = "python3 tests/faults/slvt_swap.py"
+command = "python3 scripts/cell_mix.py --netlist build/irc_tile/synth/irc_tile.v --top irc_tile --max-slvt 35"
+says = "cell_mix: SLVT is"
+needs = ["build/irc_tile/synth/irc_tile.v"]
+
+[[fault]]
+name = "abstract_pin_layer"
+build = "python3 tests/faults/lef_pin_layer.py"
+command = "python3 scripts/pin_match.py --lef build/irc_tile/views/irc_tile.lef --rtl rtl/irc_tile.sv --top irc_tile --def build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def --config flow/irc_tile/config.mk"
+says = "FAIL  pin layers match the layout"
+needs = ["build/irc_tile/views/irc_tile.lef", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def"]
+release = true
+
+[[fault]]
+name = "plain_flop"
+build = "python3 tests/faults/plain_flop.py"
+command = "make -o build/irc_tile/placed.def check-floorplan"
+says = "FAIL  every flop is a scan flop"
+needs = ["build/irc_tile/placed.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_cut"
+build = "python3 tests/faults/cut_scan_chain.py"
+command = "python3 scripts/scan_shift.py --netlist build/irc_tile/placed.v --top irc_tile --chains 4 --cells $FLOW_HOME/platforms/asap7/verilog/stdcell --simulator tools/scan_sim.sh --threads 4 --work build/scan/fault"
+says = "is tied to 1'b0 at g_cell[0].op_a[17]"
+needs = ["build/irc_tile/placed.v"]
+release = true
