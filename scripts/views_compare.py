@@ -123,9 +123,10 @@ def main():
     print(f"{'level':10} {'mode':6} {'corner':6} {'cells':>7} {'unresolved':>10} {'loaded nets':>11} "
           f"{'unannotated':>11} {'setup ps':>9} {'hold ps':>8}")
     for session in sessions:
+        slack = [f"{session[key]:.1f}" if key in session else "-" for key in ("setup_ps", "hold_ps")]
         print(f"{session['level']:10} {session['mode']:6} {session['corner']:6} {session['cells']:7d} "
               f"{session['unresolved_cells']:10d} {session['loaded_nets']:11d} {session['unannotated_nets']:11d} "
-              f"{session.get('setup_ps', float('nan')):9.1f} {session.get('hold_ps', float('nan')):8.1f}")
+              f"{slack[0]:>9} {slack[1]:>8}")
     for side, figures in comparison.items():
         print(f"worst {side} {figures['worst_ps']:.1f} ps, record {figures['recorded_ps']:.1f} ps, "
               f"allowed difference {figures['allowed_ps']:.1f} ps")
