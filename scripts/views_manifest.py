@@ -21,6 +21,19 @@ def git(*words):
     return subprocess.run(["git", *words], capture_output=True, text=True, check=True).stdout.strip()
 
 
+# A copy without its repository can't name its commit, so it counts as changed.
+def commit_of_tree():
+    try:
+        status = git("status", "--porcelain")
+        commit = {"describe": git("describe", "--always", "--dirty=-dirty"), "hash": git("rev-parse", "HEAD"),
+                  "dirty": bool(status)}
+    except (OSError, subprocess.CalledProcessError):
+        return {"describe": None, "hash": None, "dirty": True, "reason": "not a git work tree"}
+    if status:
+        commit["changed"] = status.splitlines()
+    return commit
+
+
 def relative(path):
     path = Path(path).absolute()
     try:
@@ -66,11 +79,7 @@ def main():
     if check["failures"]:
         sys.exit(f"views_manifest: the set check failed, so no manifest is written ({args.check})")
 
-    status = git("status", "--porcelain")
-    commit = {"describe": git("describe", "--always", "--dirty=-dirty"), "hash": git("rev-parse", "HEAD"),
-              "dirty": bool(status)}
-    if status:
-        commit["changed"] = status.splitlines()
+    commit = commit_of_tree()
 
     databases = {}
     files = []
@@ -103,7 +112,8 @@ def main():
         "check": check,
     }
     args.output.write_text(json.dumps(manifest, indent=1) + "\n")
-    print(f"views_manifest: {len(files)} files at {commit['describe']}{' (dirty tree)' if status else ''}, {args.output}")
+    state = commit.get("reason") or ("dirty tree" if commit["dirty"] else "clean tree")
+    print(f"views_manifest: {len(files)} files at {commit['describe']} ({state}), {args.output}")
 
 
 if __name__ == "__main__":
