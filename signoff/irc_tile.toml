@@ -163,3 +163,11 @@ command = "python3 scripts/scan_shift.py --netlist build/irc_tile/placed.v --top
 says = "is tied to 1'b0 at g_cell[0].op_a[17]"
 needs = ["build/irc_tile/placed.v"]
 release = true
+
+[[fault]]
+name = "sdc_unmatched_port"
+patch = "tests/faults/sdc_unmatched_port.patch"
+command = "make -o build/irc_tile/placed.def check-placed-tile THREADS=4"
+says = "check_placed: FAIL constraint"
+needs = ["build/irc_tile/placed.def"]
+release = true
