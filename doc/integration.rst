@@ -20,6 +20,23 @@ biela_irc  SPEF     Extracted parasitics of the top
 biela_irc  SDC      Constraints of the ``func`` and ``shift`` modes
 =========  =======  ================================================================================
 
+``make views`` gathers the set into ``build/views/`` once both levels are built (``make gds-top views-tile``), together with the tile's routed netlist and SPEF, and writes ``build/views/MANIFEST.json``. The manifest gives each file's size and SHA-256, the file and database it was taken from, and the commit, marked dirty when the tree had changes. ASAP7 has one set of RC rules, so one SPEF of the top serves SS, TT and FF, as it does in sign-off. The SDC of each mode is the committed one with its reference pins written out, so it can be read without the sign-off command's helper.
+
+Before the manifest is written, the set is loaded as integration would load it, and any failure stops the target.
+
+==========  ===================================================================================================
+Check       Passes when
+==========  ===================================================================================================
+Pin match   The tile abstract's pins match the tile's RTL ports and the pins of its layout
+GDS         The top's GDS holds the tile's layout, placed once for every tile instance of the netlist
+Link        The top's netlist links in OpenSTA on the kit's, the tile's and the SRAM's Liberty with no cell missing
+Parasitics  Every net with a load carries parasitics from the SPEF, in each mode at SS, TT and FF
+Slack       The worst setup and hold slack over both modes and all corners lie within 2% of the period of the
+            figures in ``runs/signoff.csv``
+==========  ===================================================================================================
+
+The results of the latest check are in the run record Hand-off views.
+
 The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 
 Clocks and resets
@@ -90,4 +107,4 @@ The tile passed sign-off on its routed layout, with all 27 checks that apply to 
 
 Three items are open. Fed at a 40 um micro-bump array, the top's VDD drops 2.20% at the SRAMs' supply pins, over its 2% (run record biela_irc static IR drop at bump feed points). Timed flat with the routed tiles, the top does not agree with its timing on the tile's views to within 10 ps. On the return bus the tile's Liberty view is up to 268 ps pessimistic at SS, because it cannot see that the return inputs of level 3 are tied to 0, and the ``scan_in`` port paths differ by up to 27.7 ps, because the two sessions count the port budgets from different mean clock arrivals (run record Flat timing against the tile's views). Step 10 of the elimination takes 21 cycles against the 20 of the pivot-step loop (Biela-IRC design review, finding 17).
 
-The hand-off views are built by ``make gds-tile views-tile`` and ``make gds-top``. They are not released until the design is signed off.
+The hand-off set is gathered and checked by ``make views``. It is not released until the design is signed off.

@@ -69,6 +69,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `check-tile`, `check-floorplan`, `check-floorplan-top`, `check-placed-tile` | Latency, skew, SLVT share and utilization, floorplan and scan targets, placed-design checks |
 | `scan-sim-tile`, `scan-sim-top` | Scan shift simulation through every chain |
 | `flat-timing` | The top timed flat with the routed tiles against the top on the tile's views |
+| `views` | The hand-off set of both levels in `build/views/`, checked as a set, with its manifest |
 | `equiv-tile` | Equivalence of the placed tile netlist with the RTL |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
