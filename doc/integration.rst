@@ -20,7 +20,7 @@ biela_irc  SPEF     Extracted parasitics of the top
 biela_irc  SDC      Constraints of the ``func`` and ``shift`` modes
 =========  =======  ================================================================================
 
-``make views`` gathers the set into ``build/views/`` once both levels are built (``make gds-top views-tile``), together with the tile's routed netlist and SPEF, and writes ``build/views/MANIFEST.json``. The manifest gives each file's size and SHA-256, the file and database it was taken from, and the commit, marked dirty when the tree had changes. ASAP7 has one set of RC rules, so one SPEF of the top serves SS, TT and FF, as it does in sign-off. The SDC of each mode is the committed one with its reference pins written out, so it can be read without the sign-off command's helper.
+``make views`` gathers the set into ``build/views/`` once both levels are built (``make gds-top views-tile``), together with the tile's routed netlist and SPEF, and writes ``build/views/MANIFEST.json``. The manifest gives each file's size and SHA-256, the file and database it was taken from, and the commit, marked dirty when the tree had changes. ASAP7 has one set of RC rules, so one SPEF of the top serves SS, TT and FF, as it does in sign-off. The SDC of each mode is the committed one with its reference pins written out, so it can be read without the sign-off command's SDC procedures.
 
 Before the manifest is written, the set is loaded as integration would load it, and any failure stops the target.
 

@@ -35,7 +35,7 @@ We first ran the sessions in the router's own timer, on the layout that sign-off
 Reference pins
 --------------
 
-Our SDCs take the port budgets from the register nearest the mean clock arrival through the sign-off command's helper, which integration does not have. ``scripts/views_sdc.tcl`` loads the routed top at SS, TT and FF together, lets the helper pick one register for all three corners, and writes its name in place of each call. On this build that is ``u_pivot.g_lane[1].u_lane.u_real.s2_sum[57]$_DFF_P_/CLK`` for ``clk`` and ``u_regs.u_frontend.settle[0]$_DFFE_PP_/CLK`` for ``clk_reg`` in both modes. Sign-off picks its register at each corner alone, so a port path can differ from sign-off's by the spread of these registers' arrivals from the mean. The slack above already includes that.
+Our SDCs take the port budgets from the register nearest the mean clock arrival through the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which integration does not have. ``scripts/views_sdc.tcl`` loads the routed top at SS, TT and FF together, lets ``at_mean_arrival`` pick one register for all three corners, and writes its name in place of each call. On this build that is ``u_pivot.g_lane[1].u_lane.u_real.s2_sum[57]$_DFF_P_/CLK`` for ``clk`` and ``u_regs.u_frontend.settle[0]$_DFFE_PP_/CLK`` for ``clk_reg`` in both modes. Sign-off picks its register at each corner alone, so a port path can differ from sign-off's by the spread of these registers' arrivals from the mean. The slack above already includes that.
 
 Checks on bad inputs
 --------------------

@@ -16,7 +16,7 @@ dict for {reference count} $references {
 }
 
 # Constraints as integration reads them
-# The top's hand-off SDC names its reference pins and needs no helper. The tile's SDC is not
+# The top's hand-off SDC names its reference pins and sources nothing. The tile's SDC is not
 # handed over, so the tile is read without one and gives no slack. A port load set by the SDC
 # is timed wrongly until the parasitics are read again.
 if {$level eq "biela_irc"} {

@@ -1,7 +1,8 @@
 # Hand-off SDC of one mode, with the port budgets' reference pins written out
-# Our SDCs find the register nearest the mean clock arrival through the sign-off command's helper,
-# which integration does not have. We load the routed top at SS, TT and FF together, so that the
-# helper picks one register for all three corners, and write its name in place of each call.
+# Our SDCs find the register nearest the mean clock arrival through the sign-off command's SDC
+# procedures (/opt/signoff/sdc.tcl), which integration does not have. We load the routed top at
+# SS, TT and FF together, so that at_mean_arrival picks one register for all three corners, and
+# write its name in place of each call.
 set level biela_irc
 set mode $::env(VIEWS_MODE)
 set corners {slow typical fast}
@@ -17,9 +18,9 @@ read_sdc $source_sdc
 set_propagated_clock [all_clocks]
 
 # Reference pins
-set helper_line "source /opt/signoff/sdc.tcl\n"
-if {[string first $helper_line $text] < 0} { error "views: $source_sdc does not source the helper" }
-set text [string map [list $helper_line ""] $text]
+set source_line "source /opt/signoff/sdc.tcl\n"
+if {[string first $source_line $text] < 0} { error "views: $source_sdc does not source /opt/signoff/sdc.tcl" }
+set text [string map [list $source_line ""] $text]
 foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
   set words [at_mean_arrival $clock]
   if {[llength $words] != 4} { error "views: no reference pin for $clock, so the clock has no tree" }
@@ -28,7 +29,7 @@ foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $text] {
   puts "views_sdc $mode: $clock counts from $pin"
 }
 if {[regexp {mean_clock_arrival|at_mean_arrival|/opt/signoff} $text]} {
-  error "views: $source_sdc still needs the helper after its reference pins are written"
+  error "views: $source_sdc still needs /opt/signoff/sdc.tcl after its reference pins are written"
 }
 
 set lines [split $text \n]
