@@ -6,7 +6,7 @@ Hand-off views
 What the figures rest on
 ------------------------
 
-Both levels were built afresh with ``make gds-top`` from commit e734eb4, the one after the sign-off runs that wrote the record. The tile's RTL changed in that commit (the registered return enable), so the tile and the top were placed and routed again. The set check ran on that build, and the manifest was written at commit 56ef7fa, with a clean tree.
+Both levels were built afresh with ``make gds-top`` from commit e734eb4, the one after the sign-off runs that wrote the record. The tile's RTL changed in that commit (the registered return enable), so the tile and the top were placed and routed again. The set check ran on that build, and its last run wrote the manifest at commit 007854b, with a clean tree.
 
 Results
 -------
@@ -40,7 +40,7 @@ Our SDCs take the port budgets from the register nearest the mean clock arrival 
 Checks on bad inputs
 --------------------
 
-Each of our checks that had been run on a bad input by hand is now a fault of the level's sign-off configuration. ``signoff validate`` passed on both configurations, and ``signoff run --only faults`` planted the two that need no layout. The others are planted only at a release, so we ran their build and command by hand on a copy of the project at commit 56ef7fa, with the built files they need.
+Each of our checks that had been run on a bad input by hand is now a fault of the level's sign-off configuration. ``signoff validate`` passed on both configurations, and ``signoff run --only faults`` planted the two that need no layout. The others are planted only at a release, so we ran their build and command by hand on a copy of the project made from an archive of this branch, with the built files they need.
 
 ======================  =========  ========================================================  =======================================================
 Fault                   Level      Damage                                                    Result
