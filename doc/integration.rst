@@ -52,7 +52,24 @@ File                                                    Level      Corners or mo
 ``biela_irc.func.sdc``, ``biela_irc.shift.sdc``         biela_irc  func, shift                 Constraints by mode
 ======================================================  =========  ==========================  ==============================================================
 
-The SDCs in ``constraints/`` count port delays from the mean clock arrival of the block's registers through a helper of the sign-off command, and ``make views`` writes the copies in ``build/views/`` with that reference resolved. The SPEF of both levels comes from one set of RC rules, which the sign-off used at the slow and the fast corner alike.
+``make views`` also writes ``build/views/MANIFEST.json``. The manifest gives each file's size and SHA-256, the file and database it was taken from, and the commit, marked dirty when the tree had changes. ASAP7 has one set of RC rules, so one SPEF of the top serves SS, TT and FF, as it does in sign-off. The SDC of each mode is the committed one with its reference pins written out, so it can be read without the sign-off command's SDC procedures.
+
+Before the manifest is written, the set is loaded as integration would load it, and any failure stops the target.
+
+==========  ===================================================================================================
+Check       Passes when
+==========  ===================================================================================================
+Pin match   The tile abstract's pins match the tile's RTL ports and the pins of its layout
+GDS         The top's GDS holds the tile's layout, placed once for every tile instance of the netlist
+Link        The top's netlist links in OpenSTA on the kit's, the tile's and the SRAM's Liberty with no cell missing
+Parasitics  Every net with a load carries parasitics from the SPEF, in each mode at SS, TT and FF
+Slack       The worst setup and hold slack over both modes and all corners lie within 2% of the period of the
+            figures in ``runs/signoff.csv``
+==========  ===================================================================================================
+
+The results of the latest check are in the run record Hand-off views.
+
+The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 
 Clocks
 ------
