@@ -40,6 +40,28 @@ FF      309.2     331.8   321.5  22.7        17.1                 pass
 
 At FF the strip's registers come before the tiles', and the latest is a tile register in ``u_tile_s0_l0``.
 
+The strip's delay line after the SRAM grid
+------------------------------------------
+
+Once the SRAM grid was widened and the rows in the gap between the strip and the array were taken out, the same tree placed the strip's registers later, and the check failed at SS:
+
+.. code-block:: text
+
+   block_latency slow: top, 9853 pins, 578.5 to 602.1 ps, mean 587.0, skew 23.7 ps
+   block_latency slow: tiles, 57104 pins, 527.9 to 546.8 ps, mean 536.4, skew 19.0 ps
+   block_latency slow: 66957 registers, 527.9 to 602.1 ps, mean 543.9, skew 74.3 ps: FAIL, insertion 602.1 ps over 595 ps at u_pivot.g_lane[0].u_lane.u_real.s1_base_x[7]$_DFF_P_/CLK
+
+The delay line in front of the strip's tap is set after the tree is built, on placement estimates, to bring the strip's mean arrival nearest its target of 540 ps. It chose seven stages of 31 ps and estimated 553.5 ps, and on the routed wires the mean came to 587.0 ps, 33 ps later than estimated. The target is now 520 ps, so that the routed strip lands below the tiles' mean. The line then has six stages, estimated at 526.9 ps:
+
+==============  =====================  =====================  ==========  =================
+Strip target    Strip registers (SS)   All registers (SS)     Block skew  Verdict
+==============  =====================  =====================  ==========  =================
+540 ps          578.5 to 602.1         527.9 to 602.1         74.3 ps     fail, 602.1 ps
+520 ps          548.1 to 566.7         523.5 to 566.7         43.2 ps     pass
+==============  =====================  =====================  ==========  =================
+
+The SRAMs' clock pins moved from 587.2 to 604.7 ps to 556.7 to 562.0 ps. The figures of the earlier sections are of the top before the SRAM grid.
+
 Checks on bad inputs
 --------------------
 

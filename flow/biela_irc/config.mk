@@ -77,9 +77,12 @@ export TOP_SRAM_CLOCK_CELL = BUFx12f_ASAP7_75t_L
 export TOP_STRIP_DELAY_STAGES = 8
 
 # Clock targets at SS (ps): the middle of the top's share to the tile pins,
-# and the tile registers' mean arrival
+# and the strip registers' mean arrival. The strip's target is judged on placement
+# estimates, and after routing its registers arrived 33 ps later than estimated,
+# up to 602 ps against the 595 ps that every flop must meet, so it aims 20 ps below
+# the tile registers' mean of 540 ps.
 export TOP_TILE_ARRIVAL = 310
-export TOP_STRIP_ARRIVAL = 540
+export TOP_STRIP_ARRIVAL = 520
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/mesh_rc.tcl
