@@ -341,6 +341,7 @@ module biela_irc_tb;
   longint last_ack_cycle = 0;
   int load_writes_pending = 0;
   logic [23:0] load_known = '0;
+  int reg_hold_cycles = 0;
 
   task automatic enter_compute_reset();
     int restart = (cov_next > chan_next ? cov_next : chan_next) + 1;
@@ -714,6 +715,14 @@ module biela_irc_tb;
     last_ack_cycle = cycle;
     if (write && rdata !== 32'h0) fail($sformatf("reg_rdata %08h, not zero, after a write", rdata));
 
+    // request held past the acknowledge
+    for (int k = 0; k < reg_hold_cycles; k++) begin
+      @(negedge clk_reg);
+      if (reg_abort_epoch != epoch) break;
+      if (reg_ack !== 1'b1) fail($sformatf("reg_ack fell in cycle %0d of a request held %0d cycles past it", k + 1, reg_hold_cycles));
+      if (reg_rdata !== rdata) fail("reg_rdata changed while the request was held");
+    end
+
     @(reg_tick);
     if (reg_abort_epoch == epoch) reg_req = 1'b0;
     waited = 0;
@@ -1057,6 +1066,16 @@ module biela_irc_tb;
     reg_expect(ADDR_STATUS, STATUS_MASK, 32'h0, "STATUS after writes to its read-only bits");
     reg_expect(ADDR_DONE_COUNT, 32'hFFFF_FFFF, 32'h0, "DONE_COUNT after a write");
     reg_expect(ADDR_LAST_CYCLES, 32'hFFFF_FFFF, 32'h0, "LAST_CYCLES after a write");
+
+    // requests held past the acknowledge, each served once
+    for (int hold = 1; hold <= 8; hold++) begin
+      reg_hold_cycles = hold;
+      reg_write_word(ADDR_DIAG_LOAD, 32'h0040_0000 + hold);
+      reg_expect(ADDR_DIAG_LOAD, 32'hFFFF_FFFF, 32'h0040_0000 + hold, "DIAG_LOAD written with a held request");
+      reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read with a held request");
+    end
+    reg_hold_cycles = 0;
+
     reg_write_word(ADDR_DIAG_LOAD, 32'h0012_3456);
     reg_expect(ADDR_DIAG_LOAD, 32'hFFFF_FFFF, 32'h0012_3456, "DIAG_LOAD read back");
     load_known = 24'h12_3456;
