@@ -15,7 +15,7 @@ Run                                 What it checks
 ``test=backpressure``               Random and long stalls of ``wgt_tready``, a stalled SINR beat, a matrix stalled from its first beat
 ``test=framing``                    Early and late ``tlast`` on both streams, the framing flags and the sticky bit
 ``test=corners``                    Zero and negative pivots, saturation in the loading, the elimination, the product and the SINR, flush boundaries, every tile cell and scaling lane saturating alone
-``test=registers``                  Reset values, unmapped addresses, CTRL.enable, DIAG_LOAD timing against the first beat, W1C bits
+``test=registers``                  Reset values, unmapped addresses, requests held 1 to 8 cycles past ``reg_ack``, CTRL.enable, DIAG_LOAD timing against the first beat, W1C bits
 ``test=apart``                      Covariance and channel packets one matrix apart in both directions
 ``test=reset_compute`` (two seeds)  ``rst_n`` alone in mid-traffic, with the register port busy, and an access right after it
 ``test=reset_reg`` (two seeds)      ``rst_reg_n`` alone with requests in flight, and an access right after it
@@ -33,7 +33,7 @@ The ``flags_overlap`` run pairs a plain matrix with one that saturates only in i
 Mutant survivors
 ----------------
 
-The sign-off mutant check left four survivors in its earlier runs, and a fifth in our run of the top. We reasoned about each from Biela-IRC interface and Biela-IRC tile array. The fifth now fails the workload run. For the other four we found no legal stimulus that shows them, so they have no new test.
+The sign-off mutant check left four survivors in its earlier runs, and a fifth and a sixth in later runs of the top. We reasoned about each from Biela-IRC interface and Biela-IRC tile array. The fifth now fails the workload run, and the sixth the registers run. For the other four we found no legal stimulus that shows them, so they have no new test.
 
 .. list-table::
    :header-rows: 1
@@ -57,6 +57,9 @@ The sign-off mutant check left four survivors in its earlier runs, and a fifth i
    * - Top
      - ``state == PRODUCT`` stuck at 0 in ``u_sequencer.load_allowed``
      - Caught by ``test=workload``. The next load waits for the product to end, and a matrix takes 427 cycles against the budget of 398.
+   * - Top
+     - The value after ``ack_q <= 1'b0;`` stuck at 0 in ``else if (cross_req && ack_sync)``, in the logic of ``u_regs.u_frontend.ack_q``
+     - Caught by ``test=registers``. ``reg_ack`` is high for one ``clk_reg`` cycle and falls while ``reg_req`` is still held.
 
 Without its reset, the synchronizer's first stage keeps sampling the request during ``rst_n``. A request that is pending across the reset is then seen one ``clk`` cycle earlier when the reset ends, and it is still served once and only after the reset has ended. The interface gives no earliest cycle for the access or the acknowledge, and the one cycle is inside the uncertainty of the asynchronous crossing, so no legal stimulus can tell the two apart at the ports. A DIAG_LOAD write pending across the reset is no exception, because the rule for the first packet it applies to counts from the moment the write reaches the ``clk`` domain, which the ports do not show.
 
@@ -66,8 +69,12 @@ The load of the next matrix may start during the weight product, as the tile arr
 
 With its clock inverted, element 9's register captures on the falling edge of ``clk``, with the enable of the same cycle. It takes the value it would take on the next rising edge and shows it half a cycle early. In a simulation without delays this changes a result only if the element is read on the rising edge at which it is written. The elimination and the product run on a timetable that does not depend on the data, so every run exercises the same read and write cycles, and the only alignment that the stimulus can move is that of the next load against the product. The load starts no earlier than in ``test=workload``, where the covariance is always ready, and a later start moves level 0's writes away from its last reads. We injected this change into a copy of the RTL (element 9 of every tile) and ran the twelve runs and ``test=flags_overlap``. The twelve runs passed, and ``test=flags_overlap`` failed on the lost row described above, at the same beat as without the change. The change would show in timing analysis of the layout as a half-cycle path.
 
+The front end's ``ack_q`` is set in the branch ``cross_req && ack_sync`` and otherwise keeps its value until ``reg_req`` is low. Synthesis reads that branch as an OR of its condition with the value of the inner branch (``ack_q``, cleared once ``reg_req`` is low), and the mutant holds that inner value at 0. ``ack_q`` then follows ``cross_req && ack_sync`` alone, so ``reg_ack`` falls one cycle after it rises. Under Biela-IRC interface, Registers, ``reg_ack`` stays high until the master drops ``reg_req``, and the master may hold ``reg_req`` as long as it likes. Our master dropped ``reg_req`` in the first cycle after it saw ``reg_ack``, which is the cycle in which the mutant's ``reg_ack`` falls anyway, so the bench's rule that ``reg_ack`` never falls while ``reg_req`` is high could not fire. The earlier mutant checks reported it caught by ``test=reset_min`` (seed 2), and the latest one reported it surviving. The registers run now holds a DIAG_LOAD write, its read-back and an ID read 1 to 8 cycles past ``reg_ack``, and the master checks in each held cycle that ``reg_ack`` is high and ``reg_rdata`` unchanged.
+
 What was run
 ------------
+
+``scripts/bench_cells.sh`` with two cells after the held requests were added, on the current RTL (13 runs pass, 391.9 cycles per inversion) and on a copy of the RTL with the ``ack_q`` mutant (its ``else if (ack_q && !reg_req)`` made a plain ``else``, which is the same logic). On the copy, 12 runs pass and ``test=registers`` fails at cycle 936 with the first held request. With the bench before that change, all 13 runs passed on the copy. The sign-off mutant check was not run after this change.
 
 ``scripts/bench_cells.sh`` with two cells, where the twelve runs failed at step 10 of their first elimination before the timetable's fix and the 13 runs pass after it, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` on the RTL before the allocation fix (fails), with its second hold moved to the SINR beat (passes), and after the fix (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
 
