@@ -3,17 +3,17 @@ Biela-IRC integration notes
 
 Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four ``fakeregfile_128x64`` SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
 
-Most figures on this page come from sign-off runs made before the last changes to the tile's RTL (the replicated return-pass enable) and constraints. Each figure names its run, written as "from the sign-off run of commit X", and every such figure is to be replaced by that of the final sign-off run. The runs are these.
+The release run is the clean ``make signoff`` run of commit d38d801, recorded in the run record Release sign-off run. It had not finished when this page was written. The figures here come from the runs below, which were made on the RTL, constraints and flow of d38d801 before it, and each names its run. The release run's record is the place to check them against.
 
-===========  ======================================================================================================
+===========  ============================================================================================================
 Run          What it is
-===========  ======================================================================================================
-Tile         The tile's sign-off run of commit 08931b4 (RTL of 0378f33), SIGNOFF PASS with 27 checks
-Top          The top's sign-off run of commit 1a495d1 (layout routed at 113e1c2, on that tile), SIGNOFF PASS with 30 checks
-Latency      Clock insertion delay and skew over the whole block, on the same layouts of the top and the tile
-IR           biela_irc static IR drop at bump feed points, on the same layout with the feed of commit 760a6e2
-Scan         Scan shift simulation, on the same routed top with the tile's routed netlist inside
-===========  ======================================================================================================
+===========  ============================================================================================================
+Tile         The tile's sign-off run on its routed layout with the gated return pass
+Top          The top's whole sign-off run on the SRAM grid, with that tile inside
+Top rerun    The top's sign-off checks of placement, routing, timing, clocks, power and IR, after the last clock-tree change
+Latency      Clock insertion delay and skew over the whole block, on the layouts of Top rerun and Tile
+Own checks   The project's cell-mix, floorplan, scan shift and flat timing checks, on the same layouts
+===========  ============================================================================================================
 
 Instantiation
 -------------
@@ -32,7 +32,7 @@ Register port  ``reg_req``, ``reg_ack``, ``reg_write``, ``reg_addr[7:0]``, ``reg
 Scan           ``scan_en``, ``scan_in[16:0]``, ``scan_out[16:0]``                                                    both         tester
 =============  ====================================================================================================  ===========  =====================
 
-``reg_wdata[31:24]`` is read by no register and may be tied off. The streams, the weights and the clock sit on the control strip along the south part of the die (streams on the west edge, weights on the east, clocks, resets, register port and scan on the south), as Biela-IRC floorplan, section Pins, gives. The die is 368.50 um by 436.32 um.
+``reg_wdata[31:24]`` is read by no register and may be tied off. The streams, the weights and the clock sit on the control strip along the south part of the die (streams on the west edge, weights on the east, clocks, resets, register port and scan on the south), as Biela-IRC floorplan, section Pins, gives. The die is 368.50 um by 436.32 um. The tile synthesizes to 24,720 cells (Tile). In the top the channels between tiles are 6.70 to 9.72 um wide, within the specification's 10 um, and the top's own cells fill 32.6% of its rows, 7.8% of them SLVT (Own checks).
 
 Hand-off views
 --------------
@@ -74,19 +74,19 @@ The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives
 Clocks
 ------
 
-``clk`` reaches every register of the strip and the tiles through a trunk from the south edge and an H-tree to the tile clock pins. For balancing with the estimator and the equalizer, the insertion delay from the block's ``clk`` pin is the following. The arrivals are late ones with the 5% derate, from Latency on the layouts of the sign-off runs of commits 08931b4 and 1a495d1.
+``clk`` reaches every register of the strip and the tiles through a trunk from the south edge and an H-tree to the tile clock pins. For balancing with the estimator and the equalizer, the insertion delay from the block's ``clk`` pin is the following. The arrivals are late ones with the 5% derate, from Latency. The last column is each tile's own latency from its clock pin, from the tile's own check in Own checks.
 
-========  ========================  =========  ===========  ==================================
-Corner    Every register of clk     Mean       Skew         Tile clock pins
-========  ========================  =========  ===========  ==================================
-SS        521.3 to 587.6 ps         539.4 ps   66.3 ps      302.1 to 304.4 ps
-TT        388.0 to 416.2 ps         399.8 ps   28.2 ps      ---
-FF        309.2 to 331.8 ps         321.5 ps   22.7 ps      ---
-========  ========================  =========  ===========  ==================================
+========  ========================  =========  ===========  ===================  ==============================
+Corner    Every register of clk     Mean       Block skew   Skew in a tile, max  Tile's own latency
+========  ========================  =========  ===========  ===================  ==============================
+SS        523.5 to 566.7 ps         535.4 ps   43.2 ps      16.1 ps              221.8 to 237.8 ps
+TT        388.6 to 410.7 ps         397.6 ps   22.1 ps      14.7 ps              154.1 to 168.7 ps
+FF        303.4 to 331.2 ps         320.2 ps   27.9 ps      16.5 ps              115.4 to 132.0 ps
+========  ========================  =========  ===========  ===================  ==============================
 
-The specification's limit is 595 ps at SS, so 7.4 ps remain at the latest register (a launch register of stack 2). The SRAM clock pins, reached at 566.7 to 571.9 ps at SS, rest on the SRAM's typical-only model. ``clk_reg`` reaches its 74 registers at 84.3 to 85.4 ps at SS (Latency, not held to a limit).
+The specification's limit is 595 ps at SS, so 28.3 ps remain at the latest register, which is in the strip. The SRAM clock pins are reached at 556.7 to 562.0 ps at SS, and that figure rests on the SRAM's typical-only model. At SS the tile's own latency lies inside the specification's 200 to 260 ps.
 
-The port budgets below count from the mean arrival at the top's own port registers, as the sign-off measured them without the derate: 538.0 ps at SS, 383.7 ps at TT and 296.5 ps at FF on ``clk``, with 11.3 ps of skew among the 1,189 port registers, and 77.8, 55.2 and 42.7 ps on ``clk_reg`` (from the sign-off run of commit 1a495d1). The clock slew at the registers is at most 26.0 ps at TT.
+The port budgets below count from the mean arrival at the top's own port registers, as sign-off measured it in Top rerun. On ``clk`` that is 519.8 ps at SS, 375.0 ps at TT and 292.7 ps at FF over 1,190 port registers, with at most 7.6 ps of skew among them. On ``clk_reg`` it is 132.3, 92.1 and 69.2 ps over 68 port registers. The clock slew at the registers is at most 26.1 ps at TT. Biela-IRC constraints, section Port reference, says how any other timing of the top must take this reference.
 
 Port budgets
 ------------
@@ -107,7 +107,7 @@ Ports                      Mode   Clock         Budget            Note
 every other port           shift  as func       4000 ps
 =========================  =====  ============  ================  ==============================================
 
-The sign-off met every budget, with a worst setup slack of 41.7 ps at SS and a worst hold slack of 10.1 ps at FF over both modes (from the sign-off run of commit 1a495d1). The top was timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views.
+Top rerun met every budget, with a worst setup slack of 60.0 ps at SS and a worst hold slack of 9.9 ps at FF over both modes. The top was timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views. In Tile the worst setup slack is 21.7 ps at SS, on the bound of the return registers, and the worst hold slack 6.0 ps at FF. The tile's return-bus budgets are 600 ps on ``rt_in`` and 376 ps on ``rt_out`` in functional mode, as Biela-IRC constraints, section Tile budgets, derives them.
 
 Resets
 ------
@@ -126,31 +126,32 @@ Biela-IRC interface, section Resets, gives the rest of each reset's effect.
 Scan
 ----
 
-Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, 4,172 cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from Scan, on the routed top of the sign-off run of commit 1a495d1.
+Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, 4,188 cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from the scan shift simulation of Own checks, 4,700 cycles on the routed top with the tile's routed netlist inside.
 
 =================================  =======  =====  ============
 Chains                             Clock    Flops  ``scan_out``
 =================================  =======  =====  ============
-0, 4, 8                            clk      4,171  inverted
-12                                 clk      4,172  true
-1 to 3, 5 to 7, 9 to 11, 13 to 15  clk      4,172  true
+0, 4, 8                            clk      4,183  inverted
+12                                 clk      4,184  true
+1, 2, 5, 6, 9, 10, 13, 14          clk      4,184  true
+3, 7, 11, 15                       clk      4,188  true
 16                                 clk_reg  74     true
 =================================  =======  =====  ============
 
-Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through 615 or 616 flops of the strip under that stack. The shift simulation passed on every chain. No test patterns were generated and no capture was simulated.
+Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through 615 or 616 flops of the strip under that stack. Each tile has four chains of 892 or 893 flops. The shift simulation passed on every chain of the top and of the tile. No test patterns were generated and no capture was simulated.
 
 Power
 -----
 
-The block draws 211.6 mW at TT over the sustained workload (from the sign-off run of commit 1a495d1): the testbench's workload run, 6,295 ns at 397.9 cycles per inversion, with its switching activity read from a simulation without cell delays, so glitch power is left out. That is about 99 nJ per inversion.
+The block draws 214.8 mW at TT over the sustained workload (Top rerun). That is the testbench's workload run, 6,210 ns at 391.9 cycles per inversion, with its switching activity read from a simulation without cell delays, so glitch power is left out. It comes to about 99 nJ per inversion.
 
 ===============  ========  =================================================================================================================================
 Part             Power     Basis
 ===============  ========  =================================================================================================================================
-Top's own cells  21.0 mW   clock 5.1 mW, registers 10.5 mW, logic 5.4 mW
-16 tiles         161.7 mW  10.1 mW each, from the tile's own workload run (Tile)
-Four SRAMs       28.8 mW   the remainder, which the sign-off takes from the SRAM's typical-only Liberty view and the 2.5 mW an SRAM of its limits (estimate)
-Block            211.6 mW
+Top's own cells  21.3 mW   clock 5.4 mW, registers 10.5 mW, logic 5.3 mW
+16 tiles         164.6 mW  10.29 mW each, from the tile's own workload run (Tile)
+Four SRAMs       28.9 mW   the remainder, which sign-off takes from the SRAM's typical-only Liberty view and the 2.5 mW an SRAM of its limits (estimate)
+Block            214.8 mW
 ===============  ========  =================================================================================================================================
 
 Each tile is counted at the power of the tile at stack 0, level 0, so the spread between tiles is not shown.
@@ -160,20 +161,19 @@ Power grid and IR drop
 
 The block's supply pins are its M9 straps, 1.6 um wide at a 20 um pitch (18 shapes of VDD and 19 of VSS). Inside the block the static drop is limited to 3% per rail, shared as 2% for the top's grid and 1% for each tile's, and the drop of the chip's grid up to the block's pins comes on top of it.
 
-===================================================================================  =====  =====  =============================================
-Feed                                                                                 VDD    VSS    Run
-===================================================================================  =====  =====  =============================================
-Every M9 strap over its whole length                                                 1.42%  1.21%  from the sign-off run of commit 1a495d1
-40 um micro-bump array, VDD and VSS in alternate columns from x = 7.68 and 25.08 um  2.20%  1.98%  IR, worst at the supply pins of SRAMs 3 and 0
-Tile's own grid, fed at its M6 pins                                                  0.42%  0.41%  from the sign-off run of commit 08931b4
-===================================================================================  =====  =====  =============================================
+===================================================================================  =====  =====  ==========================================================
+Feed                                                                                 VDD    VSS    Run and worst place
+===================================================================================  =====  =====  ==========================================================
+40 um micro-bump array, VDD and VSS in alternate columns from x = 7.68 and 25.08 um  1.93%  1.82%  Top rerun, a clock buffer of the strip (VDD) and SRAM 0 (VSS)
+Tile's own grid, fed at its M6 pins                                                  0.34%  0.41%  Tile, a clock buffer of the tile
+===================================================================================  =====  =====  ==========================================================
 
-The chip's grid must therefore feed every M9 strap at least as densely as a 40 um bump array, with VDD and VSS columns starting at the west edge, and hold its own drop to what the chip's budget leaves above the block's 3%. Even so the top's VDD drop misses its 2% by 0.2 points at the SRAMs, whose local M5 straps are too narrow, and the next top run has to widen them. The drop was computed at TT from the power above, with each tile at its own 10.1 mW, so it is an estimate in that respect.
+Both levels stay within their shares, and even the worst figures of the two levels added, 2.27% on VDD and 2.23% on VSS, stay within the specification's 3%. The chip's grid must feed every M9 strap at least as densely as a 40 um bump array, with VDD and VSS columns starting at the west edge, and hold its own drop to what the chip's budget leaves above the block's 3%. The drop was computed at TT from the power above, with each tile at its own 10.29 mW, so it is an estimate in the same respects.
 
 Estimates and checks left out
 -----------------------------
 
-The following figures are estimates, and these checks were not made or were made only in part, in the sign-off runs of commits 08931b4 and 1a495d1.
+The following figures are estimates, and these checks were not made or were made only in part, in the runs named at the top of this page.
 
 ================================  =========================================================================================
 Item                              What rests on an estimate or was left out
@@ -181,20 +181,32 @@ Item                              What rests on an estimate or was left out
 SRAM timing                       Typical-only Liberty view, derated by 10% each way in place of 5%. Every path that touches an SRAM, and the SRAM clock arrivals, are estimates
 SRAM layout                       None. DRC and LVS take the SRAM as its LEF pins, and the chip must place a memory of the same outline and pins
 SRAM power                        Typical Liberty only, so the block's power and IR drop are estimates
-Top timing                        Timed on the tile's Liberty views, not flat. Flat timing of the earlier tile missed the 10 ps agreement on the return bus (the view up to 268 ps pessimistic) and on ``scan_in`` (27.7 ps); the tile has since changed and flat timing was not rerun
+Top timing                        Timed on the tile's Liberty views, not flat. Flat timing differs from the views by up to 52.2 ps (hold) and 40.0 ps (setup) at SS on the return bus, where the view keeps the arc from the registered pass enable that level 3's tied ``rt_in`` blocks flat, and by 10.2 ps on two broadcast-bus setup slacks. Every other tile pin and endpoint agrees within the specification's 10 ps
+Timer agreement                   The flat timing sessions, in the router's timer, give a worst setup slack of -52.0 ps at SS in both views, where sign-off gives +60.0 ps. The run record Hand-off views, section Which timer, found such a gap in that timer and not in OpenSTA, and the path was not traced on this layout
 RC corners                        One set of RC rules serves the slow and the fast corner
-DRC                               The deck ran on 326 of the top's 1,628 windows and 36 of the tile's 81. 207,794 markers at the top and 9,519 in the tile lie in rules that stock ASAP7 blocks break too, and were not judged
-LVS                               ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, no device was extracted, and the top's check did not look inside the tiles
+DRC                               The deck ran on 326 of the top's 1,628 windows and 36 of the tile's 81. 209,752 markers at the top and 9,528 in the tile lie in rules that stock ASAP7 blocks break too, and were not judged. The deck ran on the top's layout before the last clock-tree change
+LVS                               ASAP7 has no LVS deck. The metal and vias of the GDS were traced to the cells' pins, no device was extracted, and the top's check did not look inside the tiles. It ran on the same layout as DRC
 Antennas                          The kit has no antenna rules, so none were checked
 Power                             No glitch power. Each tile counted at one copy's figure
-Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's compare points rest on random simulation, not proof
+Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's compare points and 304 of the tile's rest on random simulation, not proof
 Clock crossings                   Structure only. Shift mode was not searched
-Routing                           Nets with a wider rule were held to the LEF spacing, not to their own rule's
+Routing                           Nets with a wider rule were held to the LEF spacing, not to their own rule's. Global routing ends 2 tracks over capacity on 2 edges over the SRAMs, and detailed routing ends with no violation
 Fanout                            Limited by neither Liberty nor the SDC
 Scan                              Shift only, no test patterns
+Hand-off set check                Last run on an earlier build of both levels (run record Hand-off views), not on these layouts
 ================================  =========================================================================================
 
 Status
 ------
 
-The tile and the top each passed sign-off in runs of their own (27 and 30 checks), but not in one clean ``make signoff`` run, and the design is not signed off. Since those runs the tile's RTL has gained a replicated return-pass enable (13 flops, commit e734eb4) and its constraints a bound on the return registers (commit 6d5923b), so both levels need the final run, and every figure above that names commit 08931b4 or 1a495d1 is to be taken from it. Two items are open: the top's VDD drop at a bump feed (above), and the agreement of flat timing with the tile's views. Step 10 of the elimination takes 21 cycles against the 20 of the pivot-step loop (Biela-IRC design review, finding 17), and the throughput of 397.9 cycles per inversion holds with it.
+The design is not signed off. The release run will decide it, and until its record is written no run has given SIGNOFF PASS on both levels. The runs before it ended as follows.
+
+=========  =======================  ===============================================================================================
+Run        Verdict                  Cause
+=========  =======================  ===============================================================================================
+Tile       FAIL, 26 checks passed   The SDC check found the configuration's older ``rt_out`` budget of 480 ps against the constraints' 376 ps. The configuration was brought to 376 ps during the run, and the clock, SDC, constraint and exception checks passed when run again on the same layout
+Top        FAIL, 28 checks passed   The levels check failed only because Tile's report says FAIL, and the weight output's RTL changed after it
+Top rerun  PARTIAL, 10 passed       Only the checks named in the table of runs were run, and all passed
+=========  =======================  ===============================================================================================
+
+Since the sign-off runs of commits 08931b4 (tile) and 1a495d1 (top), the tile has gained the registered return-pass enable and a bound on its return registers, the return bus's budgets were split again, step 10 of the elimination was shortened, the SRAMs got their own power grid, and the strip's clock was aimed 20 ps below the tiles' mean. The VDD drop at the bump feed is now within the top's 2%, and the latest register within the specification's 595 ps. Every step of the elimination takes at most 20 cycles, the pivot-step loop's limit, and an inversion takes 391.9 cycles against the specification's 448 (478.9 with one multiply-subtract cell, against 480). Two items stay open in the pending list: the agreement of flat timing with the tile's views on the return bus, and the global-route overflow.
