@@ -13,3 +13,4 @@ The documentation has these pages:
 * Biela-IRC verification gives the testbench runs, what each checks and the mutants that survive.
 * Biela-IRC design review gives the faults found in the plan, their fixes and the tests that cover them.
 * Biela-IRC integration notes gives the hand-off views, clocks, budgets and what the chip must provide.
+* Biela-IRC release 1.0 gives what the release holds, its verdicts and its open items.

@@ -3,7 +3,7 @@ Biela-IRC integration notes
 
 Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four ``fakeregfile_128x64`` SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
 
-The release run is the clean ``make signoff`` run of commit d38d801, recorded in the run record Release sign-off run. It had not finished when this page was written. The figures here come from the runs below, which were made on the RTL, constraints and flow of d38d801 before it, and each names its run. The release run's record is the place to check them against.
+The release run is the clean ``make signoff`` run of commit d38d801, recorded in the run record Release sign-off run. The figures here were first taken from the runs below, made on the RTL, constraints and flow of d38d801 before it, and each names its run. The release run rebuilt both levels from an empty folder and gave the same figures: its tile report equals Tile's, its top report equals Top rerun's in all 73 figures, and its latency, cell-mix, floorplan, scan and flat-timing steps printed the same lines as Latency and Own checks.
 
 ===========  ============================================================================================================
 Run          What it is

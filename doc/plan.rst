@@ -312,4 +312,4 @@ IR drop. The drops of the two levels add, because a tile cell sees the drop of t
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0378f33, the last commit that changed it. From then on the RTL changes only for a reason that comes from a run report, a review or a failing test, and each such commit names its reason.
+The RTL is frozen at commit 0378f33, the last commit that changed it. From then on the RTL changes only for a reason that comes from a run report, a review or a failing test, and each such commit names its reason. Release 1.0 holds three such changes: the registered pass enable of the tile's return bus (flat timing), the order of the scaled-row halves (review finding 17 and the step-time monitor) and the weight output's count of the SINR beat's entry (``test=flags_overlap``).

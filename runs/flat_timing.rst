@@ -30,12 +30,31 @@ The comparison does not cover:
 What the figures rest on
 ------------------------
 
-The tile is the route of 05:45 on 23 December, with its final netlist and SPEF, and its views were written from the same database at 05:47. This is the tile before the return pass was gated by a registered enable, so the return bus still shows the pessimism described below. The check must be rerun on the new tile. The top is the final database of 06:39 (``6_final.v`` and ``6_final.spef``). A session took about 15 s on 4 threads, 4 s of which went to the endpoints in the flat session and under 1 s in the model session. The 12 sessions and the comparison took 2 min 11 s and 2 min 55 s in two runs.
+The figures are those of the release run, the step ``flat-timing`` of a clean ``make signoff`` of commit d38d801 from an empty build folder: the tile with the gated return pass and the shortened timetable, and the top on the SRAM grid with the strip's clock aimed at 520 ps. Both levels were built afresh by that run. The earlier figures, on the tile of the RTL freeze, follow below them.
 
 Results
 -------
 
-Each run compares 33,280 slacks at 9568 tile pins and 28,544 slacks at 14,272 pairs of tile pin and endpoint. The columns give the worst slack of the whole design in each view and the largest difference in each group, all in ps. Before is the same database timed, in functional mode only, with the scripts that counted the flat port budgets from the mean over every register.
+Each run compares 33,280 slacks at 9568 tile pins and 28,544 slacks at 14,272 pairs of tile pin and endpoint. The columns give the worst slack of the whole design in each view and the largest difference in each group, at the pins and at the endpoints, all in ps.
+
+===========  ==========  ===========  =========  ==========  ===============  ===============  ===============  ===========  ===========
+Run          Setup flat  Setup model  Hold flat  Hold model  Return setup     Return hold      Broadcast        ``scan_in``  Other
+                                                             (pin, endpoint)  (pin, endpoint)  (pin, endpoint)
+===========  ==========  ===========  =========  ==========  ===============  ===============  ===============  ===========  ===========
+func SS      -52.0       -52.0        25.9       25.9        40.0, 40.0       52.2, 50.3       10.2, 9.8        0.7          0.5
+func TT      217.1       217.1        17.6       17.6        31.1, 31.1       26.6, 24.2       8.0, 7.8         0.3          0.4
+func FF      291.0       291.0        10.1       10.1        24.7, 24.7       13.8, 13.3       7.3, 6.4         0.2          0.2
+shift SS     5252.6      5252.5       25.9       25.9        40.0, 40.0       52.2, 50.3       10.2, 9.8        0.7          0.5
+shift TT     5476.6      5476.5       17.6       17.6        31.1, 31.1       26.6, 24.2       8.0, 7.8         0.3          0.4
+shift FF     5605.1      5605.0       10.1       10.1        24.7, 24.7       13.8, 13.3       7.3, 6.4         0.2          0.2
+===========  ==========  ===========  =========  ==========  ===============  ===============  ===============  ===========  ===========
+
+The return bus misses in every run, as the section The gated return pass explains, and two broadcast setup slacks at SS differ by 10.2 ps, just over the 10 ps. Every other pin and endpoint agrees within 0.7 ps, the port paths from ``scan_in`` included. The worst setup slack of both views at SS, -52.0 ps, lies inside the top's reciprocal unit and crosses no tile pin. It comes from the router's own timer on the flow's parasitics, where sign-off, with its own extraction, gives the top +60.0 ps (run record Hand-off views, section Which timer).
+
+Results on the tile of the RTL freeze
+-------------------------------------
+
+These came from the route of the tile at 05:45 and the top's final database of 06:39 on 23 December, before the return pass was gated. Before is the same database timed, in functional mode only, with the scripts that counted the flat port budgets from the mean over every register.
 
 ===========  ==========  ===========  =========  ==========  ============  ================  ===============  ===============
 Run          Setup flat  Setup model  Hold flat  Hold model  Return setup  ``scan_in``       Other pins       Other endpoints
@@ -44,14 +63,7 @@ Run          Setup flat  Setup model  Hold flat  Hold model  Return setup  ``sca
 func SS      -63.4       -63.4        27.6       27.6        267.6, 267.6  37.5 / 0.7        9.5              9.1
 func TT      218.9       218.9        17.5       17.5        185.8, 185.8  11.3 / 0.3        8.4              7.6
 func FF      293.1       293.1        10.4       10.4        139.9, 139.1  6.2 / 0.2         7.0              6.3
-shift SS     5232.3      5232.1       27.6       27.6        267.6, 267.6  --- / 0.7         9.5              9.1
-shift TT     5472.5      5472.3       17.5       17.5        185.8, 185.8  --- / 0.3         8.4              7.6
-shift FF     5605.3      5605.3       10.4       10.4        139.9, 139.1  --- / 0.2         7.0              6.3
 ===========  ==========  ===========  =========  ==========  ============  ================  ===============  ===============
-
-Before the fix the worst setup slack at TT was 214.2 ps flat against 218.9 ps on the views, and at FF 286.9 against 293.1. Both now agree to 0.2 ps. Every slack over 10 ps is a setup slack on the return bus, 5376 at the pins and 8592 at the endpoints in each run. The comparison fails on them.
-
-The worst setup slack of both views at SS, -63.4 ps, is a path inside the top's reciprocal unit (``u_pivot.g_lane[0].u_lane.u_real.s2_sum[71]`` to ``d[4]``) that crosses no tile pin. Sign-off, with its own extraction, gave the top +41.7 ps, and we have not looked into the gap here.
 
 Port reference. The flat session took the mean clock arrival over every register, the tiles' included, while the views see only the top's own. At SS that mean is 501.7 ps flat against 537.4 ps on the views, and the flat session picked a tile register as the reference. The port paths from ``scan_in`` into level 3 moved by up to 37.5 ps. The flat session now reads a copy of the SDC with the register that the model session picked, and the reports show the same pin in both views::
 
@@ -62,7 +74,7 @@ Port reference. The flat session took the mean clock arrival over every register
 
 The hold slack from ``wgt_tready``, which was 45.6 ps on the views and 19.0 ps flat on the earlier extraction of the top, is 70.3 ps in both views on this database.
 
-Return bus. At SS, the setup slacks through ``rt_in`` and ``rt_out`` are up to 268 ps better flat than on the view, at the pins and at the top's return registers alike. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant blocks the path from ``product_active`` through the return OR (``_26068_``) to ``rt_out``. The view can't see the tie and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register, and its arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. The view is pessimistic and no slack is lost. The tile on main gates the return pass with a registered enable, so that every arc from ``clk`` to ``rt_out`` starts at a register as fast as the return port register. These figures are of the old tile and will change when the check is rerun on the new one.
+Return bus. At SS, the setup slacks through ``rt_in`` and ``rt_out`` are up to 268 ps better flat than on the view, at the pins and at the top's return registers alike. The top ties ``rt_in`` of every level-3 tile to 0. Flat, that constant blocks the path from ``product_active`` through the return OR (``_26068_``) to ``rt_out``. The view can't see the tie and keeps that path as a second arc from ``clk`` to every ``rt_out`` bit, 636 ps at the smallest slew and load at SS against 365 ps from the return port register, and its arcs from ``rt_in`` to ``rt_out`` carry that arrival down through levels 2 to 0. The view is pessimistic and no slack is lost. The tile on main gates the return pass with a registered enable, so that every arc from ``clk`` to ``rt_out`` starts at a register as fast as the return port register. The section The gated return pass gives what the registered enable left.
 
 The gated return pass
 ---------------------
@@ -103,4 +115,4 @@ The same copy with that endpoint's line removed                 ``2 timed in one
 Not done
 --------
 
-The check has not been run on the tile with the gated return pass, so it still fails on the return bus. The earlier bad-input checks were rerun on this database's reports (a missing report, a report cut after 4000 lines, a pin slack moved by 11 ps, a flat session pointed at a tile netlist that does not exist) and failed as before.
+The comparison covers the paths that cross a tile pin. It does not cover the top's own paths, which sign-off times on the views, nor each register inside a tile beyond the worst one behind its input. The 10.2 ps broadcast difference was not traced.

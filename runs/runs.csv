@@ -43,3 +43,5 @@ biela_irc_sram_grid,biela_irc,grt,0.0274,0.0,0.0100,1,,9237.4,c982185
 biela_irc_sram_grid,biela_irc,final,0.0343,0.0,0.0094,1,0,9237.4,c982185
 biela_irc_no_m6_reserve_srams,biela_irc,final,0.0279,0.0,0.0098,7,0,,uncommitted
 biela_irc_m8_2um,biela_irc,final,0.0320,0.0,0.0096,3,0,,uncommitted
+release_irc_tile,irc_tile,signoff,0.0217,0.0,0.0060,,0,4155.8,d38d801
+release_biela_irc,biela_irc,signoff,0.0600,0.0,0.0099,2,0,9219.1,d38d801

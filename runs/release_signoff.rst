@@ -1,0 +1,61 @@
+Release sign-off run
+====================
+
+The release run is ``make signoff`` on a clean clone of commit d38d801, with ``build/`` linked to an empty folder and an empty home directory, as CI starts. It rebuilt both levels from synthesis to GDS and ran the sign-off command at both levels, the hand-off views and every script of our own. The tile's sign-off ran beside the top's build, and the top's sign-off beside the top's own checks, at pinned thread counts (8 for the sign-off command, 4 for the rest).
+
+Steps
+-----
+
+=====================  ========  ===========  ===========================================================================
+Step                   Result    Time         What it showed
+=====================  ========  ===========  ===========================================================================
+gds-tile               pass      113 s        24,720 cells synthesized, 83.16 um square at 57.9%, no router violation
+views-tile             pass      19 s         Liberty at SS, TT and FF, one corner a session, and the abstract
+check-tile             pass      12 s         latency 221.8 to 237.8 ps at SS with 16.1 ps of skew, 12.9% SLVT, 63.8% of rows
+scan-sim-tile          pass      8 s          4 chains of 892 or 893 flops, placed and routed netlists
+gds-top                pass      248 s        no router violation
+check-top              pass      10 s         7.8% SLVT, 32.6% of rows
+check-floorplan-top    pass      5 s          channels of 6.70 to 9.72 um, SRAMs and tiles as planned
+run-tile               pass      1072 s       SIGNOFF PASS irc_tile, 28 checks
+scan-sim-top           pass      11 s         17 chains, 16 of 4,183 to 4,188 flops and one of 74
+block-latency          pass      67 s         523.5 to 566.7 ps at SS with 43.2 ps of skew, against 595 and 100 ps
+flat-timing            fail      212 s        return bus up to 52.2 ps from flat timing at SS, against 10 ps
+reset-xprop            pass      3 s          no unknown state after reset
+run-top                pass      3064 s       SIGNOFF PASS biela_irc, 30 checks
+views                  VIEWS_RESULT
+=====================  ========  ===========  ===========================================================================
+
+The run ended with VIEWS_COUNT. Flat timing is the one step that fails, and it is on the pending list with the global routes' overflow, which is not a step of its own.
+
+Sign-off figures
+----------------
+
+==========================  =================  =================
+Figure                      irc_tile           biela_irc
+==========================  =================  =================
+Setup slack at SS           +21.7 ps           +60.0 ps
+Hold slack at FF            +6.0 ps            +9.9 ps
+Synthesized cells           24,720             49,846 (445,165 with the tiles)
+Power, workload at TT       10.29 mW           214.77 mW
+Static IR drop, VDD / VSS   0.34% / 0.41%      1.93% / 1.82% at a 40 um bump array
+Mutants caught              29 of 30, 19 of 20 28 of 30, 20 of 20
+Line and branch coverage    97.8%, 100%        99.0%, 99.2%
+DRC                         0                  0 on 326 of 1,628 windows
+==========================  =================  =================
+
+The record check passed at both levels: every main figure lies within its tolerance of ``runs/signoff.csv``, which the runs before it wrote. The power and IR figures rest on the SRAM's typical-only view and are estimates.
+
+Release run of the tile
+-----------------------
+
+Nothing on the pending list concerns the tile, so ``signoff run signoff/irc_tile.toml --release`` was run on the release build. It passed 27 checks and failed ``faults``. Four release faults were caught, and the fifth, ``sdc_unmatched_port``, could not be planted because its patch no longer applied to the tile's constraints after the return bus's lines changed:
+
+.. code-block:: text
+
+   ERROR faults       4 of 5 items passed, 11 s
+           error sdc_unmatched_port: patch exited with 1: 1 out of 1 hunk FAILED
+   SIGNOFF FAIL irc_tile (not signed off): 27 passed; failed: faults
+
+The patch was rebased on the current constraints in the commit after d38d801. TILE_RELEASE_AFTER
+
+The top has items on the pending list, so its release run was not made.

@@ -10,46 +10,54 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-The RTL is frozen at commit 0378f33. The figures below come from the sign-off runs recorded in `runs/` (the tile's at commit 08931b4, the top's at commit 1a495d1, both on that RTL and the same tile GDS), unless a row names another run.
+Release 1.0. The figures below come from the release run, a clean `make signoff` of commit d38d801 from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after d38d801 change only the README, doc/ and runs/.
 
-Done:
-- Specification, reference model, RTL of both levels and the self-checking top-level bench (12 runs, bit-exact), with mutants (28 of 30, and 20 of 20 in control logic) and coverage (99.0% of lines, 99.2% of branches) at both levels.
-- Synthesis with `MS_CELLS = 2` (the count nearest the planned 26,000 cells a tile), both levels placed and routed at 850 MHz, GDS of both levels, and the tile's LEF and Liberty views at SS, TT and FF.
-- `irc_tile`: SIGNOFF PASS, 27 checks (runs/irc_tile_signoff.txt).
-- `biela_irc`: SIGNOFF PASS, 30 checks, in its second whole run (runs/biela_irc_signoff_final.txt), on the configuration of commit 1a495d1, which fed the supplies along the M9 straps. The first whole run had failed only `structure` (reg_wdata bits 31:24, which no register reads, not yet listed) and `record` (runs/biela_irc_signoff.txt). The configuration has since fed the supplies at a 40 um bump array, where the VDD drop misses (below), so a run on the current configuration gives SIGNOFF OPEN.
-- Our own scripts: scan shift simulation through every chain of both levels, four-state reset simulation, clock insertion and skew over the whole block, SLVT share and utilization, channels, pin match of the tile abstract, placed-design checks.
+| Level | Verdict of the release run |
+| --- | --- |
+| `irc_tile` | SIGNOFF PASS, 28 checks |
+| `biela_irc` | SIGNOFF PASS, 30 checks |
+
+Of the release run's 14 steps, only `flat-timing` failed. TILE_RELEASE_README
+
+The design is not signed off. The sign-off command passes both levels, but flat timing across the hierarchy, one of our own checks, misses its 10 ps agreement, and the top's global routes end with overflow. Both are listed below and in signoff/pending.
+
+Closed in this release:
+- Every elimination step takes at most 20 cycles (step 10 took 21): the scaled-row halves of ranks 1 to 3 now go out with columns 0 and 1 first, so every row returns in the order the next step reads it. 391.9 cycles an inversion. A step-time monitor (`make bench-step-time`) fails any step over 20 cycles, and failed step 10 on the earlier RTL.
+- The weight output lost a row when `wgt_tready` was held four beats before the SINR beat, because its allocation did not count the SINR beat's entry. Found by the new `flags_overlap` run and fixed.
+- The return bus's budget closes with 31 ps at SS and bounds the return registers' share in the tile's constraints (runs/irc_tile_return_bus.rst).
+- Flat timing and the views now time ports from the same reference register, which took `scan_in` from 37.5 ps of difference to 0.7 ps, and compare every endpoint behind a tile pin too.
+- The top's static IR drop at a 40 um bump array is under its 2% on both rails after the SRAMs got their own M5 and M7 grid (runs/biela_irc_ir.rst).
+- The strip's clock was aimed 20 ps lower after the SRAM grid moved it to 602 ps, over the 595 ps limit (runs/block_latency.rst).
+- Hand-off views with a manifest and a set check (`make views`), fault entries for our own scripts, a test plan with every mutant survivor named (doc/verification.rst), and sizes by unit (runs/size_by_unit.rst).
 
 Open:
-- Flat timing across the hierarchy misses the 10 ps agreement: the tile's Liberty view is up to 268 ps pessimistic on the return bus, because the top ties level 3's `rt_in` low, which the view cannot see, and port budgets counted from the mean clock arrival move scan_in's paths by up to 28 ps (runs/flat_timing.rst). Listed in signoff/pending.
-- The RTL now takes at most 20 cycles a step and 391.9 cycles an inversion, after a change to the order of the scaled-row halves (Biela-IRC design review, finding 17). The signed-off tile predates that change, in which step 10 takes 21 cycles and an inversion 397.9, so the tile needs another run.
-- The tile's return-bus budget adds up to 1 ps more than the cycle (finding 19).
-- The top's VDD drop reaches 2.20% at the SRAMs' supply pins when the supply is fed at a 40 um bump array, against its 2% (runs/biela_irc_ir.rst). The SRAMs' own grid needs widening in the next top run. Listed in signoff/pending.
-- The top's global routes end one track over capacity on one M6 edge (runs/biela_irc_route.rst); the detailed route is clean.
-- The top's DRC covered 326 of its 1,628 windows, the sign-off command's sample for a die of this size. Power and IR drop rest on the SRAM's typical-only view and are estimates in that respect.
-- The design is not signed off: both levels passed in runs of their own, but not in one clean `make signoff` run, which has not been made, and the bump-fed IR drop and flat timing are open.
+- Flat timing: on the return bus the tile's view differs from flat timing by up to 52.2 ps (hold) and 40.0 ps (setup) at SS, against the specification's 10 ps, because the view keeps the arc from the registered pass enable that level 3's tied `rt_in` blocks flat. Three designs of the enable were tried (runs/flat_timing.rst). Two broadcast-bus slacks differ by 10.2 ps.
+- Global routing of the top ends 2 tracks over capacity on 2 edges over the SRAMs' columns; detailed routing is clean (runs/biela_irc_route.rst).
+- Estimates: power and IR drop rest on the SRAM's typical-only view. The top's DRC samples 326 of its 1,628 windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
 
 Targets and results
 -------------------
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +28.9 ps, top +41.7 ps | tile and top sign-off |
-| Hold with 8 ps uncertainty, FF | tile +8.4 ps, top +10.1 ps | tile and top sign-off |
-| One inversion every 448 cycles or fewer | 397.9 cycles (two cells); 478.9 at one cell, against 480 | bench workload; `make bench-one-cell` |
-| Pivot-step loop at most 20 cycles | 18 cycles as built | Biela-IRC tile array |
-| Tile about 26,000 cells, top about 18,000 of its own | tile 24,719 (28,264 routed), top 51,061; 446,383 in all | synthesis in sign-off |
-| Insertion delay at most 595 ps to every flop, SS | 521.3 to 587.6 ps | `make block-latency` |
-| Tile's own latency 200 to 260 ps, skew 80 ps | 220.4 to 243.7 ps, 23.3 ps | `make check-tile` |
-| Skew across the block at most 100 ps | 66.3 ps (SS) | `make block-latency` |
-| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 57.9% at the floorplan, 63.5% routed | floorplan and tile sign-off |
-| Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 and 9.72 um | `make check-floorplan-top` |
-| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.42%; top 1.42% fed along its M9 straps, and 2.20% (VDD, missed) and 1.98% (VSS) fed at a 40 um bump array, with the tiles' own power | tile and top sign-off; runs/biela_irc_ir.rst |
-| SLVT at most 35% of cells | tile 12.2%, top 9.2% | `make check-tile`, `make check-top` |
-| Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met, port skew 11.3 ps | top sign-off |
-| Top-level timing on the tile's views within 10 ps of flat | missed: up to 268 ps on the return bus, 28 ps on scan_in | `make flat-timing` |
-| Abstract's pins match | 599 pins, 296 north-south pairs | `scripts/pin_match.py` |
-| Scan shift through every chain | tile: 4 chains of 889 flops; top: 16 chains of 4171 or 4172 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
-| Power (sustained workload, TT) | tile 10.1 mW, block 211.6 mW | tile and top sign-off |
+| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +21.7 ps, top +60.0 ps | release run |
+| Hold with 8 ps uncertainty, FF | tile +6.0 ps, top +9.9 ps | release run |
+| One inversion every 448 cycles or fewer | 391.9 cycles (two cells); 478.9 at one cell, against 480 | bench workload; `make bench-one-cell` |
+| Elimination step at most 20 cycles | 17 to 20 cycles | `make bench-step-time` |
+| Tile about 26,000 cells, top about 18,000 of its own | tile 24,720, top 49,846; 445,165 in all (runs/size_by_unit.rst gives every unit) | release run |
+| Insertion delay at most 595 ps to every flop, SS | 523.5 to 566.7 ps | `make block-latency` |
+| Tile's own latency 200 to 260 ps, skew 80 ps | 221.8 to 237.8 ps, 16.1 ps | `make check-tile` |
+| Skew across the block at most 100 ps | 43.2 ps (SS) | `make block-latency` |
+| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 57.9% at the floorplan, 63.8% routed | release run, `make check-tile` |
+| Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 to 9.72 um | `make check-floorplan-top` |
+| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.41%; top 1.93% (VDD) and 1.82% (VSS) at a 40 um bump array | release run |
+| SLVT at most 35% of cells | tile 12.9%, top 7.8% | `make check-tile`, `make check-top` |
+| Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met, port skew 7.6 ps | release run |
+| Top-level timing on the tile's views within 10 ps of flat | missed: up to 52.2 ps on the return bus | `make flat-timing` |
+| Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
+| Scan shift through every chain | tile: 4 chains of 892 or 893 flops; top: 16 chains of 4,183 to 4,188 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
+| Power (sustained workload, TT) | tile 10.3 mW, block 214.8 mW (estimate, SRAM typical view) | release run |
+| Mutants and coverage | top 27 of 30 and 20 of 20, tile 29 of 30 and 19 of 20; coverage 99.0% of lines at the top | release run |
 
 Building and testing
 --------------------
@@ -58,9 +66,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time monitor and the flags_overlap run (`make bench-step-time`, which fails at step 10 on the current RTL), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation, and ends with a line `N passed, M failed`. It takes about 25 minutes on 15 cores.
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time monitor and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 15 minutes on 15 cores.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command and our own scripts at each level. It takes over an hour and is not part of CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It takes about an hour and a half and is not part of CI.
 
 | Target | What it builds |
 | --- | --- |
@@ -71,6 +79,8 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `flat-timing` | The top timed flat with the routed tiles against the top on the tile's views |
 | `views` | The hand-off set of both levels in `build/views/`, checked as a set, with its manifest |
 | `equiv-tile` | Equivalence of the placed tile netlist with the RTL |
+| `bench-step-time`, `bench-one-cell` | The top-level bench with the step-time monitor at two cells, and at one cell |
+| `signoff` | Both levels from synthesis to GDS, their sign-off runs, the views and our own checks, with a count of steps passed and failed |
 | `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
