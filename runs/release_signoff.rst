@@ -22,10 +22,10 @@ block-latency          pass      67 s         523.5 to 566.7 ps at SS with 43.2 
 flat-timing            fail      212 s        return bus up to 52.2 ps from flat timing at SS, against 10 ps
 reset-xprop            pass      3 s          no unknown state after reset
 run-top                pass      3064 s       SIGNOFF PASS biela_irc, 30 checks
-views                  VIEWS_RESULT
+views                  pass      793 s        12 files at d38d801 with a clean tree, every net annotated, slack within the record
 =====================  ========  ===========  ===========================================================================
 
-The run ended with VIEWS_COUNT. Flat timing is the one step that fails, and it is on the pending list with the global routes' overflow, which is not a step of its own.
+The run ended with ``13 passed, 1 failed`` after 84 min 22 s. The views' set check found no unresolved cell and none of the top's 71,078 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack (48.2 and 10.1 ps, in OpenSTA on the flow's parasitics) lay within 23.5 ps of the record's 60.0 and 9.9 ps. Flat timing is the one step that fails, and it is on the pending list with the global routes' overflow, which is not a step of its own.
 
 Sign-off figures
 ----------------
@@ -56,6 +56,6 @@ Nothing on the pending list concerns the tile, so ``signoff run signoff/irc_tile
            error sdc_unmatched_port: patch exited with 1: 1 out of 1 hunk FAILED
    SIGNOFF FAIL irc_tile (not signed off): 27 passed; failed: faults
 
-The patch was rebased on the current constraints in the commit after d38d801. TILE_RELEASE_AFTER
+The patch was rebased on the current constraints in commit 908bfd5, which changes nothing else. TILE_RELEASE_AFTER
 
 The top has items on the pending list, so its release run was not made.

@@ -6,6 +6,8 @@ Hand-off views
 What the figures rest on
 ------------------------
 
+In the release run (run record Release sign-off run) the check ran on both levels built afresh at commit d38d801: 0 unresolved cells and 0 of 71,078 loaded nets unannotated in each mode at SS, TT and FF, worst setup 48.2 ps and worst hold 10.1 ps against the record's 60.0 and 9.9 ps, and a manifest of 12 files at d38d801 with a clean tree. The figures below are those of the earlier build.
+
 Both levels were built afresh with ``make gds-top`` from commit e734eb4, the one after the sign-off runs that wrote the record. The tile's RTL changed in that commit (the registered return enable), so the tile and the top were placed and routed again. The set check ran on that build, and its last run wrote the manifest at commit 007854b, with a clean tree.
 
 Results
