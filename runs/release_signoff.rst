@@ -56,6 +56,6 @@ Nothing on the pending list concerns the tile, so ``signoff run signoff/irc_tile
            error sdc_unmatched_port: patch exited with 1: 1 out of 1 hunk FAILED
    SIGNOFF FAIL irc_tile (not signed off): 27 passed; failed: faults
 
-The patch was rebased on the current constraints in commit 908bfd5, which changes nothing else. TILE_RELEASE_AFTER
+The patch was rebased on the current constraints in commit 908bfd5, which changes nothing else. The release run of the tile was then made again, on the same tile build from that commit's checkout, and gave ``SIGNOFF PASS irc_tile: 29 passed``, with all five faults caught (``PASS  faults  5 of 5 items passed``). Its output is excerpted in ``runs/irc_tile_release.txt``.
 
 The top has items on the pending list, so its release run was not made.
