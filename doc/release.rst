@@ -1,7 +1,7 @@
 Biela-IRC release 1.0
 =====================
 
-Release 1.0 is the first hand-off of Biela-IRC to chip integration. Its design is that of commit d38d801, which the release run took from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels, the hand-off views and our own checks (run record Release sign-off run). The commits after it change only documents and run records.
+Release 1.0 is the first hand-off of Biela-IRC to chip integration. Its design is that of commit d38d801, which the release run took from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels, the hand-off views and our own checks (run record Release sign-off run). The commits after it change only documents, run records and one fault patch.
 
 Contents
 --------

@@ -10,7 +10,7 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-Release 1.0. The figures below come from the release run, a clean `make signoff` of commit d38d801 from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after d38d801 change only the README, doc/ and runs/.
+Release 1.0. The figures below come from the release run, a clean `make signoff` of commit d38d801 from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after d38d801 change only the README, doc/, runs/ and one fault patch under tests/faults/.
 
 | Level | Verdict of the release run |
 | --- | --- |
