@@ -544,8 +544,10 @@ check-top: $(TOP_GDS)
 # counts as failed. An entry names a step and, after a colon, the steps whose products it needs,
 # all in earlier phases or earlier in its lane. The top's sign-off reads the tile's sign-off report
 # for its power, so it waits for it. Each step's log is printed whole at the end, and the last
-# line counts them.
+# line counts them. SIGNOFF_FLAGS=--release makes both sign-off runs release runs, which also plant
+# the release faults and allow no pending item.
 .PHONY: signoff
+SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile
 SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
@@ -560,12 +562,12 @@ SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHE
 signoff-gds-tile: gds-tile
 signoff-views-tile: views-tile
 signoff-run-tile:
-	signoff run signoff/irc_tile.toml -j 8 --out $(BUILD)/signoff_tile_final
+	signoff run signoff/irc_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_tile_final
 signoff-check-tile: check-tile
 signoff-scan-sim-tile: scan-sim-tile
 signoff-gds-top: gds-top
 signoff-run-top:
-	signoff run signoff/biela_irc.toml -j 8 --out $(BUILD)/signoff_top
+	signoff run signoff/biela_irc.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_top
 signoff-check-top: check-top
 signoff-check-floorplan-top: check-floorplan-top
 signoff-scan-sim-top: scan-sim-top
