@@ -68,7 +68,7 @@ Port                          Budget         The tile keeps
 
 Two tiles that each use their whole share take 1106 ps, which leaves 35 ps for c and s. A channel is at most 10 um of M5, a few ps, and the tile pins are fed by balanced branches of the top's H-tree.
 
-Return. ``rt_out`` is the OR of the tile's own return port register and ``rt_in``, gated by a registered pass enable, and a value returned at level 3 reaches the top's return register in the same cycle through the three tiles below it. We split that cycle as follows, at SS:
+Return. ``rt_out`` is the OR of the tile's own return port register and ``rt_in``, with no gate in the two-cell tile, and a value returned at level 3 reaches the top's return register in the same cycle through the three tiles below it. We split that cycle as follows, at SS:
 
 ============================================================  =======  ====================================================
 Part of the path from level 3 to the top's return register    Budget   Measured before the split (routed tile and top)
@@ -84,7 +84,7 @@ Total                                                         1141 ps
 
 The measured column comes from the routed tile and top of the previous tile run, in which the return port register was a weak scan flop (160 ps from clock to output at SS) followed by an inverter, the OR, a hold buffer and the output buffer. The earlier split gave that share 150 ps, which no flop at SS meets with those stages, and left it bounded only by the output delay.
 
-``rt_in`` arrives latest at level 0, after x + 2f + 3c = 600 ps, and ``rt_out`` has c + y + s + m = 376 ps of its cycle left outside. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 600 - 376 = 165 ps, which is f, so three tiles that each meet their budgets, channels within 10 ps and a top that meets y and s close the cycle with 31 ps to spare. The output delay alone would bound the path from the return registers to ``rt_out`` only to 765 ps, so the tile's constraints bound it to x with ``set_max_delay`` (616 ps with ``-ignore_clock_latency``, which counts from the register's clock pin and still subtracts the 376 ps output delay). The bound covers the return port register, the pass enables, the valid bit and the saturation bit. It only tightens the check. The tile's sign-off shows x and f as the slack of these two checks, and the top's sign-off times the whole path on the tile's views, so its slack on the return bus shows y, s and the margin together.
+``rt_in`` arrives latest at level 0, after x + 2f + 3c = 600 ps, and ``rt_out`` has c + y + s + m = 376 ps of its cycle left outside. A tile's pass from ``rt_in`` to ``rt_out`` then has 1141 - 600 - 376 = 165 ps, which is f, so three tiles that each meet their budgets, channels within 10 ps and a top that meets y and s close the cycle with 31 ps to spare. The output delay alone would bound the path from the return registers to ``rt_out`` only to 765 ps, so the tile's constraints bound it to x with ``set_max_delay`` (616 ps with ``-ignore_clock_latency``, which counts from the register's clock pin and still subtracts the 376 ps output delay). The bound covers the return port register, the valid bit and the saturation bit, which are the only registers with a path to ``rt_out``. It only tightens the check. The tile's sign-off shows x and f as the slack of these two checks, and the top's sign-off times the whole path on the tile's views, so its slack on the return bus shows y, s and the margin together.
 
 Reset and position. ``rst_n`` comes from the reset pipeline register in the control strip, which can lie up to about 330 um below a tile, so it takes 700 ps and the tile keeps 441 ps to its own reset register. ``pos_stack`` and ``pos_level`` are tied to constants at the top, a different pair for each tile, and never switch. We bound paths from them to one period with ``set_max_delay`` and drop hold, and the sign-off configuration lists them as a static crossing.
 
