@@ -154,3 +154,35 @@ The changes that the design made to the plan (the drain-request bit, the saturat
      - medium
      - The weight output takes the next hand-off only after the previous SINR beat has entered its output buffer, with the flags fixed then. This was already so in the RTL and is now stated in the tile array page.
      - test=flags_overlap. The flags held in every case it made. A hold four beats before the SINR beat lost a row of W, because the weight output's allocation did not count the SINR beat's entry. The allocation now counts it, and the run passes.
+
+Review of the return pass without a gate
+----------------------------------------
+
+The return pass without a gate, with the levels a window apart and two delay registers in each two-cell tile, was reviewed in the same way. The reviewer worked the sum windows, the drain and the constants through the tile array page cycle by cycle, and ran the top-level testbench on a copy of the RTL with the new pass, at two three-stage cells, two four-stage cells and one cell. Three faults were shown, and only one of them is caused by the new pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 22
+     - After a compute reset during an elimination, the first weight packet that follows carries the covariance of one matrix with the channel matrix of the next. With ``test=reset_compute`` at seed 29, beat 0 of job 3 equals the model's result for covariance 2 with channel 3 and loading ``0x3d23d7``, and the run fails at cycle 1498. It fails in the same way on the release RTL, so the new pass does not cause it. At seed 47 the copy with the new pass fails at job 11 (covariance 10 with channel 11), because its resets fall elsewhere. The cause, in the stream interfaces' reset or in the testbench's restart, was not traced.
+     - medium
+     - Trace which covariance packet the loader holds across the reset, and fix the design or the testbench to the pairing rule of Biela-IRC interface, section Resets.
+     - test=reset_compute at seeds 29 and 47, which fail now
+   * - 23
+     - The tile's functional constraints still count 111 return registers, the 13 pass enables included. Synthesis of the copy with the new pass leaves 98 (96 data, valid, saturation), and reading the constraints on that netlist stops with ``98 of the 111 return registers found``, so the tile's flow would stop at the floorplan.
+     - low
+     - Generate the enables only in the one-cell build, drop them from the bound's pattern and count 98, in the same commit as the RTL.
+     - The tile's flow through global placement in CI
+   * - 24
+     - The four-stage figures are out of date. The pages give 441 cycles on the gated pass and predict 444 without the gate, but a four-stage copy of the release RTL runs at 435.0 and a four-stage copy with the new pass at 438.0. The step order changed after the 441 was measured. The plan also says two delay registers where a four-stage tile has one.
+     - low
+     - Give 435.0 and 438.0 in the cycle budgets of the plan and the tile array page, and one delay register with four-stage cells in the plan.
+     - test=workload on the four-stage copies
+
+The following were checked and found to close. At two three-stage cells the valid sums leave level 3 in cycles 43 to 50 of the product, pass level 2 until 58 and level 1 until 66, and fill the top's return register from 44 to 67, as the tile array page states. No two levels send in the same cycle, so each level captures exactly the pair of the level above, and every weight matched the model. The hand-off came at 66, and the first drain request, held back by a load beat, went out at 69, so no halves were owed before 70. At two four-stage cells the windows lie at 52 to 59, 60 to 67 and 68 to 75, the hand-off at 75 and the first request at 77. With one cell the gated pass keeps the windows from 75, 81 and 87 on their own segments, and no sum reached the top. The constants agree with the page at S = 3: ``PRODUCT_HOP`` 8, ``ADD_FIRST`` 56, ``PRODUCT_TILE_END`` 73, ``PRODUCT_DONE`` 76, ``PRODUCT_DRAIN_START`` 66 (75 at S = 4, 95 with one cell), and the sequencer's hand-off at 74 and end of the product at 86, in its own count from 8 cycles before the header. The first drain rule is one cycle stricter than it needs to be, because a row's second half is read at h + 5. The closest load is still row 0 of level 3, read last for cycle 42 and overwritten at the end of 46. The workload ran at 397.9 cycles, and test=backpressure, test=flags_overlap, test=corners and test=reset_min passed. In 66 seeds of test=reset_compute, 33 resets fell inside a product, from 5 cycles before its header to cycle 74, among them cycles 46, 53, 56, 57, 66 and 67 inside the windows, and every matrix after them matched the model until a reset of finding 22. The change removes the return bus's difference from flat timing but not the 10.2 ps of the broadcast bus, and the copy was not taken through the flow.
