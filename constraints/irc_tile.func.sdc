@@ -45,15 +45,15 @@ set_input_delay {*}$outside -max $return_in [get_ports rt_in_*]
 set_input_delay {*}$outside -min 8 [get_ports rt_in_*]
 set_output_delay {*}$outside -max $return_out [get_ports rt_out_*]
 set_output_delay {*}$outside -min -20 [get_ports rt_out_*]
-# The output delay alone would let the return port register, the pass enables and the saturation
+# The output delay alone would let the return port register, its valid bit and the saturation
 # bit take 765 ps to rt_out. We bound them to their 240 ps share, counted from their clock pins.
 # The bound tightens the check and removes none.
 # Synthesis reads this file before the registers have their mapped names, and skips the bound.
-set return_registers [get_cells -quiet {port_data[*]$_DFF_P_ port_valid$_DFF_P_ pass_enable[*]$_DFF_P_ sat$_DFFE_PP_}]
-if {[llength $return_registers] == 111} {
+set return_registers [get_cells -quiet {port_data[*]$_DFF_P_ port_valid$_DFF_P_ sat$_DFFE_PP_}]
+if {[llength $return_registers] == 98} {
     set_max_delay [expr {240 + $return_out}] -ignore_clock_latency -from $return_registers -to [get_ports rt_out_*]
 } elseif {[llength [get_cells -quiet {*$_DFF_P_}]]} {
-    error "irc_tile.func.sdc: [llength $return_registers] of the 111 return registers found"
+    error "irc_tile.func.sdc: [llength $return_registers] of the 98 return registers found"
 }
 
 # Reset and position

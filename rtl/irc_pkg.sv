@@ -108,13 +108,19 @@ package irc_pkg;
   // Weight product, in cycles from its header
   localparam int PRODUCT_FIRST_ISSUE = 7;
   localparam int PRODUCT_LOCAL_CYCLES = WINDOW_CYCLES * PASS_CYCLES;
-  localparam int PRODUCT_HOP = MSUB_STAGES + 3;
+  // With two cells the return pass has no gate, so the levels add a whole window apart and the
+  // captured sums wait in PRODUCT_SUM_DELAY registers to fill the rest of the hop
+  localparam bit PRODUCT_PASS_GATED = (MS_CELLS == 1);
+  localparam int PRODUCT_HOP = (PRODUCT_PASS_GATED || WINDOW_CYCLES < MSUB_STAGES + 3)
+                               ? MSUB_STAGES + 3 : WINDOW_CYCLES;
+  localparam int PRODUCT_SUM_DELAY = PRODUCT_HOP - (MSUB_STAGES + 3);
   localparam int PRODUCT_ADD_CYCLES = WINDOW_CYCLES;
   localparam int PRODUCT_DONE = PRODUCT_FIRST_ISSUE + PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP
                                 + PRODUCT_ADD_CYCLES + MSUB_STAGES + 2;
 
-  // First cycle, from the product header, at which the drain of W may start: each row drained
-  // reaches level 0 after its last sum has been written there
+  // First cycle, from the product header, at which the drain of W may start. Each row drained
+  // reaches level 0 after its last sum has been written there, and with two cells the last sum
+  // of level 1 has left the top's return register before the first half is owed (one cycle spare).
   localparam int PRODUCT_DRAIN_START = PRODUCT_LOCAL_CYCLES + 3 * PRODUCT_HOP + MSUB_STAGES
                                        + ((MS_CELLS == 2) ? 7 : 10);
 

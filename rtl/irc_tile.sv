@@ -263,6 +263,34 @@ module irc_tile
     captured_pair <= rt_in_data;
   end
 
+  // Sum delay, two-cell tile
+  // The stages load only while the product timer runs. The cells read the last stage only in their
+  // add windows, well inside that run, so pairs left over from a reset are never used.
+  logic [95:0] delayed_pair;
+
+  if (PRODUCT_SUM_DELAY > 0) begin : g_sum_delay
+    logic                               delay_clk;
+    logic [PRODUCT_SUM_DELAY-1:0][95:0] delay_stage;
+
+    irc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (product_active),
+      .test_enable (scan_en),
+      .gated_clk   (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk) begin
+      delay_stage[0] <= captured_pair;
+      for (int k = 1; k < PRODUCT_SUM_DELAY; k++) begin
+        delay_stage[k] <= delay_stage[k-1];
+      end
+    end
+
+    assign delayed_pair = delay_stage[PRODUCT_SUM_DELAY-1];
+  end else begin : g_sum_direct
+    assign delayed_pair = captured_pair;
+  end
+
   // Window context
   logic        window_ctx;
   logic        window_on;
@@ -362,7 +390,7 @@ module irc_tile
     end
 
     assign channel_value = held[product_pass][product_layer[1:0]];
-    assign captured = captured_pair[48 * m +: 48];
+    assign captured = delayed_pair[48 * m +: 48];
 
     // One element read per cell
     always_comb begin
@@ -542,37 +570,43 @@ module irc_tile
     end
   end
 
-  // The sums from above stop here during the weight product. The pass enable is a copy of
-  // !product_active, replicated for each byte of the return bus, so that the only arcs from clk to
-  // rt_out leave a register beside the pins. A path from product_active itself would reach rt_out
-  // later than the return port register, and the tile's timing view would keep it at level 3,
-  // whose rt_in is tied low.
-  localparam int PASS_GROUPS = 12;
+  // Return pass
+  // With two cells the pass is open in every phase. The product's levels send a window apart, and
+  // a tile with nothing to send holds zeros in its port register, so the OR never mixes two levels.
+  if (!PRODUCT_PASS_GATED) begin : g_pass_open
+    assign rt_out_data = port_data | rt_in_data;
+    assign rt_out_valid = port_valid | rt_in_valid;
+  end else begin : g_pass_gated
+    // With one cell the sums from above stop here during the weight product. The pass enable is
+    // a copy of !product_active, replicated for each byte of the return bus, so that the only arcs
+    // from clk to rt_out leave a register beside the pins.
+    localparam int PASS_GROUPS = 12;
 
-  logic                   product_active_next;
-  logic [PASS_GROUPS:0]   pass_enable;
+    logic                 product_active_next;
+    logic [PASS_GROUPS:0] pass_enable;
 
-  always_comb begin
-    if (!rst_q) begin
-      product_active_next = 1'b0;
-    end else if (header && header_phase == PHASE_PRODUCT) begin
-      product_active_next = 1'b1;
-    end else if (product_end) begin
-      product_active_next = 1'b0;
-    end else begin
-      product_active_next = product_active;
+    always_comb begin
+      if (!rst_q) begin
+        product_active_next = 1'b0;
+      end else if (header && header_phase == PHASE_PRODUCT) begin
+        product_active_next = 1'b1;
+      end else if (product_end) begin
+        product_active_next = 1'b0;
+      end else begin
+        product_active_next = product_active;
+      end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    pass_enable <= {(PASS_GROUPS + 1){!product_active_next}};
-  end
+    always_ff @(posedge clk) begin
+      pass_enable <= {(PASS_GROUPS + 1){!product_active_next}};
+    end
 
-  for (genvar g = 0; g < PASS_GROUPS; g++) begin : g_pass
-    assign rt_out_data[8*g +: 8] = port_data[8*g +: 8] | (rt_in_data[8*g +: 8] & {8{pass_enable[g]}});
-  end
+    for (genvar g = 0; g < PASS_GROUPS; g++) begin : g_byte
+      assign rt_out_data[8*g +: 8] = port_data[8*g +: 8] | (rt_in_data[8*g +: 8] & {8{pass_enable[g]}});
+    end
 
-  assign rt_out_valid = port_valid | (rt_in_valid & pass_enable[PASS_GROUPS]);
+    assign rt_out_valid = port_valid | (rt_in_valid & pass_enable[PASS_GROUPS]);
+  end
 
   // Sticky saturation of the matrix in the tile, cleared when its weight product ends. The top
   // collects the stack's bit every cycle until then.

@@ -16,12 +16,13 @@ CELL_PATTERN = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 UNITS = {
     "irc_tile": [
         ("Multiply-subtract cells", [r"^g_cell\[\d\]\.u_msub\."]),
-        ("Clock gates", [r"^u_elements\.g_element\[\d+\]\.u_gate\."]),
+        ("Clock gates", [r"^u_elements\.g_element\[\d+\]\.u_gate\.", r"^g_sum_delay\.u_gate\."]),
         ("Element registers and write multiplexers", [r"^u_elements\."]),
         ("Operand registers and multiplexers", [r"^g_cell\[\d\]\.op_(a|b|c)\["]),
         ("Broadcast input register", [r"^(feed|beat)_", r"^beat\[", r"^bc_out"]),
         ("Beat registers", [r"^held\["]),
-        ("Return port, capture and pass", [r"^captured_pair", r"^port_", r"^pass_enable", r"^rt_out"]),
+        ("Return port, capture and pass", [r"^captured_pair", r"^g_sum_delay\.", r"^port_", r"^g_pass_gated\.",
+                                           r"^rt_out"]),
         ("Control and schedule", [r"^g_context\[\d\]\.u_step\.", r"^g_cell\[\d\]\.(op|pipe)_",
                                   r"^(phase|beats_left|product_|drain_|rst_q|sat)"]),
         ("Scan outputs, tied until stitching", [r"^scan_out"]),
