@@ -212,19 +212,19 @@ Each tile's saturation bit is sticky from the first step to the end of that tile
 Cycle budget
 ------------
 
-The two-cell figures below are predicted from the timetable of this page and are not yet measured. They take the simulator's measured interval on the gated pass, 391.9 cycles, and add the six cycles by which the drain now starts later, which gives 397.9. The simulator's workload run replaces them once the RTL follows this page. The one-cell figures are unchanged and measured. All are at S = 3 with ``wgt_tready`` held high, as the interval between consecutive ``wgt_tlast`` beats in sustained operation.
+The figures below are measured in the simulator at S = 3 with ``wgt_tready`` held high, as the interval between consecutive ``wgt_tlast`` beats in sustained operation. The phases follow from the timetable of this page, and the totals are those of the workload run.
 
-===============================================================  ====================  ========
-Phase                                                            Two cells, predicted  One cell
-===============================================================  ====================  ========
-Start of the elimination to the header of step 0                 3                     3
-Steps 0 to 14                                                    266                   311
-Step 15 to the product header                                    15                    22
-Product header to the start of the drain                         66                    95
-Drain of 16 rows, with the next load running alongside           48                    48
-Total per inversion                                              398                   479
-===============================================================  ====================  ========
+===============================================================  =========  ========
+Phase                                                            Two cells  One cell
+===============================================================  =========  ========
+Start of the elimination to the header of step 0                 3          3
+Steps 0 to 14                                                    266        311
+Step 15 to the product header                                    15         22
+Product header to the start of the drain                         66         95
+Drain of 16 rows, with the next load running alongside           48         48
+Total per inversion                                              398        479
+===============================================================  =========  ========
 
-The next load ends before the drain in both cases, 131 cycles after the product header with one cell, so the drain sets the interval. The top-level testbench's workload run reports 478.9 cycles with one cell. With two cells the budget leaves 50 of the 448 allowed.
+The next load ends before the drain in both cases, 131 cycles after the product header with one cell, so the drain sets the interval. The top-level testbench's workload run (``test=workload`` in ``make bench-step-time`` and ``make bench-one-cell``) reports 397.9 cycles with two cells and 478.9 with one. That is exactly the 391.9 of the gated pass plus the six cycles by which the drain starts later, and it leaves 50 of the 448 allowed.
 
-With four-stage cells the same run gave 441 cycles with two cells and 539 with one on the gated pass. With two cells the levels stay a window apart (one delay register), and the drain starts three cycles later, so we predict 444 cycles. The weight output then keeps eight rows instead of four, because its lanes take a row every four cycles while the rows are requested every three.
+With four-stage cells the same run gives 435.0 cycles with two cells on the gated pass and 438.0 without the gate, where the levels stay a window apart with one delay register and the drain starts three cycles later. The one-cell figure with four-stage cells, 539, comes from a run before the order of the scaled-row halves changed. The weight output then keeps eight rows instead of four, because its lanes take a row every four cycles while the rows are requested every three.

@@ -110,7 +110,7 @@ The loop holds only because of the order in which values move. The pivot tile se
 Weight product
 ~~~~~~~~~~~~~~
 
-For the weight product the top sends the 16 rows of H up every stack, so that row j reaches every level in the same cycle. Level L keeps its four rows 4L..4L+3 (16 complex values) in its four beat registers. Each cell works element row by element row and writes each row's four local sums in place of that row. Each level then adds the sums that arrive from level L+1 on the return bus, and levels 1 to 3 send their sums down, each level in a window of eight cycles. With two cells the return pass has no gate, so whatever a level sends reaches every level below it and the top. The levels therefore start a whole window apart, and when a level captures what arrives from the north, only the level above is sending. A sum needs two cycles fewer than that to pass a level, and each tile holds the sums it captures in two delay registers before it adds them. The one-cell tile keeps a pass that is gated during the product, because the spacing would cost it 30 cycles (Biela-IRC tile array, sections Weight product and Choice of the return pass). These sums are not written back to the element registers, which the next load may already be filling.
+For the weight product the top sends the 16 rows of H up every stack, so that row j reaches every level in the same cycle. Level L keeps its four rows 4L..4L+3 (16 complex values) in its four beat registers. Each cell works element row by element row and writes each row's four local sums in place of that row. Each level then adds the sums that arrive from level L+1 on the return bus, and levels 1 to 3 send their sums down, each level in a window of eight cycles. With two cells the return pass has no gate, so whatever a level sends reaches every level below it and the top. The levels therefore start a whole window apart, and when a level captures what arrives from the north, only the level above is sending. A sum needs two cycles fewer than that to pass a level, and each tile holds the sums it captures in two delay registers (one with four-stage cells) before it adds them. The one-cell tile keeps a pass that is gated during the product, because the spacing would cost it 30 cycles (Biela-IRC tile array, sections Weight product and Choice of the return pass). These sums are not written back to the element registers, which the next load may already be filling.
 
 Each tile makes 64 cell operations for its local sums and 16 more for the additions. Level 0 writes the rows of W into its four beat registers, and they stay there until the top drains them.
 
@@ -170,22 +170,22 @@ The drain is paced by the weights stream and not by fixed slots. A row leaves le
 Cycle budget
 ~~~~~~~~~~~~
 
-In sustained operation, with three-stage cells, one inversion takes the following cycles. The two-cell figures are predicted for the return pass without a gate and will be replaced by the simulator's, and the one-cell figures are measured.
+In sustained operation, with three-stage cells, one inversion takes the following cycles, as measured in the simulator.
 
-===============================================================  ====================  ========
-Phase                                                            Two cells, predicted  One cell
-===============================================================  ====================  ========
-Start of the elimination to the header of step 0                 3                     3
-Steps 0 to 14                                                    266                   311
-Step 15 to the product header                                    15                    22
-Product header to the start of the drain                         66                    95
-Drain of 16 rows, with the next load running alongside           48                    48
-Total per inversion                                              398                   479
-===============================================================  ====================  ========
+===============================================================  =========  ========
+Phase                                                            Two cells  One cell
+===============================================================  =========  ========
+Start of the elimination to the header of step 0                 3          3
+Steps 0 to 14                                                    266        311
+Step 15 to the product header                                    15         22
+Product header to the start of the drain                         66         95
+Drain of 16 rows, with the next load running alongside           48         48
+Total per inversion                                              398        479
+===============================================================  =========  ========
 
-The sustained-workload run at two cells reported 391.9 cycles on the gated return pass of release 1.0. The pass without a gate starts the drain six cycles later, so we predict 397.9 cycles, which leaves 50 of the 448 that the requirements allow. The same run at one cell (``make bench-one-cell``, on a copy of the RTL with one cell) reported 478.9 cycles against the 480 that one cell is allowed.
+The sustained-workload run at two cells (``make bench-step-time``) reports 397.9 cycles with the return pass open, six more than the 391.9 of the gated pass of release 1.0, which leaves 50 of the 448 that the requirements allow. The same run at one cell (``make bench-one-cell``, on a copy of the RTL with one cell, which keeps the gated pass) reports 478.9 cycles against the 480 that one cell is allowed.
 
-Copies of the RTL with four-stage cells were measured in the same run at 441 cycles with two cells and 539 with one, on the gated pass. Without the gate we predict 444 with two cells (Biela-IRC tile array, section Cycle budget). Four-stage cells therefore fit the 448 at two cells, but at one cell they would miss the 480 allowed.
+Copies of the RTL with four-stage cells run at 435.0 cycles with two cells on the gated pass and at 438.0 with the pass open (Biela-IRC tile array, section Cycle budget). Four-stage cells therefore fit the 448 at two cells. With one cell they ran at 539 cycles, far over the 480, in a run made before the order of the scaled-row halves changed, which has not been repeated.
 
 The sustained-workload run streams at least eight matrices back to back with ``wgt_tready`` held high. It prints the mean interval between consecutive ``wgt_tlast`` beats after the first two as ``FIGURE inversion_cycles``.
 
