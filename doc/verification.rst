@@ -74,6 +74,8 @@ The front end's ``ack_q`` is set in the branch ``cross_req && ack_sync`` and oth
 What was run
 ------------
 
+With the return pass open in the two-cell tile, ``make bench-step-time`` passes its 13 runs at 397.9 cycles per inversion, with no step over 20 cycles, and ``make bench-one-cell`` passes them at 478.9. We also ran the 13 runs on a copy of the RTL in which every tile stops the simulation when a cell reads the last delay stage without the stages' clock gate having been open in the two cycles before. It never stopped, and each level of each stack made 112 such reads in the workload run. The sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` pass at both levels with the same survivors as before. Neither draw of 30 mutants hit the delay stages or the pass.
+
 ``scripts/bench_cells.sh`` with two cells after the held requests were added, on the current RTL (13 runs pass, 391.9 cycles per inversion) and on a copy of the RTL with the ``ack_q`` mutant (its ``else if (ack_q && !reg_req)`` made a plain ``else``, which is the same logic). On the copy, 12 runs pass and ``test=registers`` fails at cycle 936 with the first held request. With the bench before that change, all 13 runs passed on the copy. The sign-off mutant check was not run after this change.
 
 ``scripts/bench_cells.sh`` with two cells, where the twelve runs failed at step 10 of their first elimination before the timetable's fix and the 13 runs pass after it, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` on the RTL before the allocation fix (fails), with its second hold moved to the SINR beat (passes), and after the fix (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
@@ -96,3 +98,9 @@ The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at 
    * - Top, ``lock,design,bench,mutants``, with the budget check
      - PASS, mutants in 856 s
      - ``stage_first`` reset, ``pipe_write`` reset (``load_allowed`` caught)
+   * - Tile, ``lock,design,bench,coverage,mutants``, return pass open
+     - PASS, 29 of 30 mutants and 19 of 20 control mutants caught, one more proved equivalent
+     - Element 9's clock, ``pipe_return`` reset
+   * - Top, ``lock,design,bench,coverage,mutants``, return pass open
+     - PASS, 28 of 30 mutants and 20 of 20 control mutants caught, two more proved equivalent, mutants in 846 s
+     - ``stage_first`` reset, ``pipe_write`` reset
