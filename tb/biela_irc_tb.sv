@@ -231,8 +231,8 @@ module biela_irc_tb;
 
   // Reset windows
   // A domain enters reset on the second rising edge after its pin falls and leaves on the
-  // second after it rises. Between those edges (both included for the handshake sampled at
-  // them) no port may complete a transfer.
+  // second after it rises. A transfer may still complete on the entering edge, and none from
+  // the next edge up to and including the leaving edge.
 
   bit comp_quiet = 1'b0;
   bit comp_started = 1'b0;
@@ -368,6 +368,8 @@ module biela_irc_tb;
 
   // Covariance source
 
+  // A beat taken on the edge at which the block enters reset is dropped with its packet, so
+  // the waits report it as aborted and the source starts again where the reset put it.
   task automatic wait_cov_accept(input int epoch, output bit aborted);
     aborted = 1'b0;
     forever begin
@@ -379,6 +381,7 @@ module biela_irc_tb;
       if (cov_tready === 1'b1) break;
     end
     @(drive_tick);
+    aborted = (stream_epoch != epoch);
   endtask
 
   task automatic wait_chan_accept(input int epoch, output bit aborted);
@@ -392,6 +395,7 @@ module biela_irc_tb;
       if (chan_tready === 1'b1) break;
     end
     @(drive_tick);
+    aborted = (stream_epoch != epoch);
   endtask
 
   function automatic bit cov_may_start(int j);
