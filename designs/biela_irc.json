@@ -51,7 +51,7 @@
       "+test=corners +seed=1",
       "+test=registers +seed=1",
       "+test=apart +seed=1",
-      "+test=reset_compute +seed=1",
+      "+test=reset_compute +seed=29",
       "+test=reset_compute +seed=2 +reg_period_ns=7.3",
       "+test=reset_reg +seed=1",
       "+test=reset_reg +seed=2 +reg_period_ns=3.7",

@@ -48,7 +48,8 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
   > "$out/build.log" 2>&1 || { echo "$me: FAIL: build, see $out/build.log"; exit 1; }
 
 # Every run of the bench, and the runs beyond the sign-off bench's twelve
-extra_runs="+test=flags_overlap +seed=1"
+extra_runs="+test=flags_overlap +seed=1
++test=reset_compute +seed=1"
 budget=398
 [ "$cells" = 1 ] && budget=479
 status=0
