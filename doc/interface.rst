@@ -116,7 +116,11 @@ Resets
 
 Each reset is asynchronous at its pin and synchronized in its own domain by two flops. A domain enters reset in the second ``clk`` (or ``clk_reg``) rising edge after its reset pin falls, and leaves it on the second rising edge after the pin rises.
 
-``rst_n`` resets the whole ``clk`` domain: the stream interfaces, the covariance buffer's state, the array, the weights output and the register file (CTRL, DIAG_LOAD, STATUS and the counters). From the cycle it enters reset ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. A register request pending across the crossing is not served until ``rst_n`` has ended, and is then served once. After ``rst_n`` ends, the next covariance and channel packets form the first pair; the sources and the equalizer are reset together with the block. The minimum length of ``rst_n`` is 16 ``clk`` cycles.
+``rst_n`` resets the whole ``clk`` domain: the stream interfaces, the covariance buffer's state, the array, the weights output and the register file (CTRL, DIAG_LOAD, STATUS and the counters). From the cycle it enters reset ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. A register request pending across the crossing is not served until ``rst_n`` has ended, and is then served once. The minimum length of ``rst_n`` is 16 ``clk`` cycles.
+
+The handshake outputs fall just after the edge at which the domain enters reset, so a beat can still be transferred on that edge. None can be transferred from the next edge up to and including the edge at which the domain leaves reset. The block drops every beat it took before it entered reset, whole packets included, and sends no weights for them. After ``rst_n`` ends, the first covariance packet and the first channel packet transferred after the domain leaves reset form the first pair, and later packets pair in order from there.
+
+The sources and the equalizer are reset together with the block, and the equalizer discards any part of a weight packet that it has taken. The block cannot tell which matrix a packet belongs to, so both sources must start again from the same matrix. For example, if the last beat of covariance packet 1 is taken on the entering edge while channel packet 2 waits, and both sources then start again at matrix 3, the covariance source must not count packet 1 as sent and go on with packet 2. If it did, the first pair would be the covariance of matrix 2 with the channel of matrix 3.
 
 ``rst_reg_n`` resets the ``clk_reg`` front end alone. ``reg_ack`` is low from the cycle it enters reset. A request in flight is abandoned on the ``clk_reg`` side. If the ``clk`` side has performed it, the write has taken effect. The ``clk`` side completes its half of the handshake, and the front end starts no new request until that is seen. The master must drop ``reg_req`` during ``rst_reg_n``. The minimum length of ``rst_reg_n`` is 4 ``clk_reg`` cycles.
 
