@@ -154,3 +154,10 @@ The changes that the design made to the plan (the drain-request bit, the saturat
      - medium
      - The weight output takes the next hand-off only after the previous SINR beat has entered its output buffer, with the flags fixed then. This was already so in the RTL and is now stated in the tile array page.
      - test=flags_overlap. The flags held in every case it made. A hold four beats before the SINR beat lost a row of W, because the weight output's allocation did not count the SINR beat's entry. The allocation now counts it, and the run passes.
+
+Finding 22
+----------
+
+The failing case was ``test=reset_compute`` at seed 29, where beat 0 of job 3 matched the model's result for covariance 2 with channel 3 (loading ``0x3d23d7``) and the run failed at cycle 1498. The testbench was wrong, not the design. ``rst_n`` fell at cycle 615 while matrix 0 was in its elimination from buffer set 0. Set 1 held channel 1 whole and 63 beats of covariance 1, the channel source held beat 0 of channel 2 against a low ``chan_tready``, and the covariance source presented the last beat of covariance 1. The block took that beat on the edge at which it entered reset (cycle 617), which the interface allows, and then dropped everything it held. On that same edge the testbench restarted both sources at matrix 3. The covariance source, whose wait had already seen ``cov_tready`` high, returned a tenth of a cycle later without checking for the reset, counted covariance 1 as sent and set its next matrix to 2. After the reset the block took covariance 2 and channel 3 as its first packets and paired them, as the Resets section requires, while the model expected matrix 3. The rule did not say that a beat can still be taken on the entering edge or what a source must do then.
+
+The fix is in the testbench alone. Both sources now treat a beat taken on the entering edge as aborted and start again where the reset put them. The Resets section of Biela-IRC interface now states that such a beat is transferred and dropped, that packets taken whole before the reset give no weights, and that both sources must start again from the same matrix, with this case as its example. The RTL is unchanged. ``test=reset_compute`` at seed 29 is now one of the sign-off bench's twelve runs, in place of seed 1, which ``scripts/bench_cells.sh`` still runs. With the old testbench seeds 29, 209 and 317 of seeds 1 to 599 failed in this way, and with the new one all 599 pass. Seed 47, which fails on the RTL with the return pass without a gate, passes on this RTL with either testbench, and it passes on that RTL with the new testbench. The top's sign-off checks ``bench``, ``coverage`` and ``mutants`` passed with the new list.

@@ -6,29 +6,31 @@ The top-level testbench drives Biela-IRC only at its ports. Each run reads a cas
 Runs
 ----
 
-The sign-off bench has the twelve runs of the design description. Two more checks need the project's own script, ``scripts/bench_cells.sh``, because the sign-off bench allows twelve runs and may not look inside the design.
+The sign-off bench has the twelve runs of the design description. Three more checks need the project's own script, ``scripts/bench_cells.sh``, because the sign-off bench allows twelve runs and may not look inside the design.
 
-==================================  ===============================================================================
-Run                                 What it checks
-==================================  ===============================================================================
-``test=workload``                   Twelve matrices with ``wgt_tready`` high, the cycles per inversion against the tile array's budget (398, or 479 with one cell), the counters
-``test=backpressure``               Random and long stalls of ``wgt_tready``, a stalled SINR beat, a matrix stalled from its first beat
-``test=framing``                    Early and late ``tlast`` on both streams, the framing flags and the sticky bit
-``test=corners``                    Zero and negative pivots, saturation in the loading, the elimination, the product and the SINR, flush boundaries, every tile cell and scaling lane saturating alone
-``test=registers``                  Reset values, unmapped addresses, requests held 1 to 8 cycles past ``reg_ack``, CTRL.enable, DIAG_LOAD timing against the first beat, W1C bits
-``test=apart``                      Covariance and channel packets one matrix apart in both directions
-``test=reset_compute`` (two seeds)  ``rst_n`` alone in mid-traffic, with the register port busy, and an access right after it
-``test=reset_reg`` (two seeds)      ``rst_reg_n`` alone with requests in flight, and an access right after it
-``test=reset_min`` (two seeds)      Both resets at their minimum lengths, alone and together, in each cycle of a register transfer
-``test=flags_overlap``              SINR beats held while the next, loaded matrix saturates in its product or SINR (script only)
-Step-time monitor                   Every step's cycles from header to header at the broadcast input of level 0, stack 0 (script only)
-==================================  ===============================================================================
+========================================  ===============================================================================
+Run                                       What it checks
+========================================  ===============================================================================
+``test=workload``                         Twelve matrices with ``wgt_tready`` high, the cycles per inversion against the tile array's budget (398, or 479 with one cell), the counters
+``test=backpressure``                     Random and long stalls of ``wgt_tready``, a stalled SINR beat, a matrix stalled from its first beat
+``test=framing``                          Early and late ``tlast`` on both streams, the framing flags and the sticky bit
+``test=corners``                          Zero and negative pivots, saturation in the loading, the elimination, the product and the SINR, flush boundaries, every tile cell and scaling lane saturating alone
+``test=registers``                        Reset values, unmapped addresses, requests held 1 to 8 cycles past ``reg_ack``, CTRL.enable, DIAG_LOAD timing against the first beat, W1C bits
+``test=apart``                            Covariance and channel packets one matrix apart in both directions
+``test=reset_compute`` (three seeds)      ``rst_n`` alone in mid-traffic, with the register port busy, and an access right after it. Seed 29 takes the last beat of a covariance packet on the edge that enters reset (seed 1 script only)
+``test=reset_reg`` (two seeds)            ``rst_reg_n`` alone with requests in flight, and an access right after it
+``test=reset_min`` (two seeds)            Both resets at their minimum lengths, alone and together, in each cycle of a register transfer
+``test=flags_overlap``                    SINR beats held while the next, loaded matrix saturates in its product or SINR (script only)
+Step-time monitor                         Every step's cycles from header to header at the broadcast input of level 0, stack 0 (script only)
+========================================  ===============================================================================
 
-``make bench-step-time`` runs the twelve runs and ``test=flags_overlap`` with two cells and the step-time monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
+``make bench-step-time`` runs the twelve runs, ``test=flags_overlap`` and ``test=reset_compute`` at seed 1 with two cells and the step-time monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
 
-The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. Before the timetable's fix every run failed at step 10, which took 21 cycles (run record Step time of the elimination). Since the fix every step takes 17 to 20 cycles and the 13 runs pass.
+The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. Before the timetable's fix every run failed at step 10, which took 21 cycles (run record Step time of the elimination). Since the fix every step takes 17 to 20 cycles and the 14 runs pass.
 
 The ``flags_overlap`` run pairs a plain matrix with one that saturates only in its weight product or its SINR, and holds ``wgt_tready`` low for 900 cycles while the second matrix completes. The model's flags are those of each matrix alone, so a late saturation that joins the previous SINR beat shows as a mismatch. On the RTL before its fix the run failed at its second hold, which starts at beat 12 of matrix 2, before that matrix's SINR beat can enter the output buffer. Beat 13 of matrix 2 then came out as row 0 of matrix 3's W, because the weight output's allocation did not count the SINR beat's entry and asked for the next matrix's first row into a full buffer. With that hold moved to the SINR beat, all seven matrices matched, flags included, so the rule for the flags held and the fault was the lost row. The allocation now counts the SINR beat, and the run passes.
+
+In ``test=reset_compute`` both sources start again after each reset at the matrix after the last one that either had started, and the model expects that matrix first. A beat that the block takes on the edge at which it enters reset is dropped with its packet, as Biela-IRC interface, section Resets, states, so the source counts it as aborted. Before that was so, a covariance source whose last beat fell on that edge went on with the next matrix and fell one behind the channel source. Among seeds 1 to 599 this happened at seeds 29, 209 and 317, and seed 29 is in the sign-off list for that reason (Biela-IRC design review, finding 22).
 
 Mutant survivors
 ----------------
@@ -74,6 +76,8 @@ The front end's ``ack_q`` is set in the branch ``cross_req && ack_sync`` and oth
 What was run
 ------------
 
+``test=reset_compute`` at seeds 1 to 599 with the old and the new testbench (596 and 599 pass, run record Compute reset on the entering edge), ``make bench-step-time`` with the new testbench (14 runs pass, 391.9 cycles per inversion), and the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` with seed 29 in the list. Not run after this change: ``make bench-one-cell`` and the tile's sign-off, whose list in ``designs/irc_tile.json`` still has seed 1.
+
 ``scripts/bench_cells.sh`` with two cells after the held requests were added, on the current RTL (13 runs pass, 391.9 cycles per inversion) and on a copy of the RTL with the ``ack_q`` mutant (its ``else if (ack_q && !reg_req)`` made a plain ``else``, which is the same logic). On the copy, 12 runs pass and ``test=registers`` fails at cycle 936 with the first held request. With the bench before that change, all 13 runs passed on the copy. The sign-off mutant check was not run after this change.
 
 ``scripts/bench_cells.sh`` with two cells, where the twelve runs failed at step 10 of their first elimination before the timetable's fix and the 13 runs pass after it, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` on the RTL before the allocation fix (fails), with its second hold moved to the SINR beat (passes), and after the fix (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
@@ -96,3 +100,6 @@ The sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` were run at 
    * - Top, ``lock,design,bench,mutants``, with the budget check
      - PASS, mutants in 856 s
      - ``stage_first`` reset, ``pipe_write`` reset (``load_allowed`` caught)
+   * - Top, ``lock,design,bench,coverage,mutants``, with ``test=reset_compute`` at seed 29
+     - PASS, 28 of 30 mutants and 20 of 20 in control logic, lines 99.0%, branches 99.2%, mutants in 997 s
+     - ``stage_first`` reset, ``pipe_write`` reset
