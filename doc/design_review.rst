@@ -170,10 +170,10 @@ The return pass without a gate, with the levels a window apart and two delay reg
      - Fix
      - Covering test or run
    * - 22
-     - After a compute reset during an elimination, the first weight packet that follows carries the covariance of one matrix with the channel matrix of the next. With ``test=reset_compute`` at seed 29, beat 0 of job 3 equals the model's result for covariance 2 with channel 3 and loading ``0x3d23d7``, and the run fails at cycle 1498. It fails in the same way on the release RTL, so the new pass does not cause it. At seed 47 the copy with the new pass fails at job 11 (covariance 10 with channel 11), because its resets fall elsewhere. The cause, in the stream interfaces' reset or in the testbench's restart, was not traced.
+     - After a compute reset during an elimination, the first weight packet that follows carries the covariance of one matrix with the channel matrix of the next. With ``test=reset_compute`` at seed 29, beat 0 of job 3 equals the model's result for covariance 2 with channel 3 and loading ``0x3d23d7``, and the run fails at cycle 1498. It fails in the same way on the release RTL, so the new pass does not cause it. At seed 47 the copy with the new pass fails at job 11 (covariance 10 with channel 11), because its resets fall elsewhere. The testbench was wrong, as section Finding 22 explains.
      - medium
-     - Trace which covariance packet the loader holds across the reset, and fix the design or the testbench to the pairing rule of Biela-IRC interface, section Resets.
-     - test=reset_compute at seeds 29 and 47, which fail now
+     - Both testbench sources treat a beat taken on the edge at which the block enters reset as aborted, and the Resets section of Biela-IRC interface now says what happens to such a beat.
+     - test=reset_compute at seed 29, one of the sign-off bench's runs, and seeds 1 to 599, which all pass
    * - 23
      - The tile's functional constraints still count 111 return registers, the 13 pass enables included. Synthesis of the copy with the new pass leaves 98 (96 data, valid, saturation), and reading the constraints on that netlist stops with ``98 of the 111 return registers found``, so the tile's flow would stop at the floorplan.
      - low
@@ -186,3 +186,10 @@ The return pass without a gate, with the levels a window apart and two delay reg
      - test=workload on the four-stage copies
 
 The following were checked and found to close. At two three-stage cells the valid sums leave level 3 in cycles 43 to 50 of the product, pass level 2 until 58 and level 1 until 66, and fill the top's return register from 44 to 67, as the tile array page states. No two levels send in the same cycle, so each level captures exactly the pair of the level above, and every weight matched the model. The hand-off came at 66, and the first drain request, held back by a load beat, went out at 69, so no halves were owed before 70. At two four-stage cells the windows lie at 52 to 59, 60 to 67 and 68 to 75, the hand-off at 75 and the first request at 77. With one cell the gated pass keeps the windows from 75, 81 and 87 on their own segments, and no sum reached the top. The constants agree with the page at S = 3: ``PRODUCT_HOP`` 8, ``ADD_FIRST`` 56, ``PRODUCT_TILE_END`` 73, ``PRODUCT_DONE`` 76, ``PRODUCT_DRAIN_START`` 66 (75 at S = 4, 95 with one cell), and the sequencer's hand-off at 74 and end of the product at 86, in its own count from 8 cycles before the header. The first drain rule is one cycle stricter than it needs to be, because a row's second half is read at h + 5. The closest load is still row 0 of level 3, read last for cycle 42 and overwritten at the end of 46. The workload ran at 397.9 cycles, and test=backpressure, test=flags_overlap, test=corners and test=reset_min passed. In 66 seeds of test=reset_compute, 33 resets fell inside a product, from 5 cycles before its header to cycle 74, among them cycles 46, 53, 56, 57, 66 and 67 inside the windows, and every matrix after them matched the model until a reset of finding 22. The change removes the return bus's difference from flat timing but not the 10.2 ps of the broadcast bus, and the copy was not taken through the flow.
+
+Finding 22
+~~~~~~~~~~
+
+The failing case was ``test=reset_compute`` at seed 29, where beat 0 of job 3 matched the model's result for covariance 2 with channel 3 (loading ``0x3d23d7``) and the run failed at cycle 1498. The testbench was wrong, not the design. ``rst_n`` fell at cycle 615 while matrix 0 was in its elimination from buffer set 0. Set 1 held channel 1 whole and 63 beats of covariance 1, the channel source held beat 0 of channel 2 against a low ``chan_tready``, and the covariance source presented the last beat of covariance 1. The block took that beat on the edge at which it entered reset (cycle 617), which the interface allows, and then dropped everything it held. On that same edge the testbench restarted both sources at matrix 3. The covariance source, whose wait had already seen ``cov_tready`` high, returned a tenth of a cycle later without checking for the reset, counted covariance 1 as sent and set its next matrix to 2. After the reset the block took covariance 2 and channel 3 as its first packets and paired them, as the Resets section requires, while the model expected matrix 3. The rule did not say that a beat can still be taken on the entering edge or what a source must do then.
+
+The fix is in the testbench alone. Both sources now treat a beat taken on the entering edge as aborted and start again where the reset put them. The Resets section of Biela-IRC interface now states that such a beat is transferred and dropped, that packets taken whole before the reset give no weights, and that both sources must start again from the same matrix, with this case as its example. The RTL is unchanged. ``test=reset_compute`` at seed 29 is now one of the sign-off bench's twelve runs, in place of seed 1, which ``scripts/bench_cells.sh`` still runs. With the old testbench seeds 29, 209 and 317 of seeds 1 to 599 failed in this way, and with the new one all 599 pass. Seed 47, which fails on the RTL with the return pass without a gate, passes on this RTL with either testbench, and it passes on that RTL with the new testbench. The top's sign-off checks ``bench``, ``coverage`` and ``mutants`` passed with the new list.
