@@ -13,17 +13,17 @@ biela_irc,setup_slack_ns,0.059955
 biela_irc,synth_cells,49846
 biela_irc,timed_endpoints,48952
 biela_irc,wire_length_um,695761
-irc_tile,bench_inversion_cycles,391.9
-irc_tile,cell_area_um2,4155.77
+irc_tile,bench_inversion_cycles,397.9
+irc_tile,cell_area_um2,4255.51
 irc_tile,core_area_um2,6561
 irc_tile,die_area_um2,6915.59
 irc_tile,excepted_endpoints,7914
 irc_tile,exceptions,7
-irc_tile,hold_slack_ns,0.006043
+irc_tile,hold_slack_ns,0.006134
 irc_tile,max_delays_ns,11.792
 irc_tile,period_ns,1.176
-irc_tile,power_mw,10.2896
-irc_tile,setup_slack_ns,0.021658
-irc_tile,synth_cells,24720
-irc_tile,timed_endpoints,14900
-irc_tile,wire_length_um,201240
+irc_tile,power_mw,10.3962
+irc_tile,setup_slack_ns,0.019357
+irc_tile,synth_cells,24951
+irc_tile,timed_endpoints,15618
+irc_tile,wire_length_um,212973
