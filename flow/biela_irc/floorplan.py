@@ -29,6 +29,10 @@ CORE_MARGIN = 1.080
 MACRO_HALO = 1.080
 TAP_ROW_MINIMUM = 14.0
 
+# The gap between the strip and the array is a routing channel for the wires
+# to the tiles' south pins. At 10.8 um they took at most a third of its tracks.
+GAP_MINIMUM = 8.0
+
 # Strip logic: cells and area from the plan until a netlist is given, and
 # the density that leaves room for the tree, repair and hold buffers
 STRIP_CELLS = 19500
@@ -136,21 +140,22 @@ def derive(args):
     array_w = 3 * pitch_x + tile_w
     array_h = 3 * pitch_y + tile_h
 
-    # Strip: the SRAM and its halo, then enough rows for the logic above it,
-    # never fewer than a tapped row segment needs. The SRAM's M4 pins land on
-    # tracks when it stands on the tile grid.
+    # Strip: the SRAMs and their halos, then enough rows for the logic above
+    # them, never fewer than a tapped row segment needs. The SRAM's M4 pins land
+    # on tracks when it stands on the tile grid. The channel inside each pair of
+    # SRAMs is too narrow for rows and counts with the keep-out.
     core_w = snap_up(array_w + 2 * channel_x, TILE_STEP_X)
     logic_area = strip_logic_area(args)
     rows_area = logic_area / STRIP_DENSITY
-    sram_keepout = 4 * (sram_w + 2 * MACRO_HALO) * (sram_h + MACRO_HALO)
+    sram_keepout = 2 * (2 * sram_w + channel_x + 2 * MACRO_HALO) * (sram_h + MACRO_HALO)
     rows_height = max(TAP_ROW_MINIMUM, (rows_area + sram_keepout) / core_w - sram_h - MACRO_HALO)
     sram_y = snap_up(CORE_MARGIN, TILE_STEP_Y)
     strip_h = snap_up(sram_y + sram_h + MACRO_HALO + rows_height, TILE_STEP_Y) - CORE_MARGIN
 
-    # Die: strip, one channel, the array and one channel on the other sides
+    # Die: strip, gap, the array and one channel on the other sides
     array_x = CORE_MARGIN + channel_x + (core_w - array_w - 2 * channel_x) / 2
     array_x = snap_down(array_x, TILE_STEP_X)
-    array_y = snap_up(CORE_MARGIN + strip_h + channel_y, TILE_STEP_Y)
+    array_y = snap_up(CORE_MARGIN + strip_h + GAP_MINIMUM, TILE_STEP_Y)
     die_w = core_w + 2 * CORE_MARGIN
     die_h = snap_up(array_y + array_h + channel_y + CORE_MARGIN, TILE_STEP_Y)
 
@@ -176,20 +181,24 @@ def derive(args):
         for level in range(4):
             fp[f"tile,{s},{level}"] = (array_x + s * pitch_x, array_y + level * pitch_y)
 
-    # SRAM S sits at the outer end of stack S's span, a halo above the core's
-    # south edge, its pin edge turned towards the middle of the stack. The two
-    # western ones are mirrored, so that the pivot unit and sequencer keep the
-    # middle of the strip.
+    # SRAMs stand in pairs at the strip's two ends, SRAMs 0 and 1 at the west
+    # end with their pin edges east, SRAMs 2 and 3 at the east end with their
+    # pin edges west, one channel apart within a pair. No SRAM column then
+    # stands between the strip's middle and a stack's tiles, the stream inputs
+    # or the weight output, and only the streams, the weights and the outer
+    # SRAM's own nets pass an SRAM.
     # The M4 pins stand 0.144 um apart at the edge. Where an M5 track crosses
     # them the router drops vias onto every pin, which it can't space, so each
     # pin edge is kept between two M5 tracks.
+    east_end = array_x + 3 * pitch_x + tile_w - sram_w
     for s in range(4):
-        stack_x = array_x + s * pitch_x
         if s < 2:
-            x, orient = stack_x, "MY"
+            x, orient = snap_up(array_x + s * (sram_w + channel_x), SITE_WIDTH), "MY"
+            while not clear_of_tracks(x + sram_w - sram_pin_w, sram_pin_w):
+                x += SITE_WIDTH
             pin_left = x + sram_w - sram_pin_w
         else:
-            x, orient = snap_down(stack_x + tile_w - sram_w, SITE_WIDTH), "R0"
+            x, orient = snap_down(east_end - (3 - s) * (sram_w + channel_x), SITE_WIDTH), "R0"
             while not clear_of_tracks(x, sram_pin_w):
                 x -= SITE_WIDTH
             pin_left = x

@@ -20,6 +20,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.24 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 4.0
 
+# M8 at half pitch over the strip
+# The SRAMs stand in pairs at the strip's ends, and each pair draws about 20 mA beside a single
+# column of supply bumps. Over the strip the M8 straps are therefore doubled, which stops short of
+# the tiles, where a 10 um M8 pitch took M7 tracks beside the new straps.
+lassign $floorplan(core) core_x1 core_y1
+set strip_top [lindex $floorplan(strip) 3]
+set strip_m8_sets [expr { int(($strip_top - $core_y1 - 14.0 - 4.2) / 20.0) + 1 }]
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 20.0 -offset 14.0 \
+  -number_of_straps $strip_m8_sets
+
 # The default vias between M6 and M7, and between M8 and M9, break the cut
 # spacing rules, so we set the cut pitch
 add_pdn_connect -grid core -layers {M1 M2}
