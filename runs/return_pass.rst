@@ -29,6 +29,6 @@ Tile setup, hold in sign-off                +21.7, +6.0 ps           +19.4, +6.1
 Tile power in sign-off                      10.29 mW                 10.40 mW
 ==========================================  =======================  =======================
 
-The 13 bench runs, the step-time monitor and ``make bench-one-cell`` pass, and the mutant runs catch 29 of 30 and 19 of 20 at the tile and 28 of 30 and 20 of 20 at the top, with the same survivors as before (Biela-IRC test plan). A copy of the RTL that stops the simulation when a cell reads the last delay stage without the stages' clock gate having been open in the two cycles before ran the 13 runs without stopping.
+The 13 bench runs, the step-time monitor and ``make bench-one-cell`` pass, and the mutant runs catch 29 of 30 and 19 of 20 at the tile and 28 of 30 and 20 of 20 at the top, with the same survivors as before (Biela-IRC verification). A copy of the RTL that stops the simulation when a cell reads the last delay stage without the stages' clock gate having been open in the two cycles before ran the 13 runs without stopping.
 
 The tile's worst setup path in sign-off is still the return port register's 240 ps bound, now 2.3 ps closer to it than in the release. ``port_data[42]`` drives the scan input of a flop 15 fF away besides its OR, and repair does not act on a path with 19 ps of slack. We did not change the scan order for it.
