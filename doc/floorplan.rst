@@ -1,7 +1,7 @@
 Biela-IRC floorplan
 ===================
 
-The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in the strip, one under each stack, and the strip's logic fills the rows around them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the tile as placed at the time of writing, 83.16 um square, and for the top's synthesis at that time. The tile's views used here were written from its placed database, with a clock tree built only to time it, so every figure on this page is an estimate until the tile's own hand-off views replace them.
+The top ``biela_irc`` is a 4x4 array of the hardened tile over a control strip that runs along the south edge of the die. The four SRAMs stand in pairs at the two ends of the strip, and the strip's logic fills the rows between and above them. Every figure below follows from the tile's abstract and the SRAM's LEF, and ``flow/biela_irc/floorplan.py`` derives them again on every run, so a new tile size moves the whole floorplan with it. The tables give the figures for the tile as placed at the time of writing, 83.16 um square, and for the top's synthesis at that time. The tile's views used here were written from its placed database, with a clock tree built only to time it, so every figure on this page is an estimate until the tile's own hand-off views replace them.
 
 Die and array
 -------------
@@ -17,8 +17,8 @@ Channels                         6.696 x 9.72        pitch - tile
 Array                            352.73 x 361.80     3 pitches + 1 tile
 Margins beside and above array   6.70 to 10.80       about one channel, for the H-tree's outer branches
 Core margin                      1.08                four rows
-Strip height                     50.76               SRAM, halo and rows above it (below)
-Gap from strip to array          10.80               one channel, rounded up to the y grid
+Strip height                     52.92               SRAM, halo and rows above it (below)
+Gap from strip to array          8.64                at least 8 um, rounded up to the y grid
 Die                              368.50 x 436.32
 Core                             366.34 x 434.16
 ===============================  ==================  =====================================================
@@ -28,16 +28,20 @@ The array starts at (7.776, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left
 Control strip
 -------------
 
-The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 51,081 cells with 7,509 um2 of cell area. Together with the SRAMs and their halos that needs 14.9 um of rows above the SRAMs, so the strip is 50.76 um high on the y grid with 17,140 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After the clock tree and repair the cells take 8,280 um2, about half of the rows.
+The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. The synthesis gives 49,846 cells with 7,465 um2 of cell area. The SRAMs with their halos and the two channels inside the pairs (below) keep 1,774 um2 of the strip's foot free of rows, so the logic needs 15.4 um of rows above the SRAMs. On the y grid the strip is 52.92 um high with 17,613 um2 of rows. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. After global routing and its repair the cells take 9,253 um2, and global placement reads a minimum feasible density of 0.528 against its target of 0.55.
 
-SRAM S serves stack S and stands at the outer end of that stack's span, with its pin edge turned towards the middle of the stack, where the stack's launch logic sits. The two western SRAMs are mirrored. The pivot unit and the sequencer then have the middle of the strip, under the channel between stacks 1 and 2. The SRAM's M4 pins stand 0.144 um apart on its edge, and where an M5 track crosses them the router drops a via on every pin and can't space them. Each pin edge is therefore kept between two M5 tracks, which moves SRAMs 2 and 3 four sites, 0.216 um, west of their place flush with the stack's east edge.
+The gap between the strip and the array is a routing channel for the wires that run from the strip to the tiles' south pins. At 10.8 um those wires took 11% to 19% of its horizontal tracks, and 33% over SRAM 1 where that SRAM still stood inside the strip, so the gap keeps at least 8 um and comes to 8.64 um. The strip's extra row step of the SRAM pairs thus comes out of the gap, and the array and the die keep their places.
+
+The SRAMs stand in pairs at the strip's two ends: SRAMs 0 and 1 at the west end with their pin edges east, and SRAMs 2 and 3 at the east end with their pin edges west. The SRAMs block M2 to M4 over two thirds of the strip's height, so every route from one side of an SRAM to the other has to take M6 over it, the 1.08 um under it or the rows above it. Placed under their own stacks, SRAMs 1 and 2 stood inside the strip's traffic. SRAM 1's column lay between the stream inputs, stack 0's tiles and the middle of the strip, where the pivot unit, the sequencer and the launch and return units of all four stacks sit, and 1,238 global routes crossed it. That column held 130 of the 138 over-capacity edges in the global router's fifth iteration (Biela-IRC top route record, section SRAMs in pairs at the strip's ends). At the ends of the strip, only the streams, the weights and the outer SRAM's own nets pass an SRAM, 610 routes at the west pair. An SRAM feeds its stack's launch unit in the middle of the strip over the open rows, so no stack's traffic crosses another stack's SRAM.
+
+Within a pair the SRAMs stand one array channel apart, 6.70 um between their outlines. That channel carries the outer SRAM's 210 signal nets north from its pin edge, which need about 4.4 um of M3, M5 and M7 tracks at the router's reserves, and it holds no rows. The SRAM's M4 pins stand 0.144 um apart on its edge, and where an M5 track crosses them the router drops a via on every pin and can't space them. Each pin edge is therefore kept between two M5 tracks, which moves an SRAM by whole sites from its nominal place.
 
 =====  ==================  ===========  ================
 SRAM   Lower left (um)     Orientation  Pin edge faces
 =====  ==================  ===========  ================
 0      (7.78, 2.16)        MY           east
-1      (97.63, 2.16)       MY           east
-2      (262.06, 2.16)      R0           west
+1      (22.84, 2.16)       MY           east
+2      (336.80, 2.16)      R0           west
 3      (351.92, 2.16)      R0           west
 =====  ==================  ===========  ================
 
@@ -46,7 +50,7 @@ The SRAMs are found by their cell and taken in the order of their instance names
 Keep-outs
 ---------
 
-Rows are cut around every macro with a halo of 1.08 um, and a row piece narrower than 14 um is dropped. That removes every row from the channels between stacks and from the margins beside the array, which carry wires only. The gap between the strip and the array holds no rows either. With rows it took strip logic, and the via stacks from the rails up to the M5 straps took the M4 tracks that the wires to the tiles' south pins need there (Biela-IRC top route record, section Overflow in the gap below the array). The channels between levels and the margin above the array keep their rows, for the H-tree's buffers and for repeaters on the reset and scan-enable nets, but soft placement blockages cover them. Global placement then keeps the strip's logic in the strip, while the legalizer may still put a buffer there.
+Rows are cut around every macro with a halo of 1.08 um, and a row piece narrower than 14 um is dropped. That removes every row from the channels between stacks, from the channels inside the SRAM pairs and from the margins beside the array, which carry wires only. The gap between the strip and the array holds no rows either. With rows it took strip logic, and the via stacks from the rails up to the M5 straps took the M4 tracks that the wires to the tiles' south pins need there (Biela-IRC top route record, section Overflow in the gap below the array). The channels between levels and the margin above the array keep their rows, for the H-tree's buffers and for repeaters on the reset and scan-enable nets, but soft placement blockages cover them. Global placement then keeps the strip's logic in the strip, while the legalizer may still put a buffer there.
 
 Pins
 ----
@@ -56,9 +60,9 @@ Each interface enters the strip on the side nearest the units that serve it. The
 ======================================  ==========  ========  ===============================================
 Ports                                   Edge        Layers    Position (um)
 ======================================  ==========  ========  ===============================================
-``cov_*`` (195)                         west        M4, M6    y 2.1 to 26.3
-``chan_*`` (195)                        west        M4, M6    y 26.7 to 50.8
-``wgt_*`` (195)                         east        M4, M6    y 2.1 to 50.8
+``cov_*`` (195)                         west        M4, M6    y 2.1 to 27.3
+``chan_*`` (195)                        west        M4, M6    y 27.7 to 53.0
+``wgt_*`` (195)                         east        M4, M6    y 2.1 to 53.0
 ``clk``                                 south       M5        x 184.14, the trunk's foot
 ``rst_n``, ``scan_en``                  south       M5        3.0 to 1.5 west of ``clk``
 ``clk_reg``, ``rst_reg_n``              south       M5        1.5 to 3.0 east of ``clk``
@@ -70,7 +74,7 @@ Ports                                   Edge        Layers    Position (um)
 Power grid
 ----------
 
-The strip and the channels have the standard-cell grid of the tiles, with M1 and M2 rails under M5 and M6 straps. Over it, M7 straps run across the whole die, tiles included, and an M8 and M9 mesh covers the die. The M9 straps are the block's supply pins. Over each tile the M7 straps land on the tile's M6 supply pins. Each SRAM has a grid of its own, because it draws about 10 mA on 281 um2: wide M5 straps cross its M4 pins, and M7 straps over it take the current from the strip's M6 straps straight up to the M8 straps that cross it. That grid has no halo, so the core's M5 straps beside an SRAM stay.
+The strip and the channels have the standard-cell grid of the tiles, with M1 and M2 rails under M5 and M6 straps. Over it, M7 straps run across the whole die, tiles included, and an M8 and M9 mesh covers the die. The M9 straps are the block's supply pins. Over each tile the M7 straps land on the tile's M6 supply pins. Each SRAM has a grid of its own, because it draws about 10 mA on 281 um2: wide M5 straps cross its M4 pins, and M7 straps over it take the current from the strip's M6 straps straight up to the M8 straps that cross it. That grid has no halo, so the core's M5 straps beside an SRAM stay. Because the SRAMs stand in pairs, each pair draws about 20 mA beside a single column of supply bumps. With the whole-die M8 pitch of 20 um alone, the VDD drop at SRAM 1 came to 2.12%, so over the strip a second set of M8 straps halves the pitch. They stop at the strip's top, because over the tiles a 10 um M8 pitch took M7 tracks beside the new straps.
 
 =======  ==========  ==========  ==========================================
 Layer    Width (um)  Pitch (um)  Where
@@ -82,10 +86,11 @@ M6       0.288       4.32        strip and channels
 M7       0.544       10.24       whole die, joins the tiles' M6 pins
 M7       0.544       2.88        over each SRAM
 M8       1.600       20.0        whole die
+M8       1.600       20.0        strip only, halfway between the others
 M9       1.600       20.0        whole die, block supply pins
 =======  ==========  ==========  ==========================================
 
-The vias from M6 to M7, over the SRAMs too, use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, on the layout with the 82.08 um tile, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure.
+The vias from M6 to M7, over the SRAMs too, use a cut pitch of 0.078 um and those from M8 to M9 a cut pitch of 0.114 um, because the default via arrays break the cut spacing rules there. The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). A first estimate after the clock tree, on the layout with the 82.08 um tile, at SS with an activity of 0.1 on every net and fed over all the M9 straps, drew 37.5 mW and dropped 0.94% on VDD and 0.93% on VSS. It counts the SRAMs' Liberty power but no power inside the tiles, which comes from the tile's own workload run and will raise the figure. The sign-off command's IR check on the layout with the SRAM pairs, with each tile at the 10.29 mW of its own power check, gives 1.49% on VDD at SRAM 3 and 1.15% on VSS at SRAM 0.
 
 Clock tree
 ----------
@@ -97,7 +102,7 @@ Buffer               Cell          Place (um)                          SS (ps)  
 ===================  ============  ==================================  ==========  ==========
 ``clock_trunk_0``    BUFx16f LVT   (184.14, 3.08), above the pin       31          17
 one delay stage      BUFx12f LVT   beside ``clock_trunk_0``            52          29
-``clock_trunk_1``    BUFx16f LVT   (184.14, 49.84), top of the strip   81          47
+``clock_trunk_1``    BUFx16f LVT   (184.14, 52.00), top of the strip   81          47
 ``clock_trunk_2``    BUFx16f LVT   (184.14, 150.66), first crossing    119         72
 ``clock_root``       BUFx16f LVT   (142.66, 243.54), array centre      169         105
 ``clock_half_*``     BUFx16f LVT   x 52.80 and 232.51                  215         133

@@ -208,7 +208,7 @@ Floorplan and power
 
 The tile is square, sized for 58% utilization, with its signals on M1 to M5. The broadcast input and the return and saturation outputs are on the south edge and their partners on the north edge, on M5 at equal offsets, together with the scan pins. They are placed between the M5 straps. Clock, reset, ``scan_en`` and the position pins are on the west edge on M4. The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply pins are on M6.
 
-The top places the 4x4 array in the north part of the die with channels of 10 um at most, above a control strip along the south edge. SRAM S stands upright in the strip under stack S, with its pin edge facing that stack's launch logic. The pivot unit and sequencer sit at the strip's centre under the middle of the array. The streams enter on the west edge of the strip and the weights leave on its east edge. The register port, clock, resets and scan ports are on the south edge. Signals route up to M7, and M8 and M9 carry the power mesh, which is joined to the tile pins on M6 and to the strip's grid. SLVT cells are at most 35% of the cells at each level.
+The top places the 4x4 array in the north part of the die with channels of 10 um at most, above a control strip along the south edge. The SRAMs stand upright in pairs at the strip's two ends, SRAMs 0 and 1 at the west end and SRAMs 2 and 3 at the east end, with their pin edges facing the middle, so that no stack's traffic crosses another stack's SRAM. The pivot unit and sequencer sit at the strip's centre under the middle of the array. The streams enter on the west edge of the strip and the weights leave on its east edge. The register port, clock, resets and scan ports are on the south edge. Signals route up to M7, and M8 and M9 carry the power mesh, which is joined to the tile pins on M6 and to the strip's grid. SLVT cells are at most 35% of the cells at each level.
 
 The floorplan, the power grid and the clock tree are given in full in Biela-IRC floorplan.
 
@@ -278,7 +278,7 @@ Sizes and margins
 
 Tile side. The tile is 83.16 um square. Its outline was sized for 58% utilization from the synthesized cells, which average about 0.15 um2 a cell, where the plan's 0.11 um2 a cell gave a side of about 70 um. Routed, its 28,264 cells fill 63.5% of its rows (run record irc_tile from placement to GDS).
 
-Array and die. The tiles stand at a pitch of 89.856 um from stack to stack and 92.88 um from level to level, which leaves channels of 6.70 um and 9.72 um, and the array is 352.73 um by 361.80 um. With the strip of 50.76 um below it, a gap of 10.80 um between the two, margins of 6.70 to 10.80 um at the sides and top and a core margin of 1.08 um, the die is 368.50 um by 436.32 um. Biela-IRC floorplan, section Die and array, derives these figures.
+Array and die. The tiles stand at a pitch of 89.856 um from stack to stack and 92.88 um from level to level, which leaves channels of 6.70 um and 9.72 um, and the array is 352.73 um by 361.80 um. With the strip of 52.92 um below it, a gap of 8.64 um between the two, margins of 6.70 to 10.80 um at the sides and top and a core margin of 1.08 um, the die is 368.50 um by 436.32 um. Biela-IRC floorplan, section Die and array, derives these figures.
 
 Tile pins. Each of the north and south edges carries these pins.
 

@@ -30,11 +30,11 @@ COLOURS = {
     "pivot unit": (204, 121, 167),
     "SRAM read registers": (240, 228, 66),
     "weight output": (0, 158, 115),
-    "channel path": (86, 180, 233),
+    "channel path": (190, 190, 255),
     "register port": (120, 120, 120),
     "sequencer": (255, 255, 255),
 }
-STACK_COLOURS = [(0, 114, 178), (86, 180, 233), (0, 158, 115), (120, 200, 160)]
+STACK_COLOURS = [(0, 70, 140), (0, 114, 178), (60, 150, 220), (130, 190, 240)]
 
 HORIZONTAL = {"M2": 0.039, "M4": 0.048, "M6": 0.064}
 RESERVE = 0.10

@@ -19,7 +19,7 @@ Release 1.0. The figures below come from the release run, a clean `make signoff`
 
 Of the release run's 14 steps, only `flat-timing` failed. `signoff run --release` of the tile passed (29 checks, all five release faults caught) once one fault's patch was rebased in commit 908bfd5 (runs/release_signoff.rst). The top has items on the pending list, so its release run was not made.
 
-The design is not signed off. The sign-off command passes both levels, but flat timing across the hierarchy, one of our own checks, misses its 10 ps agreement, and the top's global routes end with overflow. Both are listed below and in signoff/pending.
+The design is not signed off. The sign-off command passes both levels, but flat timing across the hierarchy, one of our own checks, misses its 10 ps agreement. It is listed below and in signoff/pending.
 
 Closed in this release:
 - Every elimination step takes at most 20 cycles (step 10 took 21): the scaled-row halves of ranks 1 to 3 now go out with columns 0 and 1 first, so every row returns in the order the next step reads it. 391.9 cycles an inversion. A step-time monitor (`make bench-step-time`) fails any step over 20 cycles, and failed step 10 on the earlier RTL.
@@ -32,7 +32,7 @@ Closed in this release:
 
 Open:
 - Flat timing: on the return bus the tile's view differs from flat timing by up to 52.2 ps (hold) and 40.0 ps (setup) at SS, against the specification's 10 ps, because the view keeps the arc from the registered pass enable that level 3's tied `rt_in` blocks flat. Three designs of the enable were tried (runs/flat_timing.rst). Two broadcast-bus slacks differ by 10.2 ps.
-- Global routing of the top ends 2 tracks over capacity on 2 edges over the SRAMs' columns; detailed routing is clean (runs/biela_irc_route.rst).
+- Since the release run, the SRAMs stand in pairs at the two ends of the strip, and the top's global routes end with no overflow, where the release run's ended 2 tracks over on 2 edges over the SRAMs' columns (runs/biela_irc_route.rst). No whole sign-off has run on that layout.
 - Estimates: power and IR drop rest on the SRAM's typical-only view. The top's DRC samples 326 of its 1,628 windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
 
 Targets and results
