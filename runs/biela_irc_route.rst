@@ -128,3 +128,66 @@ Same, no M6 reserve over the SRAMs         3          7 (5 at SRAM 1)  +29.0, +1
 =========================================  =========  ===============  ==================  ===  ====================
 
 The WNS and hold figures are the flow's, at SS and FF on the global routes and after extraction. Setup met in every run, but the kept run's final WNS is 9.4 ps below the main build's on the same tile. The worst path moved with the strip's cells, which now sit in the strip's own rows. Sign-off timing of the kept run was not rerun here.
+
+SRAMs in pairs at the strip's ends
+----------------------------------
+
+On the current tile (commit e9154e9) the main build's global routes converge to no overflow, but only at the 23rd of 30 extra iterations, and SRAM 1's column stays the tightest place. In the router's snapshot after its fifth extra iteration, 130 of the 138 edges over capacity lie at x = 97 to 103 um, under SRAM 1, over it on M6 and in the rows above it:
+
+.. code-block:: text
+
+   comment: capacity:30 usage:33 congestion:3
+   bbox = (100.8900, 0.0000) - (101.4600, 0.5700) on Layer -
+   [INFO GRT-9011] Tightest area (98.0, 51.3) (100.3, 53.6) um: 119% of what detailed routing can fill; 0.7% of the die is above 100%.
+
+``scripts/strip_traffic.py`` reads the global routes and the DEF, and counts the nets whose horizontal routes cross a column, by the unit that sends and the units that receive. Logic goes with the nearest named register that it feeds, as in the size report. Across SRAM 1's column it found 1,238 nets, against 836 across SRAM 2's:
+
+.. code-block:: text
+
+   1238 nets cross x = 97.20 to 105.60 um below y = 62.64 um
+      246  pivot lanes            -> pivot lanes
+      176  stream inputs          -> SRAM, stream inputs
+      175  pivot unit             -> pivot lanes
+      110  launch 0               -> tile
+       63  other                  -> SRAM read registers
+       58  return 0               -> return 0
+       57  launch 0               -> launch 0, tile
+
+Global placement reads a minimum feasible density of 0.543 against its target of 0.55, so it fills the whole strip evenly. The middle of the strip holds the pivot unit, the sequencer, the channel path and the launch and return units of all four stacks, and has no room left for the pivot unit's two scaling lanes (1,527 um2). The placer puts them across SRAM 1's column, half of them west of it beside the stream inputs, and 421 of the pivot unit's own nets cross the column. The rest is traffic that SRAM 1 stands in the way of: the loader's writes into SRAMs 1 to 3, stack 0's broadcast and return buses between its tiles and its launch and return units in the middle, and SRAM 0's read data. SRAM 2's column stands in the same way between the middle and stack 3 and the weight output.
+
+We first tried to keep the traffic off SRAM 1's column. A fence for the stream inputs west of SRAM 1 during global placement (the loader's registers by name and the logic that feeds only them) took the lanes out of that span, and the column's crossings fell to 957. The middle of the strip then had to hold them at 0.60 to 0.67, its units spread over SRAM 2's column (1,201 crossings), and seven edges stayed over after repair. With SRAM 1 moved to x = 57.9 um to shrink that span, 1,122 nets crossed it and seven edges stayed over. So the fix moves the SRAM columns out of the traffic instead. SRAMs 0 and 1 now stand side by side at the west end of the strip, pin edges east, and SRAMs 2 and 3 at the east end, pin edges west, one array channel (6.70 um) apart within a pair (``flow/biela_irc/floorplan.py``). The middle of the strip runs from x = 32 to 335 um with no SRAM in it. Only the streams, SRAM 0's nets and stack 0's pins above the pair pass the west pair (599 nets), and the weights, SRAM 3's nets and the weight output's rows above it pass the east pair (740 nets).
+
+Three consequences had to be dealt with. The pairs drew their current beside one bump column each, and the sign-off command's IR check gave 2.12% on VDD at SRAM 1, over the top's 2%. M8 straps at half pitch over the strip, stopping below the array, took it to 1.49% (``flow/biela_irc/pdn.tcl``). The channel inside each pair holds no rows, which the strip's keep-out did not count, so global placement stood at 0.553 against its target of 0.55 and one edge in the middle of the strip stayed over. Counting the channels adds one row step to the strip (52.92 um). With the gap kept at one channel, the array rose by 2.16 um and an M7 edge with no free track appeared at the foot of ``u_tile_s2_l0`` (238.3, 64.4 um), where the end of a core M7 strap now lies under an M8 strap and takes a via to it. The gap's wires had taken 11% to 19% of its tracks (33% at SRAM 1's old column), so the gap now keeps at least 8 um and comes to 8.64 um, and the array and the die stay where they were. The kept run places at a minimum feasible density of 0.528. Its first extra iteration of global routing leaves 449 tracks over on 443 edges, against 1,637 on 1,492 on main, and the routes converge at the 13th:
+
+.. code-block:: text
+
+   [INFO GRT-9038] Overflow: 449 tracks on 443 gcell edges, 13 edges short of tracks.
+   [INFO GRT-9011] Tightest area (143.6, 45.6) (145.9, 47.9) um: 114% of what detailed routing can fill; 0.5% of the die is above 100%.
+
+No edge is over capacity after any of the three incremental routes that follow repair, and the detailed route ends with no violation.
+
+=================================================  =========  ============  ==================  ===  ====================
+Run                                                GRT edges  After repair  GRT WNS, hold (ps)  DRC  Final WNS, hold (ps)
+=================================================  =========  ============  ==================  ===  ====================
+Main as built (e9154e9)                            0          0             +32.8, +10.8        0    +42.6, +10.1
+Stream span fenced for the loader                  3          7             +31.6, +10.2        0    ---
+Rows cut over every SRAM                           5          2             +35.1, +10.0        0    ---
+Fence, SRAM 1 at x = 57.9 um                       8          7             +15.1, +10.0        0    ---
+West pair only                                     1          1             +34.0, +10.6        0    +39.9, +10.4
+Both pairs                                         1          1             +37.7, +10.4        0    ---
+Both pairs, M8 over the strip                      1          1             +46.3, +10.0        0    +50.6, +9.9
+Same, channels counted, gap 10.8 um                1          1             +27.0, +10.1        0    +31.0, +8.9
+Same, gap 8.64 um (kept, aeab9b0)                  0          0             +33.9, +10.7        0    +43.1, +10.2
+=================================================  =========  ============  ==================  ===  ====================
+
+The edges are those over capacity at the end of the first global route and after the last incremental route that follows repair. Rows cut over every SRAM (a routing channel over each SRAM's column) moved the first route's edges to under SRAM 1 and to the channel's west mouth. The single edges of the pair runs lay in the middle of the strip on columns of the core's M5 straps (x = 177.8 and 205.2 um), except the one at the tile's foot.
+
+The pictures show the strip of the main build (above) and of the kept run (below). In each, the upper band gives the units: stream inputs orange, pivot lanes dark orange, the rest of the pivot unit pink, launch and return units blue, weight output green, SRAM read registers yellow, register port grey, SRAMs slate. The lower band gives the horizontal global-route demand on M2, M4 and M6 over a nominal capacity, from dark blue to red at 100% and over, with the SRAMs outlined.
+
+.. image:: ../doc/images/biela_irc_strip_sram_columns.png
+
+.. image:: ../doc/images/biela_irc_strip_sram_pairs.png
+
+Checks on the kept layout. ``make check-floorplan-top`` passed, with channels between tiles of 6.70 to 9.72 um and every SRAM upright under one stack. ``signoff run signoff/biela_irc.toml --only ir`` passed with 1.49% on VDD (10.4 mV at SRAM 3) and 1.15% on VSS (8.03 mV at SRAM 0), with each tile at the 10.29 mW of ``signoff run signoff/irc_tile.toml --only power`` on the same tile build. ``make block-latency`` passed at every corner, with registers reached at 525.4 to 563.3 ps at SS (skew 37.9 ps) against 595 ps. ``--only slack,clocks`` passed 36 and 16 items: setup +56.7 ps at SS, hold +9.9 ps at FF, output setup +193.4 ps at SS, and port skew at most 9.3 ps against 58.8 ps.
+
+Not run: a whole sign-off of the top, DRC and LVS by the deck, flat timing and the scan-shift simulation on this layout, and the IR check on main's layout with the same tile power. The SRAM pairs change the plan's floorplan, and that change has not had the design review that the plan had. The SRAM's power and timing rest on its typical-only view.

@@ -45,3 +45,14 @@ biela_irc_no_m6_reserve_srams,biela_irc,final,0.0279,0.0,0.0098,7,0,,uncommitted
 biela_irc_m8_2um,biela_irc,final,0.0320,0.0,0.0096,3,0,,uncommitted
 release_irc_tile,irc_tile,signoff,0.0217,0.0,0.0060,,0,4155.8,d38d801
 release_biela_irc,biela_irc,signoff,0.0600,0.0,0.0099,2,0,9219.1,d38d801
+biela_irc_main_e9154e9,biela_irc,grt,0.0328,0.0,0.0108,0,,9219.1,e9154e9
+biela_irc_main_e9154e9,biela_irc,final,0.0426,0.0,0.0101,0,0,9219.1,e9154e9
+biela_irc_stream_span_fence,biela_irc,grt,0.0316,0.0,0.0102,7,0,,uncommitted
+biela_irc_rows_cut_over_srams,biela_irc,grt,0.0351,0.0,0.0100,2,0,,uncommitted
+biela_irc_fence_sram1_57p9,biela_irc,grt,0.0151,0.0,0.0100,7,0,,uncommitted
+biela_irc_west_sram_pair,biela_irc,final,0.0399,0.0,0.0104,1,0,,uncommitted
+biela_irc_sram_pairs,biela_irc,grt,0.0377,0.0,0.0104,1,0,,uncommitted
+biela_irc_sram_pairs_m8,biela_irc,final,0.0506,0.0,0.0099,1,0,,uncommitted
+biela_irc_sram_pairs_gap_10p8,biela_irc,final,0.0310,0.0,0.0089,1,0,,uncommitted
+biela_irc_sram_pairs_kept,biela_irc,grt,0.0339,0.0,0.0107,0,0,9252.6,aeab9b0
+biela_irc_sram_pairs_kept,biela_irc,final,0.0431,0.0,0.0102,0,0,9252.6,aeab9b0
