@@ -20,7 +20,7 @@ Release 1.1, signed off. The figures below come from the release run, a clean `m
 RR_STEPS The pending list is empty.
 
 Closed in this release:
-- Flat timing agrees with the tile's views within RR_FLAT ps, against the specification's 10 ps (release 1.0: 52.2 ps on the return bus). The two-cell tile's return pass has no gate: the levels send their sum windows of the weight product 8 cycles apart, so the return port registers are the only registers with an arc to `rt_out` at every level. An inversion takes 397.9 cycles instead of 391.9. The one-cell build keeps the gated pass (runs/return_pass.rst).
+- Flat timing agrees with the tile's views within 8.0 ps, against the specification's 10 ps (release 1.0: 52.2 ps on the return bus). The two-cell tile's return pass has no gate: the levels send their sum windows of the weight product 8 cycles apart, so the return port registers are the only registers with an arc to `rt_out` at every level. An inversion takes 397.9 cycles instead of 391.9. The one-cell build keeps the gated pass (runs/return_pass.rst).
 - The SRAMs stand in pairs at the two ends of the strip, so no stack's traffic crosses another stack's SRAM, and the top's global routes end with no overflow (runs/biela_irc_route.rst).
 - A review of the return pass found a testbench fault at a compute reset, in which the covariance source counted a beat taken on the edge entering reset. Both sources now restart together, and `test=reset_compute` at seed 29 is a sign-off run (runs/bench_reset_compute.rst).
 - The tile's hold cells go on the path's input with the most setup slack, which kept the tile's hold at +6.1 ps with the faster pass.
@@ -48,7 +48,7 @@ Targets and results
 | Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.28%; top RR_TOP_IR at a 40 um bump array | release run |
 | SLVT at most 35% of cells | tile 14.6%, top 7.3% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met | release run |
-| Top-level timing on the tile's views within 10 ps of flat | RR_FLAT ps at most | `make flat-timing` |
+| Top-level timing on the tile's views within 10 ps of flat | 8.0 ps at most | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
 | Scan shift through every chain | tile: 4 chains of 937 flops; top: 16 chains of 4,363 or 4,364 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
 | Power (sustained workload, TT) | tile 10.4 mW, block RR_TOP_POWER (estimate, SRAM typical view) | release run |
