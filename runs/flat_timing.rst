@@ -27,10 +27,28 @@ The comparison does not cover:
 - the two edges of an endpoint apart (the per-pin figure keeps them apart),
 - the 5% OCV as sign-off applies it with its own extraction. Both sessions read the flow's parasitics and the derates of the SDC.
 
+Results of release 1.1
+----------------------
+
+The release run of 1.1, a clean ``make signoff SIGNOFF_FLAGS=--release`` of commit c2255fb, timed the open return pass (run record The open return pass) on the SRAM pairs, and the check passed in every mode and corner. Both sessions still ran in the router's own timer.
+
+=========  ==========  ===========  =========  ==========  ==================  ==================
+Run        Setup flat  Setup model  Hold flat  Hold model  Largest difference  Where
+=========  ==========  ===========  =========  ==========  ==================  ==================
+func SS    -50.9       -50.9        24.4       24.4        8.0                 ``rt_in_data`` setup
+func TT    218.9       218.9        17.3       17.3        7.1
+func FF    293.5       293.5        10.4       10.4        5.7
+shift SS   5313.4      5313.3       24.4       24.4        8.0
+shift TT   5534.1      5534.0       17.3       17.3        7.1
+shift FF   5656.8      5656.8       10.4       10.4        5.7
+=========  ==========  ===========  =========  ==========  ==================  ==================
+
+The return bus, which differed by up to 52.2 ps in release 1.0, now differs by at most 8.0 ps (setup) and 2.4 ps (hold) at SS, and the broadcast bus by at most 7.2 ps, where two of its setup slacks differed by 10.2 ps before. The broadcast difference fell with the new tile's layout, and its cause was not traced. The worst setup slack of both sessions at SS, -50.9 ps, lies inside the top and crosses no tile pin, where sign-off gives the top +53.2 ps on the same layout. The router's own timer is that far from sign-off on a loaded netlist with read parasitics (run record Hand-off views, section Which timer), so the sessions' absolute slacks are not comparable with sign-off's, though both views share that error.
+
 What the figures rest on
 ------------------------
 
-The figures are those of the release run, the step ``flat-timing`` of a clean ``make signoff`` of commit d38d801 from an empty build folder: the tile with the gated return pass and the shortened timetable, and the top on the SRAM grid with the strip's clock aimed at 520 ps. Both levels were built afresh by that run. The earlier figures, on the tile of the RTL freeze, follow below them.
+The figures below are those of the release run of 1.0, the step ``flat-timing`` of a clean ``make signoff`` of commit d38d801 from an empty build folder: the tile with the gated return pass and the shortened timetable, and the top on the SRAM grid with the strip's clock aimed at 520 ps. Both levels were built afresh by that run. The earlier figures, on the tile of the RTL freeze, follow below them.
 
 Results
 -------
