@@ -43,7 +43,7 @@ shift TT   5534.1      5534.0       17.3       17.3        7.1
 shift FF   5656.8      5656.8       10.4       10.4        5.7
 =========  ==========  ===========  =========  ==========  ==================  ==================
 
-The return bus, which differed by up to 52.2 ps in release 1.0, now differs by at most 8.0 ps (setup) and 2.4 ps (hold) at SS, and the broadcast bus by at most 7.2 ps, where two of its setup slacks differed by 10.2 ps before. The broadcast difference fell with the new tile's layout, and its cause was not traced. The worst setup slack of both sessions at SS, -50.9 ps, lies inside the top and crosses no tile pin, where sign-off gives the top +53.2 ps on the same layout. The router's own timer is that far from sign-off on a loaded netlist with read parasitics (run record Hand-off views, section Which timer), so the sessions' absolute slacks are not comparable with sign-off's, though both views share that error.
+The return bus, which differed by up to 52.2 ps in release 1.0, now differs by at most 8.0 ps (setup) and 2.6 ps (hold) at SS at the pins, and the broadcast bus by at most 7.2 ps (setup) and 5.8 ps (hold), where two of its setup slacks differed by 10.2 ps before. The broadcast difference fell with the new tile's layout, and its cause was not traced. The worst setup slack of both sessions at SS, -50.9 ps, lies inside the top and crosses no tile pin, where sign-off gives the top +53.2 ps on the same layout. The router's own timer is that far from sign-off on a loaded netlist with read parasitics (run record Hand-off views, section Which timer), so the sessions' absolute slacks are not comparable with sign-off's, though both views share that error.
 
 What the figures rest on
 ------------------------
