@@ -1,10 +1,68 @@
 Release sign-off run
 ====================
 
-The release run is ``make signoff`` on a clean clone of commit d38d801, with ``build/`` linked to an empty folder and an empty home directory, as CI starts. It rebuilt both levels from synthesis to GDS and ran the sign-off command at both levels, the hand-off views and every script of our own. The tile's sign-off ran beside the top's build, and the top's sign-off beside the top's own checks, at pinned thread counts (8 for the sign-off command, 4 for the rest).
+The release run of 1.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c2255fb, with ``build/`` linked to an empty folder. It rebuilt both levels from synthesis to GDS, ran the sign-off command at both levels as release runs, which also plant the release faults and allow no pending item, and ran the hand-off views and every script of our own. The tile's sign-off ran beside the top's build, and the top's sign-off beside the top's own checks, at pinned thread counts (8 for the sign-off command, 4 for the rest).
 
 Steps
 -----
+
+=====================  ========  ===========  ===========================================================================
+Step                   Result    Time         What it showed
+=====================  ========  ===========  ===========================================================================
+gds-tile               pass      124 s        24,951 cells synthesized, 83.16 um square at 58.9%, no router violation
+views-tile             pass      25 s         Liberty at SS, TT and FF, one corner a session, and the abstract
+check-tile             pass      14 s         latency 235.0 to 258.5 ps at SS with 23.4 ps of skew, 14.6% SLVT, 65.3% of rows
+scan-sim-tile          pass      7 s          4 chains of 937 flops, placed and routed netlists
+gds-top                pass      281 s        no router violation, no global-route overflow
+check-top              pass      7 s          7.3% SLVT, 31.9% of rows
+check-floorplan-top    pass      3 s          channels of 6.70 to 9.72 um, SRAMs and tiles as planned
+run-tile               pass      1023 s       SIGNOFF PASS irc_tile, 28 checks, 5 of 5 release faults caught
+scan-sim-top           pass      10 s         17 chains, 16 of 4,363 or 4,364 flops and one of 74
+block-latency          pass      71 s         536.6 to 564.9 ps at SS with 28.3 ps of skew, against 595 and 100 ps
+flat-timing            pass      182 s        every tile pin and endpoint within 8.0 ps of flat timing, against 10 ps
+reset-xprop            pass      2 s          600 clk and 140 clk_reg samples, every control output known
+run-top                RR        RR           RR
+views                  RR        RR           RR
+=====================  ========  ===========  ===========================================================================
+
+RR_SUMMARY
+
+Sign-off figures
+----------------
+
+==========================  =================  =================
+Figure                      irc_tile           biela_irc
+==========================  =================  =================
+Setup slack at SS           +19.4 ps           RR
+Hold slack at FF            +6.1 ps            RR
+Synthesized cells           24,951             RR
+Power, workload at TT       10.40 mW           RR
+Static IR drop              0.28%              RR
+Mutants caught              29 of 30, 19 of 20 RR
+Line and branch coverage    97.7%, 100%        RR
+DRC                         0                  RR
+Release faults caught       5 of 5             RR
+==========================  =================  =================
+
+The record check passed at both levels: every main figure lies within its tolerance of ``runs/signoff.csv``, which the runs with ``--record`` on the same commit's layouts wrote. The power and IR figures rest on the SRAM's typical-only view and are estimates. The ``lock`` check was not applicable in the clone, which has no locked files beside it, and ``signoff lock`` passed in the project's own checkout.
+
+The tile's release run ended as follows:
+
+.. code-block:: text
+
+   PASS  faults       5 of 5 items passed, 6 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS irc_tile: 28 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels
+
+Release 1.0
+-----------
+
+The release run of 1.0 was ``make signoff`` on a clean clone of commit d38d801.
+
+The release run is ``make signoff`` on a clean clone of commit d38d801, with ``build/`` linked to an empty folder and an empty home directory, as CI starts. It rebuilt both levels from synthesis to GDS and ran the sign-off command at both levels, the hand-off views and every script of our own. The tile's sign-off ran beside the top's build, and the top's sign-off beside the top's own checks, at pinned thread counts (8 for the sign-off command, 4 for the rest).
+
+Steps
+~~~~~
 
 =====================  ========  ===========  ===========================================================================
 Step                   Result    Time         What it showed
@@ -28,7 +86,7 @@ views                  pass      793 s        12 files at d38d801 with a clean t
 The run ended with ``13 passed, 1 failed`` after 84 min 22 s. The views' set check found no unresolved cell and none of the top's 71,078 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack (48.2 and 10.1 ps, in OpenSTA on the flow's parasitics) lay within 23.5 ps of the record's 60.0 and 9.9 ps. Flat timing is the one step that fails, and it is on the pending list with the global routes' overflow, which is not a step of its own.
 
 Sign-off figures
-----------------
+~~~~~~~~~~~~~~~~
 
 ==========================  =================  =================
 Figure                      irc_tile           biela_irc
@@ -46,7 +104,7 @@ DRC                         0                  0 on 326 of 1,628 windows
 The record check passed at both levels: every main figure lies within its tolerance of ``runs/signoff.csv``, which the runs before it wrote. The power and IR figures rest on the SRAM's typical-only view and are estimates.
 
 Release run of the tile
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Nothing on the pending list concerns the tile, so ``signoff run signoff/irc_tile.toml --release`` was run on the release build. It passed 27 checks and failed ``faults``. Four release faults were caught, and the fifth, ``sdc_unmatched_port``, could not be planted because its patch no longer applied to the tile's constraints after the return bus's lines changed:
 
