@@ -81,12 +81,12 @@ Clocks
 ========  ========================  ===========  ===========  ===================  ==============================
 Corner    Every register of clk     Mean         Block skew   Skew in a tile, max  Tile's own latency
 ========  ========================  ===========  ===========  ===================  ==============================
-SS        RELEASE-RUN               RELEASE-RUN  RELEASE-RUN  RELEASE-RUN          RELEASE-RUN
-TT        RELEASE-RUN               RELEASE-RUN  RELEASE-RUN  RELEASE-RUN          RELEASE-RUN
-FF        RELEASE-RUN               RELEASE-RUN  RELEASE-RUN  RELEASE-RUN          RELEASE-RUN
+SS        536.6 to 564.9            547.7        28.3         23.4                 235.0 to 258.5
+TT        384.2 to 421.9            405.2        37.7         20.6                 163.2 to 183.8
+FF        295.7 to 341.2            324.8        45.5         19.5                 121.9 to 141.4
 ========  ========================  ===========  ===========  ===================  ==============================
 
-The specification's limit is 595 ps at SS, and RELEASE-RUN ps remain at the latest register. The SRAM clock pins are reached at RELEASE-RUN ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
+The specification's limit is 595 ps at SS, and 30.1 ps remain at the latest register. The SRAM clock pins are reached at 540.3 to 545.1 ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
 
 The port budgets below count from the mean arrival at the top's own port registers, as sign-off measures it. Biela-IRC constraints, section Port reference, says how any other timing of the top must take this reference.
 
@@ -137,16 +137,16 @@ A stream beat can still be taken on the edge at which the ``clk`` domain enters 
 Scan
 ----
 
-Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, RELEASE-RUN cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from the scan shift simulation of the release run on the routed top with the tile's routed netlist inside.
+Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, 4,364 cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from the scan shift simulation of the release run on the routed top with the tile's routed netlist inside.
 
-=================================  =======  ===========  ============
-Chains                             Clock    Flops        ``scan_out``
-=================================  =======  ===========  ============
-0 to 15                            clk      RELEASE-RUN  RELEASE-RUN
-16                                 clk_reg  RELEASE-RUN  RELEASE-RUN
-=================================  =======  ===========  ============
+=======  =======  ==============  =========================
+Chains   Clock    Flops           ``scan_out``
+=======  =======  ==============  =========================
+0 to 15  clk      4,363 or 4,364  inverted on 0, 4 and 8
+16       clk_reg  74              true
+=======  =======  ==============  =========================
 
-Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through RELEASE-RUN flops of the strip under that stack. Each tile has four chains of RELEASE-RUN flops. No test patterns were generated and no capture was simulated.
+Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through 615 or 616 flops of the strip under that stack. Each tile has four chains of 937 flops. No test patterns were generated and no capture was simulated.
 
 Power
 -----
