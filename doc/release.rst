@@ -1,7 +1,7 @@
 Biela-IRC release 1.1
 =====================
 
-Release 1.1 is the second hand-off of Biela-IRC to chip integration. Its design is that of commit c2255fb. The tile's return pass has no gate, so the tile's timing views now agree with flat timing, and the SRAMs stand in pairs at the two ends of the control strip, so the top's global routes end with no overflow. The pending list is empty. The release run takes c2255fb from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run). If it passes, the design is signed off at this release.
+Release 1.1 is the second hand-off of Biela-IRC to chip integration. Its design is that of commit c2255fb. The tile's return pass has no gate, so the tile's timing views now agree with flat timing, and the SRAMs stand in pairs at the two ends of the control strip, so the top's global routes end with no overflow. The release run took c2255fb from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run). It passed the tile and failed the top on one of our own fault entries, whose message the passing views check prints too (run record Release sign-off run). That entry is corrected, but the top's release run was not repeated, so the top's ``faults`` check stands on the pending list and the design is not signed off at this release. Every other check of the sign-off command and every script of our own passed.
 
 Changes since release 1.0
 -------------------------
@@ -54,14 +54,14 @@ Verdicts
 
 The verdicts are those of the release run.
 
-==========  ===================  ==================  ====================================================
-Level       Sign-off command     Checks passed       Own checks
-==========  ===================  ==================  ====================================================
-irc_tile    RELEASE-RUN          RELEASE-RUN         latency and skew, SLVT share and utilization, scan
-                                                     shift: RELEASE-RUN
-biela_irc   RELEASE-RUN          RELEASE-RUN         block latency, floorplan, scan shift, flat timing,
-                                                     views, reset: RELEASE-RUN
-==========  ===================  ==================  ====================================================
+==========  ============  ===============================  ===================================================
+Level       Sign-off      Checks                           Own checks
+==========  ============  ===============================  ===================================================
+irc_tile    SIGNOFF PASS  28 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
+                                                           shift: pass
+biela_irc   SIGNOFF FAIL  29 passed, ``faults`` failed     block latency, floorplan, scan shift, flat timing
+                          (2 of 3 caught)                  and reset: pass. Views: VIEWS_RESULT
+==========  ============  ===============================  ===================================================
 
 Sign-off figures
 ----------------
@@ -77,7 +77,7 @@ Synthesized cells           24,951 (3,748 flops)    51,200 of its own
 Power, workload at TT       10.40 mW                215.8 mW
 Static IR drop              0.28%                   1.50% at a 40 um bump array
 Mutants caught              29 of 30, 19 of 20      28 of 30, 20 of 20
-Line and branch coverage    RELEASE-RUN             99.0%, 99.2%
+Line and branch coverage    97.7%, 100%             99.0%, 99.2%
 ==========================  ======================  ==========================================
 
 The power and IR figures rest on the SRAM's typical-only view and are estimates.
@@ -89,9 +89,9 @@ Known limits
 Item                        Figure or limit
 ==========================  ================================================================================================
 Estimates                   Power (215.8 mW) and IR drop (1.50%) rest on the SRAM's typical-only view
-Flat timing timer           The candidate's flat timing ran in the router's own timer. The release run's flat timing runs in
-                            RELEASE-RUN
-Checks made in part         The top's DRC samples RELEASE-RUN of its 1,628 windows, and LVS traces metal to the cells' pins
+Flat timing timer           Flat timing runs in the router's own timer, whose worst setup slack at SS is -50.9 ps where
+                            sign-off gives +53.2 ps. The move to OpenSTA was not finished
+Checks made in part         The top's DRC samples 326 of its 1,628 windows, and LVS traces metal to the cells' pins
                             only
 Floorplan review            The SRAM pairs change the plan's floorplan and have not had the design review that the plan
                             had

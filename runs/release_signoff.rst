@@ -21,28 +21,37 @@ scan-sim-top           pass      10 s         17 chains, 16 of 4,363 or 4,364 fl
 block-latency          pass      71 s         536.6 to 564.9 ps at SS with 28.3 ps of skew, against 595 and 100 ps
 flat-timing            pass      182 s        every tile pin and endpoint within 8.0 ps of flat timing, against 10 ps
 reset-xprop            pass      2 s          600 clk and 140 clk_reg samples, every control output known
-run-top                RR        RR           RR
-views                  RR        RR           RR
+run-top                fail      3596 s       29 checks pass, ``faults`` fails on one of our entries (below)
+views                  not run   ---          needs run-top; run by hand on the same build, RR_VIEWS
 =====================  ========  ===========  ===========================================================================
 
-RR_SUMMARY
+The run ended with ``12 passed, 2 failed`` after 79 min 28 s. The top's release run failed one check, ``faults``, and on our own fault entry rather than on the design:
+
+.. code-block:: text
+
+   ERROR faults       2 of 3 items passed, 260 s
+           error views_unannotated_net: the command prints 'loaded nets unannotated' without the fault too
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL biela_irc (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, rebuilt
+
+Before it plants a fault, sign-off runs the fault's command on a clean copy, which must pass and must not print the fault's message. The views check printed ``views_check biela_irc func slow: 0 unresolved cells, 0 of 70966 loaded nets unannotated (0 partly)`` there and passed, and that line holds the entry's message, ``loaded nets unannotated``. The entry now names ``loaded nets unannotated and``, which only the failure line of the comparison prints (``N loaded nets unannotated and M drivers partly``). The change was made by reading the script and was not run. The top's release run was not repeated after it, so ``faults`` of the top is on the pending list. The other two release faults of the top, ``reset_weight_valid`` and ``latency_tile_netlist``, were caught.
 
 Sign-off figures
 ----------------
 
-==========================  =================  =================
-Figure                      irc_tile           biela_irc
-==========================  =================  =================
-Setup slack at SS           +19.4 ps           RR
-Hold slack at FF            +6.1 ps            RR
-Synthesized cells           24,951             RR
-Power, workload at TT       10.40 mW           RR
-Static IR drop              0.28%              RR
-Mutants caught              29 of 30, 19 of 20 RR
-Line and branch coverage    97.7%, 100%        RR
-DRC                         0                  RR
-Release faults caught       5 of 5             RR
-==========================  =================  =================
+==========================  ==================  ==================================
+Figure                      irc_tile            biela_irc
+==========================  ==================  ==================================
+Setup slack at SS           +19.4 ps            +53.2 ps
+Hold slack at FF            +6.1 ps             +10.0 ps
+Synthesized cells           24,951              51,200
+Power, workload at TT       10.40 mW            215.83 mW
+Static IR drop              0.28%               1.50% (VDD), 1.19% (VSS)
+Mutants caught              29 of 30, 19 of 20  28 of 30, 20 of 20
+Line and branch coverage    97.7%, 100%         99.0%, 99.2%
+DRC                         0 on 36 of 81       0 on 326 of 1,628 windows
+Release faults caught       5 of 5              2 of 3
+==========================  ==================  ==================================
 
 The record check passed at both levels: every main figure lies within its tolerance of ``runs/signoff.csv``, which the runs with ``--record`` on the same commit's layouts wrote. The power and IR figures rest on the SRAM's typical-only view and are estimates. The ``lock`` check was not applicable in the clone, which has no locked files beside it, and ``signoff lock`` passed in the project's own checkout.
 
@@ -88,18 +97,18 @@ The run ended with ``13 passed, 1 failed`` after 84 min 22 s. The views' set che
 Sign-off figures
 ~~~~~~~~~~~~~~~~
 
-==========================  =================  =================
-Figure                      irc_tile           biela_irc
-==========================  =================  =================
-Setup slack at SS           +21.7 ps           +60.0 ps
-Hold slack at FF            +6.0 ps            +9.9 ps
-Synthesized cells           24,720             49,846 (445,165 with the tiles)
-Power, workload at TT       10.29 mW           214.77 mW
-Static IR drop, VDD / VSS   0.34% / 0.41%      1.93% / 1.82% at a 40 um bump array
-Mutants caught              29 of 30, 19 of 20 28 of 30, 20 of 20
-Line and branch coverage    97.8%, 100%        99.0%, 99.2%
-DRC                         0                  0 on 326 of 1,628 windows
-==========================  =================  =================
+==========================  ==================  ===================================
+Figure                      irc_tile            biela_irc
+==========================  ==================  ===================================
+Setup slack at SS           +21.7 ps            +60.0 ps
+Hold slack at FF            +6.0 ps             +9.9 ps
+Synthesized cells           24,720              49,846 (445,165 with the tiles)
+Power, workload at TT       10.29 mW            214.77 mW
+Static IR drop, VDD / VSS   0.34% / 0.41%       1.93% / 1.82% at a 40 um bump array
+Mutants caught              29 of 30, 19 of 20  28 of 30, 20 of 20
+Line and branch coverage    97.8%, 100%         99.0%, 99.2%
+DRC                         0                   0 on 326 of 1,628 windows
+==========================  ==================  ===================================
 
 The record check passed at both levels: every main figure lies within its tolerance of ``runs/signoff.csv``, which the runs before it wrote. The power and IR figures rest on the SRAM's typical-only view and are estimates.
 

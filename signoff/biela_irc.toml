@@ -147,7 +147,7 @@ says = "RESET XPROP FAIL"
 name = "views_unannotated_net"
 build = "python3 tests/faults/drop_spef_net.py"
 command = "make views VIEWS_MODES=func VIEWS_CORNERS=slow"
-says = "loaded nets unannotated"
+says = "loaded nets unannotated and"
 needs = ["build/irc_tile/flow/results/asap7/irc_tile/base/6_final.gds", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.odb", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.v", "build/irc_tile/flow/results/asap7/irc_tile/base/6_final.spef", "build/irc_tile/views/irc_tile.lef", "build/irc_tile/views/irc_tile_slow.lib", "build/irc_tile/views/irc_tile_typical.lib", "build/irc_tile/views/irc_tile_fast.lib", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.gds", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.odb", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.def", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.v", "build/biela_irc/flow/results/asap7/biela_irc/base/6_final.spef"]
 release = true
 

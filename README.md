@@ -10,49 +10,49 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-Release 1.1, signed off. The figures below come from the release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit c2255fb from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after c2255fb change only the README, doc/ and runs/.
+Release 1.1. The figures below come from the release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit c2255fb from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after c2255fb change only the README, doc/, runs/, the pending list and the message of one fault entry in the top's sign-off configuration.
 
 | Level | Verdict of the release run (`signoff run --release`) |
 | --- | --- |
 | `irc_tile` | SIGNOFF PASS, 28 checks, 5 of 5 release faults caught, record within 2% |
-| `biela_irc` | RR_TOP_VERDICT |
+| `biela_irc` | 29 checks pass; SIGNOFF FAIL on `faults` alone, because one of our fault entries (`views_unannotated_net`) named a message that the clean copy prints too |
 
-RR_STEPS The pending list is empty.
+Of the release run's 14 steps, 12 passed; `run-top` failed on that fault entry, and `views`, which waits for it, was then run by hand on the same build and RR_VIEWS. The entry now names a message printed only on failure, but the top's release run was not repeated, so `faults` of the top stands in signoff/pending and the design is not signed off. Every other check of the sign-off command passed at both levels, and every script of our own passed. 
 
 Closed in this release:
 - Flat timing agrees with the tile's views within 8.0 ps, against the specification's 10 ps (release 1.0: 52.2 ps on the return bus). The two-cell tile's return pass has no gate: the levels send their sum windows of the weight product 8 cycles apart, so the return port registers are the only registers with an arc to `rt_out` at every level. An inversion takes 397.9 cycles instead of 391.9. The one-cell build keeps the gated pass (runs/return_pass.rst).
 - The SRAMs stand in pairs at the two ends of the strip, so no stack's traffic crosses another stack's SRAM, and the top's global routes end with no overflow (runs/biela_irc_route.rst).
 - A review of the return pass found a testbench fault at a compute reset, in which the covariance source counted a beat taken on the edge entering reset. Both sources now restart together, and `test=reset_compute` at seed 29 is a sign-off run (runs/bench_reset_compute.rst).
 - The tile's hold cells go on the path's input with the most setup slack, which kept the tile's hold at +6.1 ps with the faster pass.
-- RR_TIMER_LINE
 
 Known limits:
-- Setup slack is below release 1.0's at both levels: tile +19.4 against +21.7 ps, on the return port register's 240 ps bound, and top RR_TOP_SETUP against +60.0 ps.
-- Power and IR drop rest on the SRAM's typical-only view, so they are estimates. The top's DRC samples RR_DRC windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only. The SRAM pairs changed the plan's floorplan without a second design review.
+- Flat timing still runs in the router's own timer, whose worst setup slack at SS is -50.9 ps inside the top where sign-off gives +53.2 ps. Both views of the comparison share that timer, but the move of both sessions to OpenSTA, which agrees with sign-off, and the trace of the broadcast bus's difference (now 7.2 ps) were not finished (runs/flat_timing.rst).
+- Setup slack is below release 1.0's at both levels: tile +19.4 against +21.7 ps, on the return port register's 240 ps bound, and top +53.2 ps against +60.0 ps.
+- Power and IR drop rest on the SRAM's typical-only view, so they are estimates. The top's DRC samples 326 of its 1,628 windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only. The SRAM pairs changed the plan's floorplan without a second design review.
 
 Targets and results
 -------------------
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +19.4 ps, top RR_TOP_SETUP | release run |
-| Hold with 8 ps uncertainty, FF | tile +6.1 ps, top RR_TOP_HOLD | release run |
+| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +19.4 ps, top +53.2 ps | release run |
+| Hold with 8 ps uncertainty, FF | tile +6.1 ps, top +10.0 ps | release run |
 | One inversion every 448 cycles or fewer | 397.9 cycles (two cells); 478.9 at one cell, against 480 | bench workload; `make bench-one-cell` |
 | Elimination step at most 20 cycles | 17 to 20 cycles | `make bench-step-time` |
-| Tile about 26,000 cells, top about 18,000 of its own | tile 24,951, top 51,200 | release run |
+| Tile about 26,000 cells, top about 18,000 of its own | tile 24,951, top 51,200 (runs/size_by_unit.rst gives every unit of release 1.0) | release run |
 | Insertion delay at most 595 ps to every flop, SS | 536.6 to 564.9 ps | `make block-latency` |
 | Tile's own latency 200 to 260 ps, skew 80 ps | 235.0 to 258.5 ps, 23.4 ps | `make check-tile` |
 | Skew across the block at most 100 ps | 28.3 ps (SS) | `make block-latency` |
 | Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 58.9% at the floorplan, 65.3% routed | release run, `make check-tile` |
 | Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 to 9.72 um | `make check-floorplan-top` |
-| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.28%; top RR_TOP_IR at a 40 um bump array | release run |
+| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.28%; top 1.50% (VDD) and 1.19% (VSS) at a 40 um bump array | release run |
 | SLVT at most 35% of cells | tile 14.6%, top 7.3% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met | release run |
 | Top-level timing on the tile's views within 10 ps of flat | 8.0 ps at most | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
 | Scan shift through every chain | tile: 4 chains of 937 flops; top: 16 chains of 4,363 or 4,364 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
-| Power (sustained workload, TT) | tile 10.4 mW, block RR_TOP_POWER (estimate, SRAM typical view) | release run |
-| Mutants and coverage | top RR_TOP_MUT, tile 29 of 30 and 19 of 20 | release run |
+| Power (sustained workload, TT) | tile 10.4 mW, block 215.8 mW (estimate, SRAM typical view) | release run |
+| Mutants and coverage | top 28 of 30 and 20 of 20; coverage 99.0% of lines at the top, tile 29 of 30 and 19 of 20 | release run |
 
 Building and testing
 --------------------
