@@ -69,7 +69,7 @@ Slack       The worst setup and hold slack over both modes and all corners lie w
             figures in ``runs/signoff.csv``
 ==========  ===================================================================================================
 
-In the release run the set check annotated RELEASE-RUN of the top's RELEASE-RUN loaded nets, and its worst setup and hold slack were RELEASE-RUN and RELEASE-RUN ps.
+On the release run's build the set check, run by hand, left none of the top's 70,966 loaded nets unannotated, and its worst setup and hold slack were 43.6 and 10.3 ps.
 
 The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 

@@ -60,7 +60,7 @@ Level       Sign-off      Checks                           Own checks
 irc_tile    SIGNOFF PASS  28 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
                                                            shift: pass
 biela_irc   SIGNOFF FAIL  29 passed, ``faults`` failed     block latency, floorplan, scan shift, flat timing
-                          (2 of 3 caught)                  and reset: pass. Views: VIEWS_RESULT
+                          (2 of 3 caught)                  and reset: pass. Views, run by hand: pass
 ==========  ============  ===============================  ===================================================
 
 Sign-off figures

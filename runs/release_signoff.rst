@@ -22,7 +22,7 @@ block-latency          pass      71 s         536.6 to 564.9 ps at SS with 28.3 
 flat-timing            pass      182 s        every tile pin and endpoint within 8.0 ps of flat timing, against 10 ps
 reset-xprop            pass      2 s          600 clk and 140 clk_reg samples, every control output known
 run-top                fail      3596 s       29 checks pass, ``faults`` fails on one of our entries (below)
-views                  not run   ---          needs run-top; run by hand on the same build, RR_VIEWS
+views                  not run   ---          needs run-top; run by hand on the same build, passed
 =====================  ========  ===========  ===========================================================================
 
 The run ended with ``12 passed, 2 failed`` after 79 min 28 s. The top's release run failed one check, ``faults``, and on our own fault entry rather than on the design:
@@ -35,6 +35,8 @@ The run ended with ``12 passed, 2 failed`` after 79 min 28 s. The top's release 
    SIGNOFF FAIL biela_irc (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, rebuilt
 
 Before it plants a fault, sign-off runs the fault's command on a clean copy, which must pass and must not print the fault's message. The views check printed ``views_check biela_irc func slow: 0 unresolved cells, 0 of 70966 loaded nets unannotated (0 partly)`` there and passed, and that line holds the entry's message, ``loaded nets unannotated``. The entry now names ``loaded nets unannotated and``, which only the failure line of the comparison prints (``N loaded nets unannotated and M drivers partly``). The change was made by reading the script and was not run. The top's release run was not repeated after it, so ``faults`` of the top is on the pending list. The other two release faults of the top, ``reset_weight_valid`` and ``latency_tile_netlist``, were caught.
+
+The views step, which needs the top's sign-off to pass, was then run by hand with ``make views`` in the same clone and build. It found no unresolved cell and none of the top's 70,966 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack (43.6 and 10.3 ps) lay within 23.5 ps of the record's 53.2 and 10.0 ps. Its manifest names the commit as ``c2255fb-dirty``, because the two layout pictures had been redrawn in the clone from the same build just before.
 
 Sign-off figures
 ----------------

@@ -17,7 +17,7 @@ Release 1.1. The figures below come from the release run, a clean `make signoff 
 | `irc_tile` | SIGNOFF PASS, 28 checks, 5 of 5 release faults caught, record within 2% |
 | `biela_irc` | 29 checks pass; SIGNOFF FAIL on `faults` alone, because one of our fault entries (`views_unannotated_net`) named a message that the clean copy prints too |
 
-Of the release run's 14 steps, 12 passed; `run-top` failed on that fault entry, and `views`, which waits for it, was then run by hand on the same build and RR_VIEWS. The entry now names a message printed only on failure, but the top's release run was not repeated, so `faults` of the top stands in signoff/pending and the design is not signed off. Every other check of the sign-off command passed at both levels, and every script of our own passed. 
+Of the release run's 14 steps, 12 passed; `run-top` failed on that fault entry, and `views`, which waits for it, was then run by hand (`make views`) on the same build and passed: no unresolved cell, 0 of 70,966 loaded nets unannotated, worst setup 43.6 ps and hold 10.3 ps against the record's 53.2 and 10.0 ps. The entry now names a message printed only on failure, but the top's release run was not repeated, so `faults` of the top stands in signoff/pending and the design is not signed off. Every other check of the sign-off command passed at both levels, and every script of our own passed. 
 
 Closed in this release:
 - Flat timing agrees with the tile's views within 8.0 ps, against the specification's 10 ps (release 1.0: 52.2 ps on the return bus). The two-cell tile's return pass has no gate: the levels send their sum windows of the weight product 8 cycles apart, so the return port registers are the only registers with an arc to `rt_out` at every level. An inversion takes 397.9 cycles instead of 391.9. The one-cell build keeps the gated pass (runs/return_pass.rst).
