@@ -1,6 +1,14 @@
 include = "signoff/irc_tile.limits.toml"
 design = "designs/irc_tile.json"
 
+# Power and IR drop are judged at the specification's corner, SS. TT and FF figures come from
+# the same run with -D power_corner=TT or FF.
+[vars]
+power_corner = "SS"
+
+[power]
+corner = "$power_corner"
+
 # Port budgets of the tile, derived in Biela-IRC constraints, section Tile budgets
 
 [[timing.port]]
