@@ -67,7 +67,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 16
+# Derived in Biela-IRC constraints, section Hold repair margin
+export HOLD_SLACK_MARGIN = 8
 export TOP_CLOCK_PORT = clk
 export TOP_REGISTER_CLOCK_PORT = clk_reg
 export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_L

@@ -15,4 +15,5 @@ export TILE_CLOCK_LATENCY = 230
 export STAGE_REPORT_TCL = $(FLOW_DIR)/stage_report.tcl
 
 # Timing repair after the tree
-export HOLD_SLACK_MARGIN = 15
+# Derived in Biela-IRC constraints, section Hold repair margin
+export HOLD_SLACK_MARGIN = 8
