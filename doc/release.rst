@@ -1,9 +1,9 @@
 Biela-IRC release 1.2
 =====================
 
-Release 1.2 is the third hand-off of Biela-IRC to chip integration. It adds no function to release 1.1, whose RTL it keeps, and makes that design a signed-off release. Its design is that of commit c05e582. The release run took c05e582 from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.2). It gave SIGNOFF PASS at both levels with every release fault caught, and every step and script of our own passed, so release 1.2 is signed off.
+Release 1.2 is the third hand-off of Biela-IRC to chip integration. It adds no function to release 1.1, whose RTL it keeps, and makes that design a signed-off release. Its design is that of commit b8bac3a. The release run took b8bac3a from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.2). It gave SIGNOFF PASS at both levels with every release fault caught, and every step and script of our own passed, so release 1.2 is signed off.
 
-The release run took three starts. The first stopped on a scan check that did not know one of ASAP7's inverter cells, and the second failed the top's electrical check on a port that the flow had left without a buffer. Both are fixed, and both starts are recorded (run record Release sign-off run, section Earlier starts).
+The release run of b8bac3a was the third start. The first (9d895c9) stopped on a scan check that did not know one of ASAP7's inverter cells, and the second (c05e582) failed the top's electrical check on a port that the flow had left without a buffer. Both are fixed, and both starts are recorded (run record Release sign-off run, section Earlier starts).
 
 Changes since release 1.1
 -------------------------
@@ -16,7 +16,7 @@ Flat timing runs in OpenSTA, both the model session and the flat one, in every m
 
 A review of the SRAM pairs found that the IR check of release 1.1 had been fed from two bump columns that overlap, so its 1.50% rested on bumps no array can give (Biela-IRC design review, section Review of the SRAM pairs). The feed is now generated from a 40 um array from x = 7.68 um (VDD) and 25.08 um (VSS) and checked against the straps. The east SRAM pair stands with its channel on the last VDD column inside the array, and the rows east of it hold no logic (Biela-IRC floorplan, section Control strip).
 
-The top's hold repair margin is 13 ps, up from 10 ps.
+The top buffers every signal port that the flow left bare and keeps the port buffers through repair, and its hold repair margin is 16 ps, up from 10 ps.
 
 ==================================================  ======================  ======================
 Figure                                              Release 1.1             Release 1.2
