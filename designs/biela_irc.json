@@ -19,6 +19,7 @@
     "rtl/irc_msub.sv",
     "rtl/irc_msub_real.sv",
     "rtl/irc_recip.sv",
+    "rtl/irc_fp24_scale.sv",
     "rtl/irc_tile_elements.sv",
     "rtl/irc_tile_step.sv",
     "rtl/irc_tile.sv",

@@ -39,6 +39,7 @@
       "rtl/irc_regs.sv",
       "rtl/irc_msub_real.sv",
       "rtl/irc_recip.sv",
+      "rtl/irc_fp24_scale.sv",
       "rtl/irc_return.sv",
       "rtl/irc_pivot.sv",
       "rtl/irc_channel.sv",

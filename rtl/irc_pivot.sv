@@ -101,17 +101,15 @@ module irc_pivot
     end
   end
 
-  // Scaling lanes: w_j = 0 - a_kj * (-r), two elements of one half beat a cycle
+  // Scaling lanes: w_j = a_kj * r, two elements of one half beat a cycle
   logic [1:0]  level;
   logic        half;
   logic [3:0]  first_index;
-  logic [47:0] minus_r;
   logic [1:0]  lane_skip;
 
   assign level = next_level(lane_step) + lane_rank;
   assign half = leading_half(lane_step[1:0], lane_rank) ^ lane_second;
   assign first_index = {level, half, 1'b0};
-  assign minus_r = {~reciprocal[23], reciprocal[22:0], 24'h000000};
 
   // The pivot's own column gets r in the tile, so its product is not formed
   assign lane_skip[0] = (first_index == lane_step);
@@ -155,15 +153,14 @@ module irc_pivot
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_lane
-    irc_msub #(
+    irc_fp24_scale #(
       .STAGES (S)
     ) u_lane (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (op_valid[m]),
-      .a         (48'h0),
       .b         (op_b[m]),
-      .c         (minus_r),
+      .r         (reciprocal),
       .out_valid (out_valid[m]),
       .d         (out_d[m]),
       .out_sat   (out_sat[m])
