@@ -283,6 +283,83 @@ def msub_real_vectors(rng, count):
     return lines
 
 
+def scale_operand(rng):
+    """One part of the scaled row: anything from zeros with fractions to the largest values."""
+    roll = rng.random()
+    if roll < 0.1:
+        return odd_zero(rng)
+    if roll < 0.2:
+        return short_fraction(rng)
+    if roll < 0.3:
+        return pack(rng.getrandbits(1), rng.choice([1, 2, 127, 128, 254, 255]), rng.getrandbits(15))
+    return random_fp24(rng)
+
+
+def scale_reciprocal(rng, b):
+    """A reciprocal that takes one part of b near the flush or the saturation boundary, or anywhere."""
+    roll = rng.random()
+    target = fp24.exponent(fp24.real_part(b) if rng.getrandbits(1) else fp24.imag_part(b))
+    if roll < 0.3 and target:
+        # product exponent near 0: rounding may lift it to the smallest normal
+        exponent = min(255, max(1, 127 - target + rng.randint(-2, 1)))
+        return pack(rng.getrandbits(1), exponent, rng.choice([0x7FFF, 0x7FFE, rng.getrandbits(15)]))
+    if roll < 0.5 and target:
+        # product exponent near 255
+        exponent = min(255, max(1, 382 - target + rng.randint(-1, 1)))
+        return pack(rng.getrandbits(1), exponent, rng.getrandbits(15))
+    if roll < 0.6:
+        return odd_zero(rng)
+    return scale_operand(rng)
+
+
+DIRECTED_SCALE = [
+    # (b, r): plain products, zeros with fractions, exponent 255 and one above, and the smallest normal
+    (0x3F8000_BF8000, 0x3F8000),
+    (0x40C000_000000, 0xBF4000),
+    (0x007FFF_807FFF, 0x3F8000),
+    (0x3F8000_3F8000, 0x807FFF),
+    (0x7F8000_FF8000, 0x3F8000),
+    (0x7FFFFF_FFFFFF, 0x400000),
+    (0x7FFFFF_FFFFFF, 0x3F8000),
+    (0x3F8000_BF8000, 0x008000),
+    # just below 2^-126: rounded up to the smallest normal, and flushed
+    (0x3F7F58_BF7F58, 0x008054),
+    (0x3F7F58_3F7F58, 0x008030),
+    # ties both ways, from significands with one low bit each
+    (0x3F8001_3F8003, 0x3FC000),
+    (0x3F8001_3F8003, 0x3F8001),
+]
+
+
+def scale_vectors(rng, count):
+    rows = list(DIRECTED_SCALE)
+    while len(rows) < count:
+        b = fp24.join(scale_operand(rng), scale_operand(rng))
+        rows.append((b, scale_reciprocal(rng, b)))
+    lines = []
+    tally = {}
+    for b, r in rows[:count]:
+        # the pivot unit's lanes as the model forms them, 0 - b * (-r)
+        d, saturated = fp24.msub(0, b, fp24.join(fp24.negate(r), 0))
+        lines.append(f"{b:012x}{r:06x}{d:012x}{int(saturated):x}")
+        for x in (fp24.real_part(b), fp24.imag_part(b)):
+            exact = fp24.decode(x) * fp24.decode(r)
+            bits, part_saturated = fp24.round_fp24(exact)
+            if exact == 0:
+                key = "zero operand"
+            elif part_saturated:
+                key = "saturated"
+            elif bits == 0:
+                key = "flushed"
+            elif abs(exact) < fp24.decode(0x008000):
+                key = "rounded up to the smallest normal"
+            else:
+                key = "normal"
+            tally[key] = tally.get(key, 0) + 1
+    report("scale parts", tally)
+    return lines
+
+
 def recip_vectors(rng, count):
     values = []
     for exponent in (1, 2, 3, 126, 127, 128, 200, 252, 253, 254, 255):
@@ -305,7 +382,8 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    for name, make in (("msub", msub_vectors), ("msub_real", msub_real_vectors), ("recip", recip_vectors)):
+    for name, make in (("msub", msub_vectors), ("msub_real", msub_real_vectors),
+                       ("recip", recip_vectors), ("scale", scale_vectors)):
         lines = make(rng, args.count)
         with open(os.path.join(args.out, f"{name}.hex"), "w") as handle:
             handle.write("\n".join(lines) + "\n")

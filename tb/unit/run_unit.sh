@@ -15,11 +15,13 @@ status=0
 run_bench() {
   local name=$1 stages=$2 dut=$3 vectors=$4
   local dir=$out/obj_${name}_s${stages}
-  local lines
+  local lines sources
   lines=$(wc -l < "$out/$vectors")
+  # the scaling lane is one of the irc_fp24_* files itself
+  sources=$(printf '%s\n' "$root"/rtl/irc_fp24_*.sv "$root/rtl/$dut.sv" | sort -u)
   verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     --top-module "tb_$name" -GSTAGES="$stages" -Mdir "$dir" -o "tb_$name" \
-    "$root"/rtl/irc_fp24_*.sv "$root/rtl/$dut.sv" "$root/tb/unit/tb_$name.sv" > "$dir.build.log" 2>&1 \
+    $sources "$root/tb/unit/tb_$name.sv" > "$dir.build.log" 2>&1 \
     || { echo "FAIL $name STAGES=$stages: build failed, see $dir.build.log"; status=1; return; }
   "$dir/tb_$name" +vectors="$out/$vectors" +count="$lines" +verilator+seed+"$seed" \
     | tee "$dir.run.log" | grep -E "PASS|FAIL|MISMATCH" || true
@@ -31,6 +33,8 @@ run_bench irc_msub 4 irc_msub msub.hex
 run_bench irc_msub_real 3 irc_msub_real msub_real.hex
 run_bench irc_msub_real 4 irc_msub_real msub_real.hex
 run_bench irc_recip 4 irc_recip recip.hex
+run_bench irc_fp24_scale 3 irc_fp24_scale scale.hex
+run_bench irc_fp24_scale 4 irc_fp24_scale scale.hex
 
 if [ "$status" -ne 0 ]; then
   echo "FAIL: arithmetic unit benches"
