@@ -41,3 +41,25 @@ pnr_threads = $(PNR_EXE) -threads $(1) -exit -no_init
 
 # Scan shift simulation: scan_sim.sh FILES.f LOG THREADS
 SCAN_SIM := $(TOOLS_DIR)/scan_sim.sh
+
+# Equivalence of a unit's source with the release's source
+# The checker takes word-level cells in the reference only, so the current source enters as generic
+# gates, read and cut into bits but not optimised (the synthesis stage blast).
+EQUIV_RTL_BUDGET_S := 300
+
+# equiv_rtl_reference(output, top, files)
+equiv_rtl_reference = $(SYNTH_REF) --top $(2) $(addprefix --lib ,$(SLOW_LIBERTY)) -o $(1) $(3)
+
+# equiv_rtl_gates(output, top, files)
+equiv_rtl_gates = gatesyn --top $(2) $(addprefix --lib ,$(SLOW_LIBERTY)) --threads $(THREADS) \
+    --dump blast=$(1) --stop-after blast -o $(1).unused.v $(3)
+
+# equiv_rtl_job(folder, golden, golden top, candidate, candidate top): the job file, from
+# tools/equiv_rtl_job.yaml
+define equiv_rtl_job
+sed -e 's|@GOLDEN@|$(2)|g' -e 's|@GOLDEN_TOP@|$(3)|' -e 's|@CANDIDATE@|$(4)|' -e 's|@CANDIDATE_TOP@|$(5)|' \
+    -e 's|@BUDGET@|$(EQUIV_RTL_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_rtl_job.yaml > $(1)/job.yaml
+endef
+
+# Exit code of the checker that means a difference was found
+EQUIV_DIFFERENT := 1
