@@ -17,6 +17,8 @@ An operand whose exponent field is 0 counts as zero. An exact real x is rounded 
 
 The flush is judged after rounding. For example a = 2^-126 and b = c = 2^-72 (all real) give the exact a - b*c = 2^-126 - 2^-144, which rounds to 2^-126 and is encoded ``0x008000``, not flushed.
 
+The pivot unit's scaling lanes form w_j = a_kj r, which is the multiply-subtract cell with a = 0 and c = (-r, 0), and the model forms it that way. In the RTL each part is one real product (Re(a_kj) r or Im(a_kj) r) rounded once as above, so it gives the same bits, flush and saturation included. A lane keeps the cell's stages. The first multiplies the significands, the second holds the product, and the last normalizes it by at most one place and rounds it.
+
 The reciprocal of a zero p is ``0x7FFFFF``, the largest positive value. It sets the pivot flag and not the saturation flag. A negative p gets its correctly rounded negative reciprocal and sets the pivot flag.
 
 Algorithm
