@@ -2,9 +2,11 @@
 # Registers are free and both designs start from a reset, since a unit may now hold fewer
 # registers than in the release. Only a pass counts: a difference, no answer or a failed run
 # fails the target.
+.SECONDEXPANSION:
 .PHONY: equiv-rtl equiv-rtl-mutant
 EQUIV_RTL_RELEASE := b8bac3a
-EQUIV_RTL_BUILD = $(realpath $(BUILD))/equiv_rtl
+# The real path, made first, since the checker refuses a path through a link
+EQUIV_RTL_BUILD := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv_rtl
 EQUIV_RTL_UNITS :=
 
 # equiv_rtl_unit(name, release top, release files, wrapper files, top, files)
@@ -12,6 +14,12 @@ EQUIV_RTL_UNITS :=
 # release's logic the ports of the current unit where these differ.
 define equiv_rtl_unit
 EQUIV_RTL_UNITS += $(1)
+$(call equiv_rtl_check,$(1),$(2),$(3),$(4),$(5),$(6))
+endef
+
+# equiv_rtl_check(name, release top, release files, wrapper files, top, files): a check that
+# equiv-rtl does not run
+define equiv_rtl_check
 equiv_rtl_release_top.$(1) := $(2)
 equiv_rtl_release_files.$(1) := $(3)
 equiv_rtl_wrappers.$(1) := $(4)
@@ -23,8 +31,6 @@ endef
 EQUIV_RTL_SCALE_FILES := rtl/irc_pkg.sv rtl/irc_fp24_scale.sv
 $(eval $(call equiv_rtl_unit,irc_pivot,irc_pivot,rtl/irc_pkg.sv rtl/irc_recip.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv rtl/irc_pivot.sv,,irc_pivot,rtl/irc_pkg.sv rtl/irc_recip.sv rtl/irc_fp24_scale.sv rtl/irc_pivot.sv))
 $(eval $(call equiv_rtl_unit,scale_lane,irc_scale_release,rtl/irc_pkg.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv,tb/equiv/irc_scale_release.sv,irc_scale_lane,$(EQUIV_RTL_SCALE_FILES) tb/equiv/irc_scale_lane.sv))
-
-equiv-rtl: $(addprefix equiv-rtl-,$(EQUIV_RTL_UNITS))
 
 # The checker runs in the real build folder with its inputs one level below.
 equiv-rtl-%: FORCE
@@ -43,7 +49,7 @@ equiv-rtl-%: FORCE
 	    status=$$?; grep -h "Verdict" run.log | tail -1; echo "equiv-rtl $*: exit $$status"; exit $$status
 
 # A lane with one rounding bit moved must be found different, or the check above proves nothing.
-$(eval $(call equiv_rtl_unit,scale_lane_mutant,irc_scale_release,rtl/irc_pkg.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv,tb/equiv/irc_scale_release.sv,irc_scale_lane,rtl/irc_pkg.sv $(BUILD)/equiv_rtl_mutant/irc_fp24_scale.sv tb/equiv/irc_scale_lane.sv))
+$(eval $(call equiv_rtl_check,scale_lane_mutant,irc_scale_release,rtl/irc_pkg.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv,tb/equiv/irc_scale_release.sv,irc_scale_lane,rtl/irc_pkg.sv $(BUILD)/equiv_rtl_mutant/irc_fp24_scale.sv tb/equiv/irc_scale_lane.sv))
 
 equiv-rtl-mutant:
 	mkdir -p $(BUILD)/equiv_rtl_mutant
@@ -55,6 +61,9 @@ equiv-rtl-mutant:
 	    grep -q "exit $(EQUIV_DIFFERENT))" $(EQUIV_RTL_BUILD)/scale_lane_mutant/run.log \
 	    || { echo "equiv-rtl-mutant: FAIL, no difference found"; exit 1; }; \
 	    echo "equiv-rtl-mutant: pass, the mutant was found different"
+
+# Every unit, whichever line of this file or another adds it
+equiv-rtl: $$(addprefix equiv-rtl-,$$(EQUIV_RTL_UNITS))
 
 # The pivot unit of the release and the current one side by side in simulation, on random inputs
 # with exponents at both ends of the range. It covers what the proof above leaves undecided.
