@@ -61,5 +61,8 @@ sed -e 's|@GOLDEN@|$(2)|g' -e 's|@GOLDEN_TOP@|$(3)|' -e 's|@CANDIDATE@|$(4)|' -e
     -e 's|@BUDGET@|$(EQUIV_RTL_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_rtl_job.yaml > $(1)/job.yaml
 endef
 
-# Exit code of the checker that means a difference was found
-EQUIV_DIFFERENT := 1
+# equiv_verdict(log): the checker's verdict line
+equiv_verdict = grep -h "Verdict" $(1) | tail -1
+
+# equiv_different(log): true where the checker found a difference (exit 1)
+equiv_different = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)
