@@ -46,7 +46,7 @@ equiv-rtl-%: FORCE
 	    > $(EQUIV_RTL_BUILD)/$*/current.log 2>&1 || { tail -20 $(EQUIV_RTL_BUILD)/$*/current.log; exit 1; }
 	$(call equiv_rtl_job,$(EQUIV_RTL_BUILD)/$*,in/release.v,$(equiv_rtl_release_top.$*),in/current.gates.v,$(equiv_rtl_top.$*))
 	@cd $(EQUIV_RTL_BUILD)/$* && ( $(call elapsed,equivalence of $* with release $(EQUIV_RTL_RELEASE),$(EQUIV) --config job.yaml > run.log 2>&1) ); \
-	    status=$$?; grep -h "Verdict" run.log | tail -1; echo "equiv-rtl $*: exit $$status"; exit $$status
+	    status=$$?; $(call equiv_verdict,run.log); echo "equiv-rtl $*: exit $$status"; exit $$status
 
 # A lane with one rounding bit moved must be found different, or the check above proves nothing.
 $(eval $(call equiv_rtl_check,scale_lane_mutant,irc_scale_release,rtl/irc_pkg.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv,tb/equiv/irc_scale_release.sv,irc_scale_lane,rtl/irc_pkg.sv $(BUILD)/equiv_rtl_mutant/irc_fp24_scale.sv tb/equiv/irc_scale_lane.sv))
@@ -58,7 +58,7 @@ equiv-rtl-mutant:
 	! cmp -s rtl/irc_fp24_scale.sv $(BUILD)/equiv_rtl_mutant/irc_fp24_scale.sv
 	@$(MAKE) --no-print-directory equiv-rtl-scale_lane_mutant; status=$$?; \
 	    if [ $$status -eq 0 ]; then echo "equiv-rtl-mutant: FAIL, the mutant passed"; exit 1; fi; \
-	    grep -q "exit $(EQUIV_DIFFERENT))" $(EQUIV_RTL_BUILD)/scale_lane_mutant/run.log \
+	    $(call equiv_different,$(EQUIV_RTL_BUILD)/scale_lane_mutant/run.log) \
 	    || { echo "equiv-rtl-mutant: FAIL, no difference found"; exit 1; }; \
 	    echo "equiv-rtl-mutant: pass, the mutant was found different"
 
