@@ -20,13 +20,7 @@ Verification
 
 The unit bench of the lane (``tb/unit/run_unit.sh``) checks it against the model's lanes at three and four stages, and the top-level bench passes (``lock``, ``design`` and ``bench`` of the sign-off command, 16 of 16 bench items, 397.9 cycles per inversion).
 
-``make equiv-rtl`` proves the pivot unit and the lane alone against release 1.2, source against source, with free registers from a reset. Neither proof closes. Both ended with no answer (exit 2) after their budget of 300 s:
-
-.. code-block:: text
-
-   Verdict: INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at 262 s; no-proof no relation between the registers was found
-   diagnosis: points that differ, with registers paired by name or behaviour (97): ...
-   diagnosis: suspect: g_lane[0].u_lane.g_part[1].s2_product[14]$_DFF_P_
+``make equiv-rtl`` proves the pivot unit and the lane alone against release 1.2, source against source, with free registers from a reset. Neither proof closes. Both ended with no answer (exit 2) when their budget of 300 s ran out, the lane after 264 s and the pivot unit after 287 s, and the checker found no relation between the registers of the two versions. It named the data inputs of the release's result registers as the points that differ once the stage registers are paired (97 in the pivot unit), with the new product register (``g_lane[0].u_lane.g_part[1].s2_product``) among the suspects. The log lines are in the tools folder's README.
 
 The points left open are the data inputs of the lanes' result registers. With the stage registers paired, the last stage of the release normalizes any sum, while the new lane takes the leading one of its product in bit 31 or 30, which holds for every product of two significands but not for every value of the product register. The checker found no relation that carries that fact, and a budget of 1,200 s on the pivot unit ended the same way. A lane with its round-to-even bit inverted is found different in 4 s (``make equiv-rtl-mutant``), so the check does see a rounding fault.
 
