@@ -652,3 +652,4 @@ bench-step-time:
 include mk/size.mk
 include mk/views.mk
 include mk/power.mk
+include mk/equiv_rtl.mk
