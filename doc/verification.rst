@@ -35,7 +35,7 @@ In ``test=reset_compute`` both sources start again after each reset at the matri
 Mutant survivors
 ----------------
 
-The sign-off mutant check left four survivors in its earlier runs, and a fifth and a sixth in later runs of the top. We reasoned about each from Biela-IRC interface and Biela-IRC tile array. The fifth now fails the workload run, and the sixth the registers run. For the other four we found no legal stimulus that shows them, so they have no new test.
+The sign-off mutant check left four survivors in its earlier runs, and a fifth and a sixth in later runs of the top. We reasoned about each from Biela-IRC interface and Biela-IRC tile array. The fifth now fails the workload run, and the sixth the registers run. For the other four we found no legal stimulus that shows them, so they have no new test. Release 1.2's release run left exactly these four (survivors 21 and 32 of the top, 4 and 91 of the tile), and we checked each again on a copy of the RTL with the mutant applied by hand, as the last paragraphs of this section describe.
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +63,7 @@ The sign-off mutant check left four survivors in its earlier runs, and a fifth a
      - The value after ``ack_q <= 1'b0;`` stuck at 0 in ``else if (cross_req && ack_sync)``, in the logic of ``u_regs.u_frontend.ack_q``
      - Caught by ``test=registers``. ``reg_ack`` is high for one ``clk_reg`` cycle and falls while ``reg_req`` is still held.
 
-Without its reset, the synchronizer's first stage keeps sampling the request during ``rst_n``. A request that is pending across the reset is then seen one ``clk`` cycle earlier when the reset ends, and it is still served once and only after the reset has ended. The interface gives no earliest cycle for the access or the acknowledge, and the one cycle is inside the uncertainty of the asynchronous crossing, so no legal stimulus can tell the two apart at the ports. A DIAG_LOAD write pending across the reset is no exception, because the rule for the first packet it applies to counts from the moment the write reaches the ``clk`` domain, which the ports do not show.
+Without its reset, the synchronizer's first stage keeps sampling the request during ``rst_n``. A request that is pending across the reset is then seen one ``clk`` cycle earlier when the reset ends, and it is still served once and only after the reset has ended. The interface gives no earliest cycle for the access or the acknowledge, and the one cycle is inside the uncertainty of the asynchronous crossing, so no legal stimulus can tell the two apart at the ports. A DIAG_LOAD write pending across the reset is no exception, because the rule for the first packet it applies to counts from the moment the write reaches the ``clk`` domain, which the ports do not show. The mutant also moves by one ``clk`` cycle the window in which a request that ``rst_reg_n`` abandons just after ``rst_n`` ends is still performed. A DIAG_LOAD write abandoned in that cycle takes effect with the mutant and not without it, and the interface allows both outcomes for an abandoned write, as it must for any crossing between the two clocks.
 
 The destination pipelines beside a cell (``pipe_write`` and ``pipe_return``) are S = 3 flops deep and are fed only while ``op_valid`` is set, which the tile's reset clears. Without their own reset they empty within three cycles of the reset's start. ``rst_n`` is at least 16 cycles long, so the stale bits leave while the tile is still in reset. A stale write lands in an element register, and the load that must follow a reset writes all 16 elements before the next elimination reads any. A stale return reaches the return port register while that register is held in reset. Only a reset shorter than four cycles could show either mutant, and such a reset is not legal.
 
@@ -72,6 +72,21 @@ The load of the next matrix may start during the weight product, as the tile arr
 With its clock inverted, element 9's register captures on the falling edge of ``clk``, with the enable of the same cycle. It takes the value it would take on the next rising edge and shows it half a cycle early. In a simulation without delays this changes a result only if the element is read on the rising edge at which it is written. The elimination and the product run on a timetable that does not depend on the data, so every run exercises the same read and write cycles, and the only alignment that the stimulus can move is that of the next load against the product. The load starts no earlier than in ``test=workload``, where the covariance is always ready, and a later start moves level 0's writes away from its last reads. We injected this change into a copy of the RTL (element 9 of every tile) and ran the twelve runs and ``test=flags_overlap``. The twelve runs passed, and ``test=flags_overlap`` failed on the lost row described above, at the same beat as without the change. The change would show in timing analysis of the layout as a half-cycle path.
 
 The front end's ``ack_q`` is set in the branch ``cross_req && ack_sync`` and otherwise keeps its value until ``reg_req`` is low. Synthesis reads that branch as an OR of its condition with the value of the inner branch (``ack_q``, cleared once ``reg_req`` is low), and the mutant holds that inner value at 0. ``ack_q`` then follows ``cross_req && ack_sync`` alone, so ``reg_ack`` falls one cycle after it rises. Under Biela-IRC interface, Registers, ``reg_ack`` stays high until the master drops ``reg_req``, and the master may hold ``reg_req`` as long as it likes. Our master dropped ``reg_req`` in the first cycle after it saw ``reg_ack``, which is the cycle in which the mutant's ``reg_ack`` falls anyway, so the bench's rule that ``reg_ack`` never falls while ``reg_req`` is high could not fire. The earlier mutant checks reported it caught by ``test=reset_min`` (seed 2), and the latest one reported it surviving. The registers run now holds a DIAG_LOAD write, its read-back and an ID read 1 to 8 cycles past ``reg_ack``, and the master checks in each held cycle that ``reg_ack`` is high and ``reg_rdata`` unchanged.
+
+For release 1.2 we looked once more for a test that kills the four survivors, in particular a reset in mid-traffic while the synchronizer or a cell's pipeline holds a request or a beat, followed by traffic. We applied each mutant by hand to a copy of the RTL and ran the top-level testbench on it with many seeds. Every run passed on each copy, as on the RTL itself:
+
+==========================================  ============================================  ========================================================================
+Survivor                                    Mutant as applied                             Runs, all passing on the copy and on the RTL
+==========================================  ============================================  ========================================================================
+Top 21, ``stage_first`` reset               ``u_regs.u_crossing.u_req_sync`` only         ``reset_compute`` and ``reset_min`` seeds 1 to 60, ``reset_reg`` 1 to 20
+Top 32, ``pipe_write`` reset                Cell 1 of tile ``u_tile_s0_l2``               The same 140 runs
+Tile 91, ``pipe_return`` reset              Cell 1 of tile ``u_tile_s0_l0``               The same 140 runs
+Tile 4, element 9's clock inverted          Element 9 of every tile                       ``backpressure``, ``framing``, ``apart``, ``reset_compute`` and ``reset_min`` seeds 1 to 30, ``registers`` and ``corners`` 1 to 3, ``flags_overlap`` 1 to 3, ``workload``
+==========================================  ============================================  ========================================================================
+
+The runs do reach both pipeline faults. A count added to copies of the tile, over ``reset_compute`` and ``reset_min`` at seeds 1 to 15, showed that cell 1's ``pipe_write`` of ``u_tile_s0_l2`` held a write in 152 cycles of reset with the mutant and ``pipe_return`` of ``u_tile_s0_l0`` a return in 28. On the RTL, which clears both on the first edge of reset, the counts were 42 and 9, all in that first cycle. The stale writes land in elements that the next load overwrites whole, and the stale returns reach the return port register while its valid bit is held in reset, as argued above.
+
+For element 9 we counted in every tile, over 105 runs of seven tests, the cycles in which it is written and the cycles in which a cell or the return port reads it. No read fell in the cycle of a write. The closest pairs were a read one cycle after a write and a write four cycles after a read, and these distances were the same in every run, which bears out the fixed timetable. The mutant can only show where the two meet in one cycle.
 
 What was run
 ------------
