@@ -95,6 +95,8 @@ With the return pass open in the two-cell tile, ``make bench-step-time`` passes 
 
 ``test=reset_compute`` at seeds 1 to 599 with the old and the new testbench (596 and 599 pass, run record Compute reset on the entering edge), ``make bench-step-time`` with the new testbench (14 runs pass, 391.9 cycles per inversion), and the top's sign-off checks ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` with seed 29 in the list.
 
+For release 1.2's survivors, the runs on the hand-made copies in the table under Mutant survivors, and the sign-off checks ``lock``, ``design``, ``bench`` and ``mutants`` at both levels on the release's RTL. Both passed, the top with survivors 21 and 32 and the tile with 4 and 91 (run record Mutant survivors of release 1.2).
+
 ``scripts/bench_cells.sh`` with two cells after the held requests were added, on the current RTL (13 runs pass, 391.9 cycles per inversion) and on a copy of the RTL with the ``ack_q`` mutant (its ``else if (ack_q && !reg_req)`` made a plain ``else``, which is the same logic). On the copy, 12 runs pass and ``test=registers`` fails at cycle 936 with the first held request. With the bench before that change, all 13 runs passed on the copy. The sign-off mutant check was not run after this change.
 
 ``scripts/bench_cells.sh`` with two cells, where the twelve runs failed at step 10 of their first elimination before the timetable's fix and the 13 runs pass after it, and with one cell, where the twelve runs pass at 478.9 cycles per inversion. ``test=flags_overlap`` on the RTL before the allocation fix (fails), with its second hold moved to the SINR beat (passes), and after the fix (passes). The budget check of ``test=workload`` on the current RTL (passes at 397.9) and on a copy whose sequencer starts no load during the product (fails at 427.0).
