@@ -30,6 +30,7 @@ endef
 # Units
 EQUIV_RTL_SCALE_FILES := rtl/irc_pkg.sv rtl/irc_fp24_scale.sv
 $(eval $(call equiv_rtl_unit,irc_pivot,irc_pivot,rtl/irc_pkg.sv rtl/irc_recip.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv rtl/irc_pivot.sv,,irc_pivot,rtl/irc_pkg.sv rtl/irc_recip.sv rtl/irc_fp24_scale.sv rtl/irc_pivot.sv))
+$(eval $(call equiv_rtl_unit,irc_axis_skid,irc_skid_valid,rtl/irc_axis_skid.sv,tb/equiv/irc_skid_valid.sv,irc_skid_valid,rtl/irc_axis_skid.sv tb/equiv/irc_skid_valid.sv))
 $(eval $(call equiv_rtl_unit,scale_lane,irc_scale_release,rtl/irc_pkg.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv,tb/equiv/irc_scale_release.sv,irc_scale_lane,$(EQUIV_RTL_SCALE_FILES) tb/equiv/irc_scale_lane.sv))
 
 # The checker runs in the real build folder with its inputs one level below.

@@ -59,13 +59,16 @@ module irc_axis_skid #(
   end
 
   // Data
+  // Both registers take in_data whenever they are free, since neither is read until its valid is
+  // set. Their enables then come from flops, and in_valid, which arrives late from the port,
+  // reaches only the three control flops and not every data bit.
   always_ff @(posedge clk) begin
-    if (push && out_valid && !pop) begin
+    if (!spare_valid) begin
       spare_data <= in_data;
     end
     if (pop) begin
       out_data <= spare_valid ? spare_data : in_data;
-    end else if (push && !out_valid) begin
+    end else if (!out_valid) begin
       out_data <= in_data;
     end
   end
