@@ -15,6 +15,7 @@
     "rtl/irc_reg_crossing.sv",
     "rtl/irc_reg_file.sv",
     "rtl/irc_regs.sv",
+    "rtl/irc_fp24_add.sv",
     "rtl/irc_fp24_msub_part.sv",
     "rtl/irc_msub.sv",
     "rtl/irc_msub_real.sv",

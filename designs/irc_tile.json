@@ -37,6 +37,7 @@
       "rtl/irc_reg_crossing.sv",
       "rtl/irc_reg_file.sv",
       "rtl/irc_regs.sv",
+      "rtl/irc_fp24_add.sv",
       "rtl/irc_msub_real.sv",
       "rtl/irc_recip.sv",
       "rtl/irc_return.sv",

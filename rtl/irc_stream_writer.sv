@@ -3,8 +3,8 @@
 // the SRAM that its index selects, bits 63:0 first to the lowest row. After a
 // beat tagged as an early end we write zero beats up to the last index. On the
 // covariance stream a beat that holds a diagonal element first sends its real
-// part through a multiply-subtract cell that adds the set's loading, and its
-// words are written once the sum has come back.
+// part through an adder with the set's loading, and its words are written
+// once the sum has come back.
 
 module irc_stream_writer #(
   parameter int BEATS = 64,
@@ -39,7 +39,6 @@ module irc_stream_writer #(
 );
 
   localparam logic [INDEX_WIDTH-1:0] LAST_INDEX = INDEX_WIDTH'(BEATS - 1);
-  localparam logic [47:0] MINUS_ONE = 48'hBF8000_000000;
 
   logic [1:0]             word;
   logic                   filling;
@@ -87,13 +86,12 @@ module irc_stream_writer #(
   assign launch = (word == 2'd0) && beat_valid && diagonal && !sum_pending && !sum_ready;
 
   if (COVARIANCE) begin : g_loading
-    irc_msub_real u_loading (
+    irc_fp24_add u_loading (
       .clk       (clk),
       .rst_n     (rst_n),
       .in_valid  (launch),
       .a         (diagonal_real),
-      .b         ({diag_load[beat_set], 24'h000000}),
-      .c         (MINUS_ONE),
+      .b         (diag_load[beat_set]),
       .out_valid (sum_valid),
       .d         (sum_result),
       .out_sat   (sum_saturated)

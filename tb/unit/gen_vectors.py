@@ -283,6 +283,106 @@ def msub_real_vectors(rng, count):
     return lines
 
 
+DIRECTED_ADD = [
+    # one rounding: 1 + 2^-16 is a tie that stays at 1, 1 + 3*2^-16 rounds up to the even neighbour
+    (0x3F8000, 0x378000),
+    (0x3F8001, 0x378000),
+    (0x3F8000, 0x37C000),
+    # exact cancellation, both signs first, and the flush after rounding
+    (0x3F8000, 0xBF8000),
+    (0xBF8000, 0x3F8000),
+    (0x00C000, 0x808000),
+    (0x010000, 0x80FFFF),
+    # zero operands, with and without fractions and signs
+    (0x000000, 0x000000),
+    (0x800000, 0x000000),
+    (0x807FFF, 0x3F8000),
+    (0x3F8000, 0x007FFF),
+    # saturation both ways, from a tie at the largest value, and a quarter step that still fits
+    (0x7FFFFF, 0x7FFFFF),
+    (0xFFFFFF, 0xFF8000),
+    (0x7FFFFF, 0x778000),
+    (0x7FFFFF, 0x770000),
+]
+
+
+def short_fraction_near(rng, x24, gap):
+    """A value gap binades below x24, of either sign, whose significand has few set bits."""
+    exponent = fp24.exponent(x24) - gap
+    if exponent < 1:
+        return odd_zero(rng)
+    bits = rng.randint(0, 3)
+    fraction = (rng.getrandbits(bits) << (15 - bits)) if bits else 0
+    if rng.getrandbits(1):
+        fraction |= 1
+    return pack(rng.getrandbits(1), exponent, fraction)
+
+
+def add_case(rng, kind):
+    """Operands (a, b) of one loading sum, a + b."""
+    if kind == "random":
+        return random_fp24(rng), random_fp24(rng)
+    if kind == "gap":
+        # every exponent gap from equal to far below the window
+        a = random_fp24(rng, 1, 255)
+        gap = rng.randint(0, 24)
+        exponent = fp24.exponent(a) - gap
+        b = pack(rng.getrandbits(1), exponent, rng.getrandbits(15)) if exponent >= 1 else odd_zero(rng)
+        return (a, b) if rng.getrandbits(1) else (b, a)
+    if kind == "tie":
+        # the smaller operand on the rounding boundary, or one sticky bit away from it
+        a = random_fp24(rng, 20, 255)
+        b = short_fraction_near(rng, a, rng.randint(15, 20))
+        return (a, b) if rng.getrandbits(1) else (b, a)
+    if kind == "cancel":
+        # nearly opposite operands, down to exact cancellation
+        a = random_fp24(rng, 1, 255)
+        b = bump(rng, fp24.negate(a), rng.choice([0, 0, 1, 2, 40, 0x4000]))
+        if rng.getrandbits(1):
+            b = pack(fp24.sign(b), max(1, fp24.exponent(b) - 1), rng.getrandbits(15))
+        return a, b
+    if kind == "tiny":
+        # results near the flush boundary
+        a = pack(rng.getrandbits(1), rng.randint(1, 20), rng.getrandbits(15))
+        b = pack(rng.getrandbits(1), rng.randint(1, 20), rng.getrandbits(15))
+        return a, b
+    if kind == "huge":
+        a = pack(rng.getrandbits(1), rng.randint(240, 255), rng.getrandbits(15))
+        b = pack(rng.getrandbits(1), rng.randint(240, 255), rng.getrandbits(15))
+        return a, b
+    if kind == "edge":
+        values = [random_fp24(rng), random_fp24(rng)]
+        for i in range(2):
+            roll = rng.random()
+            if roll < 0.3:
+                values[i] = odd_zero(rng)
+            elif roll < 0.5:
+                values[i] = pack(rng.getrandbits(1), rng.choice([1, 2, 254, 255]), rng.getrandbits(15))
+            elif roll < 0.7:
+                values[i] = short_fraction(rng)
+        return tuple(values)
+    raise ValueError(kind)
+
+
+ADD_KINDS = ["random", "gap", "gap", "tie", "tie", "cancel", "cancel", "tiny", "huge", "edge"]
+
+
+def add_vectors(rng, count):
+    """The loader's sums, each expected as the model loads a diagonal element: through the real
+    cell with b = (D, 0) and c = -1."""
+    rows = list(DIRECTED_ADD)
+    while len(rows) < count:
+        rows.append(add_case(rng, rng.choice(ADD_KINDS)))
+    lines = []
+    tally = {}
+    for a, b in rows[:count]:
+        d, saturated = fp24.msub_real(a, fp24.join(b, 0), fp24.MINUS_ONE << 24)
+        lines.append(f"{a:06x}{b:06x}{d:06x}{int(saturated):x}")
+        classify([fp24._scaled(a), fp24._scaled(b), (0, 0)], tally)
+    report("add", tally)
+    return lines
+
+
 def recip_vectors(rng, count):
     values = []
     for exponent in (1, 2, 3, 126, 127, 128, 200, 252, 253, 254, 255):
@@ -305,7 +405,8 @@ def main():
     args = parser.parse_args()
     rng = random.Random(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    for name, make in (("msub", msub_vectors), ("msub_real", msub_real_vectors), ("recip", recip_vectors)):
+    for name, make in (("msub", msub_vectors), ("msub_real", msub_real_vectors), ("add", add_vectors),
+                       ("recip", recip_vectors)):
         lines = make(rng, args.count)
         with open(os.path.join(args.out, f"{name}.hex"), "w") as handle:
             handle.write("\n".join(lines) + "\n")

@@ -7,8 +7,7 @@ build=${PERIPH_BUILD:-$root/build/periph}
 seeds=${PERIPH_SEEDS:-"1 2 3 4 5 6 7 8"}
 mkdir -p "$build"
 
-# Modules below the listed files, such as the multiply-subtract cell under the
-# loader, are found in rtl/ by name.
+# Modules below the listed files are found in rtl/ by name.
 flags=(--binary --timing -j 2 --threads 1 -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL
        -Wno-PINCONNECTEMPTY -Wno-fatal --x-assign unique --x-initial unique -y "$root/rtl")
 
@@ -18,7 +17,7 @@ sources[tb_irc_sync]="rtl/irc_sync.sv"
 sources[tb_irc_clock_gate]="rtl/irc_clock_gate.sv ${FLOW_HOME:-/missing}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 sources[tb_irc_cov_buffer]="rtl/irc_cov_buffer.sv rtl/irc_sram_128x64.sv tb/models/fakeregfile_128x64.sv"
 sources[tb_irc_loader]="rtl/irc_loader.sv rtl/irc_stream_receiver.sv rtl/irc_stream_writer.sv rtl/irc_axis_skid.sv
-                        rtl/irc_msub_real.sv rtl/irc_cov_buffer.sv rtl/irc_sram_128x64.sv tb/models/fakeregfile_128x64.sv"
+                        rtl/irc_fp24_add.sv rtl/irc_cov_buffer.sv rtl/irc_sram_128x64.sv tb/models/fakeregfile_128x64.sv"
 sources[tb_irc_regs]="rtl/irc_regs.sv rtl/irc_reg_frontend.sv rtl/irc_reg_crossing.sv rtl/irc_reg_file.sv
                       rtl/irc_sync.sv rtl/irc_reset_sync.sv"
 

@@ -17,9 +17,14 @@ run_bench() {
   local dir=$out/obj_${name}_s${stages}
   local lines
   lines=$(wc -l < "$out/$vectors")
+  local sources=("$root"/rtl/irc_fp24_*.sv)
+  case $dut in
+    irc_fp24_*) ;;
+    *) sources+=("$root/rtl/$dut.sv") ;;
+  esac
   verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     --top-module "tb_$name" -GSTAGES="$stages" -Mdir "$dir" -o "tb_$name" \
-    "$root"/rtl/irc_fp24_*.sv "$root/rtl/$dut.sv" "$root/tb/unit/tb_$name.sv" > "$dir.build.log" 2>&1 \
+    "${sources[@]}" "$root/tb/unit/tb_$name.sv" > "$dir.build.log" 2>&1 \
     || { echo "FAIL $name STAGES=$stages: build failed, see $dir.build.log"; status=1; return; }
   "$dir/tb_$name" +vectors="$out/$vectors" +count="$lines" +verilator+seed+"$seed" \
     | tee "$dir.run.log" | grep -E "PASS|FAIL|MISMATCH" || true
@@ -30,6 +35,7 @@ run_bench irc_msub 3 irc_msub msub.hex
 run_bench irc_msub 4 irc_msub msub.hex
 run_bench irc_msub_real 3 irc_msub_real msub_real.hex
 run_bench irc_msub_real 4 irc_msub_real msub_real.hex
+run_bench irc_fp24_add 3 irc_fp24_add add.hex
 run_bench irc_recip 4 irc_recip recip.hex
 
 if [ "$status" -ne 0 ]; then
