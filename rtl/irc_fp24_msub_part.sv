@@ -158,12 +158,13 @@ module irc_fp24_msub_part #(
     end
   end
 
-  // Exponent bases for the two outcomes of the Z move
-  logic signed [10:0] base_x;
-  logic signed [10:0] base_z;
+  // Exponent bases for the two outcomes of the Z move. They lie between -124 and 436, so ten
+  // bits hold them, and the difference with the leading zeros below widens them again.
+  logic signed [9:0] base_x;
+  logic signed [9:0] base_z;
 
-  assign base_x = $signed({2'b00, top_x}) - 11'sd124;
-  assign base_z = $signed({2'b00, top_z}) - 11'sd74;
+  assign base_x = $signed({1'b0, top_x}) - 10'sd124;
+  assign base_z = $signed({1'b0, top_z}) - 10'sd74;
 
   // Stage 1 registers
   logic [14:0] s1_fraction_a;
@@ -178,8 +179,8 @@ module irc_fp24_msub_part #(
   logic s1_negate_z;
   logic s1_sign_x;
   logic s1_move_z;
-  logic signed [10:0] s1_base_x;
-  logic signed [10:0] s1_base_z;
+  logic signed [9:0] s1_base_x;
+  logic signed [9:0] s1_base_z;
 
   always_ff @(posedge clk) begin
     s1_fraction_a <= a[14:0];
@@ -238,8 +239,8 @@ module irc_fp24_msub_part #(
   logic [WIDTH-1:0] s2_sum;
   logic s2_sign_x;
   logic s2_move_z;
-  logic signed [10:0] s2_base_x;
-  logic signed [10:0] s2_base_z;
+  logic signed [9:0] s2_base_x;
+  logic signed [9:0] s2_base_z;
 
   always_ff @(posedge clk) begin
     s2_sum <= sum;
@@ -291,7 +292,7 @@ module irc_fp24_msub_part #(
   logic signed [10:0] exponent_base;
 
   assign z_alone = s2_move_z && !(|ones[WIDTH-2:20]);
-  assign exponent_base = (z_alone ? s2_base_z : s2_base_x) - $signed({4'd0, leading_zeros});
+  assign exponent_base = 11'(z_alone ? s2_base_z : s2_base_x) - $signed({4'd0, leading_zeros});
 
   // Optional register between normalization and rounding
   logic [17:0] r_field;

@@ -310,6 +310,70 @@ module irc_tile
   assign window_first_half = ctx_first_half[window_ctx];
   assign window_reciprocal = {ctx_reciprocal[window_ctx], 24'h000000};
 
+  // Weight-product schedule, common to the cells
+  logic [7:0] local_time;
+  logic [1:0] product_pass;
+  logic [2:0] product_layer;
+  logic       local_on;
+  logic [7:0] add_index;
+  logic       add_on;
+
+  assign local_time = product_rel;
+  assign local_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
+                    && (local_time < 8'(PRODUCT_LOCAL_CYCLES))
+                    && (product_layer < 3'd4);
+  assign product_pass = 2'((local_time % 8'(4 * PASS_CYCLES)) / 8'(PASS_CYCLES));
+  assign product_layer = 3'(local_time % 8'(PASS_CYCLES));
+
+  assign add_index = product_rel - 8'(ADD_FIRST) + 8'(pos_level) * 8'(PRODUCT_HOP);
+  assign add_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
+                  && (add_index < 8'(PRODUCT_ADD_CYCLES));
+
+  // Operation control, one register set for all cells, which issue in the same cycles
+  logic next_valid;
+  logic next_write;
+  logic next_return;
+  logic next_held;
+  logic op_valid;
+  logic op_write;
+  logic op_return;
+  logic op_held;
+
+  always_comb begin
+    next_valid = 1'b0;
+    next_write = 1'b0;
+    next_return = 1'b0;
+    next_held = 1'b0;
+    if (window_on) begin
+      next_valid = 1'b1;
+      next_write = 1'b1;
+      next_return = ctx_window_return[window_ctx];
+    end else if (local_on) begin
+      next_valid = 1'b1;
+      next_write = (product_pass == 2'd3);
+    end else if (add_on) begin
+      // The sums go down the return bus, or into the beat registers at level 0, and never
+      // back to the elements, which the next load may already be filling
+      next_valid = 1'b1;
+      next_return = (pos_level != 2'd0);
+      next_held = (pos_level == 2'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      op_valid <= 1'b0;
+      op_write <= 1'b0;
+      op_return <= 1'b0;
+      op_held <= 1'b0;
+    end else begin
+      op_valid <= next_valid;
+      op_write <= next_write;
+      op_return <= next_return;
+      op_held <= next_held;
+    end
+  end
+
   // Cells
   for (genvar m = 0; m < MS_CELLS; m++) begin : g_cell
     logic [3:0]  order;
@@ -322,31 +386,17 @@ module irc_tile
     logic [47:0] column_value;
     logic [47:0] element_value;
     logic [3:0]  element_sel;
-    logic [7:0]  local_time;
     logic [1:0]  product_row;
-    logic [1:0]  product_pass;
-    logic [2:0]  product_layer;
-    logic [7:0]  add_index;
     logic [1:0]  add_row;
     logic [1:0]  add_layer;
-    logic        local_on;
-    logic        add_on;
     logic [47:0] channel_value;
     logic [47:0] captured;
 
-    logic        next_valid;
-    logic        next_write;
-    logic        next_return;
-    logic        next_held;
     logic [3:0]  next_index;
     logic [47:0] next_a;
     logic [47:0] next_b;
     logic [47:0] next_c;
 
-    logic        op_valid;
-    logic        op_write;
-    logic        op_return;
-    logic        op_held;
     logic [3:0]  op_index;
     logic [47:0] op_a;
     logic [47:0] op_b;
@@ -366,21 +416,12 @@ module irc_tile
     assign column_value = held[{window_ctx, 1'b0}][row];
 
     // Weight-product operand selection
-    assign local_time = product_rel;
-    assign local_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
-                      && (local_time < 8'(PRODUCT_LOCAL_CYCLES))
-                      && (product_layer < 3'd4);
-    assign product_pass = 2'((local_time % 8'(4 * PASS_CYCLES)) / 8'(PASS_CYCLES));
-    assign product_layer = 3'(local_time % 8'(PASS_CYCLES));
     if (MS_CELLS == 2) begin : g_rows_two
       assign product_row = {1'(local_time / 8'(4 * PASS_CYCLES)), 1'(m)};
     end else begin : g_rows_one
       assign product_row = 2'(local_time / 8'(4 * PASS_CYCLES));
     end
 
-    assign add_index = product_rel - 8'(ADD_FIRST) + 8'(pos_level) * 8'(PRODUCT_HOP);
-    assign add_on = product_active && (product_time + 8'(pos_level) >= 8'd5)
-                    && (add_index < 8'(PRODUCT_ADD_CYCLES));
     if (MS_CELLS == 2) begin : g_add_two
       assign add_row = {add_index[2], 1'(m)};
       assign add_layer = add_index[1:0];
@@ -406,18 +447,11 @@ module irc_tile
     assign element_value = element[element_sel];
 
     always_comb begin
-      next_valid = 1'b0;
-      next_write = 1'b0;
-      next_return = 1'b0;
-      next_held = 1'b0;
       next_index = {row, column};
       next_a = element_value;
       next_b = column_value;
       next_c = scaled;
       if (window_on) begin
-        next_valid = 1'b1;
-        next_write = 1'b1;
-        next_return = ctx_window_return[window_ctx];
         if (pivot_row && pivot_column) begin
           next_a = window_reciprocal;
           next_b = '0;
@@ -431,20 +465,12 @@ module irc_tile
           next_c = window_reciprocal;
         end
       end else if (local_on) begin
-        next_valid = 1'b1;
-        next_write = (product_pass == 2'd3);
         next_index = {product_row, product_layer[1:0]};
         next_a = (product_pass == 2'd0) ? 48'h0 : result[m];
         next_b = element_value;
         next_c = {~channel_value[47], channel_value[46:24],
                   ~channel_value[23], channel_value[22:0]};
       end else if (add_on) begin
-        // The sums go down the return bus, or into the beat registers at level 0, and never
-        // back to the elements, which the next load may already be filling
-        next_valid = 1'b1;
-        next_write = 1'b0;
-        next_return = (pos_level != 2'd0);
-        next_held = (pos_level == 2'd0);
         next_index = {add_row, add_layer};
         next_a = element_value;
         next_b = captured;
@@ -458,20 +484,6 @@ module irc_tile
       op_b <= next_b;
       op_c <= next_c;
       op_index <= next_index;
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_q) begin
-        op_valid <= 1'b0;
-        op_write <= 1'b0;
-        op_return <= 1'b0;
-        op_held <= 1'b0;
-      end else begin
-        op_valid <= next_valid;
-        op_write <= next_write;
-        op_return <= next_return;
-        op_held <= next_held;
-      end
     end
 
     irc_msub #(

@@ -24,7 +24,7 @@ UNITS = {
         ("Return port, capture and pass", [r"^captured_pair", r"^g_sum_delay\.", r"^port_", r"^g_pass_gated\.",
                                            r"^rt_out"]),
         ("Control and schedule", [r"^g_context\[\d\]\.u_step\.", r"^g_cell\[\d\]\.(op|pipe)_",
-                                  r"^(phase|beats_left|product_|drain_|rst_q|sat)"]),
+                                  r"^(phase|beats_left|product_|drain_|rst_q|sat)", r"^op_(valid|write|return|held)(\$|$)"]),
         ("Scan outputs, tied until stitching", [r"^scan_out"]),
     ],
     "biela_irc": [
