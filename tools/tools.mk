@@ -36,6 +36,23 @@ sed -e 's|@TOP@|$(2)|g' -e 's|@REFERENCE@|$(3)|' -e 's|@NETLIST@|$(4)|' -e 's|@S
     -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_job.yaml > $(1)/job.yaml
 endef
 
+# Equivalence of two versions of the RTL
+# The checker takes word-level cells in its reference only, so the newer version is written in
+# generic gates before optimisation, with every register and clock gate kept.
+RTL_GATES := gatesyn $(TOOLS_DIR)/rtl_gates.tcl
+
+# rtl_gates(top, files, netlist): the netlist as an absolute path that ends in .gates.v, since the
+# name's ending picks the form of the dump
+define rtl_gates
+GATES_TOP=$(1) GATES_FILES="$(2)" GATES_NETLIST=$(3) GATES_LIBERTY="$(strip $(SLOW_LIBERTY))" GATES_THREADS=$(THREADS) $(RTL_GATES)
+endef
+
+# equiv_rtl_job(folder, top): the job file, from tools/equiv_rtl_job.yaml
+define equiv_rtl_job
+sed -e 's|@TOP@|$(2)|g' -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBERTY)))'|" \
+    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_rtl_job.yaml > $(1)/job.yaml
+endef
+
 # pnr_threads(n): the place-and-route tool on n threads
 pnr_threads = $(PNR_EXE) -threads $(1) -exit -no_init
 
