@@ -651,3 +651,4 @@ bench-step-time:
 	bash scripts/bench_cells.sh 2 $(BUILD)/step_time
 include mk/size.mk
 include mk/views.mk
+include mk/equiv_rtl_tile.mk
