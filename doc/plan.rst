@@ -6,11 +6,12 @@ Biela-IRC inverts a regularized 16x16 complex covariance A by in-place Gauss-Jor
 Arithmetic
 ----------
 
-Every operation is one of the following two, applied to each part of a complex value.
+Every operation is one of the following, applied to each part of a complex value.
 
 * The multiply-subtract cell, d = a - b*c on complex operands, with
   Re(d) = a_r - b_r c_r + b_i c_i and Im(d) = a_i - b_r c_i - b_i c_r.
   Each part is formed exactly from its three terms and then rounded once.
+* The sum, d = a + b on real operands, formed exactly and rounded once. It serves the diagonal loading only.
 * The reciprocal, r = 1/p on a real p, formed exactly and rounded once.
 
 An operand whose exponent field is 0 counts as zero. An exact real x is rounded as follows. If x is zero the result is ``0x000000``. Otherwise x = (-1)^s m 2^E with 1 <= m < 2, and m is rounded to 16 significant bits (15 fraction bits), to nearest with ties to even, with the exponent unbounded. If that makes m equal to 2, m becomes 1 and E grows by one. Then, if E + 127 > 255, the result saturates to the largest magnitude of sign s and the saturation flag is set. If E + 127 < 1, the result is flushed to ``0x000000``. Otherwise it is encoded with exponent E + 127.
@@ -23,6 +24,8 @@ Algorithm
 ---------
 
 Diagonal loading. As the covariance is written into the buffer, each diagonal element gets Re(a_ii) = round(Re(a_ii) + D), with D the DIAG_LOAD value copied at the packet's first beat. Imaginary parts and the other elements are stored as received.
+
+The loader forms this sum in a three-stage FP24 adder (``irc_fp24_add``). It orders the two operands by magnitude, aligns the smaller one with two bits below the larger one's last place and a sticky bit below those, adds or subtracts, and then normalizes and rounds as above. The result is the real cell's with b = (D, 0) and c = -1, which is how the model computes it, so zero, flush and saturation come out exactly as in the cell. For example 1 + 2^-16 is a tie and stays ``0x3F8000``, and 2^-126 + (-2^-126 - 2^-141) is flushed to ``0x000000``.
 
 Elimination. Steps k = 0 to 15 run in order, and each step reads the values left by the previous one. The pivot is p = Re(a_kk), whose imaginary part is dropped, and r = 1/p rounded. Then:
 
@@ -51,7 +54,7 @@ A tile contains these blocks.
 Block                     Contents
 ========================  ================================================================================================================================
 Element registers         16 registers of 48 bits, each behind its own clock gate and with no reset
-Multiply-subtract cells   ``MS_CELLS`` of them (1 or 2 accepted, 2 as built), each a three-stage pipeline from its operand registers to its result register
+Multiply-subtract cells   ``MS_CELLS`` of them (1 or 2 accepted, 2 as built), each a three-stage pipeline from its operand registers to its result register, with one set of valid and destination bits for all cells
 Broadcast input register  192 data bits, a valid bit and a drain bit, captured from the south edge, one copy for the feedthrough and one for the tile
 Beat registers            Four registers of four complex values, which hold the column and scaled-row beats of even and odd steps, the four rows of H in the weight product and, at level 0, the rows of W
 Return port register      96 data bits and a valid bit, driven south
