@@ -653,3 +653,4 @@ include mk/size.mk
 include mk/views.mk
 include mk/power.mk
 include mk/equiv_rtl.mk
+include mk/equiv_rtl_tile.mk
