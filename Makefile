@@ -345,12 +345,14 @@ image-top: $(TOP_GDS)
 	scripts/layout_image.sh $(TOP_FINAL_DEF) doc/images/biela_irc.png $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 
 # Floorplan targets of the top, on its placed DEF
-# The sign-off configuration's feed points must be the bump map made from these arguments.
-BUMP_MAP_ARGS := --die 368.496 436.32 --column VDD 7.68 --column VSS 25.08
+# The sign-off configuration's feed points must be the bump map made from these columns over the
+# floorplan's die.
+BUMP_MAP_ARGS := --column VDD 7.68 --column VSS 25.08
 check-floorplan-top: $(TOP_PLACED)
 	$(PYTHON) scripts/check_floorplan.py --level top --config $(TOP_CONFIG) --def $(TOP_PLACED) \
 	    --lef $(ASAP7)/lef/asap7_tech_1x_201209.lef $(CELL_LEF) $(ASAP7)/lef/fakeregfile_128x64.lef $(TILE_VIEWS)/irc_tile.lef
-	$(PYTHON) scripts/bump_map.py $(BUMP_MAP_ARGS) --def $(TOP_PLACED) > $(TOP_BUILD)/bump_map.txt
+	$(PYTHON) scripts/bump_map.py --die $$(sed -n 's/^export DIE_AREA = 0 0 //p' $(TOP_FLOORPLAN)/floorplan.mk) \
+	    $(BUMP_MAP_ARGS) --def $(TOP_PLACED) > $(TOP_BUILD)/bump_map.txt
 	@while read -r line; do grep -qxF "$$line" signoff/biela_irc.toml \
 	    || { echo "bump_map: FAIL signoff/biela_irc.toml lacks the line of $${line%% =*}"; exit 1; }; done < $(TOP_BUILD)/bump_map.txt
 	@echo "bump_map: pass, $$(grep -o '"M9"' $(TOP_BUILD)/bump_map.txt | wc -l) feed points as configured"
