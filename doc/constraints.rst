@@ -122,7 +122,7 @@ Hold repair margin
 
 The flow repairs hold after the clock tree and again after global routing, and it brings every hold check at FF up to ``HOLD_SLACK_MARGIN``. The specification's 8 ps hold uncertainty is already inside each of those checks, so the margin only has to cover what the flow cannot see when it repairs. Two things are left. The first is the change from the global routes to the extracted, routed layout that sign-off times. The second is the difference between the top on the tile's views and the same paths timed flat, which the flat timing check allows up to the specification's 10 ps and which sign-off of the top does not see.
 
-We measured the first on every build that has both the flow's log and a sign-off run (hold at FF, functional mode):
+We measured the first on every build that has both the flow's log and a sign-off run (hold at FF, functional mode).:
 
 =================================  =====  ======  ===================================  ==================  ==========
 Build                              Level  Margin  Flow after repair at global route    Sign-off            Loss
@@ -132,8 +132,12 @@ release 1.2 release run            top    16 ps   16.0 ps                       
 release 1.2 release run            tile   15 ps   9.2 ps                               10.2 ps             none
 release 1.2 with a 10 ps margin    top    10 ps   10.2 ps                              9.7 ps              0.5 ps
 release 1.2 with a 10 ps margin    tile   10 ps   8.5 ps                               6.8 ps              1.7 ps
+release 1.2 with an 8 ps margin    top    8 ps    8.1 ps                               8.1 ps              none
+release 1.2 with an 8 ps margin    tile   8 ps    7.7 ps                               5.8 ps              1.9 ps
+release 1.3                        top    8 ps    8.0 ps                               7.0 ps              1.0 ps
+release 1.3                        tile   8 ps    8.0 ps                               8.0 ps              none
 =================================  =====  ======  ===================================  ==================  ==========
 
-The tile's repair stops short of its margin on a few paths where hold buffers would cost setup, so its flow figure lies below the margin. The largest loss was 1.8 ps. The largest hold difference between the top on the views and flat timing was 4.0 ps in the release run of 1.2, on the return bus at FF (run record Flat timing against the tile's views). With 2 ps for the spread between builds, the margin is 1.8 + 4.0 + 2 = 7.8 ps, and both levels repair to 8 ps. A sign-off hold slack of about 6 ps then leaves flat timing positive as well.
+The tile's repair stops short of its margin on a few paths where hold buffers would cost setup, so its flow figure lies below the margin. The largest loss was 1.9 ps, in a trial of the margin that this gives. The largest hold difference between the top on the views and flat timing was 4.0 ps in the release run of 1.2, on the return bus at FF (run record Flat timing against the tile's views). With 2 ps for the spread between builds, the margin is 1.9 + 4.0 + 2 = 7.9 ps, and both levels repair to 8 ps. A sign-off hold slack of about 6 ps then leaves flat timing positive as well.
 
 Release 1.2 repaired the top to 16 ps and the tile to 15 ps. The 16 ps put hold buffers on the stream and ``wgt_tready`` port paths, which were then the top's worst setup paths. The tile's end repair (``HOLD_END_MARGIN``, the delay cells on the return bus) uses the same 8 ps.
