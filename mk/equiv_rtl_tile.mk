@@ -2,13 +2,17 @@
 # The release's sources come out of git into the build folder and are the reference. Registers
 # are free and both designs start from a reset, because the two versions do not hold the same
 # pipeline registers. Only a proof passes: a difference, no answer or a run that fails all fail.
-.PHONY: equiv-rtl-loader equiv-rtl-tile
-EQUIV_RTL_UNITS += loader tile
+.PHONY: equiv-rtl-loader equiv-rtl-streams equiv-rtl-tile
+EQUIV_RTL_UNITS += loader streams tile
 EQUIV_RTL_RELEASE ?= b8bac3a
 
 # The stream writer is the smallest unit that holds the loader's adder.
 LOADER_RTL_RELEASE := rtl/irc_stream_writer.sv rtl/irc_msub_real.sv rtl/irc_fp24_msub_part.sv
 LOADER_RTL ?= rtl/irc_stream_writer.sv rtl/irc_fp24_add.sv
+
+# The whole loader, whose stream receivers read the skid registers' data
+STREAMS_RTL_RELEASE := rtl/irc_axis_skid.sv rtl/irc_stream_receiver.sv $(LOADER_RTL_RELEASE) rtl/irc_loader.sv
+STREAMS_RTL := rtl/irc_axis_skid.sv rtl/irc_stream_receiver.sv $(LOADER_RTL) rtl/irc_loader.sv
 TILE_RTL_RELEASE := rtl/irc_pkg.sv rtl/irc_clock_gate.sv rtl/irc_fp24_msub_part.sv rtl/irc_msub.sv \
     rtl/irc_tile_elements.sv rtl/irc_tile_step.sv rtl/irc_tile.sv
 TILE_RTL ?= $(TILE_FILES)
@@ -41,6 +45,9 @@ endef
 
 equiv-rtl-loader:
 	$(call equiv_rtl,loader,irc_stream_writer,$(LOADER_RTL_RELEASE),$(LOADER_RTL))
+
+equiv-rtl-streams:
+	$(call equiv_rtl,streams,irc_loader,$(STREAMS_RTL_RELEASE),$(STREAMS_RTL))
 
 equiv-rtl-tile:
 	$(call equiv_rtl,tile,irc_tile,$(TILE_RTL_RELEASE),$(TILE_RTL))

@@ -37,3 +37,27 @@ Every other unit of the top            37,997  37,977
 In the tile the free run saves 410 cells. It joins the second copy of the broadcast input register with the first, a copy that is there for fan-out and timing, and drops 20 constant bits of the cells and the control.
 
 The specification's size table now carries these counts, the planned sizes corrected to them, and the cells without function as area recovery for after the release. At the RTL freeze (0378f33) the tile's hierarchical run gave 24,719 cells, the sign-off's count. Not done: the free netlists were not checked for equivalence and go no further than this count, and the hierarchical ones are used for counting only.
+
+Release 1.3: the constant operands removed
+------------------------------------------
+
+Release 1.3 rewrites the units whose RTL fed constant operands to a multiply-subtract cell. Each scaling lane of the pivot unit is now two real products with one rounding each (``irc_fp24_scale``, run record Scaling lanes as real products), and the diagonal loader is a three-stage FP24 adder (``irc_fp24_add``). In the tile, the two cells share one set of valid and destination bits, and the multiply-subtract part keeps its exponent bases in ten bits, where the eleventh only copied the tenth. That drops the tile's 20 constant register bits. The stream skid register's data registers now load whenever they are free (run record Hold repair of release 1.3), which moves no register. ``make size-report`` on the sources of 6980b7d (those of release 1.2) and of 07cf302 gave, flat and with free registers:
+
+=====================================  ======  ======  ======  ======  ======  ======
+Unit                                   1.2     1.2     Gap     1.3     1.3     Gap
+                                       flat    free            flat    free
+=====================================  ======  ======  ======  ======  ======  ======
+Pivot unit, scaling lanes              10,524  3,794   6,730   2,993   3,073   -80
+Diagonal loader                        2,454   1,524   930     742     729     13
+Stack launch, four                     6,505   5,946   559     6,326   5,880   446
+Return capture, four                   4,130   3,673   457     3,287   3,933   -646
+Every other unit of the top            27,587  28,091  -504    27,393  28,283  -890
+Top, all units                         51,200  43,028  8,172   40,741  41,898  -1,157
+Top, registers                         9,927   9,313   614     9,240   9,237   3
+Tile, all units                        24,951  24,686  265     24,866  24,686  180
+Tile, registers                        3,748   3,534   214     3,728   3,534   194
+=====================================  ======  ======  ======  ======  ======  ======
+
+The top's flat netlist is 10,459 cells smaller, more than the 8,172 that the free run had found, because the rewritten lanes are smaller than even the free run of the old cell (2,993 against 3,794). The sources of release 1.2 give a gap of 8,172 cells here, where the first count above (6d5923b) gave 7,785.
+
+What remains between the two runs is three registers and a difference in logic. The three registers are constant bits of the reciprocal unit (``u_pivot.u_recip.s1_seed[11]``, ``s1_significand[15]`` and ``s2_significand[15]``, the significand's leading one and the seed's top bit), about ten cells with their logic. They were not part of this rewrite and are left for a later change. With every other register kept in both runs, the free run now comes out 1,157 cells larger than the flat one, and the units that differ most (the return capture, the channel path, the weight output) hold the same registers in both. That is the spread between two syntheses of the same registers under different settings, and no cell of the flat netlist is left that only a constant operand holds. In the tile the gap of 180 cells is the second copy of the broadcast input register (194 flops), which stays for fan-out and timing.
