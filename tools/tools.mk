@@ -47,10 +47,10 @@ define rtl_gates
 GATES_TOP=$(1) GATES_FILES="$(2)" GATES_NETLIST=$(3) GATES_LIBERTY="$(strip $(SLOW_LIBERTY))" GATES_THREADS=$(THREADS) $(RTL_GATES)
 endef
 
-# equiv_rtl_reset_job(folder, top): the job file, from tools/equiv_rtl_reset_job.yaml
-define equiv_rtl_reset_job
+# equiv_rtl_unit_job(folder, top): the job file, from tools/equiv_rtl_unit_job.yaml
+define equiv_rtl_unit_job
 sed -e 's|@TOP@|$(2)|g' -e "s|@LIBERTY@|'$(subst $(space),'$(comma) ',$(strip $(SLOW_LIBERTY)))'|" \
-    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_rtl_reset_job.yaml > $(1)/job.yaml
+    -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' -e 's|@THREADS@|$(THREADS)|' $(TOOLS_DIR)/equiv_rtl_unit_job.yaml > $(1)/job.yaml
 endef
 
 # pnr_threads(n): the place-and-route tool on n threads
