@@ -1,7 +1,8 @@
 # Equivalence of the diagonal loader and the tile with release 1.2, RTL against RTL
-# The release's sources come out of git into the build folder and are the reference. Registers
-# are free and both designs start from a reset, because the two versions do not hold the same
-# pipeline registers. Only a proof passes: a difference, no answer or a run that fails all fail.
+# The release's sources come out of git into the build folder and are the reference. The two
+# versions do not hold the same registers, so these are free: after a reset, the current RTL from
+# any power-up must act as the release does from some power-up. Only a proof passes, and a
+# difference, no answer or a run that fails all fail.
 .PHONY: equiv-rtl-loader equiv-rtl-streams equiv-rtl-tile
 EQUIV_RTL_UNITS += loader streams tile
 EQUIV_RTL_RELEASE ?= b8bac3a
@@ -33,7 +34,7 @@ done; \
     || { tail -20 $$folder/reference.log; exit 1; }; \
 $(call rtl_gates,$(2),$(abspath $(4)),$$folder/in/candidate.gates.v) > $$folder/candidate.log 2>&1 \
     || { tail -20 $$folder/candidate.log; exit 1; }; \
-$(call equiv_rtl_reset_job,$$folder,$(2)); \
+$(call equiv_rtl_unit_job,$$folder,$(2)); \
 cd $$folder; \
 start=$$(date +%s); \
 $(EQUIV) --config job.yaml > run.log 2>&1; \
