@@ -220,63 +220,58 @@ The floorplan, the power grid and the clock tree are given in full in Biela-IRC 
 Size
 ----
 
-The plan's estimates were made before the RTL. ``make size-report`` now gives every unit its synthesized count. It runs the project's synthesis script on each level a second time with the module hierarchy kept (logic is still optimised across the module borders and then grouped back into the modules), and counts the cells of each unit in that netlist. It also splits the ordinary flat netlist into the same units, taking each logic cell to the unit of the nearest register that it feeds, and it does the same for a flat run whose registers are free to be dropped or joined. The figures below come from the sources of commit 6d5923b (the RTL of e734eb4, with its 13 replicated return-pass enable flops, and the tile's constraints of 6d5923b).
+The plan's estimates were made before the RTL. ``make size-report`` now gives every unit its synthesized count. It runs the project's synthesis script on each level a second time with the module hierarchy kept (logic is still optimised across the module borders and then grouped back into the modules), and counts the cells of each unit in that netlist. It also splits the ordinary flat netlist into the same units, taking each logic cell to the unit of the nearest register that it feeds, and it does the same for a flat run whose registers are free to be dropped or joined. The figures below come from the sources of release 1.2 (6980b7d) and of release 1.3 (07cf302), and run record Synthesized size by unit gives the free runs as well.
 
-========================================================  ========  ============  ========  =========
-Tile unit                                                 Estimate  Hierarchical  Flat      Planned
-========================================================  ========  ============  ========  =========
-Two multiply-subtract cells                               11,000    13,766        13,764    13,800
-Element registers, write and operand multiplexers         6,500     5,061         5,049     5,100
-Broadcast, operand, channel-row and return registers      2,500     5,297         5,297     5,300
-Tile control, clock gates and scan                        2,000     628           642       600
-Buffers after synthesis                                   4,000     4             4         ---
-Tile, ``MS_CELLS`` = 2                                    26,000    24,752        24,752    24,800
-========================================================  ========  ============  ========  =========
+==================================================  =========  ============  ============  ============
+Tile unit                                           Estimate   1.2, flat     1.3, hier.    1.3, flat
+==================================================  =========  ============  ============  ============
+Two multiply-subtract cells                         11,000     13,731        13,594        13,594
+Element registers and write multiplexers            6,500      1,868         1,906         1,893
+Operand registers and multiplexers                  (above)    3,031         3,039         3,039
+Broadcast input register                            2,500      584           584           584
+Beat registers                                      (above)    3,226         3,214         3,214
+Return port, capture and pass                       (above)    1,840         1,889         1,889
+Control, schedule, clock gates and scan outputs     2,000      671           640           653
+Buffers after synthesis                             4,000      ---           ---           ---
+Tile, ``MS_CELLS`` = 2                              26,000     24,951        24,866        24,866
+==================================================  =========  ============  ============  ============
 
-===============================================================  ========  ============  ======  =======
-Top unit                                                         Estimate  Hierarchical  Flat    Planned
-===============================================================  ========  ============  ======  =======
-Pivot unit                                                       4,500     18,383        17,386  17,400
-Stream inputs, diagonal loader, buffer wrapper, channel, launch  6,000     14,168        14,210  14,200
-Return capture and column staging                                2,500     4,108         3,859   3,900
-Two SINR lanes                                                   4,000     7,474         7,057   7,100
-Sequencer, weight output, register port, resets and scan ports   2,500     8,481         8,549   8,500
-Top, its own cells                                               19,500    52,614        51,061  51,100
-===============================================================  ========  ============  ======  =======
+==================================================  =========  ============  ============  ============
+Top unit                                            Estimate   1.2, flat     1.3, hier.    1.3, flat
+==================================================  =========  ============  ============  ============
+Pivot unit: reciprocal                              4,500      1,969         1,913         1,939
+Pivot unit: scaling lanes                           (above)    10,524        2,905         2,993
+Pivot unit: row and pivot registers                 (above)    4,724         4,780         4,653
+Stream inputs                                       6,000      2,575         2,545         2,566
+Diagonal loader                                     (above)    2,454         738           742
+Buffer writers, loader control, buffer wrapper      (above)    1,966         2,208         2,058
+Channel path and four stack launches                (above)    7,278         6,976         7,109
+Return capture, four                                2,500      4,130         3,359         3,287
+Two SINR lanes                                      4,000      7,005         7,081         7,084
+Weight output                                       2,500      7,476         7,204         7,203
+Sequencer, register port, resets and scan ports     (above)    1,099         1,032         1,107
+Top, its own cells                                  19,500     51,200        40,741        40,741
+==================================================  =========  ============  ============  ============
 
-The hierarchical run of the tile gives exactly the flat count, 24,752 cells. At the RTL freeze (0378f33) the same run gave 24,719, the count of the tile's sign-off run. The 33 cells more are the replicated enable of the return pass and the re-synthesis of the return path under the new constraints. The top's hierarchical run holds 1,553 cells more than its flat run, because the two SINR lanes and the pivot's multiply-subtract parts are built once for all their places, each with a guessed share of the period at its borders, so they are sized for timing they do not need flat (7,474 against 7,057 in the SINR lanes, 11,346 against 10,628 in the scaling lanes). Every count leaves out the 16 tiles and the four SRAMs. The synthesis log's own line (51,081 cells for the top) counts those 20 instances as cells, which is why 51,081 and 51,061 both appear in earlier records.
-
-Synthesis leaves buffering to layout, so the plan's line for buffers after synthesis holds 4 cells at the tile. The routed tile holds 28,264 cells at sign-off, 3,545 more than its synthesized netlist. Among them are the 209 buffers of the tile's clock tree and the cells of timing and hold repair. The planned column above is the flat count rounded. The 16 tiles and the top now come to 447,093 synthesized cells, against the requirements' estimate of 434,000.
+Every count leaves out the 16 tiles and the four SRAMs. The tile's hierarchical run gives exactly its flat count. The top's hierarchical run now has the flat run's total too, and its units differ only in which unit a cell at a border is taken to. Synthesis leaves buffering to layout, so no buffer is counted after synthesis. The routed tile holds 28,264 cells at sign-off in release 1.0, about 3,500 more than its synthesized netlist, which are the tile's clock tree and the cells of timing and hold repair. The 16 tiles and the top now come to 438,597 synthesized cells, against the requirements' estimate of 434,000.
 
 The top's excess
 ~~~~~~~~~~~~~~~~
 
-The top has 51,061 cells against the requirements' estimate of 18,000. The units differ from the plan as follows (flat counts).
+The top has 40,741 cells against the requirements' estimate of 18,000. The units differ from the plan as follows (flat counts of release 1.3).
 
-* Pivot unit, 17,386 against 4,500. The two scaling lanes are the tile's complex multiply-subtract cell with a tied to 0 and the imaginary part of the reciprocal tied to 0, so two of the three terms of each part are always zero. Synthesis keeps every register of the RTL with its polarity, so that the equivalence checks can pair them, and so it keeps the 528 pipeline registers that hold those zero terms, and the logic behind them cannot fold. The lanes take 10,628 cells, and 3,769 when the registers are free. The staging of the next pivot row adds 768 flops (16 complex values) that the plan did not count, in 4,783 cells with the pivot register.
-* Stream inputs, loader, buffer wrapper, channel path and launch, 14,210 against 6,000. Each stream's skid buffer holds two whole beats (824 flops in 2,576 cells for both). The diagonal loader is a real multiply-subtract part used as an adder (c = -1), 2,436 cells, of which 906 hold constant terms. The four launch units hold 1,648 flops, the broadcast register and the three-word assembly register of each stack, in 6,428 cells.
-* Return capture, 3,859 against 2,500. Each stack has a 96-bit return register and 192 bits of column staging, 1,196 flops in all.
-* SINR lanes, 7,057 against 4,000. Each lane is a whole real multiply-subtract part of about 3,500 cells, the size of one part of the tile's cell.
-* Weight output, 7,462 cells. It holds 2,338 flops, among them four rows of W, four channel rows for the SINR and the output register (1,728 flops), so that a row can wait for its SINR term and for the stream. The plan assumed no copy of H or W in the top.
+* Pivot unit, 9,585 against 4,500. The staging of the next pivot row holds 768 flops (16 complex values) that the plan did not count, in 4,653 cells with the pivot register. The two scaling lanes are 2,993 cells, two real products of one rounding each per lane.
+* Stream inputs, loader, buffer wrapper, channel path and launch, 12,475 against 6,000. Each stream's skid buffer holds two whole beats (824 flops in 2,566 cells for both). The four launch units hold 1,648 flops, the broadcast register and the three-word assembly register of each stack.
+* Return capture, 3,287 against 2,500. Each stack has a 96-bit return register and 192 bits of column staging, 1,196 flops in all.
+* SINR lanes, 7,084 against 4,000. Each lane is a whole real multiply-subtract part of about 3,500 cells, the size of one part of the tile's cell.
+* Weight output, 7,203 cells. It holds 2,338 flops, among them four rows of W, four channel rows for the SINR and the output register (1,728 flops), so that a row can wait for its SINR term and for the stream. The plan assumed no copy of H or W in the top.
 
-Across every unit, the only flops that synthesis may use (``DFFHQN``, whose scan twin is ``SDFH``) have an inverted output alone. Inverters therefore make up 10,336 of the top's cells and 4,403 of the tile's, about a fifth, where the plan counted none.
+Across every unit, the only flops that synthesis may use (``DFFHQN``, whose scan twin is ``SDFH``) have an inverted output alone, so inverters make up about a fifth of the cells at both levels, where the plan counted none.
 
-Area recovery after the release
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Area recovery
+~~~~~~~~~~~~~
 
-Some cells serve no function. They hold terms that are constant for the life of the design, and they stay only because every register is kept. The flat run with free registers shows them by unit.
-
-====================================  ========  ==============  =========================================================
-Unit                                  Flat      Free registers  Cells without function
-====================================  ========  ==============  =========================================================
-Pivot unit, scaling lanes             10,628    3,769           about 6,860 (528 flops of zero terms and their logic)
-Diagonal loader                       2,436     1,530           about 900 (83 flops of constant terms and their logic)
-Other units of the top                37,997    37,977          none (20 cells net, up in some units and down in others)
-Top, its own cells                    51,061    43,276          7,765
-Tile, multiply-subtract cells         13,764    13,668          about 100 (16 flops of constant bits and their logic)
-====================================  ========  ==============  =========================================================
-
-In the tile the free run saves 410 cells. Most of them go because it joins the second copy of the broadcast input register (194 flops and the inverters behind them) with the first, and that copy is there for fan-out and timing, so we keep it. The rest are 20 constant bits in the cells and the control, about 100 cells. For the top, a scaling lane written as two real products of one rounding each, and the loader as an adder, would recover the cells without a change of function, or the constant registers can be left to synthesis and listed as retimed for the RTL check once equivalence is proven. Either is for after the release, with the same tests.
+Up to release 1.2, some cells served no function. They held terms that are constant for the life of the design, and they stayed only because every register is kept. The flat run with free registers showed 8,172 such cells in the top, nearly all in the pivot unit's scaling lanes (the tile's multiply-subtract cell with a = 0 and c = (-r, 0)) and in the diagonal loader (a real part with c = -1), and the tile held 20 redundant register bits. Release 1.3 writes each scaling lane as two real products with one rounding each and the loader as an FP24 adder, and lets the tile's two cells share one set of valid and destination bits, with ten-bit exponent bases in the multiply-subtract part. The top's flat count fell from 51,200 to 40,741 cells and the tile's from 24,951 to 24,866. The free run now keeps every register of the top but three constant bits of the reciprocal, and every register of the tile but the second copy of the broadcast input register, which is there for fan-out and timing (run record Synthesized size by unit, section Release 1.3).
 
 Sizes and margins
 -----------------

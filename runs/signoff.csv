@@ -14,16 +14,16 @@ biela_irc,synth_cells,51200
 biela_irc,timed_endpoints,48952
 biela_irc,wire_length_um,688641
 irc_tile,bench_inversion_cycles,397.9
-irc_tile,cell_area_um2,4271.55
+irc_tile,cell_area_um2,4175.77
 irc_tile,core_area_um2,6561
 irc_tile,die_area_um2,6915.59
-irc_tile,excepted_endpoints,7914
+irc_tile,excepted_endpoints,7898
 irc_tile,exceptions,7
-irc_tile,hold_slack_ns,0.010177
+irc_tile,hold_slack_ns,0.007979
 irc_tile,max_delays_ns,11.792
 irc_tile,period_ns,1.176
-irc_tile,power_mw,10.5052
-irc_tile,setup_slack_ns,0.021667
-irc_tile,synth_cells,24951
-irc_tile,timed_endpoints,15618
-irc_tile,wire_length_um,211131
+irc_tile,power_mw,8.73923
+irc_tile,setup_slack_ns,0.024423
+irc_tile,synth_cells,24866
+irc_tile,timed_endpoints,15538
+irc_tile,wire_length_um,206096
