@@ -17,18 +17,18 @@ Channels                         6.696 x 9.72        pitch - tile
 Array                            352.73 x 361.80     3 pitches + 1 tile
 Margins beside and above array   6.70 to 10.80       about one channel, for the H-tree's outer branches
 Core margin                      1.08                four rows
-Strip height                     52.92               SRAM, halo and rows above it (below)
+Strip height                     50.76               SRAM, halo and 14 um of rows above it (below)
 Gap from strip to array          8.64                at least 8 um, rounded up to the y grid
-Die                              368.50 x 436.32
-Core                             366.34 x 434.16
+Die                              368.50 x 434.16
+Core                             366.34 x 432.00
 ===============================  ==================  =====================================================
 
-The array starts at (7.776, 62.64). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (7.776 + 89.856 S, 62.64 + 92.88 L), in R0.
+The array starts at (7.776, 60.48). Tile ``u_tile_s<S>_l<L>`` has its lower left corner at (7.776 + 89.856 S, 60.48 + 92.88 L), in R0.
 
 Control strip
 -------------
 
-The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. By the cell LEFs, the synthesized netlist of commit 638a647 holds 7,485 um2 of the top's own cells. Up to the first row clear of the SRAM halos (y = 36.99 um), rows run between the two pairs and east of the east pair. The SRAMs with their halos, the channels inside the pairs (below) and the piece between the west pair and the core edge, which is narrower than 14 um, keep 2,030 um2 of the strip's foot free of rows. The 11,125 um2 of rows beside the SRAMs leave 15.0 um of rows to add above them. On the y grid the strip is 52.92 um high with 17,356 um2 of rows. The 977 um2 of rows east of the east pair count in that height but take no logic (Keep-outs), so the synthesized cells fill the rows open to them to 0.457. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. In the routed build of commit 638a647, before the east pair moved, global placement read a minimum feasible density of 0.526 against its target of 0.55, and after global routing and its repair the top's movable cells took 9,156 um2 (flow logs of that build), which would fill the rows now open to logic to 0.559. In that build the row area that ``flow/biela_irc/floorplan.py --table`` prints equalled the sum of the rows below the strip's top in the floorplan database.
+The strip holds the SRAMs and the top's own logic. Its height is set by the SRAM, which is 33.6 um tall and stands upright. The SRAM sits 2.16 um above the die edge, so that its M4 pins fall on the M4 tracks, and a halo of 1.08 um is kept clear around it. Above the SRAMs we keep the rows that the top's logic needs at a density of 0.45, and never less than 14 um, the shortest row piece that gets a tap near both of its ends. By the cell LEFs, the synthesized netlist of release 1.3 (sources of 07cf302) holds 6,278 um2 of the top's own cells, against 7,485 um2 in release 1.2. Up to the first row clear of the SRAM halos (y = 36.99 um), rows run between the two pairs and east of the east pair. The SRAMs with their halos, the channels inside the pairs (below) and the piece between the west pair and the core edge, which is narrower than 14 um, keep 2,030 um2 of the strip's foot free of rows. The 11,125 um2 of rows beside the SRAMs leave 7.7 um of rows to add above them, which is less than a tapped row piece needs, so the strip takes the 14 um minimum above the SRAMs (release 1.2 needed 15.0 um). On the y grid the strip is 50.76 um high with 16,565 um2 of rows, one 2.16 um step and 791 um2 of rows less than in release 1.2, and the die is 368.50 x 434.16 um (159,986 um2, against 160,782 um2). The 977 um2 of rows east of the east pair count in that height but take no logic (Keep-outs), so the synthesized cells fill the rows open to them to 0.403. A smaller netlist would no longer shrink the strip, whose height the SRAMs and the shortest tapped row now set. The low density leaves room for the clock tree, timing repair and the hold buffers that the SRAM inputs need. In the routed build of commit 638a647, before the east pair moved, global placement read a minimum feasible density of 0.526 against its target of 0.55, and after global routing and its repair the top's movable cells took 9,156 um2 (flow logs of that build), which would fill the rows now open to logic to 0.559. In that build the row area that ``flow/biela_irc/floorplan.py --table`` prints equalled the sum of the rows below the strip's top in the floorplan database.
 
 The gap between the strip and the array is a routing channel for the wires that run from the strip to the tiles' south pins. At 10.8 um those wires took 11% to 19% of its horizontal tracks, and 33% over SRAM 1 where that SRAM still stood inside the strip, so the gap keeps at least 8 um and comes to 8.64 um. The strip's extra row step of the SRAM pairs thus comes out of the gap, and the array and the die keep their places.
 

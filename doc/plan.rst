@@ -278,7 +278,7 @@ Sizes and margins
 
 Tile side. The tile is 83.16 um square. Its outline was sized for 58% utilization from the synthesized cells, which average about 0.15 um2 a cell, where the plan's 0.11 um2 a cell gave a side of about 70 um. Routed, its 28,264 cells fill 63.5% of its rows (run record irc_tile from placement to GDS).
 
-Array and die. The tiles stand at a pitch of 89.856 um from stack to stack and 92.88 um from level to level, which leaves channels of 6.70 um and 9.72 um, and the array is 352.73 um by 361.80 um. With the strip of 52.92 um below it, a gap of 8.64 um between the two, margins of 6.70 to 10.80 um at the sides and top and a core margin of 1.08 um, the die is 368.50 um by 436.32 um. Biela-IRC floorplan, section Die and array, derives these figures.
+Array and die. The tiles stand at a pitch of 89.856 um from stack to stack and 92.88 um from level to level, which leaves channels of 6.70 um and 9.72 um, and the array is 352.73 um by 361.80 um. With the strip of 50.76 um below it, a gap of 8.64 um between the two, margins of 6.70 to 10.80 um at the sides and top and a core margin of 1.08 um, the die is 368.50 um by 434.16 um. Biela-IRC floorplan, section Die and array, derives these figures.
 
 Tile pins. Each of the north and south edges carries these pins.
 
