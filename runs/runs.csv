@@ -71,3 +71,9 @@ release_1_2_second_start_tile,irc_tile,final,0.021667,0.0,0.010177,,0,4271.55,c0
 release_1_2_second_start_top,biela_irc,final,0.027964,0.0,0.011304,0,0,9362.72,c05e582
 release_1_2_tile,irc_tile,final,0.021667,0.0,0.010177,,0,4271.55,b8bac3a
 release_1_2_top,biela_irc,final,0.047336,0.0,0.014171,0,0,9155.2,b8bac3a
+irc_tile_hold_margin_10,irc_tile,final,0.021772,0.0,0.006838,,0,,uncommitted
+biela_irc_hold_margin_10,biela_irc,final,0.048204,0.0,0.009720,,0,,uncommitted
+irc_tile_hold_margin_8,irc_tile,final,0.018649,0.0,0.005779,,0,,uncommitted
+biela_irc_hold_margin_8,biela_irc,final,0.033984,0.0,0.008115,,0,,uncommitted
+irc_tile_constant_operands_hold_8,irc_tile,final,0.024423,0.0,0.007979,,0,4175.77,07cf302
+biela_irc_constant_operands_hold_8,biela_irc,final,0.097035,0.0,0.007045,,0,8174.38,07cf302

@@ -1,18 +1,18 @@
 name,figure,value
 biela_irc,bench_inversion_cycles,397.9
-biela_irc,cell_area_um2,9155.23
-biela_irc,core_area_um2,159048
-biela_irc,die_area_um2,160782
+biela_irc,cell_area_um2,8174.38
+biela_irc,core_area_um2,158257
+biela_irc,die_area_um2,159986
 biela_irc,excepted_endpoints,384
 biela_irc,exceptions,16
-biela_irc,hold_slack_ns,0.014171
+biela_irc,hold_slack_ns,0.007045
 biela_irc,max_delays_ns,16.176
 biela_irc,period_ns,1.176
-biela_irc,power_mw,215.827
-biela_irc,setup_slack_ns,0.047336
-biela_irc,synth_cells,51200
-biela_irc,timed_endpoints,48952
-biela_irc,wire_length_um,688641
+biela_irc,power_mw,184.836
+biela_irc,setup_slack_ns,0.097035
+biela_irc,synth_cells,40741
+biela_irc,timed_endpoints,46760
+biela_irc,wire_length_um,634261
 irc_tile,bench_inversion_cycles,397.9
 irc_tile,cell_area_um2,4175.77
 irc_tile,core_area_um2,6561
