@@ -32,6 +32,11 @@ The ``flags_overlap`` run pairs a plain matrix with one that saturates only in i
 
 In ``test=reset_compute`` both sources start again after each reset at the matrix after the last one that either had started, and the model expects that matrix first. A beat that the block takes on the edge at which it enters reset is dropped with its packet, as Biela-IRC interface, section Resets, states, so the source counts it as aborted. Before that was so, a covariance source whose last beat fell on that edge went on with the next matrix and fell one behind the channel source. Among seeds 1 to 599 this happened at seeds 29, 209 and 317, and seed 29 is in the sign-off list for that reason (Biela-IRC design review, finding 22).
 
+Equivalence with release 1.2
+----------------------------
+
+Release 1.3 rewrote the pivot unit's scaling lanes, the diagonal loader and the tile's shared cell bits, and changed when the stream skid register's data registers load. Each changed unit was checked against release 1.2's RTL by the equivalence checker before it entered the flow (``make equiv-rtl``, run record Equivalence of release 1.3's RTL with release 1.2). The tile, the stream writer with the new adder and the skid register (with its data compared while valid) were proved. The pivot unit and the whole loader with both receivers got no answer, and they rest on simulation: the release's pivot unit and the new one side by side for 200,000 random cycles (``make equiv-rtl-sim``), the unit benches against the model and the top-level bench.
+
 Mutant survivors
 ----------------
 
