@@ -8,7 +8,7 @@ Buses and beats
 
 Each stack has one broadcast bus, driven by the stack's launch unit in the strip and passed north by the input register of every tile, and one return bus, on which a tile ORs its return port register onto what arrives from the north. Level 0's output reaches the top's return register, so a value returned at any level reaches it in one cycle.
 
-With two cells the OR has no gate. A tile that has nothing to send holds zeros in its return port register, data and valid alike, so a value sent at one level passes every level below it, and no two levels may send in the same cycle in any phase. The return port register and the saturation bit are then the only registers in the tile with a path to ``rt_out``, at every level, and the tile's timing view has the same arcs in every position of the array. The one-cell tile gates the pass during the weight product (section Weight product).
+With two cells the OR has no gate. A tile that has nothing to send holds zeros in its return port register, data and valid alike, so a value sent at one level passes every level below it, and no two levels may send in the same cycle in any phase. That holds in reset as well, from the third clock edge of the reset on. The tile takes ``rst_n`` through a register, and its return port register can still take a result that was in the cell's pipeline in the cycle after that, with its valid already cleared. The return port register and the saturation bit are then the only registers in the tile with a path to ``rt_out``, at every level, and the tile's timing view has the same arcs in every position of the array. The one-cell tile gates the pass during the weight product (section Weight product).
 
 =========  ===========================  ===============================================================
 Bus        Pins                         Use

@@ -24,9 +24,11 @@ Run                                       What it checks
 Step-time monitor                         Every step's cycles from header to header at the broadcast input of level 0, stack 0 (script only)
 ========================================  ===============================================================================
 
-``make bench-step-time`` runs the twelve runs, ``test=flags_overlap`` and ``test=reset_compute`` at seed 1 with two cells and the step-time monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
+``make bench-step-time`` runs the twelve runs, ``test=flags_overlap`` and ``test=reset_compute`` at seed 1 with two cells, the step-time monitor and the return-bus monitor, and it is a CI step. ``make bench-one-cell`` runs them with one cell, where the monitor only prints the steps.
 
 The step-time monitor is bound into the tile and finds the headers as a tile does, by counting the valid beats of each phase. With two cells a step over 20 cycles fails the run, as requirement 4 asks. Before the timetable's fix every run failed at step 10, which took 21 cycles (run record Step time of the elimination). Since the fix every step takes 17 to 20 cycles and the 14 runs pass.
+
+The return-bus monitor is bound into every tile and checks the rule of Biela-IRC tile array, section Buses and beats, at ``rt_out``: no data without valid, outside reset and from the third edge of a reset on. The return bus is the OR of the levels' port registers, so a tile that breaks the rule corrupts the value of another level. The monitor fails ``test=reset_min`` at seeds 1 and 2 on a copy of the RTL in which cell 1's result pipelines keep no reset (the sign-off mutant that survived as 32 at the top and 91 at the tile), because a return still in the pipeline reaches ``rt_out_data`` during the reset. On the RTL it passes all 14 runs of ``make bench-step-time`` and ``test=reset_compute``, ``test=reset_min`` and ``test=reset_reg`` at seeds 1 to 12.
 
 The ``flags_overlap`` run pairs a plain matrix with one that saturates only in its weight product or its SINR, and holds ``wgt_tready`` low for 900 cycles while the second matrix completes. The model's flags are those of each matrix alone, so a late saturation that joins the previous SINR beat shows as a mismatch. On the RTL before its fix the run failed at its second hold, which starts at beat 12 of matrix 2, before that matrix's SINR beat can enter the output buffer. Beat 13 of matrix 2 then came out as row 0 of matrix 3's W, because the weight output's allocation did not count the SINR beat's entry and asked for the next matrix's first row into a full buffer. With that hold moved to the SINR beat, all seven matrices matched, flags included, so the rule for the flags held and the fault was the lost row. The allocation now counts the SINR beat, and the run passes.
 

@@ -73,3 +73,24 @@ What was not done
 -----------------
 
 No test was added, so no ``[[extra_bench]]`` entry and no CI step were added. The sign-off command could run one: an ``[[extra_bench]]`` entry names another bench of the same top, and its runs count in the coverage and mutant checks, though not at a release. The counting copies and the scratch bench stay in the build folder. Copy 4 was not built with element 9 inverted in ``u_tile_s0_l0`` alone, since every tile holds that case.
+
+A test for the result pipelines
+-------------------------------
+
+Survivors 32 and 91 are one mutant, drawn at the top and at the tile: the condition of the reset of cell 1's result pipelines held false, so ``pipe_write``, ``pipe_return`` and ``pipe_held`` keep shifting through a reset. The runs above showed that a stale return reaches the return port register while its valid is held in reset. Biela-IRC tile array, section Buses and beats, requires a tile with nothing to send to hold zeros in that register, data and valid alike, because the return bus ORs the levels together, and it now states that this holds in reset from the third clock edge on.
+
+``tb/irc_return_monitor.sv`` is bound into every tile and checks that rule at ``rt_out`` in every cycle. ``scripts/bench_cells.sh`` builds it with the bench, so ``make bench-step-time`` runs it in CI. The sign-off bench can't hold it, because a bound monitor looks inside the design.
+
+================================================  ==========================================================================================
+Copy                                              ``scripts/bench_cells.sh 2``, 14 runs
+================================================  ==========================================================================================
+RTL                                               14 passed. ``reset_compute``, ``reset_min`` and ``reset_reg`` at seeds 1 to 12 pass as well
+Cell 1's pipelines without reset (32 and 91)      12 passed, 2 failed: ``test=reset_min`` seeds 1 and 2
+================================================  ==========================================================================================
+
+.. code-block:: text
+
+   bench_cells: FAIL +test=reset_min +seed=1: BENCH FAIL tile at stack 1, level 0 drives rt_out_data 3e4da13d3d323ba0cd3e8e44 without rt_out_valid at cycle 7176, in reset
+   bench_cells: FAIL +test=reset_min +seed=2 +reg_period_ns=6.3: BENCH FAIL tile at stack 3, level 0 drives rt_out_data 3dba4e3cf4663c9fd2be10d6 without rt_out_valid at cycle 2349, in reset
+
+The copy carries the mutant as ``if (!rst_q && m != 1)`` in the generate loop of the cells, which is the sign-off mutant's stuck condition for cell 1 alone. Survivors 21 (the register request synchronizer) and 4 (element 9's clock) still have no test, for the reasons above.

@@ -42,6 +42,7 @@ for name in data["files"]:
 for name in data["bench"]["files"]:
     print(f"{root}/{name}")
 print(f"{root}/tb/irc_step_monitor.sv")
+print(f"{root}/tb/irc_return_monitor.sv")
 PY
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
   --top-module biela_irc_tb -Mdir "$out/obj" -o bench "$out/clock_gate_cell.sv" -f "$out/files.f" \
