@@ -3,19 +3,41 @@ Equivalence of release 1.3's RTL with release 1.2
 
 Every unit that release 1.3 rewrote was checked against its release 1.2 version (b8bac3a) by the equivalence checker, RTL against RTL, before the layout flow took it. ``make equiv-rtl`` runs every unit below. The release's sources come out of git, the two versions hold different registers, so registers are free, and only an exit code of 0 counts as a pass. The tools page says how each side is read and which mode each job uses.
 
-=======================================  ==================================  ==============================================  =========
-Unit                                     Target                              Verdict                                         Time
-=======================================  ==================================  ==============================================  =========
-Tile (``irc_tile``)                      ``equiv-rtl-tile``                  equivalent, mode replace                        6 s
-Stream writer with the loader's adder    ``equiv-rtl-loader``                equivalent, mode replace (and mode reset)       25 to 55 s
-Skid register, data shown while valid    ``equiv-rtl-irc_axis_skid``         equivalent, mode replace                        under 1 s
-Multiply-subtract cell, ten-bit bases    (by hand, mode reset)               equivalent, with coupled power-up of unset      7 min 18 s
-                                                                             registers
-Pivot unit (``irc_pivot``)               ``equiv-rtl-irc_pivot``             no answer (exit 2), budget of 300 s and 1,200 s  287 s
-Scaling lane alone                       ``equiv-rtl-scale_lane``            no answer (exit 2) in modes replace, reset       264 to 900 s
-                                                                             and settled
-Whole loader with both receivers         ``equiv-rtl-streams``               see below
-=======================================  ==================================  ==============================================  =========
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Target
+     - Verdict
+     - Time
+   * - Tile (``irc_tile``)
+     - ``equiv-rtl-tile``
+     - equivalent, mode replace
+     - 6 s
+   * - Stream writer with the loader's adder
+     - ``equiv-rtl-loader``
+     - equivalent, mode replace (and mode reset)
+     - 25 to 55 s
+   * - Skid register, data shown while valid
+     - ``equiv-rtl-irc_axis_skid``
+     - equivalent, mode replace
+     - under 1 s
+   * - Multiply-subtract cell, ten-bit bases
+     - by hand, mode reset
+     - equivalent, with a coupled power-up of the registers without reset
+     - 7 min 18 s
+   * - Pivot unit (``irc_pivot``)
+     - ``equiv-rtl-irc_pivot``
+     - no answer (exit 2), with budgets of 300 s and 1,200 s
+     - 287 s
+   * - Scaling lane alone
+     - ``equiv-rtl-scale_lane``
+     - no answer (exit 2) in modes replace, reset and settled
+     - 264 to 900 s
+   * - Whole loader with both receivers
+     - ``equiv-rtl-streams``
+     - no answer (exit 2) in mode replace, also with the registers chosen after the reset
+     - 1,128 s
 
 Mode replace claims that after a reset of four cycles the new RTL, from any power-up, acts as the release does from some power-up. Mode reset claims it both ways from a reset. The skid register is compared with its data shown only while its output is valid, which is how every reader uses it. The multiply-subtract cell alone was proved because its exponent bases lost a bit, and the tile's proof covers the same change inside the tile.
 
@@ -29,5 +51,7 @@ What covers them is simulation:
 * ``make equiv-rtl-sim`` runs the release's pivot unit and the new one side by side on random inputs, a third of the exponents at the ends of the range. In 200,000 cycles they agreed on every output, over 99,615 scaled beats with 85,184 saturated and 108,096 zero parts. The same bench with the round-to-even bit inverted differed in 3 of 20,000 cycles.
 * The lane's unit bench checks it against the model at three and four stages, with vectors at the flush and saturation boundaries (``tb/unit/run_unit.sh``).
 * The top-level bench runs every test against the model, bit for bit.
+
+The whole loader's proof does not close either. Its skid registers' data registers now load whenever they are free, so in an idle stream they hold other values than the release's, and the checker found no relation between the two versions' registers (mode replace, and mode replace with the unset registers chosen after the reset, 1,128 s). What covers it is the skid register's own proof, which shows its data equal to the release's whenever its valid is set, the stream writer's proof, the loader's peripheral bench (``tb/unit/run_periph.sh``) and the top-level bench. No proof shows that the receivers and writers read the skid register's data only while it is valid.
 
 A lane with its round-to-even bit inverted is found different by the checker in 4 s (``make equiv-rtl-mutant``), so the job does see a rounding fault, and the loader's and the tile's jobs failed on a planted fault as well (a sticky bit dropped from the adder's rounding, found at ``word_data[56]`` in 3 s, and the tile's held-result select tested at the wrong level, found at ``rt_out_data[10]`` in 86 s).
