@@ -94,3 +94,12 @@ Cell 1's pipelines without reset (32 and 91)      12 passed, 2 failed: ``test=re
    bench_cells: FAIL +test=reset_min +seed=2 +reg_period_ns=6.3: BENCH FAIL tile at stack 3, level 0 drives rt_out_data 3dba4e3cf4663c9fd2be10d6 without rt_out_valid at cycle 2349, in reset
 
 The copy carries the mutant as ``if (!rst_q && m != 1)`` in the generate loop of the cells, which is the sign-off mutant's stuck condition for cell 1 alone. Survivors 21 (the register request synchronizer) and 4 (element 9's clock) still have no test, for the reasons above.
+
+Release 1.3's draw
+------------------
+
+The rewritten units change the draw. Release 1.3's release run (run record Release sign-off run) left these survivors:
+
+* top 0: ``rtl/irc_fp24_add.sv:95: bit 2 of a constant inverted in 'leading_zeros = 5'(WIDTH - i);'``, in the diagonal loader's new adder. The loading adds a positive value to a positive diagonal in every case of the top-level bench, so the sum never cancels and the leading-zero count stays small. The adder's unit bench (``tb/unit/run_unit.sh``, in CI) has cancelling operands. We applied the change to each of the 20 unrolled places of the loop in turn, bit 2 of ``WIDTH - i`` inverted, and ran the unit bench's 20,000 vectors of seed 1 on each copy: it failed on 17 and passed on the places i = 0, 1 and 2. Those are the counts 19, 18 and 17, which take five bits, and the mutant's multiplexer holds a four-bit constant, so its place is among the 17 that the unit bench kills. The sign-off mutant check runs only the top-level bench, so it can't count this.
+* top 23: the request synchronizer's reset, survivor 21 of release 1.2, for the reasons above.
+* tile 4 and 91: as in release 1.2. 91 is killed by the return-bus monitor in ``make bench-step-time``, above.
