@@ -100,6 +100,6 @@ Release 1.3's draw
 
 The rewritten units change the draw. Release 1.3's release run (run record Release sign-off run) left these survivors:
 
-* top 0: ``rtl/irc_fp24_add.sv:95: bit 2 of a constant inverted in 'leading_zeros = 5'(WIDTH - i);'``, in the diagonal loader's new adder. The loading adds a positive value to a positive diagonal in every case of the top-level bench, so the sum never cancels and the leading-zero count stays small. The adder's unit bench (``tb/unit/run_unit.sh``, in CI) has cancelling operands. We applied the change to each of the 20 unrolled places of the loop in turn, bit 2 of ``WIDTH - i`` inverted, and ran the unit bench's 20,000 vectors of seed 1 on each copy: it failed on 17 and passed on the places i = 0, 1 and 2. Those are the counts 19, 18 and 17, which take five bits, and the mutant's multiplexer holds a four-bit constant, so its place is among the 17 that the unit bench kills. The sign-off mutant check runs only the top-level bench, so it can't count this.
+* top 0: ``rtl/irc_fp24_add.sv:95: bit 2 of a constant inverted in 'leading_zeros = 5'(WIDTH - i);'``, in the diagonal loader's new adder. The loading adds a positive value to a positive diagonal in every case of the top-level bench, so the sum never cancels and the leading-zero count stays small. The adder's unit bench (``tb/unit/run_unit.sh``, in CI) has cancelling operands. We applied the change to each of the 20 unrolled places of the loop in turn, bit 2 of ``WIDTH - i`` inverted, and ran the unit bench's 20,000 vectors of seed 1 on each copy: it failed on the 17 places i = 3 to 19 and passed on i = 0, 1 and 2, the counts 19, 18 and 17. The sign-off command names the mutant's multiplexer input as a four-bit constant, which only the places i = 4 to 19 have (counts 15 to 0), and the unit bench kills every one of those. We take that from the mutant's description and did not rebuild the sign-off's own mutant in the unit bench. The sign-off mutant check runs only the top-level bench, so it can't count this.
 * top 23: the request synchronizer's reset, survivor 21 of release 1.2, for the reasons above.
 * tile 4 and 91: as in release 1.2. 91 is killed by the return-bus monitor in ``make bench-step-time``, above.
