@@ -57,6 +57,14 @@ if {$view eq "flat"} {
 
 source [file join [file dirname [info script]] flat_design.tcl]
 
+# Shift mode holds scan_en at 1, and OpenSTA then passes no rising edge through a clock gate whose
+# test enable is held, so the flat session would leave every tile register behind a gate untimed
+# (a tile chain that starts on one leaves its scan_in pin untimed flat). Both sessions therefore time
+# shift mode with scan_en free, which adds the functional paths to the shift paths on both sides.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # The model session asks at_mean_arrival again. Nothing that the SDC sets after its own call moves a
 # clock arrival, so the answer is the pin the SDC got. The flat session checks that its pins exist.
 foreach clock $reference_clocks {
