@@ -98,17 +98,20 @@ The vias from M6 to M7, over the SRAMs too, use a cut pitch of 0.078 um and thos
 
 The IR check feeds the grid where the chip's micro-bumps land on the M9 straps. The bumps form a 40 um array with VDD columns from x = 7.68 um and VSS columns from x = 25.08 um, rows from y = 20 um, and each bump of about 16 um is taken as three feed points along its strap, 6 um apart. The VDD column at x = 367.68 um lies at the die edge with no VDD strap under it and is left out. ``scripts/bump_map.py`` writes the feed points from that origin and pitch, and fails on two columns closer than a bump and on a column with no strap of its net. ``make check-floorplan-top`` fails unless the top's sign-off configuration holds exactly its output. The feed of release 1.1 also held a VDD column at x = 347.68 um and a VSS column at 365.08 um, and the first of them overlapped the VSS bumps at 345.08 um, so no array could give that feed.
 
-The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). The sign-off command's IR check runs at TT (0.70 V), with each SRAM at 2.5 mW on top of its Liberty power and each tile at the power of its own run. The figures below are in percent of each corner's own supply. The SS runs are trials with the tiles at 10.44 mW (run record biela_irc static IR drop at bump feed points, section A bump map that an array can give).
+The static drop of the top's grid is limited to 2% of the supply (Biela-IRC specification, section Sizes and margins). The sign-off command's IR check runs at SS (0.63 V), the specification's corner, with each SRAM at 2.5 mW on top of its Liberty power and each tile at the power of its own run at SS. The figures below are in percent of each corner's own supply.
 
 =================================================  ===========================  ===========================  ==============================================
 Layout, corner                                     VDD drop                     VSS drop                     Worst place
 =================================================  ===========================  ===========================  ==============================================
+Release 1.3, SS (sign-off IR check)                1.82%                        1.45%                        SRAM 3 (VDD), SRAM 2 (VSS)
+Release 1.3, TT (``make power-corners``)           1.56%                        1.32%                        ---
+Release 1.3, FF (``make power-corners``)           1.50%                        1.30%                        ---
 Release 1.2, TT (sign-off IR check)                1.54%                        1.36%                        SRAM 2's clock buffer (VDD), SRAM 2's clock buffer (VSS)
 Rows east of the east pair open to logic, SS       2.13%                        1.66%                        repair buffer east of the pair
 Release 1.2, rows east of the east pair empty, SS  1.85%                        1.48%                        SRAM 3 (VDD), tile ``u_tile_s0_l1`` (VSS)
 =================================================  ===========================  ===========================  ==============================================
 
-The TT row is that of the latest run at TT, on the layout before the rows east of the east pair were kept empty. The SRAMs' power rests on their typical-only view and the 2.5 mW that the specification gives, so every figure here is an estimate in that respect.
+The release 1.3 rows come from its release run and from ``make power-corners`` on the same layouts (run record Power and IR drop at SS, TT and FF). The two SS rows of release 1.2 are trials with the tiles at 10.44 mW, that is at their TT power, on layouts before the port buffers. The SRAMs' power rests on their typical-only view and the 2.5 mW that the specification gives, so every figure here is an estimate in that respect.
 
 Clock tree
 ----------

@@ -308,7 +308,7 @@ Every register of ``clk``    532.6 to 560.3                 544.9
 
 The strip's registers are thus reached 2.7 ps before the tile registers on the mean, and every register of ``clk`` lies within 595 ps, with a skew of 27.8 ps, in the release run of 1.2. The SRAM clock pins rest on the SRAM's typical-only model. Biela-IRC floorplan, section Clock tree, gives the tree stage by stage.
 
-IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run. Every drop is given in percent of the supply of its corner, and the sign-off command's IR check runs at TT (0.70 V). The top is fed where the chip's bumps land on its M9 straps, a 40 um array with VDD columns from x = 7.68 um and VSS columns from x = 25.08 um (Biela-IRC floorplan, section Power grid). At TT the top drops 1.54% on VDD and 1.36% on VSS, and the routed tile 0.30%, in the release run of 1.2 (run records biela_irc static IR drop at bump feed points, section A bump map that an array can give, and Release sign-off run, section Sign-off figures). At SS the top's trial run gives 1.85% on VDD and 1.48% on VSS, with each tile at 10.44 mW.
+IR drop. The drops of the two levels add, because a tile cell sees the drop of the top's grid at the tile's supply pins and then that of the tile grid. The 3% limit per rail is therefore shared out as 2% for the top and 1% for each tile. The top's figure counts 2.5 mW for each SRAM, and for each tile the power from the tile's sustained-workload run, which the sign-off command adds for every hardened block. The tile's 1% is judged on that same run. Every drop is given in percent of the supply of its corner, and the sign-off command's IR check runs at SS (0.63 V), the specification's corner, where a given current drops the largest share of the supply. The top is fed where the chip's bumps land on its M9 straps, a 40 um array with VDD columns from x = 7.68 um and VSS columns from x = 25.08 um (Biela-IRC floorplan, section Power grid). At SS the top drops 1.82% on VDD and 1.45% on VSS, and the routed tile 0.38%, in the release run of 1.3. At TT the same layouts drop 1.56% and 1.32% (run record Power and IR drop at SS, TT and FF).
 
 RTL freeze
 ----------

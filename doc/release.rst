@@ -1,12 +1,112 @@
-Biela-IRC release 1.2
+Biela-IRC release 1.3
 =====================
+
+Release 1.3 is the fourth hand-off of Biela-IRC to chip integration and the first change to a signed-off design. It adds no function to release 1.2. It removes the cells that served no function, sizes hold repair to its need and judges power and IR drop at the specification's corner, SS. Its design is that of commit dfe053a. The release run took dfe053a from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.3). It gave SIGNOFF PASS at both levels with every release fault caught, and 13 of its 14 steps passed. Flat timing failed in shift mode on 28 scan paths that the flat session left untimed, with every compared slack within 3.02 ps. Its fix (aed09ca) changes only the flat timing script and has no release run yet, so release 1.3 is not signed off, and release 1.2 remains the signed-off release.
+
+Changes since release 1.2
+-------------------------
+
+The pivot unit's two scaling lanes are two real FP24 products with one rounding each, in place of the tile's multiply-subtract cell with a = 0 and c = (-r, 0), and the diagonal loader is a three-stage FP24 adder in place of a real multiply-subtract part with c = -1. Both keep their latency, their valid and saturation outputs and every rounding, flush and saturation case. In the tile, the two cells share one set of valid and destination bits, and the multiply-subtract part keeps its exponent bases in ten bits. The top's own cells fell from 51,200 to 40,741 and the tile's from 24,951 to 24,866 (run record Synthesized size by unit, section Release 1.3). Each rewritten unit was checked against release 1.2's RTL by the equivalence checker. The tile, the stream writer and the skid register were proved, and the pivot unit and the whole loader got no answer and rest on simulation (run record Equivalence of release 1.3's RTL with release 1.2).
+
+Both levels repair hold to 8 ps, in place of 16 ps at the top and 15 ps at the tile, a margin derived in Biela-IRC constraints, section Hold repair margin. The stream skid register's data registers load whenever they are free, so the late ``tvalid`` of each stream no longer decides the enable of every data bit. The top's setup slack at SS rose from +47.3 to +97.0 ps, and the tile's hold cells fell from 1,808 to 855 (run record Hold repair of release 1.3).
+
+Power and IR drop are judged at SS at both levels, and ``make power-corners`` gives TT and FF beside it (run record Power and IR drop at SS, TT and FF).
+
+The strip's rows follow the smaller netlist. The strip now stands at the 14 um row minimum above the SRAMs, 50.76 um high, and the die is 368.50 by 434.16 um. The tile keeps its 83.16 um outline (run record Outline of release 1.3).
+
+A monitor of the return bus's rule at every tile, in ``make bench-step-time``, kills the result pipelines' reset mutant that survived release 1.2's mutant checks (run record Mutant survivors of release 1.2).
+
+==================================================  ======================  ======================
+Figure                                              Release 1.2             Release 1.3
+==================================================  ======================  ======================
+Setup slack at SS, tile and top                     +21.7, +47.3 ps         +24.4, +97.0 ps
+Hold slack at FF, tile and top                      +10.2, +14.2 ps         +8.0, +7.0 ps
+Synthesized cells, tile and top                     24,951, 51,200          24,866, 40,741
+Hold cells, tile and top                            1,808, 2,960            855, 3,211
+Die                                                 368.50 x 436.32 um      368.50 x 434.16 um
+Block power, SS                                     190.8 mW (trial)        184.8 mW
+Block power, TT                                     217.3 mW                212.8 mW
+Static IR drop of the top, VDD and VSS, SS          1.84%, --- (trial)      1.82%, 1.45%
+Static IR drop of the top, VDD and VSS, TT          1.54%, 1.36%            1.56%, 1.32%
+Insertion delay at SS, every register               532.6 to 560.3 ps       524.2 to 555.0 ps
+Largest difference, flat timing against the views   4.00 ps                 3.02 ps, 28 endpoints untimed flat in shift mode
+==================================================  ======================  ======================
+
+The release 1.2 figures are those of its release run unless marked as a trial, and the release 1.3 figures those of the release run of dfe053a, with TT from ``make power-corners`` on the same layouts.
+
+Contents
+--------
+
+=======================  ===============================================================================================
+Item                     Contents
+=======================  ===============================================================================================
+RTL                      Both levels, with ``MS_CELLS`` of 2, three-stage multiply-subtract cells, the open return
+                         pass, real products in the scaling lanes and an adder in the diagonal loader
+Testbench                The top-level bench (12 runs in the sign-off, ``flags_overlap`` and the step-time and return-bus
+                         monitors beside it), unit benches, the reference model and its generated cases
+Constraints              SDC of the tile and the top in the ``func`` and ``shift`` modes
+Layout scripts           Floorplan, pins, power grid, scan, clock tree and routing of both levels
+Views (``make views``)   Tile: GDS, LEF, Liberty at SS, TT and FF, routed netlist and SPEF. Top: GDS with the tile merged
+                         in, netlist, SPEF and the SDC of each mode, with a manifest of sizes, checksums and sources
+Sign-off                 The configurations of both levels, the specification's locked limits and the pending list, which holds flat timing
+=======================  ===============================================================================================
+
+The views are built by ``make views`` and are not committed. Their manifest names the commit and the database of every file.
+
+Verdicts
+--------
+
+The verdicts are those of the release run.
+
+==========  ============  ===============================  ===================================================
+Level       Sign-off      Checks                           Own checks
+==========  ============  ===============================  ===================================================
+irc_tile    SIGNOFF PASS  28 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
+                                                           shift: pass
+biela_irc   SIGNOFF PASS  30 passed, 3 of 3 faults caught  block latency, floorplan, bump map, scan shift, reset and views: pass. Flat timing: failed in shift mode
+==========  ============  ===============================  ===================================================
+
+Sign-off figures
+----------------
+
+==========================  ======================  ==========================================
+Figure                      irc_tile                biela_irc
+==========================  ======================  ==========================================
+Setup slack at SS           +24.4 ps                +97.0 ps
+Hold slack at FF            +8.0 ps                 +7.0 ps
+Synthesized cells           24,866 (3,728 flops)    40,741 of its own (9,240 flops)
+Power, workload at SS       8.74 mW                 184.8 mW
+Static IR drop at SS        0.38%                   1.82% (VDD) and 1.45% (VSS) at a 40 um bump array
+Mutants caught              29 of 30, 19 of 20      28 of 30, 20 of 20
+Line and branch coverage    97.8%, 100%             99.1%, 99.2%
+==========================  ======================  ==========================================
+
+The power and IR figures rest on the SRAM's typical-only view and are estimates.
+
+Known limits
+------------
+
+==========================  ================================================================================================
+Item                        Figure or limit
+==========================  ================================================================================================
+Estimates                   Power (184.8 mW at SS) and IR drop (1.82%) rest on the SRAM's typical-only view
+Equivalence with 1.2        The pivot unit and the whole loader got no answer from the equivalence checker and rest on
+                            simulation and the benches
+Mutant survivors            The register request synchronizer's reset and element 9's inverted clock have no test
+Flat timing                 Failed in shift mode in the release run. The fixed script has no release run yet
+Checks made in part         The top's DRC samples a part of its windows, and LVS traces metal to the cells' pins only
+==========================  ================================================================================================
+
+Biela-IRC integration notes give the clocks, budgets, resets, scan and power that the chip must provide.
+
+Release 1.2
+-----------
 
 Release 1.2 is the third hand-off of Biela-IRC to chip integration. It adds no function to release 1.1, whose RTL it keeps, and makes that design a signed-off release. Its design is that of commit b8bac3a. The release run took b8bac3a from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.2). It gave SIGNOFF PASS at both levels with every release fault caught, and every step and script of our own passed, so release 1.2 is signed off.
 
 The release run of b8bac3a was the third start. The first (9d895c9) stopped on a scan check that did not know one of ASAP7's inverter cells, and the second (c05e582) failed the top's electrical check on a port that the flow had left without a buffer. Both are fixed, and both starts are recorded (run record Release sign-off run, section Earlier starts).
 
-Changes since release 1.1
--------------------------
+Changes since release 1.1:
 
 The tile's edge input buffers stand beside their pins. The placer had left the ``bc_in`` and ``rt_in`` buffers 30 to 36 um inside the tile on average, and the abstract lumped that wire into up to 14.3 fF of pin capacitance, which the top saw as a load where flat timing sees it behind its resistance. The tile's placement hook now moves each such buffer into the rows beside its pin and keeps it there, and the pin capacitance at SS is at most 1.29 fF (run record The tile's edge input buffers).
 
@@ -33,70 +133,6 @@ Insertion delay at SS, every register               536.6 to 564.9 ps       532.
 ==================================================  ======================  ======================
 
 The release 1.1 figures are those of its release run, and the release 1.2 figures those of the release run of b8bac3a.
-
-Contents
---------
-
-=======================  ===============================================================================================
-Item                     Contents
-=======================  ===============================================================================================
-RTL                      Both levels, with ``MS_CELLS`` of 2, three-stage multiply-subtract cells and the open return
-                         pass
-Testbench                The top-level bench (12 runs in the sign-off, ``flags_overlap`` and the step-time monitor beside
-                         it), unit benches, the reference model and its generated cases
-Constraints              SDC of the tile and the top in the ``func`` and ``shift`` modes
-Layout scripts           Floorplan, pins, power grid, scan, clock tree and routing of both levels
-Views (``make views``)   Tile: GDS, LEF, Liberty at SS, TT and FF, routed netlist and SPEF. Top: GDS with the tile merged
-                         in, netlist, SPEF and the SDC of each mode, with a manifest of sizes, checksums and sources
-Sign-off                 The configurations of both levels, the specification's locked limits and an empty pending list
-=======================  ===============================================================================================
-
-The views are built by ``make views`` and are not committed. Their manifest names the commit and the database of every file.
-
-Verdicts
---------
-
-The verdicts are those of the release run.
-
-==========  ============  ===============================  ===================================================
-Level       Sign-off      Checks                           Own checks
-==========  ============  ===============================  ===================================================
-irc_tile    SIGNOFF PASS  28 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
-                                                           shift: pass
-biela_irc   SIGNOFF PASS  30 passed, 3 of 3 faults caught  block latency, floorplan, bump map, scan shift, flat timing, reset and views: pass
-==========  ============  ===============================  ===================================================
-
-Sign-off figures
-----------------
-
-==========================  ======================  ==========================================
-Figure                      irc_tile                biela_irc
-==========================  ======================  ==========================================
-Setup slack at SS           +21.7 ps                +47.3 ps
-Hold slack at FF            +10.2 ps                +14.2 ps
-Synthesized cells           24,951 (3,748 flops)    51,200 of its own
-Power, workload at TT       10.51 mW                217.3 mW
-Static IR drop at TT        0.30%                   1.54% (VDD) and 1.36% (VSS) at a 40 um bump array
-Mutants caught              29 of 30, 19 of 20      28 of 30, 20 of 20
-Line and branch coverage    97.7%, 100%             99.0%, 99.2%
-==========================  ======================  ==========================================
-
-The power and IR figures rest on the SRAM's typical-only view and are estimates.
-
-Known limits
-------------
-
-==========================  ================================================================================================
-Item                        Figure or limit
-==========================  ================================================================================================
-Estimates                   Power (217.3 mW) and IR drop (1.54%) rest on the SRAM's typical-only view
-Setup margin of the top     +47.3 ps at SS, below release 1.0's +60.0 ps (run record Setup margins of release 1.2)
-Checks made in part         The top's DRC samples 326 of its 1,628 windows, and LVS traces metal to the cells' pins
-                            only
-IR corner                   The sign-off command's IR check runs at TT. A trial at SS gave 1.85% on VDD
-==========================  ================================================================================================
-
-Biela-IRC integration notes give the clocks, budgets, resets, scan and power that the chip must provide.
 
 Release 1.1
 -----------

@@ -27,6 +27,22 @@ The comparison does not cover:
 - the two edges of an endpoint apart (the per-pin figure keeps them apart),
 - the 5% OCV as sign-off applies it with its own extraction. Both sessions read the flow's parasitics and the derates of the SDC.
 
+Results of release 1.3
+----------------------
+
+The release run of 1.3 (commit dfe053a) agreed with the views within 3.02 ps on every compared slack, in both modes and at every corner, and passed in functional mode. It failed in shift mode, because 28 endpoints behind the tile pin ``scan_in[3]`` were timed on the views and not flat (56 slacks, setup and hold):
+
+.. code-block:: text
+
+   shift slow: 9568 tile pins, 33168 slacks compared, top routed, worst setup flat 5348.88 model 5323.75, worst hold flat 15.19 model 15.19 (ps)
+     largest difference 2.42 ps, 0 over 10 ps
+     14272 endpoints through tile pins on the view, 14244 flat, 28488 slacks compared, 0 over 10 ps, 56 timed in one view only
+   flat_compare: FAIL: shift slow: tile pins or endpoints whose slack differs by more than 10 ps or is timed in one view only
+
+Release 1.3's tile starts its scan chain 3 on ``g_sum_delay.delay_stage[95]``, a delay register of the return pass behind a clock gate. Shift mode holds ``scan_en``, the gate's test enable, at 1, and OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so the flat session left that register untimed. The tile's view was written with ``scan_en`` free and keeps the arc, so the model session timed it. Release 1.2's chains started on ungated registers. Both sessions now time shift mode with ``scan_en`` free (``scripts/flat_timing.tcl``, commit aed09ca), which lets the gates pass the clock and adds the functional paths to the shift paths in both views.
+
+On the release run's build, the fixed sessions in shift mode at SS and TT compared all 14,272 endpoints in both views, with no slack timed in one view only and the same largest differences (2.42 and 2.81 ps). The flat session at FF was ended by the machine's memory limit while three sessions and a release run shared it, and was not repeated there. The release run of aed09ca runs the whole check again.
+
 Results of release 1.2
 ----------------------
 

@@ -81,7 +81,7 @@ Power                                  10.1 mW
 Router violations, DRC, LVS            0, pass (the deck on 36 of 81 windows), pass
 =====================================  ===========================================================================
 
-``runs/irc_tile_signoff.txt`` holds the summary lines of the last three runs.
+The summary lines of those three runs were kept in an excerpt that now holds release 1.3's run; they are in the history of ``runs/irc_tile_signoff.txt`` up to release 1.2.
 
 Not run or not checked
 ----------------------

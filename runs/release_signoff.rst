@@ -1,6 +1,50 @@
 Release sign-off run
 ====================
 
+Release 1.3
+-----------
+
+The release run of 1.3 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of its release commit, with ``build/`` linked to an empty folder.
+
+The first start, on dfe053a, failed flat timing alone, and the fix of that check (aed09ca) has no release run recorded here, so release 1.3 is not signed off.
+
+First start, dfe053a
+~~~~~~~~~~~~~~~~~~~~
+
+The first start, on commit dfe053a, ended with ``13 passed, 1 failed`` after 104 min 53 s. Both levels gave SIGNOFF PASS with every release fault caught, and every step but flat timing passed.
+
+=====================  ========  ===========  ===========================================================================
+Step                   Result    Time         What it showed
+=====================  ========  ===========  ===========================================================================
+gds-tile               pass      79 s         24,866 cells at synthesis, 58.5% at the floorplan, no router violation
+views-tile             pass      10 s         599 pins, 296 north-south pairs
+check-tile             pass      9 s          latency 225.6 to 245.9 ps, skew 20.3 ps at SS, SLVT 11.5%, 64.1% routed
+scan-sim-tile          pass      4 s          4 chains of 932 flops
+gds-top                pass      158 s        40,741 cells at synthesis, die 368.50 x 434.16 um
+check-top              pass      5 s          SLVT 11.3%
+check-floorplan-top    pass      3 s          channels 6.70 to 9.72 um, 594 feed points as configured
+run-tile               pass      783 s        SIGNOFF PASS, 28 checks, 5 of 5 release faults, record 16 of 16
+scan-sim-top           pass      6 s          16 chains of 4,300 or 4,301 flops and one of 74
+block-latency          pass      1309 s       524.2 to 555.0 ps at SS, skew 30.8 ps
+flat-timing            FAIL      4104 s       every compared slack within 3.02 ps, 28 endpoints timed on the views only
+reset-xprop            pass      1 s          600 clk and 140 clk_reg samples, every control output known
+run-top                pass      4226 s       SIGNOFF PASS, 30 checks, 3 of 3 release faults, record 16 of 16
+views                  pass      477 s        none of 59,668 loaded nets unannotated, 12 files at dfe053a
+=====================  ========  ===========  ===========================================================================
+
+Flat timing agreed with the views within 3.02 ps on every slack it compared, in both modes and at every corner, and passed in functional mode. In shift mode it failed, because 28 endpoints behind the tile pin ``scan_in[3]`` were timed on the views and not flat:
+
+.. code-block:: text
+
+   shift slow: 9568 tile pins, 33168 slacks compared, top routed, worst setup flat 5348.88 model 5323.75, worst hold flat 15.19 model 15.19 (ps)
+     14272 endpoints through tile pins on the view, 14244 flat, 28488 slacks compared, 0 over 10 ps, 56 timed in one view only
+     u_tile_s0_l0/scan_in[3] through u_tile_s0_l0/scan_in[3] setup flat None model 9814.3 timed in one view only
+   flat_compare: FAIL: shift slow: tile pins or endpoints whose slack differs by more than 10 ps or is timed in one view only
+
+The tile's scan chain 3 now starts on ``g_sum_delay.delay_stage[95]``, one of the return pass's delay registers, which stand behind a clock gate. Shift mode holds ``scan_en`` at 1, which is the gate's test enable, and the timer passes no rising edge through a clock gate whose enable is held, so the flat session left that register, and the chain's first path, untimed. The tile's view keeps the arc, because it was written with ``scan_en`` free. The chains of release 1.2 started elsewhere, so its run did not meet this. Sign-off times the gated registers itself and is not affected.
+
+Both flat timing sessions now time shift mode with ``scan_en`` free (aed09ca), which adds the functional paths to the shift paths on both sides and lets the gate pass the clock. The design and every other script are those of dfe053a.
+
 Release 1.2
 -----------
 
@@ -212,6 +256,6 @@ Nothing on the pending list concerns the tile, so ``signoff run signoff/irc_tile
            error sdc_unmatched_port: patch exited with 1: 1 out of 1 hunk FAILED
    SIGNOFF FAIL irc_tile (not signed off): 27 passed; failed: faults
 
-The patch was rebased on the current constraints in commit 908bfd5, which changes nothing else. The release run of the tile was then made again, on the same tile build from that commit's checkout, and gave ``SIGNOFF PASS irc_tile: 29 passed``, with all five faults caught (``PASS  faults  5 of 5 items passed``). Its output is excerpted in ``runs/irc_tile_release.txt``.
+The patch was rebased on the current constraints in commit 908bfd5, which changes nothing else. The release run of the tile was then made again, on the same tile build from that commit's checkout, and gave ``SIGNOFF PASS irc_tile: 29 passed``, with all five faults caught (``PASS  faults  5 of 5 items passed``). Its output was excerpted in ``runs/irc_tile_release.txt`` up to release 1.2, and that excerpt has since given way to those of release 1.3's run.
 
 The top has items on the pending list, so its release run was not made.

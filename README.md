@@ -3,56 +3,60 @@ Biela-IRC
 
 Biela-IRC is a 16x16 complex Gauss-Jordan weight solver for massive-MIMO uplink interference rejection. It takes a beam-space covariance and four channel columns on two AXI4-Stream inputs, adds diagonal loading, inverts the matrix in place and returns 16x4 rejection weights with one SINR per layer, one matrix every 398 cycles at 850 MHz. Numbers are FP24 (sign, 8-bit exponent, 15-bit fraction), bit-exact against the reference model in `model/`. It is hardened on ASAP7 as 16 copies of one logic-only tile (`irc_tile`, one 4x4 block of the matrix and two complex multiply-subtract cells) under a top (`biela_irc`) that holds the sequencer, the reciprocal, the SINR lanes and a ping-pong covariance buffer of four 128x64 two-port SRAMs.
 
-![The routed biela_irc: 16 tiles over the control strip, 368.5 x 436.3 um](doc/images/biela_irc.png)
+![The routed biela_irc: 16 tiles over the control strip, 368.5 x 434.2 um](doc/images/biela_irc.png)
 
 The specification starts at [doc/index.rst](doc/index.rst): the interface, the specification with its arithmetic and floorplan, the tile array's protocol, the constraints, the floorplan, the design review and the integration notes.
 
 Status
 ------
 
-Release 1.2. The figures below come from the release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit b8bac3a from an empty build folder (runs/release_signoff.rst), unless a row names another run. The commits after b8bac3a change only the README, doc/, runs/ and the pending list.
+Release 1.3, not signed off. Release 1.2 remains the signed-off release. The figures below come from the release run of 1.3, a clean `make signoff SIGNOFF_FLAGS=--release` of commit dfe053a from an empty build folder (runs/release_signoff.rst), unless a row names another run.
 
 | Level | Verdict of the release run (`signoff run --release`) |
 | --- | --- |
 | `irc_tile` | SIGNOFF PASS, 28 checks, 5 of 5 release faults caught, record within 2% |
 | `biela_irc` | SIGNOFF PASS, 30 checks, 3 of 3 release faults caught, record within 2% |
 
-All 14 steps of the release run passed, in 100 min 38 s: both sign-off runs, the hand-off views and every script of our own, flat timing in OpenSTA included. signoff/pending is empty, and the design is signed off.
+13 of the release run's 14 steps passed, in 104 min 53 s. Flat timing failed in shift mode, though every slack it compared agreed within 3.02 ps: in shift mode `scan_en` holds the tiles' clock gates open by their test enable, the timer then passes no clock edge through them, and the flat session left untimed the 28 scan paths into tile chains that start on a gated register. Both flat sessions now time shift mode with `scan_en` free (commit aed09ca), and that change alone, on the release run's build, gives the result in the table below. A release run of aed09ca is not recorded here, so flat timing stays on signoff/pending and 1.3 is not signed off. The lock (`signoff lock`) passes on dfe053a with the locked testbench unchanged. The release run's clone lay outside the folder that holds the lock, so its own `lock` check had nothing to compare. The commits after dfe053a change the README, doc/, runs/, the flat timing script, and the bench's return-bus monitor with the script that builds it (`tb/irc_return_monitor.sv`, `scripts/bench_cells.sh`), which only `make bench-step-time` in CI runs.
 
 Closed in this release:
-- Flat timing runs in OpenSTA, as sign-off does, in both sessions and every mode and corner. The router's timer, in which it ran until now, adds by default a delay where a gate's inputs carry one signal, up to 105.6 ps at SS, and the flow now turns that off in every stage too (tools/README.rst). The largest difference between the top on the tile's views and the top timed flat is 4.00 ps against the specification's 10 ps (runs/flat_timing.rst).
-- The tile's `bc_in` and `rt_in` input buffers stand beside their pins, where the placer had left them 30 to 36 um inside the tile. The pin capacitance in the SS view fell from up to 14.3 fF to 1.3 fF, and the broadcast bus's difference in flat timing from 7.3 to 1.83 ps (runs/irc_tile_input_buffers.rst).
-- A review of the SRAM pairs found that the IR check had been fed from two bump columns that overlap. The feed is now generated from a 40 um bump array and checked against the straps, the east pair stands on the last VDD column inside the array, and the rows east of it hold no logic (doc/design_review.rst, runs/biela_irc_ir.rst).
-- Every fault entry of both levels was read on a clean and a faulted copy, and the top's release run catches all of its release faults.
+- Area recovery. The pivot unit's scaling lanes are two real products with one rounding each, and the diagonal loader is an FP24 adder, where both were a multiply-subtract cell with constant operands. The tile's two cells share one set of valid and destination bits, and the cell keeps its exponent bases in ten bits. The top fell from 51,200 to 40,741 synthesized cells and the tile from 24,951 to 24,866. The free-register run now drops only three constant registers of the reciprocal, where it found 8,172 cells before (runs/size_by_unit.rst). Every rewritten unit was checked against release 1.2's RTL by the equivalence checker: the tile, the stream writer and the skid register were proved, and the pivot unit and the whole loader got no answer and rest on side-by-side simulation and the benches (runs/rtl_equivalence.rst).
+- Hold repair sized to its need. Both levels repair hold to 8 ps, derived from the measured loss between the flow's repair and sign-off plus flat timing's hold difference (doc/constraints.rst, section Hold repair margin), in place of 16 and 15 ps. The stream skid register's data registers now load whenever they are free, so `tvalid` no longer drives every data bit's enable behind the hold buffers of the data. The tile's hold cells fell from 1,808 to 855, the top's setup slack rose from +47.3 to +97.0 ps, and hold at FF is +8.0 and +7.0 ps with the 8 ps uncertainty in (runs/hold_repair.rst).
+- Power and IR drop at the specification's corner. Both configurations name SS for the power and IR checks, so sign-off judges the drop at SS against the tile's 1% and the top's 2%. `make power-corners` gives TT and FF beside it (runs/power_corners.rst).
+- The strip's rows follow the smaller netlist and now stand at the 14 um minimum above the SRAMs. The die is 368.50 x 434.16 um, 0.5% smaller. The tile keeps its 83.16 um outline (runs/outline.rst).
+- Mutant survivors. A monitor of the return bus's rule at every tile kills the result pipelines' reset mutant (32 and 91 of release 1.2), and the adder's unit bench kills the new adder's surviving mutant. Both run in `make ci`, because the sign-off mutant check runs only the top-level bench (runs/mutant_survivors_1_2.rst).
 
 Known limits:
-- The top's setup slack, +47.3 ps, stays below release 1.0's +60.0 ps. Its worst paths are port paths, whose slack trades against the hold buffers that FF needs on them, and one cycle of arithmetic in the lanes, which moved by 15 to 30 ps from build to build with repair (runs/setup_margins.rst). The tile's +21.7 ps equals release 1.0's.
-- Power and IR drop rest on the SRAM's typical-only view, so they are estimates. The sign-off command's IR check runs at TT; release 1.2's floorplan was also run at SS in a trial, at 1.85% on VDD. The top's DRC samples 326 of its 1,628 windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
-- `signoff run --release` refuses `--only`, so the fault entries were read by hand before the release run (runs/release_signoff.rst).
+- Flat timing failed in shift mode in the release run, and its fix has no release run yet (signoff/pending).
+- The pivot unit's and the whole loader's equivalence with release 1.2 got no answer from the checker. 97 points of the lanes' result registers and the loader's idle data registers rest on 200,000 cycles of side-by-side simulation, the unit benches and the top-level bench.
+- Two mutant survivors have no test: the register port's request synchronizer without reset (the interface lets an abandoned write take effect or not, and the mutant only moves that window) and the inverted clock of element 9 (never read in the cycle of its write), as doc/verification.rst argues. The top's RTL check leaves 246 of 33,381 compare points to 20,000 random cycles, all registers of significand products: 104 in the scaling lanes, 104 in the SINR lanes and 38 in the reciprocal (release 1.2's 245 were split the same way).
+- The top's worst setup path is now one cycle of arithmetic in a SINR lane, at +97.0 ps.
+- Power and IR drop rest on the SRAM's typical-only view, so they are estimates. The top's DRC samples a part of its windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
+- `signoff run --release` refuses `--only`, so the fault entries were read by hand before the release run of 1.2 and were not changed since.
 
 Targets and results
 -------------------
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +21.7 ps, top +47.3 ps | release run |
-| Hold with 8 ps uncertainty, FF | tile +10.2 ps, top +14.2 ps | release run |
+| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +24.4 ps, top +97.0 ps | release run |
+| Hold with 8 ps uncertainty, FF | tile +8.0 ps, top +7.0 ps | release run |
 | One inversion every 448 cycles or fewer | 397.9 cycles (two cells); 478.9 at one cell, against 480 | bench workload; `make bench-one-cell` |
 | Elimination step at most 20 cycles | 17 to 20 cycles | `make bench-step-time` |
-| Tile about 26,000 cells, top about 18,000 of its own | tile 24,951, top 51,200 (runs/size_by_unit.rst gives every unit of release 1.0) | release run |
-| Insertion delay at most 595 ps to every flop, SS | 532.6 to 560.3 ps | `make block-latency` |
-| Tile's own latency 200 to 260 ps, skew 80 ps | 230.7 to 255.7 ps, 25.0 ps | `make check-tile` |
-| Skew across the block at most 100 ps | 27.8 ps (SS) | `make block-latency` |
-| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 58.9% at the floorplan, 65.6% routed | release run, `make check-tile` |
+| Tile about 26,000 cells, top about 18,000 of its own | tile 24,866, top 40,741 (runs/size_by_unit.rst gives every unit) | release run |
+| Insertion delay at most 595 ps to every flop, SS | 524.2 to 555.0 ps | `make block-latency` |
+| Tile's own latency 200 to 260 ps, skew 80 ps | 225.6 to 245.9 ps, 20.3 ps | `make check-tile` |
+| Skew across the block at most 100 ps | 30.8 ps (SS) | `make block-latency` |
+| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 58.5% at the floorplan, 64.1% routed | release run, `make check-tile` |
 | Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 to 9.72 um | `make check-floorplan-top` |
-| Static IR drop at most 3% per rail (tile 1%, top 2%) | tile 0.30%; top 1.54% (VDD) and 1.36% (VSS) at a 40 um bump array, at TT | release run |
-| SLVT at most 35% of cells | tile 16.8%, top 7.8% | `make check-tile`, `make check-top` |
+| Static IR drop at most 3% per rail (tile 1%, top 2%), SS | tile 0.38%; top 1.82% (VDD) and 1.45% (VSS) at a 40 um bump array | release run |
+| SLVT at most 35% of cells | tile 11.5%, top 11.3% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met | release run |
-| Top-level timing on the tile's views within 10 ps of flat | 4.00 ps at most, in OpenSTA | `make flat-timing` |
+| Top-level timing on the tile's views within 10 ps of flat | 3.02 ps at most in every mode and corner; the release run failed in shift mode on 28 endpoints timed on the views only, and with the sessions of aed09ca shift mode passes at SS and TT on that build (signoff/pending) | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
-| Scan shift through every chain | tile: 4 chains of 937 flops; top: 16 chains of 4,363 or 4,364 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
-| Power (sustained workload, TT) | tile 10.5 mW, block 217.3 mW (estimate, SRAM typical view) | release run |
-| Mutants and coverage | top 28 of 30 and 20 of 20, coverage 99.0% of lines; tile 29 of 30 and 19 of 20 | release run |
+| Scan shift through every chain | tile: 4 chains of 932 flops; top: 16 chains of 4,300 or 4,301 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
+| Power (sustained workload), SS | tile 8.74 mW, block 184.8 mW; at TT 10.27 and 212.8 mW, at FF 13.39 and 268.3 mW (estimates, SRAM typical view) | release run; `make power-corners` |
+| Mutants and coverage | top 28 of 30 and 20 of 20, coverage 99.1% of lines and 99.2% of branches; tile 29 of 30 and 19 of 20, 97.8% and 100% | release run |
 
 Building and testing
 --------------------
@@ -61,9 +65,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time monitor and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 15 minutes on 15 cores.
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 12 minutes on 15 cores on the commit after the release run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 100 min in the release run of 1.2 and is not part of CI.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 105 min in the release run of 1.3 in the release run of 1.3 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL.
 
 | Target | What it builds |
 | --- | --- |
@@ -77,6 +81,8 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `bench-step-time`, `bench-one-cell` | The top-level bench with the step-time monitor at two cells, and at one cell |
 | `signoff` | Both levels from synthesis to GDS, their sign-off runs, the views and our own checks, with a count of steps passed and failed |
 | `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
+| `power-corners` | Power and IR drop of both levels at TT and FF on the routed layouts, beside sign-off's SS, with a table of the three corners |
+| `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL, and the pivot unit of both releases side by side in simulation |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
