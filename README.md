@@ -24,7 +24,7 @@ Closed in this release:
 - Hold repair sized to its need. Both levels repair hold to 8 ps, derived from the measured loss between the flow's repair and sign-off plus flat timing's hold difference (doc/constraints.rst, section Hold repair margin), in place of 16 and 15 ps. The stream skid register's data registers now load whenever they are free, so `tvalid` no longer drives every data bit's enable behind the hold buffers of the data. The tile's hold cells fell from 1,808 to 855, the top's setup slack rose from +47.3 to +97.0 ps, and hold at FF is +8.0 and +7.0 ps with the 8 ps uncertainty in (runs/hold_repair.rst).
 - Power and IR drop at the specification's corner. Both configurations name SS for the power and IR checks, so sign-off judges the drop at SS against the tile's 1% and the top's 2%. `make power-corners` gives TT and FF beside it (runs/power_corners.rst).
 - The strip's rows follow the smaller netlist and now stand at the 14 um minimum above the SRAMs. The die is 368.50 x 434.16 um, 0.5% smaller. The tile keeps its 83.16 um outline (runs/outline.rst).
-- Mutant survivors. A monitor of the return bus's rule at every tile kills the result pipelines' reset mutant (32 and 91 of release 1.2), and the adder's unit bench kills the new adder's surviving mutant. Both run in `make ci`, because the sign-off mutant check runs only the top-level bench (runs/mutant_survivors_1_2.rst).
+- Mutant survivors. A monitor of the return bus's rule at every tile kills the result pipelines' reset mutant (32 and 91 of release 1.2), and the adder's unit bench kills the new adder's surviving mutant at every loop place with a four-bit constant, which the sign-off command names. Both run in `make ci`, because the sign-off mutant check runs only the top-level bench (runs/mutant_survivors_1_2.rst).
 
 Known limits:
 - Flat timing failed in shift mode in the release run, and its fix has no release run yet (signoff/pending).
