@@ -3,12 +3,12 @@ Biela-IRC integration notes
 
 Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four ``fakeregfile_128x64`` SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
 
-These notes describe release 1.3, the design of commit dfe053a. Its pins, budgets, clocks, resets and bump array are those of release 1.2. Its netlist is smaller, its die 2.16 um lower, and power and IR drop are given at SS, the specification's corner. The figures come from the runs below.
+These notes describe release 1.3, the design of commit dfe053a, released at aed09ca. Its pins, budgets, clocks, resets and bump array are those of release 1.2. Its netlist is smaller, its die 2.16 um lower, and power and IR drop are given at SS, the specification's corner. The figures come from the runs below.
 
 =============  ==========================================================================================================
 Run            What it is
 =============  ==========================================================================================================
-Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of dfe053a from an empty build folder: the sign-off
+Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of aed09ca from an empty build folder: the sign-off
                command at both levels (Tile sign-off, Top sign-off), the latency, cell-mix, floorplan, scan, views and
                flat-timing steps (run record Release sign-off run, section Release 1.3)
 Power corners  ``make power-corners`` on the routed build of 07cf302, whose design is the release's: both levels' power
@@ -203,7 +203,7 @@ Item                              What rests on an estimate or was left out
 SRAM timing                       Typical-only Liberty view, derated by 10% each way in place of 5%. Every path that touches an SRAM, and the SRAM clock arrivals, are estimates
 SRAM layout                       None. DRC and LVS take the SRAM as its LEF pins, and the chip must place a memory of the same outline and pins
 SRAM power                        Typical Liberty only, so the block's power and IR drop are estimates
-Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.3, flat timing in OpenSTA agreed with the views within 3.02 ps on every slack it compared, in both modes and at every corner, against the specification's 10 ps. In shift mode the flat session left 28 scan endpoints behind the tiles' clock gates untimed, which failed the check (Status)
+Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.3, flat timing in OpenSTA agreed with the views within 3.02 ps on every slack, in both modes and at every corner, against the specification's 10 ps. Shift mode is timed there with ``scan_en`` free, so that the tiles' clock gates pass the clock (run record Flat timing against the tile's views)
 Timer agreement                   Flat timing and the latency check run in OpenSTA, as sign-off does, and the flow's own timer runs with its joint-inputs setting off (tools page, section Which timer)
 RC corners                        One set of RC rules serves the slow and the fast corner
 DRC                               The deck runs on 326 of the top's 1,628 windows and 36 of the tile's 81. Markers in rules that stock ASAP7 blocks break too are not judged
@@ -222,18 +222,17 @@ IR corners                        The sign-off command's IR check runs at SS. TT
 Status
 ------
 
-Release 1.3 is not signed off, and release 1.2 remains the signed-off release. Its release run gave SIGNOFF PASS at both levels, and flat timing, one of our own steps, failed in shift mode on 28 scan paths that the flat session left untimed (Estimates and checks left out, Top timing). The pending list holds that item.
+The pending list is empty, and release 1.3 is signed off: its release run gave SIGNOFF PASS at both levels, and every step of our own passed.
 
 =============  ===============================  ===========================================================
 Run            Verdict                          Note
 =============  ===============================  ===========================================================
-Tile sign-off  SIGNOFF PASS, 28 checks          setup +24.4 ps, hold +8.0 ps, IR 0.38% at SS, 5 of 5 release
+Tile sign-off  SIGNOFF PASS, 29 checks          setup +24.4 ps, hold +8.0 ps, IR 0.38% at SS, 5 of 5 release
                                                 faults caught
-Top sign-off   SIGNOFF PASS, 30 checks          setup +97.0 ps, hold +7.0 ps, IR 1.82% at SS, mutants 28 of
+Top sign-off   SIGNOFF PASS, 31 checks          setup +97.0 ps, hold +7.0 ps, IR 1.82% at SS, mutants 28 of
                                                 30 and 20 of 20, coverage 99.1% of lines and 99.2% of
                                                 branches, 3 of 3 release faults caught
-Release run    13 of 14 steps passed            flat timing failed in shift mode, every compared slack within
-                                                3.02 ps
+Release run    14 of 14 steps passed            flat timing within 3.02 ps in both modes at every corner
 =============  ===============================  ===========================================================
 
 Biela-IRC release 1.3 says what changed since release 1.2.

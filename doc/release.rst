@@ -1,7 +1,7 @@
 Biela-IRC release 1.3
 =====================
 
-Release 1.3 is the fourth hand-off of Biela-IRC to chip integration and the first change to a signed-off design. It adds no function to release 1.2. It removes the cells that served no function, sizes hold repair to its need and judges power and IR drop at the specification's corner, SS. Its design is that of commit dfe053a. The release run took dfe053a from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.3). It gave SIGNOFF PASS at both levels with every release fault caught, and 13 of its 14 steps passed. Flat timing failed in shift mode on 28 scan paths that the flat session left untimed, with every compared slack within 3.02 ps. Its fix (aed09ca) changes only the flat timing script and has no release run yet, so release 1.3 is not signed off, and release 1.2 remains the signed-off release.
+Release 1.3 is the fourth hand-off of Biela-IRC to chip integration and the first change to a signed-off design. It adds no function to release 1.2. It removes the cells that served no function, sizes hold repair to its need and judges power and IR drop at the specification's corner, SS. Its design is that of commit dfe053a, and its release commit aed09ca adds only a fix of our flat timing check. The release run took aed09ca from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.3). It gave SIGNOFF PASS at both levels with every release fault caught, and every step and script of our own passed, so release 1.3 is signed off. The first start, on dfe053a, had failed flat timing in shift mode on 28 scan paths that the flat session left untimed, which aed09ca fixes.
 
 Changes since release 1.2
 -------------------------
@@ -29,7 +29,7 @@ Block power, TT                                     217.3 mW                212.
 Static IR drop of the top, VDD and VSS, SS          1.84%, --- (trial)      1.82%, 1.45%
 Static IR drop of the top, VDD and VSS, TT          1.54%, 1.36%            1.56%, 1.32%
 Insertion delay at SS, every register               532.6 to 560.3 ps       524.2 to 555.0 ps
-Largest difference, flat timing against the views   4.00 ps                 3.02 ps, 28 endpoints untimed flat in shift mode
+Largest difference, flat timing against the views   4.00 ps                 3.02 ps
 ==================================================  ======================  ======================
 
 The release 1.2 figures are those of its release run unless marked as a trial, and the release 1.3 figures those of the release run of dfe053a, with TT from ``make power-corners`` on the same layouts.
@@ -48,7 +48,7 @@ Constraints              SDC of the tile and the top in the ``func`` and ``shift
 Layout scripts           Floorplan, pins, power grid, scan, clock tree and routing of both levels
 Views (``make views``)   Tile: GDS, LEF, Liberty at SS, TT and FF, routed netlist and SPEF. Top: GDS with the tile merged
                          in, netlist, SPEF and the SDC of each mode, with a manifest of sizes, checksums and sources
-Sign-off                 The configurations of both levels, the specification's locked limits and the pending list, which holds flat timing
+Sign-off                 The configurations of both levels, the specification's locked limits and an empty pending list
 =======================  ===============================================================================================
 
 The views are built by ``make views`` and are not committed. Their manifest names the commit and the database of every file.
@@ -61,9 +61,9 @@ The verdicts are those of the release run.
 ==========  ============  ===============================  ===================================================
 Level       Sign-off      Checks                           Own checks
 ==========  ============  ===============================  ===================================================
-irc_tile    SIGNOFF PASS  28 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
+irc_tile    SIGNOFF PASS  29 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
                                                            shift: pass
-biela_irc   SIGNOFF PASS  30 passed, 3 of 3 faults caught  block latency, floorplan, bump map, scan shift, reset and views: pass. Flat timing: failed in shift mode
+biela_irc   SIGNOFF PASS  31 passed, 3 of 3 faults caught  block latency, floorplan, bump map, scan shift, flat timing, reset and views: pass
 ==========  ============  ===============================  ===================================================
 
 Sign-off figures
@@ -93,7 +93,6 @@ Estimates                   Power (184.8 mW at SS) and IR drop (1.82%) rest on t
 Equivalence with 1.2        The pivot unit and the whole loader got no answer from the equivalence checker and rest on
                             simulation and the benches
 Mutant survivors            The register request synchronizer's reset and element 9's inverted clock have no test
-Flat timing                 Failed in shift mode in the release run. The fixed script has no release run yet
 Checks made in part         The top's DRC samples a part of its windows, and LVS traces metal to the cells' pins only
 ==========================  ================================================================================================
 

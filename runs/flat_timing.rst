@@ -41,7 +41,7 @@ The release run of 1.3 (commit dfe053a) agreed with the views within 3.02 ps on 
 
 Release 1.3's tile starts its scan chain 3 on ``g_sum_delay.delay_stage[95]``, a delay register of the return pass behind a clock gate. Shift mode holds ``scan_en``, the gate's test enable, at 1, and OpenSTA passes no rising edge through a clock gate whose enable is held at 1, so the flat session left that register untimed. The tile's view was written with ``scan_en`` free and keeps the arc, so the model session timed it. Release 1.2's chains started on ungated registers. Both sessions now time shift mode with ``scan_en`` free (``scripts/flat_timing.tcl``, commit aed09ca), which lets the gates pass the clock and adds the functional paths to the shift paths in both views.
 
-On the release run's build, the fixed sessions in shift mode at SS and TT compared all 14,272 endpoints in both views, with no slack timed in one view only and the same largest differences (2.42 and 2.81 ps). The flat session at FF was ended by the machine's memory limit while three sessions and a release run shared it, and was not repeated there. The release run of aed09ca runs the whole check again.
+On the release run's build, the fixed sessions in shift mode at SS and TT compared all 14,272 endpoints in both views, with no slack timed in one view only and the same largest differences (2.42 and 2.81 ps). The flat session at FF was ended by the machine's memory limit while three sessions and a release run shared it, and was not repeated there. The release run of aed09ca ran the whole check on a clean build and passed in both modes and at every corner, with every endpoint timed in both views and no slack more than 3.02 ps apart.
 
 Results of release 1.2
 ----------------------

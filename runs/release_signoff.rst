@@ -6,7 +6,26 @@ Release 1.3
 
 The release run of 1.3 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of its release commit, with ``build/`` linked to an empty folder.
 
-The first start, on dfe053a, failed flat timing alone, and the fix of that check (aed09ca) has no release run recorded here, so release 1.3 is not signed off.
+The release run is that of commit aed09ca. It ended with ``14 passed, 0 failed`` after 109 min 25 s. Its clone stood where the sign-off command finds the locked copies, so both sign-off runs also ran their ``lock`` check: the tile's release run gave SIGNOFF PASS with 29 checks and the top's with 31, every release fault caught and the record within its tolerances at both levels. Every figure of the sign-off runs, the latency, scan, floorplan and views steps equals that of the first start below, since aed09ca changes only the flat timing script. Flat timing passed in both modes and at every corner, within 3.02 ps.
+
+=====================  ========  ===========
+Step                   Result    Time
+=====================  ========  ===========
+gds-tile               pass      97 s       
+views-tile             pass      14 s       
+check-tile             pass      11 s       
+scan-sim-tile          pass      5 s        
+gds-top                pass      234 s      
+check-top              pass      8 s        
+check-floorplan-top    pass      8 s        
+run-tile               pass      914 s      
+scan-sim-top           pass      6 s        
+block-latency          pass      1253 s     
+run-top                pass      4330 s     
+views                  pass      427 s      
+flat-timing            pass      4279 s     
+reset-xprop            pass      2 s        
+=====================  ========  ===========
 
 First start, dfe053a
 ~~~~~~~~~~~~~~~~~~~~

@@ -79,3 +79,5 @@ irc_tile_constant_operands_hold_8,irc_tile,final,0.024423,0.0,0.007979,,0,4175.7
 biela_irc_constant_operands_hold_8,biela_irc,final,0.097035,0.0,0.007045,,0,8174.38,07cf302
 release_1_3_first_start_tile,irc_tile,signoff,0.024423,0.0,0.007979,,0,4175.77,dfe053a
 release_1_3_first_start_top,biela_irc,signoff,0.097035,0.0,0.007045,0,0,8174.38,dfe053a
+release_1_3_tile,irc_tile,signoff,0.024423,0.0,0.007979,,0,4175.77,aed09ca
+release_1_3_top,biela_irc,signoff,0.097035,0.0,0.007045,0,0,8174.38,aed09ca

@@ -10,14 +10,14 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-Release 1.3, not signed off. Release 1.2 remains the signed-off release. The figures below come from the release run of 1.3, a clean `make signoff SIGNOFF_FLAGS=--release` of commit dfe053a from an empty build folder (runs/release_signoff.rst), unless a row names another run.
+Release 1.3. The figures below come from its release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit aed09ca from an empty build folder (runs/release_signoff.rst), unless a row names another run.
 
 | Level | Verdict of the release run (`signoff run --release`) |
 | --- | --- |
-| `irc_tile` | SIGNOFF PASS, 28 checks, 5 of 5 release faults caught, record within 2% |
-| `biela_irc` | SIGNOFF PASS, 30 checks, 3 of 3 release faults caught, record within 2% |
+| `irc_tile` | SIGNOFF PASS, 29 checks, 5 of 5 release faults caught, record within 2%, lock passed |
+| `biela_irc` | SIGNOFF PASS, 31 checks, 3 of 3 release faults caught, record within 2%, lock passed |
 
-13 of the release run's 14 steps passed, in 104 min 53 s. Flat timing failed in shift mode, though every slack it compared agreed within 3.02 ps: in shift mode `scan_en` holds the tiles' clock gates open by their test enable, the timer then passes no clock edge through them, and the flat session left untimed the 28 scan paths into tile chains that start on a gated register. Both flat sessions now time shift mode with `scan_en` free (commit aed09ca), and that change alone, on the release run's build, gives the result in the table below. A release run of aed09ca is not recorded here, so flat timing stays on signoff/pending and 1.3 is not signed off. The lock (`signoff lock`) passes on dfe053a with the locked testbench unchanged. The release run's clone lay outside the folder that holds the lock, so its own `lock` check had nothing to compare. The commits after dfe053a change the README, doc/, runs/, the flat timing script, and the bench's return-bus monitor with the script that builds it (`tb/irc_return_monitor.sv`, `scripts/bench_cells.sh`), which only `make bench-step-time` in CI runs.
+All 14 steps of the release run passed, in 109 min 25 s: both sign-off runs, the hand-off views and every script of our own, flat timing included. signoff/pending is empty, and the design is signed off. The first start, on dfe053a, passed both sign-off runs and failed flat timing in shift mode: there `scan_en` holds the tiles' clock gates open by their test enable, the timer passes no clock edge through such a gate, and the flat session left untimed the 28 scan paths into tile chains that start on a gated register. Both flat sessions now time shift mode with `scan_en` free, which is the only change of aed09ca. The commits after aed09ca change only the README, doc/, runs/, the pending list, and the bench's return-bus monitor with the script that builds it (`tb/irc_return_monitor.sv`, `scripts/bench_cells.sh`), which only `make bench-step-time` in CI runs.
 
 Closed in this release:
 - Area recovery. The pivot unit's scaling lanes are two real products with one rounding each, and the diagonal loader is an FP24 adder, where both were a multiply-subtract cell with constant operands. The tile's two cells share one set of valid and destination bits, and the cell keeps its exponent bases in ten bits. The top fell from 51,200 to 40,741 synthesized cells and the tile from 24,951 to 24,866. The free-register run now drops only three constant registers of the reciprocal, where it found 8,172 cells before (runs/size_by_unit.rst). Every rewritten unit was checked against release 1.2's RTL by the equivalence checker: the tile, the stream writer and the skid register were proved, and the pivot unit and the whole loader got no answer and rest on side-by-side simulation and the benches (runs/rtl_equivalence.rst).
@@ -27,7 +27,6 @@ Closed in this release:
 - Mutant survivors. A monitor of the return bus's rule at every tile kills the result pipelines' reset mutant (32 and 91 of release 1.2), and the adder's unit bench kills the new adder's surviving mutant at every loop place with a four-bit constant, which the sign-off command names. Both run in `make ci`, because the sign-off mutant check runs only the top-level bench (runs/mutant_survivors_1_2.rst).
 
 Known limits:
-- Flat timing failed in shift mode in the release run, and its fix has no release run yet (signoff/pending).
 - The pivot unit's and the whole loader's equivalence with release 1.2 got no answer from the checker. 97 points of the lanes' result registers and the loader's idle data registers rest on 200,000 cycles of side-by-side simulation, the unit benches and the top-level bench.
 - Two mutant survivors have no test: the register port's request synchronizer without reset (the interface lets an abandoned write take effect or not, and the mutant only moves that window) and the inverted clock of element 9 (never read in the cycle of its write), as doc/verification.rst argues. The top's RTL check leaves 246 of 33,381 compare points to 20,000 random cycles, all registers of significand products: 104 in the scaling lanes, 104 in the SINR lanes and 38 in the reciprocal (release 1.2's 245 were split the same way).
 - The top's worst setup path is now one cycle of arithmetic in a SINR lane, at +97.0 ps.
@@ -52,7 +51,7 @@ Targets and results
 | Static IR drop at most 3% per rail (tile 1%, top 2%), SS | tile 0.38%; top 1.82% (VDD) and 1.45% (VSS) at a 40 um bump array | release run |
 | SLVT at most 35% of cells | tile 11.5%, top 11.3% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met | release run |
-| Top-level timing on the tile's views within 10 ps of flat | 3.02 ps at most in every mode and corner; the release run failed in shift mode on 28 endpoints timed on the views only, and with the sessions of aed09ca shift mode passes at SS and TT on that build (signoff/pending) | `make flat-timing` |
+| Top-level timing on the tile's views within 10 ps of flat | 3.02 ps at most, in OpenSTA, both modes and every corner | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
 | Scan shift through every chain | tile: 4 chains of 932 flops; top: 16 chains of 4,300 or 4,301 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
 | Power (sustained workload), SS | tile 8.74 mW, block 184.8 mW; at TT 10.27 and 212.8 mW, at FF 13.39 and 268.3 mW (estimates, SRAM typical view) | release run; `make power-corners` |
