@@ -40,16 +40,18 @@ module irc_recip #(
   assign seed_product = significand * seed;
   assign error_term = 29'h1000_0000 - {1'b0, seed_product};
 
+  // Every seed lies in [2048, 4096) and every significand in [1, 2), so their top bits are
+  // always one. The stage registers hold the bits below, and the ones are put back where used.
   logic [22:0] s1_error;
-  logic [11:0] s1_seed;
-  logic [15:0] s1_significand;
+  logic [10:0] s1_seed;
+  logic [14:0] s1_fraction;
   logic [7:0] s1_exponent;
   logic s1_sign;
 
   always_ff @(posedge clk) begin
     s1_error <= error_term[27:5];
-    s1_seed <= seed;
-    s1_significand <= significand;
+    s1_seed <= seed[10:0];
+    s1_fraction <= p[14:0];
     s1_exponent <= p[22:15];
     s1_sign <= p[23];
   end
@@ -57,30 +59,32 @@ module irc_recip #(
   // Newton step
   logic [34:0] refined;
 
-  assign refined = s1_seed * s1_error;
+  assign refined = {1'b1, s1_seed} * s1_error;
 
   logic [17:0] s2_estimate;
-  logic [15:0] s2_significand;
+  logic [14:0] s2_fraction;
   logic [7:0] s2_exponent;
   logic s2_sign;
 
   always_ff @(posedge clk) begin
     s2_estimate <= refined[34:17];
-    s2_significand <= s1_significand;
+    s2_fraction <= s1_fraction;
     s2_exponent <= s1_exponent;
     s2_sign <= s1_sign;
   end
 
   // Remainder check
+  logic [15:0] divisor;
   logic [33:0] back_product;
   logic [33:0] remainder;
   logic above_one;
   logic above_two;
 
-  assign back_product = s2_estimate * s2_significand;
+  assign divisor = {1'b1, s2_fraction};
+  assign back_product = s2_estimate * divisor;
   assign remainder = 34'h1_0000_0000 - back_product;
-  assign above_one = remainder >= {18'd0, s2_significand};
-  assign above_two = remainder >= {17'd0, s2_significand, 1'b0};
+  assign above_one = remainder >= {18'd0, divisor};
+  assign above_two = remainder >= {17'd0, divisor, 1'b0};
 
   logic [17:0] s3_estimate;
   logic s3_above_one;
@@ -93,7 +97,7 @@ module irc_recip #(
     s3_estimate <= s2_estimate;
     s3_above_one <= above_one;
     s3_above_two <= above_two;
-    s3_unit <= s2_significand[14:0] == 15'd0;
+    s3_unit <= s2_fraction == 15'd0;
     s3_exponent <= s2_exponent;
     s3_sign <= s2_sign;
   end
