@@ -66,7 +66,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 12 minutes on 15 cores on the commit after the release run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 105 min in the release run of 1.3 in the release run of 1.3 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 105 min in the release run of 1.3 in the release run of 1.3 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
 
 | Target | What it builds |
 | --- | --- |
@@ -81,7 +81,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `signoff` | Both levels from synthesis to GDS, their sign-off runs, the views and our own checks, with a count of steps passed and failed |
 | `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
 | `power-corners` | Power and IR drop of both levels at TT and FF on the routed layouts, beside sign-off's SS, with a table of the three corners |
-| `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL, and the pivot unit of both releases side by side in simulation |
+| `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL and of the reciprocal with release 1.3's, and the pivot unit of both releases side by side in simulation |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
