@@ -55,3 +55,34 @@ What covers them is simulation:
 The whole loader's proof does not close either. Its skid registers' data registers now load whenever they are free, so in an idle stream they hold other values than the release's, and the checker found no relation between the two versions' registers (mode replace, and mode replace with the unset registers chosen after the reset, 1,128 s). What covers it is the skid register's own proof, which shows its data equal to the release's whenever its valid is set, the stream writer's proof, the loader's peripheral bench (``tb/unit/run_periph.sh``) and the top-level bench. No proof shows that the receivers and writers read the skid register's data only while it is valid.
 
 A lane with its round-to-even bit inverted is found different by the checker in 4 s (``make equiv-rtl-mutant``), so the job does see a rounding fault, and the loader's and the tile's jobs failed on a planted fault as well (a sticky bit dropped from the adder's rounding, found at ``word_data[56]`` in 3 s, and the tile's held-result select tested at the wrong level, found at ``rt_out_data[10]`` in 86 s).
+
+Reciprocal against release 1.3
+------------------------------
+
+The reciprocal's stage registers held three bits that never change. Every seed of the 128-entry table lies between 2,052 and 4,080, so its bit 11 is always one, and bit 15 of the significand is the hidden one. These were ``s1_seed[11]``, ``s1_significand[15]`` and ``s2_significand[15]``. Now ``s1_seed`` keeps bits 10 to 0, ``s1_fraction`` and ``s2_fraction`` keep the 15 fraction bits, and the ones are put back in the Newton product and in the remainder check. No other file of the design changed, so the unit is compared with release 1.3's RTL (aed09ca) under the same job as the units above. It is the only unit that names its own release, and the others stay on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Target
+     - Verdict
+     - Time
+   * - Reciprocal (``irc_recip``) against release 1.3
+     - ``equiv-rtl-irc_recip``
+     - equivalent, mode replace (exit 0), 26 outputs compared
+     - 1 s
+   * - ``s3_unit`` set from 14 of the 15 fraction bits
+     - by hand, same job
+     - different at ``r[0]`` (exit 1)
+     - 4 s
+   * - ``above_one`` compared without the hidden one
+     - by hand, same job
+     - different at ``r[0]`` (exit 1)
+     - 4 s
+
+The two planted faults show that the job finds a fault that only one fraction value reaches (a significand of 1.5) and a fault on the restored bit. Because the proof closes in seconds, ``make equiv-rtl`` runs it, and no side-by-side simulation was written.
+
+The benches were run once on the new unit and gave what they gave before. The reciprocal's unit bench passed 380,456 vectors: every fraction at eleven exponents between 1 and 255 (both ends among them), exponent 0 with four fractions and both signs, and 20,000 random operands. The top-level bench with the step-time and return-bus monitors (``make bench-step-time``) passed 14 of 14 runs, at 397.9 cycles an inversion and at most 20 cycles a step. The sign-off command's design and bench checks of the top passed 14 of 14 and 16 of 16 items.
+
+Not run: the pivot unit's proof against release 1.2, which holds the reciprocal and got no answer before, and the sign-off command's RTL check of the netlist, its mutants and the layout.

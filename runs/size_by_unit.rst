@@ -61,3 +61,23 @@ Tile, registers                        3,748   3,534   214     3,728   3,534   1
 The top's flat netlist is 10,459 cells smaller, more than the 8,172 that the free run had found, because the rewritten lanes are smaller than even the free run of the old cell (2,993 against 3,794). The sources of release 1.2 give a gap of 8,172 cells here, where the first count above (6d5923b) gave 7,785.
 
 What remains between the two runs is three registers and a difference in logic. The three registers are constant bits of the reciprocal unit (``u_pivot.u_recip.s1_seed[11]``, ``s1_significand[15]`` and ``s2_significand[15]``, the significand's leading one and the seed's top bit), about ten cells with their logic. They were not part of this rewrite and are left for a later change. With every other register kept in both runs, the free run now comes out 1,157 cells larger than the flat one, and the units that differ most (the return capture, the channel path, the weight output) hold the same registers in both. That is the spread between two syntheses of the same registers under different settings, and no cell of the flat netlist is left that only a constant operand holds. In the tile the gap of 180 cells is the second copy of the broadcast input register (194 flops), which stays for fan-out and timing.
+
+After release 1.3: the reciprocal's constant registers removed
+--------------------------------------------------------------
+
+The three constant registers of the reciprocal named above are gone, with the ones fed straight into its products (run record Equivalence of release 1.3's RTL with release 1.2, section Reciprocal against release 1.3). ``make size-report`` on the sources of 07cf302 (release 1.3's) and of d882289 gave:
+
+=====================================  ================  ================
+Run                                    Release 1.3       d882289
+=====================================  ================  ================
+Reciprocal, hierarchy kept             1,913 (160 regs)  1,944 (157 regs)
+Reciprocal, flat                       1,939 (160 regs)  1,969 (157 regs)
+Reciprocal, flat, registers free       1,929 (157 regs)  1,957 (157 regs)
+Top, flat                              40,741            40,936
+Top, flat, registers free              41,899            41,760
+Top registers, flat and free           9,240 and 9,237   9,237 and 9,237
+=====================================  ================  ================
+
+The top's flat netlist now holds the same 9,237 registers by name as the free one, so the free run no longer drops any register of the flat netlist. Its note on constant bits falls from 4 bits to 2, and the bit it names, ``u_loader.u_chan_writer.saturation[0]``, feeds an open port and is in neither netlist. The tile's runs are unchanged at 24,866 and 24,686 cells.
+
+The cells did not follow the registers. In the top's flat run the reciprocal grew by 30 cells and the top by 195, spread over units whose RTL did not change (return capture +166, stack launch -87). This is the same spread between two syntheses as above. Before the change the free run's latest path ran through the reciprocal's Newton product (``s1_seed[2]`` to ``s2_estimate[17]``), and a change on that path can move synthesis effort across the whole top. Synthesized alone with the flow's script, a 1,176 ps clock and 100 ps of input delay, the unit fell from 1,983 to 1,888 cells and from 269.3 to 259.7 um2. Writing each product as the other operand shifted plus a product of the fraction bits gave 1,931 cells alone and a top of 41,075, so we kept the plain form.
