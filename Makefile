@@ -33,7 +33,7 @@ TILE_CTS_CONFIG := flow/irc_tile/cts.mk
 TILE_ROUTE_CONFIG := flow/irc_tile/route.mk
 TILE_CTS_SCRIPTS := $(addprefix flow/irc_tile/,clock_tree.tcl post_cts.tcl stage_report.tcl)
 TILE_ROUTE_SCRIPTS := $(addprefix flow/irc_tile/,route_layers.tcl global_route.tcl hold_ends.tcl final.tcl)
-TILE_SCRIPTS := $(filter-out $(TILE_CTS_SCRIPTS) $(TILE_ROUTE_SCRIPTS) flow/irc_tile/views.tcl,$(wildcard flow/irc_tile/*.tcl))
+TILE_SCRIPTS := $(filter-out $(TILE_CTS_SCRIPTS) $(TILE_ROUTE_SCRIPTS) flow/irc_tile/views.tcl,$(wildcard flow/irc_tile/*.tcl)) flow/spares.tcl flow/irc_tile/spares.txt
 TILE_SYNTH := $(TILE_BUILD)/synth
 TILE_NETLIST := $(TILE_SYNTH)/irc_tile.v
 TILE_FLOORPLAN := $(TILE_BUILD)/floorplan.mk
@@ -238,7 +238,7 @@ TOP_CTS_SCRIPTS := $(addprefix flow/biela_irc/,clock_tree.tcl post_cts.tcl) tool
 TOP_ROUTE_CONFIG := flow/biela_irc/route.mk
 TOP_ROUTE_SCRIPTS := $(addprefix flow/biela_irc/,route_layers.tcl global_route.tcl) tools/top_route.tcl
 TOP_FINAL_SCRIPTS := flow/biela_irc/final.tcl
-TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_FINAL_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl))
+TOP_SCRIPTS := $(filter-out $(TOP_CTS_SCRIPTS) $(TOP_ROUTE_SCRIPTS) $(TOP_FINAL_SCRIPTS) flow/biela_irc/tile_views.tcl,$(wildcard flow/biela_irc/*.tcl)) flow/spares.tcl flow/biela_irc/spares.txt
 TOP_FLOORPLAN := $(TOP_LAYOUT)/floorplan
 TOP_FLOW := $(abspath $(TOP_LAYOUT))/flow
 TOP_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/base
@@ -554,7 +554,7 @@ block-latency: $(FLAT_TOP_SPEF)
 check-top: $(TOP_GDS)
 	$(PYTHON) scripts/cell_mix.py --netlist $(TOP_FINAL_NETLIST) --top biela_irc --max-slvt 35 \
 	    --def $(TOP_FINAL_DEF) --lef $(TECH_LEF) $(CELL_LEF) \
-	    --macro-lef $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+	    --macro-lef $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef --strip-below irc_tile
 
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.

@@ -152,3 +152,62 @@ Skew across the block                       at most 100         27.8
 ==========================================  ==================  =============================
 
 The routed figures are those of ``make block-latency`` in the release run of 1.2. On placement estimates at the tree's build, with the tile's hand-off views, the tile pins read 310.5 to 311.5 ps and the strip's registers 512.4 ps on the mean (clock-tree log of the release run), so routing took 5 to 9 ps off the tile pins and added 30.2 ps at the strip.
+
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a later change of a few gates can be made in the metal layers alone. The cells stand in clusters, each of which can build one such change by itself, and the clusters are spread so that no logic lies far from one. ``flow/irc_tile/spares.txt`` and ``flow/biela_irc/spares.txt`` hold each level's plan (cells, mix and clusters), ``flow/spares.tcl`` makes the cells from it, and ``make check-spares-tile`` and ``make check-spares-top`` hold the routed layouts to it.
+
+Mix
+~~~
+
+A typical late change is a sticky status bit with its write-one-to-clear and its read-back. The set term takes an AND, the clear term a NAND or NOR of the write strobe, the address match and the data bit, and the next state an AOI or OAI of the set, the clear and the bit itself, with an inverter or two for the polarities. The bit needs one flop, or two where an event must be delayed or caught on its edge. The library has no two-input mux, so the read-back of the bit into the read data is built from an AO22 and an inverter. An XOR serves a compare or a parity, and two buffer strengths drive a longer net or mend a hold path. Tie cells give the constants. Every cell below is one that the flow already uses, at RVT, the first threshold voltage of the flow, so the spares leave the SLVT share where it was.
+
+=========  ======================  ====================  ====================
+Kind       Cell                    Tile, each cluster    Top, each mix
+=========  ======================  ====================  ====================
+dff        SDFHx1_ASAP7_75t_R      2                     2
+nand2      NAND2x1_ASAP7_75t_R     3                     2
+nor2       NOR2x1_ASAP7_75t_R      3                     2
+and2       AND2x2_ASAP7_75t_R      2                     1
+or2        OR2x2_ASAP7_75t_R       2                     1
+inv        INVx1_ASAP7_75t_R       5                     2
+aoi22      AOI22x1_ASAP7_75t_R     1                     1
+oai22      OAI22x1_ASAP7_75t_R     1                     1
+ao22       AO22x1_ASAP7_75t_R      2                     2
+xor2       XOR2x1_ASAP7_75t_R      1                     1
+xnor2      XNOR2x1_ASAP7_75t_R     1                     0
+buf2       BUFx2_ASAP7_75t_R       1                     1
+buf4       BUFx4_ASAP7_75t_R       1                     1
+tiehi      TIEHIx1_ASAP7_75t_R     1                     1
+tielo      TIELOx1_ASAP7_75t_R     1                     1
+total                              27                    19
+=========  ======================  ====================  ====================
+
+The top's mix of 19 cells is the smallest that holds every kind twice where a change takes two (flops, NAND, NOR, inverters and AO22), and once otherwise. The tile's clusters are fewer and larger, as the count below shows, and take the extra cells as more two-input gates and inverters and an XNOR.
+
+Count
+~~~~~
+
+The count follows from two rules: every row lies within 25 um of a cluster's center, and the spares come to about 1% of the level's cells.
+
+In the tile the core is 81.0 um square. A 2 x 2 grid of clusters leaves the core's corners 28.6 um from the nearest center, and a 3 x 3 grid, with centers 27.0 um apart, leaves them 19.1 um away. So the tile takes nine clusters. 1% of the tile's 24,866 synthesized cells is 249, or 27.6 cells a cluster, which gives the 27-cell mix and 243 spares (0.98%).
+
+In the top the strip's rows fall into three rectangles: between the SRAM pairs (x = 32.29 to 314.87 um, y = 1.08 to 36.99 um), east of the east pair (x = 340.20 to 367.42 um, same height) and above the SRAMs (x = 1.08 to 367.42 um, y = 36.99 to 51.84 um). A line of clusters along the middle of a rectangle of height h keeps every row within 25 um at a pitch of up to 2 sqrt(25² - (h/2)²). That is 34.8 um between the pairs, which takes nine clusters over 282.6 um, and 47.7 um above the SRAMs, which takes eight over 366.3 um. The 27.2 um east of the east pair take one. Two more clusters stand beside the register file (``u_regs.u_file``) and beside the register port's front end (``u_regs.u_frontend``), where a change of the register map lands. The register file's cluster takes two mixes, since a new register bit there needs its flop, its write logic and its read-back. That makes 20 clusters and 21 mixes, and 1% of the top's 40,741 synthesized cells, 407, gives 19.4 cells a mix, so the 19-cell mix and 399 spares (0.98%).
+
+Placement
+~~~~~~~~~
+
+The spares are made in the hook that stitches the scan chains, after the first global placement and before the flops are collected, so that the spare flops join the chains like every other register. The tile's clusters stand at the centers of the 3 x 3 grid over the core. The top's strip clusters stand at the points given above, found from the rows under the lowest tile, and the two register clusters at the middle of the register file's and the front end's cells as the first placement put them. Each cluster's cells are stacked in lines of at most 4 um around its center on the site and row grid, and fixed there, so that the flow's global placement places the logic around them. The level's detailed placement then frees them, legalizes them with the rest, and fixes them again for the clock tree, repair and routing. In the tile that is the legalization after global placement, which also puts the input buffers beside their pins, and in the top the detailed placement step itself.
+
+Ties and clocks
+~~~~~~~~~~~~~~~
+
+Each cluster's first tie-low cell drives a net ``spare_<cluster>_low``, and every input of every spare is on it, but for the flops' clock, scan enable and scan input. No spare input is joined to the supply grid. The outputs of the combinational spares and of the tie-high cells stay open. The combinational spares, the tie cells and the low nets are marked ``dont_touch``, so that repair, resizing and buffer removal keep them.
+
+The spare flops stay free, because a flop that may not be touched stops the tree builder. Each flop's D input is on the low net, which is the value that the design's reset gives a register, and its scan enable on ``scan_en``. Its clock pin is joined to its clock port's own net when it is made, so that it becomes a sink of the ungated branch like any register without a clock gate. In the tile that is ``clk``. In the top, the flops of every cluster but one go on ``clk`` and move to the strip's tap with the other strip registers when the trunk is built, and the front end's cluster goes on ``clk_reg``. A flop that an ECO takes into use is then already clocked, balanced and scanned. The chains take the spare flops by location. The tile's four chains grow from 932 to 936 or 937 flops, and the top's ``clk_reg`` chain from 74 to 76.
+
+Use in an ECO
+~~~~~~~~~~~~~
+
+Every spare is named ``spare_<cluster>_<kind>_<n>``, for example ``spare_file_dff_3`` or ``spare_g4_aoi22_0``, so an ECO script finds it by name, and finds the nearest cluster from the instances' places. To take a cell into use, the script takes its inputs off the cluster's low net and joins them and its output to the changed logic. A flop keeps its clock, scan enable and chain. The tile's clusters are g0 to g8, row by row from the south-west corner. The top's are a0 to a8 between the pairs, b0 east of the east pair, c0 to c7 above the SRAMs, ``file`` and ``reg``.

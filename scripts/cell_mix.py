@@ -17,6 +17,7 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed or routed layout, for its utilization")
     parser.add_argument("--lef", nargs="+", default=[], help="technology and cell LEF")
     parser.add_argument("--macro-lef", nargs="+", default=[], help="LEF of macros, left out of the utilization")
+    parser.add_argument("--strip-below", help="macro whose lowest instance bounds the strip's rows from above")
     args = parser.parse_args()
 
     text = Path(args.netlist).read_text()
@@ -68,6 +69,22 @@ def utilization(args):
     cell_area = sum(sizes[master][0] * sizes[master][1] for master in cells)
     percent = 100 * cell_area / core_area
     print(f"{len(cells)} cells and taps, {cell_area:.1f} um2 over {core_area:.1f} um2 of rows: {percent:.1f}% utilization")
+    spares = [master for name, (master, *_) in layout.components.items() if name.startswith("spare_")]
+    spare_area = sum(sizes[master][0] * sizes[master][1] for master in spares)
+    print(f"  without the {len(spares)} spare cells ({spare_area:.1f} um2): {100 * (cell_area - spare_area) / core_area:.1f}% utilization")
+    if args.strip_below:
+        feet = [y for master, x, y, _ in layout.components.values() if master == args.strip_below and y is not None]
+        if not feet:
+            sys.exit(f"cell_mix: no placed {args.strip_below} bounds the strip")
+        top = min(feet)
+        strip_rows = [(x0, y, x1) for x0, y, x1 in layout.rows if y + (rows_y[1] - rows_y[0]) <= top]
+        strip_area = sum(layout.um(x1 - x0) * row_height for x0, _, x1 in strip_rows)
+        in_strip = [(name, master) for name, (master, x, y, _) in layout.components.items()
+                    if master in sizes and not master.startswith(("FILLER", "DECAP")) and y is not None and y < top]
+        area = sum(sizes[master][0] * sizes[master][1] for _, master in in_strip)
+        spare_strip = sum(sizes[master][0] * sizes[master][1] for name, master in in_strip if name.startswith("spare_"))
+        print(f"  strip: {area:.1f} um2 over {strip_area:.1f} um2 of rows under {args.strip_below}: "
+              f"{100 * area / strip_area:.1f}% density, {100 * (area - spare_strip) / strip_area:.1f}% without the spare cells")
     placed_macros = Counter(master for master, *_ in layout.components.values() if master in macros)
     if placed_macros:
         print("  macros left out: " + ", ".join(f"{count} {master}" for master, count in sorted(placed_macros.items())))

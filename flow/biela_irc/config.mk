@@ -52,6 +52,7 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Scan
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export SPARE_PLAN = $(PROJECT_DIR)/flow/biela_irc/spares.txt
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -60,6 +61,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export TOP_PORT_BUFFER_CELL = BUFx4_ASAP7_75t_R
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
 
 # Clock tree

@@ -1,3 +1,7 @@
+# Spare cells, fixed once legalized
+source $::env(PROJECT_DIR)/flow/spares.tcl
+spare_fix
+
 # Port buffers
 # Sign-off wants a buffer between every port and its logic, and setup repair took out the input
 # buffer of wgt_tready, the worst setup path, in one build. Each port's own buffer is kept from

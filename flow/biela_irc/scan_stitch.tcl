@@ -17,6 +17,91 @@ global_placement -density $::env(PLACE_DENSITY)
 
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
+# Spare cells
+# The strip's rows fall into rectangles of rows with the same ends: those between the SRAM pairs,
+# those east of the east pair and those above the SRAMs, lettered a, b, c in order of their foot
+# and west end. Each rectangle takes a line of clusters along its middle, as many as keep every
+# point of its rows within the plan's reach. Two more clusters stand at the middle of the
+# register file and of the register port's front end, as the first placement put them. They
+# are made here, before the flops are collected, so that their flops join the chains.
+source $::env(PROJECT_DIR)/flow/spares.tcl
+set spare_plan [spare_plan $::env(SPARE_PLAN)]
+set reach [dict get $spare_plan reach]
+set strip_top ""
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] eq "irc_tile" } {
+    set tile_foot [[$inst getBBox] yMin]
+    if { $strip_top eq "" || $tile_foot < $strip_top } {
+      set strip_top $tile_foot
+    }
+  }
+}
+set extents {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if { [$box yMax] <= $strip_top } {
+    dict lappend extents [list [$box xMin] [$box xMax]] [$box yMin]
+  }
+}
+set rectangles {}
+dict for {extent feet} $extents {
+  set feet [lsort -integer $feet]
+  set start [lindex $feet 0]
+  set previous $start
+  foreach foot [concat [lrange $feet 1 end] [list ""]] {
+    if { $foot eq "" || $foot != $previous + $row_height } {
+      lappend rectangles [list $start [lindex $extent 0] [lindex $extent 1] [expr { $previous + $row_height }]]
+      set start $foot
+    }
+    set previous $foot
+  }
+}
+set rectangles [lsort -integer -index 1 [lsort -integer -index 0 $rectangles]]
+set rectangles [lsort -integer -index 0 $rectangles]
+set spare_centers {}
+set letters {a b c d e f g h}
+set index 0
+foreach rectangle $rectangles {
+  lassign $rectangle y_min x_min x_max y_max
+  set width [expr { double($x_max - $x_min) / $dbu }]
+  set height [expr { double($y_max - $y_min) / $dbu }]
+  set lines 1
+  while { $height / (2 * $lines) >= 0.8 * $reach } {
+    incr lines
+  }
+  set pitch [expr { 2 * sqrt($reach ** 2 - ($height / (2 * $lines)) ** 2) }]
+  set count [expr { int(ceil($width / $pitch)) }]
+  for { set line 0 } { $line < $lines } { incr line } {
+    for { set k 0 } { $k < $count } { incr k } {
+      dict set spare_centers [lindex $letters $index][expr { $line * $count + $k }] [list \
+        [expr { double($x_min) / $dbu + ($k + 0.5) * $width / $count }] \
+        [expr { double($y_min) / $dbu + ($line + 0.5) * $height / $lines }]]
+    }
+  }
+  puts [format "spares: rows %.2f to %.2f um by %.2f to %.2f um take %d clusters" \
+    [expr { double($x_min) / $dbu }] [expr { double($x_max) / $dbu }] \
+    [expr { double($y_min) / $dbu }] [expr { double($y_max) / $dbu }] [expr { $lines * $count }]]
+  incr index
+}
+foreach {name unit} {file u_regs.u_file.* reg u_regs.u_frontend.*} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if { [string match $unit [$inst getName]] } {
+      set box [$inst getBBox]
+      set sum_x [expr { $sum_x + ([$box xMin] + [$box xMax]) / 2.0 }]
+      set sum_y [expr { $sum_y + ([$box yMin] + [$box yMax]) / 2.0 }]
+      incr count
+    }
+  }
+  if { !$count } {
+    error "spares: no cell of $unit"
+  }
+  dict set spare_centers $name [list [expr { $sum_x / $count / $dbu }] [expr { $sum_y / $count / $dbu }]]
+}
+spare_cells $spare_plan $spare_centers
+
 proc port_net { block name } {
   set port [$block findBTerm $name]
   if { $port eq "NULL" } {

@@ -61,6 +61,7 @@ export SIDE_PIN_SPACING = 0.384
 export SCAN_CHAINS = 4
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/placed.tcl
+export SPARE_PLAN = $(PROJECT_DIR)/flow/irc_tile/spares.txt
 
 # Placement
 export PLACE_DENSITY = 0.66

@@ -36,7 +36,12 @@ foreach pattern $::env(EDGE_INPUT_BUFFERED) {
     incr index
   }
 }
+
+# The spare cells are legalized with the rest and fixed again
+source $::env(PROJECT_DIR)/flow/spares.tcl
+spare_release
 detailed_placement
+spare_fix
 foreach buffer $moved {
   $buffer setPlacementStatus FIRM
 }

@@ -13,6 +13,23 @@ global_placement -density $::env(PLACE_DENSITY)
 set row_height [[lindex [$block getRows] 0] getSite]
 set row_height [$row_height getHeight]
 
+# Spare cells
+# The clusters stand on a 3 x 3 grid over the core, so that every row lies within 20 um of one.
+# They are made here, before the flops are collected, so that their flops join the chains.
+source $::env(PROJECT_DIR)/flow/spares.tcl
+set spare_plan [spare_plan $::env(SPARE_PLAN)]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set spare_centers {}
+for {set row 0} {$row < 3} {incr row} {
+    for {set column 0} {$column < 3} {incr column} {
+        set x [expr {([$core xMin] + ($column + 0.5) * [$core dx] / 3.0) / $dbu}]
+        set y [expr {([$core yMin] + ($row + 0.5) * [$core dy] / 3.0) / $dbu}]
+        dict set spare_centers g[expr {3 * $row + $column}] [list $x $y]
+    }
+}
+spare_cells $spare_plan $spare_centers
+
 proc port_net {block name} {
     set port [$block findBTerm $name]
     if {$port eq "NULL"} { error "scan: no port $name" }
