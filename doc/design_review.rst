@@ -240,3 +240,33 @@ Release 1.1 moved the SRAMs into pairs at the two ends of the strip. That floorp
      - The tile's IR check of the release run
 
 No fault was found in the stream inputs (``cov_*`` +116.8 ps and ``chan_*`` +55.2 ps of setup slack at SS, the loader's writes to SRAMs 2 and 3 +463 ps or more), the launch and return traffic (+398.9 ps or more), the weights out past the east pair (+130.2 ps), the register port (about +2.1 ns), the clock (insertion 536.6 to 564.9 ps, block skew 28.3 ps) or the current in the strip's straps (at most 5.7 mA on M9 and 4.3 mA on M8, for which neither the specification nor sign-off sets a limit). The track use on M6 over the SRAMs is at most 220 of 525 tracks. These figures are of the routed build of release 1.1.
+
+Spare cells
+-----------
+
+Release 1.4 adds spare cells to both levels (Biela-IRC floorplan, section Spare cells). The cases below are the ways in which such cells are commonly lost or left unusable, each held by a check of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 31
+     - A spare flop marked ``dont_touch`` is a sink that the tree builder may not change, and the tree builder stops on it, so no clock tree is built, or the flop is left off it.
+     - high
+     - Only the combinational spares, the tie cells and the low nets are marked. The spare flops stay free, and each joins its clock port's own net when it is made, so that it becomes a sink of the ungated branch.
+     - ``make check-spares-tile`` and ``make check-spares-top`` trace every spare flop's clock back to its port through buffers and inverters alone. ``make check-tile`` and ``make block-latency`` time the spare flops among the registers.
+   * - 32
+     - Spares made after the chains are stitched stay off every chain, because the stitching step collects only the scan flops that exist then. A spare flop is then never tested, and a flop that an ECO takes into use is not scanned.
+     - high
+     - The spares are made in the stitching hook, after the first global placement and before the flops are collected.
+     - The spare checks follow every spare flop's chain from a ``scan_in`` port to a ``scan_out`` port. ``make scan-sim-tile`` and ``make scan-sim-top`` shift through every chain with the spare flops in it.
+   * - 33
+     - Spare inputs tied to VDD or VSS directly stay open in the layout, because the router does not join signal pins to the supply grid, and an open gate leaks and may switch.
+     - medium
+     - A tie-low cell in each cluster drives every spare input on a net of its own.
+     - The spare checks fail on a spare input that is open or on a supply net. The sign-off command's LVS and electrical checks trace the tie nets.
