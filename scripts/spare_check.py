@@ -293,8 +293,12 @@ def store_statement(path, number, layout, section, statement):
         connections = statement[1:]
         layout.nets[name] = connections
         for owner, pin in connections:
-            if owner != "PIN":
-                layout.net_of[(owner, pin)] = name
+            if owner == "PIN":
+                continue
+            if (owner, pin) in layout.net_of:
+                raise CheckError(f"{path}:{number}: pin {owner}/{pin} is on nets {layout.net_of[(owner, pin)]} "
+                                 f"and {name}")
+            layout.net_of[(owner, pin)] = name
 
 
 # Connectivity
@@ -484,9 +488,13 @@ class Chains:
                 result["problems"].append(f"the chain through {flop} ends at {current}, whose output is open")
                 break
             links, _ = self.following(net)
-            if len(links) != 1:
-                text = ", ".join(describe(netlist, *link) for link in links) or "no scan input or scan_out port"
-                result["problems"].append(f"the chain through {flop} forks or ends after {current}: {text}")
+            if not links:
+                result["problems"].append(f"the chain through {flop} ends after {current}, whose output reaches "
+                                          "no scan input or scan_out port")
+                break
+            if len(links) > 1:
+                text = ", ".join(describe(netlist, *link) for link in links[:4])
+                result["problems"].append(f"the chain through {flop} forks after {current} into {text}")
                 break
             owner, pin = links[0]
             if owner == "PIN":
