@@ -654,5 +654,6 @@ bench-step-time:
 include mk/size.mk
 include mk/views.mk
 include mk/power.mk
+include mk/spares.mk
 include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
