@@ -616,9 +616,11 @@ def check(arguments):
         if layout.components[name]["master"] != plan["cells"][kind]:
             problems.append(f"{name} is of master {layout.components[name]['master']}, "
                             f"planned {plan['cells'][kind]}")
-    for cluster in plan["clusters"]:
+    for cluster, (clock, copies) in plan["clusters"].items():
         if not any(value[0] == cluster for value in found.values()):
             problems.append(f"cluster {cluster} has none of its spares")
+        if layout.ports.get(clock, {}).get("direction") != "INPUT":
+            problems.append(f"cluster {cluster} is clocked from {clock}, which is no input port of {layout.design}")
 
     # Table by kind and cluster
     clusters = list(plan["clusters"])

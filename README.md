@@ -81,6 +81,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `signoff` | Both levels from synthesis to GDS, their sign-off runs, the views and our own checks, with a count of steps passed and failed |
 | `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
 | `power-corners` | Power and IR drop of both levels at TT and FF on the routed layouts, beside sign-off's SS, with a table of the three corners |
+| `check-spares-tile`, `check-spares-top`, `test-spares` | Each level's spare cells held to its plan in `flow/<level>/spares.txt` (cells, ties, scan chains, clock, placement and reach) in `build/spares/`, and the check itself on test layouts made from routed DEFs without spares |
 | `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL, and the pivot unit of both releases side by side in simulation |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
@@ -100,7 +101,7 @@ Layout
 | `model/`, `tests/cases/` | Reference model and the vectors it generates |
 | `constraints/` | SDC by level and mode |
 | `flow/irc_tile/`, `flow/biela_irc/` | Floorplan, pins, power grid, scan, clock tree and routing scripts by level |
-| `scripts/` | Our own checks: placed design, floorplan and scan, latency and skew, cell mix, pin match, scan shift, flat timing, reset simulation |
+| `scripts/` | Our own checks: placed design, floorplan and scan, latency and skew, cell mix, pin match, scan shift, flat timing, reset simulation, spare cells |
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `runs/` | Run table, run records and sign-off excerpts |
 | `doc/` | Specification |
