@@ -234,15 +234,15 @@ def read_section(path, lines, layout, section):
                 index += 4
             words = words[index:]
             if words:
-                if words[0] not in (";",) and not words[0].startswith("+"):
+                if words[0] != ";" and not words[0].startswith("+"):
                     raise CheckError(f"{path}:{number}: can't read '{line.strip()[:60]}' in {section}")
                 state = "route"
         if state == "fields":
             statement.extend(words)
-        elif state == "route" and section in ("NETS", "SPECIALNETS") and len(statement) and "USE" in words:
-            use_index = words.index("USE")
-            if use_index + 1 < len(words) and use_index > 0 and words[use_index - 1] == "+":
-                layout.net_use.setdefault(statement[0], words[use_index + 1])
+        elif state == "route" and "USE" in words:
+            index = words.index("USE")
+            if 0 < index < len(words) - 1 and words[index - 1] == "+":
+                layout.net_use.setdefault(statement[0], words[index + 1])
         if words and words[-1] == ";":
             store_statement(path, number, layout, section, statement)
             count += 1
