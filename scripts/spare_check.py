@@ -622,34 +622,39 @@ def check(arguments):
         if layout.ports.get(clock, {}).get("direction") != "INPUT":
             problems.append(f"cluster {cluster} is clocked from {clock}, which is no input port of {layout.design}")
 
-    # Table by kind and cluster
+    # Totals by kind
     clusters = list(plan["clusters"])
-    width = max(7, *(len(cluster) for cluster in clusters))
-    print()
-    print(f"{'kind':<8}{'cell':<22}" + "".join(f"{cluster:>{width + 8}}" for cluster in clusters)
-          + f"{'total':>{width + 8}}")
+    kinds = list(plan["mix"])
     found_by = defaultdict(int)
     for cluster, kind, index in found.values():
         found_by[(cluster, kind)] += 1
-    for kind, count in plan["mix"].items():
-        cells = []
-        for cluster in clusters:
-            cells.append(f"{found_by[(cluster, kind)]} / {count * plan['clusters'][cluster][1]}")
-        planned = sum(count * plan["clusters"][cluster][1] for cluster in clusters)
-        total = sum(found_by[(cluster, kind)] for cluster in clusters)
-        print(f"{kind:<8}{plan['cells'][kind]:<22}" + "".join(f"{cell:>{width + 8}}" for cell in cells)
-              + f"{f'{total} / {planned}':>{width + 8}}")
-    cells = []
-    for cluster in clusters:
-        planned = sum(plan["mix"].values()) * plan["clusters"][cluster][1]
-        cells.append(f"{sum(found_by[(cluster, kind)] for kind in plan['mix'])} / {planned}")
-    print(f"{'all':<30}" + "".join(f"{cell:>{width + 8}}" for cell in cells)
-          + f"{f'{len(found)} / {len(expected)}':>{width + 8}}")
+    planned_by = {(cluster, kind): plan["mix"][kind] * plan["clusters"][cluster][1]
+                  for cluster in clusters for kind in kinds}
+    print()
+    print(f"{'kind':<8}{'cell':<24}{'found':>7}{'planned':>9}{'area (um2)':>12}")
+    for kind in kinds:
+        count = sum(found_by[(cluster, kind)] for cluster in clusters)
+        kind_area = sum(area(macros[layout.components[name]["master"]]) for name, value in found.items()
+                        if value[1] == kind)
+        print(f"{kind:<8}{plan['cells'][kind]:<24}{count:>7}{sum(planned_by[(c, kind)] for c in clusters):>9}"
+              f"{kind_area:>12.3f}")
+    spare_area = sum(area(macros[layout.components[name]["master"]]) for name in found)
+    print(f"{'all':<32}{len(found):>7}{len(expected):>9}{spare_area:>12.3f}")
     if extra:
         print(f"and {len(extra)} spare_* instances outside the plan")
 
+    # Found and planned by cluster and kind
+    width = {kind: max(len(kind), *(len(f"{found_by[(c, kind)]}/{planned_by[(c, kind)]}") for c in clusters)) + 2
+             for kind in kinds}
+    print()
+    print(f"{'cluster':<10}{'clock':<9}" + "".join(f"{kind:>{width[kind]}}" for kind in kinds) + f"{'all':>9}")
+    for cluster in clusters:
+        cells = "".join(f"{f'{found_by[(cluster, kind)]}/{planned_by[(cluster, kind)]}':>{width[kind]}}"
+                        for kind in kinds)
+        total = f"{sum(found_by[(cluster, kind)] for kind in kinds)}/{sum(planned_by[(cluster, kind)] for kind in kinds)}"
+        print(f"{cluster:<10}{plan['clusters'][cluster][0]:<9}{cells}{total:>9}")
+
     # Share of the level's cells
-    spare_area = sum(area(macros[layout.components[name]["master"]]) for name in found)
     other_count = other_area = macro_count = fill_count = 0
     for name, component in layout.components.items():
         macro = macros[component["master"]]
