@@ -1,23 +1,25 @@
 # Spare cells against their plan
 # Each level's final DEF is held to flow/<level>/spares.txt, and the report goes to build/spares/.
 # SPARES_TILE_DEF or SPARES_TOP_DEF runs the check on another layout of the level, and then nothing
-# is built first. The placed DEF needs SPARES_FLAGS=--allow-placed, because the spares are fixed
-# only in the final layout.
+# is built first. SPARES_TILE_PLAN or SPARES_TOP_PLAN names another plan. The placed DEF needs
+# SPARES_FLAGS=--allow-placed, because the spares need to be fixed only in the final layout.
 .PHONY: check-spares-tile check-spares-top test-spares
 SPARES_BUILD := $(BUILD)/spares
 SPARES_TILE_DEF ?= $(TILE_FINAL_DEF)
 SPARES_TOP_DEF ?= $(TOP_FINAL_DEF)
+SPARES_TILE_PLAN ?= flow/irc_tile/spares.txt
+SPARES_TOP_PLAN ?= flow/biela_irc/spares.txt
 SPARES_FLAGS ?=
 SPARES_TOP_LEF := $(CELL_LEF) $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
 
 check-spares-tile: $(if $(filter $(TILE_FINAL_DEF),$(SPARES_TILE_DEF)),$(TILE_GDS))
 	@mkdir -p $(SPARES_BUILD)
-	$(PYTHON) scripts/spare_check.py --level tile --plan flow/irc_tile/spares.txt --def $(SPARES_TILE_DEF) \
+	$(PYTHON) scripts/spare_check.py --level tile --plan $(SPARES_TILE_PLAN) --def $(SPARES_TILE_DEF) \
 	    --lef $(CELL_LEF) $(SPARES_FLAGS) | tee $(SPARES_BUILD)/irc_tile.txt
 
 check-spares-top: $(if $(filter $(TOP_FINAL_DEF),$(SPARES_TOP_DEF)),$(TOP_GDS))
 	@mkdir -p $(SPARES_BUILD)
-	$(PYTHON) scripts/spare_check.py --level top --plan flow/biela_irc/spares.txt --def $(SPARES_TOP_DEF) \
+	$(PYTHON) scripts/spare_check.py --level top --plan $(SPARES_TOP_PLAN) --def $(SPARES_TOP_DEF) \
 	    --lef $(SPARES_TOP_LEF) $(SPARES_FLAGS) | tee $(SPARES_BUILD)/biela_irc.txt
 
 # The check on test layouts: copies of routed DEFs without spares (those of release 1.3, say), with
