@@ -500,6 +500,7 @@ class Chains:
             if owner == "PIN":
                 result["exit"] = pin
                 break
+            # A tile's chain t runs from its scan_in[t] to its scan_out[t]
             if netlist.is_tile(owner):
                 result["tiles"] += 1
                 current = f"{owner}/{pin}"
