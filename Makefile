@@ -570,8 +570,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile
 SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
-SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile gds-top:gds-tile,views-tile \
-    check-top:gds-top check-floorplan-top:gds-top
+SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile check-spares-tile:gds-tile \
+    gds-top:gds-tile,views-tile check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top
 SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top
 SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
 SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) \
@@ -584,12 +584,14 @@ signoff-run-tile:
 	signoff run signoff/irc_tile.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_tile_final
 signoff-check-tile: check-tile
 signoff-scan-sim-tile: scan-sim-tile
+signoff-check-spares-tile: check-spares-tile
 signoff-gds-top: gds-top
 signoff-run-top:
 	signoff run signoff/biela_irc.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_top
 signoff-check-top: check-top
 signoff-check-floorplan-top: check-floorplan-top
 signoff-scan-sim-top: scan-sim-top
+signoff-check-spares-top: check-spares-top
 signoff-block-latency: block-latency
 signoff-flat-timing: flat-timing
 signoff-reset-xprop:

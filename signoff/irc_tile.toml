@@ -179,3 +179,11 @@ command = "make -o build/irc_tile/placed.def check-placed-tile THREADS=4"
 says = "check_placed: FAIL constraint"
 needs = ["build/irc_tile/placed.def"]
 release = true
+
+[[fault]]
+name = "spare_dropped"
+build = "python3 tests/faults/drop_spare.py tile"
+command = "python3 scripts/spare_check.py --level tile --plan flow/irc_tile/spares.txt --def build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def --lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+says = "is planned and missing"
+needs = ["build/irc_tile/flow/results/asap7/irc_tile/base/6_final.def"]
+release = true
