@@ -71,6 +71,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TOP_SDC_FILE = $(SDC_FILE)
 # Derived in Biela-IRC constraints, section Hold repair margin
 export HOLD_SLACK_MARGIN = 8
+# Derived in Biela-IRC constraints, section Setup repair margin
+export TOP_SETUP_MARGIN = 110
 export TOP_CLOCK_PORT = clk
 export TOP_REGISTER_CLOCK_PORT = clk_reg
 export TOP_TRUNK_CELL = BUFx16f_ASAP7_75t_L

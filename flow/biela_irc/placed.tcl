@@ -22,8 +22,9 @@ puts "placed: $kept port buffers kept"
 
 # Setup repair and figures after placement
 # We repair setup here already, so that the long routes to the far tiles
-# get their buffers before the tree is built on top of them.
-repair_timing_helper -setup
+# get their buffers before the tree is built on top of them. The repair aims
+# at the margin derived in Biela-IRC constraints, section Setup repair margin.
+repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose
 

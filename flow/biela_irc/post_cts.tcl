@@ -186,8 +186,9 @@ set arrivals [tile_arrivals]
 puts "Tile clock pins: [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
 puts "Strip registers: mean arrival [format %.1f [mean_clock_arrival $clock slow]] ps"
 
-# Repair with the tree in place
-repair_timing_helper
+# Repair with the tree in place, setup to its margin first and then hold
+repair_timing_helper -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing_helper -hold
 detailed_placement
 
 source $::env(FLOW_DIR)/report.tcl
