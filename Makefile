@@ -656,3 +656,4 @@ include mk/views.mk
 include mk/power.mk
 include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
+include mk/digest.mk
