@@ -82,6 +82,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `size-report` | Synthesized cells of every unit of both levels, with the hierarchy kept, flat and with free registers (`build/size/`) |
 | `power-corners` | Power and IR drop of both levels at TT and FF on the routed layouts, beside sign-off's SS, with a table of the three corners |
 | `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL, and the pivot unit of both releases side by side in simulation |
+| `base-digest`, `check-base-digest`, `base-digest-faults` | Digests of both levels' base layers from the routed builds (`build/digest/`), the builds held to the release's digests in `eco/base/`, and the check run on planted faults (runs/base_digest.rst) |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
