@@ -55,7 +55,7 @@ Run                                      irc_tile     biela_irc     Peak memory
 ``check`` of a DEF and GDS               5.5 s        15.5 s
 =======================================  ===========  ============  ============
 
-``make base-digest`` wrote both levels in 19.6 s from the release run and in 20.7 s from the first start, ``make check-base-digest`` checked both levels in 22.3 s, and ``make base-digest-faults`` ran the 14 cases of both levels in 4 min 47 s.
+``make base-digest`` wrote both levels in 19.6 s from the release run and in 20.7 s from the first start, ``make check-base-digest`` checked both levels in 22.3 s, and ``make base-digest-faults`` ran the 14 cases of both levels in 4 min 47 s and, on the final script, in 5 min 30 s.
 
 Determinism
 -----------
