@@ -659,3 +659,4 @@ include mk/power.mk
 include mk/spares.mk
 include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
+include mk/digest.mk
