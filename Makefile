@@ -564,7 +564,8 @@ check-top: $(TOP_GDS)
 # all in earlier phases or earlier in its lane. The top's sign-off reads the tile's sign-off report
 # for its power, so it waits for it. Each step's log is printed whole at the end, and the last
 # line counts them. SIGNOFF_FLAGS=--release makes both sign-off runs release runs, which also plant
-# the release faults and allow no pending item.
+# the release faults and allow no pending item. The last step writes both levels' base digests,
+# which a release commits in eco/base.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
@@ -573,7 +574,8 @@ SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
 SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile check-spares-tile:gds-tile \
     gds-top:gds-tile,views-tile check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top
 SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top
-SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop
+SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop \
+    base-digest:gds-tile,gds-top
 SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) \
     $(SIGNOFF_PHASE_2_RUN) $(SIGNOFF_PHASE_2_CHECK)
 .PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
@@ -594,6 +596,7 @@ signoff-scan-sim-top: scan-sim-top
 signoff-check-spares-top: check-spares-top
 signoff-block-latency: block-latency
 signoff-flat-timing: flat-timing
+signoff-base-digest: base-digest
 signoff-reset-xprop:
 	bash scripts/reset_xprop.sh
 
