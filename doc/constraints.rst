@@ -141,3 +141,51 @@ release 1.3                        tile   8 ps    8.0 ps                        
 The tile's repair stops short of its margin on a few paths where hold buffers would cost setup, so its flow figure lies below the margin. The largest loss was 1.9 ps, in a trial of the margin that this gives. The largest hold difference between the top on the views and flat timing was 4.0 ps in the release run of 1.2, on the return bus at FF (run record Flat timing against the tile's views). With 2 ps for the spread between builds, the margin is 1.9 + 4.0 + 2 = 7.9 ps, and both levels repair to 8 ps. A sign-off hold slack of about 6 ps then leaves flat timing positive as well.
 
 Release 1.2 repaired the top to 16 ps and the tile to 15 ps. The 16 ps put hold buffers on the stream and ``wgt_tready`` port paths, which were then the top's worst setup paths. The tile's end repair (``HOLD_END_MARGIN``, the delay cells on the return bus) uses the same 8 ps.
+
+Setup repair margin
+-------------------
+
+The top's flow repairs setup after placement and again once the clock tree is built, and it stops as soon as every path meets the clock. Paths that meet it are left as placement made them, so the top's margin at sign-off follows the placement. Release 1.3 came out at +97.0 ps, and the first builds with the spare cells, whose fixed clusters move the placement around them, came out much lower with the same repair. Release 1.4 keeps release 1.3's margin to within 5 ps, so the top repairs setup to ``TOP_SETUP_MARGIN`` in both places, and hold afterwards. Hold repair keeps every setup slack above zero, and the hold paths (ports, SRAM inputs, the return bus) are not the long arithmetic paths that the margin lifts.
+
+The margin has to cover what the slack loses between the repair after the clock tree and sign-off. We measured it on the builds that have both figures (setup at SS, functional mode):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Margin
+     - After the tree
+     - Global routes
+     - Final, flow
+     - Sign-off
+     - Worst path at sign-off
+   * - Release 1.3 release run
+     - none
+     - 31.4 ps
+     - 86.0 ps
+     - 88.5 ps
+     - 97.0 ps
+     - SINR lane
+   * - Spares, release 1.3's reciprocal
+     - none
+     - ---
+     - ---
+     - 58.8 ps
+     - 67.6 ps
+     - reciprocal's remainder check
+   * - Spares, release 1.4's reciprocal
+     - none
+     - 37.7 ps
+     - 27.9 ps
+     - 33.6 ps
+     - not run
+     - weight lane (flow)
+   * - Spares, release 1.4's reciprocal
+     - 110 ps
+     - 140.0 ps
+     - 112.0 ps
+     - 127.6 ps
+     - 128.5 ps
+     - ``chan_tlast`` into its skid register
+
+With the margin, the slack fell by 11.5 ps from the repair after the tree to sign-off, and by 28 ps on the global routes' estimate, which the detailed routes gave back. To keep release 1.3's +97.0 ps within 5 ps, sign-off must read at least 92.0 ps, so the margin must be at least 92.0 + 11.5 = 103.5 ps, and the top takes 110 ps. It costs little. The top's SLVT share is 10.1% against 11.3% in release 1.3, and it has 53,828 routed cells against 53,317, 399 of them spares. The tile keeps its repair at zero, because its setup stayed within 5 ps of release 1.3's (+20.8 against +24.4 ps) and its worst paths are on the return bus, whose bound is set in the table of exceptions above.
