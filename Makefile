@@ -572,9 +572,10 @@ SIGNOFF_LOGS := $(BUILD)/signoff_steps
 SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile
 SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
 SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile check-spares-tile:gds-tile \
-    gds-top:gds-tile,views-tile check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top
+    gds-top:gds-tile,views-tile check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top \
+    block-latency:gds-top
 SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top
-SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top block-latency:gds-top flat-timing:gds-top reset-xprop \
+SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top flat-timing:gds-top reset-xprop \
     base-digest:gds-tile,gds-top
 SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) \
     $(SIGNOFF_PHASE_2_RUN) $(SIGNOFF_PHASE_2_CHECK)
