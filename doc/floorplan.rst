@@ -193,7 +193,7 @@ The count follows from two rules: every row lies within 25 um of a cluster's cen
 
 In the tile the core is 81.0 um square. A 2 x 2 grid of clusters leaves the core's corners 28.6 um from the nearest center, and a 3 x 3 grid, with centers 27.0 um apart, leaves them 19.1 um away. So the tile takes nine clusters. 1% of the tile's 24,866 synthesized cells is 249, or 27.6 cells a cluster, which gives the 27-cell mix and 243 spares (0.98%).
 
-In the top the strip's rows fall into three rectangles: between the SRAM pairs (x = 32.29 to 314.87 um, y = 1.08 to 36.99 um), east of the east pair (x = 340.20 to 367.42 um, same height) and above the SRAMs (x = 1.08 to 367.42 um, y = 36.99 to 51.84 um). A line of clusters along the middle of a rectangle of height h keeps every row within 25 um at a pitch of up to 2 sqrt(25² - (h/2)²). That is 34.8 um between the pairs, which takes nine clusters over 282.6 um, and 47.7 um above the SRAMs, which takes eight over 366.3 um. The 27.2 um east of the east pair take one. Two more clusters stand beside the register file (``u_regs.u_file``) and beside the register port's front end (``u_regs.u_frontend``), where a change of the register map lands. The register file's cluster takes two mixes, since a new register bit there needs its flop, its write logic and its read-back. That makes 20 clusters and 21 mixes, and 1% of the top's 40,956 synthesized cells, 410, gives 19.5 cells a mix, so the 19-cell mix and 399 spares (0.97%).
+In the top the strip's rows fall into three rectangles: between the SRAM pairs (x = 32.29 to 314.87 um, y = 1.08 to 36.99 um), east of the east pair (x = 340.20 to 367.42 um, same height) and above the SRAMs (x = 1.08 to 367.42 um, y = 36.99 to 51.84 um). A line of clusters along the middle of a rectangle of height h keeps every row within 25 um at a pitch of up to 2 sqrt(25² - (h/2)²). That is 34.8 um between the pairs, which takes nine clusters over 282.6 um, and 47.7 um above the SRAMs, which takes eight over 366.3 um. The 27.2 um east of the east pair take one. Two more clusters stand beside the register file (``u_regs.u_file``) and beside the register port's front end (``u_regs.u_frontend``), where a change of the register map lands. The register file's cluster takes two mixes, since a new register bit there needs its flop, its write logic and its read-back. That makes 20 clusters and 21 mixes, and 1% of the top's 40,936 synthesized cells, 409, gives 19.5 cells a mix, so the 19-cell mix and 399 spares (0.97%).
 
 Placement
 ~~~~~~~~~
@@ -219,7 +219,7 @@ Cost
 Figure                                     Tile                         Top
 =========================================  ===========================  ===========================
 Spare cells                                243                          399
-Share of the synthesized cells             0.98% of 24,866              0.97% of 40,956
+Share of the synthesized cells             0.98% of 24,866              0.97% of 40,936
 Share of the routed cells                  0.85%                        0.75%
 Cell area                                  26.90 um2                    48.99 um2
 Utilization or strip density, routed       64.3%, 63.9% without them    48.0%, 47.7% without them

@@ -81,3 +81,7 @@ release_1_3_first_start_tile,irc_tile,signoff,0.024423,0.0,0.007979,,0,4175.77,d
 release_1_3_first_start_top,biela_irc,signoff,0.097035,0.0,0.007045,0,0,8174.38,dfe053a
 release_1_3_tile,irc_tile,signoff,0.024423,0.0,0.007979,,0,4175.77,aed09ca
 release_1_3_top,biela_irc,signoff,0.097035,0.0,0.007045,0,0,8174.38,aed09ca
+spares_tile,irc_tile,signoff,0.020797,0.0,0.006078,,0,4188.92,bfbb95b
+spares_top_no_margin_recip_1_3,biela_irc,signoff_slack,0.067579,0.0,0.007883,,,,bfbb95b
+spares_top_no_margin,biela_irc,final,0.0336,0.0,0.0069,,0,,6bfe723
+spares_top,biela_irc,signoff,0.12851,0.0,0.008445,0,0,7942.3,06a8c5a

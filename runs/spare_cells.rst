@@ -65,7 +65,7 @@ Tile, SLVT share                        11.5%                   16.3%
 Tile, setup at SS, hold at FF           +24.4 ps, +8.0 ps       +20.8 ps, +6.1 ps
 Tile, power and leakage at SS           8.74 mW, 0.362 mW       8.91 mW, 0.432 mW
 Tile, IR drop at SS                     0.38%                   0.31%
-Top, synthesized cells                  40,741                  40,956
+Top, synthesized cells                  40,741                  40,936
 Top, routed cells (with taps)           53,317 (56,298)         53,828 (56,809)
 Top, cell area in the rows              8,261.3 um2             8,029.2 um2
 Top, strip density                      49.4%                   48.0%, 47.7% without the spares
