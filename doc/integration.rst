@@ -3,16 +3,16 @@ Biela-IRC integration notes
 
 Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four ``fakeregfile_128x64`` SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
 
-These notes describe release 1.3, the design of commit dfe053a, released at aed09ca. Its pins, budgets, clocks, resets and bump array are those of release 1.2. Its netlist is smaller, its die 2.16 um lower, and power and IR drop are given at SS, the specification's corner. The figures come from the runs below.
+These notes describe release 1.4, released at commit 60ef910. Its pins, budgets, clocks, resets, die and bump array are those of release 1.3. It adds spare cells to both levels for later metal-only changes (Spare cells, below), and its function is unchanged. The figures come from the runs below.
 
 =============  ==========================================================================================================
 Run            What it is
 =============  ==========================================================================================================
-Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of aed09ca from an empty build folder: the sign-off
-               command at both levels (Tile sign-off, Top sign-off), the latency, cell-mix, floorplan, scan, views and
-               flat-timing steps (run record Release sign-off run, section Release 1.3)
-Power corners  ``make power-corners`` on the routed build of 07cf302, whose design is the release's: both levels' power
-               and IR checks at TT and FF (run record Power and IR drop at SS, TT and FF)
+Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of 60ef910 from an empty build folder: the sign-off
+               command at both levels (Tile sign-off, Top sign-off), the latency, cell-mix, floorplan, spare, scan,
+               views, flat-timing and digest steps (run record Release sign-off run, section Release 1.4)
+Power corners  ``make power-corners`` on a routed build of 60ef910 identical to the release run's (the same DEF at
+               both levels): both levels' power and IR checks at TT and FF (run record Power and IR drop at SS, TT and FF)
 =============  ==========================================================================================================
 
 Instantiation
@@ -67,7 +67,7 @@ Slack       The worst setup and hold slack over both modes and all corners lie w
             figures in ``runs/signoff.csv``
 ==========  ===================================================================================================
 
-In the release run of 1.3 the set check left none of the top's 59,668 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack were 88.6 and 7.1 ps, within 23.5 ps of the record's 97.0 and 7.0 ps.
+In the release run of 1.4 the set check left none of the top's 59,805 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack were 127.6 and 8.4 ps, within 23.5 ps of the record's 128.5 and 8.4 ps.
 
 The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 
@@ -79,12 +79,12 @@ Clocks
 ======================  ========================  ===========  ===========  ===================  ==============================
 Corner                  Every register of clk     Mean         Block skew   Skew in a tile, max  Tile's own latency
 ======================  ========================  ===========  ===========  ===================  ==============================
-SS                      524.2 to 555.0            537.2        30.8         20.3                 225.6 to 245.9
-TT                      385.8 to 408.0            397.7        22.2         13.8                 158.6 to 172.4
-FF                      295.2 to 330.0            319.0        34.9         13.8                 118.6 to 132.6
+SS                      521.2 to 548.7            534.1        27.5         24.6                 222.8 to 247.4
+TT                      377.2 to 408.9            396.0        31.7         19.0                 155.9 to 174.8
+FF                      289.8 to 333.2            318.2        43.3         19.0                 117.6 to 136.6
 ======================  ========================  ===========  ===========  ===================  ==============================
 
-The figures are those of the release run of 1.3 (``make block-latency`` and ``make check-tile``). The specification's limit is 595 ps at SS, and 40.0 ps remain at the latest register. The SRAM clock pins are reached at 549.1 to 552.8 ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
+The figures are those of the release run of 1.4 (``make block-latency`` and ``make check-tile``), and they count the spare flops, which are sinks of the ungated branch like every other register. The specification's limit is 595 ps at SS, and 46.3 ps remain at the latest register. The SRAM clock pins are reached at 537.6 to 541.6 ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
 
 The port budgets below count from the mean arrival at the top's own port registers, as sign-off measures it. Biela-IRC constraints, section Port reference, says how any other timing of the top must take this reference.
 
@@ -116,7 +116,7 @@ Ports                      Mode   Clock         Budget            Note
 every other port           shift  as func       4000 ps
 =========================  =====  ============  ================  ==============================================
 
-Top sign-off met every budget, with a worst setup slack of 97.0 ps at SS and a worst hold slack of 7.0 ps at FF over both modes. The top is timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views. In Tile sign-off the worst setup slack is 24.4 ps at SS and the worst hold slack 8.0 ps at FF. The tile's return-bus budgets are 600 ps on ``rt_in`` and 376 ps on ``rt_out`` in functional mode, as Biela-IRC constraints, section Tile budgets, derives them.
+Top sign-off met every budget, with a worst setup slack of 128.5 ps at SS and a worst hold slack of 8.4 ps at FF over both modes. The top is timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views. In Tile sign-off the worst setup slack is 20.8 ps at SS and the worst hold slack 6.1 ps at FF. The tile's return-bus budgets are 600 ps on ``rt_in`` and 376 ps on ``rt_out`` in functional mode, as Biela-IRC constraints, section Tile budgets, derives them.
 
 Resets
 ------
@@ -135,32 +135,32 @@ A stream beat can still be taken on the edge at which the ``clk`` domain enters 
 Scan
 ----
 
-Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, 4,301 cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from the scan shift simulation of the release run on the routed top with the tile's routed netlist inside.
+Every flop is a scan flop on one of 17 chains, and no chain crosses clocks. To shift, hold ``scan_en`` high, run ``clk`` and ``clk_reg`` at 100 MHz and shift for at least the longest chain, 4,324 cycles. ``scan_en`` also forces every clock gate open. The scan flops invert their scan data, so some chains deliver the pattern inverted. The figures below come from the scan shift simulation of the release run on the routed top with the tile's routed netlist inside.
 
 =======  =======  ==============  =========================
 Chains   Clock    Flops           ``scan_out``
 =======  =======  ==============  =========================
-0 to 15  clk      4,300 or 4,301  inverted but on 0 and 8
-16       clk_reg  74              true
+0 to 15  clk      4,319 to 4,324  inverted but on 7, 11 and 15
+16       clk_reg  76              true
 =======  =======  ==============  =========================
 
-Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through 572 or 573 flops of the strip under that stack. Each tile has four chains of 932 flops. No test patterns were generated and no capture was simulated.
+Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from level 3 down, and then through 575 or 576 flops of the strip under that stack. Each tile has four chains of 936 or 937 flops. The spare flops of both levels are links of these chains. No test patterns were generated and no capture was simulated.
 
 Power
 -----
 
-The block draws 184.8 mW at SS over the testbench's sustained workload (Top sign-off), 212.8 mW at TT and 268.3 mW at FF (Power corners). The workload runs at 397.9 cycles per inversion, and its switching activity is read from a simulation without cell delays, so glitch power is left out.
+The block draws 187.0 mW at SS over the testbench's sustained workload (Top sign-off), 213.2 mW at TT and 268.6 mW at FF (Power corners). The workload runs at 397.9 cycles per inversion, and its switching activity is read from a simulation without cell delays, so glitch power is left out.
 
 =================================  ==============================  ==================================================
 Figure                             Value                           Basis
 =================================  ==============================  ==================================================
-Block, SS                          184.8 mW                        Top sign-off, with the SRAMs as estimates
-Block, TT and FF                   212.8 mW, 268.3 mW              Power corners
-One tile, SS, TT and FF            8.74, 10.27 and 13.39 mW        Tile sign-off and Power corners, from the tile's
+Block, SS                          187.0 mW                        Top sign-off, with the SRAMs as estimates
+Block, TT and FF                   213.2 mW, 268.6 mW              Power corners
+One tile, SS, TT and FF            8.91, 10.33 and 13.45 mW        Tile sign-off and Power corners, from the tile's
                                                                    own workload run
 Cycles per inversion               397.9 (478.9 with one           testbench workload
                                    multiply-subtract cell)
-Energy per inversion, SS           about 86 nJ                     184.8 mW x 397.9 cycles x 1.176 ns
+Energy per inversion, SS           about 87.5 nJ                   187.0 mW x 397.9 cycles x 1.176 ns
 =================================  ==============================  ==================================================
 
 Each tile is counted at the power of the tile at stack 0, level 0, so the spread between tiles is not shown. The SRAMs' share is taken from their typical-only Liberty view and the 2.5 mW for each SRAM that the specification counts.
@@ -177,7 +177,7 @@ The block's figures assume the chip's micro-bumps as a 40 um array over the M9 s
 
 The IR check takes each bump as three feed points along its strap, 6 um apart.
 
-The chip's grid must feed every M9 strap of the block at least as densely as that array, and hold its own drop to what the chip's budget leaves above the block's 3%. The two SRAM pairs stand under the VDD columns at x = 7.68 and 327.68 um, and a feed that leaves either column out, or moves it away from its pair, raises the drop at the SRAMs above the figures below. The block has no VDD strap at x = 367.68 um and needs no bump there. Release 1.1's figures also counted a VDD column at x = 347.68 um and a VSS column at x = 365.08 um, which overlap the array's bumps. Releases 1.2 and 1.3 need neither, and their figures do not count them.
+The chip's grid must feed every M9 strap of the block at least as densely as that array, and hold its own drop to what the chip's budget leaves above the block's 3%. The two SRAM pairs stand under the VDD columns at x = 7.68 and 327.68 um, and a feed that leaves either column out, or moves it away from its pair, raises the drop at the SRAMs above the figures below. The block has no VDD strap at x = 367.68 um and needs no bump there. Release 1.1's figures also counted a VDD column at x = 347.68 um and a VSS column at x = 365.08 um, which overlap the array's bumps. Releases 1.2 to 1.4 need neither, and their figures do not count them.
 
 Each drop is in percent of the supply of its corner. The sign-off command's IR check runs at SS (0.63 V), the specification's corner.
 
@@ -185,12 +185,19 @@ Each drop is in percent of the supply of its corner. The sign-off command's IR c
 Run            Level, feed and corner                 Drop                                      Worst place
 =============  =====================================  ========================================  =====================================================
 Top sign-off   Top, the bump array above, SS          1.82% VDD, 1.45% VSS                      SRAM 3 (VDD), SRAM 2 (VSS)
-Power corners  Top, the bump array above, TT          1.56% VDD, 1.32% VSS                      ---
-Power corners  Top, the bump array above, FF          1.50% VDD, 1.30% VSS                      ---
-Tile sign-off  Tile, its own grid at its M6 pins, SS  0.38%                                     ---
+Power corners  Top, the bump array above, TT          1.54% VDD, 1.33% VSS                      ---
+Power corners  Top, the bump array above, FF          1.50% VDD, 1.31% VSS                      ---
+Tile sign-off  Tile, its own grid at its M6 pins, SS  0.31%                                     ---
 =============  =====================================  ========================================  =====================================================
 
-Both levels stay within their shares, and the worst figures of the two levels at SS added, 2.20%, stay within the specification's 3%. The drop is computed from the power above, so it is an estimate in the same respects.
+Both levels stay within their shares, and the worst figures of the two levels at SS added, 2.13%, stay within the specification's 3%. The drop is computed from the power above, so it is an estimate in the same respects.
+
+Spare cells
+-----------
+
+Both levels hold spare cells for later changes in metal alone: 243 in each tile in nine clusters and 399 in the top's strip in 20 clusters (Biela-IRC floorplan, section Spare cells). They stand in the hand-off netlists and GDS like any other cell, named ``spare_<cluster>_<kind>_<n>``. Their inputs are on a tie-low net of their cluster, the outputs of the combinational spares are open, and the spare flops sit on the scan chains and on the ungated branch of ``clk`` (the top's ``reg`` cluster on ``clk_reg``). The combinational spares and the tie cells carry ``dont_touch`` in the layout databases. A chip-level flow must keep them, and must not remove cells with open outputs from the block's netlist. Timing, power, the clock figures and the scan chains above count them.
+
+The release commits a digest of each level's base layers in ``eco/base/``. A metal-only change to this release rebuilds it from the release's sources and holds the rebuilt layout to that digest (``make check-base-digest``) before it changes anything, so that the change fits the masks that were released.
 
 Estimates and checks left out
 -----------------------------
@@ -203,14 +210,14 @@ Item                              What rests on an estimate or was left out
 SRAM timing                       Typical-only Liberty view, derated by 10% each way in place of 5%. Every path that touches an SRAM, and the SRAM clock arrivals, are estimates
 SRAM layout                       None. DRC and LVS take the SRAM as its LEF pins, and the chip must place a memory of the same outline and pins
 SRAM power                        Typical Liberty only, so the block's power and IR drop are estimates
-Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.3, flat timing in OpenSTA agreed with the views within 3.02 ps on every slack, in both modes and at every corner, against the specification's 10 ps. Shift mode is timed there with ``scan_en`` free, so that the tiles' clock gates pass the clock (run record Flat timing against the tile's views)
+Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.4, flat timing in OpenSTA agreed with the views within 4.18 ps on every slack, in both modes and at every corner, against the specification's 10 ps. Shift mode is timed there with ``scan_en`` free, so that the tiles' clock gates pass the clock (run record Flat timing against the tile's views)
 Timer agreement                   Flat timing and the latency check run in OpenSTA, as sign-off does, and the flow's own timer runs with its joint-inputs setting off (tools page, section Which timer)
 RC corners                        One set of RC rules serves the slow and the fast corner
 DRC                               The deck runs on 326 of the top's 1,628 windows and 36 of the tile's 81. Markers in rules that stock ASAP7 blocks break too are not judged
 LVS                               ASAP7 has no LVS deck. The metal and vias of the GDS are traced to the cells' pins, no device is extracted, and the top's check does not look inside the tiles
 Antennas                          The kit has no antenna rules, so none were checked
 Power                             No glitch power. Each tile counted at one copy's figure. TT and FF come from the top's run with the tile's power of that corner given in a generated copy of its configuration
-Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's 33,381 compare points and 231 of the tile's 11,476 rest on random simulation, not proof, all of them registers of significand products. Against release 1.2's RTL, the pivot unit and the whole loader were not proved and rest on simulation (run record Equivalence of release 1.3's RTL with release 1.2)
+Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's 33,399 compare points and 231 of the tile's 11,487 rest on random simulation, not proof, all of them registers of significand products. Against release 1.2's RTL, the pivot unit and the whole loader were not proved and rest on simulation, and the reciprocal of release 1.4 is proved equal to release 1.3's (run record Equivalence of release 1.3's RTL with release 1.2). The spare flops are registers that the RTL does not hold, and they feed only the scan chains, which are compared with ``scan_en`` at 0
 Clock crossings                   Structure only. Shift mode was not searched
 Routing                           Nets with a wider rule are held to the LEF spacing, not to their own rule's. The top's global routes end with no edge over capacity, and detailed routing with no violation
 Fanout                            Limited by neither Liberty nor the SDC
@@ -222,17 +229,18 @@ IR corners                        The sign-off command's IR check runs at SS. TT
 Status
 ------
 
-The pending list is empty, and release 1.3 is signed off: its release run gave SIGNOFF PASS at both levels, and every step of our own passed.
+The pending list is empty, and release 1.4 is signed off: its release run gave SIGNOFF PASS at both levels, and every step of our own passed.
 
 =============  ===============================  ===========================================================
 Run            Verdict                          Note
 =============  ===============================  ===========================================================
-Tile sign-off  SIGNOFF PASS, 29 checks          setup +24.4 ps, hold +8.0 ps, IR 0.38% at SS, 5 of 5 release
+Tile sign-off  SIGNOFF PASS, 29 checks          setup +20.8 ps, hold +6.1 ps, IR 0.31% at SS, 6 of 6 release
                                                 faults caught
-Top sign-off   SIGNOFF PASS, 31 checks          setup +97.0 ps, hold +7.0 ps, IR 1.82% at SS, mutants 28 of
-                                                30 and 20 of 20, coverage 99.1% of lines and 99.2% of
-                                                branches, 3 of 3 release faults caught
-Release run    14 of 14 steps passed            flat timing within 3.02 ps in both modes at every corner
+Top sign-off   SIGNOFF PASS, 31 checks          setup +128.5 ps, hold +8.4 ps, IR 1.82% at SS, mutants 28
+                                                of 30 and 20 of 20, coverage 99.1% of lines and 99.2% of
+                                                branches, 4 of 4 release faults caught
+Release run    17 of 17 steps passed            flat timing within 4.18 ps in both modes at every corner,
+                                                spare checks and base digests of both levels passed
 =============  ===============================  ===========================================================
 
-Biela-IRC release 1.3 says what changed since release 1.2.
+Biela-IRC release 1.4 says what changed since release 1.3.

@@ -271,7 +271,7 @@ Across every unit, the only flops that synthesis may use (``DFFHQN``, whose scan
 Area recovery
 ~~~~~~~~~~~~~
 
-Up to release 1.2, some cells served no function. They held terms that are constant for the life of the design, and they stayed only because every register is kept. The flat run with free registers showed 8,172 such cells in the top, nearly all in the pivot unit's scaling lanes (the tile's multiply-subtract cell with a = 0 and c = (-r, 0)) and in the diagonal loader (a real part with c = -1), and the tile held 20 redundant register bits. Release 1.3 writes each scaling lane as two real products with one rounding each and the loader as an FP24 adder, and lets the tile's two cells share one set of valid and destination bits, with ten-bit exponent bases in the multiply-subtract part. The top's flat count fell from 51,200 to 40,741 cells and the tile's from 24,951 to 24,866. The free run now keeps every register of the top but three constant bits of the reciprocal, and every register of the tile but the second copy of the broadcast input register, which is there for fan-out and timing (run record Synthesized size by unit, section Release 1.3).
+Up to release 1.2, some cells served no function. They held terms that are constant for the life of the design, and they stayed only because every register is kept. The flat run with free registers showed 8,172 such cells in the top, nearly all in the pivot unit's scaling lanes (the tile's multiply-subtract cell with a = 0 and c = (-r, 0)) and in the diagonal loader (a real part with c = -1), and the tile held 20 redundant register bits. Release 1.3 writes each scaling lane as two real products with one rounding each and the loader as an FP24 adder, and lets the tile's two cells share one set of valid and destination bits, with ten-bit exponent bases in the multiply-subtract part. The top's flat count fell from 51,200 to 40,741 cells and the tile's from 24,951 to 24,866. The free run then kept every register of the top but three constant bits of the reciprocal, and every register of the tile but the second copy of the broadcast input register, which is there for fan-out and timing (run record Synthesized size by unit, section Release 1.3). Release 1.4 removes those three bits, the seed's top bit and the significand's hidden one, and the free run now keeps every register of the top. The top's flat count is 40,936 cells, 195 more than release 1.3's, a spread of synthesis over units whose RTL did not change (run record Synthesized size by unit, section After release 1.3). The spare cells that layout adds, 243 in the tile and 399 in the top, are not counted in these tables.
 
 Sizes and margins
 -----------------

@@ -1,10 +1,114 @@
-Biela-IRC release 1.3
+Biela-IRC release 1.4
 =====================
+
+Release 1.4 is the fifth hand-off of Biela-IRC to chip integration. It adds no function to release 1.3. It puts spare cells into the base layers of both levels, so that a later change can be made in metal alone, and it removes the reciprocal's three constant registers. Its release commit is 60ef910. The release run took 60ef910 from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.4).
+
+Changes since release 1.3
+-------------------------
+
+Both levels carry spare cells in clusters (Biela-IRC floorplan, section Spare cells). The tile has nine clusters of 27 cells on a 3 x 3 grid, 243 cells, and the top has 18 clusters of 19 cells over the strip's rows, one of 38 beside the register file and one of 19 on ``clk_reg`` beside the register port's front end, 399 cells. Each cluster holds two scan flops, two-input NAND, NOR, AND and OR gates, inverters, an AOI22, an OAI22, AO22s, an XOR, two buffer strengths and tie cells. Every spare input is on its cluster's tie-low net, the combinational spares are kept from repair, and the spare flops are links of the scan chains and sinks of their clock's ungated branch. Each level's own check holds the spares to the plan, and a release fault that deletes one spare must be caught by it (run record Spare cells in the base layers).
+
+The top repairs setup to a margin of 110 ps after placement and after the clock tree, because paths that met the clock were otherwise left as the placement around the fixed clusters made them, and the top's setup fell from +97.0 to +67.6 ps in the first build with spares (Biela-IRC constraints, section Setup repair margin).
+
+The reciprocal's stage registers no longer hold the seed's top bit and the significand's hidden one, which never change. The equivalence checker proved the new unit equal to release 1.3's (run record Equivalence of release 1.3's RTL with release 1.2, section Reciprocal against release 1.3).
+
+A digest of each level's base layers is committed with the release in ``eco/base/``, written by ``make base-digest`` from the release run's layouts: every instance with its cell, place and orientation, fill and taps included, the pins and the die, and a hash of each GDS layer without the file's time stamps. A metal-only change rebuilds this release from its sources and holds the rebuilt base to the digest with ``make check-base-digest`` before it changes anything (run record Base digest of both levels). From this release on, ``rtl/``, the model, the benches and the flow scripts are the frozen design of any metal-only change that follows. Such a change leaves them as they are, so that make rebuilds this release's layouts, and carries its own change as a patch in ``eco/``.
+
+==================================================  ======================  ======================
+Figure                                              Release 1.3             Release 1.4
+==================================================  ======================  ======================
+Setup slack at SS, tile and top                     +24.4, +97.0 ps         +20.8, +128.5 ps
+Hold slack at FF, tile and top                      +8.0, +7.0 ps           +6.1, +8.4 ps
+Synthesized cells, tile and top                     24,866, 40,741          24,866, 40,936
+Spare cells, tile and top                           none                    243, 399
+Routed cells, tile and top                          28,349, 53,317          28,693, 53,828
+Tile utilization, routed                            64.1%                   64.3%
+Strip density, routed                               49.4%                   48.0%
+Tile power and leakage, SS                          8.74, 0.362 mW          8.91, 0.432 mW
+Block power, SS                                     184.8 mW                187.0 mW
+Static IR drop of the tile, SS                      0.38%                   0.31%
+Static IR drop of the top, VDD and VSS, SS          1.82%, 1.45%            1.82%, 1.45%
+Insertion delay at SS, every register               524.2 to 555.0 ps       521.2 to 548.7 ps
+==================================================  ======================  ======================
+
+The release 1.3 figures are those of its release run, and the release 1.4 figures those of the release run of 60ef910.
+
+Contents
+--------
+
+=======================  ===============================================================================================
+Item                     Contents
+=======================  ===============================================================================================
+RTL                      Both levels, with ``MS_CELLS`` of 2, three-stage multiply-subtract cells, the open return
+                         pass, real products in the scaling lanes and an adder in the diagonal loader
+Testbench                The top-level bench (12 runs in the sign-off, ``flags_overlap`` and the step-time and return-bus
+                         monitors beside it), unit benches, the reference model and its generated cases
+Constraints              SDC of the tile and the top in the ``func`` and ``shift`` modes
+Layout scripts           Floorplan, pins, power grid, scan, spare cells, clock tree and routing of both levels
+Base digests             ``eco/base/irc_tile.digest.gz`` and ``eco/base/biela_irc.digest.gz``, written by
+                         ``make base-digest`` from the release run's layouts
+Views (``make views``)   Tile: GDS, LEF, Liberty at SS, TT and FF, routed netlist and SPEF. Top: GDS with the tile merged
+                         in, netlist, SPEF and the SDC of each mode, with a manifest of sizes, checksums and sources
+Sign-off                 The configurations of both levels, the specification's locked limits and an empty pending list
+=======================  ===============================================================================================
+
+The views are built by ``make views`` and are not committed. Their manifest names the commit and the database of every file.
+
+Verdicts
+--------
+
+The verdicts are those of the release run.
+
+==========  ============  ===============================  ===================================================
+Level       Sign-off      Checks                           Own checks
+==========  ============  ===============================  ===================================================
+irc_tile    SIGNOFF PASS  29 passed, 6 of 6 faults caught  latency and skew, SLVT share and utilization, spare
+                                                           cells, scan shift: pass
+biela_irc   SIGNOFF PASS  31 passed, 4 of 4 faults caught  block latency, floorplan, bump map, spare cells, scan
+                                                           shift, flat timing, reset, views and base digests: pass
+==========  ============  ===============================  ===================================================
+
+Sign-off figures
+----------------
+
+==========================  ======================  ==========================================
+Figure                      irc_tile                biela_irc
+==========================  ======================  ==========================================
+Setup slack at SS           +20.8 ps                +128.5 ps
+Hold slack at FF            +6.1 ps                 +8.4 ps
+Synthesized cells           24,866 (3,728 flops)    40,936 of its own (9,237 flops)
+Spare cells                 243 (18 flops)          399 (42 flops)
+Power, workload at SS       8.91 mW                 187.0 mW
+Leakage at SS               0.432 mW                0.985 mW of the top's own cells
+Static IR drop at SS        0.31%                   1.82% (VDD) and 1.45% (VSS) at a 40 um bump array
+Mutants caught              29 of 30, 19 of 20      28 of 30, 20 of 20
+Line and branch coverage    97.8%, 100%             99.1%, 99.2%
+==========================  ======================  ==========================================
+
+The power and IR figures rest on the SRAM's typical-only view and are estimates.
+
+Known limits
+------------
+
+==========================  ================================================================================================
+Item                        Figure or limit
+==========================  ================================================================================================
+Estimates                   Power (187.0 mW at SS) and IR drop (1.82%) rest on the SRAM's typical-only view
+Tile setup                  +20.8 ps at SS, 3.6 ps below release 1.3's, on the return bus into ``rt_out_data[64]``.
+                            The tile's repair used more SLVT cells around the fixed clusters (16.3% against 11.5%)
+Equivalence with 1.2        The pivot unit and the whole loader got no answer from the equivalence checker and rest on
+                            simulation and the benches
+Mutant survivors            The register request synchronizer's reset and element 9's inverted clock have no test
+Checks made in part         The top's DRC samples a part of its windows, and LVS traces metal to the cells' pins only
+==========================  ================================================================================================
+
+Biela-IRC integration notes give the clocks, budgets, resets, scan and power that the chip must provide.
+
+Release 1.3
+-----------
 
 Release 1.3 is the fourth hand-off of Biela-IRC to chip integration and the first change to a signed-off design. It adds no function to release 1.2. It removes the cells that served no function, sizes hold repair to its need and judges power and IR drop at the specification's corner, SS. Its design is that of commit dfe053a, and its release commit aed09ca adds only a fix of our flat timing check. The release run took aed09ca from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.3). It gave SIGNOFF PASS at both levels with every release fault caught, and every step and script of our own passed, so release 1.3 is signed off. The first start, on dfe053a, had failed flat timing in shift mode on 28 scan paths that the flat session left untimed, which aed09ca fixes.
 
-Changes since release 1.2
--------------------------
 
 The pivot unit's two scaling lanes are two real FP24 products with one rounding each, in place of the tile's multiply-subtract cell with a = 0 and c = (-r, 0), and the diagonal loader is a three-stage FP24 adder in place of a real multiply-subtract part with c = -1. Both keep their latency, their valid and saturation outputs and every rounding, flush and saturation case. In the tile, the two cells share one set of valid and destination bits, and the multiply-subtract part keeps its exponent bases in ten bits. The top's own cells fell from 51,200 to 40,741 and the tile's from 24,951 to 24,866 (run record Synthesized size by unit, section Release 1.3). Each rewritten unit was checked against release 1.2's RTL by the equivalence checker. The tile, the stream writer and the skid register were proved, and the pivot unit and the whole loader got no answer and rest on simulation (run record Equivalence of release 1.3's RTL with release 1.2).
 
@@ -34,69 +138,6 @@ Largest difference, flat timing against the views   4.00 ps                 3.02
 
 The release 1.2 figures are those of its release run unless marked as a trial, and the release 1.3 figures those of the release run of dfe053a, with TT from ``make power-corners`` on the same layouts.
 
-Contents
---------
-
-=======================  ===============================================================================================
-Item                     Contents
-=======================  ===============================================================================================
-RTL                      Both levels, with ``MS_CELLS`` of 2, three-stage multiply-subtract cells, the open return
-                         pass, real products in the scaling lanes and an adder in the diagonal loader
-Testbench                The top-level bench (12 runs in the sign-off, ``flags_overlap`` and the step-time and return-bus
-                         monitors beside it), unit benches, the reference model and its generated cases
-Constraints              SDC of the tile and the top in the ``func`` and ``shift`` modes
-Layout scripts           Floorplan, pins, power grid, scan, clock tree and routing of both levels
-Views (``make views``)   Tile: GDS, LEF, Liberty at SS, TT and FF, routed netlist and SPEF. Top: GDS with the tile merged
-                         in, netlist, SPEF and the SDC of each mode, with a manifest of sizes, checksums and sources
-Sign-off                 The configurations of both levels, the specification's locked limits and an empty pending list
-=======================  ===============================================================================================
-
-The views are built by ``make views`` and are not committed. Their manifest names the commit and the database of every file.
-
-Verdicts
---------
-
-The verdicts are those of the release run.
-
-==========  ============  ===============================  ===================================================
-Level       Sign-off      Checks                           Own checks
-==========  ============  ===============================  ===================================================
-irc_tile    SIGNOFF PASS  29 passed, 5 of 5 faults caught  latency and skew, SLVT share and utilization, scan
-                                                           shift: pass
-biela_irc   SIGNOFF PASS  31 passed, 3 of 3 faults caught  block latency, floorplan, bump map, scan shift, flat timing, reset and views: pass
-==========  ============  ===============================  ===================================================
-
-Sign-off figures
-----------------
-
-==========================  ======================  ==========================================
-Figure                      irc_tile                biela_irc
-==========================  ======================  ==========================================
-Setup slack at SS           +24.4 ps                +97.0 ps
-Hold slack at FF            +8.0 ps                 +7.0 ps
-Synthesized cells           24,866 (3,728 flops)    40,741 of its own (9,240 flops)
-Power, workload at SS       8.74 mW                 184.8 mW
-Static IR drop at SS        0.38%                   1.82% (VDD) and 1.45% (VSS) at a 40 um bump array
-Mutants caught              29 of 30, 19 of 20      28 of 30, 20 of 20
-Line and branch coverage    97.8%, 100%             99.1%, 99.2%
-==========================  ======================  ==========================================
-
-The power and IR figures rest on the SRAM's typical-only view and are estimates.
-
-Known limits
-------------
-
-==========================  ================================================================================================
-Item                        Figure or limit
-==========================  ================================================================================================
-Estimates                   Power (184.8 mW at SS) and IR drop (1.82%) rest on the SRAM's typical-only view
-Equivalence with 1.2        The pivot unit and the whole loader got no answer from the equivalence checker and rest on
-                            simulation and the benches
-Mutant survivors            The register request synchronizer's reset and element 9's inverted clock have no test
-Checks made in part         The top's DRC samples a part of its windows, and LVS traces metal to the cells' pins only
-==========================  ================================================================================================
-
-Biela-IRC integration notes give the clocks, budgets, resets, scan and power that the chip must provide.
 
 Release 1.2
 -----------

@@ -27,6 +27,24 @@ The comparison does not cover:
 - the two edges of an endpoint apart (the per-pin figure keeps them apart),
 - the 5% OCV as sign-off applies it with its own extraction. Both sessions read the flow's parasitics and the derates of the SDC.
 
+Results of release 1.4
+----------------------
+
+``make flat-timing`` ran on a routed build of 60ef910 whose DEFs equal the release run's at both levels byte for byte, before the release run, and passed in both modes and at every corner. Every one of the 33,280 slacks of each run was timed in both views, and none differed by more than 4.18 ps. The largest differences are on the return bus, hold into the top at SS, as in earlier releases.
+
+=====================  ================  ==================================================
+Mode, corner           Largest (ps)      Worst setup and hold, flat and on the views (ps)
+=====================  ================  ==================================================
+func, SS               4.18              setup 25.36 and 127.57, hold 16.11 and 21.64
+func, TT               3.92              setup 277.54 and 277.54, hold 9.94 and 13.23
+func, FF               3.50              setup 333.09 and 333.09, hold 6.12 and 8.41
+shift, SS              4.18              setup 5414.22 and 5414.27, hold 16.11 and 21.64
+shift, TT              3.92              setup 5593.79 and 5593.84, hold 9.94 and 13.23
+shift, FF              3.50              setup 5690.21 and 5690.28, hold 6.12 and 8.41
+=====================  ================  ==================================================
+
+The whole-design figures are printed only. Flat, they hold the tile's own paths, whose worst setup at SS is the return bus inside each tile (the tile's sign-off reads +20.8 ps there), and the views hold the top's paths alone.
+
 Results of release 1.3
 ----------------------
 

@@ -1,6 +1,37 @@
 Release sign-off run
 ====================
 
+Release 1.4
+-----------
+
+The release run of 1.4 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 60ef910, with ``build/`` linked to an empty folder. The clone stood where the sign-off command finds the locked copies, so both sign-off runs ran their ``lock`` check as well. It ended with ``17 passed, 0 failed`` after 115 min 55 s. The tile's release run gave SIGNOFF PASS with 29 checks, 6 of 6 release faults caught and the record within its tolerances, and the top's gave SIGNOFF PASS with 31 checks, 4 of 4 release faults caught and the record within its tolerances. The new steps passed: both spare checks, and the base digests of both levels, which are committed in ``eco/base/`` from this run's build. Flat timing passed in both modes and at every corner, within 4.18 ps.
+
+Both levels' DEFs and digests equal those of the build on which the figures were recorded with ``--record`` before the release run (runs/signoff.csv), so the release run's figures are the recorded ones.
+
+=====================  ========  ===========
+Step                   Result    Time
+=====================  ========  ===========
+gds-tile               pass      98 s
+views-tile             pass      12 s
+check-tile             pass      13 s
+scan-sim-tile          pass      6 s
+check-spares-tile      pass      3 s
+gds-top                pass      271 s
+check-top              pass      9 s
+check-floorplan-top    pass      4 s
+check-spares-top       pass      7 s
+block-latency          pass      1447 s
+run-tile               pass      1017 s
+scan-sim-top           pass      9 s
+run-top                pass      4503 s
+views                  pass      582 s
+flat-timing            pass      4856 s
+reset-xprop            pass      2 s
+base-digest            pass      29 s
+=====================  ========  ===========
+
+Flat timing ran one pair of sessions at a time beside the top's sign-off and set the run's length, as in release 1.3. The block latency check now runs in the first phase beside the tile's sign-off run.
+
 Release 1.3
 -----------
 

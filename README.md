@@ -10,51 +10,52 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-Release 1.3. The figures below come from its release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit aed09ca from an empty build folder (runs/release_signoff.rst), unless a row names another run.
+Release 1.4. The figures below come from its release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit 60ef910 from an empty build folder (runs/release_signoff.rst), unless a row names another run.
 
 | Level | Verdict of the release run (`signoff run --release`) |
 | --- | --- |
-| `irc_tile` | SIGNOFF PASS, 29 checks, 5 of 5 release faults caught, record within 2%, lock passed |
-| `biela_irc` | SIGNOFF PASS, 31 checks, 3 of 3 release faults caught, record within 2%, lock passed |
+| `irc_tile` | SIGNOFF PASS, 29 checks, 6 of 6 release faults caught, record within 2%, lock passed |
+| `biela_irc` | SIGNOFF PASS, 31 checks, 4 of 4 release faults caught, record within 2%, lock passed |
 
-All 14 steps of the release run passed, in 109 min 25 s: both sign-off runs, the hand-off views and every script of our own, flat timing included. signoff/pending is empty, and the design is signed off. The first start, on dfe053a, passed both sign-off runs and failed flat timing in shift mode: there `scan_en` holds the tiles' clock gates open by their test enable, the timer passes no clock edge through such a gate, and the flat session left untimed the 28 scan paths into tile chains that start on a gated register. Both flat sessions now time shift mode with `scan_en` free, which is the only change of aed09ca. The commits after aed09ca change only the README, doc/, runs/, the pending list, and the bench's return-bus monitor with the script that builds it (`tb/irc_return_monitor.sv`, `scripts/bench_cells.sh`), which only `make bench-step-time` in CI runs.
+All 17 steps of the release run passed, in 115 min 55 s: both sign-off runs, the hand-off views and every script of our own, flat timing, the spare checks and the base digests included. signoff/pending is empty, and the design is signed off. The commits after 60ef910 change only the README, doc/, runs/ and eco/base/.
 
 Closed in this release:
-- Area recovery. The pivot unit's scaling lanes are two real products with one rounding each, and the diagonal loader is an FP24 adder, where both were a multiply-subtract cell with constant operands. The tile's two cells share one set of valid and destination bits, and the cell keeps its exponent bases in ten bits. The top fell from 51,200 to 40,741 synthesized cells and the tile from 24,951 to 24,866. The free-register run now drops only three constant registers of the reciprocal, where it found 8,172 cells before (runs/size_by_unit.rst). Every rewritten unit was checked against release 1.2's RTL by the equivalence checker: the tile, the stream writer and the skid register were proved, and the pivot unit and the whole loader got no answer and rest on side-by-side simulation and the benches (runs/rtl_equivalence.rst).
-- Hold repair sized to its need. Both levels repair hold to 8 ps, derived from the measured loss between the flow's repair and sign-off plus flat timing's hold difference (doc/constraints.rst, section Hold repair margin), in place of 16 and 15 ps. The stream skid register's data registers now load whenever they are free, so `tvalid` no longer drives every data bit's enable behind the hold buffers of the data. The tile's hold cells fell from 1,808 to 855, the top's setup slack rose from +47.3 to +97.0 ps, and hold at FF is +8.0 and +7.0 ps with the 8 ps uncertainty in (runs/hold_repair.rst).
-- Power and IR drop at the specification's corner. Both configurations name SS for the power and IR checks, so sign-off judges the drop at SS against the tile's 1% and the top's 2%. `make power-corners` gives TT and FF beside it (runs/power_corners.rst).
-- The strip's rows follow the smaller netlist and now stand at the 14 um minimum above the SRAMs. The die is 368.50 x 434.16 um, 0.5% smaller. The tile keeps its 83.16 um outline (runs/outline.rst).
-- Mutant survivors. A monitor of the return bus's rule at every tile kills the result pipelines' reset mutant (32 and 91 of release 1.2), and the adder's unit bench kills the new adder's surviving mutant at every loop place with a four-bit constant, which the sign-off command names. Both run in `make ci`, because the sign-off mutant check runs only the top-level bench (runs/mutant_survivors_1_2.rst).
+- Spare cells in the base layers of both levels, so that a later change can be made in metal alone. The tile has nine clusters of 27 cells (243, 0.98% of its cells) on a 3 x 3 grid, and the top 18 clusters of 19 cells over the strip, 38 cells beside the register file and 19 on `clk_reg` beside the register port's front end (399, 0.97%). Every row lies within 25 um of a cluster. The spares are made before the chains are stitched, tied to a tie-low cell in each cluster, kept from repair, and fixed once legalized, and the spare flops are links of the chains and sinks of their clock's ungated branch. `make check-spares-tile` and `make check-spares-top` hold the layouts to the plan, and each configuration's release fault deletes one spare, which that check catches (doc/floorplan.rst, section Spare cells; runs/spare_cells.rst).
+- The top's setup margin. With the spares the top's setup first fell to +67.6 ps at sign-off, because paths that met the clock were left as the placement made them. The top now repairs setup to 110 ps after placement and after the clock tree (doc/constraints.rst, section Setup repair margin) and signs off at +128.5 ps, where release 1.3 gave +97.0 ps. The tile's setup is +20.8 ps, 3.6 ps below release 1.3's, on the same return-bus paths.
+- The reciprocal's three constant registers are gone, and the unit is proved equal to release 1.3's by the equivalence checker (runs/rtl_equivalence.rst). The top's free-register run now drops no register (runs/size_by_unit.rst).
+- A digest of each level's base layers (`eco/base/`, written by `make base-digest` in the release run): every instance with its cell, place and orientation, fill and taps included, and a hash of each GDS layer without time stamps. `make check-base-digest` holds a rebuilt base to it (runs/base_digest.rst). From this release on, `rtl/`, the model, the benches and the flow scripts are the frozen design of a metal-only change that follows, which brings its own change as a patch in `eco/`.
+- The sign-off excerpts in runs/ are taken from the release run that this README cites, with its command line and commit, by `scripts/signoff_excerpt.py`.
 
 Known limits:
 - The pivot unit's and the whole loader's equivalence with release 1.2 got no answer from the checker. 97 points of the lanes' result registers and the loader's idle data registers rest on 200,000 cycles of side-by-side simulation, the unit benches and the top-level bench.
-- Two mutant survivors have no test: the register port's request synchronizer without reset (the interface lets an abandoned write take effect or not, and the mutant only moves that window) and the inverted clock of element 9 (never read in the cycle of its write), as doc/verification.rst argues. The top's RTL check leaves 246 of 33,381 compare points to 20,000 random cycles, all registers of significand products: 104 in the scaling lanes, 104 in the SINR lanes and 38 in the reciprocal (release 1.2's 245 were split the same way).
-- The top's worst setup path is now one cycle of arithmetic in a SINR lane, at +97.0 ps.
+- Two mutant survivors have no test: the register port's request synchronizer without reset (the interface lets an abandoned write take effect or not, and the mutant only moves that window) and the inverted clock of element 9 (never read in the cycle of its write), as doc/verification.rst argues. The top's RTL check leaves 246 of 33,399 compare points to 20,000 random cycles, all registers behind significand products: 104 in the scaling lanes, 104 in the SINR lanes and 38 in the reciprocal, as in release 1.3.
+- The tile's repair used more SLVT cells around the fixed spare clusters (16.3% of its cells against 11.5%), which took its leakage at SS from 0.362 to 0.432 mW.
+- In the top's GDS, 239 of the cells that it shares with the tile's GDS hold every shape twice, once from each merged file. The copies are exact, so no mask changes, and the digest holds the cells as they are.
 - Power and IR drop rest on the SRAM's typical-only view, so they are estimates. The top's DRC samples a part of its windows. ASAP7 has no LVS deck, so LVS traces metal to the cells' pins only.
-- `signoff run --release` refuses `--only`, so the fault entries were read by hand before the release run of 1.2 and were not changed since.
+- `signoff run --release` refuses `--only`, so the two new release faults (a spare deleted at each level) were run by hand on copies of the layouts before the release run. The other fault entries are those of release 1.2.
 
 Targets and results
 -------------------
 
 | Target (the specification's) | Measured | Run |
 | --- | --- | --- |
-| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +24.4 ps, top +97.0 ps | release run |
-| Hold with 8 ps uncertainty, FF | tile +8.0 ps, top +7.0 ps | release run |
+| Clock 850 MHz (1.176 ns), setup with 35 ps uncertainty and 5% OCV, SS | tile +20.8 ps, top +128.5 ps | release run |
+| Hold with 8 ps uncertainty, FF | tile +6.1 ps, top +8.4 ps | release run |
 | One inversion every 448 cycles or fewer | 397.9 cycles (two cells); 478.9 at one cell, against 480 | bench workload; `make bench-one-cell` |
 | Elimination step at most 20 cycles | 17 to 20 cycles | `make bench-step-time` |
-| Tile about 26,000 cells, top about 18,000 of its own | tile 24,866, top 40,741 (runs/size_by_unit.rst gives every unit) | release run |
-| Insertion delay at most 595 ps to every flop, SS | 524.2 to 555.0 ps | `make block-latency` |
-| Tile's own latency 200 to 260 ps, skew 80 ps | 225.6 to 245.9 ps, 20.3 ps | `make check-tile` |
-| Skew across the block at most 100 ps | 30.8 ps (SS) | `make block-latency` |
-| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 58.5% at the floorplan, 64.1% routed | release run, `make check-tile` |
+| Tile about 26,000 cells, top about 18,000 of its own | tile 24,866, top 40,936 (runs/size_by_unit.rst gives every unit), with 243 and 399 spare cells beside them | release run |
+| Insertion delay at most 595 ps to every flop, SS | 521.2 to 548.7 ps, spare flops included | `make block-latency` |
+| Tile's own latency 200 to 260 ps, skew 80 ps | 222.8 to 247.4 ps, 24.6 ps | `make check-tile` |
+| Skew across the block at most 100 ps | 27.5 ps (SS) | `make block-latency` |
+| Tile square at 58% utilization, signals M1 to M5 | 83.16 um square, 58.5% at the floorplan (58.9% with the spares), 64.3% routed (63.9% without them) | release run, `make check-tile` |
 | Top signals to M7, M8 and M9 for power, channels at most 10 um | 6.70 to 9.72 um | `make check-floorplan-top` |
-| Static IR drop at most 3% per rail (tile 1%, top 2%), SS | tile 0.38%; top 1.82% (VDD) and 1.45% (VSS) at a 40 um bump array | release run |
-| SLVT at most 35% of cells | tile 11.5%, top 11.3% | `make check-tile`, `make check-top` |
+| Static IR drop at most 3% per rail (tile 1%, top 2%), SS | tile 0.31%; top 1.82% (VDD) and 1.45% (VSS) at a 40 um bump array | release run |
+| SLVT at most 35% of cells | tile 16.3%, top 10.1% | `make check-tile`, `make check-top` |
 | Port budgets (cov_ 470, chan_ 530, wgt_ 590, reg_ 2250 ps) | met | release run |
-| Top-level timing on the tile's views within 10 ps of flat | 3.02 ps at most, in OpenSTA, both modes and every corner | `make flat-timing` |
+| Top-level timing on the tile's views within 10 ps of flat | 4.18 ps at most, in OpenSTA, both modes and every corner | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
-| Scan shift through every chain | tile: 4 chains of 932 flops; top: 16 chains of 4,300 or 4,301 flops and one of 74, all pass | `make scan-sim-tile`, `make scan-sim-top` |
-| Power (sustained workload), SS | tile 8.74 mW, block 184.8 mW; at TT 10.27 and 212.8 mW, at FF 13.39 and 268.3 mW (estimates, SRAM typical view) | release run; `make power-corners` |
+| Scan shift through every chain | tile: 4 chains of 936 or 937 flops; top: 16 chains of 4,319 to 4,324 flops and one of 76, all pass | `make scan-sim-tile`, `make scan-sim-top` |
+| Power (sustained workload), SS | tile 8.91 mW, block 187.0 mW; at TT 10.33 and 213.2 mW, at FF 13.45 and 268.6 mW (estimates, SRAM typical view) | release run; `make power-corners` |
 | Mutants and coverage | top 28 of 30 and 20 of 20, coverage 99.1% of lines and 99.2% of branches; tile 29 of 30 and 19 of 20, 97.8% and 100% | release run |
 
 Building and testing
@@ -66,7 +67,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 12 minutes on 15 cores on the commit after the release run.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 109 min 25 s in the release run of 1.3 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 115 min 55 s in the release run of 1.4 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
 
 | Target | What it builds |
 | --- | --- |
@@ -107,3 +108,4 @@ Layout
 | `runs/` | Run table, run records and sign-off excerpts |
 | `doc/` | Specification |
 | `tools/` | Tool commands, synthesis script, hooks and log excerpts |
+| `eco/` | The base digests of the release (`eco/base/`), which a later metal-only change holds its rebuilt base to |
