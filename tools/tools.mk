@@ -59,6 +59,9 @@ pnr_threads = $(PNR_EXE) -threads $(1) -exit -no_init
 # Scan shift simulation: scan_sim.sh FILES.f LOG THREADS
 SCAN_SIM := $(TOOLS_DIR)/scan_sim.sh
 
+# Unit simulation, four-state: unit_sim.sh TOP SEED LOG FILES...
+UNIT_SIM := $(TOOLS_DIR)/unit_sim.sh
+
 # Equivalence of a unit's source with the release's source
 # The checker takes word-level cells in the reference only, so the current source enters as generic
 # gates, read and cut into bits but not optimised (the synthesis stage blast).
