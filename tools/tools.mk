@@ -59,7 +59,7 @@ pnr_threads = $(PNR_EXE) -threads $(1) -exit -no_init
 # Scan shift simulation: scan_sim.sh FILES.f LOG THREADS
 SCAN_SIM := $(TOOLS_DIR)/scan_sim.sh
 
-# Unit simulation, four-state: unit_sim.sh TOP SEED LOG FILES...
+# Testbench run, four-state: unit_sim.sh TOP SEED LOG FILES... [+PLUSARGS]
 UNIT_SIM := $(TOOLS_DIR)/unit_sim.sh
 
 # Equivalence of a unit's source with the release's source
