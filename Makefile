@@ -664,3 +664,4 @@ include mk/spares.mk
 include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
 include mk/digest.mk
+include mk/eco.mk
