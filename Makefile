@@ -388,13 +388,16 @@ check-placed-tile: $(TILE_PLACED)
 # Continuous integration
 # The steps run in three lanes side by side, at pinned thread counts that add up to the machine's
 # 15 cores: the top's bench and mutants, the tile's bench and the fast checks, and the tile's
-# placement with the checks that read it. Each step's log is printed whole once every lane is done,
-# and the last line counts them.
+# placement with the checks that read it, then the ECO's benches and mutants on the patched copy.
+# Each step's log is printed whole once every lane is done, and the last line counts them.
 CI := $(BUILD)/ci
 CI_LANE_TOP := bench-top
 CI_LANE_TILE := bench-tile model units reset-xprop step-time
-CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top
+CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top eco
 CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
+CI_TOP_THREADS ?= 8
+CI_TILE_THREADS ?= 3
+CI_LAYOUT_THREADS ?= 4
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -402,9 +405,9 @@ ci-units:
 	bash tb/unit/run_unit.sh 20000 1
 	bash tb/unit/run_periph.sh
 ci-bench-top:
-	signoff run signoff/biela_irc.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
+	signoff run signoff/biela_irc.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/signoff_top
 ci-bench-tile:
-	signoff run signoff/irc_tile.toml -j 3 --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
+	signoff run signoff/irc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
 ci-step-time: bench-step-time
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
@@ -430,9 +433,9 @@ ci:
 	@rm -rf $(CI)
 	@mkdir -p $(CI)
 	@start=$$(date +%s); \
-	( $(call ci_lane,$(CI_LANE_TOP),8) ) & \
-	( $(call ci_lane,$(CI_LANE_TILE),3) ) & \
-	( $(call ci_lane,$(CI_LANE_LAYOUT),4) ) & \
+	( $(call ci_lane,$(CI_LANE_TOP),$(CI_TOP_THREADS)) ) & \
+	( $(call ci_lane,$(CI_LANE_TILE),$(CI_TILE_THREADS)) ) & \
+	( $(call ci_lane,$(CI_LANE_LAYOUT),$(CI_LAYOUT_THREADS)) ) & \
 	wait; \
 	passed=0; failed=0; failures=""; \
 	for step in $(CI_STEPS); do \
