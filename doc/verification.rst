@@ -95,6 +95,20 @@ The runs do reach both pipeline faults. A count added to copies of the tile, ove
 
 For element 9 we counted in every tile, over 105 runs of seven tests, the cycles in which it is written and the cycles in which a cell or the return port reads it. No read fell in the cycle of a write. The closest pairs were a read one cycle after a write and a write four cycles after a read, and these distances were the same in every run, which bears out the fixed timetable. The mutant can only show where the two meet in one cycle.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 adds STATUS bit 7 as an ECO, so the frozen RTL and testbenches stay as release 1.4 has them. The patch in ``eco/`` changes the register file and adds two testbenches, and ``make eco-src`` applies it to a copy in ``build/eco/src``. The locked top-level bench reads STATUS through the mask 0x77 and the model gives each matrix's flags, not STATUS, so neither needed a change for bit 7.
+
+=================================  ==========================================================================================
+Testbench                          What it checks
+=================================  ==========================================================================================
+``tb_status_channel_framing``      The register file alone, cycle by cycle. Bit 7 from a channel flag and not from a covariance flag, bit 6 from both, write 1 to clear bit by bit, a flag in the cycle of the write of 1, writes that must not clear (other bits, other addresses, no access), STATUS with matrices in flight, ``rst_n`` and a flag during it. Then 4,000 cycles of random traffic with random resets and about 78,000 cycles for the counters, against a reference register file. A run of its own (``+test=counters``) takes DONE_COUNT and LAST_CYCLES through bit 20.
+``biela_irc_framing_tb``           The top at its ports. Bits 7 and 6 and the SINR beat's flags after a channel packet that ends early or late and a covariance packet that ends early, the write 1 to clear, a read with a matrix held in flight by ``wgt_tready``, and ``rst_n``.
+=================================  ==========================================================================================
+
+``make eco-bench`` runs both on the patched copy, and ``make eco-bench-unpatched`` runs them on release 1.4's RTL, where both must fail. ``make eco-signoff`` runs the locked bench's twelve runs on the patched copy (``signoff/biela_irc_eco.toml``), and ``make eco-mutants`` draws mutants of the register file against the unit bench (``signoff/irc_reg_file_eco.toml``). CI runs all four, with two draws of mutants.
+
 What was run
 ------------
 
