@@ -103,7 +103,7 @@ Release 1.4.1 adds STATUS bit 7 as an ECO, so the frozen RTL and testbenches sta
 =================================  ==========================================================================================
 Testbench                          What it checks
 =================================  ==========================================================================================
-``tb_status_channel_framing``      The register file alone, cycle by cycle. Bit 7 from a channel flag and not from a covariance flag, bit 6 from both, write 1 to clear bit by bit, a flag in the cycle of the write of 1, writes that must not clear (other bits, other addresses, no access), STATUS with matrices in flight, ``rst_n`` and a flag during it. Then 4,000 cycles of random traffic with random resets and about 78,000 cycles for the counters, against a reference register file. A run of its own (``+test=counters``) takes DONE_COUNT and LAST_CYCLES through bit 20.
+``tb_status_channel_framing``      The register file alone, cycle by cycle. Bit 7 from a channel flag and not from a covariance flag, bit 6 from both, write 1 to clear bit by bit, a flag in the cycle of the write of 1, writes that must not clear (other bits, other addresses, no access), STATUS with matrices in flight, ``rst_n`` and a flag during it. Then 4,000 cycles of random traffic with random resets and about 78,000 cycles for the counters, against a reference register file. A run of its own (``+test=counters``) takes DONE_COUNT and LAST_CYCLES through bit 19.
 ``biela_irc_framing_tb``           The top at its ports. Bits 7 and 6 and the SINR beat's flags after a channel packet that ends early or late and a covariance packet that ends early, the write 1 to clear, a read with a matrix held in flight by ``wgt_tready``, and ``rst_n``.
 =================================  ==========================================================================================
 

@@ -325,7 +325,7 @@ diff -ruN a/tb/eco/biela_irc_framing_tb.sv b/tb/eco/biela_irc_framing_tb.sv
 diff -ruN a/tb/eco/tb_status_channel_framing.sv b/tb/eco/tb_status_channel_framing.sv
 --- a/tb/eco/tb_status_channel_framing.sv
 +++ b/tb/eco/tb_status_channel_framing.sv
-@@ -0,0 +1,397 @@
+@@ -0,0 +1,402 @@
 +// Unit testbench of STATUS bit 7 (channel framing, sticky) in the register file
 +`timescale 1ns / 1ps
 +
@@ -346,7 +346,7 @@ diff -ruN a/tb/eco/tb_status_channel_framing.sv b/tb/eco/tb_status_channel_frami
 +
 +  localparam int RANDOM_CYCLES = 4000;
 +  localparam int DONE_RUN = 70000;
-+  localparam int LONG_RUN = 1 << 20;
++  localparam int LONG_RUN = 1 << 19;
 +  localparam int SHOWN_MISSES = 8;
 +
 +  real period_ns = 1.176;
@@ -391,7 +391,7 @@ diff -ruN a/tb/eco/tb_status_channel_framing.sv b/tb/eco/tb_status_channel_frami
 +  end
 +
 +  initial begin
-+    #(($test$plusargs("test=counters") ? 3.0 * LONG_RUN : 400000.0) * period_ns);
++    #(($test$plusargs("test=counters") ? 4.0 * LONG_RUN : 400000.0) * period_ns);
 +    $display("BENCH FAIL: watchdog");
 +    $fatal(1, "tb_status_channel_framing: watchdog");
 +  end
@@ -685,11 +685,14 @@ diff -ruN a/tb/eco/tb_status_channel_framing.sv b/tb/eco/tb_status_channel_frami
 +      repeat ((1 << k) + $urandom_range(0, 3)) random_cycle(0, 1'b0);
 +      random_cycle(1, 1'b0);
 +      expect_model(ADDR_LAST_CYCLES, $sformatf("LAST_CYCLES after a gap of about 2^%0d cycles", k));
++      idle(2);
++      expect_model(ADDR_LAST_CYCLES, $sformatf("LAST_CYCLES held after a gap of about 2^%0d cycles", k));
 +    end
 +  endtask
 +
-+  // The counters' upper bits, in a run of its own (+test=counters) because it takes 2^21 cycles:
-+  // 2^20 SINR beats in a row, then a gap of 2^20 cycles.
++  // The counters' upper bits, in a run of its own (+test=counters) because it takes 3 * 2^19 cycles:
++  // 2^19 SINR beats in a row, then a gap that leaves bits 19 to 0 of LAST_CYCLES all set. The
++  // mutant check stops a run at 39 s, and a longer run would pass a surviving mutant as hung.
 +  task automatic counter_long();
 +    reset(2);
 +    @(negedge clk);
@@ -697,10 +700,12 @@ diff -ruN a/tb/eco/tb_status_channel_framing.sv b/tb/eco/tb_status_channel_frami
 +    evt_done = 1'b1;
 +    evt_flags = '0;
 +    repeat (LONG_RUN) @(posedge clk);
-+    expect_read(ADDR_DONE_COUNT, LONG_RUN, "DONE_COUNT after 2^20 SINR beats in a row");
-+    repeat (LONG_RUN - 1) @(posedge clk);
++    expect_read(ADDR_DONE_COUNT, LONG_RUN, "DONE_COUNT after 2^19 SINR beats in a row");
++    repeat (2 * LONG_RUN - 3) @(posedge clk);
 +    matrix_done('0);
-+    expect_read(ADDR_LAST_CYCLES, LONG_RUN + 1, "LAST_CYCLES after a gap of 2^20 cycles");
++    expect_read(ADDR_LAST_CYCLES, 2 * LONG_RUN - 1, "LAST_CYCLES after a gap of 2^20 - 1 cycles");
++    idle(2);
++    expect_read(ADDR_LAST_CYCLES, 2 * LONG_RUN - 1, "LAST_CYCLES held three cycles after the gap");
 +    expect_read(ADDR_DONE_COUNT, LONG_RUN + 1, "DONE_COUNT after the gap");
 +  endtask
 +

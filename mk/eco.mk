@@ -44,8 +44,13 @@ grep -h "^PASS $(ECO_TOP_BENCH)\|^FAIL $(ECO_TOP_BENCH)" $(2)/top.log; \
 if [ $$result -ne 0 ] || ! grep -q "^PASS $(ECO_TOP_BENCH)" $(2)/top.log; then status=1; fi
 endef
 
+# The counters' long run checks logic that the ECO does not touch, so it runs on the patched copy only.
 eco-bench: eco-src
 	@$(call eco_benches,$(ECO_SRC)/rtl,$(BUILD)/eco/bench); \
+	$(UNIT_SIM) $(ECO_UNIT_BENCH) 1 $(BUILD)/eco/bench/counters.log $(ECO_SRC)/rtl/irc_reg_file.sv \
+	    $(ECO_SRC)/tb/eco/$(ECO_UNIT_BENCH).sv +test=counters || status=1; \
+	grep -h "^PASS $(ECO_UNIT_BENCH)\|^FAIL $(ECO_UNIT_BENCH)" $(BUILD)/eco/bench/counters.log | sed "s/^/counters: /"; \
+	grep -q "^PASS $(ECO_UNIT_BENCH)" $(BUILD)/eco/bench/counters.log || status=1; \
 	test $$status -eq 0 && echo "eco-bench: PASS on the patched RTL"
 
 # The same benches on release 1.4's RTL must miss bit 7. The target passes only when every run
