@@ -26,6 +26,11 @@ Closed in this release:
 - A digest of each level's base layers (`eco/base/`, written by `make base-digest` in the release run): every instance with its cell, place and orientation, fill and taps included, and a hash of each GDS layer without time stamps. `make check-base-digest` holds a rebuilt base to it (runs/base_digest.rst). From this release on, `rtl/`, the model, the benches and the flow scripts are the frozen design of a metal-only change that follows, which brings its own change as a patch in `eco/`.
 - The sign-off excerpts in runs/ are taken from the release run that this README cites, with its command line and commit, by `scripts/signoff_excerpt.py`.
 
+Open, release 1.4.1 (STATUS bit 7, channel framing, as a metal-only ECO on release 1.4):
+- Made: the RTL change as the patch `eco/status_channel_framing.patch`, applied by `make eco-src` to a copy in `build/eco/src`, with its unit and top-level testbenches, which fail on release 1.4's RTL and pass on the copy (`make eco-bench`, `make eco-bench-unpatched`); the locked top-level bench passes on the copy; mutants of the register file against the unit bench catch every mutant of the new bit (runs/eco_status_bit7.rst). These run in `make ci`. The interface page gives bit 7 as of release 1.4.1.
+- Started: the ECO's sign-off configuration `signoff/biela_irc_eco.toml`, on the patched copy, whose design and bench checks pass. It has no layout files yet, and the sign-off command runs its extra bench only in the coverage and mutant checks.
+- Not made: the ECO stage on the routed database (mapping the new flop and its logic onto the `file` cluster's spares, the reroute with the other wires held, the ECO variant's outputs), its `[frozen]` check and release faults, and its release run. Release 1.4 remains the signed-off release, and bit 7 is not in any layout.
+
 Known limits:
 - The pivot unit's and the whole loader's equivalence with release 1.2 got no answer from the checker. 97 points of the lanes' result registers and the loader's idle data registers rest on 200,000 cycles of side-by-side simulation, the unit benches and the top-level bench.
 - Two mutant survivors have no test: the register port's request synchronizer without reset (the interface lets an abandoned write take effect or not, and the mutant only moves that window) and the inverted clock of element 9 (never read in the cycle of its write), as doc/verification.rst argues. The top's RTL check leaves 246 of 33,399 compare points to 20,000 random cycles, all registers behind significand products: 104 in the scaling lanes, 104 in the SINR lanes and 38 in the reciprocal, as in release 1.3.
@@ -65,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels and the four-state reset simulation. The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 9 min (530 s) on 15 cores on the commit after the release run of 1.4 (12419ea).
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the four-state reset simulation, and release 1.4.1's testbenches and register-file mutants on the patched copy (`make ci-eco`). The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 8.6 min (515 s, 13 of 13 steps) on 15 cores on commit 9571594.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 115 min 55 s in the release run of 1.4 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
 
@@ -85,6 +90,7 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `check-spares-tile`, `check-spares-top`, `test-spares` | Each level's spare cells held to its plan in `flow/<level>/spares.txt` (cells, ties, scan chains, clock, placement and reach) in `build/spares/`, and the check itself on test layouts made from routed DEFs without spares |
 | `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL and of the reciprocal with release 1.3's, and the pivot unit of both releases side by side in simulation |
 | `base-digest`, `check-base-digest`, `base-digest-faults` | Digests of both levels' base layers from the routed builds (`build/digest/`), the builds held to the release's digests in `eco/base/`, and the check run on planted faults (runs/base_digest.rst) |
+| `eco-src`, `eco-bench`, `eco-bench-unpatched`, `eco-mutants`, `eco-signoff` | Release 1.4.1's patch applied to a copy in `build/eco/src`, its testbenches on the copy and on release 1.4's RTL, mutants of the register file, and the ECO's sign-off checks on the copy |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
@@ -108,4 +114,4 @@ Layout
 | `runs/` | Run table, run records and sign-off excerpts |
 | `doc/` | Specification |
 | `tools/` | Tool commands, synthesis script, hooks and log excerpts |
-| `eco/` | The base digests of the release (`eco/base/`), which a later metal-only change holds its rebuilt base to |
+| `eco/` | The base digests of release 1.4 (`eco/base/`), which a metal-only change holds its rebuilt base to, and release 1.4.1's patch of the frozen sources |
