@@ -86,3 +86,7 @@ equiv_verdict = grep -h "Verdict" $(1) | tail -1
 
 # equiv_different(log): true where the checker found a difference (exit 1)
 equiv_different = grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(1)
+
+# The ECO stage maps each piece of changed logic (module eco_patch) onto the spare kinds, given as
+# a run-time Liberty copy of those cells alone
+ECO_MAPPER := gatesyn --top eco_patch --lib {lib} --threads 1 -o {out} {src}
