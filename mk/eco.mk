@@ -81,3 +81,97 @@ ci-eco:
 	$(MAKE) --no-print-directory eco-bench-unpatched
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco-mutants ECO_MUTANT_SEEDS="1 2"
+
+# Synthesis of the patched copy, with the script and settings of the release's own synthesis.
+# Its netlist is the ECO's files.synth and the target that the ECO stage maps onto the spares.
+.PHONY: eco-synth
+ECO_TOP := $(BUILD)/eco/top
+ECO_NETLIST := $(ECO_TOP)/synth/biela_irc.v
+ECO_FILES = $(call design_list,biela_irc_eco,files)
+$(ECO_NETLIST): $(ECO_SRC)/.applied $(TOP_SDC) tools/synth.tcl tools/tools.mk
+	@mkdir -p $(@D)
+	@$(call elapsed,synthesis of the patched biela_irc,$(call synth_run,biela_irc,$(abspath $(ECO_FILES)),$(TOP_SDC),$@.new,$(ECO_TOP)/synth/stages,irc_tile fakeregfile_128x64,$(TOP_MACRO_LIBS)) > $(ECO_TOP)/synth/synth.log 2>&1 || { tail -20 $(ECO_TOP)/synth/synth.log; false; })
+	@grep -h "cells, .* registers" $(ECO_TOP)/synth/synth.log
+	@mv $@.new $@
+
+eco-synth: $(ECO_NETLIST)
+
+# The ECO stage on the routed top
+# It starts from release 1.4's routed top, which make rebuilds from the frozen sources, and holds it
+# to the digest committed at v1.4 before anything else runs. Then:
+#   logic   what the patched netlist changes, rebuilt from the top's spare cells (change list)
+#   route   the change list on the DEF; the router routes the changed nets alone, with every other
+#           net held as fixed wiring; their new wires go back into the base's DEF
+#   layout  that DEF as the database of the flow variant eco, and the flow's final report and GDS
+#           on it: the ECO's DEF, netlist, SDC, parasitics and GDS in results/asap7/biela_irc/eco
+# No cell is added, removed, moved or resized: the change list only connects spares.
+.PHONY: eco-check-base eco-logic eco-route eco-layout eco-stage
+ECO_STAMPS := $(ECO_TOP)/stamps
+ECO_LOGIC := $(ECO_TOP)/logic
+ECO_ROUTE := $(ECO_TOP)/route
+ECO_CHANGES := $(ECO_LOGIC)/changes.json
+ECO_RESULTS := $(TOP_FLOW)/results/asap7/biela_irc/eco
+ECO_DEF := $(ECO_RESULTS)/6_final.def
+ECO_GDS := $(ECO_RESULTS)/6_final.gds
+ECO_LIBERTY = $(filter-out %FAKE%,$(SLOW_CELL_LIBS))
+ECO_MACRO_LEFS = $(TILE_VIEWS)/irc_tile.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+ECO_LEFS = $(TECH_LEF) $(CELL_LEF) $(ECO_MACRO_LEFS)
+ECO_PLAN := flow/biela_irc/spares.txt
+# The metals that the new wires may use: M2 and M3 keep the changed masks to the lowest four
+# (M1 and V1 change with each new pin's via).
+ECO_BOTTOM_LAYER ?= M2
+ECO_TOP_LAYER ?= M3
+
+$(eval $(call content_hash,$(ECO_STAMPS)/base.hash,$(TOP_FINAL_DEF) $(TOP_GDS) $(TILE_RESULTS)/6_final.def $(TILE_GDS) $(wildcard eco/base/*.digest.gz),$(TOP_GDS)))
+$(ECO_STAMPS)/base.checked: $(ECO_STAMPS)/base.hash
+	$(MAKE) --no-print-directory check-base-digest
+	touch $@
+
+eco-check-base: $(ECO_STAMPS)/base.checked
+
+$(eval $(call content_hash,$(ECO_STAMPS)/logic.hash,$(ECO_NETLIST) $(TOP_FINAL_NETLIST) $(ECO_PLAN) eco/scripts/eco_logic.py eco/scripts/netlists.py tools/tools.mk,$(ECO_STAMPS)/base.checked $(ECO_NETLIST)))
+$(ECO_CHANGES): $(ECO_STAMPS)/logic.hash
+	@mkdir -p $(ECO_LOGIC)
+	$(PYTHON) eco/scripts/eco_logic.py --base $(TOP_FINAL_NETLIST) --patched $(ECO_NETLIST) --def $(TOP_FINAL_DEF) \
+	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --plan $(ECO_PLAN) --work $(ECO_LOGIC) \
+	    --mapper '$(ECO_MAPPER)' --out $@.new | tee $(ECO_LOGIC)/logic.log
+	@mv $@.new $@
+
+eco-logic: $(ECO_CHANGES)
+
+$(eval $(call content_hash,$(ECO_STAMPS)/route.hash,$(ECO_CHANGES) eco/scripts/eco_def.py eco/flow/route_changed.tcl tools/tools.mk,$(ECO_CHANGES)))
+$(ECO_ROUTE)/eco.def: $(ECO_STAMPS)/route.hash
+	@rm -rf $(ECO_ROUTE)
+	@mkdir -p $(ECO_ROUTE)/reports
+	$(PYTHON) eco/scripts/eco_def.py edit --def $(TOP_FINAL_DEF) --changes $(ECO_CHANGES) --tech-lef $(TECH_LEF) \
+	    --lef $(CELL_LEF) $(ECO_MACRO_LEFS) --edited $(ECO_ROUTE)/edited.def --held $(ECO_ROUTE)/held.def \
+	    --nets $(ECO_ROUTE)/plan.json | tee $(ECO_ROUTE)/edit.log
+	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); print("\n".join(n for n in plan if plan[n]["route"] == "branch"))' \
+	    $(ECO_ROUTE)/plan.json > $(ECO_ROUTE)/branches.txt
+	@cd $(ECO_ROUTE) && $(call elapsed,routing of the changed nets,ECO_LEFS="$(abspath $(ECO_LEFS))" \
+	    ECO_HELD_DEF=held.def ECO_BRANCH_NETS=branches.txt ECO_ROUTED_DEF=routed.def ECO_REPORTS=reports \
+	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
+	    $(PNR) $(abspath eco/flow/route_changed.tcl) > route.log 2>&1 || { tail -20 route.log; false; })
+	@grep -h "eco_route:\|Violations left\|Number of violations" $(ECO_ROUTE)/route.log | tail -3
+	$(PYTHON) eco/scripts/eco_def.py splice --edited $(ECO_ROUTE)/edited.def --routed $(ECO_ROUTE)/routed.def \
+	    --nets $(ECO_ROUTE)/plan.json --out $@.new
+	@mv $@.new $@
+
+eco-route: $(ECO_ROUTE)/eco.def
+
+# The flow's final stages on the ECO variant, from the routed DEF, with the base's SDC
+$(eval $(call content_hash,$(ECO_STAMPS)/layout.hash,$(ECO_ROUTE)/eco.def $(TOP_RESULTS)/6_1_fill.sdc eco/flow/write_db.tcl $(TOP_FINAL_SCRIPTS),$(ECO_ROUTE)/eco.def))
+$(ECO_GDS): $(ECO_STAMPS)/layout.hash
+	rm -rf $(ECO_RESULTS)
+	mkdir -p $(ECO_RESULTS)
+	ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_ROUTE)/eco.def ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	    $(PNR) eco/flow/write_db.tcl > $(ECO_TOP)/write_db.log 2>&1 || { tail -20 $(ECO_TOP)/write_db.log; false; }
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	@$(call elapsed,final stages of the ECO,$(TOP_ROUTE_MAKE) FLOW_VARIANT=eco do-6_report do-gds \
+	    > $(ECO_TOP)/final.log 2>&1 || { tail -30 $(ECO_TOP)/final.log; false; })
+	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_FLOW)/logs/asap7/biela_irc/eco/6_report.log
+	$(PYTHON) eco/scripts/eco_def.py compare --first $(TOP_FINAL_DEF) --second $(ECO_DEF) --tech-lef $(TECH_LEF) \
+	    --out $(ECO_TOP)/changed_layers.json | tee $(ECO_TOP)/changed_layers.txt
+
+eco-layout: $(ECO_GDS)
+eco-stage: eco-layout
