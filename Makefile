@@ -561,26 +561,29 @@ check-top: $(TOP_GDS)
 
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.
-# The steps run in phases, each with two lanes side by side: the sign-off command on 8 threads, and
-# the builds and own checks on 4. A step that needs the product of one that failed is not run and
-# counts as failed. An entry names a step and, after a colon, the steps whose products it needs,
-# all in earlier phases or earlier in its lane. The top's sign-off reads the tile's sign-off report
-# for its power, so it waits for it. Each step's log is printed whole at the end, and the last
-# line counts them. SIGNOFF_FLAGS=--release makes both sign-off runs release runs, which also plant
-# the release faults and allow no pending item. The last step writes both levels' base digests,
-# which a release commits in eco/base.
+# The steps run in phases, each with lanes side by side: the sign-off command on 8 threads, the
+# builds and own checks on 4, and in the first phase the ECO of release 1.4.1 on 2. A step that
+# needs the product of one that failed is not run and counts as failed. An entry names a step and,
+# after a colon, the steps whose products it needs, all in earlier phases or earlier in its lane.
+# The top's sign-off reads the tile's sign-off report for its power, so it waits for it. Each
+# step's log is printed whole at the end, and the last line counts them. SIGNOFF_FLAGS=--release
+# makes every sign-off run a release run, which also plants the release faults and allows no
+# pending item. base-digest writes both levels' base digests, which a release commits in eco/base.
+# The ECO stage starts from the rebuilt top, holds it to the digests committed at v1.4, and writes
+# the ECO variant, which its own configuration signs off after the base.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
-SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile
+SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile gds-top:gds-tile,views-tile
 SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
 SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile check-spares-tile:gds-tile \
-    gds-top:gds-tile,views-tile check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top \
-    block-latency:gds-top
-SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top
+    check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top block-latency:gds-top
+SIGNOFF_PHASE_1_ECO := eco-stage:gds-tile,gds-top eco-scan-sim:eco-stage check-eco-power eco-bench \
+    eco-bench-unpatched eco-latency:eco-stage
+SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top run-eco:eco-stage,run-tile
 SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top flat-timing:gds-top reset-xprop \
-    base-digest:gds-tile,gds-top
-SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) \
+    base-digest:gds-tile,gds-top eco-flat-timing:eco-stage
+SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) $(SIGNOFF_PHASE_1_ECO) \
     $(SIGNOFF_PHASE_2_RUN) $(SIGNOFF_PHASE_2_CHECK)
 .PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
 
@@ -603,6 +606,15 @@ signoff-flat-timing: flat-timing
 signoff-base-digest: base-digest
 signoff-reset-xprop:
 	bash scripts/reset_xprop.sh
+signoff-eco-stage: eco-stage
+signoff-eco-scan-sim: eco-scan-sim
+signoff-check-eco-power: check-eco-power
+signoff-eco-bench: eco-bench
+signoff-eco-bench-unpatched: eco-bench-unpatched
+signoff-eco-latency: eco-latency
+signoff-run-eco:
+	signoff run signoff/biela_irc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco
+signoff-eco-flat-timing: eco-flat-timing
 
 # signoff_lane(entries, threads): runs the steps in order, each only if the steps it needs passed
 define signoff_lane
@@ -631,6 +643,7 @@ signoff:
 	$(call signoff_lane,$(SIGNOFF_PHASE_0),8); \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_CHECK),4) ) & \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_1_ECO),2) ) & \
 	wait; \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_CHECK),4) ) & \

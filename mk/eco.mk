@@ -121,6 +121,8 @@ ECO_PLAN := flow/biela_irc/spares.txt
 # (M1 and V1 change with each new pin's via).
 ECO_BOTTOM_LAYER ?= M2
 ECO_TOP_LAYER ?= M3
+# The router's threads are pinned, so that the ECO's wires come out the same in every run.
+ECO_THREADS := 4
 
 $(eval $(call content_hash,$(ECO_STAMPS)/base.hash,$(TOP_FINAL_DEF) $(TOP_GDS) $(TILE_RESULTS)/6_final.def $(TILE_GDS) $(wildcard eco/base/*.digest.gz),$(TOP_GDS)))
 $(ECO_STAMPS)/base.checked: $(ECO_STAMPS)/base.hash
@@ -134,25 +136,27 @@ $(ECO_CHANGES): $(ECO_STAMPS)/logic.hash
 	@mkdir -p $(ECO_LOGIC)
 	$(PYTHON) eco/scripts/eco_logic.py --base $(TOP_FINAL_NETLIST) --patched $(ECO_NETLIST) --def $(TOP_FINAL_DEF) \
 	    --liberty $(ECO_LIBERTY) --lef $(ECO_MACRO_LEFS) --plan $(ECO_PLAN) --work $(ECO_LOGIC) \
-	    --mapper '$(ECO_MAPPER)' --out $@.new | tee $(ECO_LOGIC)/logic.log
+	    --mapper '$(ECO_MAPPER)' --out $@.new > $(ECO_LOGIC)/logic.log 2>&1; status=$$?; cat $(ECO_LOGIC)/logic.log; test $$status -eq 0
 	@mv $@.new $@
 
 eco-logic: $(ECO_CHANGES)
 
-$(eval $(call content_hash,$(ECO_STAMPS)/route.hash,$(ECO_CHANGES) eco/scripts/eco_def.py eco/flow/route_changed.tcl tools/tools.mk,$(ECO_CHANGES)))
+$(eval $(call content_hash,$(ECO_STAMPS)/route.hash,$(ECO_CHANGES) eco/scripts/eco_def.py eco/flow/route_changed.tcl tools/tools.mk mk/eco.mk,$(ECO_CHANGES)))
 $(ECO_ROUTE)/eco.def: $(ECO_STAMPS)/route.hash
 	@rm -rf $(ECO_ROUTE)
 	@mkdir -p $(ECO_ROUTE)/reports
 	$(PYTHON) eco/scripts/eco_def.py edit --def $(TOP_FINAL_DEF) --changes $(ECO_CHANGES) --tech-lef $(TECH_LEF) \
 	    --lef $(CELL_LEF) $(ECO_MACRO_LEFS) --edited $(ECO_ROUTE)/edited.def --held $(ECO_ROUTE)/held.def \
-	    --nets $(ECO_ROUTE)/plan.json | tee $(ECO_ROUTE)/edit.log
+	    --nets $(ECO_ROUTE)/plan.json > $(ECO_ROUTE)/edit.log 2>&1; status=$$?; cat $(ECO_ROUTE)/edit.log; test $$status -eq 0
 	$(PYTHON) -c 'import json, sys; plan = json.load(open(sys.argv[1])); print("\n".join(n for n in plan if plan[n]["route"] == "branch"))' \
 	    $(ECO_ROUTE)/plan.json > $(ECO_ROUTE)/branches.txt
 	@cd $(ECO_ROUTE) && $(call elapsed,routing of the changed nets,ECO_LEFS="$(abspath $(ECO_LEFS))" \
 	    ECO_HELD_DEF=held.def ECO_BRANCH_NETS=branches.txt ECO_ROUTED_DEF=routed.def ECO_REPORTS=reports \
 	    ECO_BOTTOM_LAYER=$(ECO_BOTTOM_LAYER) ECO_TOP_LAYER=$(ECO_TOP_LAYER) \
-	    $(PNR) $(abspath eco/flow/route_changed.tcl) > route.log 2>&1 || { tail -20 route.log; false; })
+	    $(call pnr_threads,$(ECO_THREADS)) $(abspath eco/flow/route_changed.tcl) > route.log 2>&1 || { tail -20 route.log; false; })
 	@grep -h "eco_route:\|Violations left\|Number of violations" $(ECO_ROUTE)/route.log | tail -3
+	$(PYTHON) eco/scripts/eco_def.py route-check --routed $(ECO_ROUTE)/routed.def --nets $(ECO_ROUTE)/plan.json \
+	    --report $(ECO_ROUTE)/reports/drc.rpt --tech-lef $(TECH_LEF) > $(ECO_ROUTE)/route_check.log 2>&1; status=$$?; cat $(ECO_ROUTE)/route_check.log; test $$status -eq 0
 	$(PYTHON) eco/scripts/eco_def.py splice --edited $(ECO_ROUTE)/edited.def --routed $(ECO_ROUTE)/routed.def \
 	    --nets $(ECO_ROUTE)/plan.json --out $@.new
 	@mv $@.new $@
@@ -165,13 +169,65 @@ $(ECO_GDS): $(ECO_STAMPS)/layout.hash
 	rm -rf $(ECO_RESULTS)
 	mkdir -p $(ECO_RESULTS)
 	ECO_LEFS="$(ECO_LEFS)" ECO_DEF=$(ECO_ROUTE)/eco.def ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb \
-	    $(PNR) eco/flow/write_db.tcl > $(ECO_TOP)/write_db.log 2>&1 || { tail -20 $(ECO_TOP)/write_db.log; false; }
+	    $(call pnr_threads,$(ECO_THREADS)) eco/flow/write_db.tcl > $(ECO_TOP)/write_db.log 2>&1 || { tail -20 $(ECO_TOP)/write_db.log; false; }
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@$(call elapsed,final stages of the ECO,$(TOP_ROUTE_MAKE) FLOW_VARIANT=eco do-6_report do-gds \
 	    > $(ECO_TOP)/final.log 2>&1 || { tail -30 $(ECO_TOP)/final.log; false; })
 	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_FLOW)/logs/asap7/biela_irc/eco/6_report.log
 	$(PYTHON) eco/scripts/eco_def.py compare --first $(TOP_FINAL_DEF) --second $(ECO_DEF) --tech-lef $(TECH_LEF) \
-	    --out $(ECO_TOP)/changed_layers.json | tee $(ECO_TOP)/changed_layers.txt
+	    --out $(ECO_TOP)/changed_layers.json > $(ECO_TOP)/changed_layers.txt 2>&1; status=$$?; cat $(ECO_TOP)/changed_layers.txt; test $$status -eq 0
 
 eco-layout: $(ECO_GDS)
 eco-stage: eco-layout
+
+# Own checks of the ECO's layout, with the base's scripts on the ECO variant's results
+# - eco-scan-sim: the scan shift simulation on the ECO's routed netlist, and each chain as long as
+#   in release 1.4 (the spare flops that the ECO takes stay on their chains)
+# - eco-latency: insertion delay and skew over the whole block, flat with the tiles
+# - eco-flat-timing: flat timing against the tiles' views, within 10 ps in both modes at each corner
+# - check-eco-power: the ECO's supply feed points are release 1.4's
+.PHONY: eco-scan-sim eco-latency eco-flat-timing check-eco-power eco-checks
+ECO_NETLIST_ROUTED := $(ECO_RESULTS)/6_final.v
+ECO_SPEF := $(ECO_RESULTS)/6_final.spef
+ECO_FLAT_JOBS ?= $(FLAT_JOBS)
+
+eco-scan-sim: $(ECO_GDS)
+	$(MAKE) --no-print-directory scan-sim-top SCAN_BUILD=$(BUILD)/eco/scan_base > $(BUILD)/eco/scan_base.log 2>&1 \
+	    || { tail -20 $(BUILD)/eco/scan_base.log; echo "eco-scan-sim: the base's scan simulation failed"; exit 1; }
+	$(MAKE) --no-print-directory scan-sim-top TOP_FINAL_NETLIST=$(ECO_NETLIST_ROUTED) SCAN_BUILD=$(BUILD)/eco/scan \
+	    > $(BUILD)/eco/scan.log 2>&1; status=$$?; cat $(BUILD)/eco/scan.log; test $$status -eq 0
+	@grep -q "^scan_shift: PASS" $(BUILD)/eco/scan.log || { echo "eco-scan-sim: FAIL, no pass on the ECO's netlist"; exit 1; }
+	@grep "^chain " $(BUILD)/eco/scan_base.log | awk '{print $$1, $$2, $$3}' > $(BUILD)/eco/chains_base.txt
+	@grep "^chain " $(BUILD)/eco/scan.log | awk '{print $$1, $$2, $$3}' > $(BUILD)/eco/chains_eco.txt
+	@test -s $(BUILD)/eco/chains_base.txt || { echo "eco-scan-sim: FAIL, the base's log lists no chain"; exit 1; }
+	@diff $(BUILD)/eco/chains_base.txt $(BUILD)/eco/chains_eco.txt \
+	    || { echo "eco-scan-sim: FAIL, chain lengths differ from release 1.4's"; exit 1; }
+	@echo "eco-scan-sim: pass, $$(wc -l < $(BUILD)/eco/chains_eco.txt) chains of the same lengths as release 1.4's"
+
+eco-latency: $(ECO_GDS)
+	$(MAKE) --no-print-directory block-latency FLAT_TOP_NETLIST=$(abspath $(ECO_NETLIST_ROUTED)) \
+	    FLAT_TOP_SPEF=$(abspath $(ECO_SPEF)) LATENCY_BUILD=$(BUILD)/eco/latency
+
+eco-flat-timing: $(ECO_GDS)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_NETLIST=$(abspath $(ECO_NETLIST_ROUTED)) \
+	    FLAT_TOP_SPEF=$(abspath $(ECO_SPEF)) FLAT_BUILD=$(BUILD)/eco/flat FLAT_JOBS=$(ECO_FLAT_JOBS)
+
+# Each line of the release configuration's [power] sources must stand in the ECO's as it is.
+check-eco-power:
+	@lines=$$(grep -c "^sources\." signoff/biela_irc.toml); \
+	test $$lines -eq 2 || { echo "check-eco-power: FAIL, signoff/biela_irc.toml has $$lines source lines, not 2"; exit 1; }; \
+	grep "^sources\.\|^corner = " signoff/biela_irc.toml | while read -r line; do \
+	    grep -qxF "$$line" signoff/biela_irc_eco.toml \
+	    || { echo "check-eco-power: FAIL, signoff/biela_irc_eco.toml lacks the line of $${line%% =*}"; exit 1; }; \
+	done
+	@echo "check-eco-power: pass, the ECO's supply feed points and power corner are release 1.4's"
+
+eco-checks: eco-scan-sim eco-latency eco-flat-timing check-eco-power
+
+# Release fault of the ECO's configuration: the stage's splice moves one spare cell by one site
+# and writes the variant's final DEF, which the frozen check must fail.
+.PHONY: eco-plant-move
+ECO_PLANT_CELL ?= spare_file_buf2_0
+eco-plant-move:
+	$(PYTHON) eco/scripts/eco_def.py splice --edited $(ECO_ROUTE)/edited.def --routed $(ECO_ROUTE)/routed.def \
+	    --nets $(ECO_ROUTE)/plan.json --plant $(ECO_PLANT_CELL) --out $(ECO_DEF)

@@ -440,7 +440,9 @@ def splice(args):
             fail("the edited DEF lacks new net %s" % name)
     if seen != set(plan):
         fail("the edited DEF lacks nets %s" % sorted(set(plan) - seen))
-    lines = edited.lines
+    lines = list(edited.lines)
+    if args.plant:
+        plant_move(edited, lines, args.plant)
     start, end = edited.section["NETS"]
     out = lines[:start] + ["NETS %d ;" % len(blocks)] + blocks + lines[end:]
     # vias that the router defined
@@ -452,6 +454,65 @@ def splice(args):
         out = out[:vstart] + ["VIAS %d ;" % (len(have) + len(new_vias))] + out[vstart + 1:vend] + extra + out[vend:]
     open(args.out, "w").write("\n".join(out))
     print("eco_def: spliced %d routed nets into %s (%d new vias)" % (len(plan), args.out, len(new_vias)))
+
+
+def plant_move(design, lines, component):
+    """Release fault: the splice moves one cell by one site, which the frozen check must catch."""
+    start, end = design.section["COMPONENTS"]
+    for index in range(start + 1, end):
+        parts = lines[index].split()
+        if len(parts) > 2 and parts[0] == "-" and plain(parts[1]) == component:
+            found = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", lines[index])
+            if not found:
+                break
+            moved = "( %d %s )" % (int(found.group(1)) + 54, found.group(2))
+            lines[index] = lines[index][:found.start()] + moved + lines[index][found.end():]
+            print("eco_def: planted fault: %s moved by one site, to %s" % (component, moved))
+            return
+    fail("no component %s to move" % component)
+
+
+def route_check(args):
+    """The router's violations on the held DEF that touch a new wire. The held nets' shapes are
+    rectangles without their pins, so the router also reports violations between fixed shapes
+    (a held via over a pin that the held net no longer lists, say); those are not the ECO's, and
+    the final layout's own checks judge them. A violation on or beside a new wire fails."""
+    routed = Def(args.routed)
+    plan = json.load(open(args.nets))
+    widths, tech_vias, layers = read_tech(args.tech_lef)
+    via_layers = dict(tech_vias)
+    via_layers.update(block_via_layers(routed.vias(), layers))
+    new = []
+    for name, text in routed.nets:
+        if plain(name) not in plan:
+            continue
+        rects, vias = wiring_shapes(routing_statements(text), widths, None, via_layers)
+        new.extend(rects)
+        for via, x, y in vias:
+            for layer in via_layers.get(via, []):
+                new.append((layer, x - 60, y - 60, x + 60, y + 60))
+            new.append((via_cut(via, via_layers), x - 30, y - 30, x + 30, y + 30))
+    if not new:
+        fail("the router's DEF has no new wires")
+    text = open(args.report).read()
+    entries = re.findall(r"violation type:\s*(.+?)\n\s*srcs:\s*(.*?)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)", text)
+    blocks = text.count("violation type:")
+    if len(entries) != blocks:
+        fail("read %d of the %d violations in %s" % (len(entries), blocks, args.report))
+    margin = 100  # nm: a violation this near a new shape counts as the new wire's
+    touching = []
+    for kind, sources, x1, y1, x2, y2, layer in entries:
+        box = [int(round(float(v) * 1000)) for v in (x1, y1, x2, y2)]
+        grown = (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+        if any(r[0] == layer and overlaps(r[1:], grown) for r in new):
+            touching.append("%s on %s at (%s, %s): %s" % (kind.strip(), layer, x1, y1, sources.strip()))
+    print("eco_def: the router left %d violations on the held DEF, %d of them on or within %d nm of a new wire"
+          % (len(entries), len(touching), margin))
+    for line in touching:
+        print("eco_def:   " + line)
+    if touching:
+        fail("%d violations touch the ECO's new wires" % len(touching))
+    print("eco_def: route check PASS, %d new shapes clear of every violation" % len(new))
 
 
 def compare(args):
@@ -537,13 +598,19 @@ def main():
     p.add_argument("--routed", required=True)
     p.add_argument("--nets", required=True)
     p.add_argument("--out", required=True)
+    p.add_argument("--plant", help="release fault: the component to move by one site")
+    p = sub.add_parser("route-check")
+    p.add_argument("--routed", required=True)
+    p.add_argument("--nets", required=True)
+    p.add_argument("--report", required=True)
+    p.add_argument("--tech-lef", required=True)
     p = sub.add_parser("compare")
     p.add_argument("--first", required=True)
     p.add_argument("--second", required=True)
     p.add_argument("--tech-lef", required=True)
     p.add_argument("--out", required=True)
     args = parser.parse_args()
-    {"edit": edit, "splice": splice, "compare": compare}[args.command](args)
+    {"edit": edit, "splice": splice, "compare": compare, "route-check": route_check}[args.command](args)
 
 
 if __name__ == "__main__":
