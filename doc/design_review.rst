@@ -270,3 +270,43 @@ Release 1.4 adds spare cells to both levels (Biela-IRC floorplan, section Spare 
      - medium
      - A tie-low cell in each cluster drives every spare input on a net of its own.
      - The spare checks fail on a spare input that is open or on a supply net. The sign-off command's LVS and electrical checks trace the tie nets.
+
+The metal-only ECO of release 1.4.1
+-----------------------------------
+
+Release 1.4.1 adds STATUS bit 7 to release 1.4 by connecting spare cells in metal (Biela-IRC release notes, section Release 1.4.1). The cases below are the ways in which such an ECO commonly goes wrong without a visible failure, each held by a check of the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 34
+     - The base is rebuilt from sources that already hold the change, so the "release 1.4" that the ECO starts from is a new full layout, and the ECO's comparison with it says nothing about the released masks.
+     - high
+     - ``rtl/``, the model, the benches, the flow scripts and release 1.4's configurations stay as they were at v1.4. The change is a patch in ``eco/``, which ``make eco-src`` applies to a copy in the build folder, and only the ECO's synthesis, benches and configuration read that copy.
+     - ``make eco-bench-unpatched`` fails the new benches on ``rtl/`` (bit 7 missing), and ``make check-base-digest`` holds the rebuilt base to release 1.4's digests before the ECO stage runs.
+   * - 35
+     - The frozen check compares the ECO's layout with itself, because its start is the ECO's own output or a copy of it, so it passes whatever the ECO moved.
+     - high
+     - ``[frozen] start`` names the base variant's final DEF (``results/asap7/biela_irc/base``), which the ECO stage reads and never writes; the ECO writes the variant ``eco`` in its own folder.
+     - Release fault ``eco_cell_moved`` of the ECO's configuration moves one spare by one site in the stage's splice, and ``frozen`` must fail on it.
+   * - 36
+     - The ECO's detailed route moves neighbouring nets and clock trunks (the router reroutes every net it reads), so layers that should be unchanged change, and the clock tree's timing with them.
+     - high
+     - The router's session reads a DEF in which every unchanged net, the clock nets among them, is special wiring with its shapes as they were; it routes only the changed nets, on M2 and M3, and a net that only gains pins keeps its wires and gets a branch. The new wires alone are spliced into the base's DEF.
+     - ``frozen`` with ``layers`` V3 to Pad and ``keep`` ``clock_tree``; ``make eco-stage`` counts the nets that differ from the base (``eco_def.py compare``) and fails on a router violation near a new wire (``eco_def.py route-check``); ``make eco-latency``.
+   * - 37
+     - The rebuilt base differs from the released masks (another tool version, a changed script, a seed), so the ECO is drawn on a layout that was never taped out.
+     - high
+     - The ECO stage starts with ``make check-base-digest`` against the digests committed at v1.4 (every instance with its master, place and orientation, the pins and die, and a hash of each GDS layer) and stops on any difference.
+     - ``make check-base-digest`` (a step of the ECO stage) and ``make base-digest-faults``, which plants a moved cell, a changed layer and a renamed cell in copies and must see each named.
+   * - 38
+     - The new bit's flop is taken from the ``clk_reg`` spares beside the register front end, which makes a crossing from ``clk`` that no scheme lists, so the bit can be read while it changes.
+     - high
+     - The stage takes a spare flop only on the new register's own clock, traced from the spare's clock pin back to its port, the nearest to the registers of the new register's module: ``spare_file_dff_3`` on ``clk``.
+     - ``eco_logic.py`` stops when no spare flop on the register's clock is left. The sign-off command's ``crossings`` and ``equiv`` checks of the ECO's configuration (each register's clock and edge) see a flop on the wrong clock.

@@ -141,7 +141,12 @@ $(ECO_CHANGES): $(ECO_STAMPS)/logic.hash
 
 eco-logic: $(ECO_CHANGES)
 
-$(eval $(call content_hash,$(ECO_STAMPS)/route.hash,$(ECO_CHANGES) eco/scripts/eco_def.py eco/flow/route_changed.tcl tools/tools.mk mk/eco.mk,$(ECO_CHANGES)))
+$(ECO_STAMPS)/route.settings: FORCE
+	@mkdir -p $(@D)
+	@echo "$(ECO_BOTTOM_LAYER) $(ECO_TOP_LAYER) $(ECO_THREADS)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(eval $(call content_hash,$(ECO_STAMPS)/route.hash,$(ECO_CHANGES) $(ECO_STAMPS)/route.settings eco/scripts/eco_def.py eco/flow/route_changed.tcl tools/tools.mk,$(ECO_CHANGES) $(ECO_STAMPS)/route.settings))
 $(ECO_ROUTE)/eco.def: $(ECO_STAMPS)/route.hash
 	@rm -rf $(ECO_ROUTE)
 	@mkdir -p $(ECO_ROUTE)/reports
@@ -231,3 +236,24 @@ ECO_PLANT_CELL ?= spare_file_buf2_0
 eco-plant-move:
 	$(PYTHON) eco/scripts/eco_def.py splice --edited $(ECO_ROUTE)/edited.def --routed $(ECO_ROUTE)/routed.def \
 	    --nets $(ECO_ROUTE)/plan.json --plant $(ECO_PLANT_CELL) --out $(ECO_DEF)
+
+# Timing of the new paths, and of the worst paths of the ECO and of release 1.4, at SS (setup) and
+# FF (hold), with the tiles' views; make eco-signoff's timing check is the judge, this is the record.
+.PHONY: eco-paths
+ECO_PATHS := $(BUILD)/eco/paths
+ECO_USED_CELLS = $(shell $(PYTHON) -c 'import json, sys; c = json.load(open(sys.argv[1])); print(" ".join([s["inst"] for s in c["spares"]] + [f["inst"] for f in c["flops"]]))' $(ECO_CHANGES))
+ECO_ENDPOINTS = $(shell $(PYTHON) -c 'import json, sys; c = json.load(open(sys.argv[1])); print(" ".join(["%s/D" % f["inst"] for f in c["flops"]] + ["%s/%s" % (r["inst"], r["pin"]) for r in c["rewire"]]))' $(ECO_CHANGES))
+# eco_paths_run(netlist, spef, corner, cells, endpoints, report)
+define eco_paths_run
+PLATFORM_DIR=$(ASAP7) FLAT_TOP=biela_irc FLAT_SDC=$(abspath $(TOP_SDC)) FLAT_TOP_NETLIST=$(abspath $(1)) \
+FLAT_TOP_SPEF=$(abspath $(2)) FLAT_TILE_NETLIST=$(abspath $(TILE_ROUTED_NETLIST)) FLAT_TILE_SPEF=$(TILE_RESULTS)/6_final.spef \
+FLAT_TILE_VIEWS=$(abspath $(TILE_VIEWS_DIR)) ECO_CORNER=$(3) ECO_CELLS='$(4)' ECO_ENDPOINTS='$(5)' ECO_REPORT=$(abspath $(6)) \
+$(FLAT_STA) eco/flow/new_paths.tcl > $(6).log 2>&1 || { tail -5 $(6).log; exit 1; }
+endef
+eco-paths: $(ECO_GDS)
+	@mkdir -p $(ECO_PATHS)
+	@for corner in slow fast; do \
+	    $(call eco_paths_run,$(ECO_NETLIST_ROUTED),$(ECO_SPEF),$$corner,$(ECO_USED_CELLS),$(ECO_ENDPOINTS),$(ECO_PATHS)/eco.$$corner.txt); \
+	    $(call eco_paths_run,$(TOP_FINAL_NETLIST),$(TOP_RESULTS)/6_final.spef,$$corner,,,$(ECO_PATHS)/base.$$corner.txt); \
+	done
+	@cat $(ECO_PATHS)/base.slow.txt $(ECO_PATHS)/eco.slow.txt $(ECO_PATHS)/base.fast.txt $(ECO_PATHS)/eco.fast.txt
