@@ -178,6 +178,7 @@ $(ECO_GDS): $(ECO_STAMPS)/layout.hash
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	@$(call elapsed,final stages of the ECO,$(TOP_ROUTE_MAKE) FLOW_VARIANT=eco do-6_report do-gds \
 	    > $(ECO_TOP)/final.log 2>&1 || { tail -30 $(ECO_TOP)/final.log; false; })
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	@grep -h -A2 "setup (worst\|hold (worst" $(TOP_FLOW)/logs/asap7/biela_irc/eco/6_report.log
 	$(PYTHON) eco/scripts/eco_def.py compare --first $(TOP_FINAL_DEF) --second $(ECO_DEF) --tech-lef $(TECH_LEF) \
 	    --out $(ECO_TOP)/changed_layers.json > $(ECO_TOP)/changed_layers.txt 2>&1; status=$$?; cat $(ECO_TOP)/changed_layers.txt; test $$status -eq 0
@@ -257,3 +258,10 @@ eco-paths: $(ECO_GDS)
 	    $(call eco_paths_run,$(TOP_FINAL_NETLIST),$(TOP_RESULTS)/6_final.spef,$$corner,,,$(ECO_PATHS)/base.$$corner.txt); \
 	done
 	@cat $(ECO_PATHS)/base.slow.txt $(ECO_PATHS)/eco.slow.txt $(ECO_PATHS)/base.fast.txt $(ECO_PATHS)/eco.fast.txt
+
+# Picture of the ECO's region, drawn as SVG and committed as doc/images/eco_status_bit7.png
+.PHONY: eco-picture
+eco-picture: $(ECO_GDS)
+	$(PYTHON) eco/scripts/eco_picture.py --base $(TOP_FINAL_DEF) --eco $(ECO_DEF) --changes $(ECO_CHANGES) \
+	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) --out $(ECO_TOP)/eco_status_bit7.svg
+	magick -font DejaVu-Sans $(ECO_TOP)/eco_status_bit7.svg doc/images/eco_status_bit7.png

@@ -21,14 +21,14 @@ foreach name $cells {
   set paths [find_timing_paths -path_delay $check -through $pins -group_path_count 1]
   if {![llength $paths]} { error "new_paths: no path through $name" }
   set path [lindex $paths 0]
-  puts $channel [format "through %-24s slack %7.1f ps  from %s to %s" $name [expr {[get_property $path slack] * 1e12}] \
+  puts $channel [format "through %-24s slack %7.1f ps  from %s to %s" $name [get_property $path slack] \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 foreach pin [string trim $::env(ECO_ENDPOINTS)] {
   set paths [find_timing_paths -path_delay $check -to [get_pins $pin] -group_path_count 1]
   if {![llength $paths]} { error "new_paths: no path to $pin" }
   set path [lindex $paths 0]
-  puts $channel [format "to %-60s slack %7.1f ps  from %s" $pin [expr {[get_property $path slack] * 1e12}] \
+  puts $channel [format "to %-60s slack %7.1f ps  from %s" $pin [get_property $path slack] \
     [get_full_name [get_property $path startpoint]]]
 }
 close $channel
