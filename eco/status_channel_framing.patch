@@ -38,7 +38,7 @@ diff -ruN a/rtl/irc_reg_file.sv b/rtl/irc_reg_file.sv
 diff -ruN a/tb/eco/biela_irc_framing_tb.sv b/tb/eco/biela_irc_framing_tb.sv
 --- a/tb/eco/biela_irc_framing_tb.sv
 +++ b/tb/eco/biela_irc_framing_tb.sv
-@@ -0,0 +1,283 @@
+@@ -0,0 +1,288 @@
 +// Top-level testbench of STATUS bits 7 and 6 with framing errors on either stream
 +`timescale 1ns / 1ps
 +
@@ -199,38 +199,43 @@ diff -ruN a/tb/eco/biela_irc_framing_tb.sv b/tb/eco/biela_irc_framing_tb.sv
 +    return data;
 +  endfunction
 +
-+  // send_cov(beats, last): sends beats, with tlast on beat last (or none when last is negative)
-+  task automatic send_cov(int beats, int last);
-+    for (int b = 0; b < beats; b++) begin
-+      @(negedge clk);
-+      cov_tvalid = 1'b1;
-+      cov_tdata = cov_beat(b);
-+      cov_tlast = (b == last);
-+      @(negedge clk);
-+      while (!cov_tready) @(negedge clk);
-+      cov_tvalid = 1'b0;
-+      cov_tlast = 1'b0;
-+    end
-+  endtask
-+
-+  task automatic send_chan(int beats, int last);
-+    for (int b = 0; b < beats; b++) begin
-+      @(negedge clk);
-+      chan_tvalid = 1'b1;
-+      chan_tdata = chan_beat(b);
-+      chan_tlast = (b == last);
-+      @(negedge clk);
-+      while (!chan_tready) @(negedge clk);
-+      chan_tvalid = 1'b0;
-+      chan_tlast = 1'b0;
-+    end
-+  endtask
-+
++  // send_matrix: both packets at once, each beat held until ready and followed by an idle cycle,
++  // with tlast on beat cov_last and chan_last (or on none when negative). One loop drives both
++  // streams because Verilator does not build a fork inside an automatic task.
 +  task automatic send_matrix(int cov_beats, int cov_last, int chan_beats, int chan_last);
-+    fork
-+      send_cov(cov_beats, cov_last);
-+      send_chan(chan_beats, chan_last);
-+    join
++    int cov_sent = 0;
++    int chan_sent = 0;
++    bit cov_on = 1'b0;
++    bit chan_on = 1'b0;
++    while (cov_sent < cov_beats || chan_sent < chan_beats || cov_on || chan_on) begin
++      @(negedge clk);
++      if (cov_on) begin
++        if (cov_tready) begin
++          cov_tvalid = 1'b0;
++          cov_tlast = 1'b0;
++          cov_on = 1'b0;
++          cov_sent++;
++        end
++      end else if (cov_sent < cov_beats) begin
++        cov_tvalid = 1'b1;
++        cov_tdata = cov_beat(cov_sent);
++        cov_tlast = (cov_sent == cov_last);
++        cov_on = 1'b1;
++      end
++      if (chan_on) begin
++        if (chan_tready) begin
++          chan_tvalid = 1'b0;
++          chan_tlast = 1'b0;
++          chan_on = 1'b0;
++          chan_sent++;
++        end
++      end else if (chan_sent < chan_beats) begin
++        chan_tvalid = 1'b1;
++        chan_tdata = chan_beat(chan_sent);
++        chan_tlast = (chan_sent == chan_last);
++        chan_on = 1'b1;
++      end
++    end
 +  endtask
 +
 +  task automatic wait_packets(int count);

@@ -434,7 +434,16 @@ def splice(args):
         body = old[:-1].rstrip()
         head_line = "    - %s %s" % (name, " ".join("( %s %s )" % p for p in pins))
         body = head_line + " +" + body.split("+", 1)[1]
-        blocks.append(body + "\n      NEW " + branch.group(1).strip() + " ;")
+        # The router reaches the anchor pin through a via of its own, which can fall exactly on the
+        # old wires' via there; such a copy, and any wire that the old net already has, is left out.
+        old_statements = set(" ".join(t) for t in routing_statements(text))
+        kept = [t for t in re.split(r"\bNEW\b", branch.group(1)) if " ".join(t.split()) not in old_statements]
+        dropped = len(re.split(r"\bNEW\b", branch.group(1))) - len(kept)
+        if dropped:
+            print("eco_def: %s: %d statements of the branch repeat the old wires and are left out" % (name, dropped))
+        if not kept:
+            fail("branch of %s holds nothing new" % name)
+        blocks.append(body + "\n      NEW " + "\n      NEW ".join(" ".join(t.split()) for t in kept) + " ;")
     for name in plan:
         if plan[name]["new"] and name not in seen:
             fail("the edited DEF lacks new net %s" % name)
