@@ -562,7 +562,7 @@ check-top: $(TOP_GDS)
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.
 # The steps run in phases, each with lanes side by side: the sign-off command on 8 threads, the
-# builds and own checks on 4, and in the first phase the ECO of release 1.4.1 on 2. A step that
+# builds and own checks on 4, and in the first phase the ECO of release 1.4.1 on 3. A step that
 # needs the product of one that failed is not run and counts as failed. An entry names a step and,
 # after a colon, the steps whose products it needs, all in earlier phases or earlier in its lane.
 # The top's sign-off reads the tile's sign-off report for its power, so it waits for it. Each
@@ -643,7 +643,7 @@ signoff:
 	$(call signoff_lane,$(SIGNOFF_PHASE_0),8); \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_CHECK),4) ) & \
-	( $(call signoff_lane,$(SIGNOFF_PHASE_1_ECO),2) ) & \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_1_ECO),3) ) & \
 	wait; \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_CHECK),4) ) & \

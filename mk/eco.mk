@@ -265,3 +265,11 @@ eco-picture: $(ECO_GDS)
 	$(PYTHON) eco/scripts/eco_picture.py --base $(TOP_FINAL_DEF) --eco $(ECO_DEF) --changes $(ECO_CHANGES) \
 	    --tech-lef $(TECH_LEF) --lef $(CELL_LEF) --out $(ECO_TOP)/eco_status_bit7.svg
 	magick -font DejaVu-Sans $(ECO_TOP)/eco_status_bit7.svg doc/images/eco_status_bit7.png
+
+# Hand-off views of release 1.4.1: the set of make views, with the top's GDS, netlist, SPEF and SDC
+# from the ECO variant, checked against the ECO configuration's record and sign-off report. The
+# tile's part is release 1.4's.
+.PHONY: eco-views
+eco-views: $(ECO_GDS)
+	$(MAKE) --no-print-directory views TOP_RESULTS=$(ECO_RESULTS) VIEWS=$(BUILD)/eco/views \
+	    VIEWS_SIGNOFF_REPORT=$(BUILD)/signoff_eco/report.json VIEWS_DESIGN=biela_irc_eco

@@ -8,6 +8,7 @@ VIEWS_CHECK := $(VIEWS)/check
 VIEWS_MODES := func shift
 VIEWS_CORNERS := slow typical fast
 VIEWS_SIGNOFF_REPORT ?= $(BUILD)/signoff_top/report.json
+VIEWS_DESIGN ?= biela_irc
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 STA := sta -no_splash -no_init -threads $(CHECK_THREADS) -exit
 TILE_DB := $(TILE_RESULTS)/6_final.odb
@@ -68,7 +69,7 @@ views:
 	@$(call views_session,irc_tile,load,slow) && grep -h "^views_check" $(VIEWS_CHECK)/irc_tile.load.slow.log \
 	    || tail -5 $(VIEWS_CHECK)/irc_tile.load.slow.log
 	$(PYTHON) scripts/views_compare.py --reports $(VIEWS_CHECK) --modes $(VIEWS_MODES) --corners $(VIEWS_CORNERS) \
-	    --tile-corners slow --record runs/signoff.csv --output $(VIEWS_CHECK)/summary.json
+	    --tile-corners slow --record runs/signoff.csv --design $(VIEWS_DESIGN) --output $(VIEWS_CHECK)/summary.json
 
 # Manifest
 	$(PYTHON) scripts/views_manifest.py --views $(VIEWS) --entries $(VIEWS_ENTRIES) \
