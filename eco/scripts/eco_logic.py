@@ -275,7 +275,7 @@ def main():
     new_net_index = 0
     for point, old_net, way, mapped in chosen:
         local = {}
-        for name in mapped["internal"]:
+        for name in sorted(mapped["internal"]):
             local[name] = "eco_net_%d" % new_net_index
             new_net_index += 1
         def real(net):
@@ -564,7 +564,7 @@ def map_option(args, point, way, option, liberty, kind_of_cell):
         return ("~" if inverted else "") + port_of(net)
     if way in ("existing", "joined"):
         expression = option["expr"]
-        for net in sorted(set(option["leaves"]), key=len, reverse=True):
+        for net in sorted(set(option["leaves"]), key=lambda name: (-len(name), name)):
             expression = expression.replace(net_ref(net), port_of(net))
         body.append("assign o = %s;" % expression)
     else:
