@@ -681,3 +681,4 @@ include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
 include mk/digest.mk
 include mk/eco.mk
+include mk/eco_selftest.mk
