@@ -77,6 +77,7 @@ eco-signoff: eco-src
 	signoff run signoff/biela_irc_eco.toml -j $(or $(THREADS),4) --only design,bench --out $(BUILD)/so_eco
 
 ci-eco:
+	$(MAKE) --no-print-directory eco-selftest
 	$(MAKE) --no-print-directory eco-bench
 	$(MAKE) --no-print-directory eco-bench-unpatched
 	$(MAKE) --no-print-directory eco-signoff
