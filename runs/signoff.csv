@@ -13,6 +13,20 @@ biela_irc,setup_slack_ns,0.128514
 biela_irc,synth_cells,40936
 biela_irc,timed_endpoints,46836
 biela_irc,wire_length_um,626798
+biela_irc_eco,bench_inversion_cycles,397.9
+biela_irc_eco,cell_area_um2,7942.28
+biela_irc_eco,core_area_um2,158257
+biela_irc_eco,die_area_um2,159986
+biela_irc_eco,excepted_endpoints,388
+biela_irc_eco,exceptions,16
+biela_irc_eco,hold_slack_ns,0.008445
+biela_irc_eco,max_delays_ns,16.176
+biela_irc_eco,period_ns,1.176
+biela_irc_eco,power_mw,44.4965
+biela_irc_eco,setup_slack_ns,0.127781
+biela_irc_eco,synth_cells,40936
+biela_irc_eco,timed_endpoints,46838
+biela_irc_eco,wire_length_um,626869
 irc_tile,bench_inversion_cycles,397.9
 irc_tile,cell_area_um2,4188.92
 irc_tile,core_area_um2,6561
