@@ -125,7 +125,10 @@ ECO_TOP_LAYER ?= M3
 # The router's threads are pinned, so that the ECO's wires come out the same in every run.
 ECO_THREADS := 4
 
-$(eval $(call content_hash,$(ECO_STAMPS)/base.hash,$(TOP_FINAL_DEF) $(TOP_GDS) $(TILE_RESULTS)/6_final.def $(TILE_GDS) $(wildcard eco/base/*.digest.gz),$(TOP_GDS)))
+# The stage reads the base as it stands and never starts a build of it, so that it can run beside
+# make signoff's other lanes, which check the base's own stamps. A base that is missing fails the
+# digest check.
+$(eval $(call content_hash,$(ECO_STAMPS)/base.hash,$(TOP_FINAL_DEF) $(TOP_GDS) $(TILE_RESULTS)/6_final.def $(TILE_GDS) $(wildcard eco/base/*.digest.gz)))
 $(ECO_STAMPS)/base.checked: $(ECO_STAMPS)/base.hash
 	$(MAKE) --no-print-directory check-base-digest
 	touch $@
@@ -198,10 +201,14 @@ ECO_NETLIST_ROUTED := $(ECO_RESULTS)/6_final.v
 ECO_SPEF := $(ECO_RESULTS)/6_final.spef
 ECO_FLAT_JOBS ?= $(FLAT_JOBS)
 
+# eco_scan(netlist, folder): the scan shift simulation of make scan-sim-top on a netlist of the top
+eco_scan = $(scan_shift) --netlist $(1) --top biela_irc --chains 17 --model $(TILE_MODEL_NETLIST) \
+    --behaviour tb/models/fakeregfile_128x64.sv --work $(2)
+
 eco-scan-sim: $(ECO_GDS)
-	$(MAKE) --no-print-directory scan-sim-top SCAN_BUILD=$(BUILD)/eco/scan_base > $(BUILD)/eco/scan_base.log 2>&1 \
+	$(call eco_scan,$(TOP_FINAL_NETLIST),$(BUILD)/eco/scan_base/biela_irc/routed) > $(BUILD)/eco/scan_base.log 2>&1 \
 	    || { tail -20 $(BUILD)/eco/scan_base.log; echo "eco-scan-sim: the base's scan simulation failed"; exit 1; }
-	$(MAKE) --no-print-directory scan-sim-top TOP_FINAL_NETLIST=$(ECO_NETLIST_ROUTED) SCAN_BUILD=$(BUILD)/eco/scan \
+	$(call eco_scan,$(ECO_NETLIST_ROUTED),$(BUILD)/eco/scan/biela_irc/routed) \
 	    > $(BUILD)/eco/scan.log 2>&1; status=$$?; cat $(BUILD)/eco/scan.log; test $$status -eq 0
 	@grep -q "^scan_shift: PASS" $(BUILD)/eco/scan.log || { echo "eco-scan-sim: FAIL, no pass on the ECO's netlist"; exit 1; }
 	@grep "^chain " $(BUILD)/eco/scan_base.log | awk '{print $$1, $$2, $$3}' > $(BUILD)/eco/chains_base.txt
