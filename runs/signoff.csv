@@ -22,7 +22,7 @@ biela_irc_eco,exceptions,16
 biela_irc_eco,hold_slack_ns,0.008445
 biela_irc_eco,max_delays_ns,16.176
 biela_irc_eco,period_ns,1.176
-biela_irc_eco,power_mw,44.4965
+biela_irc_eco,power_mw,186.986
 biela_irc_eco,setup_slack_ns,0.127781
 biela_irc_eco,synth_cells,40936
 biela_irc_eco,timed_endpoints,46838
