@@ -109,6 +109,8 @@ Testbench                          What it checks
 
 ``make eco-bench`` runs both on the patched copy, and ``make eco-bench-unpatched`` runs them on release 1.4's RTL, where both must fail. ``make eco-signoff`` runs the locked bench's twelve runs on the patched copy (``signoff/biela_irc_eco.toml``), and ``make eco-mutants`` draws mutants of the register file against the unit bench (``signoff/irc_reg_file_eco.toml``). CI runs all four, with two draws of mutants.
 
+The ECO's layout is checked as a layout: the sign-off command's equivalence check proves the ECO's netlist equal to the patched RTL's synthesized netlist, its RTL check compares it with the patched RTL, and its frozen check holds it to the rebuilt release 1.4. The stage's scripts have a test of their own, ``make eco-selftest`` (``tests/eco/``), which CI runs first in its ECO step: a hand-written routed base with one spare cluster and a patched netlist that adds a register and changes another's next state go through the logic, edit, splice and compare steps, with 51 checks on their results, and five bad inputs (no spare flop on the register's clock, a register dropped, a router violation on a new wire, a router DEF without a changed net, a planted move of an unknown cell) must each fail with its message. It needs neither the router nor the routed top.
+
 What was run
 ------------
 

@@ -86,7 +86,6 @@ The ECO is the last step of CI's layout lane (``ci-eco``): both benches on the p
 
 The ECO step took 2 min 48 s. The layout lane ended 5 min 25 s after the start and the top's lane, with its bench, coverage and mutants, 11 min after it, so the ECO did not lengthen the run. We made no run of CI without the ECO step on this machine to compare with.
 
-Not run
--------
+The top-level bench drives both streams from one loop, each beat held until ready and followed by an idle cycle. It first ran them in a ``fork``, which the simulator ran but Verilator did not build inside an automatic task, so the sign-off mutant check of the ECO's configuration stopped compiling it; with the loop it builds and passes in Verilator, and it still misses the same 4 of 26 checks on release 1.4's RTL.
 
-The ECO's layout, its equivalence with the patched RTL, the sign-off coverage and mutants of the top on the patched copy (where the top-level bench would count as an extra bench), and gate-level simulation. Under the sign-off command the top-level bench has not run. Built by hand in Verilator it passed on the patched copy and stopped on release 1.4's RTL at its first check of bit 7.
+The ECO's layout and its sign-off are recorded in run record The ECO of STATUS bit 7 in metal.
