@@ -1,5 +1,57 @@
-Biela-IRC release 1.4
-=====================
+Biela-IRC releases
+==================
+
+Release 1.4.1
+-------------
+
+Release 1.4.1 is release 1.4 with one more status flag, made as a metal-only change on release 1.4's base layers. STATUS bit 7 (channel framing, sticky, W1C, reset 0) is set when a matrix's SINR beat is accepted and that matrix's channel packet was misframed, so that firmware can tell a channel framing error from a covariance one: bit 6 still reports either stream (Biela-IRC interface, section Registers). Every other bit, register, port, budget and clock is as in release 1.4. A driver that reads STATUS through a mask of 0x7F sees no change; one that clears the sticky bits by writing back what it read now clears bit 7 as well.
+
+The change is built from release 1.4's spare cells, on M1, V1, M2, V2 and M3 alone:
+
+- the new register is the spare scan flop ``spare_file_dff_3`` beside the register file, on ``clk``, which stays where it was on scan chain 7 and on its leaf of the clock tree;
+- six spare gates (an AO22, two NOR2s, an AND2, a NAND2 and an OR2) make its next state and add it to bit 7 of the read data;
+- 17 nets are rerouted, all on M2 and M3: the six new nets, the two clusters' tie-low nets and the read data's old D net, routed whole, and eight nets that gained a pin, which keep their wires and get a branch.
+
+No cell is added, removed, moved or resized, fill and taps included. The masks from V3 up, the power grid's M8 and M9 among them, are those of release 1.4, and so are the die, the pins and the bump array. The tile is unchanged: ``irc_tile``'s layout, views and sign-off are release 1.4's, and its rebuilt GDS matches the v1.4 digest. The change is described in run record The ECO of STATUS bit 7 in metal, and its RTL patch and benches in run record STATUS bit 7 as an ECO on release 1.4.
+
+Release 1.4's sources, scripts and configurations stay as they were at v1.4, and ``make signoff`` rebuilds release 1.4 from them, holds the rebuilt base to the committed digests, applies the ECO (``make eco-stage``) and signs off the tile, the base top and the ECO's layout (``signoff/biela_irc_eco.toml``, with the same limits and a ``[frozen]`` table against the rebuilt base).
+
+The release run of 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f71cde8 with ``build/`` linked to an empty folder (run record Release sign-off run, section Release 1.4.1). It ended with 24 of 25 steps passed after 160 min 17 s, and release 1.4.1 is not signed off:
+
+==============  ============  ========================================================  ========================================
+Configuration   Sign-off      Checks                                                    Own checks
+==============  ============  ========================================================  ========================================
+irc_tile        SIGNOFF PASS  29 passed, 6 of 6 release faults caught, record 16 of 16   latency, SLVT, spare cells, scan: pass
+biela_irc       SIGNOFF PASS  31 passed, 4 of 4 release faults caught, record 16 of 16   block latency, floorplan, spare cells,
+                                                                                        scan, flat timing (4.18 ps), reset,
+                                                                                        views and base digests: pass
+biela_irc_eco   SIGNOFF FAIL  31 passed, 1 of 1 release fault caught by ``frozen``;      ECO stage with the digest check, scan
+                              ``record`` failed                                         with 1.4's chains, block latency, flat
+                                                                                        timing (4.18 ps), feed points, both
+                                                                                        benches on both RTLs: pass
+==============  ============  ========================================================  ========================================
+
+The ECO's one failed check is ``record``: its power, 186.99 mW, against 44.50 mW in the ``runs/signoff.csv`` of f71cde8. That row was recorded on a build whose tile sign-off report was of an earlier copy of the tile's GDS (equal in its layers, not byte for byte), so its levels check failed there and its power check counted 28.9 mW for the macros in place of 171.4 mW. Commit f243e7e records 186.99 mW from a build where the report is of the tile's own GDS, and the release run must be made again on it. Every other check of the ECO passed, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels`` and the goals of no cell added, removed, moved or resized among them.
+
+==================================================  ======================  ======================
+Figure                                              Release 1.4             Release 1.4.1 (ECO)
+==================================================  ======================  ======================
+Setup slack at SS, top                              +128.5 ps               +127.8 ps
+Hold slack at FF, top                               +8.4 ps                 +8.4 ps
+Block power at SS                                   187.0 mW                187.0 mW
+Leakage of the top's own cells at SS                0.985 mW                0.985 mW
+Static IR drop of the top, VDD and VSS, SS          1.82%, 1.45%            1.82%, 1.45%
+Insertion delay at SS, every register               521.2 to 548.7 ps       521.2 to 548.7 ps
+Flat timing against the views, largest difference   4.18 ps                 4.18 ps
+Spare cells taken                                   none                    7 of the top's 399
+Nets rerouted, masks changed                        ---                     17; M1, V1, M2, V2, M3
+Mutants caught, top                                 28 of 30, 20 of 20      28 of 30, 20 of 20
+==================================================  ======================  ======================
+
+Both columns come from release runs: release 1.4's of 60ef910 and release 1.4.1's of f71cde8, where the base's figures equal release 1.4's. Power and IR drop rest on the SRAM's typical-only view and are estimates. The 0.7 ps of setup is a move of the port reference, not of a path (run record The ECO of STATUS bit 7 in metal, section Timing of the new paths). The ECO's RTL check leaves 245 of 33,402 compare points to 20,000 random cycles, all behind significand products (104 in the scaling lanes, 104 in the SINR lanes, 37 in the reciprocal); every point of the register file is proved.
+
+Release 1.4
+-----------
 
 Release 1.4 is the fifth hand-off of Biela-IRC to chip integration. It adds no function to release 1.3. It puts spare cells into the base layers of both levels, so that a later change can be made in metal alone, and it removes the reciprocal's three constant registers. Its release commit is 60ef910. The release run took 60ef910 from a clean checkout and an empty build folder through synthesis, layout, the sign-off command at both levels with ``--release``, the hand-off views and our own checks (run record Release sign-off run, section Release 1.4).
 

@@ -107,3 +107,28 @@ FF      289.8 to 333.2              318.2       43.3
 ======  ==========================  ==========  ==========
 
 ``make eco-scan-sim`` runs the scan shift simulation on the ECO's routed netlist: all 17 chains pass, with the lengths of release 1.4 (16 chains of 4,319 to 4,324 flops and one of 76).
+
+Sign-off of the ECO
+-------------------
+
+The release run of f71cde8 (run record Release sign-off run, section Release 1.4.1) signed off the ECO's configuration, ``signoff/biela_irc_eco.toml``, after the base's, with ``--release``. 31 checks passed and ``record`` failed, so the verdict is SIGNOFF FAIL:
+
+=======================  ============================================================================================
+Check                    Result
+=======================  ============================================================================================
+``frozen``               21 items: base layers, placement, clock tree, ports, pins, pin order and outline kept, and every
+                         layer from V3 to Pad as in the rebuilt release 1.4; cells added, removed, moved and resized 0
+                         (the goals), 17 nets rerouted
+Release fault            ``eco_cell_moved`` (``make eco-plant-move`` moves ``spare_file_buf2_0`` by one site in the
+                         splice) caught by ``frozen``, base layers
+``equiv``, ``rtl``       The ECO's netlist proved equal to the patched RTL's synthesized netlist; against the patched
+                         RTL, 245 of 33,402 points rest on 20,000 random cycles (104 in the scaling lanes, 104 in the SINR
+                         lanes, 37 in the reciprocal), none in the register file
+``slack``                Setup +127.8 ps at SS, hold +8.4 ps at FF, in both modes
+``power``, ``ir``        186.99 mW at SS, and 1.82% (VDD) and 1.45% (VSS), as in release 1.4 (estimates)
+``drc``, ``lvs``         0 violations; every pin on its net
+``mutants``              28 of 30 and 20 of 20, with the top-level bench
+``record``               failed on ``power_mw``: 186.99 mW against the 44.50 mW recorded in f71cde8
+=======================  ============================================================================================
+
+The recorded power came from a run on a build whose tile sign-off report was of an earlier copy of the tile's GDS, equal in its layers but not byte for byte. The levels check failed there, and the power check counted 28.9 mW for the tiles and SRAMs in place of 171.4 mW. Commit f243e7e records 186.99 mW from a run on the release run's own tile GDS and report, which the next release run compares with.

@@ -1,6 +1,49 @@
 Release sign-off run
 ====================
 
+Release 1.4.1
+-------------
+
+The release run of 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f71cde8 under the project's folder, so that the lock check ran, with ``build/`` linked to an empty folder. It rebuilt release 1.4 from the frozen sources, held both levels to the digests committed at v1.4 in the ECO stage, applied the ECO and signed off the tile, the base top and the ECO's layout. It ended with ``24 passed, 1 failed`` after 160 min 17 s.
+
+- ``irc_tile``: SIGNOFF PASS, 29 checks, 6 of 6 release faults caught, record 16 of 16, lock passed.
+- ``biela_irc``: SIGNOFF PASS, 31 checks, 4 of 4 release faults caught, record 16 of 16, lock passed. Its figures are release 1.4's (setup +128.5 ps, hold +8.4 ps, 186.99 mW).
+- ``biela_irc_eco``: SIGNOFF FAIL. 31 checks passed, the lock, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels``, the goals and the release fault ``eco_cell_moved`` (caught by ``frozen``, base layers: the moved spare) among them. ``record`` failed: ``power_mw: 186.99, recorded as 44.496 (within 0.89)``. The recorded row came from a build whose tile report was of an earlier, equal copy of the tile's GDS, where the levels check failed and the power check counted 28.9 mW for the macros; commit f243e7e records 186.99 mW, and the run is to be made again on it.
+
+The ECO's DEF of this run is byte for byte that of the build on which its figures were recorded, and the rebuilt base's DEFs equal release 1.4's. The ECO's flat timing agreed with the views within 4.18 ps in both modes at every corner, as the base's did. The excerpt of the ECO's sign-off log is runs/biela_irc_eco_signoff.txt.
+
+=====================  ========  ===========
+Step                   Result    Time
+=====================  ========  ===========
+gds-tile               pass      92 s
+views-tile             pass      10 s
+gds-top                pass      184 s
+check-tile             pass      10 s
+scan-sim-tile          pass      5 s
+check-spares-tile      pass      3 s
+check-top              pass      5 s
+check-floorplan-top    pass      3 s
+check-spares-top       pass      4 s
+eco-stage              pass      110 s
+eco-scan-sim           pass      13 s
+check-eco-power        pass      0 s
+eco-bench              pass      2 s
+eco-bench-unpatched    pass      2 s
+run-tile               pass      861 s
+block-latency          pass      1312 s
+eco-latency            pass      1312 s
+scan-sim-top           pass      7 s
+run-top                pass      3999 s
+flat-timing            pass      4174 s
+reset-xprop            pass      1 s
+base-digest            pass      19 s
+views                  pass      436 s
+run-eco                FAIL      2669 s
+eco-flat-timing        pass      3691 s
+=====================  ========  ===========
+
+The first start of this run, on the same commit's predecessor e7e0c16, stopped in its first phase: the ECO lane and the check lane rewrote the tile's synthesis stamp at once, and the sign-off command refused ``--record`` beside ``--release``. f71cde8 keeps the ECO lane off the base's stamps, and the release passes ``--release`` alone. A second start on f71cde8 stopped when the machine's disk filled, and this run is the third.
+
 Release 1.4
 -----------
 

@@ -10,7 +10,7 @@ The specification starts at [doc/index.rst](doc/index.rst): the interface, the s
 Status
 ------
 
-Release 1.4. The figures below come from its release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit 60ef910 from an empty build folder (runs/release_signoff.rst), unless a row names another run.
+Release 1.4 is the signed-off release. The figures below come from its release run, a clean `make signoff SIGNOFF_FLAGS=--release` of commit 60ef910 from an empty build folder (runs/release_signoff.rst), unless a row names another run. Release 1.4.1 (STATUS bit 7 as a metal-only ECO, below) is built and its release run was made on f71cde8, but it is not signed off: its ECO configuration failed one check, `record`.
 
 | Level | Verdict of the release run (`signoff run --release`) |
 | --- | --- |
@@ -27,9 +27,13 @@ Closed in this release:
 - The sign-off excerpts in runs/ are taken from the release run that this README cites, with its command line and commit, by `scripts/signoff_excerpt.py`.
 
 Open, release 1.4.1 (STATUS bit 7, channel framing, as a metal-only ECO on release 1.4):
-- Made: the RTL change as the patch `eco/status_channel_framing.patch`, applied by `make eco-src` to a copy in `build/eco/src`, with its unit and top-level testbenches, which fail on release 1.4's RTL and pass on the copy (`make eco-bench`, `make eco-bench-unpatched`); the locked top-level bench passes on the copy; mutants of the register file against the unit bench catch every mutant of the new bit (runs/eco_status_bit7.rst). These run in `make ci`. The interface page gives bit 7 as of release 1.4.1.
-- Started: the ECO's sign-off configuration `signoff/biela_irc_eco.toml`, on the patched copy, whose design and bench checks pass. It has no layout files yet, and the sign-off command runs its extra bench only in the coverage and mutant checks.
-- Not made: the ECO stage on the routed database (mapping the new flop and its logic onto the `file` cluster's spares, the reroute with the other wires held, the ECO variant's outputs), its `[frozen]` check and release faults, and its release run. Release 1.4 remains the signed-off release, and bit 7 is not in any layout.
+- Made: the RTL change as the patch `eco/status_channel_framing.patch`, applied by `make eco-src` to a copy in `build/eco/src`, with its unit and top-level testbenches, which fail on release 1.4's RTL and pass on the copy (`make eco-bench`, `make eco-bench-unpatched`); the locked top-level bench passes on the copy; mutants of the register file against the unit bench catch every mutant of the new bit (runs/eco_status_bit7.rst). The interface page gives bit 7 as of release 1.4.1.
+- Made: the ECO stage on release 1.4's routed top (`make eco-stage`, runs/eco_layout.rst, picture below). It holds the rebuilt base to the v1.4 digests, synthesizes the patched copy, finds the two points that differ (the new register and bit 7 of the read data), builds them from seven spares (`spare_file_dff_3` on `clk` beside the register file, and an AO22, two NOR2s, an AND2, a NAND2 and an OR2), routes the 17 changed nets alone on M2 and M3 with every other net held as fixed wiring, and writes the ECO variant's database, DEF, netlist, SDC, SPEF and GDS. No cell is added, removed, moved or resized. The masks that change are M1 (via pads only), V1, M2, V2 and M3; V3 and everything above, M8 and M9 among them, are release 1.4's. The tile is unchanged. `make eco-selftest` tests the stage's scripts on a small case in CI.
+- Made: the ECO's sign-off configuration `signoff/biela_irc_eco.toml` with the same limits, the ECO's layout, the patched netlist as `files.synth`, a `[frozen]` table against the rebuilt base (base layers, placement, clock tree, ports, pins, pin order, outline; layers V3 to Pad), goals of no cell added, removed, moved or resized, and a release fault that moves a spare in the stage. Own checks of the ECO's layout: scan shift with release 1.4's chain lengths, block latency, flat timing, the feed points, and the router's violations clear of every new wire. All of these are steps of `make signoff`, design review rows 34 to 38 cover the ways such an ECO goes wrong, and the release notes, the integration notes and the interface page describe release 1.4.1.
+- Release run of 1.4.1: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of f71cde8 with `build/` linked to an empty folder ended with 24 of 25 steps passed after 160 min 17 s (runs/release_signoff.rst, section Release 1.4.1). `irc_tile`: SIGNOFF PASS, 29 checks, 6 of 6 release faults, record 16 of 16. `biela_irc` (the rebuilt base): SIGNOFF PASS, 31 checks, 4 of 4 release faults, record 16 of 16, with release 1.4's figures. `biela_irc_eco`: SIGNOFF FAIL, 31 checks passed, among them `frozen` (21 items), `equiv`, `rtl`, `drc`, `lvs`, `levels`, the goals of no cell added, removed, moved or resized, and the release fault (a spare moved by one site, caught by `frozen`); `record` failed on power, 186.99 mW against the 44.50 mW recorded in f71cde8 (runs/biela_irc_eco_signoff.txt). That row came from a build whose tile report was of an earlier copy of the tile's GDS, so its power check counted 28.9 mW for the macros. f243e7e records 186.99 mW from a consistent build; the release run must be made again on it before v1.4.1 is tagged. Every script of our own passed on the ECO: the stage with its digest check, scan shift with release 1.4's chain lengths, block latency (521.2 to 548.7 ps at SS, skew 27.5 ps, as in 1.4), flat timing within 4.18 ps, the feed points and both benches on both RTLs. ECO figures against release 1.4: setup +127.8 against +128.5 ps at SS (a move of the port reference), hold +8.4 ps at FF for both, power 187.0 mW and IR drop 1.82% (VDD) and 1.45% (VSS) at SS for both (estimates, SRAM typical view), new paths at least +663.4 ps setup and +37.3 ps hold. The RTL check leaves 245 of 33,402 points to random cycles, all behind significand products; the register file is proved.
+- The figures in runs/signoff.csv for the ECO were recorded with `--record` in runs of their own on layouts byte for byte those of the release run, since the sign-off command refuses `--record` with `--release`.
+
+![The ECO's region of the top: the seven spares taken (yellow), cross_rdata[7] (green), new wires on M2 (blue) and M3 (red), wires taken away (black)](doc/images/eco_status_bit7.png)
 
 Known limits:
 - The pivot unit's and the whole loader's equivalence with release 1.2 got no answer from the checker. 97 points of the lanes' result registers and the loader's idle data registers rest on 200,000 cycles of side-by-side simulation, the unit benches and the top-level bench.
@@ -70,7 +74,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the four-state reset simulation, and release 1.4.1's testbenches and register-file mutants on the patched copy (`make ci-eco`). The steps run in three lanes side by side and the last line is `N passed, M failed`. It took 8.6 min (515 s, 13 of 13 steps) on 15 cores on commit 9571594.
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the four-state reset simulation, and release 1.4.1's testbenches and register-file mutants on the patched copy (`make ci-eco`). The steps run in three lanes side by side and the last line is `N passed, M failed`. It runs `make eco-selftest` first in the ECO step. On commit f243e7e `.ci/run` on a clean clone passed all 13 steps in 1212 s, run niced beside a release run with its lanes at 2, 1 and 1 threads (`CI_TOP_THREADS=2 CI_TILE_THREADS=1 CI_LAYOUT_THREADS=1`); alone on 15 cores it took 515 s on 9571594.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 115 min 55 s in the release run of 1.4 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
 
@@ -91,6 +95,9 @@ It runs the model's self-tests, the arithmetic and peripheral unit benches, `sig
 | `equiv-rtl`, `equiv-rtl-sim` | Equivalence of the units that release 1.3 rewrote with release 1.2's RTL and of the reciprocal with release 1.3's, and the pivot unit of both releases side by side in simulation |
 | `base-digest`, `check-base-digest`, `base-digest-faults` | Digests of both levels' base layers from the routed builds (`build/digest/`), the builds held to the release's digests in `eco/base/`, and the check run on planted faults (runs/base_digest.rst) |
 | `eco-src`, `eco-bench`, `eco-bench-unpatched`, `eco-mutants`, `eco-signoff` | Release 1.4.1's patch applied to a copy in `build/eco/src`, its testbenches on the copy and on release 1.4's RTL, mutants of the register file, and the ECO's sign-off checks on the copy |
+| `eco-stage` (`eco-check-base`, `eco-synth`, `eco-logic`, `eco-route`, `eco-layout`) | Release 1.4.1's ECO on the rebuilt release 1.4 top: the digest check, the patched copy's synthesis, the change list on the spares, the changed nets routed alone, and the ECO variant in `results/asap7/biela_irc/eco` |
+| `eco-scan-sim`, `eco-latency`, `eco-flat-timing`, `check-eco-power`, `eco-paths` | The ECO's own checks: scan shift with release 1.4's chain lengths, block latency, flat timing, the feed points, and the timing of the new paths against release 1.4 |
+| `eco-selftest`, `eco-picture`, `eco-plant-move`, `eco-views` | The stage's scripts on the small case in `tests/eco/`, the picture of the ECO's region, the release fault's planted move, and the hand-off set with the ECO's top |
 
 The build folder `build/` is made by the first target that needs it; a link to a cache folder serves as well.
 
@@ -114,4 +121,5 @@ Layout
 | `runs/` | Run table, run records and sign-off excerpts |
 | `doc/` | Specification |
 | `tools/` | Tool commands, synthesis script, hooks and log excerpts |
-| `eco/` | The base digests of release 1.4 (`eco/base/`), which a metal-only change holds its rebuilt base to, and release 1.4.1's patch of the frozen sources |
+| `eco/` | The base digests of release 1.4 (`eco/base/`), which a metal-only change holds its rebuilt base to, release 1.4.1's patch of the frozen sources, and the ECO stage's scripts (`eco/scripts/`: the logic on the spares, the DEF steps, the picture; `eco/flow/`: the router's session, the database and the new paths' timing) |
+| `tests/eco/` | The small case on which `make eco-selftest` runs the ECO stage's scripts |
