@@ -17,7 +17,7 @@ Release 1.4 is the signed-off release. The figures below come from its release r
 | `irc_tile` | SIGNOFF PASS, 29 checks, 6 of 6 release faults caught, record within 2%, lock passed |
 | `biela_irc` | SIGNOFF PASS, 31 checks, 4 of 4 release faults caught, record within 2%, lock passed |
 
-All 17 steps of the release run passed, in 115 min 55 s: both sign-off runs, the hand-off views and every script of our own, flat timing, the spare checks and the base digests included. signoff/pending is empty, and the design is signed off. The commits after 60ef910 change only the README, doc/, runs/ and eco/base/.
+All 17 steps of release 1.4's release run passed, in 115 min 55 s: both sign-off runs, the hand-off views and every script of our own, flat timing, the spare checks and the base digests included, and release 1.4 is signed off (tag v1.4; its commits after 60ef910 change only the README, doc/, runs/ and eco/base/). signoff/pending is empty. The figures of release 1.4.1 below come from its release run of f71cde8; the commits after f71cde8 change only runs/signoff.csv (the ECO's corrected power), the README, doc/ and runs/.
 
 Closed in this release:
 - Spare cells in the base layers of both levels, so that a later change can be made in metal alone. The tile has nine clusters of 27 cells (243, 0.98% of its cells) on a 3 x 3 grid, and the top 18 clusters of 19 cells over the strip, 38 cells beside the register file and 19 on `clk_reg` beside the register port's front end (399, 0.97%). Every row lies within 25 um of a cluster. The spares are made before the chains are stitched, tied to a tie-low cell in each cluster, kept from repair, and fixed once legalized, and the spare flops are links of the chains and sinks of their clock's ungated branch. `make check-spares-tile` and `make check-spares-top` hold the layouts to the plan, and each configuration's release fault deletes one spare, which that check catches (doc/floorplan.rst, section Spare cells; runs/spare_cells.rst).
