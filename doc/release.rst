@@ -18,18 +18,15 @@ Release 1.4's sources, scripts and configurations stay as they were at v1.4, and
 
 The release run of 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f71cde8 with ``build/`` linked to an empty folder (run record Release sign-off run, section Release 1.4.1). It ended with 24 of 25 steps passed after 160 min 17 s, and release 1.4.1 is not signed off:
 
-==============  ============  ========================================================  ========================================
-Configuration   Sign-off      Checks                                                    Own checks
-==============  ============  ========================================================  ========================================
-irc_tile        SIGNOFF PASS  29 passed, 6 of 6 release faults caught, record 16 of 16   latency, SLVT, spare cells, scan: pass
-biela_irc       SIGNOFF PASS  31 passed, 4 of 4 release faults caught, record 16 of 16   block latency, floorplan, spare cells,
-                                                                                        scan, flat timing (4.18 ps), reset,
-                                                                                        views and base digests: pass
-biela_irc_eco   SIGNOFF FAIL  31 passed, 1 of 1 release fault caught by ``frozen``;      ECO stage with the digest check, scan
-                              ``record`` failed                                         with 1.4's chains, block latency, flat
-                                                                                        timing (4.18 ps), feed points, both
-                                                                                        benches on both RTLs: pass
-==============  ============  ========================================================  ========================================
+==============  ============  ==========================================================================
+Configuration   Sign-off      Checks
+==============  ============  ==========================================================================
+irc_tile        SIGNOFF PASS  29 passed, 6 of 6 release faults caught, record 16 of 16
+biela_irc       SIGNOFF PASS  31 passed, 4 of 4 release faults caught, record 16 of 16
+biela_irc_eco   SIGNOFF FAIL  31 passed, 1 of 1 release fault caught by ``frozen``, ``record`` failed
+==============  ============  ==========================================================================
+
+Every script of our own passed: at the tile the latency, SLVT, spare and scan checks; at the base top the block latency, floorplan, spare, scan, flat timing (4.18 ps), reset, views and base digest steps; and on the ECO the stage with its digest check, scan shift with release 1.4's chains, block latency, flat timing (4.18 ps), the feed points and both benches on both RTLs.
 
 The ECO's one failed check is ``record``: its power, 186.99 mW, against 44.50 mW in the ``runs/signoff.csv`` of f71cde8. That row was recorded on a build whose tile sign-off report was of an earlier copy of the tile's GDS (equal in its layers, not byte for byte), so its levels check failed there and its power check counted 28.9 mW for the macros in place of 171.4 mW. Commit f243e7e records 186.99 mW from a build where the report is of the tile's own GDS, and the release run must be made again on it. Every other check of the ECO passed, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels`` and the goals of no cell added, removed, moved or resized among them.
 
