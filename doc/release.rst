@@ -28,7 +28,7 @@ biela_irc_eco   SIGNOFF FAIL  31 passed, 1 of 1 release fault caught by ``frozen
 
 Every script of our own passed: at the tile the latency, SLVT, spare and scan checks; at the base top the block latency, floorplan, spare, scan, flat timing (4.18 ps), reset, views and base digest steps; and on the ECO the stage with its digest check, scan shift with release 1.4's chains, block latency, flat timing (4.18 ps), the feed points and both benches on both RTLs.
 
-The ECO's one failed check is ``record``: its power, 186.99 mW, against 44.50 mW in the ``runs/signoff.csv`` of f71cde8. That row was recorded on a build whose tile sign-off report was of an earlier copy of the tile's GDS (equal in its layers, not byte for byte), so its levels check failed there and its power check counted 28.9 mW for the macros in place of 171.4 mW. Commit f243e7e records 186.99 mW from a build where the report is of the tile's own GDS, and the release run must be made again on it. Every other check of the ECO passed, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels`` and the goals of no cell added, removed, moved or resized among them.
+The ECO's one failed check is ``record``: its power, 186.99 mW, against 44.50 mW in the ``runs/signoff.csv`` of f71cde8. That row was recorded on a build whose tile sign-off report was of an earlier copy of the tile's GDS (equal in its layers, not byte for byte), so its levels check failed there and its power check counted 28.9 mW for the macros in place of 171.4 mW. Commit f243e7e records 186.99 mW from a build where the report is of the tile's own GDS, and the release run must be made again on it. Every other check of the ECO passed, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels`` and the goals of no cell added, removed, moved or resized among them. On the release run's own build, ``signoff run signoff/biela_irc_eco.toml --release`` was then run alone from the same clone checked out at f0b94be, whose only change to what sign-off reads is the corrected power row: SIGNOFF PASS, 32 checks passed, the release fault caught and the record 16 of 16 (1934 s on 15 threads). That run is not a clean ``make signoff`` of one commit, so release 1.4.1 waits for one, and v1.4.1 is not tagged.
 
 ==================================================  ======================  ======================
 Figure                                              Release 1.4             Release 1.4.1 (ECO)

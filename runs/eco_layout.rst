@@ -132,3 +132,5 @@ Release fault            ``eco_cell_moved`` (``make eco-plant-move`` moves ``spa
 =======================  ============================================================================================
 
 The recorded power came from a run on a build whose tile sign-off report was of an earlier copy of the tile's GDS, equal in its layers but not byte for byte. The levels check failed there, and the power check counted 28.9 mW for the tiles and SRAMs in place of 171.4 mW. Commit f243e7e records 186.99 mW from a run on the release run's own tile GDS and report, which the next release run compares with.
+
+On the release run's own build, ``signoff run signoff/biela_irc_eco.toml --release`` was then run alone from the same clone checked out at f0b94be, whose only change to what sign-off reads is the corrected power row: SIGNOFF PASS, 32 checks passed, the release fault caught and the record 16 of 16 (1934 s on 15 threads). That run is not a clean ``make signoff`` of one commit, so release 1.4.1 waits for one, and v1.4.1 is not tagged.

@@ -12,6 +12,8 @@ The release run of 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean 
 
 The ECO's DEF of this run is byte for byte that of the build on which its figures were recorded, and the rebuilt base's DEFs equal release 1.4's. The ECO's flat timing agreed with the views within 4.18 ps in both modes at every corner, as the base's did. The excerpt of the ECO's sign-off log is runs/biela_irc_eco_signoff.txt.
 
+On the release run's own build, ``signoff run signoff/biela_irc_eco.toml --release`` was then run alone from the same clone checked out at f0b94be, whose only change to what sign-off reads is the corrected power row: SIGNOFF PASS, 32 checks passed, the release fault caught and the record 16 of 16 (1934 s on 15 threads). That run is not a clean ``make signoff`` of one commit, so release 1.4.1 waits for one, and v1.4.1 is not tagged.
+
 =====================  ========  ===========
 Step                   Result    Time
 =====================  ========  ===========

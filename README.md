@@ -30,7 +30,7 @@ Open, release 1.4.1 (STATUS bit 7, channel framing, as a metal-only ECO on relea
 - Made: the RTL change as the patch `eco/status_channel_framing.patch`, applied by `make eco-src` to a copy in `build/eco/src`, with its unit and top-level testbenches, which fail on release 1.4's RTL and pass on the copy (`make eco-bench`, `make eco-bench-unpatched`); the locked top-level bench passes on the copy; mutants of the register file against the unit bench catch every mutant of the new bit (runs/eco_status_bit7.rst). The interface page gives bit 7 as of release 1.4.1.
 - Made: the ECO stage on release 1.4's routed top (`make eco-stage`, runs/eco_layout.rst, picture below). It holds the rebuilt base to the v1.4 digests, synthesizes the patched copy, finds the two points that differ (the new register and bit 7 of the read data), builds them from seven spares (`spare_file_dff_3` on `clk` beside the register file, and an AO22, two NOR2s, an AND2, a NAND2 and an OR2), routes the 17 changed nets alone on M2 and M3 with every other net held as fixed wiring, and writes the ECO variant's database, DEF, netlist, SDC, SPEF and GDS. No cell is added, removed, moved or resized. The masks that change are M1 (via pads only), V1, M2, V2 and M3; V3 and everything above, M8 and M9 among them, are release 1.4's. The tile is unchanged. `make eco-selftest` tests the stage's scripts on a small case in CI.
 - Made: the ECO's sign-off configuration `signoff/biela_irc_eco.toml` with the same limits, the ECO's layout, the patched netlist as `files.synth`, a `[frozen]` table against the rebuilt base (base layers, placement, clock tree, ports, pins, pin order, outline; layers V3 to Pad), goals of no cell added, removed, moved or resized, and a release fault that moves a spare in the stage. Own checks of the ECO's layout: scan shift with release 1.4's chain lengths, block latency, flat timing, the feed points, and the router's violations clear of every new wire. All of these are steps of `make signoff`, design review rows 34 to 38 cover the ways such an ECO goes wrong, and the release notes, the integration notes and the interface page describe release 1.4.1.
-- Release run of 1.4.1: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of f71cde8 with `build/` linked to an empty folder ended with 24 of 25 steps passed after 160 min 17 s (runs/release_signoff.rst, section Release 1.4.1). `irc_tile`: SIGNOFF PASS, 29 checks, 6 of 6 release faults, record 16 of 16. `biela_irc` (the rebuilt base): SIGNOFF PASS, 31 checks, 4 of 4 release faults, record 16 of 16, with release 1.4's figures. `biela_irc_eco`: SIGNOFF FAIL, 31 checks passed, among them `frozen` (21 items), `equiv`, `rtl`, `drc`, `lvs`, `levels`, the goals of no cell added, removed, moved or resized, and the release fault (a spare moved by one site, caught by `frozen`); `record` failed on power, 186.99 mW against the 44.50 mW recorded in f71cde8 (runs/biela_irc_eco_signoff.txt). That row came from a build whose tile report was of an earlier copy of the tile's GDS, so its power check counted 28.9 mW for the macros. f243e7e records 186.99 mW from a consistent build; the release run must be made again on it before v1.4.1 is tagged. Every script of our own passed on the ECO: the stage with its digest check, scan shift with release 1.4's chain lengths, block latency (521.2 to 548.7 ps at SS, skew 27.5 ps, as in 1.4), flat timing within 4.18 ps, the feed points and both benches on both RTLs. ECO figures against release 1.4: setup +127.8 against +128.5 ps at SS (a move of the port reference), hold +8.4 ps at FF for both, power 187.0 mW and IR drop 1.82% (VDD) and 1.45% (VSS) at SS for both (estimates, SRAM typical view), new paths at least +663.4 ps setup and +37.3 ps hold. The RTL check leaves 245 of 33,402 points to random cycles, all behind significand products; the register file is proved.
+- Release run of 1.4.1: `make signoff SIGNOFF_FLAGS=--release` on a clean clone of f71cde8 with `build/` linked to an empty folder ended with 24 of 25 steps passed after 160 min 17 s (runs/release_signoff.rst, section Release 1.4.1). `irc_tile`: SIGNOFF PASS, 29 checks, 6 of 6 release faults, record 16 of 16. `biela_irc` (the rebuilt base): SIGNOFF PASS, 31 checks, 4 of 4 release faults, record 16 of 16, with release 1.4's figures. `biela_irc_eco`: SIGNOFF FAIL, 31 checks passed, among them `frozen` (21 items), `equiv`, `rtl`, `drc`, `lvs`, `levels`, the goals of no cell added, removed, moved or resized, and the release fault (a spare moved by one site, caught by `frozen`); `record` failed on power, 186.99 mW against the 44.50 mW recorded in f71cde8 (runs/biela_irc_eco_signoff.txt). That row came from a build whose tile report was of an earlier copy of the tile's GDS, so its power check counted 28.9 mW for the macros. f243e7e records 186.99 mW from a consistent build; the release run must be made again on it before v1.4.1 is tagged. On the release run's own build, the ECO's configuration run alone with `--release` from the clone checked out at f0b94be (the corrected row the only change that sign-off reads) gave SIGNOFF PASS, 32 checks, the release fault caught and the record 16 of 16; that is not the clean run of one commit that the release needs. Every script of our own passed on the ECO: the stage with its digest check, scan shift with release 1.4's chain lengths, block latency (521.2 to 548.7 ps at SS, skew 27.5 ps, as in 1.4), flat timing within 4.18 ps, the feed points and both benches on both RTLs. ECO figures against release 1.4: setup +127.8 against +128.5 ps at SS (a move of the port reference), hold +8.4 ps at FF for both, power 187.0 mW and IR drop 1.82% (VDD) and 1.45% (VSS) at SS for both (estimates, SRAM typical view), new paths at least +663.4 ps setup and +37.3 ps hold. The RTL check leaves 245 of 33,402 points to random cycles, all behind significand products; the register file is proved.
 - The figures in runs/signoff.csv for the ECO were recorded with `--record` in runs of their own on layouts byte for byte those of the release run, since the sign-off command refuses `--record` with `--release`.
 
 ![The ECO's region of the top: the seven spares taken (yellow), cross_rdata[7] (green), new wires on M2 (blue) and M3 (red), wires taken away (black)](doc/images/eco_status_bit7.png)
