@@ -204,7 +204,7 @@ Release 1.4.1
 
 Release 1.4.1 adds STATUS bit 7, channel framing, sticky and W1C (Biela-IRC interface, section Registers). For firmware it is the only change: bit 6 keeps its meaning (a framing error on either stream), every other bit and register is as in release 1.4, and bit 7 reads 0 in release 1.4, so only release 1.4.1 tells a channel framing error from a covariance one. A clear that writes back what it read also clears bit 7.
 
-The change is in metal: release 1.4's base layers and the masks from V3 up are unchanged, and only M1, V1, M2, V2 and M3 differ. The ports, pins, die, bump array, budgets, clocks, resets and scan chains are those of release 1.4. The tile is unchanged, so ``irc_tile``'s GDS, LEF, Liberty views, netlist and parasitics are release 1.4's. For the top, the ECO variant's results (``results/asap7/biela_irc/eco/``: GDS, DEF, netlist, SPEF and SDC) take the place of the base's; ``make eco-views`` collects them with the tile's into a hand-off set, as ``make views`` does for release 1.4. Seven spare cells are now in use (``spare_file_dff_3``, ``spare_file_ao22_0``, ``spare_file_nor2_0``, ``spare_file_nor2_3``, ``spare_file_nand2_0``, ``spare_file_or2_1`` and ``spare_reg_and2_0``), and the other 392 of the top and all of the tiles' stay free (run record The ECO of STATUS bit 7 in metal).
+The change is in metal: release 1.4's base layers and the masks from V3 up are unchanged, and only M1, V1, M2, V2 and M3 differ. The ports, pins, die, bump array, budgets, clocks, resets and scan chains are those of release 1.4. The tile is unchanged, so ``irc_tile``'s GDS, LEF, Liberty views, netlist and parasitics are release 1.4's. For the top, the ECO variant's results (``results/asap7/biela_irc/eco/``: GDS, DEF, netlist, SPEF and SDC) take the place of the base's; ``make eco-views`` collects them with the tile's into a hand-off set, as ``make views`` does for release 1.4; it is not a step of ``make signoff`` and has not been run yet. Seven spare cells are now in use (``spare_file_dff_3``, ``spare_file_ao22_0``, ``spare_file_nor2_0``, ``spare_file_nor2_3``, ``spare_file_nand2_0``, ``spare_file_or2_1`` and ``spare_reg_and2_0``), and the other 392 of the top and all of the tiles' stay free (run record The ECO of STATUS bit 7 in metal).
 
 Estimates and checks left out
 -----------------------------
