@@ -115,7 +115,7 @@ top, both modes            ``set_timing_derate`` of 0.90 and 1.10 on the cells o
                            ``fakeregfile_128x64``
 =========================  ========================================================  ============  ====================================================================================
 
-The flow reads the functional SDCs with ``SCAN_ENABLE_TIMED=1``. The case analysis on ``scan_en`` is then left out and ``scan_en`` gets a clock budget of half the period, so that placement and repair also see the shift paths, and hold repair covers them at the fast corner. Sign-off reads each mode's SDC as it stands.
+The flow reads the functional SDCs with ``SCAN_ENABLE_TIMED=1``. The case analysis on ``scan_en`` is then left out, so that placement and repair also see the shift paths, and hold repair covers them at the fast corner. In the tile ``scan_en`` then gets an input delay of half the period on ``clk``. In the top it gets a maximum delay of 1176 ps from the pin with no clock, because it reaches the flops of both clocks. Sign-off reads each mode's SDC as it stands.
 
 Hold repair margin
 ------------------

@@ -23,7 +23,7 @@ The block has no parameters. The tile's ``MS_CELLS`` (two multiply-subtract cell
 =============  ====================================================================================================  ===========  =====================
 Group          Ports                                                                                                 Clock        Neighbour
 =============  ====================================================================================================  ===========  =====================
-Clocks         ``clk`` (850 MHz), ``clk_reg`` (200 MHz)                                                              ---          chip clock tree
+Clocks         ``clk`` (850 MHz), ``clk_reg`` (110 to 200 MHz)                                                       ---          chip clock tree
 Resets         ``rst_n``, ``rst_reg_n``, active low, asynchronous at the pins                                        ---          chip reset controller
 Covariance     ``cov_tvalid``, ``cov_tready``, ``cov_tdata[191:0]``, ``cov_tlast``                                   ``clk``      estimator
 Channel        ``chan_tvalid``, ``chan_tready``, ``chan_tdata[191:0]``, ``chan_tlast``                               ``clk``      channel source
@@ -126,7 +126,7 @@ Each reset is synchronized by two flops in its own domain. Both clocks must run 
 ==============  ====================  ===================================================================================
 Reset           Minimum length        While asserted, and after
 ==============  ====================  ===================================================================================
-``rst_n``       16 ``clk`` cycles     ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. The three streams are reset with the block, so the estimator, the channel source and the equalizer must be reset with ``rst_n``. Afterwards CTRL.enable is 0 and DIAG_LOAD is 0, and no covariance packet is taken until software sets the enable
+``rst_n``       16 ``clk`` cycles     With ``clk_reg`` at 110 MHz or faster. ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. The three streams are reset with the block, so the estimator, the channel source and the equalizer must be reset with ``rst_n``. Afterwards CTRL.enable is 0 and DIAG_LOAD is 0, and no covariance packet is taken until software sets the enable
 ``rst_reg_n``   4 ``clk_reg`` cycles  ``reg_ack`` is low, and the master must drop ``reg_req``. A request that the ``clk`` side had already taken completes there
 ==============  ====================  ===================================================================================
 

@@ -10,7 +10,7 @@ Ports
 Port                    Dir    Width  Clock        Function
 ======================  =====  =====  ===========  ==================================================
 ``clk``                 in     1      ---          Compute clock, 850 MHz (1.176 ns)
-``clk_reg``             in     1      ---          Register-port clock, 200 MHz, asynchronous to ``clk``
+``clk_reg``             in     1      ---          Register-port clock, 200 MHz at most, 110 MHz at least, asynchronous to ``clk``
 ``rst_n``               in     1      async        Compute-domain reset, active low
 ``rst_reg_n``           in     1      async        Register-domain reset, active low
 ``cov_tvalid``          in     1      ``clk``      Covariance stream
@@ -69,7 +69,7 @@ Bit  Flag
 
 Bits 23:4 of that field are zero.
 
-Packets pair in order: the n-th covariance packet after reset goes with the n-th channel packet. A packet always consumes one matrix. A ``tlast`` before the last beat ends the packet there and the missing beats are taken as zero. A packet whose last beat has no ``tlast`` ends at that beat, and every beat up to and including the next one with ``tlast`` is accepted and dropped. Both cases set the framing flag of that matrix and the sticky STATUS bit.
+Packets pair in order: the n-th covariance packet after reset goes with the n-th channel packet. A packet always consumes one matrix. A ``tlast`` before the last beat ends the packet there and the missing beats are taken as zero. A packet whose last beat has no ``tlast`` ends at that beat, and every beat up to and including the next one with ``tlast`` is accepted and dropped. Both cases set the framing flag of that matrix and the sticky STATUS bit. The block does not realign the streams after a framing error. A missing or extra ``tlast`` leaves every later pair shifted, with no further flag, so firmware that sees STATUS bit 6 resets the block and both sources together.
 
 The weights of matrix n leave in order, one packet per matrix, and never before its covariance and channel packets have been taken whole. ``wgt_tready`` may be held low for any time. No beat is lost or repeated, and the block stalls its inputs as needed. Throughput is stated with ``wgt_tready`` held high: one matrix every 448 cycles or fewer in sustained operation.
 
@@ -82,13 +82,15 @@ The register port is a four-phase handshake on ``clk_reg``. The master drives ``
 Address  Name            Access  Reset       Contents
 =======  ==============  ======  ==========  ============================================================
 0x00     ID              RO      0x49524301  Identification
-0x01     CTRL            RW      0x00000000  Bit 0 enable: while 0, no new covariance packet is accepted
+0x01     CTRL            RW      0x00000000  Bit 0 enable: while 0, no new covariance packet is accepted. Channel packets are accepted whatever the enable, while a buffer set is free for them
 0x02     DIAG_LOAD       RW      0x00000000  Bits 23:0 FP24 diagonal loading
 0x03     STATUS          RO/W1C  0x00000000  See below
 0x04     DONE_COUNT      RO      0x00000000  Inversions completed (SINR beat accepted), wraps at 2^32
-0x05     LAST_CYCLES     RO      0x00000000  ``clk`` cycles from the previous SINR beat accepted (or the end of reset) to the last SINR beat accepted
+0x05     LAST_CYCLES     RO      0x00000000  ``clk`` cycles from the previous SINR beat accepted (or from the first ``clk`` edge after the domain leaves reset) to the last SINR beat accepted
 other    ---             RO      0           Reads give 0, writes are ignored and acknowledged
 =======  ==============  ======  ==========  ============================================================
+
+Bits that the tables do not name read 0, and writes to them are ignored.
 
 STATUS:
 
@@ -96,7 +98,7 @@ STATUS:
 Bit   Access  Meaning
 ====  ======  ==========================================================
 0     RO      busy: a packet is part way in (the dropping of extra beats after a late ``tlast`` included), or a matrix is anywhere between the buffer and its SINR beat
-2:1   RO      buffer sets holding a matrix (0 to 2)
+2:1   RO      buffer sets holding a matrix (0 to 2). A set counts from the cycle after both its packets are written whole (an early-ended packet after its zero fill) until its channel rows have been read for the SINR, a few cycles before the SINR beat. A packet that waits whole for its partner counts in neither bit 0 nor bits 2:1.
 4     W1C     pivot, sticky
 5     W1C     saturation, sticky
 6     W1C     framing, sticky (either stream)
@@ -110,7 +112,7 @@ Each sticky bit is set when a matrix's SINR beat is accepted and that matrix car
 Shared resources
 ----------------
 
-A covariance beat and a channel beat that would start writing the same SRAM in the same cycle are ordered with the channel beat first, and the covariance beat starts after the channel beat's three words. A beat that has started is never interrupted. At most two channel packets can go ahead of a covariance beat in this way, so a covariance beat waits at most about 24 cycles. The order shows at the ports only in the timing of ``cov_tready`` and ``chan_tready``, and never in the results.
+A covariance beat and a channel beat that would start writing the same SRAM in the same cycle are ordered with the channel beat first, and the covariance beat starts after the channel beat's three words. A beat that has started is never interrupted. At most two channel packets can go ahead of a covariance beat in this way, so a covariance beat waits at most about 24 cycles. That bound covers contention alone. A covariance beat also waits while the missing beats of an early-ended packet are written as zero, three cycles each, and while no buffer set is free. The order shows at the ports only in the timing of ``cov_tready`` and ``chan_tready``, and never in the results.
 
 A DIAG_LOAD write that meets a covariance packet applies as stated under Registers. A register request that meets a reset of either domain is served as stated under Resets.
 
@@ -119,7 +121,7 @@ Resets
 
 Each reset is asynchronous at its pin and synchronized in its own domain by two flops. A domain enters reset in the second ``clk`` (or ``clk_reg``) rising edge after its reset pin falls, and leaves it on the second rising edge after the pin rises.
 
-``rst_n`` resets the whole ``clk`` domain: the stream interfaces, the covariance buffer's state, the array, the weights output and the register file (CTRL, DIAG_LOAD, STATUS and the counters). From the cycle it enters reset ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. A register request pending across the crossing is not served until ``rst_n`` has ended, and is then served once. The minimum length of ``rst_n`` is 16 ``clk`` cycles.
+``rst_n`` resets the whole ``clk`` domain: the stream interfaces, the covariance buffer's state, the array, the weights output and the register file (CTRL, DIAG_LOAD, STATUS and the counters). From the cycle it enters reset ``cov_tready``, ``chan_tready`` and ``wgt_tvalid`` are low. A register request pending across the crossing is not served until ``rst_n`` has ended, and is then served once. The minimum length of ``rst_n`` is 16 ``clk`` cycles with ``clk_reg`` at 110 MHz or faster.
 
 The handshake outputs fall just after the edge at which the domain enters reset, so a beat can still be transferred on that edge. None can be transferred from the next edge up to and including the edge at which the domain leaves reset. The block drops every beat it took before it entered reset, whole packets included, and sends no weights for them. After ``rst_n`` ends, the first covariance packet and the first channel packet transferred after the domain leaves reset form the first pair, and later packets pair in order from there.
 

@@ -201,7 +201,7 @@ Clocks and resets
 
 Both resets are synchronized in their own domains and are synchronous behind the synchronizers, because the ASAP7 scan flops have no asynchronous reset. A domain enters reset in the cycle in which its synchronizer output asserts. The port handshake registers are reset from that output directly. From that cycle on, the domain's ports accept nothing. The synchronized ``rst_n`` is pipelined once in the strip and once in each tile for the array. The element registers and the SRAMs have no reset, and every matrix overwrites them.
 
-A register request crosses into the ``clk`` domain as a four-phase handshake, so a reset of either side leaves it recoverable. The front end starts a request only when the synchronized acknowledge is low, and a request still raised after a compute reset is served once that reset ends. What each reset does at the ports, and its minimum length, are specified in Biela-IRC interface, section Resets.
+A register request crosses into the ``clk`` domain as a four-phase handshake, so a reset of either side leaves it recoverable. The front end starts a request only when the synchronized acknowledge is low, and a request still raised after a compute reset is served once that reset ends. The shortest compute reset must still outlast one hand-back. If the front end has caught the acknowledge of a request that the reset cut short, it drops the request two ``clk_reg`` cycles later, and the ``clk`` side must not see it still raised when it samples again after the reset. The acknowledge falls in the first cycle of the reset and the request is sampled again 16 ``clk`` cycles later (18.8 ns), so two ``clk_reg`` periods must be shorter than that, which holds above 106 MHz. We state 110 MHz as the slowest register clock. What each reset does at the ports, and its minimum length, are specified in Biela-IRC interface, section Resets.
 
 Scan
 ----
