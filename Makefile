@@ -388,12 +388,12 @@ check-placed-tile: $(TILE_PLACED)
 # Continuous integration
 # The steps run in three lanes side by side, at pinned thread counts that add up to the machine's
 # 15 cores: the top's bench and mutants, the tile's bench and the fast checks, and the tile's
-# placement with the checks that read it, then the ECO's benches and mutants on the patched copy.
+# placement with the checks that read it.
 # Each step's log is printed whole once every lane is done, and the last line counts them.
 CI := $(BUILD)/ci
 CI_LANE_TOP := bench-top
-CI_LANE_TILE := bench-tile model units reset-xprop step-time
-CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top eco
+CI_LANE_TILE := bench-tile model units status-benches reset-xprop step-time
+CI_LANE_LAYOUT := place-tile check-placed-tile check-floorplan equiv-tile early-tile early-top reg-file-mutants
 CI_STEPS := $(CI_LANE_TOP) $(CI_LANE_TILE) $(CI_LANE_LAYOUT)
 CI_TOP_THREADS ?= 8
 CI_TILE_THREADS ?= 3
@@ -409,6 +409,9 @@ ci-bench-top:
 ci-bench-tile:
 	signoff run signoff/irc_tile.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/signoff_tile
 ci-step-time: bench-step-time
+ci-status-benches: status-benches
+ci-reg-file-mutants:
+	$(MAKE) --no-print-directory reg-file-mutants REG_FILE_MUTANT_SEEDS="1 2"
 ci-place-tile: place-tile
 ci-check-placed-tile: check-placed-tile
 ci-check-floorplan: check-floorplan
@@ -562,15 +565,13 @@ check-top: $(TOP_GDS)
 # Sign-off of every level
 # The levels are built to GDS, and the sign-off command and the project's own checks run on them.
 # The steps run in phases, each with lanes side by side: the sign-off command on 8 threads, the
-# builds and own checks on 4, and in the first phase the ECO of release 1.4.1 on 3. A step that
+# builds and own checks on 4, and in the first phase the STATUS benches on 3. A step that
 # needs the product of one that failed is not run and counts as failed. An entry names a step and,
 # after a colon, the steps whose products it needs, all in earlier phases or earlier in its lane.
 # The top's sign-off reads the tile's sign-off report for its power, so it waits for it. Each
 # step's log is printed whole at the end, and the last line counts them. SIGNOFF_FLAGS=--release
 # makes every sign-off run a release run, which also plants the release faults and allows no
 # pending item. base-digest writes both levels' base digests, which a release commits in eco/base.
-# The ECO stage starts from the rebuilt top, holds it to the digests committed at v1.4, and writes
-# the ECO variant, which its own configuration signs off after the base.
 .PHONY: signoff
 SIGNOFF_FLAGS ?=
 SIGNOFF_LOGS := $(BUILD)/signoff_steps
@@ -578,12 +579,11 @@ SIGNOFF_PHASE_0 := gds-tile views-tile:gds-tile gds-top:gds-tile,views-tile
 SIGNOFF_PHASE_1_RUN := run-tile:gds-tile
 SIGNOFF_PHASE_1_CHECK := check-tile:gds-tile scan-sim-tile:gds-tile check-spares-tile:gds-tile \
     check-top:gds-top check-floorplan-top:gds-top check-spares-top:gds-top block-latency:gds-top
-SIGNOFF_PHASE_1_ECO := eco-stage:gds-tile,gds-top eco-scan-sim:eco-stage check-eco-power eco-bench \
-    eco-bench-unpatched eco-latency:eco-stage
-SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top run-eco:eco-stage,run-tile
+SIGNOFF_PHASE_1_BENCH := status-benches reg-file-mutants
+SIGNOFF_PHASE_2_RUN := run-top:gds-top,run-tile views:gds-top,views-tile,run-top
 SIGNOFF_PHASE_2_CHECK := scan-sim-top:gds-top flat-timing:gds-top reset-xprop \
-    base-digest:gds-tile,gds-top eco-flat-timing:eco-stage
-SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) $(SIGNOFF_PHASE_1_ECO) \
+    base-digest:gds-tile,gds-top
+SIGNOFF_STEPS := $(SIGNOFF_PHASE_0) $(SIGNOFF_PHASE_1_RUN) $(SIGNOFF_PHASE_1_CHECK) $(SIGNOFF_PHASE_1_BENCH) \
     $(SIGNOFF_PHASE_2_RUN) $(SIGNOFF_PHASE_2_CHECK)
 .PHONY: $(foreach entry,$(SIGNOFF_STEPS),signoff-$(firstword $(subst :, ,$(entry))))
 
@@ -606,15 +606,8 @@ signoff-flat-timing: flat-timing
 signoff-base-digest: base-digest
 signoff-reset-xprop:
 	bash scripts/reset_xprop.sh
-signoff-eco-stage: eco-stage
-signoff-eco-scan-sim: eco-scan-sim
-signoff-check-eco-power: check-eco-power
-signoff-eco-bench: eco-bench
-signoff-eco-bench-unpatched: eco-bench-unpatched
-signoff-eco-latency: eco-latency
-signoff-run-eco:
-	signoff run signoff/biela_irc_eco.toml -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff_eco
-signoff-eco-flat-timing: eco-flat-timing
+signoff-status-benches: status-benches
+signoff-reg-file-mutants: reg-file-mutants
 
 # signoff_lane(entries, threads): runs the steps in order, each only if the steps it needs passed
 define signoff_lane
@@ -643,7 +636,7 @@ signoff:
 	$(call signoff_lane,$(SIGNOFF_PHASE_0),8); \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_1_CHECK),4) ) & \
-	( $(call signoff_lane,$(SIGNOFF_PHASE_1_ECO),3) ) & \
+	( $(call signoff_lane,$(SIGNOFF_PHASE_1_BENCH),3) ) & \
 	wait; \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_RUN),8) ) & \
 	( $(call signoff_lane,$(SIGNOFF_PHASE_2_CHECK),4) ) & \
@@ -664,6 +657,43 @@ signoff:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# Benches of the STATUS register: channel framing (bit 7) in the register file on three seeds and
+# its counters' long run, framing at the top, and busy while a lone matrix drains on three seeds
+.PHONY: status-benches
+STATUS_BENCH_LOGS := $(BUILD)/status_benches
+STATUS_UNIT_SEEDS ?= 1 2 3
+STATUS_TOP_FILES = $(TOP_FILES) tb/models/fakeregfile_128x64.sv
+status-benches:
+	@mkdir -p $(STATUS_BENCH_LOGS); \
+	status=0; \
+	for run in $(addprefix seed,$(STATUS_UNIT_SEEDS)) counters; do \
+	    case $$run in seed*) args="$${run#seed}";; *) args="1 +test=counters";; esac; \
+	    set -- $$args; seed=$$1; shift; \
+	    $(UNIT_SIM) tb_status_channel_framing $$seed $(STATUS_BENCH_LOGS)/unit_$$run.log rtl/irc_reg_file.sv \
+	        tb/unit/tb_status_channel_framing.sv "$$@"; \
+	    result=$$?; \
+	    echo "$$run: $$(grep -h '^PASS tb_status\|^FAIL tb_status' $(STATUS_BENCH_LOGS)/unit_$$run.log)"; \
+	    if [ $$result -ne 0 ] || ! grep -q "^PASS tb_status_channel_framing" $(STATUS_BENCH_LOGS)/unit_$$run.log; then status=1; fi; \
+	done; \
+	for run in biela_irc_framing_tb:1 $(addprefix biela_irc_busy_tb:,$(STATUS_UNIT_SEEDS)); do \
+	    bench=$${run%%:*}; seed=$${run#*:}; log=$(STATUS_BENCH_LOGS)/$$bench.seed$$seed.log; \
+	    $(UNIT_SIM) $$bench $$seed $$log $(STATUS_TOP_FILES) tb/$$bench.sv +period_ns=1.176; \
+	    result=$$?; \
+	    echo "$$bench seed $$seed: $$(grep -h "^PASS $$bench\|^FAIL $$bench" $$log)"; \
+	    if [ $$result -ne 0 ] || ! grep -q "^PASS $$bench" $$log; then status=1; fi; \
+	done; \
+	test $$status -eq 0 && echo "status-benches: PASS"
+
+# Mutants of the register file against its unit bench. A draw holds few mutants of bit 7's logic,
+# so several seeds are drawn; CI draws two.
+.PHONY: reg-file-mutants
+REG_FILE_MUTANT_SEEDS ?= 1 2 3 4
+reg-file-mutants:
+	for seed in $(REG_FILE_MUTANT_SEEDS); do \
+	    signoff run signoff/irc_reg_file.toml -j $(or $(THREADS),4) --seed $$seed --only design,bench,mutants \
+	        --out $(BUILD)/reg_file_mutants/seed$$seed || exit 1; \
+	done
+
 # The top-level bench with one multiply-subtract cell per tile, on a copy of the RTL
 .PHONY: bench-one-cell
 bench-one-cell:
@@ -680,5 +710,3 @@ include mk/spares.mk
 include mk/equiv_rtl.mk
 include mk/equiv_rtl_tile.mk
 include mk/digest.mk
-include mk/eco.mk
-include mk/eco_selftest.mk

@@ -31,6 +31,7 @@ module irc_reg_file (
   logic        sticky_pivot;
   logic        sticky_saturation;
   logic        sticky_framing;
+  logic        sticky_channel_framing;
   logic [31:0] done_count;
   logic [31:0] last_cycles;
   logic [31:0] cycles_since;
@@ -62,6 +63,7 @@ module irc_reg_file (
       sticky_pivot <= 1'b0;
       sticky_saturation <= 1'b0;
       sticky_framing <= 1'b0;
+      sticky_channel_framing <= 1'b0;
     end else begin
       sticky_pivot <= (sticky_pivot && !(status_write && wdata[4]))
                       || (evt_done && evt_flags[0]);
@@ -69,6 +71,8 @@ module irc_reg_file (
                            || (evt_done && evt_flags[1]);
       sticky_framing <= (sticky_framing && !(status_write && wdata[6]))
                         || (evt_done && (evt_flags[2] || evt_flags[3]));
+      sticky_channel_framing <= (sticky_channel_framing && !(status_write && wdata[7]))
+                                || (evt_done && evt_flags[3]);
     end
   end
 
@@ -93,7 +97,7 @@ module irc_reg_file (
       ADDR_ID: read_data = ID_VALUE;
       ADDR_CTRL: read_data = {31'd0, ctrl_enable};
       ADDR_DIAG_LOAD: read_data = {8'd0, diag_load};
-      ADDR_STATUS: read_data = {25'd0, sticky_framing, sticky_saturation, sticky_pivot, 1'b0, stat_sets, stat_busy};
+      ADDR_STATUS: read_data = {24'd0, sticky_channel_framing, sticky_framing, sticky_saturation, sticky_pivot, 1'b0, stat_sets, stat_busy};
       ADDR_DONE_COUNT: read_data = done_count;
       ADDR_LAST_CYCLES: read_data = last_cycles;
       default: read_data = '0;

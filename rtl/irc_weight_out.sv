@@ -138,7 +138,6 @@ module irc_weight_out
   end
 
   assign drained = (rows_drained == 5'd16);
-  assign busy = active || wgt_tvalid;
   assign drain_row = drain_target[1:0];
 
   always_comb begin
@@ -500,6 +499,10 @@ module irc_weight_out
   end
 
   assign wgt_tvalid = out_valid & rst_port_n;
+
+  // Busy until the stream takes the SINR beat. A beat that waits in the buffer for the output
+  // register counts too, since active has fallen by then and wgt_tvalid has not risen.
+  assign busy = active || wgt_tvalid || (|entry_full);
 
   always_ff @(posedge clk) begin
     if (out_load) begin

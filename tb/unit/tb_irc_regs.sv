@@ -88,7 +88,7 @@ module tb_irc_regs;
   // Reference of the register file, stepped on every clk edge
   logic        model_enable;
   logic [23:0] model_diag_load;
-  logic [2:0]  model_sticky;
+  logic [3:0]  model_sticky;
   logic [31:0] model_done_count;
   logic [31:0] model_last_cycles;
   logic [31:0] model_cycles;
@@ -98,7 +98,7 @@ module tb_irc_regs;
       8'h00: return 32'h4952_4301;
       8'h01: return {31'd0, model_enable};
       8'h02: return {8'd0, model_diag_load};
-      8'h03: return {25'd0, model_sticky, 1'b0, stat_sets, stat_busy};
+      8'h03: return {24'd0, model_sticky, 1'b0, stat_sets, stat_busy};
       8'h04: return model_done_count;
       8'h05: return model_last_cycles;
       default: return '0;
@@ -124,7 +124,7 @@ module tb_irc_regs;
       reset_epoch++;
       if (dut.access) fail("access during compute reset");
     end else if (model_valid) begin
-      logic [2:0] clear;
+      logic [3:0] clear;
       clear = '0;
       if (dut.access) begin
         if (taken < 0) begin
@@ -143,14 +143,14 @@ module tb_irc_regs;
             case (request_addr[taken])
               8'h01: model_enable = request_wdata[taken][0];
               8'h02: model_diag_load = request_wdata[taken][23:0];
-              8'h03: clear = request_wdata[taken][6:4];
+              8'h03: clear = request_wdata[taken][7:4];
               default: ;
             endcase
           end
         end
       end
       model_sticky = (model_sticky & ~clear)
-                     | (evt_done ? {evt_flags[3] | evt_flags[2], evt_flags[1], evt_flags[0]} : 3'b000);
+                     | (evt_done ? {evt_flags[3], evt_flags[3] | evt_flags[2], evt_flags[1], evt_flags[0]} : 4'b0000);
       if (evt_done) begin
         model_done_count = model_done_count + 1;
         model_last_cycles = model_cycles;
