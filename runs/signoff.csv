@@ -1,18 +1,18 @@
 name,figure,value
 biela_irc,bench_inversion_cycles,397.9
-biela_irc,cell_area_um2,7942.28
+biela_irc,cell_area_um2,7948.42
 biela_irc,core_area_um2,158257
 biela_irc,die_area_um2,159986
-biela_irc,excepted_endpoints,384
+biela_irc,excepted_endpoints,388
 biela_irc,exceptions,16
-biela_irc,hold_slack_ns,0.008445
+biela_irc,hold_slack_ns,0.008135
 biela_irc,max_delays_ns,16.176
 biela_irc,period_ns,1.176
-biela_irc,power_mw,186.986
-biela_irc,setup_slack_ns,0.128514
-biela_irc,synth_cells,40936
-biela_irc,timed_endpoints,46836
-biela_irc,wire_length_um,626798
+biela_irc,power_mw,186.669
+biela_irc,setup_slack_ns,0.131554
+biela_irc,synth_cells,40797
+biela_irc,timed_endpoints,46840
+biela_irc,wire_length_um,631741
 biela_irc_eco,bench_inversion_cycles,397.9
 biela_irc_eco,cell_area_um2,7942.28
 biela_irc_eco,core_area_um2,158257
