@@ -274,7 +274,7 @@ Release 1.4 adds spare cells to both levels (Biela-IRC floorplan, section Spare 
 The metal-only ECO of release 1.4.1
 -----------------------------------
 
-Release 1.4.1 adds STATUS bit 7 to release 1.4 by connecting spare cells in metal (Biela-IRC release notes, section Release 1.4.1). The cases below are the ways in which such an ECO commonly goes wrong without a visible failure, each held by a check of the release run.
+Release 1.4.1 adds STATUS bit 7 to release 1.4 by connecting spare cells in metal (Biela-IRC release notes, section Release 1.4.1). The cases below are the ways in which such an ECO commonly goes wrong without a visible failure, each held by a check of that release's run. Release 1.5 puts bit 7 into the RTL and a new layout, and these checks run with the ECO at commit 68b9dbd.
 
 .. list-table::
    :header-rows: 1
@@ -310,3 +310,33 @@ Release 1.4.1 adds STATUS bit 7 to release 1.4 by connecting spare cells in meta
      - high
      - The stage takes a spare flop only on the new register's own clock, traced from the spare's clock pin back to its port, the nearest to the registers of the new register's module: ``spare_file_dff_3`` on ``clk``.
      - ``eco_logic.py`` stops when no spare flop on the register's clock is left. The sign-off command's ``crossings`` and ``equiv`` checks of the ECO's configuration (each register's clock and edge) see a flop on the wrong clock.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of the top with STATUS bit 7 and the busy repair in its RTL (Biela-IRC release notes, section Release 1.5). The cases below come from the repair and from the metal-only ECO that was tried for it first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 3 32 7 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 39
+     - A lone matrix: in the cycle after its SINR beat is written into the weight output's buffer, busy is 0 and the pivot flag not yet set, so a STATUS read there returns 0x00. Firmware that polls for idle then reads the flags and DONE_COUNT before the matrix has moved them.
+     - high
+     - Busy also holds while any buffer entry holds a beat (``active || wgt_tvalid || (|entry_full)`` in ``irc_weight_out``).
+     - ``tb/biela_irc_busy_tb.sv`` (``make status-benches``): a STATUS read in every cycle of the drain, with the SINR beat taken at once and held, and random traffic in which busy may fall only with nothing in flight. It fails on release 1.4's RTL (run record STATUS busy while a lone matrix drains).
+   * - 40
+     - The same kind of gap at another hand-over (loader to buffer set, buffer set to sequencer, sequencer to weight output), shown only where no other unit is busy.
+     - medium
+     - None needed: the random-traffic test of ``biela_irc_busy_tb`` judges every fall of the top's busy over 32 matrices a seed and found none but row 39's.
+     - ``make status-benches``, seeds 1 to 3.
+   * - 41
+     - The ECO stage finds the changed points by simulating both netlists on random register states, so a change that shows only under a rare condition (here a read with every other busy term at 0) is left out of the change list, and the stage reports success.
+     - high
+     - Not fixed in the stage, which is outside the build from release 1.5. A change is put in metal only if the ECO's own sign-off configuration, whose equivalence check proves the ECO's layout against the patched netlist, passes.
+     - The stage's run with the busy patch (run record STATUS busy while a lone matrix drains, section Metal-only ECO tried first).

@@ -3,16 +3,17 @@ Biela-IRC integration notes
 
 Biela-IRC is delivered as a hard block for the baseband SoC of the radio unit, which carries four of them, one for each uplink carrier. The block is the top ``biela_irc``, with 16 copies of the hardened tile ``irc_tile`` and four ``fakeregfile_128x64`` SRAMs inside. It takes the covariance from the estimator, which is placed next to it, and the channel columns on a second stream, and it sends the weights to the equalizer. What is seen at its ports and registers is specified in Biela-IRC interface.
 
-These notes describe release 1.4, released at commit 60ef910. Its pins, budgets, clocks, resets, die and bump array are those of release 1.3. It adds spare cells to both levels for later metal-only changes (Spare cells, below), and its function is unchanged. The figures come from the runs below.
+These notes describe release 1.5, released at commit 842e9e1. Its pins, budgets, clocks, resets, die and bump array are those of release 1.4, and both levels keep release 1.4's spare cells for later metal-only changes (Spare cells, below). For firmware, STATUS busy now holds until a matrix's SINR beat is accepted and STATUS bit 7 reports a channel framing error (Release 1.5, below). The figures come from the runs below.
 
 =============  ==========================================================================================================
 Run            What it is
 =============  ==========================================================================================================
-Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of 60ef910 from an empty build folder: the sign-off
+Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of 842e9e1 from an empty build folder: the sign-off
                command at both levels (Tile sign-off, Top sign-off), the latency, cell-mix, floorplan, spare, scan,
-               views, flat-timing and digest steps (run record Release sign-off run, section Release 1.4)
-Power corners  ``make power-corners`` on a routed build of 60ef910 identical to the release run's (the same DEF at
-               both levels): both levels' power and IR checks at TT and FF (run record Power and IR drop at SS, TT and FF)
+               views, flat-timing and digest steps and the STATUS benches (run record Release sign-off run, section
+               Release 1.5)
+Power corners  ``make power-corners`` on release 1.4's build of 60ef910, not run on release 1.5: both levels' power
+               and IR checks at TT and FF (run record Power and IR drop at SS, TT and FF)
 =============  ==========================================================================================================
 
 Instantiation
@@ -67,7 +68,7 @@ Slack       The worst setup and hold slack over both modes and all corners lie w
             figures in ``runs/signoff.csv``
 ==========  ===================================================================================================
 
-In the release run of 1.4 the set check left none of the top's 59,805 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack were 127.6 and 8.4 ps, within 23.5 ps of the record's 128.5 and 8.4 ps.
+In the release run of 1.5 the set check left none of the top's 59,866 loaded nets unannotated in either mode at any corner, and its worst setup and hold slack were 113.5 and 8.2 ps, within 23.5 ps of the record's 131.6 and 8.1 ps.
 
 The SRAM is the kit's ``fakeregfile_128x64`` (8.36 um by 33.6 um). The kit gives it an abstract and a Liberty view at typical conditions only, and no layout. Timing and power figures that involve the SRAM are therefore estimates, and on the chip a memory of the same outline and pins takes its place.
 
@@ -79,12 +80,12 @@ Clocks
 ======================  ========================  ===========  ===========  ===================  ==============================
 Corner                  Every register of clk     Mean         Block skew   Skew in a tile, max  Tile's own latency
 ======================  ========================  ===========  ===========  ===================  ==============================
-SS                      521.2 to 548.7            534.1        27.5         24.6                 222.8 to 247.4
-TT                      377.2 to 408.9            396.0        31.7         19.0                 155.9 to 174.8
-FF                      289.8 to 333.2            318.2        43.3         19.0                 117.6 to 136.6
+SS                      520.1 to 561.2            535.1        41.1         24.6                 222.8 to 247.4
+TT                      386.5 to 408.0            396.5        21.5         19.0                 155.9 to 174.8
+FF                      296.3 to 332.4            318.4        36.1         19.0                 117.6 to 136.6
 ======================  ========================  ===========  ===========  ===================  ==============================
 
-The figures are those of the release run of 1.4 (``make block-latency`` and ``make check-tile``), and they count the spare flops, which are sinks of the ungated branch like every other register. The specification's limit is 595 ps at SS, and 46.3 ps remain at the latest register. The SRAM clock pins are reached at 537.6 to 541.6 ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
+The figures are those of the release run of 1.5 (``make block-latency`` and ``make check-tile``), and they count the spare flops, which are sinks of the ungated branch like every other register. The specification's limit is 595 ps at SS, and 33.8 ps remain at the latest register, one of the strip's own (542.6 to 561.2 ps, the tiles' registers 520.1 to 547.6 ps). The SRAM clock pins are reached at 544.5 to 547.1 ps at SS, and that figure rests on the SRAM's typical-only model. The tile's own latency must lie inside the specification's 200 to 260 ps at SS.
 
 The port budgets below count from the mean arrival at the top's own port registers, as sign-off measures it. Biela-IRC constraints, section Port reference, says how any other timing of the top must take this reference.
 
@@ -116,7 +117,7 @@ Ports                      Mode   Clock         Budget            Note
 every other port           shift  as func       4000 ps
 =========================  =====  ============  ================  ==============================================
 
-Top sign-off met every budget, with a worst setup slack of 128.5 ps at SS and a worst hold slack of 8.4 ps at FF over both modes. The top is timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views. In Tile sign-off the worst setup slack is 20.8 ps at SS and the worst hold slack 6.1 ps at FF. The tile's return-bus budgets are 600 ps on ``rt_in`` and 376 ps on ``rt_out`` in functional mode, as Biela-IRC constraints, section Tile budgets, derives them.
+Top sign-off met every budget, with a worst setup slack of 131.6 ps at SS and a worst hold slack of 8.1 ps at FF over both modes. The top is timed there on the tile's Liberty views, so the slack of paths through a tile rests on those views. In Tile sign-off the worst setup slack is 20.8 ps at SS and the worst hold slack 6.1 ps at FF. The tile's return-bus budgets are 600 ps on ``rt_in`` and 376 ps on ``rt_out`` in functional mode, as Biela-IRC constraints, section Tile budgets, derives them.
 
 Resets
 ------
@@ -199,12 +200,12 @@ Both levels hold spare cells for later changes in metal alone: 243 in each tile 
 
 The release commits a digest of each level's base layers in ``eco/base/``. A metal-only change to this release rebuilds it from the release's sources and holds the rebuilt layout to that digest (``make check-base-digest``) before it changes anything, so that the change fits the masks that were released.
 
-Release 1.4.1
--------------
+Release 1.5
+-----------
 
-Release 1.4.1 adds STATUS bit 7, channel framing, sticky and W1C (Biela-IRC interface, section Registers). For firmware it is the only change: bit 6 keeps its meaning (a framing error on either stream), every other bit and register is as in release 1.4, and bit 7 reads 0 in release 1.4, so only release 1.4.1 tells a channel framing error from a covariance one. A clear that writes back what it read also clears bit 7.
+For firmware, release 1.5 changes two things in STATUS (Biela-IRC interface, section Registers). Busy (bit 0) now stays 1 for a matrix until its SINR beat is accepted. In release 1.4 a read in the one cycle before a lone matrix's SINR beat was offered could return 0x00, so a driver that polled for idle and then read the flags and DONE_COUNT could miss the last matrix. Bit 7 is new: channel framing, sticky and W1C, set with bit 6 when a matrix's channel packet was misframed, so that a channel framing error can be told from a covariance one. It reads 0 in release 1.4, and a clear that writes back what it read also clears it. Every other bit and register is as in release 1.4.
 
-The change is in metal: release 1.4's base layers and the masks from V3 up are unchanged, and only M1, V1, M2, V2 and M3 differ. The ports, pins, die, bump array, budgets, clocks, resets and scan chains are those of release 1.4. The tile is unchanged, so ``irc_tile``'s GDS, LEF, Liberty views, netlist and parasitics are release 1.4's. For the top, the ECO variant's results (``results/asap7/biela_irc/eco/``: GDS, DEF, netlist, SPEF and SDC) take the place of the base's; ``make eco-views`` collects them with the tile's into a hand-off set, as ``make views`` does for release 1.4; it is not a step of ``make signoff`` and has not been run yet. Seven spare cells are now in use (``spare_file_dff_3``, ``spare_file_ao22_0``, ``spare_file_nor2_0``, ``spare_file_nor2_3``, ``spare_file_nand2_0``, ``spare_file_or2_1`` and ``spare_reg_and2_0``), and the other 392 of the top and all of the tiles' stay free (run record The ECO of STATUS bit 7 in metal).
+The tile is unchanged, so ``irc_tile``'s GDS, LEF, Liberty views, netlist and parasitics are release 1.4's. The top is a new layout on release 1.4's floorplan, pins, power grid and bump array, so every one of its masks and views is new, and its spare cells are all free again.
 
 Estimates and checks left out
 -----------------------------
@@ -217,14 +218,14 @@ Item                              What rests on an estimate or was left out
 SRAM timing                       Typical-only Liberty view, derated by 10% each way in place of 5%. Every path that touches an SRAM, and the SRAM clock arrivals, are estimates
 SRAM layout                       None. DRC and LVS take the SRAM as its LEF pins, and the chip must place a memory of the same outline and pins
 SRAM power                        Typical Liberty only, so the block's power and IR drop are estimates
-Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.4, flat timing in OpenSTA agreed with the views within 4.18 ps on every slack, in both modes and at every corner, against the specification's 10 ps. Shift mode is timed there with ``scan_en`` free, so that the tiles' clock gates pass the clock (run record Flat timing against the tile's views)
+Top timing                        Timed on the tile's Liberty views, not flat. In the release run of 1.5, flat timing in OpenSTA agreed with the views within 3.50 ps on every slack, in both modes and at every corner, against the specification's 10 ps. Shift mode is timed there with ``scan_en`` free, so that the tiles' clock gates pass the clock (run record Flat timing against the tile's views)
 Timer agreement                   Flat timing and the latency check run in OpenSTA, as sign-off does, and the flow's own timer runs with its joint-inputs setting off (tools page, section Which timer)
 RC corners                        One set of RC rules serves the slow and the fast corner
 DRC                               The deck runs on 326 of the top's 1,628 windows and 36 of the tile's 81. Markers in rules that stock ASAP7 blocks break too are not judged
 LVS                               ASAP7 has no LVS deck. The metal and vias of the GDS are traced to the cells' pins, no device is extracted, and the top's check does not look inside the tiles
 Antennas                          The kit has no antenna rules, so none were checked
 Power                             No glitch power. Each tile counted at one copy's figure. TT and FF come from the top's run with the tile's power of that corner given in a generated copy of its configuration
-Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's 33,399 compare points and 231 of the tile's 11,487 rest on random simulation, not proof, all of them registers of significand products. Against release 1.2's RTL, the pivot unit and the whole loader were not proved and rest on simulation, and the reciprocal of release 1.4 is proved equal to release 1.3's (run record Equivalence of release 1.3's RTL with release 1.2). The spare flops are registers that the RTL does not hold, and they feed only the scan chains, which are compared with ``scan_en`` at 0
+Equivalence                       Made with ``scan_en`` at 0 and the scan outputs not compared. 246 of the top's 33,401 compare points and 231 of the tile's 11,487 rest on random simulation, not proof, all of them registers of significand products. Against release 1.2's RTL, the pivot unit and the whole loader were not proved and rest on simulation, and the reciprocal of release 1.4 is proved equal to release 1.3's (run record Equivalence of release 1.3's RTL with release 1.2). The spare flops are registers that the RTL does not hold, and they feed only the scan chains, which are compared with ``scan_en`` at 0
 Clock crossings                   Structure only. Shift mode was not searched
 Routing                           Nets with a wider rule are held to the LEF spacing, not to their own rule's. The top's global routes end with no edge over capacity, and detailed routing with no violation
 Fanout                            Limited by neither Liberty nor the SDC
@@ -236,18 +237,18 @@ IR corners                        The sign-off command's IR check runs at SS. TT
 Status
 ------
 
-The pending list is empty, and release 1.4 is signed off: its release run gave SIGNOFF PASS at both levels, and every step of our own passed.
+The pending list is empty, and release 1.5 is signed off: its release run gave SIGNOFF PASS at both levels, and every step of our own passed.
 
 =============  ===============================  ===========================================================
 Run            Verdict                          Note
 =============  ===============================  ===========================================================
 Tile sign-off  SIGNOFF PASS, 29 checks          setup +20.8 ps, hold +6.1 ps, IR 0.31% at SS, 6 of 6 release
                                                 faults caught
-Top sign-off   SIGNOFF PASS, 31 checks          setup +128.5 ps, hold +8.4 ps, IR 1.82% at SS, mutants 28
+Top sign-off   SIGNOFF PASS, 31 checks          setup +131.6 ps, hold +8.1 ps, IR 1.82% at SS, mutants 28
                                                 of 30 and 20 of 20, coverage 99.1% of lines and 99.2% of
                                                 branches, 4 of 4 release faults caught
-Release run    17 of 17 steps passed            flat timing within 4.18 ps in both modes at every corner,
-                                                spare checks and base digests of both levels passed
+Release run    19 of 19 steps passed            flat timing within 3.50 ps in both modes at every corner,
+                                                spare checks, STATUS benches and base digests passed
 =============  ===============================  ===========================================================
 
-Biela-IRC release 1.4 says what changed since release 1.3.
+Biela-IRC releases, section Release 1.5, says what changed since release 1.4.

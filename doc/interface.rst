@@ -97,17 +97,17 @@ STATUS:
 ====  ======  ==========================================================
 Bit   Access  Meaning
 ====  ======  ==========================================================
-0     RO      busy: a packet is part way in (the dropping of extra beats after a late ``tlast`` included), or a matrix is anywhere between the buffer and its SINR beat
+0     RO      busy: a packet is part way in (the dropping of extra beats after a late ``tlast`` included), or a matrix is anywhere between the buffer and the acceptance of its SINR beat. A read that shows busy 0 after a matrix therefore also shows its flags and DONE_COUNT
 2:1   RO      buffer sets holding a matrix (0 to 2). A set counts from the cycle after both its packets are written whole (an early-ended packet after its zero fill) until its channel rows have been read for the SINR, a few cycles before the SINR beat. A packet that waits whole for its partner counts in neither bit 0 nor bits 2:1.
 4     W1C     pivot, sticky
 5     W1C     saturation, sticky
 6     W1C     framing, sticky (either stream)
-7     W1C     channel framing, sticky (as of release 1.4.1; reads 0 in release 1.4)
+7     W1C     channel framing, sticky (from release 1.5; reads 0 in release 1.4)
 ====  ======  ==========================================================
 
 DIAG_LOAD is copied when a covariance packet's first beat is accepted, and that copy is added to every diagonal element of that matrix. A write to DIAG_LOAD therefore takes effect from the next packet whose first beat is accepted at least one cycle after the write reaches the ``clk`` domain. Clearing CTRL.enable during a packet lets that packet finish. A sticky bit that is set in the same cycle as a write of 1 clears it stays set.
 
-Each sticky bit is set when a matrix's SINR beat is accepted and that matrix carries the flag. Bit 6 is set by bit 2 or bit 3 of the SINR beat's flags, and bit 7 by bit 3 alone, so a misframed channel packet sets both and a misframed covariance packet sets bit 6 only. Bit 7 was added in release 1.4.1 because with bit 6 alone the register port could not tell which stream misframed, and the flags reach only the equalizer. For example, a channel packet whose ``tlast`` comes on beat 8 makes STATUS read 0xC0 after that matrix's SINR beat (pivot and saturation aside). Writing 0x80 then leaves 0x40, and writing 0x40 clears the rest. ``rst_n`` clears bit 7 with the other sticky bits.
+Each sticky bit is set when a matrix's SINR beat is accepted and that matrix carries the flag. Bit 6 is set by bit 2 or bit 3 of the SINR beat's flags, and bit 7 by bit 3 alone, so a misframed channel packet sets both and a misframed covariance packet sets bit 6 only. With bit 7 the register port can tell which stream misframed, which the SINR beat's flags tell only the equalizer. For example, a channel packet whose ``tlast`` comes on beat 8 makes STATUS read 0xC0 after that matrix's SINR beat (pivot and saturation aside). Writing 0x80 then leaves 0x40, and writing 0x40 clears the rest. ``rst_n`` clears bit 7 with the other sticky bits.
 
 Shared resources
 ----------------

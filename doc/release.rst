@@ -1,51 +1,46 @@
 Biela-IRC releases
 ==================
 
-Release 1.4.1
--------------
+Release 1.5
+-----------
 
-Release 1.4.1 is release 1.4 with one more status flag, made as a metal-only change on release 1.4's base layers. STATUS bit 7 (channel framing, sticky, W1C, reset 0) is set when a matrix's SINR beat is accepted and that matrix's channel packet was misframed, so that firmware can tell a channel framing error from a covariance one: bit 6 still reports either stream (Biela-IRC interface, section Registers). Every other bit, register, port, budget and clock is as in release 1.4. A driver that reads STATUS through a mask of 0x7F sees no change; one that clears the sticky bits by writing back what it read now clears bit 7 as well.
+Release 1.5 is release 1.4 with two changes at the register port, in a new layout of the top. Its release commit is 842e9e1.
 
-The change is built from release 1.4's spare cells, on M1, V1, M2, V2 and M3 alone:
+- STATUS busy (bit 0) now stays 1 for a matrix until its SINR beat is accepted. In release 1.4 a STATUS read performed in the one ``clk`` cycle between the SINR beat's write into the weight output's buffer and its offer on the stream returned busy 0, and with a lone matrix in flight it returned 0x00 before that matrix's flags and DONE_COUNT had moved. A driver that polls busy until idle and then reads the flags and DONE_COUNT now always sees the last matrix (Biela-IRC interface, section Registers).
+- STATUS bit 7 (channel framing, sticky, W1C, reset 0) is set when a matrix's SINR beat is accepted and that matrix's channel packet was misframed, so that firmware can tell a channel framing error from a covariance one; bit 6 still reports either stream. A driver that reads STATUS through a mask of 0x7F sees no change, and one that clears the sticky bits by writing back what it read now clears bit 7 as well.
 
-- the new register is the spare scan flop ``spare_file_dff_3`` beside the register file, on ``clk``, which stays where it was on scan chain 7 and on its leaf of the clock tree;
-- six spare gates (an AO22, two NOR2s, an AND2, a NAND2 and an OR2) make its next state and add it to bit 7 of the read data;
-- 17 nets are rerouted, all on M2 and M3: the six new nets, the two clusters' tie-low nets and the read data's old D net, routed whole, and eight nets that gained a pin, which keep their wires and get a branch.
+Every other register, port, budget, clock and pin is as in release 1.4, and so are the die, the floorplan, the power grid and the bump array. The tile is unchanged: ``irc_tile``'s RTL, layout, views and sign-off are release 1.4's, and its rebuilt GDS matches the v1.4 digest. The top was synthesized, placed, routed and signed off again, so every mask of the top differs from release 1.4's. The two changes are described in run records STATUS busy while a lone matrix drains and STATUS bit 7 as an ECO on release 1.4.
 
-No cell is added, removed, moved or resized, fill and taps included. The masks from V3 up, the power grid's M8 and M9 among them, are those of release 1.4, and so are the die, the pins and the bump array. The tile is unchanged: ``irc_tile``'s layout, views and sign-off are release 1.4's, and its rebuilt GDS matches the v1.4 digest. The change is described in run record The ECO of STATUS bit 7 in metal, and its RTL patch and benches in run record STATUS bit 7 as an ECO on release 1.4.
-
-Release 1.4's sources, scripts and configurations stay as they were at v1.4, and ``make signoff`` rebuilds release 1.4 from them, holds the rebuilt base to the committed digests, applies the ECO (``make eco-stage``) and signs off the tile, the base top and the ECO's layout (``signoff/biela_irc_eco.toml``, with the same limits and a ``[frozen]`` table against the rebuilt base).
-
-The release run of 1.4.1 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f71cde8 with ``build/`` linked to an empty folder (run record Release sign-off run, section Release 1.4.1). It ended with 24 of 25 steps passed after 160 min 17 s, and release 1.4.1 is not signed off:
+The release run of 1.5 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of 842e9e1 with ``build/`` linked to an empty folder (run record Release sign-off run, section Release 1.5). It ended with all 19 steps passed after 126 min 47 s:
 
 ==============  ============  ==========================================================================
 Configuration   Sign-off      Checks
 ==============  ============  ==========================================================================
 irc_tile        SIGNOFF PASS  29 passed, 6 of 6 release faults caught, record 16 of 16
 biela_irc       SIGNOFF PASS  31 passed, 4 of 4 release faults caught, record 16 of 16
-biela_irc_eco   SIGNOFF FAIL  31 passed, 1 of 1 release fault caught by ``frozen``, ``record`` failed
 ==============  ============  ==========================================================================
 
-Every script of our own passed: at the tile the latency, SLVT, spare and scan checks; at the base top the block latency, floorplan, spare, scan, flat timing (4.18 ps), reset, views and base digest steps; and on the ECO the stage with its digest check, scan shift with release 1.4's chains, block latency, flat timing (4.18 ps), the feed points and both benches on both RTLs.
-
-The ECO's one failed check is ``record``: its power, 186.99 mW, against 44.50 mW in the ``runs/signoff.csv`` of f71cde8. That row was recorded on a build whose tile sign-off report was of an earlier copy of the tile's GDS (equal in its layers, not byte for byte), so its levels check failed there and its power check counted 28.9 mW for the macros in place of 171.4 mW. Commit f243e7e records 186.99 mW from a build where the report is of the tile's own GDS, and the release run must be made again on it. Every other check of the ECO passed, ``frozen`` (21 items), ``equiv``, ``rtl``, ``drc``, ``lvs``, ``levels`` and the goals of no cell added, removed, moved or resized among them. On the release run's own build, ``signoff run signoff/biela_irc_eco.toml --release`` was then run alone from the same clone checked out at f0b94be, whose only change to what sign-off reads is the corrected power row: SIGNOFF PASS, 32 checks passed, the release fault caught and the record 16 of 16 (1934 s on 15 threads). That run is not a clean ``make signoff`` of one commit, so release 1.4.1 waits for one, and v1.4.1 is not tagged.
+Every script of our own passed: at the tile the latency, SLVT, spare and scan checks, and at the top the block latency, floorplan, spare, scan, flat timing, reset, views and base digest steps, the STATUS benches and the register file's mutants.
 
 ==================================================  ======================  ======================
-Figure                                              Release 1.4             Release 1.4.1 (ECO)
+Figure                                              Release 1.4             Release 1.5
 ==================================================  ======================  ======================
-Setup slack at SS, top                              +128.5 ps               +127.8 ps
-Hold slack at FF, top                               +8.4 ps                 +8.4 ps
-Block power at SS                                   187.0 mW                187.0 mW
-Leakage of the top's own cells at SS                0.985 mW                0.985 mW
-Static IR drop of the top, VDD and VSS, SS          1.82%, 1.45%            1.82%, 1.45%
-Insertion delay at SS, every register               521.2 to 548.7 ps       521.2 to 548.7 ps
-Flat timing against the views, largest difference   4.18 ps                 4.18 ps
-Spare cells taken                                   none                    7 of the top's 399
-Nets rerouted, masks changed                        ---                     17; M1, V1, M2, V2, M3
+Setup slack at SS, top                              +128.5 ps               +131.6 ps
+Hold slack at FF, top                               +8.4 ps                 +8.1 ps
+Synthesized cells of the top                        40,936                  40,797
+Block power at SS                                   187.0 mW                186.7 mW
+Leakage of the top's own cells at SS                0.985 mW                0.967 mW
+Static IR drop of the top, VDD and VSS, SS          1.82%, 1.45%            1.82%, 1.44%
+Insertion delay at SS, every register               521.2 to 548.7 ps       520.1 to 561.2 ps
+Skew across the block at SS                         27.5 ps                 41.1 ps
+Flat timing against the views, largest difference   4.18 ps                 3.50 ps
+SLVT share of the top's cells                       10.1%                   9.3%
 Mutants caught, top                                 28 of 30, 20 of 20      28 of 30, 20 of 20
 ==================================================  ======================  ======================
 
-Both columns come from release runs: release 1.4's of 60ef910 and release 1.4.1's of f71cde8, where the base's figures equal release 1.4's. Power and IR drop rest on the SRAM's typical-only view and are estimates. The 0.7 ps of setup is a move of the port reference, not of a path (run record The ECO of STATUS bit 7 in metal, section Timing of the new paths). The ECO's RTL check leaves 245 of 33,402 compare points to 20,000 random cycles, all behind significand products (104 in the scaling lanes, 104 in the SINR lanes, 37 in the reciprocal); every point of the register file is proved.
+Both columns come from release runs, release 1.4's of 60ef910 and release 1.5's of 842e9e1. Power and IR drop rest on the SRAM's typical-only view and are estimates.
+
+Release 1.4.1 (bit 7 alone, as a metal-only ECO on release 1.4's base layers) was built and run but never signed off, and release 1.5 takes its place. Its patch, ECO scripts and configuration stay in the tree and run at commit 68b9dbd (run records The ECO of STATUS bit 7 in metal and Release sign-off run, section Release 1.4.1). The busy repair was not made in metal because that ECO stage, run with it as a second patch, left it out of its change list (run record STATUS busy while a lone matrix drains).
 
 Release 1.4
 -----------

@@ -34,6 +34,21 @@ The ``flags_overlap`` run pairs a plain matrix with one that saturates only in i
 
 In ``test=reset_compute`` both sources start again after each reset at the matrix after the last one that either had started, and the model expects that matrix first. A beat that the block takes on the edge at which it enters reset is dropped with its packet, as Biela-IRC interface, section Resets, states, so the source counts it as aborted. Before that was so, a covariance source whose last beat fell on that edge went on with the next matrix and fell one behind the channel source. Among seeds 1 to 599 this happened at seeds 29, 209 and 317, and seed 29 is in the sign-off list for that reason (Biela-IRC design review, finding 22).
 
+STATUS benches
+--------------
+
+The locked bench reads STATUS through a mask and never in the cycle before an SINR beat is offered, so three benches of our own hold STATUS, and ``make status-benches`` runs them in CI and in ``make signoff``:
+
+================================================  ===============================================================================
+Bench                                             What it checks
+================================================  ===============================================================================
+``tb_status_channel_framing`` (seeds 1 to 3)      The register file alone against a reference, bit 7 and bit 6 from each flag, clears bit by bit, the flag in the cycle of a write of 1, ``rst_n``, random traffic; and the counters' long run
+``biela_irc_framing_tb``                          Five matrices through the top with misframed packets on either stream, bits 6 and 7 with and without matrices in flight
+``biela_irc_busy_tb`` (seeds 1 to 3)              A lone matrix drains with the SINR beat taken at once and held, with a STATUS read placed in every ``clk`` cycle from 8 before the SINR beat's write to 3 after its acceptance: 0x01 up to acceptance, 0x10 after, DONE_COUNT 1 at the first idle read. Then 32 matrices of random traffic and back-pressure, in which busy may fall only with nothing in flight and rise only after an input beat
+================================================  ===============================================================================
+
+The busy bench places each read by giving ``clk_reg`` a new phase in the reset before the run, and it reads the register file's access strobe to prove that a read was performed in every cycle of the window. It fails on release 1.4's RTL, at the read one cycle after the SINR beat's write (run record STATUS busy while a lone matrix drains). ``make reg-file-mutants`` draws mutants of the register file against ``tb_status_channel_framing`` at four seeds (two in CI). Its survivors are the high bits of DONE_COUNT and of the cycle counter, which no run reaches. The top's sign-off mutants run against the locked bench only, so a mutant of the busy term, if drawn there, would survive.
+
 Equivalence with release 1.2
 ----------------------------
 

@@ -1,7 +1,7 @@
 STATUS bit 7 as an ECO on release 1.4
 =====================================
 
-Release 1.4.1 adds STATUS bit 7, channel framing, sticky and W1C (Biela-IRC interface, section Registers). Bit 6 is set by the covariance or the channel flag of a matrix whose SINR beat is accepted, so the register port could not tell which stream misframed. Bit 7 is set by the channel flag alone (bit 3 of the SINR beat's flags), with the same clear rule as the other sticky bits: a flag in the cycle of a write of 1 keeps the bit set. The change is one flop and its next-state term in ``irc_reg_file`` and one bit of the STATUS read.
+Release 1.4.1 adds STATUS bit 7, channel framing, sticky and W1C (Biela-IRC interface, section Registers). Bit 6 is set by the covariance or the channel flag of a matrix whose SINR beat is accepted, so the register port could not tell which stream misframed. Bit 7 is set by the channel flag alone (bit 3 of the SINR beat's flags), with the same clear rule as the other sticky bits: a flag in the cycle of a write of 1 keeps the bit set. The change is one flop and its next-state term in ``irc_reg_file`` and one bit of the STATUS read. From release 1.5 the change is in ``rtl/`` and the benches below are in ``tb/`` and ``tb/unit/`` (``make status-benches``).
 
 Release 1.4 is frozen, so the change is the patch ``eco/status_channel_framing.patch``. It also creates the two testbenches in ``tb/eco/``, which exist only on the patched copy that ``make eco-src`` writes to ``build/eco/src``. The model gives each matrix's flags and not STATUS, and the locked top-level bench reads STATUS through the mask 0x77, so neither is patched.
 

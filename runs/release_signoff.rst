@@ -1,6 +1,42 @@
 Release sign-off run
 ====================
 
+Release 1.5
+-----------
+
+The release run of 1.5 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit 842e9e1 under the project's folder, so that the lock check ran, with ``build/`` linked to an empty folder. It built both levels from the sources, with STATUS bit 7 and the busy repair in the top's RTL, and ended with ``19 passed, 0 failed`` after 7607 s (126 min 47 s).
+
+- ``irc_tile``: SIGNOFF PASS, 29 checks, 6 of 6 release faults caught, record 16 of 16, lock passed. Setup +20.8 ps, hold +6.1 ps, IR 0.31%, as in release 1.4: the tile's digest equals release 1.4's.
+- ``biela_irc``: SIGNOFF PASS, 31 checks, 4 of 4 release faults caught, record 16 of 16, lock passed. Setup +131.6 ps at SS, hold +8.1 ps at FF, 186.7 mW, IR 1.82% (VDD) and 1.44% (VSS) at SS, mutants 28 of 30 and 20 of 20 (survivors 0 and 23, as in releases 1.3 and 1.4), coverage 99.1% of lines and 99.2% of branches.
+
+Flat timing agreed with the views within 3.50 ps in both modes at every corner. The views check found none of the top's 59,866 loaded nets unannotated, and worst setup and hold of 113.5 and 8.2 ps, within 23.5 ps of the record. Block latency at SS spans 520.1 to 561.2 ps with 41.1 ps of skew. The STATUS benches and the register file's mutants (four seeds) passed, and ``base-digest`` wrote release 1.5's digests, which ``eco/base/`` now holds; the tile's equals release 1.4's byte for byte.
+
+The figures were recorded with ``--record`` before the release run, in ``signoff run signoff/biela_irc.toml --record`` on the layout of db7b506 (SIGNOFF PASS, 30 checks), and the release run rebuilt that layout byte for byte (the same DEF and netlist at both levels), so its figures are the recorded ones.
+
+=====================  ========  ===========
+Step                   Result    Time
+=====================  ========  ===========
+gds-tile               pass      93 s
+views-tile             pass      12 s
+gds-top                pass      190 s
+status-benches         pass      13 s
+check-tile             pass      14 s
+scan-sim-tile          pass      7 s
+check-spares-tile      pass      4 s
+check-top              pass      8 s
+check-floorplan-top    pass      5 s
+check-spares-top       pass      5 s
+reg-file-mutants       pass      282 s
+run-tile               pass      1122 s
+block-latency          pass      1629 s
+scan-sim-top           pass      9 s
+run-top                pass      5040 s
+flat-timing            pass      5509 s
+reset-xprop            pass      1 s
+base-digest            pass      23 s
+views                  pass      600 s
+=====================  ========  ===========
+
 Release 1.4.1
 -------------
 

@@ -88,3 +88,5 @@ spares_top,biela_irc,signoff,0.12851,0.0,0.008445,0,0,7942.3,06a8c5a
 release_1_4_tile,irc_tile,signoff,0.020797,0.0,0.006078,,0,4188.92,60ef910
 release_1_4_top,biela_irc,signoff,0.12851,0.0,0.008445,0,0,7942.3,60ef910
 record_1_5_top,biela_irc,signoff,0.131554,0.0,0.008135,0,0,7948.42,db7b506
+release_1_5_tile,irc_tile,signoff,0.020797,0.0,0.006078,,0,4188.92,842e9e1
+release_1_5_top,biela_irc,signoff,0.131554,0.0,0.008135,0,0,7948.42,842e9e1
