@@ -17,7 +17,7 @@ Release 1.5 is the release that this README describes. It is release 1.4 with tw
 | `irc_tile` | SIGNOFF PASS, 29 checks, 6 of 6 release faults caught, record within 2%, lock passed |
 | `biela_irc` | SIGNOFF PASS, 31 checks, 4 of 4 release faults caught, record within 2%, lock passed |
 
-All 19 steps of the release run passed in 126 min 47 s: both sign-off runs, the hand-off views and every script of our own, flat timing, the spare checks, the STATUS benches, the register file's mutants and the base digests included. signoff/pending is empty, and release 1.5 is signed off. Release 1.4 (tag v1.4) remains the release of the earlier masks.
+All 19 steps of the release run passed in 126 min 47 s: both sign-off runs, the hand-off views and every script of our own, flat timing, the spare checks, the STATUS benches, the register file's mutants and the base digests included. signoff/pending is empty, and release 1.5 is signed off (tag v1.5; its commits after 842e9e1 change only the README, doc/, runs/ and eco/base/). Release 1.4 (tag v1.4) remains the release of the earlier masks.
 
 Closed in this release:
 - STATUS busy while a lone matrix drains. The weight output's busy left out the SINR beat while it waited a cycle in the row buffer for the output register, so a STATUS read in that cycle gave 0x00 before the matrix's flags and DONE_COUNT had moved. Busy now also holds while any buffer entry holds a beat. `tb/biela_irc_busy_tb.sv` places a STATUS read in every cycle of the drain, with the SINR beat taken at once and held, and judges every fall of busy in random traffic over 32 matrices; it misses 19 of 1,055 checks on release 1.4's RTL and passes on seeds 1 to 3, and it found no gap at any other hand-over (runs/status_busy_drain.rst).
