@@ -12,8 +12,8 @@ Release run    The clean ``make signoff SIGNOFF_FLAGS=--release`` of 842e9e1 fro
                command at both levels (Tile sign-off, Top sign-off), the latency, cell-mix, floorplan, spare, scan,
                views, flat-timing and digest steps and the STATUS benches (run record Release sign-off run, section
                Release 1.5)
-Power corners  ``make power-corners`` on release 1.4's build of 60ef910, not run on release 1.5: both levels' power
-               and IR checks at TT and FF (run record Power and IR drop at SS, TT and FF)
+Power corners  ``make power-corners`` on the release run's own build of 842e9e1: both levels' power and IR checks
+               at TT and FF (run record Power and IR drop at SS, TT and FF)
 =============  ==========================================================================================================
 
 Instantiation
@@ -150,18 +150,18 @@ Chain c runs from ``scan_in[c]`` through tile chain c mod 4 of stack c/4, from l
 Power
 -----
 
-The block draws 187.0 mW at SS over the testbench's sustained workload (Top sign-off), 213.2 mW at TT and 268.6 mW at FF (Power corners). The workload runs at 397.9 cycles per inversion, and its switching activity is read from a simulation without cell delays, so glitch power is left out.
+The block draws 186.7 mW at SS over the testbench's sustained workload (Top sign-off), 212.8 mW at TT and 268.2 mW at FF (Power corners). The workload runs at 397.9 cycles per inversion, and its switching activity is read from a simulation without cell delays, so glitch power is left out.
 
 =================================  ==============================  ==================================================
 Figure                             Value                           Basis
 =================================  ==============================  ==================================================
-Block, SS                          187.0 mW                        Top sign-off, with the SRAMs as estimates
-Block, TT and FF                   213.2 mW, 268.6 mW              Power corners
+Block, SS                          186.7 mW                        Top sign-off, with the SRAMs as estimates
+Block, TT and FF                   212.8 mW, 268.2 mW              Power corners
 One tile, SS, TT and FF            8.91, 10.33 and 13.45 mW        Tile sign-off and Power corners, from the tile's
                                                                    own workload run
 Cycles per inversion               397.9 (478.9 with one           testbench workload
                                    multiply-subtract cell)
-Energy per inversion, SS           about 87.5 nJ                   187.0 mW x 397.9 cycles x 1.176 ns
+Energy per inversion, SS           about 87.4 nJ                   186.7 mW x 397.9 cycles x 1.176 ns
 =================================  ==============================  ==================================================
 
 Each tile is counted at the power of the tile at stack 0, level 0, so the spread between tiles is not shown. The SRAMs' share is taken from their typical-only Liberty view and the 2.5 mW for each SRAM that the specification counts.
@@ -185,8 +185,8 @@ Each drop is in percent of the supply of its corner. The sign-off command's IR c
 =============  =====================================  ========================================  =====================================================
 Run            Level, feed and corner                 Drop                                      Worst place
 =============  =====================================  ========================================  =====================================================
-Top sign-off   Top, the bump array above, SS          1.82% VDD, 1.45% VSS                      SRAM 3 (VDD), SRAM 2 (VSS)
-Power corners  Top, the bump array above, TT          1.54% VDD, 1.33% VSS                      ---
+Top sign-off   Top, the bump array above, SS          1.82% VDD, 1.44% VSS                      SRAM 3 (VDD), SRAM 2 (VSS)
+Power corners  Top, the bump array above, TT          1.49% VDD, 1.27% VSS                      ---
 Power corners  Top, the bump array above, FF          1.50% VDD, 1.31% VSS                      ---
 Tile sign-off  Tile, its own grid at its M6 pins, SS  0.31%                                     ---
 =============  =====================================  ========================================  =====================================================

@@ -59,7 +59,7 @@ Targets and results
 | Top-level timing on the tile's views within 10 ps of flat | 3.50 ps at most, in OpenSTA, both modes and every corner | `make flat-timing` |
 | Abstract's pins match | 599 pins, 296 north-south pairs | `make views` |
 | Scan shift through every chain | tile: 4 chains of 936 or 937 flops; top: 16 chains of 4,319 to 4,324 flops and one of 76, all pass | `make scan-sim-tile`, `make scan-sim-top` |
-| Power (sustained workload), SS | tile 8.91 mW, block 186.7 mW (estimates, SRAM typical view); at TT and FF in release 1.4, 10.33 and 213.2 mW and 13.45 and 268.6 mW | release run; `make power-corners` on release 1.4 |
+| Power (sustained workload), SS | tile 8.91 mW, block 186.7 mW; at TT 10.33 and 212.8 mW, at FF 13.45 and 268.2 mW (estimates, SRAM typical view) | release run; `make power-corners` |
 | Mutants and coverage | top 28 of 30 and 20 of 20, coverage 99.1% of lines and 99.2% of branches; tile 29 of 30 and 19 of 20, 97.8% and 100% | release run |
 
 Building and testing
@@ -69,7 +69,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the four-state reset simulation, the STATUS benches (`make status-benches`) and the register file's mutants (`make reg-file-mutants`, two seeds). The steps run in three lanes side by side and the last line is `N passed, M failed`. On commit db7b506 `.ci/run` on a clean clone passed all 14 steps in 1411 s, run niced beside a sign-off run with its lanes at 2, 1 and 1 threads (`CI_TOP_THREADS=2 CI_TILE_THREADS=1 CI_LAYOUT_THREADS=1`).
+It runs the model's self-tests, the arithmetic and peripheral unit benches, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the top-level bench with the step-time and return-bus monitors and the flags_overlap run (`make bench-step-time`), the tile's flow through global placement with the placed-design, floorplan and scan checks, equivalence of that netlist with the RTL, the early sign-off of both levels, the four-state reset simulation, the STATUS benches (`make status-benches`) and the register file's mutants (`make reg-file-mutants`, two seeds). The steps run in three lanes side by side and the last line is `N passed, M failed`. On commit ec95023 `.ci/run` on a clean clone passed all 14 steps in 632 s on 15 cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS and runs the sign-off command, the hand-off views and our own scripts at each level, the sign-off runs beside the builds and checks. It took 126 min 47 s in the release run of 1.5 and is not part of CI. `make power-corners` then runs both levels' power and IR checks at TT and FF on the same layouts, and `make equiv-rtl` proves the units that release 1.3 rewrote against release 1.2's RTL and the reciprocal against release 1.3's.
 
